@@ -1,0 +1,424 @@
+Scilly-ICIC specification
+=========================
+
+Scilly-ICIC is a sliding-window banded MMSE detector with soft inter-carrier
+interference (ICI) cancellation for a vehicle 5G NR modem. It equalizes one
+spatial layer received on two antennas, so that the modem can hold its links at
+highway closing speeds. The modem carries one block per component carrier.
+
+Per OFDM symbol the block takes up to 3,276 received tones from the FFT and the
+channel estimator's mean and slope for each tone. It detects the symbol twice
+over sliding windows of 256 tones, cancels ICI in the second pass with soft
+symbols from the first, and sends max-log LLRs to the decoder.
+
+The level is implemented flat as ``scilly_icic`` in ASAP7, closed at 900 MHz at
+the SS corner (0.63 V, 100 C) with the automotive aging derates. The interface
+is specified in :doc:`interface`, and the review of the plan is kept in
+:doc:`design_review`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Algorithm
+---------
+
+For tone ``k`` and antenna ``r`` the channel across the symbol is
+``h_r[k] + s_r[k]*(t/T - 1/2)``, with ``t`` running over the useful symbol time
+``T``. The mean ``h`` and the slope ``s`` come from the channel estimator. The
+DFT of the linear term makes tone ``j`` leak into tone ``j+d`` with the weight
+``c_d*s_r[j]``, where ``c_d = j/(2*pi*d)`` for ``0 < |d| <= Q`` and zero beyond.
+Column ``j`` of the channel matrix ``H_r`` therefore depends only on tone
+``j``'s own estimate:
+
+===========  ==========================================
+Row          ``H_r[row, j]``
+===========  ==========================================
+``j``        ``h_r[j]``
+``j+d``      ``j*gamma_d*s_r[j]``, ``gamma_d = 1/(2*pi*d)``
+===========  ==========================================
+
+We keep ``Q`` as the package parameter ``icic_pkg::Q``. It is 1 by default and
+may be 1 or 2. The Gram matrix then has the bandwidth ``P = 2Q``.
+
+Both passes solve the same banded system over a window, with a Gaussian prior
+of mean ``m`` and variance ``v`` on each symbol:
+
+- ``A = sum_r H_r^H H_r + sigma^2 * diag(1/v)``, where
+  ``A[a, b] = sum_n conj(H[n, a]) * H[n, b]``
+- ``b = sum_r H_r^H (y_r - H_r m)``
+- ``x = m + A^-1 b``, with the posterior variance ``sigma^2 * [A^-1]_ii``
+
+Pass 1 uses ``m = 0`` and ``v = 1``. Pass 2 takes ``m`` and ``v`` from the
+soft symbols of pass 1. Each pass removes the tone's own prior before
+demapping. With the posterior mean ``xp`` and variance ``p``, the extrinsic
+values are
+
+- ``ve = p*v / (v - p)``, handed on as the precision ``rho_e = 1/ve``
+- ``xe = (xp*v - m*p) / (v - p)``
+
+A window uses only its own rows and columns of ``H``. Taps of a column that
+fall on a row outside the window are dropped.
+
+The matrix is factored as ``A = L D L^H`` in the order of the sweep, with the
+forward result ``z = L^-1 b``. In the sweep, step ``t`` is a tone, and
+``u(t, t-k)`` is ``L(t, t-k)*d(t-k)``:
+
+- ``u(t, t-P) = A(t, t-P)``, and for ``k = P-1`` down to 1,
+  ``u(t, t-k) = A(t, t-k) - sum_{l>k} u(t, t-l) * conj(L(t-k, t-l))``
+- ``L(t, t-k) = u(t, t-k) * r(t-k)``
+- ``d(t) = A(t, t) - sum_k |u(t, t-k)|^2 * r(t-k)`` and ``r(t) = 1/d(t)``
+- ``z(t) = b(t) - sum_k L(t, t-k) * z(t-k)``
+
+The backward sweep runs the other way and gives ``x = L^-H D^-1 z``. The band
+of ``S = A^-1`` follows from Takahashi's recursion, which needs only the
+entries of ``S`` within the band:
+
+- ``x(t) = z(t)*r(t) - sum_k conj(L(t+k, t)) * x(t+k)``
+- ``S(t+k, t) = -sum_l S(t+k, t+l) * L(t+l, t)``, for ``k, l`` in ``1..P``
+- ``S(t, t) = r(t) - sum_k conj(L(t+k, t)) * S(t+k, t)``
+
+The critical loop is the pivot recursion: ``d(t) = a(t) - |u(t, t-1)|^2 *
+r(t-1)`` followed by ``r(t) = 1/d(t)``. The terms ``a(t)`` (the diagonal less
+the older pivots' terms) and ``u(t, t-1)`` depend only on pivots two or more
+steps back, so they are ready early. The loop has seven registered steps and
+fits the 7-cycle slot:
+
+=======  ======================================================================
+Cycle    Step
+=======  ======================================================================
+1, 2     ``g = |u(t, t-1)|^2`` times the mantissa of ``r(t-1)``, ``g`` pre-shifted by its exponent
+3        subtract from ``a(t)``
+4        leading-zero count and normalize ``d(t)``
+5        table read of seed and slope on the top mantissa bits
+6, 7     seed minus slope times the low bits gives the mantissa of ``r(t)``, the exponent is ``-e``
+=======  ======================================================================
+
+Variances are floored at the register value ``VAR_FLOOR``, so ``1/v`` stays in
+range. The noise variance has a positive minimum and the reciprocal saturates,
+so a padded or zero channel never divides by zero.
+
+Number formats
+--------------
+
+Every value is a two's complement or unsigned integer times a power of two.
+Rounding is half up (add half an output LSB, then shift right arithmetically)
+and every narrowing saturates, unless a unit's section says otherwise. The
+bit-accurate model in ``model/`` is the reference for the order of operations
+inside each unit.
+
+==================  =====  ==========  =========================================
+Value               Bits   Fraction    Note
+==================  =====  ==========  =========================================
+``y`` (tone)        16     12          I and Q, signed
+``h``, ``s``        12     10          I and Q, signed
+band tap            20     18          12 and 10 at ``Q = 2``
+``gamma_d``         --     12          ``round(2^12 / (2*pi*d))``, 652 and 326
+Gram entries        24     16          diagonal unsigned, others signed
+``b``               24     16          signed
+reciprocal          16+6   --          ``r = M/2^16 * 2^E``, ``2^15 <= M < 2^16``
+``L``               18     15          10 and 7 at ``Q = 2``
+``z``               17     12          13 and 8 at ``Q = 2``
+soft mean ``m``     12     10          I and Q, signed
+variance code       8      --          ``v = code/256``, at least ``VAR_FLOOR``
+``xe``              16     12          I and Q, signed
+``rho_e``           16     6           unsigned
+LLR, inside         12     4           nats, signed
+LLR, port           6      --          ``round(LLR * LLR_SCALE / 256)``, +-31
+``sigma^2``         16     16          unsigned, at least 16 LSB
+==================  =====  ==========  =========================================
+
+Memory words
+------------
+
+All twelve memories are the kit's single-port fakeram macros, behind the
+wrappers ``icic_sram_256x64``, ``icic_sram_256x128`` and ``icic_sram_256x32``.
+A wrapper registers the read data at the macro's pins, so data comes two
+cycles after the address. Inputs are gated off while ``scan_en`` is 1.
+
+==================  ======  =========================================================================
+Store               Macros  Word
+==================  ======  =========================================================================
+tone bank           4       ``tone_data`` as received (two per lane, ping-pong by window)
+column store        4       band column, 240 bits in a pair read as 256 (a pair per lane)
+factor store        2       ``{L(P) .. L(1), z, E, M}``, 128 bits (one per lane)
+soft store          2       ``{code, m_q, m_i}``, 32 bits (one per lane)
+==================  ======  =========================================================================
+
+The band column holds tap ``k = r*(2Q+1) + (d+Q)`` for antenna ``r`` and row
+offset ``d`` in bits ``[2*TAP_W*k +: 2*TAP_W]``, with I in the low half. The
+factor store word holds ``M`` in bits 15:0, ``E`` in 21:16, ``z`` (I then Q)
+from bit 22, and ``L(t, t-k)`` for ``k = 1 .. P`` above it, I below Q. A padded
+tone has a zero column and a zero tone word.
+
+Every memory is accessed at most once a cycle. Each unit's accesses are counted
+per slot of seven cycles:
+
+- column store: one read (the Gram unit's register window) and at most one write
+- tone bank: one read and one write
+- factor store: one write from the factor sweep and one read from the
+  substitution, which stays ahead of the sweep on every address
+- soft store: one write from the soft-symbol unit and one read
+
+Each interlock stalls the later user on an address comparison.
+
+Windows and schedule
+--------------------
+
+Windows are 256 tones long and start every 224 tones. A symbol of ``N`` tones
+has ``W = max(1, ceil((N - 32) / 224))`` windows, all on the 224-tone grid. The
+last window runs past tone ``N-1``, and the ingress fills it with generated,
+flagged zero beats, so no tone lies in more than two windows. A 3,276-tone
+symbol has 15 windows, and its last one holds 140 padded tones.
+
+Each output tone comes from the window in which it lies farthest from an edge.
+Window ``w`` of a symbol delivers its local tones 16 to 239, the first window
+from tone 0 and the last one up to tone ``N-1``.
+
+Windows alternate between the two lanes and continue across symbols, so each
+lane takes 7.5 windows of a 3,276-tone symbol on average. A tone in an overlap
+is written to both lanes from one beat.
+
+Each lane has one factor engine that takes a tone every 7 cycles (a slot). A
+window is swept twice:
+
+=====  ===================================  =====================================  ==============================  ==========================================
+Phase  Factor engine                        Substitution                           Soft store                      Column store
+=====  ===================================  =====================================  ==============================  ==========================================
+A      pass 1 sweep of ``w``, tone 0 up     pass 2 backward sweep of ``w-2``, up   ``m`` of ``w-2`` read           ``w`` written ahead of the sweep and read
+B      pass 2 sweep of ``w``, tone 255 down pass 1 backward sweep of ``w``, down   soft symbols of ``w`` written   ``w`` read, freed slots refilled with ``w+2``
+=====  ===================================  =====================================  ==============================  ==========================================
+
+- Pass 1 sweeps up, so its back substitution runs down, and the pass 2 sweep
+  follows it a few slots behind instead of waiting for the whole window. Pass
+  2's back substitution then runs up and delivers tones in order, so the egress
+  needs no reorder store.
+- A pass 1 sweep starts as soon as its window's first columns and tones are in.
+- The column store's address map reverses on alternate windows of a lane
+  (address ``k``, then ``255 - k``). The pass 2 sweep frees slots from the top
+  of the window, and the next window fills them from its first tone.
+- A window's pass 2 backward sweep starts as soon as its pass 2 sweep ends,
+  whether or not the lane's next window has arrived.
+- The egress takes the lanes' results in window order. A lane whose window is
+  not next holds its pass 2 backward sweep.
+
+A phase is 256 slots (1,792 cycles) plus the pipeline turnaround, so a window
+takes about 3,700 cycles and a symbol about 27,750 of its 32,130 cycles. The
+locked goal is at most 32,100 cycles a symbol, measured by the testbench as
+``symbol_cycles``.
+
+Units
+-----
+
+=========================  =========================================  ==========================================================================
+Unit                       Module                                     Job
+=========================  =========================================  ==========================================================================
+tone ingress               ``icic_tone_ingress``                      west skid buffer, symbol framing by count, configuration snapshot, window and lane dispatch, tone bank writes
+band builder               ``icic_band_builder``                      north skid buffer, band column of each tone, column store writes to one or both lanes
+Gram unit                  ``icic_gram``                              Gram row and ``b`` of the slot's tone from a register window of ``4Q+1`` columns, and the ICI rebuild ``y - H m`` in pass 2
+factor engine              ``icic_factor``, ``icic_reciprocal``       banded ``L D L^H`` and forward substitution, one factor store word a tone
+substitution               ``icic_substitution``                      backward sweep, band of ``A^-1``, posterior and extrinsic mean and variance
+soft-symbol unit           ``icic_soft_symbol``                       pass 1 demapping and soft mapping into the soft store
+demapper                   ``icic_demapper``                          max-log LLRs up to 256QAM, shared by the soft-symbol unit and the egress
+lane control               ``icic_lane_control``                      phase sequencing, column address map, store interlocks, clock gate enables
+lane                       ``icic_lane``                              one lane: its units, memories and clock gates
+egress                     ``icic_llr_egress``                        lanes' pass 2 results in window order, demapping, east skid buffer
+register port              ``icic_ahb_regs``                          AHB-Lite subordinate in ``hclk``
+configuration crossing     ``icic_config_crossing``                   four-phase transfer from ``hclk`` to ``clk_core``, status back
+wrappers                   ``icic_sram_256x64``, ``icic_sram_256x128``,  the only modules that name kit cells
+                           ``icic_sram_256x32``, ``icic_clock_gate``,
+                           ``icic_sync``, ``icic_reset_sync``
+=========================  =========================================  ==========================================================================
+
+The top is ``scilly_icic``, with the lanes ``u_lane0`` and ``u_lane1``.
+
+Datapath units are issued at most one tone a slot and never stall inside. Lane
+control issues a tone only when every operand is in its store and the result
+has a place to go. Each unit carries a tag from its input to its output, so
+lane control need not count latencies.
+
+Gram unit
+~~~~~~~~~
+
+=================  ====  ======================  ====================================================
+Port               Dir   Width                   Meaning
+=================  ====  ======================  ====================================================
+``noise``          in    16                      effective ``sigma^2``
+``feed_valid``     in    1                       one step of the sweep is fed
+``feed_first``     in    1                       first feed of a sweep, clears the register window
+``feed_pass``      in    1                       0 for pass 1, 1 for pass 2
+``feed_down``      in    1                       the sweep runs from tone 255 down
+``feed_live``      in    1                       the step lies inside the window, else the feed is a zero flush
+``feed_emit``      in    1                       emit the row of the step ``2Q`` feeds back
+``feed_tag``       in    ``TAG_W``               returned with that row
+``column``         in    ``COLUMN_W``            band column of the step
+``tone``           in    64                      tone word of the step
+``soft``           in    32                      soft store word of the step (pass 2)
+``row_valid``      out   1
+``row_first``      out   1                       first row of a sweep
+``row_tag``        out   ``TAG_W``
+``a_diag``         out   ``A_W``                 ``A(t, t)`` with ``sigma^2/v``
+``a_off``          out   ``P*2*A_W``             ``A(t, t-k)`` for ``k = 1 .. P``, ``k = 1`` lowest, I below Q
+``b``              out   ``2*B_W``               I below Q
+=================  ====  ======================  ====================================================
+
+Feed ``n`` of a sweep carries step ``n``. A sweep is fed 256 live steps and
+then ``2Q`` flush feeds, and the row of step ``t`` is emitted with feed
+``t+2Q``. In pass 2 the prior of step ``t`` is ``m = soft[23:0]`` and
+``v = code/256``. The diagonal adds ``sigma^2`` in pass 1 and
+``sigma^2 * 256/code`` in pass 2.
+
+Factor engine
+~~~~~~~~~~~~~
+
+=================  ====  ======================  ====================================================
+Port               Dir   Width                   Meaning
+=================  ====  ======================  ====================================================
+``row_*``          in                            the Gram unit's row outputs, with ``row_tag``
+``store_valid``    out   1                       write one factor store word
+``store_tag``      out   ``TAG_W``               the row's tag, whose low 8 bits are the address
+``store_word``     out   ``FACTOR_W``
+=================  ====  ======================  ====================================================
+
+The engine takes a row every ``SLOT`` cycles or more. Rows before the first of
+a sweep count as absent.
+
+Substitution
+~~~~~~~~~~~~
+
+=================  ====  ======================  ====================================================
+Port               Dir   Width                   Meaning
+=================  ====  ======================  ====================================================
+``noise``          in    16                      effective ``sigma^2``
+``feed_valid``     in    1                       one step of the backward sweep
+``feed_first``     in    1                       first step, clears the recursion
+``feed_pass``      in    1
+``feed_tag``       in    ``TAG_W``
+``store_word``     in    ``FACTOR_W``            the step's factor store word
+``soft``           in    32                      the step's prior (pass 2)
+``out_valid``      out   1
+``out_pass``       out   1
+``out_tag``        out   ``TAG_W``
+``xe``             out   ``2*XE_W``              I below Q
+``rho_e``          out   ``PE_W``
+=================  ====  ======================  ====================================================
+
+Demapper, soft-symbol unit and egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demapper takes ``xe``, ``rho_e`` and the modulation and gives eight LLRs
+of ``LLR_W`` bits, bit ``k`` of the label in bits ``[k*LLR_W +: LLR_W]``. The
+labels are those of 3GPP TS 38.211, clause 5.1 (even bits on I, odd bits on
+Q). A positive LLR favours a 0. Unused bits of a lower modulation are 0. The
+LLR is the exact max-log value, ``rho_e`` times the difference between the
+nearest squared distances with the bit at 1 and at 0.
+
+The soft-symbol unit maps pass 1 LLRs to the mean and variance of the symbol,
+floors the variance code at ``VAR_FLOOR`` and writes the soft store at the
+tag's address.
+
+The egress takes pass 2 results from the lane that holds the next window in
+output order. Lane control tells it of each issued result that it will deliver
+(``emit_issue``) and of the last one of a window, and the egress grants a lane
+only while its buffer has room for all results in flight.
+
+=======================  ====  ==========  ===========================================================
+Port (``[lane]``)        Dir   Width       Meaning
+=======================  ====  ==========  ===========================================================
+``grant[l]``             out   1           lane ``l`` holds the next window and may issue one more result
+``emit_issue[l]``        in    1           lane ``l`` issued a pass 2 step whose result is delivered
+``emit_issue_last[l]``   in    1           that step is the last delivered tone of its window
+``result_valid[l]``      in    1           a delivered result arrives
+``result_xe[l]``         in    ``2*XE_W``
+``result_rho[l]``        in    ``PE_W``
+``result_last[l]``       in    1           the symbol's last tone, sent with ``llr_last``
+``result_symbol[l]``     in    4
+``result_config[l]``     in    10          ``{llr_scale, modulation}`` of the result's window
+``symbol_done``          out   1           one cycle when a beat with ``llr_last`` is taken
+=======================  ====  ==========  ===========================================================
+
+Results reach the egress in the order issued, a fixed latency after issue, and
+never more than one a slot from each lane. The grant passes to the other lane
+when the window's last result is issued. Lane 0 holds the first window after a
+core reset.
+
+Registers
+---------
+
+The register port is an AHB-Lite subordinate on ``hclk`` with 32-bit
+registers at word addresses. Byte and halfword writes change only their byte
+lanes. Addresses that hold no register read as 0 and ignore writes, with an
+OKAY response. Transfers complete with no wait state.
+
+==========  ===============  ======  ============  =====================================================
+Offset      Name             Access  Reset         Fields
+==========  ===============  ======  ============  =====================================================
+0x000       ``ID``           RO      0x1C1C0001    block identifier
+0x004       ``TONES``        RW      0x00000CCC    [11:0] tones a symbol ``N``, used as at least 64
+0x008       ``MODULATION``   RW      0x00000003    [1:0] 0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
+0x00C       ``NOISE``        RW      0x00000100    [15:0] ``sigma^2``, used as at least 16
+0x010       ``VAR_FLOOR``    RW      0x00000004    [7:0] least variance code, used as at least 1
+0x014       ``LLR_SCALE``    RW      0x00000020    [7:0] port LLR = internal LLR times ``LLR_SCALE/256``
+0x018       ``STATUS``       RO      0x00000000    [0] ``CONFIG_BUSY``, [31:16] ``SYMBOLS`` delivered
+0x01C       ``ERROR``        W1C     0x00000000    sticky: [0] ``TONE_SHORT``, [1] ``TONE_LONG``, [2] ``CHEST_SHORT``, [3] ``CHEST_LONG``, [4] ``SYMBOL_SKIP``
+0x020       ``IRQ_ENABLE``   RW      0x00000000    [4:0] ``irq`` is ``ERROR & IRQ_ENABLE``, ORed
+==========  ===============  ======  ============  =====================================================
+
+A write to ``TONES`` up to ``LLR_SCALE`` starts a transfer of all five
+configuration fields to ``clk_core``. ``CONFIG_BUSY`` is 1 from the write until
+the core has acknowledged, and a write while busy starts one more transfer when
+the current one ends. The ingress takes a snapshot of the core's configuration
+at each symbol's first tone, so a write between two symbols changes only the
+later one.
+
+Clocks, resets and modes
+------------------------
+
+=========  ============  =============  ==========  ==========================
+Clock      Port          Functional     Scan shift  Setup / hold uncertainty
+=========  ============  =============  ==========  ==========================
+clk_core   ``clk_core``  1.111 ns       10 ns       30 / 8 ps
+hclk       ``hclk``      3.333 ns       10 ns       100 / 8 ps
+=========  ============  =============  ==========  ==========================
+
+The clocks are asynchronous to each other. The modes are ``func`` and
+``shift``. In shift, ``test_mode`` and ``scan_en`` are 1 and 16 chains run,
+15 on ``clk_core`` and one on ``hclk``, so no chain crosses clocks.
+
+- Clock gates are ``icic_clock_gate`` cells with the test enable on
+  ``scan_en``. Every unit of a lane has its own gate. Every gate's enable is
+  ORed with its domain's reset, so a reset reaches the registers behind a
+  closed gate.
+- ``rst_core_n`` is asserted asynchronously and released through
+  ``icic_reset_sync``. Flops take the synchronized reset synchronously, except
+  ``tone_ready``, ``chest_ready`` and ``llr_valid``, which it clears
+  asynchronously. These three stay out of the scan chains, so no port accepts
+  or offers a transfer once ``rst_core_n`` falls.
+- ``hresetn`` is used as AHB delivers it, released on an ``hclk`` edge, so the
+  register port answers in the first cycle after it.
+- Only control state is reset. Datapath registers and memories start unknown
+  and are written before they are read.
+
+A core reset alone empties the datapath. On release the core fetches the
+current configuration through the crossing and holds ``tone_ready`` and
+``chest_ready`` low until it has it. Each input stream then discards beats up
+to its next ``_first``. An ``hclk`` reset alone restores the register defaults
+and leaves the core running on its last configuration, until the next
+configuration write. The crossing's holding register has no reset, so neither
+reset can change data that the other side is sampling.
+
+Symbols and errors
+------------------
+
+A symbol is closed by the tone count, never by the streams' markers, so both
+streams always deliver the same windows to the same lanes.
+
+- ``_first`` marks a symbol's first beat and ``_symbol`` its number in the slot
+  (0 to 13, then 0 again). A window starts only when both streams stand at a
+  ``_first`` with the same number. Otherwise the stream that is behind discards
+  beats up to its next ``_first`` and sets ``SYMBOL_SKIP``. Order is the sign
+  of the 4-bit difference of the two numbers, so 0 is ahead of 13.
+- A ``_first`` before the count is reached pads the open symbol with flagged
+  zero beats and sets ``TONE_SHORT`` or ``CHEST_SHORT``.
+- Beats past the count before a ``_first`` are dropped and set ``TONE_LONG`` or
+  ``CHEST_LONG``.

@@ -1,0 +1,45 @@
+"""Sizes and number formats, as in rtl/icic_pkg.sv."""
+
+Q = 1
+ANTENNAS = 2
+WINDOW = 256
+STEP = 224
+OVERLAP = WINDOW - STEP
+GUARD = OVERLAP // 2
+SLOT = 7
+MIN_TONES = 64
+
+
+def band(q):
+    """Formats that follow from Q."""
+    p = 2 * q
+    tap_w = 20 if q == 1 else 12
+    l_w = 18 if q == 1 else 10
+    z_w = 17 if q == 1 else 13
+    return {
+        "Q": q,
+        "P": p,
+        "TAPS": 2 * q + 1,
+        "TAP_W": tap_w,
+        "TAP_FRAC": tap_w - 2,
+        "L_W": l_w,
+        "L_FRAC": l_w - 3,
+        "Z_W": z_w,
+        "Z_FRAC": z_w - 5,
+    }
+
+
+Y_W, Y_FRAC = 16, 12
+CH_W, CH_FRAC = 12, 10
+GAMMA_FRAC = 12
+A_W, A_FRAC = 24, 16
+B_W, B_FRAC = 24, 16
+RM_W, RE_W = 16, 6
+M_W, M_FRAC = 12, 10
+VC_W = 8
+XE_W, XE_FRAC = 16, 12
+PE_W, PE_FRAC = 16, 6
+LLR_W, LLR_FRAC = 12, 4
+OUT_LLR_W = 6
+NOISE_W, NOISE_FRAC = 16, 16
+NOISE_MIN = 16

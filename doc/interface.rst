@@ -10,38 +10,154 @@ expected value bit for bit.
 Ports
 -----
 
-=================  =====  =====  ===========  ===========================================================
-Port               Dir    Bits   Clock        Meaning
-=================  =====  =====  ===========  ===========================================================
-``tone_valid``     in     1      clk_core     a tone beat is offered
-``tone_data``      in     64     clk_core     ``y`` of antenna ``r`` in bits ``[32r+31:32r]``, I in the low half
-``tone_first``     in     1      clk_core     the beat is a symbol's first tone
-``tone_symbol``    in     4      clk_core     symbol number in the slot, 0 to 13
-``tone_ready``     out    1      clk_core     the block takes the beat offered
-``chest_valid``    in     1      clk_core     a channel estimate beat is offered
-``chest_data``     in     96     clk_core     antenna ``r`` in ``[48r+47:48r]``: ``h_i``, ``h_q``, ``s_i``, ``s_q``, 12 bits each from the bottom
-``chest_first``    in     1      clk_core     the beat is a symbol's first tone
-``chest_symbol``   in     4      clk_core     symbol number in the slot
-``chest_ready``    out    1      clk_core
-``llr_valid``      out    1      clk_core     an LLR beat is offered
-``llr_data``       out    48     clk_core     port LLR of label bit ``k`` in bits ``[6k+5:6k]``
-``llr_last``       out    1      clk_core     the beat is the symbol's last tone
-``llr_symbol``     out    4      clk_core     number of the symbol the beat belongs to
-``llr_ready``      in     1      clk_core     the decoder takes the beat offered
-``hsel`` ...       in            hclk         AHB-Lite subordinate: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
-``hreadyout``      out    1      hclk         always 1
-``hresp``          out    1      hclk         always 0 (OKAY)
-``hrdata``         out    32     hclk
-``irq``            out    1      hclk         any enabled ``ERROR`` bit
-``clk_core``       in     1                   900 MHz core clock
-``rst_core_n``     in     1      async        core reset, active low
-``hclk``           in     1                   300 MHz register clock, asynchronous to ``clk_core``
-``hresetn``        in     1      hclk         register port reset, active low, released on an ``hclk`` edge
-``test_mode``      in     1      static       1 in scan modes
-``scan_en``        in     1      static       1 while scan chains shift
-``scan_in``        in     16                  chain inputs, 15 on ``clk_core`` then one on ``hclk``
-``scan_out``       out    16                  chain outputs
-=================  =====  =====  ===========  ===========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Meaning
+   * - ``tone_valid``
+     - in
+     - 1
+     - clk_core
+     - a tone beat is offered
+   * - ``tone_data``
+     - in
+     - 64
+     - clk_core
+     - ``y`` of antenna ``r`` in bits ``[32r+31:32r]``, I in the low half
+   * - ``tone_first``
+     - in
+     - 1
+     - clk_core
+     - the beat is a symbol's first tone
+   * - ``tone_symbol``
+     - in
+     - 4
+     - clk_core
+     - symbol number in the slot, 0 to 13
+   * - ``tone_ready``
+     - out
+     - 1
+     - clk_core
+     - the block takes the beat offered
+   * - ``chest_valid``
+     - in
+     - 1
+     - clk_core
+     - a channel estimate beat is offered
+   * - ``chest_data``
+     - in
+     - 96
+     - clk_core
+     - antenna ``r`` in ``[48r+47:48r]``: ``h_i``, ``h_q``, ``s_i``, ``s_q``, 12 bits each from the bottom
+   * - ``chest_first``
+     - in
+     - 1
+     - clk_core
+     - the beat is a symbol's first tone
+   * - ``chest_symbol``
+     - in
+     - 4
+     - clk_core
+     - symbol number in the slot
+   * - ``chest_ready``
+     - out
+     - 1
+     - clk_core
+     - 
+   * - ``llr_valid``
+     - out
+     - 1
+     - clk_core
+     - an LLR beat is offered
+   * - ``llr_data``
+     - out
+     - 48
+     - clk_core
+     - port LLR of label bit ``k`` in bits ``[6k+5:6k]``
+   * - ``llr_last``
+     - out
+     - 1
+     - clk_core
+     - the beat is the symbol's last tone
+   * - ``llr_symbol``
+     - out
+     - 4
+     - clk_core
+     - number of the symbol the beat belongs to
+   * - ``llr_ready``
+     - in
+     - 1
+     - clk_core
+     - the decoder takes the beat offered
+   * - ``hsel`` ...
+     - in
+     - 
+     - hclk
+     - AHB-Lite subordinate: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+   * - ``hreadyout``
+     - out
+     - 1
+     - hclk
+     - always 1
+   * - ``hresp``
+     - out
+     - 1
+     - hclk
+     - always 0 (OKAY)
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - 
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - any enabled ``ERROR`` bit
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - 900 MHz core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - 300 MHz register clock, asynchronous to ``clk_core``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - register port reset, active low, released on an ``hclk`` edge
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan modes
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 while scan chains shift
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - chain inputs, 15 on ``clk_core`` then one on ``hclk``
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - chain outputs
 
 All four streams move a beat on a rising ``clk_core`` edge where both valid
 and ready are 1. A source must hold a beat and its valid until it moves.
@@ -52,15 +168,27 @@ moves.
 Port timing
 -----------
 
-===============  ==============================================  ==============================
-Interface        Outside the block (func)                        Inside the block
-===============  ==============================================  ==============================
-tones, west      720 ps in and out (65% of 1.111 ns)             one register and wire
-estimates, north 500 ps in and out                               one register and wire
-LLRs, east       440 ps in and out                               ``llr_ready`` feeds the output register's next state
-AHB, south       50% of 3.333 ns                                 address phase feeds next-state logic
-all, shift       50% of 10 ns                                    
-===============  ==============================================  ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the block (func)
+     - Inside the block
+   * - tones, west
+     - 720 ps in and out (65% of 1.111 ns)
+     - one register and wire
+   * - estimates, north
+     - 500 ps in and out
+     - one register and wire
+   * - LLRs, east
+     - 440 ps in and out
+     - ``llr_ready`` feeds the output register's next state
+   * - AHB, south
+     - 50% of 3.333 ns
+     - address phase feeds next-state logic
+   * - all, shift
+     - 50% of 10 ns
+     - 
 
 Every data input goes straight into a register, and every output comes
 straight from one. The two exceptions are ``llr_ready``, which must steer the
@@ -111,23 +239,33 @@ the addressed byte lanes. A read of an unused address returns 0.
 Where requests meet
 -------------------
 
-============================================  ==================================================================================
-Case                                          Outcome
-============================================  ==================================================================================
-``ERROR`` write-one-to-clear and a new        The event wins: the bit is 1 after the cycle. A clear of other bits in the
-error event of the same bit in one cycle      same write still acts.
-Configuration write while a transfer is       The transfer in flight completes with its values. One more transfer follows with
-in flight                                     the values current when it starts, so the core ends with the last write.
-Configuration write during a symbol           The open symbol keeps its snapshot. The write applies from the next symbol
-                                              whose first beat is taken after the core has the new values.
-Read of ``STATUS`` while a symbol completes   Either count may be read. ``SYMBOLS`` never moves back and never skips.
-Overlap tone (in two windows)                 One beat is written to both lanes at once, and moves only when both can take it.
-                                              The order of the two writes is not visible.
-Tone and column stores, factor and soft       The later user waits on an address comparison. No result depends on the timing.
-stores within a lane
-Both lanes with a result for the egress       Results leave in window order. The lane that does not hold the next window waits.
-``_first`` on both streams, numbers equal     The symbol starts. A beat on either stream may move first.
-============================================  ==================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``ERROR`` write-one-to-clear and a new
+     - The event wins: the bit is 1 after the cycle. A clear of other bits in the
+   * - error event of the same bit in one cycle
+     - same write still acts.
+   * - Configuration write while a transfer is
+     - The transfer in flight completes with its values. One more transfer follows with
+   * - in flight
+     - the values current when it starts, so the core ends with the last write.
+   * - Configuration write during a symbol
+     - The open symbol keeps its snapshot. The write applies from the next symbol whose first beat is taken after the core has the new values.
+   * - Read of ``STATUS`` while a symbol completes
+     - Either count may be read. ``SYMBOLS`` never moves back and never skips.
+   * - Overlap tone (in two windows)
+     - One beat is written to both lanes at once, and moves only when both can take it. The order of the two writes is not visible.
+   * - Tone and column stores, factor and soft
+     - The later user waits on an address comparison. No result depends on the timing.
+   * - stores within a lane
+     - 
+   * - Both lanes with a result for the egress
+     - Results leave in window order. The lane that does not hold the next window waits.
+   * - ``_first`` on both streams, numbers equal
+     - The symbol starts. A beat on either stream may move first.
 
 Resets
 ------

@@ -13,8 +13,8 @@ symbols from the first, and sends max-log LLRs to the decoder.
 
 The level is implemented flat as ``scilly_icic`` in ASAP7, closed at 900 MHz at
 the SS corner (0.63 V, 100 C) with the automotive aging derates. The interface
-is specified in :doc:`interface`, and the review of the plan is kept in
-:doc:`design_review`.
+is specified in the interface note (Scilly-ICIC interface), and the review of the plan is kept in
+the design review.
 
 .. contents::
    :local:
@@ -31,12 +31,15 @@ DFT of the linear term makes tone ``j`` leak into tone ``j+d`` with the weight
 Column ``j`` of the channel matrix ``H_r`` therefore depends only on tone
 ``j``'s own estimate:
 
-===========  ==========================================
-Row          ``H_r[row, j]``
-===========  ==========================================
-``j``        ``h_r[j]``
-``j+d``      ``j*gamma_d*s_r[j]``, ``gamma_d = 1/(2*pi*d)``
-===========  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - ``H_r[row, j]``
+   * - ``j``
+     - ``h_r[j]``
+   * - ``j+d``
+     - ``j*gamma_d*s_r[j]``, ``gamma_d = 1/(2*pi*d)``
 
 We keep ``Q`` as the package parameter ``icic_pkg::Q``. It is 1 by default and
 may be 1 or 2. The Gram matrix then has the bandwidth ``P = 2Q``.
@@ -84,15 +87,21 @@ the older pivots' terms) and ``u(t, t-1)`` depend only on pivots two or more
 steps back, so they are ready early. The loop has seven registered steps and
 fits the 7-cycle slot:
 
-=======  ======================================================================
-Cycle    Step
-=======  ======================================================================
-1, 2     ``g = |u(t, t-1)|^2`` times the mantissa of ``r(t-1)``, ``g`` pre-shifted by its exponent
-3        subtract from ``a(t)``
-4        leading-zero count and normalize ``d(t)``
-5        table read of seed and slope on the top mantissa bits
-6, 7     seed minus slope times the low bits gives the mantissa of ``r(t)``, the exponent is ``-e``
-=======  ======================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1, 2
+     - ``g = |u(t, t-1)|^2`` times the mantissa of ``r(t-1)``, ``g`` pre-shifted by its exponent
+   * - 3
+     - subtract from ``a(t)``
+   * - 4
+     - leading-zero count and normalize ``d(t)``
+   * - 5
+     - table read of seed and slope on the top mantissa bits
+   * - 6, 7
+     - seed minus slope times the low bits gives the mantissa of ``r(t)``, the exponent is ``-e``
 
 Variances are floored at the register value ``VAR_FLOOR``, so ``1/v`` stays in
 range. The noise variance has a positive minimum and the reciprocal saturates,
@@ -107,26 +116,77 @@ and every narrowing saturates, unless a unit's section says otherwise. The
 bit-accurate model in ``model/`` is the reference for the order of operations
 inside each unit.
 
-==================  =====  ==========  =========================================
-Value               Bits   Fraction    Note
-==================  =====  ==========  =========================================
-``y`` (tone)        16     12          I and Q, signed
-``h``, ``s``        12     10          I and Q, signed
-band tap            20     18          12 and 10 at ``Q = 2``
-``gamma_d``         --     12          ``round(2^12 / (2*pi*d))``, 652 and 326
-Gram entries        24     16          diagonal unsigned, others signed
-``b``               24     16          signed
-reciprocal          16+6   --          ``r = M/2^16 * 2^E``, ``2^15 <= M < 2^16``
-``L``               18     15          10 and 7 at ``Q = 2``
-``z``               17     12          13 and 8 at ``Q = 2``
-soft mean ``m``     12     10          I and Q, signed
-variance code       8      --          ``v = code/256``, at least ``VAR_FLOOR``
-``xe``              16     12          I and Q, signed
-``rho_e``           16     6           unsigned
-LLR, inside         12     4           nats, signed
-LLR, port           6      --          ``round(LLR * LLR_SCALE / 256)``, +-31
-``sigma^2``         16     16          unsigned, at least 16 LSB
-==================  =====  ==========  =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits
+     - Fraction
+     - Note
+   * - ``y`` (tone)
+     - 16
+     - 12
+     - I and Q, signed
+   * - ``h``, ``s``
+     - 12
+     - 10
+     - I and Q, signed
+   * - band tap
+     - 20
+     - 18
+     - 12 and 10 at ``Q = 2``
+   * - ``gamma_d``
+     - --
+     - 12
+     - ``round(2^12 / (2*pi*d))``, 652 and 326
+   * - Gram entries
+     - 24
+     - 16
+     - diagonal unsigned, others signed
+   * - ``b``
+     - 24
+     - 16
+     - signed
+   * - reciprocal
+     - 16+6
+     - --
+     - ``r = M/2^16 * 2^E``, ``2^15 <= M < 2^16``
+   * - ``L``
+     - 18
+     - 15
+     - 10 and 7 at ``Q = 2``
+   * - ``z``
+     - 17
+     - 12
+     - 13 and 8 at ``Q = 2``
+   * - soft mean ``m``
+     - 12
+     - 10
+     - I and Q, signed
+   * - variance code
+     - 8
+     - --
+     - ``v = code/256``, at least ``VAR_FLOOR``
+   * - ``xe``
+     - 16
+     - 12
+     - I and Q, signed
+   * - ``rho_e``
+     - 16
+     - 6
+     - unsigned
+   * - LLR, inside
+     - 12
+     - 4
+     - nats, signed
+   * - LLR, port
+     - 6
+     - --
+     - ``round(LLR * LLR_SCALE / 256)``, +-31
+   * - ``sigma^2``
+     - 16
+     - 16
+     - unsigned, at least 16 LSB
 
 Memory words
 ------------
@@ -136,14 +196,24 @@ wrappers ``icic_sram_256x64``, ``icic_sram_256x128`` and ``icic_sram_256x32``.
 A wrapper registers the read data at the macro's pins, so data comes two
 cycles after the address. Inputs are gated off while ``scan_en`` is 1.
 
-==================  ======  =========================================================================
-Store               Macros  Word
-==================  ======  =========================================================================
-tone bank           4       ``tone_data`` as received (two per lane, ping-pong by window)
-column store        4       band column, 240 bits in a pair read as 256 (a pair per lane)
-factor store        2       ``{L(P) .. L(1), z, E, M}``, 128 bits (one per lane)
-soft store          2       ``{code, m_q, m_i}``, 32 bits (one per lane)
-==================  ======  =========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Word
+   * - tone bank
+     - 4
+     - ``tone_data`` as received (two per lane, ping-pong by window)
+   * - column store
+     - 4
+     - band column, 240 bits in a pair read as 256 (a pair per lane)
+   * - factor store
+     - 2
+     - ``{L(P) .. L(1), z, E, M}``, 128 bits (one per lane)
+   * - soft store
+     - 2
+     - ``{code, m_q, m_i}``, 32 bits (one per lane)
 
 The band column holds tap ``k = r*(2Q+1) + (d+Q)`` for antenna ``r`` and row
 offset ``d`` in bits ``[2*TAP_W*k +: 2*TAP_W]``, with I in the low half. The
@@ -182,12 +252,24 @@ is written to both lanes from one beat.
 Each lane has one factor engine that takes a tone every 7 cycles (a slot). A
 window is swept twice:
 
-=====  ===================================  =====================================  ==============================  ==========================================
-Phase  Factor engine                        Substitution                           Soft store                      Column store
-=====  ===================================  =====================================  ==============================  ==========================================
-A      pass 1 sweep of ``w``, tone 0 up     pass 2 backward sweep of ``w-2``, up   ``m`` of ``w-2`` read           ``w`` written ahead of the sweep and read
-B      pass 2 sweep of ``w``, tone 255 down pass 1 backward sweep of ``w``, down   soft symbols of ``w`` written   ``w`` read, freed slots refilled with ``w+2``
-=====  ===================================  =====================================  ==============================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Factor engine
+     - Substitution
+     - Soft store
+     - Column store
+   * - A
+     - pass 1 sweep of ``w``, tone 0 up
+     - pass 2 backward sweep of ``w-2``, up
+     - ``m`` of ``w-2`` read
+     - ``w`` written ahead of the sweep and read
+   * - B
+     - pass 2 sweep of ``w``, tone 255 down
+     - pass 1 backward sweep of ``w``, down
+     - soft symbols of ``w`` written
+     - ``w`` read, freed slots refilled with ``w+2``
 
 - Pass 1 sweeps up, so its back substitution runs down, and the pass 2 sweep
   follows it a few slots behind instead of waiting for the whole window. Pass
@@ -210,25 +292,51 @@ locked goal is at most 32,100 cycles a symbol, measured by the testbench as
 Units
 -----
 
-=========================  =========================================  ==========================================================================
-Unit                       Module                                     Job
-=========================  =========================================  ==========================================================================
-tone ingress               ``icic_tone_ingress``                      west skid buffer, symbol framing by count, configuration snapshot, window and lane dispatch, tone bank writes
-band builder               ``icic_band_builder``                      north skid buffer, band column of each tone, column store writes to one or both lanes
-Gram unit                  ``icic_gram``                              Gram row and ``b`` of the slot's tone from a register window of ``4Q+1`` columns, and the ICI rebuild ``y - H m`` in pass 2
-factor engine              ``icic_factor``, ``icic_reciprocal``       banded ``L D L^H`` and forward substitution, one factor store word a tone
-substitution               ``icic_substitution``                      backward sweep, band of ``A^-1``, posterior and extrinsic mean and variance
-soft-symbol unit           ``icic_soft_symbol``                       pass 1 demapping and soft mapping into the soft store
-demapper                   ``icic_demapper``                          max-log LLRs up to 256QAM, shared by the soft-symbol unit and the egress
-lane control               ``icic_lane_control``                      phase sequencing, column address map, store interlocks, clock gate enables
-lane                       ``icic_lane``                              one lane: its units, memories and clock gates
-egress                     ``icic_llr_egress``                        lanes' pass 2 results in window order, demapping, east skid buffer
-register port              ``icic_ahb_regs``                          AHB-Lite subordinate in ``hclk``
-configuration crossing     ``icic_config_crossing``                   four-phase transfer from ``hclk`` to ``clk_core``, status back
-wrappers                   ``icic_sram_256x64``, ``icic_sram_256x128``,  the only modules that name kit cells
-                           ``icic_sram_256x32``, ``icic_clock_gate``,
-                           ``icic_sync``, ``icic_reset_sync``
-=========================  =========================================  ==========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - tone ingress
+     - ``icic_tone_ingress``
+     - west skid buffer, symbol framing by count, configuration snapshot, window and lane dispatch, tone bank writes
+   * - band builder
+     - ``icic_band_builder``
+     - north skid buffer, band column of each tone, column store writes to one or both lanes
+   * - Gram unit
+     - ``icic_gram``
+     - Gram row and ``b`` of the slot's tone from a register window of ``4Q+1`` columns, and the ICI rebuild ``y - H m`` in pass 2
+   * - factor engine
+     - ``icic_factor``, ``icic_reciprocal``
+     - banded ``L D L^H`` and forward substitution, one factor store word a tone
+   * - substitution
+     - ``icic_substitution``
+     - backward sweep, band of ``A^-1``, posterior and extrinsic mean and variance
+   * - soft-symbol unit
+     - ``icic_soft_symbol``
+     - pass 1 demapping and soft mapping into the soft store
+   * - demapper
+     - ``icic_demapper``
+     - max-log LLRs up to 256QAM, shared by the soft-symbol unit and the egress
+   * - lane control
+     - ``icic_lane_control``
+     - phase sequencing, column address map, store interlocks, clock gate enables
+   * - lane
+     - ``icic_lane``
+     - one lane: its units, memories and clock gates
+   * - egress
+     - ``icic_llr_egress``
+     - lanes' pass 2 results in window order, demapping, east skid buffer
+   * - register port
+     - ``icic_ahb_regs``
+     - AHB-Lite subordinate in ``hclk``
+   * - configuration crossing
+     - ``icic_config_crossing``
+     - four-phase transfer from ``hclk`` to ``clk_core``, status back
+   * - wrappers
+     - ``icic_sram_256x64``, ``icic_sram_256x128`` ``icic_sram_256x32``, ``icic_clock_gate``, ``icic_sync``, ``icic_reset_sync``
+     - ,  the only modules that name kit cells
 
 The top is ``scilly_icic``, with the lanes ``u_lane0`` and ``u_lane1``.
 
@@ -240,27 +348,81 @@ lane control need not count latencies.
 Gram unit
 ~~~~~~~~~
 
-=================  ====  ======================  ====================================================
-Port               Dir   Width                   Meaning
-=================  ====  ======================  ====================================================
-``noise``          in    16                      effective ``sigma^2``
-``feed_valid``     in    1                       one step of the sweep is fed
-``feed_first``     in    1                       first feed of a sweep, clears the register window
-``feed_pass``      in    1                       0 for pass 1, 1 for pass 2
-``feed_down``      in    1                       the sweep runs from tone 255 down
-``feed_live``      in    1                       the step lies inside the window, else the feed is a zero flush
-``feed_emit``      in    1                       emit the row of the step ``2Q`` feeds back
-``feed_tag``       in    ``TAG_W``               returned with that row
-``column``         in    ``COLUMN_W``            band column of the step
-``tone``           in    64                      tone word of the step
-``soft``           in    32                      soft store word of the step (pass 2)
-``row_valid``      out   1
-``row_first``      out   1                       first row of a sweep
-``row_tag``        out   ``TAG_W``
-``a_diag``         out   ``A_W``                 ``A(t, t)`` with ``sigma^2/v``
-``a_off``          out   ``P*2*A_W``             ``A(t, t-k)`` for ``k = 1 .. P``, ``k = 1`` lowest, I below Q
-``b``              out   ``2*B_W``               I below Q
-=================  ====  ======================  ====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``noise``
+     - in
+     - 16
+     - effective ``sigma^2``
+   * - ``feed_valid``
+     - in
+     - 1
+     - one step of the sweep is fed
+   * - ``feed_first``
+     - in
+     - 1
+     - first feed of a sweep, clears the register window
+   * - ``feed_pass``
+     - in
+     - 1
+     - 0 for pass 1, 1 for pass 2
+   * - ``feed_down``
+     - in
+     - 1
+     - the sweep runs from tone 255 down
+   * - ``feed_live``
+     - in
+     - 1
+     - the step lies inside the window, else the feed is a zero flush
+   * - ``feed_emit``
+     - in
+     - 1
+     - emit the row of the step ``2Q`` feeds back
+   * - ``feed_tag``
+     - in
+     - ``TAG_W``
+     - returned with that row
+   * - ``column``
+     - in
+     - ``COLUMN_W``
+     - band column of the step
+   * - ``tone``
+     - in
+     - 64
+     - tone word of the step
+   * - ``soft``
+     - in
+     - 32
+     - soft store word of the step (pass 2)
+   * - ``row_valid``
+     - out
+     - 1
+     - 
+   * - ``row_first``
+     - out
+     - 1
+     - first row of a sweep
+   * - ``row_tag``
+     - out
+     - ``TAG_W``
+     - 
+   * - ``a_diag``
+     - out
+     - ``A_W``
+     - ``A(t, t)`` with ``sigma^2/v``
+   * - ``a_off``
+     - out
+     - ``P*2*A_W``
+     - ``A(t, t-k)`` for ``k = 1 .. P``, ``k = 1`` lowest, I below Q
+   * - ``b``
+     - out
+     - ``2*B_W``
+     - I below Q
 
 Feed ``n`` of a sweep carries step ``n``. A sweep is fed 256 live steps and
 then ``2Q`` flush feeds, and the row of step ``t`` is emitted with feed
@@ -271,14 +433,29 @@ then ``2Q`` flush feeds, and the row of step ``t`` is emitted with feed
 Factor engine
 ~~~~~~~~~~~~~
 
-=================  ====  ======================  ====================================================
-Port               Dir   Width                   Meaning
-=================  ====  ======================  ====================================================
-``row_*``          in                            the Gram unit's row outputs, with ``row_tag``
-``store_valid``    out   1                       write one factor store word
-``store_tag``      out   ``TAG_W``               the row's tag, whose low 8 bits are the address
-``store_word``     out   ``FACTOR_W``
-=================  ====  ======================  ====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``row_*``
+     - in
+     - 
+     - the Gram unit's row outputs, with ``row_tag``
+   * - ``store_valid``
+     - out
+     - 1
+     - write one factor store word
+   * - ``store_tag``
+     - out
+     - ``TAG_W``
+     - the row's tag, whose low 8 bits are the address
+   * - ``store_word``
+     - out
+     - ``FACTOR_W``
+     - 
 
 The engine takes a row every ``SLOT`` cycles or more. Rows before the first of
 a sweep count as absent.
@@ -286,22 +463,61 @@ a sweep count as absent.
 Substitution
 ~~~~~~~~~~~~
 
-=================  ====  ======================  ====================================================
-Port               Dir   Width                   Meaning
-=================  ====  ======================  ====================================================
-``noise``          in    16                      effective ``sigma^2``
-``feed_valid``     in    1                       one step of the backward sweep
-``feed_first``     in    1                       first step, clears the recursion
-``feed_pass``      in    1
-``feed_tag``       in    ``TAG_W``
-``store_word``     in    ``FACTOR_W``            the step's factor store word
-``soft``           in    32                      the step's prior (pass 2)
-``out_valid``      out   1
-``out_pass``       out   1
-``out_tag``        out   ``TAG_W``
-``xe``             out   ``2*XE_W``              I below Q
-``rho_e``          out   ``PE_W``
-=================  ====  ======================  ====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``noise``
+     - in
+     - 16
+     - effective ``sigma^2``
+   * - ``feed_valid``
+     - in
+     - 1
+     - one step of the backward sweep
+   * - ``feed_first``
+     - in
+     - 1
+     - first step, clears the recursion
+   * - ``feed_pass``
+     - in
+     - 1
+     - 
+   * - ``feed_tag``
+     - in
+     - ``TAG_W``
+     - 
+   * - ``store_word``
+     - in
+     - ``FACTOR_W``
+     - the step's factor store word
+   * - ``soft``
+     - in
+     - 32
+     - the step's prior (pass 2)
+   * - ``out_valid``
+     - out
+     - 1
+     - 
+   * - ``out_pass``
+     - out
+     - 1
+     - 
+   * - ``out_tag``
+     - out
+     - ``TAG_W``
+     - 
+   * - ``xe``
+     - out
+     - ``2*XE_W``
+     - I below Q
+   * - ``rho_e``
+     - out
+     - ``PE_W``
+     - 
 
 Demapper, soft-symbol unit and egress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,25 +538,123 @@ output order. Lane control tells it of each issued result that it will deliver
 (``emit_issue``) and of the last one of a window, and the egress grants a lane
 only while its buffer has room for all results in flight.
 
-=======================  ====  ==========  ===========================================================
-Port (``[lane]``)        Dir   Width       Meaning
-=======================  ====  ==========  ===========================================================
-``grant[l]``             out   1           lane ``l`` holds the next window and may issue one more result
-``emit_issue[l]``        in    1           lane ``l`` issued a pass 2 step whose result is delivered
-``emit_issue_last[l]``   in    1           that step is the last delivered tone of its window
-``result_valid[l]``      in    1           a delivered result arrives
-``result_xe[l]``         in    ``2*XE_W``
-``result_rho[l]``        in    ``PE_W``
-``result_last[l]``       in    1           the symbol's last tone, sent with ``llr_last``
-``result_symbol[l]``     in    4
-``result_config[l]``     in    10          ``{llr_scale, modulation}`` of the result's window
-``symbol_done``          out   1           one cycle when a beat with ``llr_last`` is taken
-=======================  ====  ==========  ===========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port (``[lane]``)
+     - Dir
+     - Width
+     - Meaning
+   * - ``grant[l]``
+     - out
+     - 1
+     - lane ``l`` holds the next window and may issue one more result
+   * - ``emit_issue[l]``
+     - in
+     - 1
+     - lane ``l`` issued a pass 2 step whose result is delivered
+   * - ``emit_issue_last[l]``
+     - in
+     - 1
+     - that step is the last delivered tone of its window
+   * - ``result_valid[l]``
+     - in
+     - 1
+     - a delivered result arrives
+   * - ``result_xe[l]``
+     - in
+     - ``2*XE_W``
+     - 
+   * - ``result_rho[l]``
+     - in
+     - ``PE_W``
+     - 
+   * - ``result_last[l]``
+     - in
+     - 1
+     - the symbol's last tone, sent with ``llr_last``
+   * - ``result_symbol[l]``
+     - in
+     - 4
+     - 
+   * - ``result_config[l]``
+     - in
+     - 10
+     - ``{llr_scale, modulation}`` of the result's window
+   * - ``symbol_done``
+     - out
+     - 1
+     - one cycle when a beat with ``llr_last`` is taken
 
 Results reach the egress in the order issued, a fixed latency after issue, and
 never more than one a slot from each lane. The grant passes to the other lane
 when the window's last result is issued. Lane 0 holds the first window after a
 core reset.
+
+Lane interface
+~~~~~~~~~~~~~~
+
+The tone ingress and the band builder feed each lane through three
+valid/ready channels. Ready never depends on valid. A beat of an overlap tone
+is offered to both lanes at once and moves when both are ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port (``[lane]``)
+     - Dir
+     - Width
+     - Meaning
+   * - ``window_valid``
+     - in
+     - 1
+     - a new window for the lane, offered before its first beat
+   * - ``window_ready``
+     - out
+     - 1
+     - the lane has a free window entry (it holds at most two)
+   * - ``window_info``
+     - in
+     - ``window_info_t``
+     - symbol, first and last window, last delivered tone, configuration
+   * - ``tone_valid``
+     - in
+     - 1
+     - tone word of the lane's newest window
+   * - ``tone_ready``
+     - out
+     - 1
+     - 
+   * - ``tone_addr``
+     - in
+     - 8
+     - local tone index, 0 to 255 in order
+   * - ``tone_word``
+     - in
+     - 64
+     - 
+   * - ``column_valid``
+     - in
+     - 1
+     - band column of the lane's newest window
+   * - ``column_ready``
+     - out
+     - 1
+     - 
+   * - ``column_addr``
+     - in
+     - 8
+     - local tone index, 0 to 255 in order
+   * - ``column_word``
+     - in
+     - ``COLUMN_W``
+     - 
+
+``window_info_t`` in ``icic_pkg`` holds the symbol number, whether the window
+is its symbol's first and last, the first and last local tone that it
+delivers (0 or 16, and 239 or ``N - 1 - start``), and the configuration of
+the window's symbol with ``sigma^2`` and the variance floor already clamped to
+their minimums.
 
 Registers
 ---------
@@ -350,19 +664,59 @@ registers at word addresses. Byte and halfword writes change only their byte
 lanes. Addresses that hold no register read as 0 and ignore writes, with an
 OKAY response. Transfers complete with no wait state.
 
-==========  ===============  ======  ============  =====================================================
-Offset      Name             Access  Reset         Fields
-==========  ===============  ======  ============  =====================================================
-0x000       ``ID``           RO      0x1C1C0001    block identifier
-0x004       ``TONES``        RW      0x00000CCC    [11:0] tones a symbol ``N``, used as at least 64
-0x008       ``MODULATION``   RW      0x00000003    [1:0] 0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
-0x00C       ``NOISE``        RW      0x00000100    [15:0] ``sigma^2``, used as at least 16
-0x010       ``VAR_FLOOR``    RW      0x00000004    [7:0] least variance code, used as at least 1
-0x014       ``LLR_SCALE``    RW      0x00000020    [7:0] port LLR = internal LLR times ``LLR_SCALE/256``
-0x018       ``STATUS``       RO      0x00000000    [0] ``CONFIG_BUSY``, [31:16] ``SYMBOLS`` delivered
-0x01C       ``ERROR``        W1C     0x00000000    sticky: [0] ``TONE_SHORT``, [1] ``TONE_LONG``, [2] ``CHEST_SHORT``, [3] ``CHEST_LONG``, [4] ``SYMBOL_SKIP``
-0x020       ``IRQ_ENABLE``   RW      0x00000000    [4:0] ``irq`` is ``ERROR & IRQ_ENABLE``, ORed
-==========  ===============  ======  ============  =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x1C1C0001
+     - block identifier
+   * - 0x004
+     - ``TONES``
+     - RW
+     - 0x00000CCC
+     - [11:0] tones a symbol ``N``, used as at least 64
+   * - 0x008
+     - ``MODULATION``
+     - RW
+     - 0x00000003
+     - [1:0] 0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
+   * - 0x00C
+     - ``NOISE``
+     - RW
+     - 0x00000100
+     - [15:0] ``sigma^2``, used as at least 16
+   * - 0x010
+     - ``VAR_FLOOR``
+     - RW
+     - 0x00000004
+     - [7:0] least variance code, used as at least 1
+   * - 0x014
+     - ``LLR_SCALE``
+     - RW
+     - 0x00000020
+     - [7:0] port LLR = internal LLR times ``LLR_SCALE/256``
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - [0] ``CONFIG_BUSY``, [31:16] ``SYMBOLS`` delivered
+   * - 0x01C
+     - ``ERROR``
+     - W1C
+     - 0x00000000
+     - sticky: [0] ``TONE_SHORT``, [1] ``TONE_LONG``, [2] ``CHEST_SHORT``, [3] ``CHEST_LONG``, [4] ``SYMBOL_SKIP``
+   * - 0x020
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x00000000
+     - [4:0] ``irq`` is ``ERROR & IRQ_ENABLE``, ORed
 
 A write to ``TONES`` up to ``LLR_SCALE`` starts a transfer of all five
 configuration fields to ``clk_core``. ``CONFIG_BUSY`` is 1 from the write until
@@ -374,12 +728,24 @@ later one.
 Clocks, resets and modes
 ------------------------
 
-=========  ============  =============  ==========  ==========================
-Clock      Port          Functional     Scan shift  Setup / hold uncertainty
-=========  ============  =============  ==========  ==========================
-clk_core   ``clk_core``  1.111 ns       10 ns       30 / 8 ps
-hclk       ``hclk``      3.333 ns       10 ns       100 / 8 ps
-=========  ============  =============  ==========  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Setup / hold uncertainty
+   * - clk_core
+     - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - 30 / 8 ps
+   * - hclk
+     - ``hclk``
+     - 3.333 ns
+     - 10 ns
+     - 100 / 8 ps
 
 The clocks are asynchronous to each other. The modes are ``func`` and
 ``shift``. In shift, ``test_mode`` and ``scan_en`` are 1 and 16 chains run,

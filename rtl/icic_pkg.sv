@@ -80,4 +80,13 @@ package icic_pkg;
     logic [7:0] llr_scale;
   } config_t;
 
+  typedef struct packed {
+    logic [SYMBOL_W-1:0] symbol;
+    logic first;                                // first window of the symbol
+    logic last;                                 // last window of the symbol
+    logic [7:0] deliver_begin;                  // first local tone sent to the egress
+    logic [7:0] deliver_end;                    // last local tone sent to the egress
+    config_t settings;                          // noise and floor already clamped
+  } window_info_t;
+
 endpackage

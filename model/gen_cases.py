@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+"""Write the testbench's cases into tests/cases/ from the bit-accurate model."""
+
+import argparse
+import filecmp
+import multiprocessing
+import os
+import sys
+import tempfile
+from pathlib import Path
+
+# One numpy thread in each of the two workers
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import numpy as np  # noqa: E402
+
+from icic_model import band, block, channel  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+GENERATOR = "model/gen_cases.py"
+
+MODULATIONS = ("QPSK", "16QAM", "64QAM", "256QAM")
+DEFAULTS = {"modulation": 1, "noise": 0x100, "var_floor": 4, "llr_scale": 32}
+
+
+def config(tones, **fields):
+    settings = dict(DEFAULTS, tones=tones)
+    settings.update(fields)
+    return settings
+
+
+def noise_at(snr_db):
+    return channel.noise_register(channel.noise_for_snr(snr_db))
+
+
+# CASE LIST
+
+CASE_LIST = {
+    "workload": {
+        "seed": 101,
+        "symbols": [(number, config(3276, modulation=3, noise=noise_at(30.0))) for number in range(4)],
+        "note": "back-to-back full-width symbols",
+    },
+    "small": {
+        "seed": 102,
+        "symbols": [(number, config(936, modulation=2, noise=noise_at(24.0))) for number in (11, 12, 13, 0)],
+        "note": "78 resource blocks, symbol number wraps",
+    },
+    "widths": {
+        "seed": 103,
+        "symbols": [
+            (0, config(256, modulation=0, noise=noise_at(12.0))),
+            (1, config(300, modulation=1, noise=noise_at(18.0))),
+            (2, config(1000, modulation=3, noise=noise_at(30.0))),
+        ],
+        "note": "other carrier widths",
+    },
+    "config": {
+        "seed": 104,
+        "symbols": [
+            (0, config(600, modulation=1, noise=0x100, llr_scale=32)),
+            (1, config(800, modulation=0, noise=0x40, var_floor=8, llr_scale=64)),
+        ],
+        "note": "configuration changes between symbols",
+    },
+    "tone_short": {
+        "seed": 105,
+        "symbols": [(2, config(936)), (3, config(936))],
+        "west_cut": {0: 500},
+        "note": "second tone_first after 500 beats, TONE_SHORT",
+    },
+    "chest_long": {
+        "seed": 106,
+        "symbols": [(4, config(936)), (5, config(936))],
+        "north_extra": {0: 20},
+        "note": "20 extra estimates after the first symbol, CHEST_LONG",
+    },
+    "mismatch": {
+        "seed": 107,
+        "symbols": [(7, config(936)), (8, config(936))],
+        "north_missing": (0,),
+        "note": "estimates of symbol 7 missing, SYMBOL_SKIP",
+    },
+}
+
+
+# STREAMS
+
+def streams(case):
+    """West and north beats of a case, as offered to the block."""
+    rng = np.random.default_rng(case["seed"])
+    link = channel.Channel(rng)
+    west = []
+    north = []
+    for index, (number, settings) in enumerate(case["symbols"]):
+        n_tones = band.tones_in_use(settings["tones"])
+        noise_var = settings["noise"] / float(1 << 16)
+        symbol = channel.make_symbol(rng, link, index, n_tones, settings["modulation"], noise_var)
+
+        sent = case.get("west_cut", {}).get(index, n_tones)
+        for tone in range(sent):
+            west.append((int(tone == 0), number, block.pack_tone(symbol["tones"][tone])))
+
+        if index in case.get("north_missing", ()):
+            continue
+        for tone in range(n_tones):
+            h, s = symbol["chest"][tone]
+            north.append((int(tone == 0), number, band.pack_chest(h, s)))
+        for _ in range(case.get("north_extra", {}).get(index, 0)):
+            north.append((0, number, int(rng.integers(0, 1 << 48)) << 48 | int(rng.integers(0, 1 << 48))))
+    return west, north
+
+
+def build(name):
+    case = CASE_LIST[name]
+    west, north = streams(case)
+    expected = block.stream_model(west, north, [settings for _, settings in case["symbols"]])
+    return name, west, north, expected
+
+
+# FILES
+
+def token(first, number, data, data_bits):
+    digits = (data_bits + 8 + 3) // 4
+    return f"{(first << (data_bits + 4)) | (number << data_bits) | data:0{digits}x}"
+
+
+def write_case(folder, west, north, expected):
+    folder.mkdir(parents=True, exist_ok=True)
+    beats = expected["beats"]
+    symbols = expected["symbols"]
+
+    counts = [len(symbols), len(west), len(north), len(beats)]
+    (folder / "counts.hex").write_text("".join(f"{value:08x}\n" for value in counts))
+
+    lines = []
+    for record in symbols:
+        settings = record["settings"]
+        fields = [settings["tones"], settings["modulation"], settings["noise"], settings["var_floor"],
+                  settings["llr_scale"], record["number"], record["first_beat"], record["beats"]]
+        lines += [f"{value:08x}\n" for value in fields]
+    (folder / "symbols.hex").write_text("".join(lines))
+
+    (folder / "tones.hex").write_text("".join(token(*beat, block.TONE_DATA_W) + "\n" for beat in west))
+    (folder / "chest.hex").write_text("".join(token(*beat, block.CHEST_DATA_W) + "\n" for beat in north))
+    (folder / "llr.hex").write_text("".join(token(*beat, block.LLR_DATA_W) + "\n" for beat in beats))
+
+
+def readme(results):
+    rows = []
+    for name, west, north, expected in results:
+        records = expected["symbols"]
+        widths = ", ".join(str(record["settings"]["tones"]) for record in records)
+        kinds = ", ".join(MODULATIONS[record["settings"]["modulation"]] for record in records)
+        numbers = ", ".join(str(record["number"]) for record in records)
+        flags = ", ".join(sorted(expected["errors"])) or "none"
+        rows.append(f"   * - ``{name}``\n     - {numbers}\n     - {widths}\n     - {kinds}\n"
+                    f"     - {len(west)}\n     - {len(north)}\n     - {len(expected['beats'])}\n"
+                    f"     - {flags}\n     - {CASE_LIST[name]['note']}\n")
+    return f"""Testbench cases
+===============
+
+These files are generated by ``{GENERATOR}`` and must not be edited by hand.
+Run ``python3 {GENERATOR}`` to write them again, or ``python3 {GENERATOR}
+--check`` to compare the committed files with a fresh run. Every expected LLR
+follows from the case's own tone and estimate beats through the bit-accurate
+model at ``Q = 1`` and the specification's framing rules.
+
+Each case folder holds files for ``$readmemh`` with one token a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Token
+     - Contents
+   * - ``counts.hex``
+     - 32 bits
+     - detected symbols, west beats, north beats, expected LLR beats
+   * - ``symbols.hex``
+     - 32 bits
+     - eight a detected symbol: ``TONES``, ``MODULATION``, ``NOISE``, ``VAR_FLOOR``, ``LLR_SCALE``, symbol number, index of its first beat in ``llr.hex``, its beat count
+   * - ``tones.hex``
+     - 72 bits
+     - ``{{3'b0, tone_first, tone_symbol[3:0], tone_data[63:0]}}`` in the order offered
+   * - ``chest.hex``
+     - 104 bits
+     - ``{{3'b0, chest_first, chest_symbol[3:0], chest_data[95:0]}}`` in the order offered
+   * - ``llr.hex``
+     - 56 bits
+     - ``{{3'b0, llr_last, llr_symbol[3:0], llr_data[47:0]}}`` in output order
+
+Only symbols that the block detects are listed in ``symbols.hex``. A symbol
+whose beats one stream discards (``mismatch``) has no entry. The register
+values are those to be written before the symbol's first beat, and the tone
+count, noise and floor are used as at least 64, 16 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Symbols
+     - Tones
+     - Modulation
+     - West beats
+     - North beats
+     - LLR beats
+     - Errors set
+     - Purpose
+{"".join(rows)}"""
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="compare a fresh run with tests/cases")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("cases", nargs="*", default=list(CASE_LIST))
+    arguments = parser.parse_args()
+
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        results = pool.map(build, arguments.cases)
+
+    with tempfile.TemporaryDirectory() as scratch:
+        target = Path(scratch) if arguments.check else CASES
+        for name, west, north, expected in results:
+            write_case(target / name, west, north, expected)
+            print(f"{name}: {len(expected['symbols'])} symbols, {len(west)} west, {len(north)} north,"
+                  f" {len(expected['beats'])} LLR beats, errors {sorted(expected['errors'])}")
+        if len(arguments.cases) == len(CASE_LIST):
+            (target / "README.rst").write_text(readme(results))
+
+        if arguments.check:
+            names = [name for name, *_ in results]
+            files = ["counts.hex", "symbols.hex", "tones.hex", "chest.hex", "llr.hex"]
+            differ = []
+            for name in names:
+                _, mismatch, missing = filecmp.cmpfiles(target / name, CASES / name, files, shallow=False)
+                differ += [f"{name}/{file}" for file in mismatch + missing]
+            committed = CASES / "README.rst"
+            if len(names) == len(CASE_LIST):
+                if not committed.exists() or not filecmp.cmp(target / "README.rst", committed, shallow=False):
+                    differ.append("README.rst")
+            if differ:
+                print("FAIL: differ from a fresh run: " + ", ".join(differ))
+                return 1
+            print(f"PASS: {len(names)} cases match a fresh run")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -4,13 +4,10 @@
 import argparse
 import filecmp
 import multiprocessing
-import os
 import sys
 import tempfile
 from pathlib import Path
 
-# One numpy thread in each of the two workers
-os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import numpy as np  # noqa: E402

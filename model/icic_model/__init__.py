@@ -2,6 +2,6 @@
 
 import os
 
-# Keep numpy to two threads on the shared machine
+# One numpy thread a process, because the scripts run up to two worker processes.
 for _name in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
-    os.environ.setdefault(_name, "2")
+    os.environ.setdefault(_name, "1")

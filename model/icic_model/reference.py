@@ -1,6 +1,7 @@
 """Floating-point twin of the detector, and its comparison with the bit-accurate model."""
 
 import argparse
+import multiprocessing
 import time
 
 import numpy as np
@@ -147,10 +148,11 @@ def errors(llr, bits):
     return float(wrong.sum() + 0.5 * (llr == 0).sum())
 
 
-def llr_snr(llr, bits):
-    """Mean squared over variance of the LLRs with the sign of the sent bit removed, in dB."""
-    signed = np.asarray(llr, dtype=float)[:, :bits.shape[1]] * (1 - 2 * bits)
-    return 10.0 * np.log10(signed.mean() ** 2 / signed.var())
+def disagreements(first, second, bits):
+    """Bits on which two detectors decide differently."""
+    first = np.asarray(first, dtype=float)[:, :bits.shape[1]]
+    second = np.asarray(second, dtype=float)[:, :bits.shape[1]]
+    return float(((first < 0) != (second < 0)).sum())
 
 
 def compare(q, snr_db, symbols, n_tones, modulation, seed):
@@ -166,8 +168,7 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed):
         "llr_scale": 32,
     }
     rng = np.random.default_rng(seed)
-    totals = {name: 0.0 for name in ("float_one_tap", "float_1", "float_2", "fixed_1", "fixed_2")}
-    kept = {"float_2": [], "fixed_2": [], "bits": []}
+    totals = {name: 0.0 for name in ("float_one_tap", "float_1", "float_2", "fixed_1", "fixed_2", "differ")}
     for index in range(symbols):
         link = channel.Channel(rng)
         symbol = channel.make_symbol(rng, link, index, n_tones, modulation, noise_var)
@@ -185,17 +186,20 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed):
         totals["float_2"] += errors(float_second, bits)
         totals["fixed_1"] += errors(fixed_first, bits)
         totals["fixed_2"] += errors(fixed_second, bits)
-        kept["float_2"].append(float_second)
-        kept["fixed_2"].append(fixed_second)
-        kept["bits"].append(bits)
+        totals["differ"] += disagreements(float_second, fixed_second, bits)
 
     count = symbols * n_tones * channel.BITS[modulation]
     result = {name: value / count for name, value in totals.items()}
-    bits = np.concatenate(kept["bits"])
-    result["snr_float"] = llr_snr(np.concatenate(kept["float_2"]), bits)
-    result["snr_fixed"] = llr_snr(np.concatenate(kept["fixed_2"]), bits)
     result["bits"] = count
     return result
+
+
+def point(arguments):
+    q, snr, symbols, n_tones, modulation, seed = arguments
+    started = time.time()
+    result = compare(q, snr, symbols, n_tones, modulation, seed)
+    result["seconds"] = time.time() - started
+    return q, snr, result
 
 
 def main():
@@ -203,20 +207,22 @@ def main():
     parser.add_argument("--q", type=int, nargs="+", default=[1, 2])
     parser.add_argument("--snr", type=float, nargs="+", default=[24.0, 28.0, 32.0])
     parser.add_argument("--symbols", type=int, default=2)
-    parser.add_argument("--tones", type=int, default=1000)
+    parser.add_argument("--tones", type=int, default=3276)
     parser.add_argument("--modulation", type=int, default=3)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
 
-    header = "Q  SNR dB  bits    BER one-tap  BER pass 1 float  BER pass 1 fixed  BER float  BER fixed  LLR SNR float  LLR SNR fixed"
-    print(header)
-    for q in arguments.q:
-        for snr in arguments.snr:
-            started = time.time()
-            r = compare(q, snr, arguments.symbols, arguments.tones, arguments.modulation, arguments.seed)
-            print(f"{q}  {snr:6.1f}  {r['bits']:6d}  {r['float_one_tap']:11.2e}  {r['float_1']:16.2e}"
-                  f"  {r['fixed_1']:16.2e}  {r['float_2']:9.2e}  {r['fixed_2']:9.2e}"
-                  f"  {r['snr_float']:13.2f}  {r['snr_fixed']:13.2f}  ({time.time() - started:.0f} s)", flush=True)
+    points = [(q, snr, arguments.symbols, arguments.tones, arguments.modulation, arguments.seed)
+              for q in arguments.q for snr in arguments.snr]
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        results = pool.map(point, points)
+
+    print("Q  SNR dB    bits  one-tap   pass 1 float  pass 1 fixed  pass 2 float  pass 2 fixed  decisions differ")
+    for q, snr, r in results:
+        print(f"{q}  {snr:6.1f}  {r['bits']:6d}  {r['float_one_tap']:7.2e}  {r['float_1']:12.2e}"
+              f"  {r['fixed_1']:12.2e}  {r['float_2']:12.2e}  {r['fixed_2']:12.2e}  {r['differ']:16.2e}"
+              f"  ({r['seconds']:.0f} s)")
 
 
 if __name__ == "__main__":

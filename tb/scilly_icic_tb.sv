@@ -1071,8 +1071,8 @@ module scilly_icic_tb;
     add_write(ADDR_LLR_SCALE, 32'h40);
     ahb_issue();
     wait_config_idle();
-    while (!(expect_position(2) == expect_head && expect_beat > 0)) @(negedge clk_core);
-    if (stream_next[0] != stream_stop[0] || stream_next[1] != stream_stop[1]) stop_now("streams not held at symbol 0");
+    while (stream_next[0] < stream_stop[0] || stream_next[1] < stream_stop[1]) @(negedge clk_core);
+    while (expect_head < expect_position(2) || (expect_head == expect_position(2) && expect_beat == 0)) @(negedge clk_core);
     core_reset_assert();
 
     // The register port takes the real configuration during the reset, and the

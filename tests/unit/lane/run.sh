@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Lane bench: both lanes with stand-in units in every case, then with the real units.
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+out=build/unit-lane/bench
+here=tests/unit/lane
+stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+export THREADS=${THREADS:-2}
+passed=0
+failed=0
+mkdir -p "$out"
+
+lane=(rtl/icic_pkg.sv rtl/icic_sram_256x64.sv rtl/icic_sram_256x128.sv rtl/icic_sram_256x32.sv
+      rtl/icic_clock_gate.sv rtl/icic_lane_control.sv rtl/icic_lane.sv
+      tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v "$stdcell")
+units=(rtl/icic_gram_unit.sv rtl/icic_gram_prior.sv rtl/icic_gram.sv rtl/icic_reciprocal.sv rtl/icic_factor.sv
+       rtl/icic_substitution.sv rtl/icic_demapper_table.sv rtl/icic_demapper.sv rtl/icic_soft_symbol.sv)
+
+expect() {
+  local want=$1 name=$2
+  shift 2
+  tools/sim.sh run "$@" > "$out/$name.log" 2>&1
+  if grep -qx "BENCH $want" "$out/$name.log"; then
+    echo "ok    $name (BENCH $want)"
+    passed=$((passed + 1))
+  else
+    echo "MISS  $name: wanted BENCH $want"
+    grep -E "FAIL|Error|error" "$out/$name.log" | head -8
+    failed=$((failed + 1))
+  fi
+  grep -E "^FIGURE|^result latency" "$out/$name.log" | sed 's/^/      /'
+}
+
+# STAND-IN UNITS
+if tools/sim.sh build "$out/standin" lane_tb +define+LANE_STANDIN "${lane[@]}" "$here/standin_units.sv" "$here/lane_tb.sv"; then
+  expect PASS throughput "$out/standin" +symbols=6
+  expect PASS lone_symbol "$out/standin" +symbols=1
+  expect PASS mixed_sizes "$out/standin" +mixed +symbols=6
+  expect PASS backpressure "$out/standin" +symbols=3 +hold=50 +gap=30 +seed=3
+  expect PASS core_reset "$out/standin" +symbols=5 +reset_at=45000
+  expect FAIL bad_column "$out/standin" +symbols=2 +bad_beat=700
+else
+  echo "MISS  stand-in build"
+  failed=$((failed + 1))
+fi
+
+# REAL UNITS
+missing=()
+for file in "${units[@]}"; do
+  [ -f "$file" ] || missing+=("$file")
+done
+if [ ${#missing[@]} -gt 0 ]; then
+  echo "MISS  real units: not in the tree yet: ${missing[*]}"
+  failed=$((failed + 1))
+elif tools/sim.sh build "$out/units" lane_tb "${lane[@]}" "${units[@]}" "$here/lane_tb.sv"; then
+  expect PASS units_throughput "$out/units" +symbols=6
+  expect PASS units_mixed_sizes "$out/units" +mixed +symbols=6
+else
+  echo "MISS  real-unit build"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -88,7 +88,7 @@ module icic_lane
   logic [VC_W-1:0]     soft_var_floor;
   logic                soft_in_valid;
   logic                soft_valid;
-  logic [TAG_W-1:0]    soft_tag;
+  logic [7:0]          soft_addr;
   logic [31:0]         soft_word;
 
   // CLOCK GATES
@@ -154,7 +154,7 @@ module icic_lane
     .soft_var_floor(soft_var_floor),
     .soft_in_valid(soft_in_valid),
     .soft_valid(soft_valid),
-    .soft_tag(soft_tag),
+    .soft_addr(soft_addr),
     .soft_word(soft_word),
     .grant(grant),
     .emit_issue(emit_issue),
@@ -318,15 +318,15 @@ module icic_lane
   icic_soft_symbol u_soft_symbol (
     .clk(soft_clk),
     .rst_n(rst_n),
-    .modulation(soft_modulation),
-    .var_floor(soft_var_floor),
     .in_valid(soft_in_valid),
     .in_tag(out_tag),
-    .xe(out_xe),
-    .rho_e(out_rho),
-    .soft_valid(soft_valid),
-    .soft_tag(soft_tag),
-    .soft_word(soft_word)
+    .in_xe(out_xe),
+    .in_rho(out_rho),
+    .in_modulation(soft_modulation),
+    .in_var_floor(soft_var_floor),
+    .soft_we(soft_valid),
+    .soft_addr(soft_addr),
+    .soft_wdata(soft_word)
   );
 
 endmodule

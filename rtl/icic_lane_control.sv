@@ -75,7 +75,7 @@ module icic_lane_control
   output logic [VC_W-1:0]      soft_var_floor,
   output logic                 soft_in_valid,
   input  logic                 soft_valid,
-  input  logic [TAG_W-1:0]     soft_tag,
+  input  logic [7:0]           soft_addr,
   input  logic [31:0]          soft_word,
 
   // EGRESS
@@ -662,7 +662,7 @@ module icic_lane_control
   end
 
   always_ff @(posedge clk) begin
-    soft_early_addr <= soft_tag[7:0];
+    soft_early_addr <= soft_addr;
     soft_early_word <= soft_word;
     soft_late_addr <= soft_early_addr;
     soft_late_word <= soft_early_word;

@@ -507,8 +507,8 @@ module lane_tb;
         end
 
         // SOFT STORE
-        if (u_lane.soft_valid) begin
-          soft_tags.push_back(u_lane.soft_tag);
+        if (u_lane.soft_in_valid) begin
+          soft_tags.push_back(u_lane.out_tag);
         end
         soft_read_pending <= 1'b0;
         if (u_lane.soft_store_ce) begin

@@ -142,15 +142,15 @@ module icic_soft_symbol
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic [1:0] modulation,
-  input  logic [VC_W-1:0] var_floor,
   input  logic in_valid,
   input  logic [TAG_W-1:0] in_tag,
-  input  logic [2*XE_W-1:0] xe,
-  input  logic [PE_W-1:0] rho_e,
-  output logic soft_valid,
-  output logic [TAG_W-1:0] soft_tag,
-  output logic [31:0] soft_word
+  input  logic [2*XE_W-1:0] in_xe,
+  input  logic [PE_W-1:0] in_rho,
+  input  logic [1:0] in_modulation,
+  input  logic [VC_W-1:0] in_var_floor,
+  output logic soft_we,
+  output logic [7:0] soft_addr,
+  output logic [31:0] soft_wdata
 );
   localparam int LATENCY = 8;
   logic [LATENCY-1:0] valid_pipe;
@@ -168,7 +168,7 @@ module icic_soft_symbol
     end
   end
 
-  assign soft_valid = valid_pipe[LATENCY-1];
-  assign soft_tag = tag_pipe[LATENCY-1];
-  assign soft_word = {16'h50F7, soft_tag};
+  assign soft_we = valid_pipe[LATENCY-1];
+  assign soft_addr = tag_pipe[LATENCY-1][7:0];
+  assign soft_wdata = {16'h50F7, tag_pipe[LATENCY-1]};
 endmodule

@@ -1,0 +1,114 @@
+// Testbench of the demapper against the model's LLRs.
+module demapper_tb;
+  import icic_pkg::*;
+
+  localparam int WORD_W = 2 + 2 * XE_W + PE_W + 8 * LLR_W;
+  localparam int COUNT_MAX = 8192;
+  localparam int LATENCY = 12;
+  localparam int INTERVAL = 4;
+
+  logic                 clk = 1'b0;
+  logic                 rst_n;
+  logic                 in_valid;
+  logic [1:0]           in_modulation;
+  logic [2*XE_W-1:0]    in_xe;
+  logic [PE_W-1:0]      in_rho;
+  logic [TAG_W-1:0]     in_tag;
+  logic                 out_valid;
+  logic [8*LLR_W-1:0]   out_llr;
+  logic [TAG_W-1:0]     out_tag;
+
+  logic [WORD_W-1:0]    vectors [COUNT_MAX];
+  int                   count;
+  int                   errors = 0;
+  int                   checked = 0;
+  int                   issued_at [COUNT_MAX];
+  int                   cycle = 0;
+  string                path;
+  int                   file;
+
+  always #5 clk = ~clk;
+
+
+  icic_demapper u_dut (
+    .clk(clk), .rst_n(rst_n), .in_valid(in_valid), .in_modulation(in_modulation), .in_xe(in_xe),
+    .in_rho(in_rho), .in_tag(in_tag), .out_valid(out_valid), .out_llr(out_llr), .out_tag(out_tag)
+  );
+
+  // CHECK
+  always @(posedge clk) begin
+    if (in_valid) begin
+      issued_at[in_tag] = cycle;
+    end
+    if (rst_n && out_valid) begin
+      logic [8*LLR_W-1:0] want;
+      want = vectors[out_tag][WORD_W-1 -: 8*LLR_W];
+      if (out_tag != TAG_W'(checked)) begin
+        $display("FAIL order: got tag %0d, expected %0d", out_tag, checked);
+        errors++;
+      end
+      if (out_llr !== want) begin
+        if (errors < 10) begin
+          $display("FAIL vector %0d: got %h want %h", out_tag, out_llr, want);
+        end
+        errors++;
+      end
+      if (cycle - issued_at[out_tag] != LATENCY) begin
+        $display("FAIL latency of vector %0d: %0d cycles", out_tag, cycle - issued_at[out_tag]);
+        errors++;
+      end
+      checked++;
+    end
+    cycle++;
+  end
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $display("BENCH FAIL: no +vectors");
+      $finish;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("BENCH FAIL: cannot open %s", path);
+      $finish;
+    end
+    count = 0;
+    while (count < COUNT_MAX && $fscanf(file, "%h\n", vectors[count]) == 1) begin
+      count++;
+    end
+    $fclose(file);
+    in_valid = 1'b0;
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      in_valid = 1'b1;
+      in_modulation = vectors[index][1:0];
+      in_xe = vectors[index][2 +: 2*XE_W];
+      in_rho = vectors[index][2 + 2*XE_W +: PE_W];
+      in_tag = TAG_W'(index);
+      @(posedge clk);
+      #1;
+      in_valid = 1'b0;
+      in_modulation = 'x;
+      in_xe = 'x;
+      in_rho = 'x;
+      repeat (INTERVAL - 1 + (index % 7 == 3 ? index % 5 : 0)) @(posedge clk);
+      #1;
+    end
+    repeat (LATENCY + 4) @(posedge clk);
+    if (count == 0 || checked != count) begin
+      $display("FAIL %0d of %0d vectors came out", checked, count);
+      errors++;
+    end
+    $display("demapper: %0d vectors, %0d errors", checked, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

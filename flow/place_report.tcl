@@ -1,0 +1,69 @@
+# Placed timing at the slow corner in the functional mode, the placed figures, and the DEF for sign-off.
+# Run from the project root with PLACE_ODB and PLACE_DIR set.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set lef_dir $::env(PLATFORM_DIR)/lef
+
+# SLOW CORNER
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $::env(PLACE_ODB)
+set ::env(SIGNOFF_ROLE) slow
+read_sdc constraints/func.sdc
+source flow/parasitics.tcl
+estimate_parasitics -placement
+
+# TIMING
+set out $::env(PLACE_DIR)
+report_checks -path_delay max -group_path_count 10 -format end > $out/setup_endpoints.txt
+report_checks -path_delay max -digits 1 > $out/setup_path.txt
+report_checks -path_delay min -digits 1 > $out/hold_path.txt
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+
+# CELLS AND AREA
+set block [ord::get_db_block]
+set cells 0
+set cell_area 0
+set macro_area 0
+set physical 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr physical
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set cell_um2 [expr {$cell_area / double($micron * $micron)}]
+set macro_um2 [expr {$macro_area / double($micron * $micron)}]
+
+set summary [open $out/summary.txt w]
+foreach {key value} [list \
+    wns_ps [format %.1f $wns] tns_ps [format %.1f $tns] hold_ps [format %.1f $hold] \
+    placed_cells $cells taps_and_fill $physical cell_area_um2 [format %.1f $cell_um2] \
+    macro_area_um2 [format %.1f $macro_um2] \
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+    die_um [format "%.3f x %.3f" [expr {[$die dx] / double($micron)}] [expr {[$die dy] / double($micron)}]] \
+    core_um [format "%.3f x %.3f" [expr {[$core dx] / double($micron)}] [expr {[$core dy] / double($micron)}]]] {
+  puts "place: $key $value"
+  puts $summary "$key $value"
+}
+close $summary
+
+write_def $out/scilly_icic.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/scilly_icic.v

@@ -247,6 +247,7 @@ module lane_tb;
   logic [1:0] grant_hold;
   longint symbol_done [MAX_SYMBOLS];
   int  symbols_done;
+  longint last_result;
   longint issue_cycles [2][$];
   int  latency [2];
 
@@ -262,6 +263,10 @@ module lane_tb;
     end else begin
       for (int l = 0; l < 2; l++) begin
         grant_hold[l] <= ($urandom_range(99) < hold_percent);
+        if (emit_issue_last[l] && !emit_issue[l]) begin
+          $display("FAIL cycle %0d: lane %0d marks a last result that it does not issue", cycle, l);
+          errors++;
+        end
         if (emit_issue[l]) begin
           if (lane_of(grant_window) != l) begin
             $display("FAIL cycle %0d: lane %0d issued a result for the egress without the grant", cycle, l);
@@ -320,6 +325,7 @@ module lane_tb;
               symbol_done[win_symbol[id]] = cycle;
               symbols_done++;
             end
+            last_result = cycle;
             if (tone == win_end[id]) begin
               out_window[l] <= id + 2;
               out_tone[l] <= (id + 2 < total_windows) ? win_begin[id + 2] : 0;
@@ -396,6 +402,8 @@ module lane_tb;
     logic soft_read_pending;
 
     int  feed_step;
+    int  rows_in_flight;
+    int  results_in_flight;
     longint last_feed;
     longint last_substitution;
     int  windows_freed;
@@ -414,6 +422,8 @@ module lane_tb;
         factor_tags.delete();
         soft_tags.delete();
         feed_step <= 0;
+        rows_in_flight = 0;
+        results_in_flight = 0;
         last_feed <= -100;
         last_substitution <= -100;
       end else begin
@@ -536,6 +546,14 @@ module lane_tb;
           soft_held_addr <= soft_read_addr;
         end
 
+        // UNITS IN FLIGHT
+        if (u_lane.row_valid) begin
+          rows_in_flight--;
+        end
+        if (u_lane.out_valid) begin
+          results_in_flight--;
+        end
+
         // GRAM FEEDS
         if (u_lane.feed_valid) begin
           int step;
@@ -554,6 +572,18 @@ module lane_tb;
           last_feed <= cycle;
           if (!u_lane.gram_enable) begin
             $display("FAIL lane %0d: Gram feed behind a closed clock gate", l);
+            errors++;
+          end
+          if (u_lane.feed_emit) begin
+            rows_in_flight++;
+          end
+          if (u_lane.feed_first && rows_in_flight != int'(u_lane.feed_emit)) begin
+            $display("FAIL lane %0d: a sweep starts with %0d rows of the last one in the Gram unit", l,
+                     rows_in_flight - int'(u_lane.feed_emit));
+            errors++;
+          end
+          if (u_lane.gram_noise != info_of(id).settings.noise) begin
+            $display("FAIL lane %0d: window %0d fed with the noise of another window", l, id);
             errors++;
           end
           if (u_lane.feed_live != (step < WINDOW)) begin
@@ -602,6 +632,16 @@ module lane_tb;
             errors++;
           end
           last_substitution <= cycle;
+          results_in_flight++;
+          if (u_lane.substitution_first && pass == 0 && results_in_flight != 1) begin
+            $display("FAIL lane %0d: a pass 1 backward sweep starts with %0d results of the last one in flight", l,
+                     results_in_flight - 1);
+            errors++;
+          end
+          if (u_lane.substitution_noise != info_of(id).settings.noise) begin
+            $display("FAIL lane %0d: window %0d substituted with the noise of another window", l, id);
+            errors++;
+          end
           if (!u_lane.substitution_enable) begin
             $display("FAIL lane %0d: substitution feed behind a closed clock gate", l);
             errors++;
@@ -636,6 +676,12 @@ module lane_tb;
         // CLOCK GATES
         if (u_lane.row_valid && !u_lane.factor_enable) begin
           $display("FAIL lane %0d: Gram row behind the factor engine's closed clock gate", l);
+          errors++;
+        end
+        if (u_lane.soft_in_valid && (u_lane.soft_modulation != 2'(info_of(entry_window[u_lane.out_tag[8]]).settings.modulation)
+            || u_lane.soft_var_floor != info_of(entry_window[u_lane.out_tag[8]]).settings.var_floor)) begin
+          $display("FAIL lane %0d: soft symbols of window %0d made with another window's settings", l,
+                   entry_window[u_lane.out_tag[8]]);
           errors++;
         end
         if (u_lane.soft_in_valid && !u_lane.soft_enable) begin
@@ -766,10 +812,15 @@ module lane_tb;
     while (symbols_done < symbols && cycle < limit) begin
       @(posedge clk);
     end
-    repeat (20) @(posedge clk);
+    // A lane has no work left after its last delivered result but the last store writes.
     while (busy != 2'b00 && cycle < limit + 4000) begin
       @(posedge clk);
     end
+    if (cycle - last_result > 16) begin
+      $display("FAIL: the lanes went idle %0d cycles after the last result", cycle - last_result);
+      errors++;
+    end
+    repeat (20) @(posedge clk);
 
     // FINAL CHECKS
     if (symbols_done < symbols) begin
@@ -803,8 +854,12 @@ module lane_tb;
     if (symbols >= 4 && reset_at < 0 && hold_percent == 0 && input_gap_percent == 0 && !$test$plusargs("mixed")) begin
       longint steady;
       steady = (symbol_done[symbols-1] - symbol_done[1]) / (symbols - 2);
-      $display("FIGURE symbol_cycles %0d", steady);
-      if (steady > GOAL) begin
+      if (tone_list[0] == 3276) begin
+        $display("FIGURE symbol_cycles %0d", steady);
+      end else begin
+        $display("%0d cycles a symbol of %0d tones", steady, tone_list[0]);
+      end
+      if (tone_list[0] == 3276 && steady > GOAL) begin
         $display("FAIL: %0d cycles a symbol, goal %0d", steady, GOAL);
         errors++;
       end

@@ -45,6 +45,20 @@ else
   failed=$((failed + 1))
 fi
 
+# STAND-IN UNITS WITH OTHER LATENCIES
+# These latencies put factor and soft store writes on the read cycles, and make the substitution
+# slower than the pass 1 sweep's tail, so that the write ports and the sweep turnaround wait.
+skew=(+define+LANE_STANDIN +define+LANE_FACTOR_LATENCY=16 +define+LANE_SUB_LATENCY=60 +define+LANE_SOFT_LATENCY=11)
+if tools/sim.sh build "$out/skewed" lane_tb "${skew[@]}" "${lane[@]}" "$here/standin_units.sv" "$here/lane_tb.sv"; then
+  expect PASS skewed_throughput "$out/skewed" +symbols=5
+  expect PASS skewed_one_window "$out/skewed" +tones=256 +symbols=4
+  expect PASS skewed_mixed_sizes "$out/skewed" +mixed +symbols=6
+  expect PASS skewed_backpressure "$out/skewed" +symbols=2 +hold=50 +gap=30 +seed=5
+else
+  echo "MISS  skewed stand-in build"
+  failed=$((failed + 1))
+fi
+
 # REAL UNITS
 missing=()
 for file in "${units[@]}"; do

@@ -1,5 +1,19 @@
 // Fixed-latency stand-ins for the lane's datapath units. Each carries its tag to its output and
 // puts the tag into its data word, so that the lane bench can see which write a read returned.
+// The latencies can be set at build time to move the store writes onto the read cycles.
+
+`ifndef LANE_GRAM_LATENCY
+`define LANE_GRAM_LATENCY 12
+`endif
+`ifndef LANE_FACTOR_LATENCY
+`define LANE_FACTOR_LATENCY 14
+`endif
+`ifndef LANE_SUB_LATENCY
+`define LANE_SUB_LATENCY 18
+`endif
+`ifndef LANE_SOFT_LATENCY
+`define LANE_SOFT_LATENCY 8
+`endif
 
 module icic_gram
   import icic_pkg::*;
@@ -24,7 +38,7 @@ module icic_gram
   output logic [P*2*A_W-1:0] a_off,
   output logic [2*B_W-1:0] b
 );
-  localparam int LATENCY = 12;
+  localparam int LATENCY = `LANE_GRAM_LATENCY;
   logic [LATENCY-1:0] valid_pipe;
   logic [LATENCY-1:0] first_pipe;
   logic [TAG_W-1:0] tag_pipe [LATENCY];
@@ -70,7 +84,7 @@ module icic_factor
   output logic [TAG_W-1:0] store_tag,
   output logic [FACTOR_W-1:0] store_word
 );
-  localparam int LATENCY = 14;
+  localparam int LATENCY = `LANE_FACTOR_LATENCY;
   logic [LATENCY-1:0] valid_pipe;
   logic [TAG_W-1:0] tag_pipe [LATENCY];
 
@@ -109,7 +123,7 @@ module icic_substitution
   output logic [2*XE_W-1:0] xe,
   output logic [PE_W-1:0] rho_e
 );
-  localparam int LATENCY = 18;
+  localparam int LATENCY = `LANE_SUB_LATENCY;
   logic [LATENCY-1:0] valid_pipe;
   logic [LATENCY-1:0] pass_pipe;
   logic [TAG_W-1:0] tag_pipe [LATENCY];
@@ -152,7 +166,7 @@ module icic_soft_symbol
   output logic [7:0] soft_addr,
   output logic [31:0] soft_wdata
 );
-  localparam int LATENCY = 8;
+  localparam int LATENCY = `LANE_SOFT_LATENCY;
   logic [LATENCY-1:0] valid_pipe;
   logic [TAG_W-1:0] tag_pipe [LATENCY];
 

@@ -512,14 +512,6 @@ module icic_lane_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sub_outstanding <= 5'd0;
-    end else begin
-      sub_outstanding <= sub_outstanding + 5'(sub_issue) - 5'(out_valid);
-    end
-  end
-
   // SUBSTITUTION FEED PIPELINE
   logic             sub_issue;
   logic             sub_issue_first;
@@ -562,6 +554,14 @@ module icic_lane_control
       substitution_valid <= sub_stage;
       emit_issue <= sub_decide & sub_delivered;
       emit_issue_last <= sub_decide & sub_delivered & sub_window_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sub_outstanding <= 5'd0;
+    end else begin
+      sub_outstanding <= sub_outstanding + 5'(sub_issue) - 5'(out_valid);
     end
   end
 

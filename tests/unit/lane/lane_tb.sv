@@ -27,6 +27,7 @@ module lane_tb;
   int input_gap_percent = 0;
   int reset_at = -1;
   int bad_beat = -1;
+  int unknown_at = -1;
   int seed = 1;
   int errors = 0;
   int limit;
@@ -206,6 +207,21 @@ module lane_tb;
     if (stream_beat == bad_beat) begin
       column_word[77] = ~column_word[77];
     end
+    if (unknown_now) begin
+      window_valid[0] = 1'bx;
+    end
+  end
+
+  // An unknown window_valid in the first cycle after unknown_at in which lane 0 is ready.
+  logic unknown_now;
+  logic unknown_done = 1'b0;
+
+  assign unknown_now = (unknown_at >= 0) && (cycle >= longint'(unknown_at)) && window_ready[0] && !unknown_done;
+
+  always @(posedge clk) begin
+    if (unknown_now) begin
+      unknown_done <= 1'b1;
+    end
   end
 
   always @(posedge clk) begin
@@ -305,7 +321,7 @@ module lane_tb;
             $display("FAIL cycle %0d: lane %0d delivered a result past the last window", cycle, l);
             errors++;
           end else begin
-`ifdef LANE_STANDIN
+`ifdef LANE_STANDIN_SUBSTITUTION
             if (result_xe[l][7:0] != 8'(tone) || result_xe[l][9] != 1'b1 || result_xe[l][11] != 1'b1) begin
               $display("FAIL window %0d: result for tone %0d carries tag %h", id, tone, result_xe[l][15:0]);
               errors++;
@@ -608,7 +624,7 @@ module lane_tb;
                        l, id, tone, soft_held_owner, soft_held_addr);
               errors++;
             end
-`ifdef LANE_STANDIN
+`ifdef LANE_STANDIN_SOFT
             if (u_lane.feed_pass && {u_lane.u_gram.soft_word[31:16], u_lane.u_gram.soft_word[8:0]} != {16'h50F7, 1'(entry), 8'(tone)}) begin
               $display("FAIL lane %0d: window %0d tone %0d soft word %h", l, id, tone, u_lane.u_gram.soft_word);
               errors++;
@@ -656,7 +672,7 @@ module lane_tb;
                      l, id, tone, soft_held_owner, soft_held_addr);
             errors++;
           end
-`ifdef LANE_STANDIN
+`ifdef LANE_STANDIN_SUBSTITUTION
           if (u_lane.u_substitution.store_word[9:0] != u_lane.substitution_tag[9:0]) begin
             $display("FAIL lane %0d: window %0d tone %0d factor word %h", l, id, tone,
                      u_lane.u_substitution.store_word[15:0]);
@@ -730,6 +746,7 @@ module lane_tb;
     void'($value$plusargs("gap=%d", input_gap_percent));
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("bad_beat=%d", bad_beat));
+    void'($value$plusargs("unknown_at=%d", unknown_at));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int s = 0; s < MAX_SYMBOLS; s++) begin

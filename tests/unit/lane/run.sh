@@ -14,8 +14,12 @@ mkdir -p "$out"
 lane=(rtl/icic_pkg.sv rtl/icic_sram_256x64.sv rtl/icic_sram_256x128.sv rtl/icic_sram_256x32.sv
       rtl/icic_clock_gate.sv rtl/icic_lane_control.sv rtl/icic_lane.sv
       tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v "$stdcell")
-units=(rtl/icic_gram_unit.sv rtl/icic_gram_prior.sv rtl/icic_gram.sv rtl/icic_reciprocal.sv rtl/icic_factor.sv
-       rtl/icic_substitution.sv rtl/icic_demapper_table.sv rtl/icic_demapper.sv rtl/icic_soft_symbol.sv)
+gram=(rtl/icic_gram_unit.sv rtl/icic_gram_prior.sv rtl/icic_gram.sv)
+soft=(rtl/icic_demapper_table.sv rtl/icic_demapper.sv rtl/icic_soft_symbol_tanh.sv rtl/icic_soft_symbol.sv)
+factor=(rtl/icic_reciprocal.sv rtl/icic_factor.sv)
+substitution=(rtl/icic_substitution.sv)
+standins=("$here/standin_gram.sv" "$here/standin_factor.sv" "$here/standin_substitution.sv" "$here/standin_soft_symbol.sv")
+checks=(+define+LANE_STANDIN_SUBSTITUTION +define+LANE_STANDIN_SOFT)
 
 expect() {
   local want=$1 name=$2
@@ -33,7 +37,7 @@ expect() {
 }
 
 # STAND-IN UNITS
-if tools/sim.sh build "$out/standin" lane_tb +define+LANE_STANDIN "${lane[@]}" "$here/standin_units.sv" "$here/lane_tb.sv"; then
+if tools/sim.sh build "$out/standin" lane_tb "${checks[@]}" "${lane[@]}" "${standins[@]}" "$here/lane_tb.sv"; then
   expect PASS throughput "$out/standin" +symbols=6
   expect PASS lone_symbol "$out/standin" +symbols=1
   expect PASS mixed_sizes "$out/standin" +mixed +symbols=6
@@ -45,11 +49,37 @@ else
   failed=$((failed + 1))
 fi
 
+# FOUR STATES
+# A short run in which no control output of a lane may be unknown once reset is released, and one
+# with an unknown window_valid, which must fail.
+absolute=()
+for file in "${lane[@]}" "${standins[@]}" "$here/lane_tb.sv"; do
+  case $file in
+    /*) absolute+=("$file") ;;
+    *) absolute+=("$root/$file") ;;
+  esac
+done
+four() {
+  local want=$1 name=$2
+  shift 2
+  tools/sim.sh four "$out/four_$name" lane_tb "${checks[@]}" -nospecify "${absolute[@]}" "$@" > "$out/four_$name.log" 2>&1
+  if grep -qx "BENCH $want" "$out/four_$name.log"; then
+    echo "ok    four_$name (BENCH $want)"
+    passed=$((passed + 1))
+  else
+    echo "MISS  four_$name: wanted BENCH $want"
+    grep -E "FAIL|rror" "$out/four_$name.log" | head -8
+    failed=$((failed + 1))
+  fi
+}
+four PASS short +tones=300 +symbols=2
+four FAIL unknown_valid +tones=300 +symbols=2 +unknown_at=20
+
 # STAND-IN UNITS WITH OTHER LATENCIES
 # These latencies put factor and soft store writes on the read cycles, and make the substitution
 # slower than the pass 1 sweep's tail, so that the write ports and the sweep turnaround wait.
-skew=(+define+LANE_STANDIN +define+LANE_FACTOR_LATENCY=16 +define+LANE_SUB_LATENCY=60 +define+LANE_SOFT_LATENCY=11)
-if tools/sim.sh build "$out/skewed" lane_tb "${skew[@]}" "${lane[@]}" "$here/standin_units.sv" "$here/lane_tb.sv"; then
+skew=(+define+LANE_FACTOR_LATENCY=16 +define+LANE_SUB_LATENCY=60 +define+LANE_SOFT_LATENCY=11)
+if tools/sim.sh build "$out/skewed" lane_tb "${checks[@]}" "${skew[@]}" "${lane[@]}" "${standins[@]}" "$here/lane_tb.sv"; then
   expect PASS skewed_throughput "$out/skewed" +symbols=5
   expect PASS skewed_one_window "$out/skewed" +tones=256 +symbols=4
   expect PASS skewed_mixed_sizes "$out/skewed" +mixed +symbols=6
@@ -59,7 +89,22 @@ else
   failed=$((failed + 1))
 fi
 
+# REAL GRAM AND SOFT-SYMBOL UNITS
+# The factor engine and the substitution are still stand-ins here, so the store words they write
+# are still checked, and the soft words, which now hold real values, are checked by owner only.
+stand=("$here/standin_factor.sv" "$here/standin_substitution.sv")
+if tools/sim.sh build "$out/partial" lane_tb +define+LANE_STANDIN_SUBSTITUTION "${lane[@]}" "${gram[@]}" "${soft[@]}" \
+    "${stand[@]}" "$here/lane_tb.sv"; then
+  expect PASS partial_throughput "$out/partial" +symbols=5
+  expect PASS partial_mixed_sizes "$out/partial" +mixed +symbols=6
+  expect PASS partial_backpressure "$out/partial" +symbols=2 +hold=50 +gap=30 +seed=7
+else
+  echo "MISS  build with the real Gram and soft-symbol units"
+  failed=$((failed + 1))
+fi
+
 # REAL UNITS
+units=("${gram[@]}" "${factor[@]}" "${substitution[@]}" "${soft[@]}")
 missing=()
 for file in "${units[@]}"; do
   [ -f "$file" ] || missing+=("$file")

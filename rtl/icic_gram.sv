@@ -30,13 +30,14 @@ module icic_gram
   localparam int UNITS = (T * (5 + 2 * Q) + SLOT - 1) / SLOT;
   localparam int OUTPUTS = P + 2;                // diagonal, A(t, t-k), b
   localparam int RHS = P + 1;
-  localparam int HOT_W = SLOT + 4;
+  localparam int HOT_W = SLOT + 3;
 
   // FORMATS
   localparam int Y_FRAC = 12;
   localparam int E_W = 18;                       // residual y - H m, frac 12
   localparam int E_FRAC = 12;
   localparam int OP_W = (TAP_W > E_W) ? TAP_W : E_W;
+  localparam int SPLIT = OP_W / 2;
   localparam int PRODUCT_W = TAP_W + OP_W;
   localparam int ACC_W = PRODUCT_W + 5;
   localparam int SUM_W = ACC_W + 3;
@@ -266,8 +267,8 @@ module icic_gram
         output_emit <= sequence_emit;
         output_first <= sequence_first;
       end
-      row_valid <= hot[SLOT+3] & output_emit;
-      if (hot[SLOT+3]) begin
+      row_valid <= hot[SLOT+2] & output_emit;
+      if (hot[SLOT+2]) begin
         row_first <= output_first;
       end
     end
@@ -285,7 +286,10 @@ module icic_gram
   end
 
   // REGISTER WINDOW
-  // A downward sweep stores its taps in reverse, so slot offsets follow the sweep.
+  // The column port loads only the newest slot, so the read registers in the
+  // channel drive one flop a bit and the fan-out to the multipliers starts
+  // here. A downward sweep stores its taps in reverse, so slot offsets follow
+  // the sweep.
   logic [COLUMN_W-1:0] loaded;
   logic [COLUMN_W-1:0] window [SLOTS];
   logic [63:0] tone_window [Q+1];
@@ -334,7 +338,7 @@ module icic_gram
   for (genvar w = 0; w < SLOTS; w++) begin : g_slot
     for (genvar x = 0; x < TAP_WORDS; x++) begin : g_word
       assign a_bus[w*TAP_WORDS+x] = window[w][x*TAP_W +: TAP_W];
-      assign b_bus[w*TAP_WORDS+x] = a_bus[w*TAP_WORDS+x];
+      assign b_bus[w*TAP_WORDS+x] = OP_W'(a_bus[w*TAP_WORDS+x]);
     end
   end
   assign a_bus[A_ZERO] = '0;
@@ -342,16 +346,16 @@ module icic_gram
   for (genvar c = 0; c <= 2 * Q; c++) begin : g_mean
     for (genvar part = 0; part < 2; part++) begin : g_part
       assign mean[c][part] = soft_window[c][part*M_W +: M_W];
-      assign b_bus[MEAN_BASE+2*c+part] = mean[c][part];
+      assign b_bus[MEAN_BASE+2*c+part] = OP_W'(mean[c][part]);
     end
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_residual
     for (genvar part = 0; part < 2; part++) begin : g_part
       for (genvar j = 0; j < P; j++) begin : g_old
-        assign b_bus[OLD_BASE+2*(2*j+r)+part] = residual_old[j][r][part];
+        assign b_bus[OLD_BASE+2*(2*j+r)+part] = OP_W'(residual_old[j][r][part]);
       end
-      assign b_bus[NEW_BASE+2*r+part] = residual_new[r][part];
+      assign b_bus[NEW_BASE+2*r+part] = OP_W'(residual_new[r][part]);
     end
   end
   assign b_bus[B_ZERO] = '0;
@@ -361,15 +365,12 @@ module icic_gram
   logic signed [OP_W-1:0] pick_b [UNITS][SLOT][4];
   logic signed [TAP_W-1:0] select_a [UNITS][4];
   logic signed [OP_W-1:0] select_b [UNITS][4];
-  logic subtract_re [UNITS];
-  logic subtract_im [UNITS];
-  logic signed [PRODUCT_W:0] unit_re [UNITS];
-  logic signed [PRODUCT_W:0] unit_im [UNITS];
+  logic signed [TAP_W+SPLIT:0] low [UNITS][4];
+  logic signed [TAP_W+OP_W-SPLIT-1:0] high [UNITS][4];
+  logic signed [ACC_W-1:0] low_wide [UNITS][4];
+  logic signed [ACC_W-1:0] high_wide [UNITS][4];
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
-    localparam logic [SLOT-1:0] SUBTRACT_RE = SLOT'(kind_phases(u, KIND_RESIDUAL, KIND_RESIDUAL));
-    localparam logic [SLOT-1:0] SUBTRACT_IM = SLOT'(kind_phases(u, KIND_OFF, KIND_RHS));
-
     for (genvar p = 0; p < SLOT; p++) begin : g_phase
       localparam int JOB = job_at(u, p);
       localparam logic [SLOTS-1:0] LIVE_MASK = SLOTS'(live_mask(JOB));
@@ -399,46 +400,52 @@ module icic_gram
       end
     end
 
-    assign subtract_re[u] = |(hot[SLOT+1:2] & SUBTRACT_RE);
-    assign subtract_im[u] = |(hot[SLOT+1:2] & SUBTRACT_IM);
-
     icic_gram_unit #(
       .A_WIDTH(TAP_W),
-      .B_WIDTH(OP_W)
+      .B_WIDTH(OP_W),
+      .SPLIT(SPLIT)
     ) u_unit (
       .clk(clk),
       .a(select_a[u]),
       .b(select_b[u]),
-      .subtract_re(subtract_re[u]),
-      .subtract_im(subtract_im[u]),
-      .re(unit_re[u]),
-      .im(unit_im[u])
+      .low(low[u]),
+      .high(high[u])
     );
+
+    for (genvar m = 0; m < 4; m++) begin : g_wide
+      assign low_wide[u][m] = ACC_W'(low[u][m]);
+      assign high_wide[u][m] = ACC_W'(high[u][m]) <<< SPLIT;
+    end
   end
 
   // RESIDUAL ROW
-  logic signed [ACC_W-1:0] residual_sum_re;
-  logic signed [ACC_W-1:0] residual_sum_im;
-  logic signed [ACC_W-1:0] residual_sum_re_q;
-  logic signed [ACC_W-1:0] residual_sum_im_q;
-  logic signed [Y_W-1:0] tone_re;
-  logic signed [Y_W-1:0] tone_im;
-  logic signed [ACC_W-1:0] residual_re;
-  logic signed [ACC_W-1:0] residual_im;
-  logic signed [E_W-1:0] residual_re_sat;
-  logic signed [E_W-1:0] residual_im_sat;
-  logic residual_antenna;
-
+  // The sum starts from y and half an LSB, so the rounding is a plain shift.
   localparam logic signed [ACC_W-1:0] RESIDUAL_HALF = ACC_W'(1) <<< (RESIDUAL_SHIFT - 1);
   localparam logic signed [ACC_W-1:0] RESIDUAL_MAX = (ACC_W'(1) <<< (E_W - 1)) - 1;
   localparam logic signed [ACC_W-1:0] RESIDUAL_MIN = -(ACC_W'(1) <<< (E_W - 1));
 
+  logic residual_antenna;
+  logic signed [Y_W-1:0] tone_re;
+  logic signed [Y_W-1:0] tone_im;
+  logic signed [ACC_W-1:0] residual_sum_re;
+  logic signed [ACC_W-1:0] residual_sum_im;
+  logic signed [ACC_W-1:0] residual_sum_re_q;
+  logic signed [ACC_W-1:0] residual_sum_im_q;
+  logic signed [ACC_W-1:0] residual_re;
+  logic signed [ACC_W-1:0] residual_im;
+  logic signed [E_W-1:0] residual_re_sat;
+  logic signed [E_W-1:0] residual_im_sat;
+
+  assign residual_antenna = hot[3];
+  assign tone_re = residual_antenna ? tone_window[0][32 +: Y_W] : tone_window[0][0 +: Y_W];
+  assign tone_im = residual_antenna ? tone_window[0][48 +: Y_W] : tone_window[0][16 +: Y_W];
+
   always_comb begin
-    residual_sum_re = '0;
-    residual_sum_im = '0;
+    residual_sum_re = (ACC_W'(tone_re) <<< TONE_SHIFT) + RESIDUAL_HALF;
+    residual_sum_im = (ACC_W'(tone_im) <<< TONE_SHIFT) + RESIDUAL_HALF;
     for (int c = 0; c < T; c++) begin
-      residual_sum_re = residual_sum_re + unit_re[c];
-      residual_sum_im = residual_sum_im + unit_im[c];
+      residual_sum_re = residual_sum_re - high_wide[c][0] - low_wide[c][0] + high_wide[c][1] + low_wide[c][1];
+      residual_sum_im = residual_sum_im - high_wide[c][2] - low_wide[c][2] - high_wide[c][3] - low_wide[c][3];
     end
   end
 
@@ -449,11 +456,8 @@ module icic_gram
     end
   end
 
-  assign residual_antenna = hot[4];
-  assign tone_re = residual_antenna ? tone_window[0][32 +: Y_W] : tone_window[0][0 +: Y_W];
-  assign tone_im = residual_antenna ? tone_window[0][48 +: Y_W] : tone_window[0][16 +: Y_W];
-  assign residual_re = ((ACC_W'(tone_re) <<< TONE_SHIFT) - residual_sum_re_q + RESIDUAL_HALF) >>> RESIDUAL_SHIFT;
-  assign residual_im = ((ACC_W'(tone_im) <<< TONE_SHIFT) - residual_sum_im_q + RESIDUAL_HALF) >>> RESIDUAL_SHIFT;
+  assign residual_re = residual_sum_re_q >>> RESIDUAL_SHIFT;
+  assign residual_im = residual_sum_im_q >>> RESIDUAL_SHIFT;
 
   always_comb begin
     residual_re_sat = residual_re[E_W-1:0];
@@ -476,12 +480,14 @@ module icic_gram
   // gated by the live bit of its row.
   always_ff @(posedge clk) begin
     if (hot[3] | hot[4]) begin
-      residual_new[residual_antenna][0] <= residual_re_sat;
-      residual_new[residual_antenna][1] <= residual_im_sat;
+      residual_new[hot[4]][0] <= residual_re_sat;
+      residual_new[hot[4]][1] <= residual_im_sat;
     end
   end
 
   // PARTIAL SUMS
+  // Each part is one output's run of jobs on one unit. Diagonal jobs add all
+  // four squares, the others form conj(X) * Y.
   logic signed [ACC_W-1:0] part_re [UNITS][OUTPUTS];
   logic signed [ACC_W-1:0] part_im [UNITS][OUTPUTS];
 
@@ -491,27 +497,35 @@ module icic_gram
 
       if (PHASES != '0) begin : g_part
         localparam int FIRST = lowest_bit(int'(PHASES));
-        logic signed [ACC_W-1:0] add_re;
-        logic signed [ACC_W-1:0] add_im;
+        logic active;
+        logic signed [ACC_W-1:0] start_re;
         logic signed [ACC_W-1:0] sum_re_q;
-        logic signed [ACC_W-1:0] sum_im_q;
 
-        // The diagonal takes both halves of a squaring job.
+        assign active = |(hot[SLOT+1:2] & PHASES);
+        assign start_re = hot[FIRST+2] ? ACC_W'(0) : sum_re_q;
+
         if (o == 0) begin : g_diagonal
-          assign add_re = ACC_W'(unit_re[u]) + ACC_W'(unit_im[u]);
-        end else begin : g_complex
-          assign add_re = ACC_W'(unit_re[u]);
-        end
-        assign add_im = ACC_W'(unit_im[u]);
-
-        always_ff @(posedge clk) begin
-          if (|(hot[SLOT+1:2] & PHASES)) begin
-            sum_re_q <= add_re + (hot[FIRST+2] ? ACC_W'(0) : sum_re_q);
-            sum_im_q <= add_im + (hot[FIRST+2] ? ACC_W'(0) : sum_im_q);
+          always_ff @(posedge clk) begin
+            if (active) begin
+              sum_re_q <= start_re + high_wide[u][0] + low_wide[u][0] + high_wide[u][1] + low_wide[u][1]
+                + high_wide[u][2] + low_wide[u][2] + high_wide[u][3] + low_wide[u][3];
+            end
           end
+          assign part_im[u][o] = '0;
+        end else begin : g_complex
+          logic signed [ACC_W-1:0] start_im;
+          logic signed [ACC_W-1:0] sum_im_q;
+
+          assign start_im = hot[FIRST+2] ? ACC_W'(0) : sum_im_q;
+          always_ff @(posedge clk) begin
+            if (active) begin
+              sum_re_q <= start_re + high_wide[u][0] + low_wide[u][0] + high_wide[u][1] + low_wide[u][1];
+              sum_im_q <= start_im + high_wide[u][2] + low_wide[u][2] - high_wide[u][3] - low_wide[u][3];
+            end
+          end
+          assign part_im[u][o] = sum_im_q;
         end
         assign part_re[u][o] = sum_re_q;
-        assign part_im[u][o] = sum_im_q;
       end else begin : g_none
         assign part_re[u][o] = '0;
         assign part_im[u][o] = '0;
@@ -527,8 +541,9 @@ module icic_gram
   ) u_prior (
     .clk(clk),
     .load(hot[0]),
-    .multiply(hot[1]),
-    .finish(hot[2]),
+    .look_up(hot[1]),
+    .multiply(hot[2]),
+    .finish(hot[3]),
     .second_pass(sequence_pass),
     .noise(sequence_noise),
     .code(soft_window[0][2*M_W +: VC_W]),
@@ -536,39 +551,16 @@ module icic_gram
   );
 
   // ROW TOTALS
-  logic signed [SUM_W-1:0] total_re [OUTPUTS];
-  logic signed [SUM_W-1:0] total_im [OUTPUTS];
-  logic signed [SUM_W-1:0] total_re_q [OUTPUTS];
-  logic signed [SUM_W-1:0] total_im_q [OUTPUTS];
-
-  always_comb begin
-    for (int o = 0; o < OUTPUTS; o++) begin
-      total_re[o] = '0;
-      total_im[o] = '0;
-      for (int u = 0; u < UNITS; u++) begin
-        total_re[o] = total_re[o] + part_re[u][o];
-        total_im[o] = total_im[o] + part_im[u][o];
-      end
-    end
-    total_re[0] = total_re[0] + (SUM_W'(term) <<< GRAM_SHIFT);
-  end
-
-  always_ff @(posedge clk) begin
-    if (hot[SLOT+2]) begin
-      for (int o = 0; o < OUTPUTS; o++) begin
-        total_re_q[o] <= total_re[o];
-        total_im_q[o] <= total_im[o];
-      end
-    end
-  end
-
-  // ROUND AND SATURATE
+  // Half an output LSB joins each total, so rounding is a shift and the
+  // saturation reads the top bits of the sum.
   localparam logic signed [SUM_W-1:0] GRAM_HALF = SUM_W'(1) <<< (GRAM_SHIFT - 1);
   localparam logic signed [SUM_W-1:0] RHS_HALF = SUM_W'(1) <<< (RHS_SHIFT - 1);
   localparam logic signed [SUM_W-1:0] DIAGONAL_MAX = (SUM_W'(1) <<< A_W) - 1;
   localparam logic signed [SUM_W-1:0] B_MAX = (SUM_W'(1) <<< (B_W - 1)) - 1;
   localparam logic signed [SUM_W-1:0] B_MIN = -(SUM_W'(1) <<< (B_W - 1));
 
+  logic signed [SUM_W-1:0] total_re [OUTPUTS];
+  logic signed [SUM_W-1:0] total_im [OUTPUTS];
   logic signed [SUM_W-1:0] rounded_re [OUTPUTS];
   logic signed [SUM_W-1:0] rounded_im [OUTPUTS];
   logic [A_W-1:0] diagonal_sat;
@@ -576,12 +568,18 @@ module icic_gram
   logic [2*B_W-1:0] rhs_sat;
 
   always_comb begin
-    for (int o = 0; o < RHS; o++) begin
-      rounded_re[o] = (total_re_q[o] + GRAM_HALF) >>> GRAM_SHIFT;
-      rounded_im[o] = (total_im_q[o] + GRAM_HALF) >>> GRAM_SHIFT;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      total_re[o] = (o == RHS) ? RHS_HALF : GRAM_HALF;
+      total_im[o] = (o == RHS) ? RHS_HALF : GRAM_HALF;
+      for (int u = 0; u < UNITS; u++) begin
+        total_re[o] = total_re[o] + SUM_W'(part_re[u][o]);
+        total_im[o] = total_im[o] + SUM_W'(part_im[u][o]);
+      end
+      rounded_re[o] = total_re[o] >>> ((o == RHS) ? RHS_SHIFT : GRAM_SHIFT);
+      rounded_im[o] = total_im[o] >>> ((o == RHS) ? RHS_SHIFT : GRAM_SHIFT);
     end
-    rounded_re[RHS] = (total_re_q[RHS] + RHS_HALF) >>> RHS_SHIFT;
-    rounded_im[RHS] = (total_im_q[RHS] + RHS_HALF) >>> RHS_SHIFT;
+    total_re[0] = total_re[0] + (SUM_W'(term) <<< GRAM_SHIFT);
+    rounded_re[0] = total_re[0] >>> GRAM_SHIFT;
 
     // The diagonal is a sum of squares and a positive term, so only its top can clip.
     diagonal_sat = rounded_re[0][A_W-1:0];
@@ -612,7 +610,7 @@ module icic_gram
   end
 
   always_ff @(posedge clk) begin
-    if (hot[SLOT+3]) begin
+    if (hot[SLOT+2]) begin
       row_tag <= output_tag;
       a_diag <= diagonal_sat;
       a_off <= off_sat;

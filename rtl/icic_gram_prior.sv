@@ -6,7 +6,8 @@ module icic_gram_prior
 ) (
   input  logic clk,
   input  logic load,                             // take noise, pass and code
-  input  logic multiply,                         // one cycle after load
+  input  logic look_up,                          // one cycle after load
+  input  logic multiply,                         // one cycle after look_up
   input  logic finish,                           // one cycle after multiply
   input  logic second_pass,
   input  logic [NOISE_W-1:0] noise,
@@ -17,6 +18,8 @@ module icic_gram_prior
   localparam int PRODUCT_W = NOISE_W + SCALE_W;
 
   logic [SCALE_W-1:0] reciprocal [1 << VC_W];
+  logic second_pass_q;
+  logic [VC_W-1:0] code_q;
   logic [SCALE_W-1:0] scale_q;
   logic [NOISE_W-1:0] noise_q;
   logic [PRODUCT_W-1:0] product_q;
@@ -28,11 +31,15 @@ module icic_gram_prior
     assign reciprocal[c] = SCALE_W'(((1 << 25) + CODE) / (2 * CODE));
   end
 
-  // SCALE, MULTIPLY, ROUND
+  // LOOK UP, MULTIPLY, ROUND
   always_ff @(posedge clk) begin
     if (load) begin
-      scale_q <= second_pass ? reciprocal[code] : SCALE_W'(1 << 16);
+      second_pass_q <= second_pass;
+      code_q <= code;
       noise_q <= noise;
+    end
+    if (look_up) begin
+      scale_q <= second_pass_q ? reciprocal[code_q] : SCALE_W'(1 << 16);
     end
     if (multiply) begin
       product_q <= noise_q * scale_q;

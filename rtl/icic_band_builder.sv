@@ -40,7 +40,9 @@ module icic_band_builder
   localparam int ESTIMATE_W = 4 * CH_W;
   localparam int MEAN_SHIFT = TAP_FRAC - CH_FRAC;
   localparam int SLOPE_SHIFT = GAMMA_FRAC + CH_FRAC - TAP_FRAC;
-  localparam int PRODUCT_W = CH_W + 12;
+  localparam int PRODUCT_W = CH_W + 10;                   // gamma times s, |gamma| < 2^10
+  localparam int MEANS_W = ANTENNAS * 2 * CH_W;
+  localparam int PREPARED_W = MEANS_W + ANTENNAS * Q * 2 * PRODUCT_W;
 
   typedef enum logic [1:0] {
     SEEK,
@@ -74,54 +76,98 @@ module icic_band_builder
 
   assign port_beat = port_valid & port_ready;
 
+  function automatic int gamma(input int distance);
+    return (distance == 1) ? 652 : 326;
+  endfunction
+
+  // SLOPE PRODUCTS
+  // The FIFO holds the means and gamma times s, so the column stage has only the rounding left.
+  logic [PREPARED_W-1:0] port_prepared;
+
+  for (genvar r = 0; r < ANTENNAS; r++) begin : g_prepare
+    logic signed [CH_W-1:0] slope_re;
+    logic signed [CH_W-1:0] slope_im;
+
+    assign port_prepared[2*CH_W*r +: 2*CH_W] = port_data[ESTIMATE_W*r +: 2*CH_W];
+    assign slope_re = port_data[ESTIMATE_W*r + 2*CH_W +: CH_W];
+    assign slope_im = port_data[ESTIMATE_W*r + 3*CH_W +: CH_W];
+
+    for (genvar distance = 1; distance <= Q; distance++) begin : g_distance
+      localparam int BASE = MEANS_W + 2 * PRODUCT_W * (r * Q + distance - 1);
+
+      localparam logic signed [PRODUCT_W-1:0] GAMMA = PRODUCT_W'(gamma(distance));
+
+      assign port_prepared[BASE +: PRODUCT_W] = GAMMA * PRODUCT_W'(slope_re);
+      assign port_prepared[BASE + PRODUCT_W +: PRODUCT_W] = GAMMA * PRODUCT_W'(slope_im);
+    end
+  end
+
   // SKID FIFO
-  logic [95:0]         fifo_data [DEPTH];
-  logic                fifo_first [DEPTH];
-  logic [SYMBOL_W-1:0] fifo_symbol [DEPTH];
-  logic [1:0]          write_pointer;
-  logic [1:0]          read_pointer;
-  logic [2:0]          fifo_count;
+  // Entry 0 is always the head, so the framing and the column logic start from a register.
+  logic [DEPTH-1:0]    entry_valid;
+  logic [PREPARED_W-1:0] entry_data [DEPTH];
+  logic                entry_first [DEPTH];
+  logic [SYMBOL_W-1:0] entry_symbol [DEPTH];
+  logic [DEPTH-1:0]    kept_valid;
+  logic [DEPTH-1:0]    write_here;
   logic                head_valid;
-  logic [95:0]         head_data;
+  logic [PREPARED_W-1:0] head_data;
   logic                head_first;
   logic                pop;
 
-  always_ff @(posedge clk) begin
-    if (port_beat) begin
-      fifo_data[write_pointer] <= port_data;
-      fifo_first[write_pointer] <= port_first;
-      fifo_symbol[write_pointer] <= port_symbol;
+  assign kept_valid = pop ? (entry_valid >> 1) : entry_valid;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    if (i == 0) begin : g_head
+      assign write_here[i] = port_beat & ~kept_valid[i];
+    end else begin : g_tail
+      assign write_here[i] = port_beat & ~kept_valid[i] & kept_valid[i-1];
+    end
+
+    if (i < DEPTH - 1) begin : g_shift
+      always_ff @(posedge clk) begin
+        if (write_here[i]) begin
+          entry_data[i] <= port_prepared;
+          entry_first[i] <= port_first;
+          entry_symbol[i] <= port_symbol;
+        end else if (pop) begin
+          entry_data[i] <= entry_data[i+1];
+          entry_first[i] <= entry_first[i+1];
+          entry_symbol[i] <= entry_symbol[i+1];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge clk) begin
+        if (write_here[i]) begin
+          entry_data[i] <= port_prepared;
+          entry_first[i] <= port_first;
+          entry_symbol[i] <= port_symbol;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      fifo_count <= '0;
+      entry_valid <= '0;
     end else begin
-      if (port_beat) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      fifo_count <= fifo_count + 3'(port_beat) - 3'(pop);
+      entry_valid <= kept_valid | write_here;
     end
   end
 
-  assign head_valid = fifo_count != '0;
-  assign head_data = fifo_data[read_pointer];
-  assign head_first = fifo_first[read_pointer];
-  assign chest_waiting_symbol = fifo_symbol[read_pointer];
+  assign head_valid = entry_valid[0];
+  assign head_data = entry_data[0];
+  assign head_first = entry_first[0];
+  assign chest_waiting_symbol = entry_symbol[0];
 
   // READY
-  // Ready counts every beat that may still be on its way, so it never looks at chest_valid.
+  // Ready leaves room for every beat that may still be on its way, so it never looks at the valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chest_ready <= 1'b0;
     end else begin
-      chest_ready <= config_valid & (fifo_count + 3'(port_beat) + 3'(chest_ready) <= 3'(DEPTH - 1));
+      chest_ready <= config_valid & ~entry_valid[3] & ~((port_beat | chest_ready) & entry_valid[2])
+                 & ~(port_beat & chest_ready & entry_valid[1]);
     end
   end
 
@@ -129,14 +175,17 @@ module icic_band_builder
   mode_t                mode;
   logic                 counted;                       // the symbol's count is reached, extra beats are errors
   logic                 short;                         // an early first beat ended the symbol
+  logic                 opening;                       // the next beat is the symbol's first
+  logic                 in_count;                      // the next beat is a tone below N
+  logic                 last_window;
   logic [4:0]           window_index;
   logic [7:0]           local_index;
-  logic [TONE_BITS-1:0] window_remaining;              // N less the window's start
+  logic [TONE_BITS-1:0] tones_left;                    // N less the next beat's position
   logic                 lane_base;
-  logic                 last_window;
+  logic                 step_end;
+  logic                 advance;
   logic                 in_overlap;
   logic                 zero_beat;
-  logic                 opening;
   logic                 can_send;
   logic                 send;
   logic                 seek_drop;
@@ -147,10 +196,10 @@ module icic_band_builder
   logic                 stage_move;
   logic                 primary_lane;
 
-  assign last_window = window_remaining <= TONE_BITS'(WINDOW);
+  assign step_end = local_index == 8'(STEP - 1);
+  assign advance = step_end & ~last_window;
   assign in_overlap = (window_index != '0) & (local_index < 8'(OVERLAP));
-  assign zero_beat = short | (TONE_BITS'(local_index) >= window_remaining);
-  assign opening = (window_index == '0) & (local_index == '0);
+  assign zero_beat = short | ~in_count;
   assign can_send = windows_sent > window_index;
   assign primary_lane = lane_base ^ window_index[0];
   assign chest_waiting = (mode == WAIT) & ~stage_valid;
@@ -166,10 +215,24 @@ module icic_band_builder
       mode <= SEEK;
       counted <= 1'b0;
       short <= 1'b0;
+      opening <= 1'b0;
+      in_count <= 1'b0;
+      last_window <= 1'b0;
       window_index <= '0;
       local_index <= '0;
       lane_base <= 1'b0;
     end else begin
+      // The run state is set up while the stream waits, so the start pulse drives only the mode.
+      if (mode != RUN) begin
+        short <= 1'b0;
+        opening <= 1'b1;
+        in_count <= 1'b1;
+        last_window <= (symbol_tones <= TONE_BITS'(WINDOW));
+        window_index <= '0;
+        local_index <= '0;
+        lane_base <= symbol_lane;
+      end
+
       case (mode)
         SEEK: begin
           if (head_valid & head_first) begin
@@ -179,10 +242,6 @@ module icic_band_builder
         WAIT: begin
           if (symbol_start) begin
             mode <= RUN;
-            short <= 1'b0;
-            window_index <= '0;
-            local_index <= '0;
-            lane_base <= symbol_lane;
           end else if (chest_skip) begin
             mode <= SEEK;
             counted <= 1'b0;
@@ -193,7 +252,10 @@ module icic_band_builder
             short <= 1'b1;
           end
           if (send) begin
-            if ((local_index == 8'(STEP - 1)) & ~last_window) begin
+            opening <= 1'b0;
+            in_count <= in_count & (tones_left != TONE_BITS'(1));
+            if (advance) begin
+              last_window <= (tones_left <= TONE_BITS'(WINDOW + 1));
               window_index <= window_index + 5'd1;
               local_index <= '0;
             end else if (local_index == 8'(WINDOW - 1)) begin
@@ -209,33 +271,35 @@ module icic_band_builder
   end
 
   always_ff @(posedge clk) begin
-    if (symbol_start) begin
-      window_remaining <= symbol_tones;
-    end else if (send & (local_index == 8'(STEP - 1)) & ~last_window) begin
-      window_remaining <= window_remaining - TONE_BITS'(STEP);
+    if (mode != RUN) begin
+      tones_left <= symbol_tones;
+    end else if (send) begin
+      tones_left <= tones_left - TONE_BITS'(1);
     end
   end
 
   // BAND COLUMN
   // The largest slope tap is 652 * 2048 / 16, well inside TAP_W bits, so the taps need no saturation.
+  // Rounding half up adds only a carry into the kept bits: p[SHIFT-1] for +p, and for -p, which is
+  // ~p + 1, the carry of ~p + 1 + half.
   logic [COLUMN_W-1:0] column;
 
-  function automatic int gamma(input int d);
-    int magnitude;
-    magnitude = ((d == 1) || (d == -1)) ? 652 : 326;
-    return (d > 0) ? magnitude : -magnitude;
+  function automatic logic [TAP_W-1:0] round_plus(input logic signed [PRODUCT_W-1:0] product);
+    return TAP_W'(product >>> SLOPE_SHIFT) + TAP_W'(product[SLOPE_SHIFT-1]);
+  endfunction
+
+  function automatic logic [TAP_W-1:0] round_minus(input logic signed [PRODUCT_W-1:0] product);
+    logic carry;
+    carry = ~product[SLOPE_SHIFT-1] | (product[SLOPE_SHIFT-2:0] == '0);
+    return ~TAP_W'(product >>> SLOPE_SHIFT) + TAP_W'(carry);
   endfunction
 
   for (genvar r = 0; r < ANTENNAS; r++) begin : g_antenna
     logic signed [CH_W-1:0] mean_re;
     logic signed [CH_W-1:0] mean_im;
-    logic signed [CH_W-1:0] slope_re;
-    logic signed [CH_W-1:0] slope_im;
 
-    assign mean_re = head_data[ESTIMATE_W*r +: CH_W];
-    assign mean_im = head_data[ESTIMATE_W*r + CH_W +: CH_W];
-    assign slope_re = head_data[ESTIMATE_W*r + 2*CH_W +: CH_W];
-    assign slope_im = head_data[ESTIMATE_W*r + 3*CH_W +: CH_W];
+    assign mean_re = head_data[2*CH_W*r +: CH_W];
+    assign mean_im = head_data[2*CH_W*r + CH_W +: CH_W];
 
     for (genvar j = 0; j < TAPS; j++) begin : g_tap
       localparam int TAP = r * TAPS + j;
@@ -245,16 +309,21 @@ module icic_band_builder
         assign column[2*TAP_W*TAP +: TAP_W] = TAP_W'(mean_re) <<< MEAN_SHIFT;
         assign column[2*TAP_W*TAP + TAP_W +: TAP_W] = TAP_W'(mean_im) <<< MEAN_SHIFT;
       end else begin : g_slope
-        localparam logic signed [PRODUCT_W-1:0] GAMMA = PRODUCT_W'(gamma(D));
-        localparam logic signed [PRODUCT_W-1:0] HALF = PRODUCT_W'(1) <<< (SLOPE_SHIFT - 1);
+        localparam int BASE = MEANS_W + 2 * PRODUCT_W * (r * Q + ((D > 0) ? D : -D) - 1);
         logic signed [PRODUCT_W-1:0] product_re;
         logic signed [PRODUCT_W-1:0] product_im;
 
-        // j * gamma * s, negated ahead of the rounding
-        assign product_re = HALF - GAMMA * PRODUCT_W'(slope_im);
-        assign product_im = HALF + GAMMA * PRODUCT_W'(slope_re);
-        assign column[2*TAP_W*TAP +: TAP_W] = TAP_W'(product_re >>> SLOPE_SHIFT);
-        assign column[2*TAP_W*TAP + TAP_W +: TAP_W] = TAP_W'(product_im >>> SLOPE_SHIFT);
+        assign product_re = head_data[BASE +: PRODUCT_W];
+        assign product_im = head_data[BASE + PRODUCT_W +: PRODUCT_W];
+
+        // j * gamma * s, with gamma negative below the diagonal
+        if (D > 0) begin : g_upper
+          assign column[2*TAP_W*TAP +: TAP_W] = round_minus(product_im);
+          assign column[2*TAP_W*TAP + TAP_W +: TAP_W] = round_plus(product_re);
+        end else begin : g_lower
+          assign column[2*TAP_W*TAP +: TAP_W] = round_plus(product_im);
+          assign column[2*TAP_W*TAP + TAP_W +: TAP_W] = round_minus(product_re);
+        end
       end
     end
   end

@@ -76,83 +76,104 @@ module icic_tone_ingress
   assign port_beat = port_valid & port_ready;
 
   // SKID FIFO
-  logic [63:0]         fifo_data [DEPTH];
-  logic                fifo_first [DEPTH];
-  logic [SYMBOL_W-1:0] fifo_symbol [DEPTH];
-  logic [1:0]          write_pointer;
-  logic [1:0]          read_pointer;
-  logic [2:0]          fifo_count;
+  // Entry 0 is always the head, so the framing and the column logic start from a register.
+  logic [DEPTH-1:0]    entry_valid;
+  logic [63:0]         entry_data [DEPTH];
+  logic                entry_first [DEPTH];
+  logic [SYMBOL_W-1:0] entry_symbol [DEPTH];
+  logic [DEPTH-1:0]    kept_valid;
+  logic [DEPTH-1:0]    write_here;
   logic                head_valid;
   logic [63:0]         head_data;
   logic                head_first;
   logic [SYMBOL_W-1:0] head_symbol;
   logic                pop;
 
-  always_ff @(posedge clk) begin
-    if (port_beat) begin
-      fifo_data[write_pointer] <= port_data;
-      fifo_first[write_pointer] <= port_first;
-      fifo_symbol[write_pointer] <= port_symbol;
+  assign kept_valid = pop ? (entry_valid >> 1) : entry_valid;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    if (i == 0) begin : g_head
+      assign write_here[i] = port_beat & ~kept_valid[i];
+    end else begin : g_tail
+      assign write_here[i] = port_beat & ~kept_valid[i] & kept_valid[i-1];
+    end
+
+    if (i < DEPTH - 1) begin : g_shift
+      always_ff @(posedge clk) begin
+        if (write_here[i]) begin
+          entry_data[i] <= port_data;
+          entry_first[i] <= port_first;
+          entry_symbol[i] <= port_symbol;
+        end else if (pop) begin
+          entry_data[i] <= entry_data[i+1];
+          entry_first[i] <= entry_first[i+1];
+          entry_symbol[i] <= entry_symbol[i+1];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge clk) begin
+        if (write_here[i]) begin
+          entry_data[i] <= port_data;
+          entry_first[i] <= port_first;
+          entry_symbol[i] <= port_symbol;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      fifo_count <= '0;
+      entry_valid <= '0;
     end else begin
-      if (port_beat) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      fifo_count <= fifo_count + 3'(port_beat) - 3'(pop);
+      entry_valid <= kept_valid | write_here;
     end
   end
 
-  assign head_valid = fifo_count != '0;
-  assign head_data = fifo_data[read_pointer];
-  assign head_first = fifo_first[read_pointer];
-  assign head_symbol = fifo_symbol[read_pointer];
+  assign head_valid = entry_valid[0];
+  assign head_data = entry_data[0];
+  assign head_first = entry_first[0];
+  assign head_symbol = entry_symbol[0];
 
   // READY
-  // Ready counts every beat that may still be on its way, so it never looks at tone_valid.
+  // Ready leaves room for every beat that may still be on its way, so it never looks at the valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_ready <= 1'b0;
     end else begin
-      tone_ready <= config_valid & (fifo_count + 3'(port_beat) + 3'(tone_ready) <= 3'(DEPTH - 1));
+      tone_ready <= config_valid & ~entry_valid[3] & ~((port_beat | tone_ready) & entry_valid[2])
+                 & ~(port_beat & tone_ready & entry_valid[1]);
     end
   end
 
   // FRAMING STATE
-  mode_t               mode;
-  logic                counted;                        // the symbol's count is reached, extra beats are errors
-  logic                short;                          // an early first beat ended the symbol
-  logic [4:0]          window_index;
-  logic [7:0]          local_index;
-  logic [TONE_BITS-1:0] window_remaining;               // N less the window's start
-  logic                lane_base;
-  logic                last_window;
-  logic                in_overlap;
-  logic                zero_beat;
-  logic                opening;
-  logic                can_send;
-  logic                send;
-  logic                seek_drop;
-  logic                stage_free;
-  logic                stage_valid;
-  logic [1:0]          stage_lanes;
-  logic [1:0]          lane_free;
-  logic                stage_move;
-  logic                primary_lane;
+  mode_t                mode;
+  logic                 counted;                       // the symbol's count is reached, extra beats are errors
+  logic                 short;                         // an early first beat ended the symbol
+  logic                 opening;                       // the next beat is the symbol's first
+  logic                 in_count;                      // the next beat is a tone below N
+  logic                 last_window;
+  logic [4:0]           window_index;
+  logic [7:0]           local_index;
+  logic [TONE_BITS-1:0] tones_left;                    // N less the next beat's position
+  logic                 lane_base;
+  logic                 step_end;
+  logic                 advance;
+  logic                 in_overlap;
+  logic                 zero_beat;
+  logic                 can_send;
+  logic                 send;
+  logic                 seek_drop;
+  logic                 stage_free;
+  logic                 stage_valid;
+  logic [1:0]           stage_lanes;
+  logic [1:0]           lane_free;
+  logic                 stage_move;
+  logic                 primary_lane;
 
-  assign last_window = window_remaining <= TONE_BITS'(WINDOW);
+  assign step_end = local_index == 8'(STEP - 1);
+  assign advance = step_end & ~last_window;
   assign in_overlap = (window_index != '0) & (local_index < 8'(OVERLAP));
-  assign zero_beat = short | (TONE_BITS'(local_index) >= window_remaining);
-  assign opening = (window_index == '0) & (local_index == '0);
+  assign zero_beat = short | ~in_count;
   assign can_send = windows_sent > window_index;
   assign primary_lane = lane_base ^ window_index[0];
 
@@ -162,18 +183,31 @@ module icic_tone_ingress
   assign tone_long = seek_drop & counted;
 
   // MATCHING
+  // The decision is registered and acted on one cycle later. Both heads stay put meanwhile, since
+  // neither stream pops while it waits.
   logic                both_waiting;
   logic [SYMBOL_W-1:0] symbol_difference;
   logic                tone_skip;
+  logic                deciding;
 
   // A symbol starts only with both lane stages empty, since its second window may go to the lane
   // that still has the last beat of the symbol before.
-  assign both_waiting = (mode == WAIT) & ~stage_valid & chest_waiting & config_valid;
+  assign both_waiting = (mode == WAIT) & ~stage_valid & chest_waiting & config_valid & ~deciding;
   assign symbol_difference = head_symbol - chest_waiting_symbol;
-  assign symbol_start = both_waiting & (symbol_difference == '0);
-  assign tone_skip = both_waiting & symbol_difference[SYMBOL_W-1];
-  assign chest_skip = both_waiting & (symbol_difference != '0) & ~symbol_difference[SYMBOL_W-1];
+  assign deciding = symbol_start | tone_skip | chest_skip;
   assign symbol_skip = tone_skip | chest_skip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_start <= 1'b0;
+      tone_skip <= 1'b0;
+      chest_skip <= 1'b0;
+    end else begin
+      symbol_start <= both_waiting & (symbol_difference == '0);
+      tone_skip <= both_waiting & symbol_difference[SYMBOL_W-1];
+      chest_skip <= both_waiting & (symbol_difference != '0) & ~symbol_difference[SYMBOL_W-1];
+    end
+  end
 
   assign pop = (send & ~zero_beat) | seek_drop | tone_skip;
 
@@ -182,10 +216,24 @@ module icic_tone_ingress
       mode <= SEEK;
       counted <= 1'b0;
       short <= 1'b0;
+      opening <= 1'b0;
+      in_count <= 1'b0;
+      last_window <= 1'b0;
       window_index <= '0;
       local_index <= '0;
       lane_base <= 1'b0;
     end else begin
+      // The run state is set up while the stream waits, so the start pulse drives only the mode.
+      if (mode != RUN) begin
+        short <= 1'b0;
+        opening <= 1'b1;
+        in_count <= 1'b1;
+        last_window <= (symbol_tones <= TONE_BITS'(WINDOW));
+        window_index <= '0;
+        local_index <= '0;
+        lane_base <= symbol_lane;
+      end
+
       case (mode)
         SEEK: begin
           if (head_valid & head_first) begin
@@ -195,10 +243,6 @@ module icic_tone_ingress
         WAIT: begin
           if (symbol_start) begin
             mode <= RUN;
-            short <= 1'b0;
-            window_index <= '0;
-            local_index <= '0;
-            lane_base <= symbol_lane;
           end else if (tone_skip) begin
             mode <= SEEK;
             counted <= 1'b0;
@@ -209,7 +253,10 @@ module icic_tone_ingress
             short <= 1'b1;
           end
           if (send) begin
-            if ((local_index == 8'(STEP - 1)) & ~last_window) begin
+            opening <= 1'b0;
+            in_count <= in_count & (tones_left != TONE_BITS'(1));
+            if (advance) begin
+              last_window <= (tones_left <= TONE_BITS'(WINDOW + 1));
               window_index <= window_index + 5'd1;
               local_index <= '0;
             end else if (local_index == 8'(WINDOW - 1)) begin
@@ -225,10 +272,10 @@ module icic_tone_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (symbol_start) begin
-      window_remaining <= symbol_tones;
-    end else if (send & (local_index == 8'(STEP - 1)) & ~last_window) begin
-      window_remaining <= window_remaining - TONE_BITS'(STEP);
+    if (mode != RUN) begin
+      tones_left <= symbol_tones;
+    end else if (send) begin
+      tones_left <= tones_left - TONE_BITS'(1);
     end
   end
 
@@ -239,7 +286,7 @@ module icic_tone_ingress
   assign symbol_tones = (settings.tones < TONE_BITS'(MIN_TONES)) ? TONE_BITS'(MIN_TONES) : settings.tones;
 
   always_ff @(posedge clk) begin
-    if (symbol_start) begin
+    if (mode == WAIT) begin
       snapshot.tones <= symbol_tones;
       snapshot.modulation <= settings.modulation;
       snapshot.noise <= (settings.noise < NOISE_W'(NOISE_MIN)) ? NOISE_W'(NOISE_MIN) : settings.noise;
@@ -285,7 +332,7 @@ module icic_tone_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (symbol_start) begin
+    if (~dispatching) begin
       dispatch_remaining <= symbol_tones;
     end else if (window_accept) begin
       dispatch_remaining <= dispatch_remaining - TONE_BITS'(STEP);

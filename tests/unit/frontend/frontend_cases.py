@@ -221,7 +221,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--q", type=int, default=1, choices=(1, 2))
     arguments = parser.parse_args()
+    global Q
+    Q = arguments.q
     rng = random.Random(arguments.seed)
     for name, maker in (("basic", case_basic), ("errors", case_errors), ("reset", case_reset)):
         made = maker(rng)

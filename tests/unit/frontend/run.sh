@@ -45,6 +45,18 @@ done
 expect PASS "$build/basic_full_rate.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/basic" +full_rate
 grep "^case" "$build/basic_full_rate.log"
 
+# Q = 2, with the package changed in the build folder only
+mkdir -p "$build/q2"
+sed 's/parameter int Q = 1;/parameter int Q = 2;/' rtl/icic_pkg.sv > "$build/q2/icic_pkg.sv"
+grep -q "parameter int Q = 2;" "$build/q2/icic_pkg.sv"
+python3 tests/unit/frontend/frontend_cases.py "$build/q2/cases" --q 2
+tools/sim.sh build "$build/q2/frontend" frontend_tb \
+  "$build/q2/icic_pkg.sv" rtl/icic_reset_sync.sv rtl/icic_tone_ingress.sv rtl/icic_band_builder.sv \
+  tests/unit/frontend/frontend_tb.sv
+for name in basic errors; do
+  expect PASS "$build/q2_${name}.log" tools/sim.sh run "$build/q2/frontend" "+case=$build/q2/cases/$name" +seed=5
+done
+
 # CORRUPTED CASE
 rm -rf "$build/cases/bad"
 cp -r "$build/cases/basic" "$build/cases/bad"

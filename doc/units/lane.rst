@@ -220,10 +220,11 @@ The front end and the egress must keep to these rules.
 Results
 -------
 
-The figures come from ``tests/unit/lane/run.sh`` with the stand-in units of
-the bench (Gram 12 cycles, factor engine 14, substitution 18, soft-symbol unit
-8), so they are estimates until the bench runs with every real unit. The
-slot-level model is ``model/schedule.py`` with its default latencies.
+The bench figures come from the named cases of ``tests/unit/lane/run.sh``.
+Most run with the bench's stand-in units (Gram 12 cycles, factor engine 14,
+substitution 18, soft-symbol unit 8), so they are estimates until the bench
+runs with every real unit. The model figures come from ``model/schedule.py``
+with its default latencies.
 
 .. list-table::
    :header-rows: 1
@@ -231,22 +232,27 @@ slot-level model is ``model/schedule.py`` with its default latencies.
    * - Figure
      - Model
      - Lane bench
-   * - cycles a 3,276-tone symbol, back to back
+   * - cycles a 3,276-tone symbol, back to back (``throughput``)
      - 27,714
      - 27,772
-   * - the same, slower substitution and soft-symbol unit (60 and 11 cycles)
-     - --
+   * - the same, slower substitution and soft-symbol unit, 60 and 11 cycles (``skewed_throughput``)
+     - not modelled
      - 28,189
-   * - cycles a window in one lane
+   * - the same, real Gram and soft-symbol units (``partial_throughput``)
+     - not modelled
+     - 27,867
+   * - cycles a window in one lane (``throughput``)
      - 3,695
      - 3,685 to 3,703
-   * - lone symbol, reset release to ``llr_last``
+   * - lone symbol, reset release to ``llr_last`` (``lone_symbol``)
      - 30,632
      - 30,639
-   * - cycles a symbol with the column map kept the same
+   * - cycles a symbol with the column map kept the same (``--straight``)
      - 30,821
      - not run
 
 The locked goal is 32,100 cycles a symbol. The lane control alone meets the
-1,000 ps clock of the quick unit synthesis (``tools/unit_timing.sh``) with
-35.7 ps to spare.
+1,000 ps clock of the quick unit synthesis with 54.4 ps to spare
+(``tools/unit_timing.sh icic_lane_control build/unit-lane/syn rtl/icic_pkg.sv
+rtl/icic_lane_control*.sv``). The worst path runs from ``column_ready`` through
+the beat count to ``column_ready``.

@@ -342,6 +342,7 @@ module icic_lane_control
   end
 
   assign can_feed = gram_pass ? feed_pass2_held : (feed_pass1_held == 4'b1111);
+
   // Every condition only ever turns true until the sequencer's own decision, so the conditions
   // are registered two cycles ahead of the slot phase that decides on them.
   logic can_feed_held;
@@ -474,7 +475,8 @@ module icic_lane_control
 
   // A pass 2 backward sweep ends on the last delivered tone, because no result after it is used.
   assign sub_at_end = sub_pass ? sub_window_end : sub_at_last;
-  // Taken from the count a cycle late, like the count flags.
+
+  // DELIVERED RANGE
   always_ff @(posedge clk) begin
     sub_delivered <= sub_pass & (sub_tone >= sub_info.deliver_begin) & (sub_tone <= sub_info.deliver_end);
     sub_window_end <= sub_tone == sub_info.deliver_end;
@@ -780,7 +782,8 @@ module icic_lane_control
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= (entry_valid != 2'b00) | ingest_open | factor_early_valid | factor_late_valid | soft_early_valid | soft_late_valid | result_valid
+      busy <= (entry_valid != 2'b00) | ingest_open | result_valid
+            | factor_early_valid | factor_late_valid | soft_early_valid | soft_late_valid
             | (sub_outstanding != 5'd0) | (factor_outstanding != 4'd0) | (soft_outstanding != 4'd0);
     end
   end

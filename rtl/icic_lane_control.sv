@@ -2,7 +2,6 @@
 module icic_lane_control
   import icic_pkg::*;
 #(
-  parameter int SOFT_MARGIN = 0,                // extra soft words a pass 2 feed waits for
   parameter int GATE_HOLD = 2 * SLOT            // cycles a unit clock runs on after its work
 ) (
   input  logic                 clk,
@@ -324,12 +323,8 @@ module icic_lane_control
   // pass 2 backward sweep still has to read.
   assign feed_trails_backward = ~gram_at_emit | (sub_entry == gram_entry) | (sub_count > feed_row_step);
 
-  always_comb begin
-    soft_needed = gram_count + 9'(SOFT_MARGIN);
-    if (soft_needed > 9'(LAST_STEP)) begin
-      soft_needed = 9'(LAST_STEP);
-    end
-  end
+  // The flush feeds at the end of a pass 2 sweep wait for the whole window.
+  assign soft_needed = gram_at_live ? gram_count : 9'(LAST_STEP);
 
   assign feed_soft_written = soft_count > soft_needed;
 

@@ -89,6 +89,20 @@ else
   failed=$((failed + 1))
 fi
 
+# Q = 2
+# The package fixes Q, so this build takes a copy of it with Q changed.
+mkdir -p "$out/q2"
+sed 's/parameter int Q = 1;/parameter int Q = 2;/' rtl/icic_pkg.sv > "$out/q2/icic_pkg.sv"
+lane_q2=("$out/q2/icic_pkg.sv" "${lane[@]:1}")
+if grep -q 'parameter int Q = 2;' "$out/q2/icic_pkg.sv" \
+    && tools/sim.sh build "$out/q2/sim" lane_tb "${checks[@]}" "${lane_q2[@]}" "${standins[@]}" "$here/lane_tb.sv"; then
+  expect PASS q2_throughput "$out/q2/sim" +symbols=5
+  expect PASS q2_mixed_sizes "$out/q2/sim" +mixed +symbols=6
+else
+  echo "MISS  Q = 2 build"
+  failed=$((failed + 1))
+fi
+
 # REAL GRAM AND SOFT-SYMBOL UNITS
 # The factor engine and the substitution are still stand-ins here, so the store words they write
 # are still checked, and the soft words, which now hold real values, are checked by owner only.

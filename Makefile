@@ -40,6 +40,9 @@ $(BUILD)/%/inputs.sha256: FORCE
 	sha256sum $(INPUTS_$*) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v
+$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb
+
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
@@ -58,7 +61,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 # the macros, taps and builds the power grid.
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
-$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256 $(BUILD)/synth/$(TOP).v
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	start=$$(date +%s)
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --out $(BUILD)/floorplan | tee $(BUILD)/floorplan/floorplan.txt
@@ -74,7 +77,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256 $(BUILD)/synth/$
 # repair and detailed placement, then the placed figures, the DEF and the netlist.
 place: $(BUILD)/place/$(TOP).def
 
-$(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha256 $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha256
 	start=$$(date +%s)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/floorplan/$(TOP).odb $(ORFS_RESULTS)/2_floorplan.odb

@@ -160,6 +160,9 @@ module frontend_tb;
   int  ready_cycles = 0;
   int  tone_stall [2];
   int  column_stall [2];
+  int  end_stall = 0;                             // 1 holds the last tone beat of a symbol, 2 the last column
+  bit  newest_last [2];
+  bit  end_stalled [2][2];
 
   task automatic fail(input string message);
     if (errors < 20) $display("FAIL at cycle %0d: %s", cycle, message);
@@ -202,6 +205,7 @@ module frontend_tb;
       entries[lane] = 0;
       tone_stall[lane] = 0;
       column_stall[lane] = 0;
+      newest_last[lane] = 1'b0;
       free_time[lane].delete();
     end
     for (int e = 0; e < 5; e++) event_count[e] = 0;
@@ -277,6 +281,9 @@ module frontend_tb;
           end
         end
         windows_seen[lane]++;
+        newest_last[lane] = window_info.last;
+        end_stalled[lane][0] = 1'b0;
+        end_stalled[lane][1] = 1'b0;
         window_tones[lane] = 0;
         window_columns[lane] = 0;
         entries[lane]++;
@@ -324,11 +331,21 @@ module frontend_tb;
 
       // a complete window frees its entry some time later
       if ((window_tones[lane] == 256) && (window_columns[lane] == 256) && (entries[lane] > free_time[lane].size())) begin
-        free_time[lane].push_back(cycle + (full_rate ? 0 : random_below(301)));
+        free_time[lane].push_back(cycle + (full_rate ? 0 : random_below(end_stall != 0 ? 21 : 301)));
       end
       if ((free_time[lane].size() > 0) && (free_time[lane][0] <= cycle) && (entries[lane] > 1 || window_tones[lane] == 256)) begin
         void'(free_time[lane].pop_front());
         entries[lane]--;
+      end
+
+      // With +end_stall the last beat of a symbol waits, to hold it in the stage across the next start.
+      if (end_stall == 1 && newest_last[lane] && !end_stalled[lane][0] && lane_tone_valid[lane] && lane_tone_addr[lane] == 8'd255) begin
+        end_stalled[lane][0] = 1'b1;
+        tone_stall[lane] = 100;
+      end
+      if (end_stall == 2 && newest_last[lane] && !end_stalled[lane][1] && lane_column_valid[lane] && lane_column_addr[lane] == 8'd255) begin
+        end_stalled[lane][1] = 1'b1;
+        column_stall[lane] = 100;
       end
 
       // short random gaps and now and then a long stall
@@ -365,6 +382,7 @@ module frontend_tb;
     end
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
     full_rate = $test$plusargs("full_rate");
+    if (!$value$plusargs("end_stall=%d", end_stall)) end_stall = 0;
 
     $readmemh({case_dir, "/tone_in.hex"}, tone_in);
     $readmemh({case_dir, "/chest_in.hex"}, chest_in);

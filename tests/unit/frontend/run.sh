@@ -42,6 +42,12 @@ for name in basic errors reset; do
     expect PASS "$build/${name}_seed$seed.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/$name" +seed=$seed
   done
 done
+for held in 1 2; do
+  for seed in 1 2 3 4; do
+    expect PASS "$build/basic_end_stall${held}_seed$seed.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/basic" \
+      "+end_stall=$held" "+seed=$seed"
+  done
+done
 expect PASS "$build/basic_full_rate.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/basic" +full_rate
 grep "^case" "$build/basic_full_rate.log"
 

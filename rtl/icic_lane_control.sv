@@ -254,13 +254,13 @@ module icic_lane_control
 
   // COLUMN SLOTS
   // A beat of the newest window may only take the slot that the older window's pass 2 sweep has
-  // read. The test looks one beat ahead, so that it needs no sum of this cycle's take, and no
-  // beat is taken in the cycle after a window is accepted.
-  logic [8:0] column_count_ahead;               // column_count + 1
+  // read. The test is made for the beat after next, so that it does not wait for this cycle's
+  // take, and no beat is taken in the cycle after a window is accepted.
+  logic [8:0] column_count_ahead;               // column_count + 2
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      column_count_ahead <= 9'd1;
+      column_count_ahead <= 9'd2;
     end else if (column_take) begin
       column_count_ahead <= column_count_ahead + 9'd1;
     end
@@ -271,11 +271,23 @@ module icic_lane_control
                           | (gram_pass & (gram_entry == older_entry) & (gram_count > column_count_ahead));
 
   // INGEST READY
+  // The last-beat flags are registers of their own, so the ready path holds no count arithmetic.
   logic tone_room;
   logic column_room;
+  logic tone_at_last;
+  logic tone_at_full;
+  logic column_at_last;
+  logic column_at_full;
 
-  assign tone_room = (tone_count != 9'(WINDOW)) & ~(tone_take & (tone_count == 9'(LAST_STEP)));
-  assign column_room = (column_count != 9'(WINDOW)) & ~(column_take & (column_count == 9'(LAST_STEP)));
+  always_ff @(posedge clk) begin
+    tone_at_last <= tone_count_next == 9'(LAST_STEP);
+    tone_at_full <= tone_count_next == 9'(WINDOW);
+    column_at_last <= column_count_next == 9'(LAST_STEP);
+    column_at_full <= column_count_next == 9'(WINDOW);
+  end
+
+  assign tone_room = ~tone_at_full & ~(tone_take & tone_at_last);
+  assign column_room = ~column_at_full & ~(column_take & column_at_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -98,8 +98,9 @@ decision and loses at most that time.
      - ``grant``
      - results leave in window order
    * - column beat ``k`` of the newest window
-     - the older window's pass 2 sweep has read tone ``255 - k`` (one beat ahead)
-     - that is the slot the beat takes under the reversed map
+     - the older window's pass 2 sweep has read tone ``253 - k``, two beats past the slot
+     - the beat takes the slot of tone ``255 - k`` under the reversed map, and the margin keeps the
+       cycle's own take out of the test
 
 The pass 2 soft count restarts when a pass 2 sweep ends, so a later pass 2
 sweep never takes the soft words of an older window. A pass 2 backward sweep
@@ -252,7 +253,7 @@ with its default latencies.
      - not run
 
 The locked goal is 32,100 cycles a symbol. The lane control alone meets the
-1,000 ps clock of the quick unit synthesis with 54.4 ps to spare
+1,000 ps clock of the quick unit synthesis with 58.6 ps to spare
 (``tools/unit_timing.sh icic_lane_control build/unit-lane/syn rtl/icic_pkg.sv
 rtl/icic_lane_control*.sv``). The worst path runs from ``column_ready`` through
-the beat count to ``column_ready``.
+the column beat count's incrementer.

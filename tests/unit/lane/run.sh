@@ -43,6 +43,7 @@ if tools/sim.sh build "$out/standin" lane_tb "${checks[@]}" "${lane[@]}" "${stan
   expect PASS mixed_sizes "$out/standin" +mixed +symbols=6
   expect PASS backpressure "$out/standin" +symbols=3 +hold=50 +gap=30 +seed=3
   expect PASS core_reset "$out/standin" +symbols=5 +reset_at=45000
+  expect PASS core_reset_early "$out/standin" +symbols=3 +reset_at=12345
   expect FAIL bad_column "$out/standin" +symbols=2 +bad_beat=700
 else
   echo "MISS  stand-in build"

@@ -27,4 +27,7 @@ tools/sim.sh build "$build" ahb_tb \
 expect PASS "$build/ahb.log" tools/sim.sh run "$build"
 grep "core cycles" "$build/ahb.log" || true
 expect FAIL "$build/ahb_bad.log" tools/sim.sh run "$build" +bad
+expect PASS "$build/ahb_four.log" tools/sim.sh four "$build/four" ahb_tb \
+  "$root/rtl/icic_pkg.sv" "$root/rtl/icic_sync.sv" "$root/rtl/icic_reset_sync.sv" "$root/rtl/icic_ahb_regs.sv" \
+  "$root/rtl/icic_config_crossing.sv" "$root/tests/unit/ahb/ahb_tb.sv"
 exit $status

@@ -51,6 +51,13 @@ done
 expect PASS "$build/basic_full_rate.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/basic" +full_rate
 grep "^case" "$build/basic_full_rate.log"
 
+# FOUR STATES
+for name in basic reset; do
+  expect PASS "$build/four_$name.log" tools/sim.sh four "$build/four_$name" frontend_tb \
+    "$root/rtl/icic_pkg.sv" "$root/rtl/icic_reset_sync.sv" "$root/rtl/icic_tone_ingress.sv" \
+    "$root/rtl/icic_band_builder.sv" "$root/tests/unit/frontend/frontend_tb.sv" "+case=$build/cases/$name" +seed=3
+done
+
 # Q = 2, with the package changed in the build folder only
 mkdir -p "$build/q2"
 sed 's/parameter int Q = 1;/parameter int Q = 2;/' rtl/icic_pkg.sv > "$build/q2/icic_pkg.sv"

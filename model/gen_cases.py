@@ -8,11 +8,11 @@ import sys
 import tempfile
 from pathlib import Path
 
+# The package pins numpy to one thread a process, so it is imported first.
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from icic_model import band, block, channel  # noqa: E402
 
 import numpy as np  # noqa: E402
-
-from icic_model import band, block, channel  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"

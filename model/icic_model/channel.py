@@ -177,3 +177,28 @@ def make_symbol(rng, channel, index, n_tones, modulation, noise_var):
         "tones": tone_list(y),
         "chest": chest_list(h_est, s_est),
     }
+
+
+def make_band_symbol(rng, n_tones, modulation, noise_var, q=1, slope=0.7):
+    """A symbol through independent Rayleigh taps with strong slopes and ICI only within Q.
+
+    Pass 1 leaves much of this ICI in place, so the channel shows what pass 2 can
+    cancel where the banded model holds exactly.
+    """
+    shape = (formats.ANTENNAS, n_tones, 2)
+    limit = 1.99
+    h = np.clip(rng.standard_normal(shape) * np.sqrt(CHANNEL_POWER / 2.0), -limit, limit) @ np.array([1.0, 1j])
+    s = np.clip(rng.standard_normal(shape) * slope, -limit, limit) @ np.array([1.0, 1j])
+    bits = random_bits(rng, n_tones, modulation)
+    x = qam_map(bits, modulation)
+    chest = chest_list(h, s)
+    h = np.array([[complex(*pair) for pair in mean] for mean, _ in chest]).T / float(1 << formats.CH_FRAC)
+    s = np.array([[complex(*pair) for pair in slope] for _, slope in chest]).T / float(1 << formats.CH_FRAC)
+    y = h * x
+    for d in range(1, q + 1):
+        weight = 1j / (2.0 * np.pi * d)
+        y[:, d:] += weight * s[:, :-d] * x[:-d]
+        y[:, :-d] -= weight * s[:, d:] * x[d:]
+    noise = rng.standard_normal(h.shape + (2,)) @ np.array([1.0, 1j])
+    y = y + noise * np.sqrt(noise_var / 2.0)
+    return {"bits": bits, "x": x, "h": h, "s": s, "y": y, "tones": tone_list(y), "chest": chest}

@@ -155,7 +155,7 @@ def disagreements(first, second, bits):
     return float(((first < 0) != (second < 0)).sum())
 
 
-def compare(q, snr_db, symbols, n_tones, modulation, seed):
+def compare(q, snr_db, symbols, n_tones, modulation, seed, doppler=channel.DOPPLER, kind="doppler"):
     """Bit errors of the float and fixed-point detectors on fresh channels."""
     from . import block
 
@@ -170,8 +170,11 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed):
     rng = np.random.default_rng(seed)
     totals = {name: 0.0 for name in ("float_one_tap", "float_1", "float_2", "fixed_1", "fixed_2", "differ")}
     for index in range(symbols):
-        link = channel.Channel(rng)
-        symbol = channel.make_symbol(rng, link, index, n_tones, modulation, noise_var)
+        if kind == "band":
+            symbol = channel.make_band_symbol(rng, n_tones, modulation, noise_var, q)
+        else:
+            link = channel.Channel(rng, doppler)
+            symbol = channel.make_symbol(rng, link, index, n_tones, modulation, noise_var)
         bits = symbol["bits"]
         y, h, s = port_values(symbol["tones"], symbol["chest"])
 
@@ -195,9 +198,9 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed):
 
 
 def point(arguments):
-    q, snr, symbols, n_tones, modulation, seed = arguments
+    q, snr, symbols, n_tones, modulation, seed, doppler, kind = arguments
     started = time.time()
-    result = compare(q, snr, symbols, n_tones, modulation, seed)
+    result = compare(q, snr, symbols, n_tones, modulation, seed, doppler, kind)
     result["seconds"] = time.time() - started
     return q, snr, result
 
@@ -210,10 +213,14 @@ def main():
     parser.add_argument("--tones", type=int, default=3276)
     parser.add_argument("--modulation", type=int, default=3)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--doppler", type=float, default=channel.DOPPLER, help="normalized Doppler f_D T")
+    parser.add_argument("--channel", choices=["doppler", "band"], default="doppler",
+                        help="band: strong slopes with ICI only within Q")
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
 
-    points = [(q, snr, arguments.symbols, arguments.tones, arguments.modulation, arguments.seed)
+    points = [(q, snr, arguments.symbols, arguments.tones, arguments.modulation, arguments.seed, arguments.doppler,
+               arguments.channel)
               for q in arguments.q for snr in arguments.snr]
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = pool.map(point, points)

@@ -213,8 +213,10 @@ The front end and the egress must keep to these rules.
 - ``window_valid`` may be raised at any time. The lane takes the descriptor
   after the previous window's last beat.
 - The lane samples ``grant`` at phase 1 and raises ``emit_issue`` two cycles
-  later, at most once a slot. The egress must keep room for one more result
-  for two cycles after it drops ``grant``.
+  later, at most once a slot. ``grant`` must therefore stay high from any
+  cycle in which it is high until the lane's next ``emit_issue``. It may fall
+  in the cycle after an issue, for a full result store or the window's last
+  result, and at no other time.
 - A result reaches ``result_valid`` a fixed time after its ``emit_issue``
   (the substitution's latency and three cycles).
 

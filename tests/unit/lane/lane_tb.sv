@@ -255,6 +255,9 @@ module lane_tb;
   end
 
   // EGRESS
+  // The grant goes to the lane of the next window in order and moves the cycle after that
+  // window's last issue. It falls only in the cycle after an issue, as the egress's does when
+  // its result store fills.
   int  grant_window;
   int  out_window [2];
   int  out_tone [2];
@@ -278,7 +281,16 @@ module lane_tb;
       grant_hold <= 2'b00;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        grant_hold[l] <= ($urandom_range(99) < hold_percent);
+        // Like a full result store, a hold starts only after an issue and ends at random.
+        if (emit_issue[l]) begin
+          grant_hold[l] <= ($urandom_range(99) < hold_percent);
+        end else if (grant_hold[l]) begin
+          grant_hold[l] <= ($urandom_range(99) < hold_percent);
+        end
+        if (emit_issue[l] && !grant[l]) begin
+          $display("FAIL cycle %0d: lane %0d issued in a cycle without its grant", cycle, l);
+          errors++;
+        end
         if (emit_issue_last[l] && !emit_issue[l]) begin
           $display("FAIL cycle %0d: lane %0d marks a last result that it does not issue", cycle, l);
           errors++;

@@ -33,6 +33,7 @@ set cells 0
 set cell_area 0
 set macro_area 0
 set physical 0
+set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight]}]
@@ -42,6 +43,9 @@ foreach inst [$block getInsts] {
     incr physical
   } else {
     incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -55,7 +59,8 @@ set macro_um2 [expr {$macro_area / double($micron * $micron)}]
 set summary [open $out/summary.txt w]
 foreach {key value} [list \
     wns_ps [format %.1f $wns] tns_ps [format %.1f $tns] hold_ps [format %.1f $hold] \
-    placed_cells $cells taps_and_fill $physical cell_area_um2 [format %.1f $cell_um2] \
+    placed_cells $cells taps_and_fill $physical slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
+    cell_area_um2 [format %.1f $cell_um2] \
     macro_area_um2 [format %.1f $macro_um2] \
     utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
     die_um [format "%.3f x %.3f" [expr {[$die dx] / double($micron)}] [expr {[$die dy] / double($micron)}]] \

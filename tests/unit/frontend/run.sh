@@ -31,6 +31,11 @@ tools/sim.sh build "$build/wrappers" wrappers_tb \
   "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" tests/unit/frontend/wrappers_tb.sv
 expect PASS "$build/wrappers.log" tools/sim.sh run "$build/wrappers"
 expect FAIL "$build/wrappers_bad.log" tools/sim.sh run "$build/wrappers" +bad
+expect PASS "$build/wrappers_four.log" tools/sim.sh four "$build/wrappers_four" wrappers_tb \
+  "$root/rtl/icic_sram_256x64.sv" "$root/rtl/icic_sram_256x128.sv" "$root/rtl/icic_sram_256x32.sv" \
+  "$root/rtl/icic_clock_gate.sv" "$root/rtl/icic_reset_sync.sv" "$root/tb/models/fakeram_256x64.v" \
+  "$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeram7_256x32.v" \
+  "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$root/tests/unit/frontend/wrappers_tb.sv"
 
 # FRONT END
 python3 tests/unit/frontend/frontend_cases.py "$build/cases"

@@ -1,0 +1,2 @@
+run,commit,top,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,utilization_pct,record
+bringup,5fb975c,provisional,detailed placement,-22.5,-76.5,15.6,0.0994,not routed,17836.9,51268,58.1,bringup.rst

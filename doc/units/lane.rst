@@ -217,8 +217,13 @@ The front end and the egress must keep to these rules.
   cycle in which it is high until the lane's next ``emit_issue``. It may fall
   in the cycle after an issue, for a full result store or the window's last
   result, and at no other time.
-- A result reaches ``result_valid`` a fixed time after its ``emit_issue``
-  (the substitution's latency and three cycles).
+- A result reaches ``result_valid`` a fixed time ``R`` after its
+  ``emit_issue`` (the substitution's latency and three cycles). The egress
+  must hold at least ``ceil(R / 7) + 1`` results issued and not yet demapped,
+  or its grant paces the pass 2 backward sweep and, through the factor store,
+  the next pass 1 sweep. With ``R = 63`` the bench gives 38,829 cycles a
+  symbol for room of six and 28,189 for room of ten (``skewed_throughput``
+  with ``+depth=6`` and ``+depth=10``).
 
 Results
 -------

@@ -24,6 +24,7 @@ module lane_tb;
   int symbols = 4;
   int tone_list [MAX_SYMBOLS];
   int hold_percent = 0;
+  int egress_depth = 0;                         // results issued and not yet back, 0 for no limit
   int input_gap_percent = 0;
   int reset_at = -1;
   int bad_beat = -1;
@@ -264,6 +265,7 @@ module lane_tb;
   int  issued [MAX_WINDOWS];
   int  delivered [MAX_WINDOWS];
   logic [1:0] grant_hold;
+  int  pending;
   longint symbol_done [MAX_SYMBOLS];
   int  symbols_done;
   longint last_result;
@@ -272,14 +274,17 @@ module lane_tb;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      grant[l] = rst_n & (grant_window < total_windows) & (lane_of(grant_window) == l) & ~grant_hold[l];
+      grant[l] = rst_n & (grant_window < total_windows) & (lane_of(grant_window) == l) & ~grant_hold[l]
+               & ((egress_depth == 0) || (pending < egress_depth));
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       grant_hold <= 2'b00;
+      pending <= 0;
     end else begin
+      pending <= pending + int'(emit_issue[0]) + int'(emit_issue[1]) - int'(result_valid[0]) - int'(result_valid[1]);
       for (int l = 0; l < 2; l++) begin
         // Like a full result store, a hold starts only after an issue and ends at random.
         if (emit_issue[l]) begin
@@ -755,6 +760,7 @@ module lane_tb;
     int first_after_reset;
     void'($value$plusargs("symbols=%d", symbols));
     void'($value$plusargs("hold=%d", hold_percent));
+    void'($value$plusargs("depth=%d", egress_depth));
     void'($value$plusargs("gap=%d", input_gap_percent));
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("bad_beat=%d", bad_beat));

@@ -38,7 +38,8 @@ expect() {
 
 # STAND-IN UNITS
 if tools/sim.sh build "$out/standin" lane_tb "${checks[@]}" "${lane[@]}" "${standins[@]}" "$here/lane_tb.sv"; then
-  expect PASS throughput "$out/standin" +symbols=6
+  # The egress holds six results issued and not yet demapped.
+  expect PASS throughput "$out/standin" +symbols=6 +depth=6
   expect PASS lone_symbol "$out/standin" +symbols=1
   expect PASS mixed_sizes "$out/standin" +mixed +symbols=6
   expect PASS backpressure "$out/standin" +symbols=3 +hold=50 +gap=30 +seed=3
@@ -79,9 +80,10 @@ four FAIL unknown_valid +tones=300 +symbols=2 +unknown_at=20
 # STAND-IN UNITS WITH OTHER LATENCIES
 # These latencies put factor and soft store writes on the read cycles, and make the substitution
 # slower than the pass 1 sweep's tail, so that the write ports and the sweep turnaround wait.
+# A result then returns 63 cycles after its issue, so the egress needs room for 10.
 skew=(+define+LANE_FACTOR_LATENCY=16 +define+LANE_SUB_LATENCY=60 +define+LANE_SOFT_LATENCY=11)
 if tools/sim.sh build "$out/skewed" lane_tb "${checks[@]}" "${skew[@]}" "${lane[@]}" "${standins[@]}" "$here/lane_tb.sv"; then
-  expect PASS skewed_throughput "$out/skewed" +symbols=5
+  expect PASS skewed_throughput "$out/skewed" +symbols=5 +depth=10
   expect PASS skewed_one_window "$out/skewed" +tones=256 +symbols=4
   expect PASS skewed_mixed_sizes "$out/skewed" +mixed +symbols=6
   expect PASS skewed_backpressure "$out/skewed" +symbols=2 +hold=50 +gap=30 +seed=5
@@ -110,7 +112,7 @@ fi
 stand=("$here/standin_factor.sv" "$here/standin_substitution.sv")
 if tools/sim.sh build "$out/partial" lane_tb +define+LANE_STANDIN_SUBSTITUTION "${lane[@]}" "${gram[@]}" "${soft[@]}" \
     "${stand[@]}" "$here/lane_tb.sv"; then
-  expect PASS partial_throughput "$out/partial" +symbols=5
+  expect PASS partial_throughput "$out/partial" +symbols=5 +depth=6
   expect PASS partial_mixed_sizes "$out/partial" +mixed +symbols=6
   expect PASS partial_backpressure "$out/partial" +symbols=2 +hold=50 +gap=30 +seed=7
 else
@@ -128,7 +130,7 @@ if [ ${#missing[@]} -gt 0 ]; then
   echo "MISS  real units: not in the tree yet: ${missing[*]}"
   failed=$((failed + 1))
 elif tools/sim.sh build "$out/units" lane_tb "${lane[@]}" "${units[@]}" "$here/lane_tb.sv"; then
-  expect PASS units_throughput "$out/units" +symbols=6
+  expect PASS units_throughput "$out/units" +symbols=6 +depth=6
   expect PASS units_mixed_sizes "$out/units" +mixed +symbols=6
 else
   echo "MISS  real-unit build"

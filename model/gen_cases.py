@@ -66,19 +66,19 @@ CASE_LIST = {
         "seed": 105,
         "symbols": [(2, config(936)), (3, config(936))],
         "west_cut": {0: 500},
-        "note": "second tone_first after 500 beats, TONE_SHORT",
+        "note": "second tone_first after 500 beats",
     },
     "chest_long": {
         "seed": 106,
         "symbols": [(4, config(936)), (5, config(936))],
         "north_extra": {0: 20},
-        "note": "20 extra estimates after the first symbol, CHEST_LONG",
+        "note": "20 extra estimates after the first symbol",
     },
     "mismatch": {
         "seed": 107,
         "symbols": [(7, config(936)), (8, config(936))],
         "north_missing": (0,),
-        "note": "estimates of symbol 7 missing, SYMBOL_SKIP",
+        "note": "estimates of symbol 7 missing",
     },
 }
 

@@ -1,0 +1,350 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from icic_model import band, block, channel, factor, formats, gram, reference  # noqa: E402
+
+import numpy as np  # noqa: E402
+import pytest  # noqa: E402
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+# WINDOWS AND PADDING
+
+@pytest.mark.parametrize("windows", [band.windows, reference.windows], ids=["band", "reference"])
+def test_windows_full_width(windows):
+    expected = [(0, 0, 239)] + [(224 * w, 16, 239) for w in range(1, 14)] + [(3136, 16, 139)]
+    assert windows(3276) == expected
+
+
+@pytest.mark.parametrize("windows", [band.windows, reference.windows], ids=["band", "reference"])
+def test_windows_78_blocks(windows):
+    assert windows(936) == [(0, 0, 239), (224, 16, 239), (448, 16, 239), (672, 16, 239), (896, 16, 39)]
+
+
+@pytest.mark.parametrize("n_tones", [64, 256, 257, 300, 936, 1000, 3276])
+def test_windows_deliver_every_tone_once(n_tones):
+    delivered = []
+    for start, begin, end in band.windows(n_tones):
+        delivered += range(start + begin, start + end + 1)
+    assert delivered == list(range(n_tones))
+
+
+def test_last_window_padding():
+    start, _, _ = band.windows(3276)[-1]
+    assert start + formats.WINDOW - 3276 == 116
+    start, _, _ = band.windows(936)[-1]
+    assert start + formats.WINDOW - 936 == 216
+
+
+# PORT AND STORE WORDS
+
+def test_tone_word_round_trip():
+    rng = np.random.default_rng(1)
+    for _ in range(50):
+        tone = [tuple(int(v) for v in rng.integers(-32768, 32768, 2)) for _ in range(2)]
+        word = block.pack_tone(tone)
+        assert word < 1 << 64
+        assert block.unpack_tone(word) == tone
+    assert block.pack_tone([(1, -1), (0, 0)]) == 0xFFFF0001
+
+
+def test_chest_word_round_trip():
+    rng = np.random.default_rng(2)
+    for _ in range(50):
+        h = [tuple(int(v) for v in rng.integers(-2048, 2048, 2)) for _ in range(2)]
+        s = [tuple(int(v) for v in rng.integers(-2048, 2048, 2)) for _ in range(2)]
+        word = band.pack_chest(h, s)
+        assert word < 1 << 96
+        assert band.unpack_chest(word) == (h, s)
+    assert band.pack_chest([(0, 0), (0, 0)], [(0, 0), (0, 1)]) == 1 << 84
+
+
+def test_llr_word_round_trip():
+    values = [-32, -31, -1, 0, 1, 5, 30, 31]
+    word = block.pack_llr(values)
+    assert word < 1 << 48
+    assert block.unpack_llr(word) == values
+    assert block.pack_llr([1] + [0] * 7) == 1
+    assert block.pack_llr([0] * 7 + [-1]) == 0x3F << 42
+
+
+@pytest.mark.parametrize("q", [1, 2])
+def test_column_word_round_trip(q):
+    rng = np.random.default_rng(3 + q)
+    for _ in range(20):
+        h = [tuple(int(v) for v in rng.integers(-2048, 2048, 2)) for _ in range(2)]
+        s = [tuple(int(v) for v in rng.integers(-2048, 2048, 2)) for _ in range(2)]
+        taps = band.band_column(h, s, q)
+        word = band.pack_column(taps, q)
+        fmt = formats.band(q)
+        assert word < 1 << (2 * formats.ANTENNAS * fmt["TAPS"] * fmt["TAP_W"])
+        assert gram.unpack_column(word, q) == taps
+
+
+@pytest.mark.parametrize("q", [1, 2])
+def test_store_word_round_trip(q):
+    tones = 8
+    rng = np.random.default_rng(5 + q)
+    chest = [([tuple(int(v) for v in rng.integers(-900, 900, 2)) for _ in range(2)],
+              [tuple(int(v) for v in rng.integers(-300, 300, 2)) for _ in range(2)]) for _ in range(tones)]
+    columns = [band.band_column(h, s, q) for h, s in chest]
+    received = [[tuple(int(v) for v in rng.integers(-3000, 3000, 2)) for _ in range(2)] for _ in range(tones)]
+    rows = gram.gram_sweep(q, columns, received, [(0, 0, 0)] * tones, False, False, 256)
+    for entry in factor.factor_sweep(q, rows):
+        word = factor.pack_store(entry, q)
+        fmt = formats.band(q)
+        assert word < 1 << (formats.RM_W + formats.RE_W + 2 * fmt["Z_W"] + 2 * fmt["P"] * fmt["L_W"])
+        assert factor.unpack_store(word, q) == entry
+
+
+# QAM MAPPING (3GPP TS 38.211, clause 5.1)
+
+def test_qam_mapping_points():
+    assert channel.qam_map([[0, 1]], 0)[0] == pytest.approx((1 - 1j) / np.sqrt(2))
+    assert channel.qam_map([[0, 0, 0, 0]], 1)[0] == pytest.approx((1 + 1j) / np.sqrt(10))
+    assert channel.qam_map([[1, 1, 1, 0]], 1)[0] == pytest.approx((-3 - 1j) / np.sqrt(10))
+    assert channel.qam_map([[1, 0, 1, 0, 1, 0]], 2)[0] == pytest.approx((-7 + 3j) / np.sqrt(42))
+    assert channel.qam_map([[0, 0, 0, 0, 0, 0, 0, 0]], 3)[0] == pytest.approx((5 + 5j) / np.sqrt(170))
+    assert channel.qam_map([[0, 1, 0, 1, 1, 0, 0, 1]], 3)[0] == pytest.approx((3 - 9j) / np.sqrt(170))
+
+
+def test_channel_repeatable():
+    def draw(seed):
+        rng = np.random.default_rng(seed)
+        link = channel.Channel(rng)
+        return channel.make_symbol(rng, link, 1, 300, 2, 1e-3)
+
+    first, again, other = draw(9), draw(9), draw(10)
+    assert first["tones"] == again["tones"] and first["chest"] == again["chest"]
+    assert first["tones"] != other["tones"]
+
+
+# FLOAT SOFT SYMBOLS
+
+def test_float_soft_symbol():
+    bits = np.array([[0, 1, 1, 0], [1, 1, 0, 0]])
+    sure = 40.0 * (1 - 2 * bits)
+    mean, var = reference.soft_symbol(sure, 1, 1)
+    assert mean == pytest.approx(channel.qam_map(bits, 1), abs=1e-9)
+    assert var == pytest.approx([1 / 256] * 2)
+
+    mean, var = reference.soft_symbol(np.zeros((1, 4)), 1, 1)
+    assert mean == pytest.approx([0.0]) and var == pytest.approx([1.0])
+
+    # One I bit known, the rest unknown
+    mean, var = reference.soft_symbol(np.array([[40.0, 0.0, 0.0, 0.0]]), 1, 1)
+    assert mean[0] == pytest.approx(2 / np.sqrt(10))
+    assert var[0] == pytest.approx(1.0 - 0.4)
+
+
+# NOISELESS DETECTION
+
+def noiseless_symbol(n_tones, modulation):
+    rng = np.random.default_rng(11)
+    link = channel.Channel(rng)
+    symbol = channel.make_symbol(rng, link, 0, n_tones, modulation, 0.0)
+    settings = {"tones": n_tones, "modulation": modulation, "noise": 0, "var_floor": 4, "llr_scale": 32}
+    return symbol, settings
+
+
+@pytest.mark.parametrize("q", [1, 2])
+def test_noiseless_float(q):
+    symbol, settings = noiseless_symbol(300, 1)
+    y, h, s = reference.port_values(symbol["tones"], symbol["chest"])
+    first, second = reference.detect(y, h, s, settings, q)
+    assert reference.errors(first, symbol["bits"]) == 0
+    assert reference.errors(second, symbol["bits"]) == 0
+
+
+@pytest.mark.parametrize("q", [1, 2])
+def test_noiseless_fixed(q):
+    symbol, settings = noiseless_symbol(300, 1)
+    first, second = block.detect_llrs(symbol["tones"], symbol["chest"], settings, q)
+    bits = symbol["bits"]
+    assert reference.errors(np.array(first)[:, :4], bits) == 0
+    assert reference.errors(np.array(second)[:, :4], bits) == 0
+    assert all(value == 0 for llrs in second for value in llrs[4:])
+    ports = block.detect_symbol(symbol["tones"], symbol["chest"], settings, q)
+    assert reference.errors(np.array(ports)[:, :4], bits) == 0
+
+
+# PASS 2 WHERE THE BANDED MODEL HOLDS
+
+@pytest.fixture(scope="module")
+def band_symbol():
+    rng = np.random.default_rng(21)
+    symbol = channel.make_band_symbol(rng, 1000, 1, 0.02)
+    settings = {"tones": 1000, "modulation": 1, "noise": channel.noise_register(0.02), "var_floor": 1, "llr_scale": 32}
+    return symbol, settings
+
+
+def test_pass_2_gain_float(band_symbol):
+    symbol, settings = band_symbol
+    y, h, s = reference.port_values(symbol["tones"], symbol["chest"])
+    first, second = reference.detect(y, h, s, settings, 1)
+    assert reference.errors(second, symbol["bits"]) < 0.85 * reference.errors(first, symbol["bits"])
+
+
+def test_pass_2_gain_fixed(band_symbol):
+    symbol, settings = band_symbol
+    first, second = block.detect_llrs(symbol["tones"], symbol["chest"], settings, 1)
+    bits = symbol["bits"]
+    assert reference.errors(np.array(second)[:, :4], bits) < 0.85 * reference.errors(np.array(first)[:, :4], bits)
+
+
+# STREAM FRAMING
+
+SMALL = {"tones": 64, "modulation": 0, "noise": 0x100, "var_floor": 4, "llr_scale": 32}
+
+
+@pytest.fixture
+def recorder(monkeypatch):
+    """Replace the detector by one that records what each symbol carried."""
+    seen = []
+
+    def detect(tones, chest, settings, q=formats.Q):
+        seen.append((tones, chest, settings))
+        return [[0] * 8 for _ in tones]
+
+    monkeypatch.setattr(block, "detect_symbol", detect)
+    return seen
+
+
+def tone_beats(number, count, base, first=True):
+    return [(int(first and k == 0), number, block.pack_tone([(base + k, 1), (2, 3)])) for k in range(count)]
+
+
+def chest_beats(number, count, base, first=True):
+    return [(int(first and k == 0), number, band.pack_chest([(base + k, 1), (2, 3)], [(4, 5), (6, 7)]))
+            for k in range(count)]
+
+
+def tone_values(count, base):
+    return [[(base + k, 1), (2, 3)] for k in range(count)]
+
+
+def chest_values(count, base):
+    return [([(base + k, 1), (2, 3)], [(4, 5), (6, 7)]) for k in range(count)]
+
+
+ZERO_TONE = [(0, 0), (0, 0)]
+ZERO_CHEST = ([(0, 0), (0, 0)], [(0, 0), (0, 0)])
+
+
+def test_framing_plain(recorder):
+    west = tone_beats(3, 64, 0) + tone_beats(4, 64, 100)
+    north = chest_beats(3, 64, 0) + chest_beats(4, 64, 100)
+    result = block.stream_model(west, north, [SMALL, SMALL])
+    assert result["errors"] == set()
+    assert [(record["number"], record["first_beat"], record["beats"]) for record in result["symbols"]] == [
+        (3, 0, 64), (4, 64, 64)]
+    assert [beat[0] for beat in result["beats"]] == ([0] * 63 + [1]) * 2
+    assert [beat[1] for beat in result["beats"]] == [3] * 64 + [4] * 64
+    assert recorder[1][0] == tone_values(64, 100)
+    assert recorder[1][1] == chest_values(64, 100)
+
+
+def test_framing_tone_short(recorder):
+    west = tone_beats(2, 40, 0) + tone_beats(3, 64, 100)
+    north = chest_beats(2, 64, 0) + chest_beats(3, 64, 100)
+    result = block.stream_model(west, north, [SMALL, SMALL])
+    assert result["errors"] == {"TONE_SHORT"}
+    assert recorder[0][0] == tone_values(40, 0) + [ZERO_TONE] * 24
+    assert recorder[0][1] == chest_values(64, 0)
+    assert recorder[1][0] == tone_values(64, 100)
+    assert len(result["beats"]) == 128
+
+
+def test_framing_chest_long(recorder):
+    west = tone_beats(4, 64, 0) + tone_beats(5, 64, 100)
+    north = chest_beats(4, 64, 0) + chest_beats(4, 5, 500, first=False) + chest_beats(5, 64, 100)
+    result = block.stream_model(west, north, [SMALL, SMALL])
+    assert result["errors"] == {"CHEST_LONG"}
+    assert recorder[0][1] == chest_values(64, 0)
+    assert recorder[1][1] == chest_values(64, 100)
+    assert len(result["beats"]) == 128
+
+
+def test_framing_chest_short(recorder):
+    west = tone_beats(6, 64, 0)
+    north = chest_beats(6, 10, 0) + chest_beats(7, 64, 100)
+    result = block.stream_model(west, north, [SMALL])
+    assert result["errors"] == {"CHEST_SHORT"}
+    assert recorder[0][1] == chest_values(10, 0) + [ZERO_CHEST] * 54
+
+
+def test_framing_mismatch(recorder):
+    west = tone_beats(7, 64, 0) + tone_beats(8, 64, 100)
+    north = chest_beats(8, 64, 100)
+    result = block.stream_model(west, north, [SMALL])
+    assert result["errors"] == {"SYMBOL_SKIP"}
+    assert [record["number"] for record in result["symbols"]] == [8]
+    assert recorder[0][0] == tone_values(64, 100)
+    assert [beat[1] for beat in result["beats"]] == [8] * 64
+
+
+def test_framing_order_wraps(recorder):
+    # 0 is ahead of 13, so the north stream at 13 is the one that skips.
+    west = tone_beats(0, 64, 0)
+    north = chest_beats(13, 64, 300) + chest_beats(0, 64, 0)
+    result = block.stream_model(west, north, [SMALL])
+    assert result["errors"] == {"SYMBOL_SKIP"}
+    assert [record["number"] for record in result["symbols"]] == [0]
+    assert recorder[0][1] == chest_values(64, 0)
+
+
+def test_framing_order_negative(recorder):
+    # 13 is behind 0 by the sign of the 4-bit difference, so the west stream skips.
+    west = tone_beats(13, 64, 300) + tone_beats(0, 64, 0)
+    north = chest_beats(0, 64, 0)
+    result = block.stream_model(west, north, [SMALL])
+    assert result["errors"] == {"SYMBOL_SKIP"}
+    assert recorder[0][0] == tone_values(64, 0)
+
+
+def test_framing_discards_to_first(recorder):
+    west = tone_beats(1, 30, 900, first=False) + tone_beats(1, 64, 0)
+    north = chest_beats(1, 64, 0)
+    result = block.stream_model(west, north, [SMALL])
+    assert result["errors"] == set()
+    assert recorder[0][0] == tone_values(64, 0)
+
+
+def test_framing_count_from_snapshot(recorder):
+    wide = dict(SMALL, tones=100)
+    west = tone_beats(0, 100, 0) + tone_beats(1, 64, 100)
+    north = chest_beats(0, 100, 0) + chest_beats(1, 64, 100)
+    result = block.stream_model(west, north, [wide, dict(SMALL, tones=10)])
+    assert result["errors"] == set()
+    assert [record["beats"] for record in result["symbols"]] == [100, 64]
+
+
+# COMMITTED CASES
+
+HEX_DIGITS = {"tones.hex": 18, "chest.hex": 26, "llr.hex": 14}
+
+
+@pytest.mark.parametrize("case", ["workload", "small", "widths", "config", "tone_short", "chest_long", "mismatch"])
+def test_case_files_consistent(case):
+    folder = CASES / case
+    counts = [int(line, 16) for line in (folder / "counts.hex").read_text().split()]
+    symbols = [int(line, 16) for line in (folder / "symbols.hex").read_text().split()]
+    files = {name: (folder / name).read_text().split() for name in HEX_DIGITS}
+    assert len(counts) == 4 and len(symbols) == 8 * counts[0]
+    assert [len(files["tones.hex"]), len(files["chest.hex"]), len(files["llr.hex"])] == counts[1:]
+    for name, digits in HEX_DIGITS.items():
+        assert all(len(token) == digits for token in files[name])
+
+    llr = [int(token, 16) for token in files["llr.hex"]]
+    position = 0
+    for index in range(counts[0]):
+        record = symbols[8 * index:8 * index + 8]
+        number, first_beat, beats = record[5:8]
+        assert first_beat == position and beats == max(record[0], 64)
+        block_beats = llr[first_beat:first_beat + beats]
+        assert [word >> 52 for word in block_beats] == [0] * (beats - 1) + [1]
+        assert all((word >> 48) & 15 == number for word in block_beats)
+        position += beats
+    assert position == counts[3]

@@ -76,13 +76,13 @@ module icic_band_builder
 
   assign port_beat = port_valid & port_ready;
 
-  function automatic int gamma(input int distance);
-    return (distance == 1) ? 652 : 326;
-  endfunction
-
   // SLOPE PRODUCTS
   // The FIFO holds the means and gamma times s, so the column stage has only the rounding left.
   logic [PREPARED_W-1:0] port_prepared;
+
+  function automatic int gamma(input int distance);
+    return (distance == 1) ? 652 : 326;
+  endfunction
 
   for (genvar r = 0; r < ANTENNAS; r++) begin : g_prepare
     logic signed [CH_W-1:0] slope_re;
@@ -94,7 +94,6 @@ module icic_band_builder
 
     for (genvar distance = 1; distance <= Q; distance++) begin : g_distance
       localparam int BASE = MEANS_W + 2 * PRODUCT_W * (r * Q + distance - 1);
-
       localparam logic signed [PRODUCT_W-1:0] GAMMA = PRODUCT_W'(gamma(distance));
 
       assign port_prepared[BASE +: PRODUCT_W] = GAMMA * PRODUCT_W'(slope_re);
@@ -104,16 +103,16 @@ module icic_band_builder
 
   // SKID FIFO
   // Entry 0 is always the head, so the framing and the column logic start from a register.
-  logic [DEPTH-1:0]    entry_valid;
+  logic [DEPTH-1:0]      entry_valid;
   logic [PREPARED_W-1:0] entry_data [DEPTH];
-  logic                entry_first [DEPTH];
-  logic [SYMBOL_W-1:0] entry_symbol [DEPTH];
-  logic [DEPTH-1:0]    kept_valid;
-  logic [DEPTH-1:0]    write_here;
-  logic                head_valid;
+  logic                  entry_first [DEPTH];
+  logic [SYMBOL_W-1:0]   entry_symbol [DEPTH];
+  logic [DEPTH-1:0]      kept_valid;
+  logic [DEPTH-1:0]      write_here;
+  logic                  head_valid;
   logic [PREPARED_W-1:0] head_data;
-  logic                head_first;
-  logic                pop;
+  logic                  head_first;
+  logic                  pop;
 
   assign kept_valid = pop ? (entry_valid >> 1) : entry_valid;
 

@@ -239,7 +239,7 @@ Windows are 256 tones long and start every 224 tones. A symbol of ``N`` tones
 has ``W = max(1, ceil((N - 32) / 224))`` windows, all on the 224-tone grid. The
 last window runs past tone ``N-1``, and the ingress fills it with generated,
 flagged zero beats, so no tone lies in more than two windows. A 3,276-tone
-symbol has 15 windows, and its last one holds 140 padded tones.
+symbol has 15 windows, and its last one holds 140 tones and 116 padded beats.
 
 Each output tone comes from the window in which it lies farthest from an edge.
 Window ``w`` of a symbol delivers its local tones 16 to 239, the first window

@@ -4,6 +4,7 @@ module icic_ahb_regs
 (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
 
   // AHB-LITE
   input  logic        hsel,
@@ -22,6 +23,7 @@ module icic_ahb_regs
   output config_t     register_settings,
   output logic        config_write,
   input  logic        config_busy,
+  input  logic        status_valid,             // the crossing hands over status this cycle
   input  logic [4:0]  error_events,
   input  logic [7:0]  symbols_added
 );
@@ -74,12 +76,19 @@ module icic_ahb_regs
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (transfer) begin
-      write_mapped <= mapped;
-      write_select <= select;
-      write_lanes <= lanes;
-    end
+  logic        address_clk;
+
+  icic_clock_gate u_address_gate (
+    .clk(hclk),
+    .enable(transfer | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    write_mapped <= mapped;
+    write_select <= select;
+    write_lanes <= lanes;
   end
 
   // DATA PHASE WRITE
@@ -106,6 +115,13 @@ module icic_ahb_regs
   logic [4:0]  irq_enable;
   logic [15:0] symbols;
 
+  logic [11:0] tones_written;
+  logic [1:0]  modulation_written;
+  logic [15:0] noise_written;
+  logic [7:0]  var_floor_written;
+  logic [7:0]  llr_scale_written;
+  logic [4:0]  irq_enable_written;
+
   logic [11:0] tones_next;
   logic [1:0]  modulation_next;
   logic [15:0] noise_next;
@@ -120,36 +136,147 @@ module icic_ahb_regs
     return (old_value & ~mask) | (data & mask);
   endfunction
 
-  assign tones_next = write_hit[ADDR_TONES] ? 12'(merge(32'(tones), byte_mask, hwdata)) : tones;
-  assign modulation_next = write_hit[ADDR_MODULATION] ? 2'(merge(32'(modulation), byte_mask, hwdata)) : modulation;
-  assign noise_next = write_hit[ADDR_NOISE] ? 16'(merge(32'(noise), byte_mask, hwdata)) : noise;
-  assign var_floor_next = write_hit[ADDR_VAR_FLOOR] ? 8'(merge(32'(var_floor), byte_mask, hwdata)) : var_floor;
-  assign llr_scale_next = write_hit[ADDR_LLR_SCALE] ? 8'(merge(32'(llr_scale), byte_mask, hwdata)) : llr_scale;
-  assign irq_enable_next = write_hit[ADDR_IRQ_ENABLE] ? 5'(merge(32'(irq_enable), byte_mask, hwdata)) : irq_enable;
+  assign tones_written = 12'(merge(32'(tones), byte_mask, hwdata));
+  assign modulation_written = 2'(merge(32'(modulation), byte_mask, hwdata));
+  assign noise_written = 16'(merge(32'(noise), byte_mask, hwdata));
+  assign var_floor_written = 8'(merge(32'(var_floor), byte_mask, hwdata));
+  assign llr_scale_written = 8'(merge(32'(llr_scale), byte_mask, hwdata));
+  assign irq_enable_written = 5'(merge(32'(irq_enable), byte_mask, hwdata));
+
+  assign tones_next = write_hit[ADDR_TONES] ? tones_written : tones;
+  assign modulation_next = write_hit[ADDR_MODULATION] ? modulation_written : modulation;
+  assign noise_next = write_hit[ADDR_NOISE] ? noise_written : noise;
+  assign var_floor_next = write_hit[ADDR_VAR_FLOOR] ? var_floor_written : var_floor;
+  assign llr_scale_next = write_hit[ADDR_LLR_SCALE] ? llr_scale_written : llr_scale;
+  assign irq_enable_next = write_hit[ADDR_IRQ_ENABLE] ? irq_enable_written : irq_enable;
   assign error_clear = write_hit[ADDR_ERROR] ? 5'(hwdata & byte_mask) : '0;
   assign error_next = (error & ~error_clear) | error_events;
   assign symbols_next = symbols + 16'(symbols_added);
 
-  always_ff @(posedge hclk) begin
+  // REGISTER CLOCK GATES
+  // A register's clock runs only for its own write or for hresetn, so the registers load without an
+  // enable. ERROR and SYMBOLS share the status gate, which also opens for a clear of ERROR.
+  logic tones_clk;
+  logic modulation_clk;
+  logic noise_clk;
+  logic var_floor_clk;
+  logic llr_scale_clk;
+  logic irq_enable_clk;
+  logic status_clk;
+
+  icic_clock_gate u_tones_gate (
+    .clk(hclk),
+    .enable(write_hit[ADDR_TONES] | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(tones_clk)
+  );
+
+  icic_clock_gate u_modulation_gate (
+    .clk(hclk),
+    .enable(write_hit[ADDR_MODULATION] | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(modulation_clk)
+  );
+
+  icic_clock_gate u_noise_gate (
+    .clk(hclk),
+    .enable(write_hit[ADDR_NOISE] | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(noise_clk)
+  );
+
+  icic_clock_gate u_var_floor_gate (
+    .clk(hclk),
+    .enable(write_hit[ADDR_VAR_FLOOR] | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(var_floor_clk)
+  );
+
+  icic_clock_gate u_llr_scale_gate (
+    .clk(hclk),
+    .enable(write_hit[ADDR_LLR_SCALE] | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(llr_scale_clk)
+  );
+
+  icic_clock_gate u_irq_enable_gate (
+    .clk(hclk),
+    .enable(write_hit[ADDR_IRQ_ENABLE] | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(irq_enable_clk)
+  );
+
+  icic_clock_gate u_status_gate (
+    .clk(hclk),
+    .enable(status_valid | write_hit[ADDR_ERROR] | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(status_clk)
+  );
+
+  // CONFIGURATION REGISTERS
+  always_ff @(posedge tones_clk) begin
     if (!hresetn) begin
       tones <= 12'hCCC;
+    end else begin
+      tones <= tones_written;
+    end
+  end
+
+  always_ff @(posedge modulation_clk) begin
+    if (!hresetn) begin
       modulation <= 2'd3;
+    end else begin
+      modulation <= modulation_written;
+    end
+  end
+
+  always_ff @(posedge noise_clk) begin
+    if (!hresetn) begin
       noise <= 16'h0100;
+    end else begin
+      noise <= noise_written;
+    end
+  end
+
+  always_ff @(posedge var_floor_clk) begin
+    if (!hresetn) begin
       var_floor <= 8'h04;
+    end else begin
+      var_floor <= var_floor_written;
+    end
+  end
+
+  always_ff @(posedge llr_scale_clk) begin
+    if (!hresetn) begin
       llr_scale <= 8'h20;
-      error <= '0;
+    end else begin
+      llr_scale <= llr_scale_written;
+    end
+  end
+
+  // INTERRUPT AND STATUS
+  always_ff @(posedge irq_enable_clk) begin
+    if (!hresetn) begin
       irq_enable <= '0;
+    end else begin
+      irq_enable <= irq_enable_written;
+    end
+  end
+
+  always_ff @(posedge status_clk) begin
+    if (!hresetn) begin
+      error <= '0;
       symbols <= '0;
+    end else begin
+      error <= error_next;
+      symbols <= symbols_next;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
       irq <= 1'b0;
     end else begin
-      tones <= tones_next;
-      modulation <= modulation_next;
-      noise <= noise_next;
-      var_floor <= var_floor_next;
-      llr_scale <= llr_scale_next;
-      error <= error_next;
-      irq_enable <= irq_enable_next;
-      symbols <= symbols_next;
       irq <= |(error_next & irq_enable_next);
     end
   end
@@ -164,6 +291,7 @@ module icic_ahb_regs
 
   // READ DATA
   logic [31:0] read_value;
+  logic        read_clk;
 
   always_comb begin
     read_value = '0;
@@ -183,10 +311,17 @@ module icic_ahb_regs
     end
   end
 
-  always_ff @(posedge hclk) begin
+  icic_clock_gate u_read_gate (
+    .clk(hclk),
+    .enable((transfer & ~hwrite) | ~hresetn),
+    .test_enable(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!hresetn) begin
       hrdata <= '0;
-    end else if (transfer & ~hwrite) begin
+    end else begin
       hrdata <= read_value;
     end
   end

@@ -8,6 +8,7 @@ module icic_config_crossing
   input  config_t     register_settings,
   input  logic        config_write,             // a configuration register takes a write this cycle
   output logic        config_busy,
+  output logic        status_valid,
   output logic [4:0]  error_events,
   output logic [7:0]  symbols_added,
 
@@ -105,7 +106,6 @@ module icic_config_crossing
   logic [7:0] symbols_holding;
   logic       status_ack;
   logic       status_request_synced;
-  logic       status_take;
 
   icic_sync #(.WIDTH(1)) u_status_to_core (
     .clk(clk),
@@ -157,8 +157,8 @@ module icic_config_crossing
     status_ack <= status_request_synced;
   end
 
-  assign status_take = status_request_synced & ~status_ack;
-  assign error_events = status_take ? errors_holding : '0;
-  assign symbols_added = status_take ? symbols_holding : '0;
+  assign status_valid = status_request_synced & ~status_ack;
+  assign error_events = status_valid ? errors_holding : '0;
+  assign symbols_added = status_valid ? symbols_holding : '0;
 
 endmodule

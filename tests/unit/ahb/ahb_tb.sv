@@ -35,6 +35,7 @@ module ahb_tb;
   config_t     register_settings;
   logic        config_write;
   logic        config_busy;
+  logic        crossing_status;
   logic [4:0]  crossing_events;
   logic [4:0]  injected_events;
   logic [7:0]  symbols_added;
@@ -60,6 +61,7 @@ module ahb_tb;
   icic_ahb_regs u_regs (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(1'b0),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -74,6 +76,7 @@ module ahb_tb;
     .register_settings(register_settings),
     .config_write(config_write),
     .config_busy(config_busy),
+    .status_valid(crossing_status | (injected_events != '0)),
     .error_events(crossing_events | injected_events),
     .symbols_added(symbols_added)
   );
@@ -84,6 +87,7 @@ module ahb_tb;
     .register_settings(register_settings),
     .config_write(config_write),
     .config_busy(config_busy),
+    .status_valid(crossing_status),
     .error_events(crossing_events),
     .symbols_added(symbols_added),
     .clk(clk),
@@ -405,6 +409,28 @@ module ahb_tb;
     write(LLR_SCALE, 32'd99);
     wait_idle("first write after hresetn");
     check("core takes the registers after the next write", settings, config_word(12'hCCC, 2'd3, 16'h100, 8'd4, 8'd99));
+
+    // HRESETN WITH NO STATUS IN FLIGHT
+    // Only the reset opens the status gate here, so ERROR and SYMBOLS must clear without a transfer.
+    core_pulse(5'b10010, 1'b1);
+    repeat (20) @(posedge hclk);
+    write(IRQ_ENABLE, 32'h10);
+    expect_read("ERROR before the quiet hresetn", ERROR, 32'h12);
+    expect_read("STATUS before the quiet hresetn", STATUS, 32'h0002_0000);
+    check("irq before the quiet hresetn", 32'(irq), 1);
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    check("irq after the quiet hresetn", 32'(irq), 0);
+    check("hrdata after the quiet hresetn", hrdata, 32'h0);
+    expect_read("ERROR after the quiet hresetn", ERROR, 32'h0);
+    expect_read("STATUS after the quiet hresetn", STATUS, 32'h0);
+    expect_read("IRQ_ENABLE after the quiet hresetn", IRQ_ENABLE, 32'h0);
+    write(LLR_SCALE, 32'd99);
+    wait_idle("write after the quiet hresetn");
 
     // CORE RESET ALONE
     write(TONES, 32'd2000);

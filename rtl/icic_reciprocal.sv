@@ -1,0 +1,177 @@
+// Reciprocal of an unsigned pivot as a 16-bit mantissa and a signed exponent, from a seed-and-slope table.
+module icic_reciprocal
+  import icic_pkg::*;
+#(
+  parameter int D_W = 26,                       // pivot width, at most 32
+  parameter int D_FRAC = 18                     // pivot fraction bits, at most 31
+) (
+  input  logic                   clk,
+  input  logic [D_W-1:0]         d,             // 0 stands for any pivot <= 0
+  output logic signed [RE_W-1:0] exponent,      // one cycle after d
+  output logic [RM_W-1:0]        mantissa       // four cycles after d
+);
+
+  // TABLE FORMAT
+  localparam int INDEX_W = 8;
+  localparam int ROUND_BITS = 2;                // guard bits below the mantissa LSB
+  localparam int FRACTION_W = 19;
+  localparam int LOW_W = FRACTION_W - INDEX_W;
+  localparam int SEED_W = RM_W + ROUND_BITS;
+  localparam int SLOPE_W = 10;
+  localparam int ENTRIES = 1 << INDEX_W;
+
+  typedef logic [SEED_W+SLOPE_W-1:0] table_t [ENTRIES];
+
+  // Seed and slope of segment i, in units of 2^-(RM_W + ROUND_BITS): the chord of 1/m from 1 + i/256 to
+  // 1 + (i + 1)/256, lowered by a quarter of its bulge over the curve at the midpoint.
+  function automatic table_t build_table();
+    table_t entries;
+    int scale;
+    int start;
+    int finish;
+    int middle;
+    int bulge;
+    scale = 1 << SEED_W;
+    for (int i = 0; i < ENTRIES; i++) begin
+      start = (2 * scale * ENTRIES / (ENTRIES + i) + 1) / 2;
+      finish = (2 * scale * ENTRIES / (ENTRIES + i + 1) + 1) / 2;
+      middle = (4 * scale * ENTRIES / (2 * ENTRIES + 2 * i + 1) + 1) / 2;
+      bulge = start + finish - 2 * middle;
+      entries[i] = {SEED_W'(start - ((bulge + 2) >>> 2)), SLOPE_W'(start - finish)};
+    end
+    return entries;
+  endfunction
+
+  localparam table_t RECIP_TABLE = build_table();
+
+  // PIPELINE REGISTERS
+  logic [D_W-1:0] d_q;
+  logic [FRACTION_W-1:0] fraction_q;
+  logic [SEED_W-1:0] seed_q;
+  logic [SLOPE_W-1:0] slope_q;
+  logic [LOW_W-1:0] low_q;
+  logic [SEED_W-1:0] seed_hold_q;
+  logic [31:0] sum_q;
+  logic [31:0] carry_q;
+
+  // NORMALIZE
+  logic [31:0] normal;
+  logic [4:0] lead_zeros;
+
+  always_comb begin
+    normal = 32'(d_q) << (32 - D_W);
+    for (int level = 4; level >= 0; level--) begin
+      lead_zeros[level] = (normal & (32'hFFFF_FFFF << (32 - (1 << level)))) == '0;
+      if (lead_zeros[level]) begin
+        normal = normal << (1 << level);
+      end
+    end
+  end
+
+  // A zero pivot normalizes to a zero fraction with the count of a pivot of one LSB.
+  logic [5:0] lead;
+
+  always_comb begin
+    lead = 6'(D_W - 1) - 6'(lead_zeros);
+    if (d_q == '0) begin
+      lead = '0;
+    end
+    exponent = RE_W'(D_FRAC) - RE_W'(lead);
+  end
+
+  // INTERPOLATE
+  logic [SEED_W+SLOPE_W-1:0] entry;
+  logic [31:0] rows [LOW_W+1];
+  logic [1:0][31:0] product;
+
+  always_comb begin
+    entry = RECIP_TABLE[fraction_q[FRACTION_W-1 -: INDEX_W]];
+  end
+
+  // slope times the low fraction bits, plus half an LSB of the drop
+  always_comb begin
+    for (int i = 0; i < LOW_W; i++) begin
+      rows[i] = low_q[i] ? 32'(slope_q) << i : '0;
+    end
+    rows[LOW_W] = 32'(1) << (LOW_W - 1);
+    product = compress(rows);
+  end
+
+  // The mantissa (seed - floor(p / 2^11) + 2) >> 2 is one sum, seed * 2^11 - p + 2^12 + 2^11 - 1, with
+  // -p = ~sum + ~carry + 2, where p already holds the half LSB.
+  logic [31:0] fold [LOW_W+1];
+  logic [1:0][31:0] folded;
+  logic [31:0] total;
+  logic [31:0] rounded;
+
+  always_comb begin
+    fold = '{default: '0};
+    fold[0] = 32'(seed_hold_q) << LOW_W;
+    fold[1] = ~sum_q;
+    fold[2] = ~carry_q;
+    fold[3] = 32'((1 << (LOW_W + 1)) + (1 << LOW_W) + 1);
+    folded = compress(fold);
+    total = prefix_add(folded[0], folded[1]);
+    rounded = total >> (LOW_W + ROUND_BITS);
+    if (rounded[31:RM_W] != '0) begin
+      mantissa = '1;
+    end else if (!rounded[RM_W-1]) begin
+      mantissa = RM_W'(1) << (RM_W - 1);
+    end else begin
+      mantissa = rounded[RM_W-1:0];
+    end
+  end
+
+  // CARRY-SAVE AND PREFIX ARITHMETIC
+  // Both are written out so that synthesis keeps their depth instead of trading it for area.
+  function automatic logic [1:0][31:0] compress(input logic [31:0] in_rows [LOW_W+1]);
+    logic [31:0] level_rows [LOW_W+1];
+    int count;
+    int next;
+    level_rows = in_rows;
+    count = LOW_W + 1;
+    while (count > 2) begin
+      next = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        level_rows[next] = in_rows[i] ^ in_rows[i+1] ^ in_rows[i+2];
+        level_rows[next+1] = ((in_rows[i] & in_rows[i+1]) | (in_rows[i] & in_rows[i+2])
+                              | (in_rows[i+1] & in_rows[i+2])) << 1;
+        next += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        level_rows[next] = in_rows[i];
+        next += 1;
+      end
+      count = next;
+      in_rows = level_rows;
+    end
+    return {level_rows[1], level_rows[0]};
+  endfunction
+
+  function automatic logic [31:0] prefix_add(input logic [31:0] x, input logic [31:0] y);
+    logic [31:0] g;
+    logic [31:0] p;
+    g = x & y;
+    p = x ^ y;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        g[i] = g[i] | (p[i] & g[i-span]);
+        p[i] = p[i] & p[i-span];
+      end
+    end
+    return x ^ y ^ {g[30:0], 1'b0};
+  endfunction
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    d_q <= d;
+    fraction_q <= normal[30 -: FRACTION_W];
+    seed_q <= entry[SEED_W+SLOPE_W-1:SLOPE_W];
+    slope_q <= entry[SLOPE_W-1:0];
+    low_q <= fraction_q[LOW_W-1:0];
+    seed_hold_q <= seed_q;
+    sum_q <= product[0];
+    carry_q <= product[1];
+  end
+
+endmodule

@@ -95,8 +95,11 @@ def soft_symbol(llr, modulation, var_floor):
 
 # WHOLE SYMBOL
 
-def detect(y, h, s, settings, q):
-    """Pass 1 and pass 2 LLRs of tones 0..N-1, shape (N, bits)."""
+def detect(y, h, s, settings, q, precision=None):
+    """Pass 1 and pass 2 LLRs of tones 0..N-1, shape (N, bits).
+
+    An array given as precision receives the pass 1 rho_e of every tone.
+    """
     n_tones = y.shape[1]
     modulation = settings["modulation"]
     noise = max(settings["noise"], formats.NOISE_MIN) / float(1 << formats.NOISE_FRAC)
@@ -121,6 +124,8 @@ def detect(y, h, s, settings, q):
         var = np.ones(formats.WINDOW)
         xe, rho = mmse(matrix, received, mean, var, noise)
         llr_first = demap(xe, rho, modulation)
+        if precision is not None:
+            precision[start + begin:start + end + 1] = rho[begin:end + 1]
 
         mean, var = soft_symbol(llr_first, modulation, var_floor)
         xe, rho = mmse(matrix, received, mean, var, noise)
@@ -140,6 +145,8 @@ def port_values(tones, chest):
 
 
 # COMPARISON
+
+RHO_LIMIT = ((1 << formats.PE_W) - 1) / float(1 << formats.PE_FRAC)
 
 def errors(llr, bits):
     """Bit errors of hard decisions, a zero LLR counting half."""
@@ -168,7 +175,8 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed, doppler=channel.DOPPL
         "llr_scale": 32,
     }
     rng = np.random.default_rng(seed)
-    totals = {name: 0.0 for name in ("float_one_tap", "float_1", "float_2", "fixed_1", "fixed_2", "differ")}
+    totals = {name: 0.0 for name in ("float_one_tap", "float_1", "float_2", "fixed_1", "fixed_2", "differ",
+                                           "clipped")}
     for index in range(symbols):
         if kind == "band":
             symbol = channel.make_band_symbol(rng, n_tones, modulation, noise_var, q)
@@ -179,7 +187,8 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed, doppler=channel.DOPPL
         y, h, s = port_values(symbol["tones"], symbol["chest"])
 
         _, one_tap = detect(y, h, s, settings, 0)
-        float_first, float_second = detect(y, h, s, settings, q)
+        precision = np.zeros(n_tones)
+        float_first, float_second = detect(y, h, s, settings, q, precision)
         fixed_first, fixed_second = block.detect_llrs(symbol["tones"], symbol["chest"], settings, q)
         fixed_first = np.asarray(fixed_first)[:, :bits.shape[1]]
         fixed_second = np.asarray(fixed_second)[:, :bits.shape[1]]
@@ -190,6 +199,7 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed, doppler=channel.DOPPL
         totals["fixed_1"] += errors(fixed_first, bits)
         totals["fixed_2"] += errors(fixed_second, bits)
         totals["differ"] += disagreements(float_second, fixed_second, bits)
+        totals["clipped"] += float((precision >= RHO_LIMIT).sum()) * channel.BITS[modulation]
 
     count = symbols * n_tones * channel.BITS[modulation]
     result = {name: value / count for name, value in totals.items()}
@@ -225,11 +235,12 @@ def main():
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = pool.map(point, points)
 
-    print("Q  SNR dB    bits  one-tap   pass 1 float  pass 1 fixed  pass 2 float  pass 2 fixed  decisions differ")
+    print("Q  SNR dB    bits  one-tap   pass 1 float  pass 1 fixed  pass 2 float  pass 2 fixed  decisions differ"
+          "  rho_e clipped")
     for q, snr, r in results:
         print(f"{q}  {snr:6.1f}  {r['bits']:6d}  {r['float_one_tap']:7.2e}  {r['float_1']:12.2e}"
               f"  {r['fixed_1']:12.2e}  {r['float_2']:12.2e}  {r['fixed_2']:12.2e}  {r['differ']:16.2e}"
-              f"  ({r['seconds']:.0f} s)")
+              f"  {r['clipped']:13.2f}  ({r['seconds']:.0f} s)")
 
 
 if __name__ == "__main__":

@@ -113,7 +113,7 @@ and uses at most two processes of one thread.
      - 7 s
    * - ``cd model && python3 -m icic_model.reference``
      - BER of both models on the test channels (options below)
-     - 1 min
+     - about 1 min
 
 The tests cover the window lists of 3,276 and 936 tones, the padding of the
 last window, round trips of the tone, estimate, LLR, column and factor store

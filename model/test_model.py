@@ -1,3 +1,4 @@
+import subprocess
 import sys
 from pathlib import Path
 
@@ -348,3 +349,9 @@ def test_case_files_consistent(case):
         assert all((word >> 48) & 15 == number for word in block_beats)
         position += beats
     assert position == counts[3]
+
+
+def test_cases_match_generator():
+    generator = Path(__file__).resolve().parent / "gen_cases.py"
+    result = subprocess.run([sys.executable, str(generator), "--check"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr

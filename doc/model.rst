@@ -103,8 +103,8 @@ and uses at most two processes of one thread.
      - Does
      - Time
    * - ``python3 -m pytest -q model/test_model.py``
-     - the model's own checks, 44 tests
-     - 3 s
+     - the model's own checks, 45 tests
+     - 10 s
    * - ``python3 model/gen_cases.py``
      - writes the seven cases into ``tests/cases/``
      - 7 s
@@ -120,9 +120,10 @@ last window, round trips of the tone, estimate, LLR, column and factor store
 words, the 38.211 mapping, repeatable channels, the float soft symbols, a
 noiseless channel detected without error at ``Q = 1`` and 2 in both models,
 the gain of pass 2 where the banded model holds, the framing rules on every
-error case and the consistency of the committed case files. Each of the 44
-tests was seen to fail at least once, on 24 broken copies of the model and
-8 damaged case files, and none of these went unnoticed.
+error case, and the committed case files against their own counts and
+against a fresh run of the generator. Each of the 45 tests was seen to fail
+at least once, on 24 broken copies of the model and 9 damaged case files, and
+none of these went unnoticed.
 
 Test channels
 -------------

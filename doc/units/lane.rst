@@ -246,9 +246,9 @@ with its default latencies.
    * - the same, slower substitution and soft-symbol unit, 60 and 11 cycles (``skewed_throughput``)
      - not modelled
      - 28,189
-   * - the same, real Gram and soft-symbol units (``partial_throughput``)
+   * - the same, every real unit but the substitution (``partial_throughput``)
      - not modelled
-     - 27,867
+     - 27,974
    * - cycles a window in one lane (``throughput``)
      - 3,695
      - 3,685 to 3,703

@@ -106,17 +106,16 @@ else
   failed=$((failed + 1))
 fi
 
-# REAL GRAM AND SOFT-SYMBOL UNITS
-# The factor engine and the substitution are still stand-ins here, so the store words they write
-# are still checked, and the soft words, which now hold real values, are checked by owner only.
-stand=("$here/standin_factor.sv" "$here/standin_substitution.sv")
-if tools/sim.sh build "$out/partial" lane_tb +define+LANE_STANDIN_SUBSTITUTION "${lane[@]}" "${gram[@]}" "${soft[@]}" \
-    "${stand[@]}" "$here/lane_tb.sv"; then
+# REAL UNITS BUT THE SUBSTITUTION
+# Only the substitution is a stand-in here. The factor and soft words hold real values, so the
+# bench checks them by owner and address only.
+if tools/sim.sh build "$out/partial" lane_tb "${lane[@]}" "${gram[@]}" "${factor[@]}" "${soft[@]}" \
+    "$here/standin_substitution.sv" "$here/lane_tb.sv"; then
   expect PASS partial_throughput "$out/partial" +symbols=5 +depth=6
   expect PASS partial_mixed_sizes "$out/partial" +mixed +symbols=6
   expect PASS partial_backpressure "$out/partial" +symbols=2 +hold=50 +gap=30 +seed=7
 else
-  echo "MISS  build with the real Gram and soft-symbol units"
+  echo "MISS  build with every real unit but the substitution"
   failed=$((failed + 1))
 fi
 

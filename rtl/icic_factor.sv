@@ -101,12 +101,30 @@ module icic_factor
     return prefix_add(pair[0], pair[1]);
   endfunction
 
-  // Row i of x * y for a y of `bits` bits. The top row of a signed y is inverted and needs 2^(bits-1).
-  function automatic row_t partial(input row_t x, input row_t y, input int i, input int bits, input logic signed_y);
-    if (signed_y && i == bits - 1) begin
-      return ~(y[i] ? x : '0) << i;
+  // Rows of x * y from rows[base], x signed of x_bits and y of y_bits, signed when y_signed. The sign bit
+  // of each row is inverted instead of extended, and the difference goes into the constant row.
+  function automatic void add_product(inout rows_t rows, inout row_t constant, input int base, input row_t x,
+                                      input int x_bits, input row_t y, input int y_bits, input logic y_signed);
+    row_t part;
+    row_t low_mask;
+    low_mask = (row_t'(1) << (x_bits - 1)) - row_t'(1);
+    for (int i = 0; i < y_bits; i++) begin
+      part = y[i] ? x : '0;
+      if (y_signed && i == y_bits - 1) begin
+        rows[base+i] = ((part & (row_t'(1) << (x_bits - 1))) | (~part & low_mask)) << i;
+        constant = constant + (row_t'(1) << i) - (row_t'(1) << (x_bits - 1 + i));
+      end else begin
+        rows[base+i] = ((~part & (row_t'(1) << (x_bits - 1))) | (part & low_mask)) << i;
+        constant = constant - (row_t'(1) << (x_bits - 1 + i));
+      end
     end
-    return y[i] ? x << i : '0;
+  endfunction
+
+  // One signed row without its sign extension.
+  function automatic void add_row(inout rows_t rows, inout row_t constant, input int index, input row_t x,
+                                  input int x_bits);
+    rows[index] = (x ^ (row_t'(1) << (x_bits - 1))) & ((row_t'(1) << x_bits) - row_t'(1));
+    constant = constant - (row_t'(1) << (x_bits - 1));
   endfunction
 
   function automatic row_t shift_right(input row_t x, input logic [4:0] amount, input logic arithmetic);
@@ -197,8 +215,8 @@ module icic_factor
   end
 
   // HISTORY
-  // Each value of a row is kept until the rows that read it have passed: u1 and L1 in one register,
-  // M, E, z and L2 in two by row parity, so that a row reads its predecessor at parity ~p and the row
+  // Each value of a row is kept until the rows that read it have passed: u1 and L in one register,
+  // M, E and z in two by row parity, so that a row reads its predecessor at parity ~p and the row
   // before that at its own parity p.
   logic signed [U_W-1:0] u1_re_q;
   logic signed [U_W-1:0] u1_im_q;
@@ -206,45 +224,58 @@ module icic_factor
   logic signed [RE_W-1:0] e_q [2];
   logic signed [Z_W-1:0] z_re_q [2];
   logic signed [Z_W-1:0] z_im_q [2];
-  logic signed [L_W-1:0] l2_re_q [2];
-  logic signed [L_W-1:0] l2_im_q [2];
+  logic signed [L_W-1:0] l2_re_q;
+  logic signed [L_W-1:0] l2_im_q;
   logic signed [L_W-1:0] l1_re_q;
   logic signed [L_W-1:0] l1_im_q;
   logic [PD_W-1:0] pivot_a_q;                   // diagonal less the term of the row two back
   logic signed [C_W-1:0] c_re_q;                // b less the term of the row two back
   logic signed [C_W-1:0] c_im_q;
+  logic signed [RE_W-1:0] recip_exponent;
+  logic [RM_W-1:0] recip_mantissa;
 
   // CROSS TERM w = u(t, t-2) * conj(u(t-1, t-2)), stages 0 (real) and 1 (imaginary)
-  logic cross_imag;
-  logic cross_parity;
-  logic cross_known;
-  logic signed [U_W-1:0] cross_x [2];
-  logic signed [U_W-1:0] cross_y [2];
+  // Every product in this unit and the ones below starts from operand registers, loaded one stage ahead,
+  // because the operand nets fan out to a whole row of partial products.
+  // The imaginary part u2i * U1r - u2r * U1i is taken as u2i * U1r + u2r * ~U1i + u2r.
+  logic signed [U_W-1:0] cross_x_q [2];
+  logic signed [U_W-1:0] cross_y_q [2];
+  logic cross_imag_q;
+  logic entry_known;
+
+  always_comb begin
+    entry_known = !row_first && depth_q != 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      cross_x_q[0] <= saturate_u(a_off[2*A_W +: A_W]);
+      cross_x_q[1] <= saturate_u(a_off[3*A_W +: A_W]);
+      cross_y_q[0] <= entry_known ? u1_re_q : '0;
+      cross_y_q[1] <= entry_known ? u1_im_q : '0;
+      cross_imag_q <= 1'b0;
+    end else if (valid_q[0]) begin
+      cross_x_q[0] <= cross_x_q[1];
+      cross_x_q[1] <= cross_x_q[0];
+      cross_y_q[1] <= ~cross_y_q[1];
+      cross_imag_q <= 1'b1;
+    end
+  end
+
   rows_t cross_rows;
+  row_t cross_constant;
   logic [1:0][63:0] cross_pair;
   logic [W_W:0] cross_sum_q;
   logic [W_W:0] cross_carry_q;
   logic signed [W_W-1:0] cross_q;
 
-  // The imaginary part u2i * U1r - u2r * U1i is taken as u2i * U1r + u2r * ~U1i + u2r.
   always_comb begin
-    cross_imag = valid_q[1];
-    cross_parity = cross_imag ? seq_q[1][0] : seq_q[0][0];
-    cross_known = cross_imag ? known(age_q[1], 1) : known(age_q[0], 1);
-    cross_x[0] = cross_imag ? a2_im_q[cross_parity] : a2_re_q[cross_parity];
-    cross_x[1] = cross_imag ? a2_re_q[cross_parity] : a2_im_q[cross_parity];
-    cross_y[0] = cross_known ? u1_re_q : '0;
-    cross_y[1] = cross_known ? u1_im_q : '0;
-    if (cross_imag) begin
-      cross_y[1] = ~cross_y[1];
-    end
     cross_rows = '{default: '0};
-    for (int i = 0; i < U_W; i++) begin
-      cross_rows[i] = partial(row_t'(cross_x[0]), row_t'(cross_y[0]), i, U_W, 1'b1);
-      cross_rows[U_W+i] = partial(row_t'(cross_x[1]), row_t'(cross_y[1]), i, U_W, 1'b1);
-    end
-    cross_rows[2*U_W] = cross_imag ? row_t'(cross_x[1]) : '0;
-    cross_rows[2*U_W+1] = row_t'(1) << U_W;
+    cross_constant = '0;
+    add_product(cross_rows, cross_constant, 0, row_t'(cross_x_q[0]), U_W, row_t'(cross_y_q[0]), U_W, 1'b1);
+    add_product(cross_rows, cross_constant, U_W, row_t'(cross_x_q[1]), U_W, row_t'(cross_y_q[1]), U_W, 1'b1);
+    add_row(cross_rows, cross_constant, 2 * U_W, cross_imag_q ? row_t'(cross_x_q[1]) : '0, U_W);
+    cross_rows[2*U_W+1] = cross_constant;
     cross_pair = compress(cross_rows);
   end
 
@@ -256,61 +287,66 @@ module icic_factor
 
   // CROSS PRE-SHIFT ws = sat(round(w * 2^E(t-2) / 2^14)), stages 2 and 3
   // The rounding bit is passed on and added inside the next product, which saves an incrementer.
-  logic cross_parity_shift;
-  logic [RE_W-1:0] cross_exponent;
+  logic [4:0] cross_shift_q;
   row_t cross_shifted;
   row_t cross_truncated;
   logic cross_over;
   logic cross_top;
-  logic signed [WS_W-1:0] cross_pre_q;
-  logic cross_round_q;
+  logic signed [WS_W-1:0] cross_pre;
+  logic cross_round;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[1]) begin
+      cross_shift_q <= pre_shift(known(age_q[1], 2) ? e_q[seq_q[1][0]] : '0);
+    end
+  end
 
   always_comb begin
-    cross_parity_shift = valid_q[3] ? seq_q[3][0] : seq_q[2][0];
-    cross_exponent = (valid_q[3] ? known(age_q[3], 2) : known(age_q[2], 2)) ? e_q[cross_parity_shift] : '0;
-    cross_shifted = shift_right(row_t'(cross_q) << 5, pre_shift(cross_exponent), 1'b1);
+    cross_shifted = shift_right(row_t'(cross_q) << 5, cross_shift_q, 1'b1);
     cross_truncated = row_t'(signed'(cross_shifted) >>> 1);
     cross_over = cross_truncated[63:WS_W-1] != '0 && cross_truncated[63:WS_W-1] != '1;
     cross_top = cross_truncated[WS_W-1:0] == WS_W'((1 << (WS_W - 1)) - 1);
-  end
-
-  always_ff @(posedge clk) begin
     if (cross_over) begin
-      cross_pre_q <= cross_truncated[63] ? WS_W'(1 << (WS_W - 1)) : WS_W'((1 << (WS_W - 1)) - 1);
+      cross_pre = cross_truncated[63] ? WS_W'(1 << (WS_W - 1)) : WS_W'((1 << (WS_W - 1)) - 1);
     end else begin
-      cross_pre_q <= WS_W'(cross_truncated);
+      cross_pre = WS_W'(cross_truncated);
     end
-    cross_round_q <= cross_shifted[0] && !cross_over && !cross_top;
+    cross_round = cross_shifted[0] && !cross_over && !cross_top;
   end
 
   // SQUARED MAGNITUDE g = ur^2 + ui^2, stages 2 (u of the row two back) and 7 (u of the row before)
   // |x|^2 = y^2 + s * (2y + 1) with s the sign of x and y = x ^ s, and y^2 from half of its products.
-  logic square_near;
-  logic square_parity;
-  logic signed [U_W-1:0] square_in [2];
+  logic signed [U_W-1:0] square_in_q [2];
+
+  always_ff @(posedge clk) begin
+    if (valid_q[1]) begin
+      square_in_q[0] <= a2_re_q[seq_q[1][0]];
+      square_in_q[1] <= a2_im_q[seq_q[1][0]];
+    end else if (valid_q[6]) begin
+      square_in_q[0] <= u1_re_q;
+      square_in_q[1] <= u1_im_q;
+    end
+  end
+
   rows_t square_rows;
   logic [1:0][63:0] square_pair;
   logic [G_W:0] square_sum_q;
   logic [G_W:0] square_carry_q;
   logic [G_W-1:0] square_q;
-  logic [U_W-1:0] magnitude;
-  logic sign;
+  logic [U_W-1:0] magnitude [2];
+  logic sign [2];
 
   always_comb begin
-    square_near = valid_q[7];
-    square_parity = seq_q[2][0];
-    square_in[0] = square_near ? u1_re_q : a2_re_q[square_parity];
-    square_in[1] = square_near ? u1_im_q : a2_im_q[square_parity];
     square_rows = '{default: '0};
     for (int part = 0; part < 2; part++) begin
-      sign = square_in[part][U_W-1];
-      magnitude = square_in[part] ^ {U_W{sign}};
+      sign[part] = square_in_q[part][U_W-1];
+      magnitude[part] = square_in_q[part] ^ {U_W{sign[part]}};
       for (int i = 0; i < U_W - 1; i++) begin
-        if (magnitude[i]) begin
-          square_rows[part*U_W+i] = ((row_t'(magnitude) >> (i + 1)) << (2 * i + 2)) | (row_t'(1) << (2 * i));
+        if (magnitude[part][i]) begin
+          square_rows[part*U_W+i] = ((row_t'(magnitude[part]) >> (i + 1)) << (2 * i + 2)) | (row_t'(1) << (2 * i));
         end
       end
-      square_rows[part*U_W+U_W-1] = sign ? ((row_t'(magnitude) << 1) | row_t'(1)) : '0;
+      square_rows[part*U_W+U_W-1] = sign[part] ? ((row_t'(magnitude[part]) << 1) | row_t'(1)) : '0;
     end
     square_pair = compress(square_rows);
   end
@@ -322,58 +358,84 @@ module icic_factor
   end
 
   // SQUARE PRE-SHIFT gs = sat(round(g * 2^E / 2^14)), stages 4 (E of the row two back) and 9 (row before)
-  logic square_exp_near;
-  logic [RE_W-1:0] square_exponent;
+  logic [4:0] square_shift_q;
   row_t square_shifted;
   row_t square_truncated;
   logic square_over;
   logic square_top;
-  logic [GS_W-1:0] square_pre_q;
-  logic square_round_q;
+  logic [GS_W-1:0] square_pre;
+  logic square_round;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[3]) begin
+      square_shift_q <= pre_shift(known(age_q[3], 2) ? e_q[seq_q[3][0]] : '0);
+    end else if (valid_q[8]) begin
+      square_shift_q <= pre_shift(known(age_q[8], 1) ? e_q[~seq_q[8][0]] : '0);
+    end
+  end
 
   always_comb begin
-    square_exp_near = valid_q[9];
-    if (square_exp_near) begin
-      square_exponent = known(age_q[9], 1) ? e_q[~seq_q[9][0]] : '0;
-    end else begin
-      square_exponent = known(age_q[4], 2) ? e_q[seq_q[4][0]] : '0;
-    end
-    square_shifted = shift_right(row_t'(square_q) << 5, pre_shift(square_exponent), 1'b0);
+    square_shifted = shift_right(row_t'(square_q) << 5, square_shift_q, 1'b0);
     square_truncated = square_shifted >> 1;
     square_over = square_truncated[63:GS_W] != '0;
     square_top = square_truncated[GS_W-1:0] == '1;
+    square_pre = square_over ? '1 : GS_W'(square_truncated);
+    square_round = square_shifted[0] && !square_over && !square_top;
+  end
+
+  // MANTISSA OPERANDS
+  // M(t-2) for stages 3 to 8 and M(t-1) for stages 10 and 11. Both can be written in the same cycle
+  // as they are loaded, so the new mantissa is taken straight from the reciprocal then.
+  logic [RM_W-1:0] older_m_q;
+  logic [RM_W-1:0] near_m;
+  logic [RM_W-1:0] older_m;
+
+  always_comb begin
+    if (valid_q[16] && seq_q[16][0] == seq_q[2][0]) begin
+      older_m = recip_mantissa;
+    end else begin
+      older_m = m_q[seq_q[2][0]];
+    end
+    if (valid_q[16]) begin
+      near_m = recip_mantissa;
+    end else begin
+      near_m = m_q[~seq_q[9][0]];
+    end
   end
 
   always_ff @(posedge clk) begin
-    square_pre_q <= square_over ? '1 : GS_W'(square_truncated);
-    square_round_q <= square_shifted[0] && !square_over && !square_top;
+    if (valid_q[2]) begin
+      older_m_q <= known(age_q[2], 2) ? older_m : '0;
+    end
   end
 
   // OLD-TERM PRODUCTS, stages 3 and 4 (ws * M(t-2) for u1) and 5 (gs * M(t-2) for the pivot)
   // u1 = sat(a1 - round(ws * M / 2^18)) is one sum: a1 * 2^18 + 2^17 - 1 - p, with -p = ~s + ~c + 2.
-  logic older_pivot;
-  logic older_parity;
-  logic older_known;
-  row_t older_x;
-  logic older_round;
-  logic [RM_W-1:0] older_m;
+  logic signed [27:0] older_x_q;
+  logic older_round_q;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[2] || valid_q[3]) begin
+      older_x_q <= 28'(cross_pre);
+      older_round_q <= cross_round;
+    end else if (valid_q[4]) begin
+      older_x_q <= 28'(square_pre);
+      older_round_q <= square_round;
+    end
+  end
+
   rows_t older_rows;
+  row_t older_constant;
   logic [1:0][63:0] older_pair;
   logic [45:0] older_sum_q;
   logic [45:0] older_carry_q;
 
   always_comb begin
-    older_pivot = valid_q[5];
-    older_parity = valid_q[5] ? seq_q[5][0] : (valid_q[4] ? seq_q[4][0] : seq_q[3][0]);
-    older_known = known(valid_q[5] ? age_q[5] : (valid_q[4] ? age_q[4] : age_q[3]), 2);
-    older_x = older_pivot ? row_t'(square_pre_q) : row_t'(cross_pre_q);
-    older_round = older_pivot ? square_round_q : cross_round_q;
-    older_m = older_known ? m_q[older_parity] : '0;
     older_rows = '{default: '0};
-    for (int i = 0; i < RM_W; i++) begin
-      older_rows[i] = partial(older_x, row_t'(older_m), i, RM_W, 1'b0);
-    end
-    older_rows[RM_W] = older_round ? row_t'(older_m) : '0;
+    older_constant = '0;
+    add_product(older_rows, older_constant, 0, row_t'(older_x_q), 28, row_t'(older_m_q), RM_W, 1'b0);
+    older_rows[RM_W] = older_round_q ? row_t'(older_m_q) : '0;
+    older_rows[RM_W+1] = older_constant;
     older_pair = compress(older_rows);
   end
 
@@ -420,7 +482,18 @@ module icic_factor
 
   // PIVOT LOOP, stages 10 to 16
   // 10, 11: q = round(gs * M(t-1) / 2^16); 12: d = max(a - q, 0); 13 to 16: the reciprocal.
-  logic [RM_W-1:0] loop_m;
+  logic [GS_W-1:0] loop_x_q;
+  logic loop_round_q;
+  logic [RM_W-1:0] loop_m_q;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[9]) begin
+      loop_x_q <= square_pre;
+      loop_round_q <= square_round;
+      loop_m_q <= known(age_q[9], 1) ? near_m : '0;
+    end
+  end
+
   rows_t loop_rows;
   logic [1:0][63:0] loop_pair;
   logic [43:0] loop_sum_q;
@@ -431,16 +504,12 @@ module icic_factor
   rows_t loop_difference_rows;
   row_t loop_difference;
   logic [PD_W-1:0] pivot_d;
-  logic signed [RE_W-1:0] recip_exponent;
-  logic [RM_W-1:0] recip_mantissa;
-
   always_comb begin
-    loop_m = known(age_q[10], 1) ? m_q[~seq_q[10][0]] : '0;
     loop_rows = '{default: '0};
     for (int i = 0; i < RM_W; i++) begin
-      loop_rows[i] = partial(row_t'(square_pre_q), row_t'(loop_m), i, RM_W, 1'b0);
+      loop_rows[i] = loop_m_q[i] ? row_t'(loop_x_q) << i : '0;
     end
-    loop_rows[RM_W] = square_round_q ? row_t'(loop_m) : '0;
+    loop_rows[RM_W] = loop_round_q ? row_t'(loop_m_q) : '0;
     loop_pair = compress(loop_rows);
   end
 
@@ -487,34 +556,35 @@ module icic_factor
   end
 
   // L PRODUCTS u * M, stages 7 and 8 (L2 with M(t-2)) and 10 and 11 (L1 with M(t-1))
-  logic factor_near;
-  logic factor_parity;
-  logic factor_known;
-  logic signed [U_W-1:0] factor_u;
-  logic [RM_W-1:0] factor_m;
+  logic signed [U_W-1:0] factor_u_q;
+  logic [RM_W-1:0] factor_m_q;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[6]) begin
+      factor_u_q <= a2_re_q[seq_q[6][0]];
+      factor_m_q <= older_m_q;
+    end else if (valid_q[7]) begin
+      factor_u_q <= a2_im_q[seq_q[7][0]];
+    end else if (valid_q[9]) begin
+      factor_u_q <= u1_re_q;
+      factor_m_q <= known(age_q[9], 1) ? near_m : '0;
+    end else if (valid_q[10]) begin
+      factor_u_q <= u1_im_q;
+    end
+  end
+
   rows_t factor_rows;
+  row_t factor_constant;
   logic [1:0][63:0] factor_pair;
   logic [LP_W:0] factor_sum_q;
   logic [LP_W:0] factor_carry_q;
   logic signed [LP_W-1:0] factor_q;
 
   always_comb begin
-    factor_near = valid_q[10] || valid_q[11];
-    if (factor_near) begin
-      factor_parity = valid_q[11] ? seq_q[11][0] : seq_q[10][0];
-      factor_known = known(valid_q[11] ? age_q[11] : age_q[10], 1);
-      factor_u = valid_q[11] ? u1_im_q : u1_re_q;
-      factor_m = factor_known ? m_q[~factor_parity] : '0;
-    end else begin
-      factor_parity = valid_q[8] ? seq_q[8][0] : seq_q[7][0];
-      factor_known = known(valid_q[8] ? age_q[8] : age_q[7], 2);
-      factor_u = valid_q[8] ? a2_im_q[factor_parity] : a2_re_q[factor_parity];
-      factor_m = factor_known ? m_q[factor_parity] : '0;
-    end
     factor_rows = '{default: '0};
-    for (int i = 0; i < RM_W; i++) begin
-      factor_rows[i] = partial(row_t'(factor_u), row_t'(factor_m), i, RM_W, 1'b0);
-    end
+    factor_constant = '0;
+    add_product(factor_rows, factor_constant, 0, row_t'(factor_u_q), U_W, row_t'(factor_m_q), RM_W, 1'b0);
+    factor_rows[RM_W] = factor_constant;
     factor_pair = compress(factor_rows);
   end
 
@@ -525,18 +595,21 @@ module icic_factor
   end
 
   // L SHIFT L = sat(round(u * M * 2^E / 2^17)), stages 9, 10 (L2, E(t-2)) and 12, 13 (L1, E(t-1))
-  logic [RE_W-1:0] factor_exponent;
+  logic [4:0] factor_shift_q;
   row_t factor_shifted;
   row_t factor_rounded;
   logic signed [L_W-1:0] factor_l;
 
-  always_comb begin
-    if (valid_q[12] || valid_q[13]) begin
-      factor_exponent = known(valid_q[13] ? age_q[13] : age_q[12], 1) ? e_q[~(valid_q[13] ? seq_q[13][0] : seq_q[12][0])] : '0;
-    end else begin
-      factor_exponent = known(valid_q[10] ? age_q[10] : age_q[9], 2) ? e_q[valid_q[10] ? seq_q[10][0] : seq_q[9][0]] : '0;
+  always_ff @(posedge clk) begin
+    if (valid_q[8]) begin
+      factor_shift_q <= pre_shift(known(age_q[8], 2) ? e_q[seq_q[8][0]] : '0);
+    end else if (valid_q[11]) begin
+      factor_shift_q <= pre_shift(known(age_q[11], 1) ? e_q[~seq_q[11][0]] : '0);
     end
-    factor_shifted = shift_right(row_t'(factor_q) << 2, pre_shift(factor_exponent), 1'b1);
+  end
+
+  always_comb begin
+    factor_shifted = shift_right(row_t'(factor_q) << 2, factor_shift_q, 1'b1);
     factor_rounded = row_t'(signed'(prefix_add(factor_shifted, row_t'(1))) >>> 1);
     if (factor_rounded[63:L_W-1] != '0 && factor_rounded[63:L_W-1] != '1) begin
       factor_l = factor_rounded[63] ? L_W'(1 << (L_W - 1)) : L_W'((1 << (L_W - 1)) - 1);
@@ -547,10 +620,10 @@ module icic_factor
 
   always_ff @(posedge clk) begin
     if (valid_q[9]) begin
-      l2_re_q[seq_q[9][0]] <= factor_l;
+      l2_re_q <= factor_l;
     end
     if (valid_q[10]) begin
-      l2_im_q[seq_q[10][0]] <= factor_l;
+      l2_im_q <= factor_l;
     end
     if (valid_q[12]) begin
       l1_re_q <= factor_l;
@@ -561,46 +634,45 @@ module icic_factor
   end
 
   // FORWARD TERMS L * z, stages 11, 12 (L2 with z(t-2)) and 14, 15 (L1 with z(t-1))
-  // The real part Lr * zr - Li * zi is taken as Lr * zr + Li * ~zi + Li.
-  logic forward_near;
-  logic forward_imag;
-  logic forward_parity;
-  logic forward_known;
-  logic signed [L_W-1:0] forward_l [2];
-  logic signed [Z_W-1:0] forward_z [2];
-  logic signed [Z_W-1:0] forward_y [2];
+  // The real part Lr * zr - Li * zi is taken as Lr * zr + Li * ~zi + Li. The imaginary part of L is
+  // loaded as the shift delivers it.
+  logic signed [L_W-1:0] forward_x_q [2];
+  logic signed [Z_W-1:0] forward_y_q [2];
+  logic forward_real_q;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[10]) begin
+      forward_x_q[0] <= l2_re_q;
+      forward_x_q[1] <= factor_l;
+      forward_y_q[0] <= known(age_q[10], 2) ? z_re_q[seq_q[10][0]] : '0;
+      forward_y_q[1] <= ~(known(age_q[10], 2) ? z_im_q[seq_q[10][0]] : Z_W'(0));
+      forward_real_q <= 1'b1;
+    end else if (valid_q[13]) begin
+      forward_x_q[0] <= l1_re_q;
+      forward_x_q[1] <= factor_l;
+      forward_y_q[0] <= known(age_q[13], 1) ? z_re_q[~seq_q[13][0]] : '0;
+      forward_y_q[1] <= ~(known(age_q[13], 1) ? z_im_q[~seq_q[13][0]] : Z_W'(0));
+      forward_real_q <= 1'b1;
+    end else if (valid_q[11] || valid_q[14]) begin
+      forward_y_q[0] <= ~forward_y_q[1];
+      forward_y_q[1] <= forward_y_q[0];
+      forward_real_q <= 1'b0;
+    end
+  end
+
   rows_t forward_rows;
+  row_t forward_constant;
   logic [1:0][63:0] forward_pair;
   logic [39:0] forward_sum_q;
   logic [39:0] forward_carry_q;
 
   always_comb begin
-    forward_near = valid_q[14] || valid_q[15];
-    forward_imag = valid_q[12] || valid_q[15];
-    if (forward_near) begin
-      forward_parity = valid_q[15] ? seq_q[15][0] : seq_q[14][0];
-      forward_known = known(valid_q[15] ? age_q[15] : age_q[14], 1);
-      forward_l[0] = l1_re_q;
-      forward_l[1] = l1_im_q;
-      forward_z[0] = forward_known ? z_re_q[~forward_parity] : '0;
-      forward_z[1] = forward_known ? z_im_q[~forward_parity] : '0;
-    end else begin
-      forward_parity = valid_q[12] ? seq_q[12][0] : seq_q[11][0];
-      forward_known = known(valid_q[12] ? age_q[12] : age_q[11], 2);
-      forward_l[0] = l2_re_q[forward_parity];
-      forward_l[1] = l2_im_q[forward_parity];
-      forward_z[0] = forward_known ? z_re_q[forward_parity] : '0;
-      forward_z[1] = forward_known ? z_im_q[forward_parity] : '0;
-    end
-    forward_y[0] = forward_imag ? forward_z[1] : forward_z[0];
-    forward_y[1] = forward_imag ? forward_z[0] : ~forward_z[1];
     forward_rows = '{default: '0};
-    for (int i = 0; i < Z_W; i++) begin
-      forward_rows[i] = partial(row_t'(forward_l[0]), row_t'(forward_y[0]), i, Z_W, 1'b1);
-      forward_rows[Z_W+i] = partial(row_t'(forward_l[1]), row_t'(forward_y[1]), i, Z_W, 1'b1);
-    end
-    forward_rows[2*Z_W] = forward_imag ? '0 : row_t'(forward_l[1]);
-    forward_rows[2*Z_W+1] = row_t'(1) << Z_W;
+    forward_constant = '0;
+    add_product(forward_rows, forward_constant, 0, row_t'(forward_x_q[0]), L_W, row_t'(forward_y_q[0]), Z_W, 1'b1);
+    add_product(forward_rows, forward_constant, Z_W, row_t'(forward_x_q[1]), L_W, row_t'(forward_y_q[1]), Z_W, 1'b1);
+    add_row(forward_rows, forward_constant, 2 * Z_W, forward_real_q ? row_t'(forward_x_q[1]) : '0, L_W);
+    forward_rows[2*Z_W+1] = forward_constant;
     forward_pair = compress(forward_rows);
   end
 
@@ -653,8 +725,8 @@ module icic_factor
   always_ff @(posedge clk) begin
     if (valid_q[16]) begin
       store_tag <= tag_q[seq_q[16]];
-      store_word <= {l2_im_q[seq_q[16][0]], l2_re_q[seq_q[16][0]], l1_im_q, l1_re_q,
-                     forward_z_out, z_re_q[seq_q[16][0]], e_q[seq_q[16][0]], recip_mantissa};
+      store_word <= {l2_im_q, l2_re_q, l1_im_q, l1_re_q, forward_z_out, z_re_q[seq_q[16][0]], e_q[seq_q[16][0]],
+                     recip_mantissa};
     end
   end
 

@@ -1,5 +1,7 @@
 """Bit-accurate model of the factor engine (icic_factor and icic_reciprocal)."""
 
+from collections import Counter
+
 from . import formats
 from .fixed import pack, round_shift, saturate, saturate_unsigned, unpack
 
@@ -77,8 +79,17 @@ def _times(a, b):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
 
 
-def _sat_pair(value, bits):
-    return (saturate(value[0], bits), saturate(value[1], bits))
+def _sat_pair(value, bits, events=None, name=None):
+    result = (saturate(value[0], bits), saturate(value[1], bits))
+    if events is not None and result != tuple(value):
+        events[name] += 1
+    return result
+
+
+def _count(events, name, result, value):
+    if result != value:
+        events[name] += 1
+    return result
 
 
 class FactorEngine:
@@ -88,6 +99,7 @@ class FactorEngine:
         self.q = q
         self.band = formats.band(q)
         self.p = self.band["P"]
+        self.events = Counter()                # saturations and clamps met, for test coverage
         self.reset()
 
     def reset(self):
@@ -113,18 +125,21 @@ class FactorEngine:
             for k in range(1, level):
                 cross = _cross(u[level], back[k - 1]["u"][level - k - 1])
                 shift = 2 * U_FRAC - WS_FRAC - older["E"]
-                pre = [saturate(round_shift(part, shift), WS_W) for part in cross]
+                pre = [_count(self.events, "cross", saturate(round_shift(part, shift), WS_W), round_shift(part, shift))
+                       for part in cross]
                 for part in range(2):
                     accumulator[k][part] -= round_shift(pre[part] * older["M"], WS_FRAC + 16 - U_FRAC)
-            u[level - 1] = _sat_pair(accumulator[level - 1], U_W)
+            u[level - 1] = _sat_pair(accumulator[level - 1], U_W, self.events, "u")
 
         # PIVOT
         pivot = entry["a_diag"] << (D_FRAC - formats.A_FRAC)
         for level in range(p, 0, -1):
             older = back[level - 1]
             square = u[level][0] ** 2 + u[level][1] ** 2
-            pre = saturate_unsigned(round_shift(square, 2 * U_FRAC - GS_FRAC - older["E"]), GS_W)
-            pivot = max(pivot - round_shift(pre * older["M"], GS_FRAC + 16 - D_FRAC), 0)
+            shifted = round_shift(square, 2 * U_FRAC - GS_FRAC - older["E"])
+            pre = _count(self.events, "square", saturate_unsigned(shifted, GS_W), shifted)
+            reduced = pivot - round_shift(pre * older["M"], GS_FRAC + 16 - D_FRAC)
+            pivot = _count(self.events, "pivot", max(reduced, 0), reduced)
         mantissa, exponent = reciprocal(pivot, D_FRAC)
 
         # L TERMS
@@ -132,7 +147,8 @@ class FactorEngine:
         for level in range(1, p + 1):
             older = back[level - 1]
             shift = U_FRAC + 16 - l_frac - older["E"]
-            factors.append(tuple(saturate(round_shift(part * older["M"], shift), l_w) for part in u[level]))
+            exact = tuple(round_shift(part * older["M"], shift) for part in u[level])
+            factors.append(_sat_pair(exact, l_w, self.events, "L"))
 
         # FORWARD SUBSTITUTION
         term_shift = l_frac + z_frac - C_FRAC
@@ -141,7 +157,7 @@ class FactorEngine:
             product = _times(factors[level - 1], back[level - 1]["z"])
             for part in range(2):
                 total[part] -= round_shift(product[part], term_shift)
-        z = tuple(saturate(round_shift(part, C_FRAC - z_frac), z_w) for part in total)
+        z = _sat_pair(tuple(round_shift(part, C_FRAC - z_frac) for part in total), z_w, self.events, "z")
 
         self.history.insert(0, {"M": mantissa, "E": exponent, "z": z, "u": u[1:p]})
         del self.history[p:]

@@ -51,6 +51,17 @@ def report(name, stats):
                   math.sqrt(stats["z"][0] / stats["z"][1]), stats["z"][2], stats["saturated"]))
 
 
+def reciprocal_error():
+    """Worst |M - 2^16/m| in LSB over every fraction that the table sees, at both ends of its interval."""
+    steps = 1 << factor.RECIP_FRACTION
+    worst = 0.0
+    for fraction in range(steps):
+        mantissa = factor.recip_mantissa(fraction)
+        for end in (fraction, fraction + 1):
+            worst = max(worst, abs(mantissa - 65536.0 / (1 + end / steps)))
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
@@ -65,6 +76,8 @@ def main():
         "random": [gen.random_window(rng, q) for _ in range(args.windows)],
         "random-weak": [gen.random_window(rng, q, weak=0.05) for _ in range(args.windows)],
     }
+    print("reciprocal: %d entries, worst error %.4f LSB of M over all %d fractions" %
+          (len(factor.RECIP_SEED), reciprocal_error(), 1 << factor.RECIP_FRACTION))
     print("Q = %d, seed %d, %d windows of %d rows per case" % (q, args.seed, args.windows, formats.WINDOW))
     for name, windows in cases.items():
         report(name, measure(q, windows))

@@ -1,0 +1,18 @@
+#!/usr/bin/env bash
+# Egress against the model's port LLRs, then once on a corrupted vector file, which must fail.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/unit-subst/egress
+cd "$root"
+python3 tests/unit/egress/vectors.py "$out/vectors.hex"
+python3 tests/unit/egress/vectors.py --corrupt "$out/corrupt.hex"
+tools/sim.sh build "$out/sim" egress_tb rtl/icic_pkg.sv rtl/icic_demapper_table.sv rtl/icic_demapper.sv \
+  rtl/icic_llr_egress.sv tests/unit/egress/egress_tb.sv
+tools/sim.sh run "$out/sim" +vectors="$out/vectors.hex" | tee "$out/run.log"
+grep -qx "BENCH PASS" "$out/run.log"
+tools/sim.sh run "$out/sim" +vectors="$out/corrupt.hex" | tee "$out/corrupt.log"
+if ! grep -qx "BENCH FAIL" "$out/corrupt.log"; then
+  echo "BENCH FAIL: the corrupted vectors were not caught"
+  exit 1
+fi
+echo "egress: corrupted vectors caught as expected"

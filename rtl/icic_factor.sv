@@ -43,12 +43,14 @@ module icic_factor
   // ARITHMETIC
   // Carry-save trees and prefix adders are written out, so that synthesis keeps their depth instead of
   // trading it for area. All sums are modulo 2^64, and every user takes only the bits it needs.
-  function automatic logic [1:0][63:0] compress(input rows_t in_rows);
+  // Carry-save reduction of the first `used` rows to two. Extra levels would ripple carries through
+  // half adders, so `used` must be the real count.
+  function automatic logic [1:0][63:0] compress(input rows_t in_rows, input int used);
     rows_t level_rows;
     int count;
     int next;
     level_rows = in_rows;
-    count = 48;
+    count = used;
     while (count > 2) begin
       next = 0;
       for (int i = 0; i + 2 < count; i += 3) begin
@@ -95,9 +97,9 @@ module icic_factor
     return p0 ^ {g[62:0], 1'b0};
   endfunction
 
-  function automatic row_t sum_rows(input rows_t in_rows);
+  function automatic row_t sum_rows(input rows_t in_rows, input int used);
     logic [1:0][63:0] pair;
-    pair = compress(in_rows);
+    pair = compress(in_rows, used);
     return prefix_add(pair[0], pair[1]);
   endfunction
 
@@ -276,7 +278,7 @@ module icic_factor
     add_product(cross_rows, cross_constant, U_W, row_t'(cross_x_q[1]), U_W, row_t'(cross_y_q[1]), U_W, 1'b1);
     add_row(cross_rows, cross_constant, 2 * U_W, cross_imag_q ? row_t'(cross_x_q[1]) : '0, U_W);
     cross_rows[2*U_W+1] = cross_constant;
-    cross_pair = compress(cross_rows);
+    cross_pair = compress(cross_rows, 2 * U_W + 2);
   end
 
   always_ff @(posedge clk) begin
@@ -348,7 +350,7 @@ module icic_factor
       end
       square_rows[part*U_W+U_W-1] = sign[part] ? ((row_t'(magnitude[part]) << 1) | row_t'(1)) : '0;
     end
-    square_pair = compress(square_rows);
+    square_pair = compress(square_rows, 2 * U_W);
   end
 
   always_ff @(posedge clk) begin
@@ -436,7 +438,7 @@ module icic_factor
     add_product(older_rows, older_constant, 0, row_t'(older_x_q), 28, row_t'(older_m_q), RM_W, 1'b0);
     older_rows[RM_W] = older_round_q ? row_t'(older_m_q) : '0;
     older_rows[RM_W+1] = older_constant;
-    older_pair = compress(older_rows);
+    older_pair = compress(older_rows, RM_W + 2);
   end
 
   rows_t older_fold;
@@ -452,7 +454,7 @@ module icic_factor
     end
     older_fold[1] = ~row_t'(older_sum_q);
     older_fold[2] = ~row_t'(older_carry_q);
-    older_total = sum_rows(older_fold);
+    older_total = sum_rows(older_fold, 3);
     older_u = older_total[45:18];
   end
 
@@ -510,7 +512,7 @@ module icic_factor
       loop_rows[i] = loop_m_q[i] ? row_t'(loop_x_q) << i : '0;
     end
     loop_rows[RM_W] = loop_round_q ? row_t'(loop_m_q) : '0;
-    loop_pair = compress(loop_rows);
+    loop_pair = compress(loop_rows, RM_W + 1);
   end
 
   always_comb begin
@@ -518,7 +520,7 @@ module icic_factor
     loop_fold[0] = row_t'(loop_sum_q);
     loop_fold[1] = row_t'(loop_carry_q);
     loop_fold[2] = row_t'(1) << 15;
-    loop_total = sum_rows(loop_fold);
+    loop_total = sum_rows(loop_fold, 3);
   end
 
   always_comb begin
@@ -526,7 +528,7 @@ module icic_factor
     loop_difference_rows[0] = row_t'(pivot_a_q);
     loop_difference_rows[1] = ~row_t'(loop_q_q);
     loop_difference_rows[2] = row_t'(1);
-    loop_difference = sum_rows(loop_difference_rows);
+    loop_difference = sum_rows(loop_difference_rows, 3);
     pivot_d = loop_difference[63] ? '0 : PD_W'(loop_difference);
   end
 
@@ -585,7 +587,7 @@ module icic_factor
     factor_constant = '0;
     add_product(factor_rows, factor_constant, 0, row_t'(factor_u_q), U_W, row_t'(factor_m_q), RM_W, 1'b0);
     factor_rows[RM_W] = factor_constant;
-    factor_pair = compress(factor_rows);
+    factor_pair = compress(factor_rows, RM_W + 1);
   end
 
   always_ff @(posedge clk) begin
@@ -673,7 +675,7 @@ module icic_factor
     add_product(forward_rows, forward_constant, Z_W, row_t'(forward_x_q[1]), L_W, row_t'(forward_y_q[1]), Z_W, 1'b1);
     add_row(forward_rows, forward_constant, 2 * Z_W, forward_real_q ? row_t'(forward_x_q[1]) : '0, L_W);
     forward_rows[2*Z_W+1] = forward_constant;
-    forward_pair = compress(forward_rows);
+    forward_pair = compress(forward_rows, 2 * Z_W + 2);
   end
 
   // Stages 12, 13: c = b - round(p / 2^11). Stages 15, 16: z = sat(round((c - round(p / 2^11)) / 2^4)),
@@ -693,7 +695,7 @@ module icic_factor
     end
     forward_fold[1] = ~row_t'(forward_sum_q);
     forward_fold[2] = ~row_t'(forward_carry_q);
-    forward_total = sum_rows(forward_fold);
+    forward_total = sum_rows(forward_fold, 4);
     forward_wide = forward_total[38:15];
     if (forward_wide > 24'sd65535) begin
       forward_z_out = Z_W'(65535);

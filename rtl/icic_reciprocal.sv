@@ -94,7 +94,7 @@ module icic_reciprocal
       rows[i] = low_q[i] ? 32'(slope_q) << i : '0;
     end
     rows[LOW_W] = 32'(1) << (LOW_W - 1);
-    product = compress(rows);
+    product = compress(rows, LOW_W + 1);
   end
 
   // The mantissa (seed - floor(p / 2^11) + 2) >> 2 is one sum, seed * 2^11 - p + 2^12 + 2^11 - 1, with
@@ -110,7 +110,7 @@ module icic_reciprocal
     fold[1] = ~sum_q;
     fold[2] = ~carry_q;
     fold[3] = 32'((1 << (LOW_W + 1)) + (1 << LOW_W) + 1);
-    folded = compress(fold);
+    folded = compress(fold, 4);
     total = prefix_add(folded[0], folded[1]);
     rounded = total >> (LOW_W + ROUND_BITS);
     if (rounded[31:RM_W] != '0) begin
@@ -124,12 +124,12 @@ module icic_reciprocal
 
   // CARRY-SAVE AND PREFIX ARITHMETIC
   // Both are written out so that synthesis keeps their depth instead of trading it for area.
-  function automatic logic [1:0][31:0] compress(input logic [31:0] in_rows [LOW_W+1]);
+  function automatic logic [1:0][31:0] compress(input logic [31:0] in_rows [LOW_W+1], input int used);
     logic [31:0] level_rows [LOW_W+1];
     int count;
     int next;
     level_rows = in_rows;
-    count = LOW_W + 1;
+    count = used;
     while (count > 2) begin
       next = 0;
       for (int i = 0; i + 2 < count; i += 3) begin

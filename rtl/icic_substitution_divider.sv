@@ -1,0 +1,73 @@
+// Unsigned divider that rounds half up and saturates at 2^16 - 1, three quotient bits a cycle.
+module icic_substitution_divider #(
+  parameter int NUM_W = 34,
+  parameter int DEN_W = 27
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              start,               // at most one every seven cycles
+  input  logic [NUM_W-1:0]  numerator,
+  input  logic [DEN_W-1:0]  denominator,
+  output logic [15:0]       quotient             // valid seven cycles after start
+);
+
+  localparam int QUOTIENT_W = 18;               // two bits below the result for the rounding
+  localparam int ROUNDS = QUOTIENT_W / 3;
+
+  logic [DEN_W-1:0]       divisor;
+  logic [DEN_W-1:0]       remainder;
+  logic [QUOTIENT_W-1:0]  dividend;              // bits still to be brought down
+  logic [QUOTIENT_W-1:0]  bits;
+  logic                   overflow;
+  logic [2:0]             rounds;
+  logic [DEN_W:0]         trial [4];
+  logic [DEN_W-1:0]       partial [4];
+  logic [2:0]             step_bits;
+  logic [16:0]            rounded;
+
+  // THREE RESTORING STEPS
+  always_comb begin
+    partial[0] = remainder;
+    for (int k = 0; k < 3; k++) begin
+      trial[k] = {partial[k], dividend[QUOTIENT_W-1-k]};
+      step_bits[2-k] = trial[k] >= {1'b0, divisor};
+      if (step_bits[2-k]) begin
+        partial[k+1] = DEN_W'(trial[k] - {1'b0, divisor});
+      end else begin
+        partial[k+1] = trial[k][DEN_W-1:0];
+      end
+    end
+  end
+
+  // LOAD AND ITERATE
+  // The quotient reaches 2^16 exactly when numerator >> 16 >= denominator, so that case is
+  // decided at the load and the division runs on the remaining 18 bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rounds <= 3'd0;
+    end else if (start) begin
+      rounds <= 3'(ROUNDS);
+    end else if (rounds != 3'd0) begin
+      rounds <= rounds - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      overflow <= (numerator >> 16) >= NUM_W'(denominator);
+      remainder <= DEN_W'(numerator >> 16);
+      dividend <= {numerator[15:0], 2'b00};
+      divisor <= denominator;
+      bits <= '0;
+    end else if (rounds != 3'd0) begin
+      remainder <= partial[3];
+      dividend <= dividend << 3;
+      bits <= {bits[QUOTIENT_W-4:0], step_bits};
+    end
+  end
+
+  // ROUNDING
+  assign rounded = 17'((bits + 18'd2) >> 2);
+  assign quotient = overflow || rounded[16] ? 16'hffff : rounded[15:0];
+
+endmodule

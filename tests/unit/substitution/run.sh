@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Substitution against its model, then once on a corrupted vector file, which must fail.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/unit-subst/substitution
+cd "$root"
+python3 tests/unit/substitution/model_check.py
+python3 tests/unit/substitution/vectors.py "$out/vectors.hex"
+python3 tests/unit/substitution/vectors.py --corrupt "$out/corrupt.hex"
+tools/sim.sh build "$out/sim" substitution_tb rtl/icic_pkg.sv rtl/icic_substitution_divider.sv \
+  rtl/icic_substitution.sv tests/unit/substitution/substitution_tb.sv
+tools/sim.sh run "$out/sim" +vectors="$out/vectors.hex" | tee "$out/run.log"
+grep -qx "BENCH PASS" "$out/run.log"
+tools/sim.sh run "$out/sim" +vectors="$out/corrupt.hex" | tee "$out/corrupt.log"
+if ! grep -qx "BENCH FAIL" "$out/corrupt.log"; then
+  echo "BENCH FAIL: the corrupted vectors were not caught"
+  exit 1
+fi
+echo "substitution: corrupted vectors caught as expected"

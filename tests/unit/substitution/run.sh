@@ -17,3 +17,13 @@ if ! grep -qx "BENCH FAIL" "$out/corrupt.log"; then
   exit 1
 fi
 echo "substitution: corrupted vectors caught as expected"
+
+# Q = 2, on a copy of the package with the band parameter changed
+mkdir -p "$out/q2"
+sed 's/parameter int Q = 1;/parameter int Q = 2;/' rtl/icic_pkg.sv > "$out/q2/icic_pkg.sv"
+grep -q "parameter int Q = 2;" "$out/q2/icic_pkg.sv"
+python3 tests/unit/substitution/vectors.py --q 2 --sweeps 20 "$out/q2/vectors.hex"
+tools/sim.sh build "$out/q2/sim" substitution_tb "$out/q2/icic_pkg.sv" rtl/icic_substitution_divider.sv \
+  rtl/icic_substitution.sv tests/unit/substitution/substitution_tb.sv
+tools/sim.sh run "$out/q2/sim" +vectors="$out/q2/vectors.hex" | tee "$out/q2/run.log"
+grep -qx "BENCH PASS" "$out/q2/run.log"

@@ -17,7 +17,7 @@ lane=(rtl/icic_pkg.sv rtl/icic_sram_256x64.sv rtl/icic_sram_256x128.sv rtl/icic_
 gram=(rtl/icic_gram_unit.sv rtl/icic_gram_prior.sv rtl/icic_gram.sv)
 soft=(rtl/icic_demapper_table.sv rtl/icic_demapper.sv rtl/icic_soft_symbol_tanh.sv rtl/icic_soft_symbol.sv)
 factor=(rtl/icic_reciprocal.sv rtl/icic_factor.sv)
-substitution=(rtl/icic_substitution.sv)
+substitution=(rtl/icic_substitution_divider.sv rtl/icic_substitution.sv)
 standins=("$here/standin_gram.sv" "$here/standin_factor.sv" "$here/standin_substitution.sv" "$here/standin_soft_symbol.sv")
 checks=(+define+LANE_STANDIN_SUBSTITUTION +define+LANE_STANDIN_SOFT)
 
@@ -130,7 +130,19 @@ if [ ${#missing[@]} -gt 0 ]; then
   failed=$((failed + 1))
 elif tools/sim.sh build "$out/units" lane_tb "${lane[@]}" "${units[@]}" "$here/lane_tb.sv"; then
   expect PASS units_throughput "$out/units" +symbols=6 +depth=6
+  expect PASS units_lone_symbol "$out/units" +symbols=1
   expect PASS units_mixed_sizes "$out/units" +mixed +symbols=6
+  expect PASS units_backpressure "$out/units" +symbols=2 +hold=50 +gap=30 +seed=11 +depth=6
+  expect PASS units_core_reset "$out/units" +symbols=5 +reset_at=45000 +depth=6
+  absolute=()
+  for file in "${lane[@]}" "${units[@]}" "$here/lane_tb.sv"; do
+    case $file in
+      /*) absolute+=("$file") ;;
+      *) absolute+=("$root/$file") ;;
+    esac
+  done
+  checks=()
+  four PASS units_short +tones=300 +symbols=2
 else
   echo "MISS  real-unit build"
   failed=$((failed + 1))

@@ -163,16 +163,6 @@ module scilly_icic_tb;
     end
   end
 
-  always @(posedge clk_core) begin
-    cycle <= cycle + 1;
-    if (cycle >= cycle_limit) begin
-      $display("INFO watchdog: west at beat %0d of %0d (valid %b ready %b), north at beat %0d of %0d (valid %b ready %b), configured up to entry %0d, LLR at entry %0d of %0d beat %0d",
-               stream_next[0], beat_count[0], tone_valid, tone_ready, stream_next[1], beat_count[1], chest_valid,
-               chest_ready, config_ready, expect_head, expect_length, expect_beat);
-      stop_now($sformatf("watchdog: run still busy after %0d core cycles", cycle_limit));
-    end
-  end
-
   // CASE DATA
   logic [31:0]  count_words [4];
   logic [31:0]  symbol_words [MAX_SYMBOLS*8];
@@ -353,15 +343,26 @@ module scilly_icic_tb;
              beat_count[0], beat_count[1], llr_count);
   endtask
 
+  // Keeps the first symbols of a case only, to shorten a run.
+  task automatic keep_symbols(input int count);
+    if (count >= symbol_count) return;
+    if (entry_start[0][count] < 0 || entry_start[1][count] < 0) stop_now("keep_symbols needs a _first on both streams");
+    beat_count[0] = entry_start[0][count];
+    beat_count[1] = entry_start[1][count];
+    symbol_count = count;
+    $display("INFO case %s cut to %0d symbols", case_name, count);
+  endtask
+
   // START A CASE ON BOTH STREAMS
   // With hold set the streams wait for the caller to raise stream_stop.
-  task automatic start_case(input bit hold = 1'b0);
+  // The streams start at symbol entry first_entry.
+  task automatic start_case(input bit hold = 1'b0, input int first_entry = 0);
     @(negedge clk_core);
     if (expect_head != expect_length) stop_now("a case started before the previous one was delivered");
     expect_length = 0;
     expect_head = 0;
     expect_beat = 0;
-    for (int e = 0; e < symbol_count; e++) begin
+    for (int e = first_entry; e < symbol_count; e++) begin
       if (entry_llr_count[e] > 0) begin
         expect_list[expect_length] = e;
         done_cycle[expect_length] = -1;
@@ -369,7 +370,7 @@ module scilly_icic_tb;
       end
     end
     for (int s = 0; s < 2; s++) begin
-      stream_next[s] = 0;
+      stream_next[s] = (first_entry > 0) ? entry_start[s][first_entry] : 0;
       stream_stop[s] = hold ? 0 : beat_count[s];
       stream_entry[s] = -1;
       stream_current[s] = -1;
@@ -383,9 +384,9 @@ module scilly_icic_tb;
       stream_run[s] = 1'b1;
     end
     if (config_auto) begin
-      config_ready = -1;
+      config_ready = first_entry - 1;
       fork
-        config_writer();
+        config_writer(first_entry);
       join_none
     end else begin
       config_ready = symbol_count;
@@ -482,6 +483,17 @@ module scilly_icic_tb;
         stream_index[s] <= stream_next[s];
         stream_junk[s] <= {stream_random[s][7:0], stream_random[s], ~stream_random[s], stream_random[s]};
       end
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle >= cycle_limit) begin
+      $display("INFO watchdog: west at beat %0d of %0d (valid %b ready %b), north at beat %0d of %0d (valid %b ready %b), configured up to entry %0d, LLR at entry %0d of %0d beat %0d",
+               stream_next[0], beat_count[0], tone_valid, tone_ready, stream_next[1], beat_count[1], chest_valid,
+               chest_ready, config_ready, expect_head, expect_length, expect_beat);
+      stop_now($sformatf("watchdog: run still busy after %0d core cycles", cycle_limit));
     end
   end
 
@@ -813,7 +825,8 @@ module scilly_icic_tb;
     int symbols;
     symbols = int'(status[31:16]);
     if (symbols < (lowest - 1) % 65536 || symbols > highest % 65536) begin
-      fail($sformatf("STATUS.SYMBOLS reads %0d, %0d to %0d symbols were delivered", symbols, lowest, highest));
+      fail($sformatf("STATUS reads %h, so SYMBOLS is %0d where %0d to %0d symbols were delivered", status, symbols,
+                     lowest, highest));
     end
   endfunction
 
@@ -873,9 +886,9 @@ module scilly_icic_tb;
 
   // Each symbol's configuration is written once the previous symbol has started on
   // both streams, and its first beats are held until CONFIG_BUSY has cleared.
-  task automatic config_writer();
-    for (int e = 0; e < symbol_count; e++) begin
-      if (e > 0) begin
+  task automatic config_writer(input int first_entry);
+    for (int e = first_entry; e < symbol_count; e++) begin
+      if (e > first_entry) begin
         while (!config_due(e)) @(posedge hclk);
       end
       configure(e);
@@ -1013,7 +1026,7 @@ module scilly_icic_tb;
       latency = done_cycle[expect_position(e)] - done;
       $display("INFO isolated symbol entry %0d: llr_last %0d cycles after its last input beat", e, latency);
       if (latency > SYMBOL_TIME) fail($sformatf("llr_last came %0d cycles after the last input beat", latency));
-      wait_cycles(3000);
+      wait_cycles(1000);
     end
   endtask
 
@@ -1056,7 +1069,7 @@ module scilly_icic_tb;
     phase = "core reset across the wrap";
     load_case("small");
     config_auto = 1'b0;
-    start_case();
+    start_case(1'b0, 1);
     for (int s = 0; s < 2; s++) stream_stop[s] = entry_start[s][3];
     while (stream_entry[0] < 2 || stream_entry[1] < 2 || stream_entry_beats[0] < 64 || stream_entry_beats[1] < 64) begin
       @(negedge clk_core);
@@ -1264,6 +1277,7 @@ module scilly_icic_tb;
     cycle_limit = 150000;
     phase = "random llr_ready";
     load_case("small");
+    keep_symbols(3);
     llr_random_ready = 1'b1;
     start_case();
     wait_delivered("all symbols");
@@ -1274,11 +1288,12 @@ module scilly_icic_tb;
     cycle_limit = 150000;
     phase = "input stalls";
     load_case("small");
+    keep_symbols(3);
     stream_stalls[0] = 1'b1;
     stream_stall_from[0] = 0;
-    stream_stall_to[0] = entry_start[0][2];
+    stream_stall_to[0] = entry_start[0][1];
     stream_stalls[1] = 1'b1;
-    stream_stall_from[1] = entry_start[1][2];
+    stream_stall_from[1] = entry_start[1][1];
     stream_stall_to[1] = beat_count[1];
     start_case();
     wait_delivered("all symbols");

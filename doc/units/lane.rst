@@ -229,10 +229,12 @@ Results
 -------
 
 The bench figures come from the named cases of ``tests/unit/lane/run.sh``.
-Most run with the bench's stand-in units (Gram 12 cycles, factor engine 14,
-substitution 18, soft-symbol unit 8), so they are estimates until the bench
-runs with every real unit. The model figures come from ``model/schedule.py``
-with its default latencies.
+The ``units_`` cases run every real unit. The other cases run the bench's
+stand-in units (Gram 12 cycles, factor engine 14, substitution 18, soft-symbol
+unit 8) or, in ``partial_``, the real units with a stand-in substitution. The
+model figures come from ``model/schedule.py`` with its default latencies. The
+stores are the kit's fakeram behaviour models, so no figure here depends on
+SRAM timing.
 
 .. list-table::
    :header-rows: 1
@@ -240,21 +242,27 @@ with its default latencies.
    * - Figure
      - Model
      - Lane bench
-   * - cycles a 3,276-tone symbol, back to back (``throughput``)
+   * - cycles a 3,276-tone symbol, back to back (``units_throughput``)
+     - 27,714
+     - 27,930
+   * - cycles a window in one lane (``units_throughput``)
+     - 3,695
+     - 3,706 to 3,724
+   * - lone symbol, reset release to ``llr_last`` (``units_lone_symbol``)
+     - 30,632
+     - 30,808
+   * - result latency from ``emit_issue`` (``units_throughput``)
+     - not modelled
+     - 22 cycles
+   * - cycles a symbol, stand-in units (``throughput``)
      - 27,714
      - 27,772
    * - the same, slower substitution and soft-symbol unit, 60 and 11 cycles (``skewed_throughput``)
      - not modelled
      - 28,189
-   * - the same, every real unit but the substitution (``partial_throughput``)
-     - not modelled
-     - 27,974
-   * - cycles a window in one lane (``throughput``)
-     - 3,695
-     - 3,685 to 3,703
-   * - lone symbol, reset release to ``llr_last`` (``lone_symbol``)
-     - 30,632
-     - 30,639
+   * - the same, stand-ins at ``Q = 2`` (``q2_throughput``)
+     - 27,818
+     - 28,028
    * - cycles a symbol with the column map kept the same (``--straight``)
      - 30,821
      - not run

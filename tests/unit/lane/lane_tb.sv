@@ -29,6 +29,7 @@ module lane_tb;
   int reset_at = -1;
   int bad_beat = -1;
   int unknown_at = -1;
+  int short_window = -1;
   int seed = 1;
   int errors = 0;
   int limit;
@@ -202,6 +203,9 @@ module lane_tb;
       column_addr[l] = 8'(column_local[l]);
       window_valid[l] = rst_n & (next_window[l] < total_windows);
       window_info[l] = info_of((next_window[l] < total_windows) ? next_window[l] : 0);
+      if (next_window[l] == short_window) begin
+        window_info[l].deliver_end = window_info[l].deliver_end - 8'd1;
+      end
     end
     tone_word = tone_pattern(tone_symbol_at, tone_position);
     column_word = column_pattern(column_symbol_at, column_position);
@@ -272,12 +276,65 @@ module lane_tb;
   longint issue_cycles [2][$];
   int  latency [2];
 
+`ifdef LANE_REAL_EGRESS
+  // The real egress gives the grant, with the east port always ready. Each symbol must leave
+  // as one beat a delivered tone and one llr_last.
+  logic [1:0]                       egress_grant;
+  logic                             llr_valid;
+  logic [LLR_PER_BEAT*OUT_LLR_W-1:0] llr_data;
+  logic                             llr_last;
+  logic [SYMBOL_W-1:0]              llr_symbol;
+  logic                             symbol_done_pulse;
+  int                               llr_beats;
+  int                               llr_symbols;
+
+  icic_llr_egress u_egress (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_async_n(rst_n),
+    .grant(egress_grant),
+    .emit_issue(emit_issue),
+    .emit_issue_last(emit_issue_last),
+    .result_valid(result_valid),
+    .result_xe({result_xe[1], result_xe[0]}),
+    .result_rho({result_rho[1], result_rho[0]}),
+    .result_last(result_last),
+    .result_symbol({result_symbol[1], result_symbol[0]}),
+    .result_config({result_config[1], result_config[0]}),
+    .symbol_done(symbol_done_pulse),
+    .llr_valid(llr_valid),
+    .llr_data(llr_data),
+    .llr_last(llr_last),
+    .llr_symbol(llr_symbol),
+    .llr_ready(1'b1)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      llr_beats <= 0;
+    end else if (llr_valid) begin
+      llr_beats <= llr_beats + 1;
+      if (llr_last) begin
+        if (llr_symbols >= symbols || llr_beats + 1 != tone_list[llr_symbols]
+            || llr_symbol != SYMBOL_W'(llr_symbols % 14)) begin
+          $display("FAIL cycle %0d: llr_last of symbol %0d after %0d beats", cycle, llr_symbol, llr_beats + 1);
+          errors++;
+        end
+        llr_symbols <= llr_symbols + 1;
+        llr_beats <= 0;
+      end
+    end
+  end
+
+  assign grant = egress_grant;
+`else
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       grant[l] = rst_n & (grant_window < total_windows) & (lane_of(grant_window) == l) & ~grant_hold[l]
                & ((egress_depth == 0) || (pending < egress_depth));
     end
   end
+`endif
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -765,6 +822,7 @@ module lane_tb;
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("bad_beat=%d", bad_beat));
     void'($value$plusargs("unknown_at=%d", unknown_at));
+    void'($value$plusargs("short_window=%d", short_window));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int s = 0; s < MAX_SYMBOLS; s++) begin
@@ -869,6 +927,12 @@ module lane_tb;
         errors++;
       end
     end
+`ifdef LANE_REAL_EGRESS
+    if (llr_symbols != symbols) begin
+      $display("FAIL: %0d symbols left the egress, %0d expected", llr_symbols, symbols);
+      errors++;
+    end
+`endif
     if (busy != 2'b00) begin
       $display("FAIL: a lane is still busy at the end (%b): entries %b %b, ingest %b %b", busy,
                g_lane[0].u_lane.u_control.entry_valid, g_lane[1].u_lane.u_control.entry_valid,

@@ -143,6 +143,16 @@ elif tools/sim.sh build "$out/units" lane_tb "${lane[@]}" "${units[@]}" "$here/l
   done
   checks=()
   four PASS units_short +tones=300 +symbols=2
+  # The real egress gives the grant here, with its own room for six results.
+  if tools/sim.sh build "$out/egress" lane_tb +define+LANE_REAL_EGRESS "${lane[@]}" "${units[@]}" rtl/icic_llr_egress.sv \
+      "$here/lane_tb.sv"; then
+    expect PASS egress_throughput "$out/egress" +symbols=6
+    expect PASS egress_mixed_sizes "$out/egress" +mixed +symbols=6
+    expect FAIL egress_short_window "$out/egress" +symbols=2 +short_window=20
+  else
+    echo "MISS  build with the real egress"
+    failed=$((failed + 1))
+  fi
 else
   echo "MISS  real-unit build"
   failed=$((failed + 1))

@@ -215,7 +215,7 @@ Timing and size
 
 ``tools/unit_timing.sh icic_factor build/unit-factor/syn rtl/icic_pkg.sv
 rtl/icic_reciprocal.sv rtl/icic_factor.sv`` synthesizes the engine at SS with
-a 1,000 ps clock.
+a 1,000 ps clock. The last row of the table is the RTL as committed.
 
 .. list-table::
    :header-rows: 1
@@ -235,23 +235,62 @@ a 1,000 ps clock.
      - 1,886
      - met, 3 ps to spare
      - -116 ps
+   * - each tree reduces only its live rows
+     - 16,670
+     - 1,895
+     - met, 2 ps to spare
+     - -58 ps
 
-The cell area is 2,215 µm². The reciprocal alone, synthesized by the same
-script as top ``icic_reciprocal``, takes 1,537 cells and has 42 ps to spare in
-the plain report.
-The script's plain report stays negative, and positive slack there is not
-reached. Its worst path is the sum of the loop product at stage 11. Synthesis
-trades any spare time for area until its own estimate sits at the clock. The
-plain report then times the same netlist without the buffers that the
-estimate expects on nets of high fan-out. Register outputs and select nets
-that drive 17 to 41 pins lose 100 to 250 ps there. We tried one copy of each
-shift amount per 16-bit slice, but synthesis gave the gain back as area, and
-the worst path stayed at -117 ps.
+The cell area is 1,974 µm². The reciprocal alone, synthesized by the same
+script as top ``icic_reciprocal``, takes 1,467 cells and meets the plain
+report with 23 ps to spare.
+
+The third step made the largest gain. The reduction at first ran the schedule
+of a 48-row tree on every tree, so the surplus levels added half adders that
+rippled the carries of the live rows, up to 8 levels of them in front of the
+3-row sums before each adder.
+
+The plain report still misses, and positive slack there is not reached.
+Synthesis trades any spare time for area until its own estimate sits at the
+clock. The plain report then times that netlist without the buffers that the
+estimate expects on nets of high fan-out and with the smallest cells it chose.
+On the worst path an operand register drives 23 loads and takes 126 ps, and
+the gate behind it takes 96 ps more with the slew it gets. The worst paths by
+the plain report are:
+
+- the cross-term tree at stage 0, -58 ps
+- the squared-magnitude tree, -53 ps, and the forward-term tree, -51 ps
+- the cross pre-shift into the old-term operands, -46 ps
+- the L shift, -41 ps
+
+We also tried four changes that did not help, and none is in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Plain report, worst
+   * - one copy of each shift amount per 16-bit slice
+     - 20,930
+     - -117 ps (before the third step)
+   * - two copies of every product operand
+     - 19,839
+     - -112 ps, the select of the copies' loads
+   * - trees split 6 rows ahead of the adder, reciprocal clamp reduced
+     - 17,386
+     - -132 ps
+   * - every tree level and adder step kept as a net, latency 20
+     - 21,983
+     - -114 ps
+
+In each case synthesis gave the time won back as area until its estimate sat
+at the clock again, and the plain report lost the same margin on other paths.
 
 Open items
 ----------
 
-- The plain timing report of the unit script misses by 116 ps (above).
+- The plain timing report of the unit script misses by 58 ps (above).
 - The RTL is built for ``Q = 1`` only. With ``Q = 2`` its elaboration stops
   at an instance of the undefined module ``icic_factor_builds_q1_only``. The
   model covers both.

@@ -251,7 +251,10 @@ SRAM timing.
    * - lone symbol, reset release to ``llr_last`` (``units_lone_symbol``)
      - 30,632
      - 30,808
-   * - result latency from ``emit_issue`` (``units_throughput``)
+   * - the same on the real egress's grant (``egress_throughput``)
+     - not modelled
+     - 27,930
+   * - result latency ``R`` from ``emit_issue``, so room for 5 results (``units_throughput``)
      - not modelled
      - 22 cycles
    * - cycles a symbol, stand-in units (``throughput``)

@@ -4,7 +4,7 @@ module demapper_tb;
 
   localparam int WORD_W = 2 + 2 * XE_W + PE_W + 8 * LLR_W;
   localparam int COUNT_MAX = 8192;
-  localparam int LATENCY = 12;
+  localparam int LATENCY = 13;
   localparam int INTERVAL = 4;
 
   logic                 clk = 1'b0;

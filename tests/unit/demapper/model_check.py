@@ -4,11 +4,12 @@ import os
 import random
 import sys
 
-import numpy as np
-
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
+# The model package keeps numpy to two threads, so it is imported first.
 from icic_model import demapper, reference  # noqa: E402
+
+import numpy as np  # noqa: E402
 
 # Soft mean and variance may differ from floating point by this much (mean in frac 10 LSBs,
 # variance in code LSBs), from the tanh table and the roundings of the nested products

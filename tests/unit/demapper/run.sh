@@ -31,3 +31,13 @@ if ! grep -qx "BENCH FAIL" "$out/soft_corrupt.log"; then
   exit 1
 fi
 echo "soft symbol: corrupted vectors caught as expected"
+
+# FOUR-STATE RUNS
+tools/sim.sh four "$out/four" demapper_tb "$root/rtl/icic_pkg.sv" "$root/rtl/icic_demapper_table.sv" \
+  "$root/rtl/icic_demapper.sv" "$root/tests/unit/demapper/demapper_tb.sv" +vectors="$out/vectors.hex" \
+  | tee "$out/four.log"
+grep -qx "BENCH PASS" "$out/four.log"
+tools/sim.sh four "$out/soft_four" soft_symbol_tb "$root/rtl/icic_pkg.sv" "$root/rtl/icic_demapper_table.sv" \
+  "$root/rtl/icic_demapper.sv" "$root/rtl/icic_soft_symbol_tanh.sv" "$root/rtl/icic_soft_symbol.sv" \
+  "$root/tests/unit/demapper/soft_symbol_tb.sv" +vectors="$out/soft.hex" | tee "$out/soft_four.log"
+grep -qx "BENCH PASS" "$out/soft_four.log"

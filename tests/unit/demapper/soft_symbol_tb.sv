@@ -4,7 +4,7 @@ module soft_symbol_tb;
 
   localparam int WORD_W = 10 + 2 * XE_W + PE_W + 32;
   localparam int COUNT_MAX = 8192;
-  localparam int LATENCY = 26;
+  localparam int LATENCY = 27;
 
   logic                 clk = 1'b0;
   logic                 rst_n;

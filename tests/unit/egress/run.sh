@@ -16,3 +16,9 @@ if ! grep -qx "BENCH FAIL" "$out/corrupt.log"; then
   exit 1
 fi
 echo "egress: corrupted vectors caught as expected"
+
+# FOUR-STATE RUN
+tools/sim.sh four "$out/four" egress_tb "$root/rtl/icic_pkg.sv" "$root/rtl/icic_demapper_table.sv" \
+  "$root/rtl/icic_demapper.sv" "$root/rtl/icic_llr_egress.sv" "$root/tests/unit/egress/egress_tb.sv" \
+  +vectors="$out/vectors.hex" | tee "$out/four.log"
+grep -qx "BENCH PASS" "$out/four.log"

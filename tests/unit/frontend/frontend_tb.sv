@@ -85,6 +85,7 @@ module frontend_tb;
   icic_tone_ingress u_ingress (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .tone_valid(tone_valid),
     .tone_data(tone_data),
     .tone_first(tone_first),
@@ -115,6 +116,7 @@ module frontend_tb;
   icic_band_builder u_builder (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .chest_valid(chest_valid),
     .chest_data(chest_data),
     .chest_first(chest_first),

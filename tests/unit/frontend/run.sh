@@ -40,8 +40,8 @@ expect PASS "$build/wrappers_four.log" tools/sim.sh four "$build/wrappers_four" 
 # FRONT END
 python3 tests/unit/frontend/frontend_cases.py "$build/cases"
 tools/sim.sh build "$build/frontend" frontend_tb \
-  rtl/icic_pkg.sv rtl/icic_reset_sync.sv rtl/icic_tone_ingress.sv rtl/icic_band_builder.sv \
-  tests/unit/frontend/frontend_tb.sv
+  rtl/icic_pkg.sv rtl/icic_reset_sync.sv rtl/icic_clock_gate.sv rtl/icic_tone_ingress.sv rtl/icic_band_builder.sv \
+  "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" tests/unit/frontend/frontend_tb.sv
 for name in basic errors reset; do
   for seed in $(seq 1 20); do
     expect PASS "$build/${name}_seed$seed.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/$name" +seed=$seed
@@ -59,8 +59,9 @@ grep "^case" "$build/basic_full_rate.log"
 # FOUR STATES
 for name in basic reset; do
   expect PASS "$build/four_$name.log" tools/sim.sh four "$build/four_$name" frontend_tb \
-    "$root/rtl/icic_pkg.sv" "$root/rtl/icic_reset_sync.sv" "$root/rtl/icic_tone_ingress.sv" \
-    "$root/rtl/icic_band_builder.sv" "$root/tests/unit/frontend/frontend_tb.sv" "+case=$build/cases/$name" +seed=3
+    "$root/rtl/icic_pkg.sv" "$root/rtl/icic_reset_sync.sv" "$root/rtl/icic_clock_gate.sv" \
+    "$root/rtl/icic_tone_ingress.sv" "$root/rtl/icic_band_builder.sv" "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    "$root/tests/unit/frontend/frontend_tb.sv" "+case=$build/cases/$name" +seed=3
 done
 
 # Q = 2, with the package changed in the build folder only
@@ -69,8 +70,8 @@ sed 's/parameter int Q = 1;/parameter int Q = 2;/' rtl/icic_pkg.sv > "$build/q2/
 grep -q "parameter int Q = 2;" "$build/q2/icic_pkg.sv"
 python3 tests/unit/frontend/frontend_cases.py "$build/q2/cases" --q 2
 tools/sim.sh build "$build/q2/frontend" frontend_tb \
-  "$build/q2/icic_pkg.sv" rtl/icic_reset_sync.sv rtl/icic_tone_ingress.sv rtl/icic_band_builder.sv \
-  tests/unit/frontend/frontend_tb.sv
+  "$build/q2/icic_pkg.sv" rtl/icic_reset_sync.sv rtl/icic_clock_gate.sv rtl/icic_tone_ingress.sv \
+  rtl/icic_band_builder.sv "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" tests/unit/frontend/frontend_tb.sv
 for name in basic errors; do
   expect PASS "$build/q2_${name}.log" tools/sim.sh run "$build/q2/frontend" "+case=$build/q2/cases/$name" +seed=5
 done

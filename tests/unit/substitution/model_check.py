@@ -2,9 +2,9 @@
 
 import sys
 
-import numpy as np
-
 from sweeps import quantized_answer, sweep
+
+import numpy as np
 
 from icic_model import formats
 from icic_model.substitution import substitution_sweep

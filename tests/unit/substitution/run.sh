@@ -5,8 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/unit-subst/substitution
 cd "$root"
 python3 tests/unit/substitution/model_check.py
-python3 tests/unit/substitution/vectors.py "$out/vectors.hex"
-python3 tests/unit/substitution/vectors.py --corrupt "$out/corrupt.hex"
+python3 tests/unit/substitution/vectors.py "$out/vectors.hex" --corrupt "$out/corrupt.hex"
 tools/sim.sh build "$out/sim" substitution_tb rtl/icic_pkg.sv rtl/icic_substitution_divider.sv \
   rtl/icic_substitution.sv tests/unit/substitution/substitution_tb.sv
 tools/sim.sh run "$out/sim" +vectors="$out/vectors.hex" | tee "$out/run.log"
@@ -27,3 +26,9 @@ tools/sim.sh build "$out/q2/sim" substitution_tb "$out/q2/icic_pkg.sv" rtl/icic_
   rtl/icic_substitution.sv tests/unit/substitution/substitution_tb.sv
 tools/sim.sh run "$out/q2/sim" +vectors="$out/q2/vectors.hex" | tee "$out/q2/run.log"
 grep -qx "BENCH PASS" "$out/q2/run.log"
+
+# FOUR-STATE RUN
+tools/sim.sh four "$out/four" substitution_tb "$root/rtl/icic_pkg.sv" "$root/rtl/icic_substitution_divider.sv" \
+  "$root/rtl/icic_substitution.sv" "$root/tests/unit/substitution/substitution_tb.sv" \
+  +vectors="$out/vectors.hex" | tee "$out/four.log"
+grep -qx "BENCH PASS" "$out/four.log"

@@ -3,11 +3,12 @@
 import os
 import sys
 
-import numpy as np
-
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
+# The model package keeps numpy to two threads, so it is imported first.
 from icic_model import formats  # noqa: E402
+
+import numpy as np  # noqa: E402
 from icic_model.fixed import saturate  # noqa: E402
 
 

@@ -5,11 +5,11 @@ import os
 import random
 import sys
 
-import numpy as np
-
 sys.path.insert(0, os.path.dirname(__file__))
 
 from sweeps import sweep  # noqa: E402
+
+import numpy as np  # noqa: E402
 
 from icic_model import formats  # noqa: E402
 from icic_model.fixed import pack, to_field  # noqa: E402
@@ -67,7 +67,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--q", type=int, default=formats.Q)
     parser.add_argument("--sweeps", type=int, default=40)
-    parser.add_argument("--corrupt", action="store_true", help="flip one bit of one expected result")
+    parser.add_argument("--corrupt", help="also write this file, with one bit of one expected result flipped")
     args = parser.parse_args()
     fmt = formats.band(args.q)
     factor_w = formats.RM_W + formats.RE_W + 2 * fmt["Z_W"] + 4 * fmt["P"] * fmt["L_W"] // 2
@@ -80,8 +80,6 @@ def main():
             # Pass 1 sweeps carry code 256 in the model, which the 8-bit field cannot hold and pass 1 ignores.
             soft = to_field(m_re, formats.M_W) | (to_field(m_im, formats.M_W) << formats.M_W) | ((code & 255) << 24)
             expected = to_field(xe_re, formats.XE_W) | (to_field(xe_im, formats.XE_W) << 16) | (rho_e << 32)
-            if args.corrupt and len(lines) == 500:
-                expected ^= 1 << 40
             word = int(position == 0) | (int(second_pass) << 1) | (noise << 2) | (soft << 18)
             word |= store_word(entries[t], args.q) << 50
             word |= expected << (50 + factor_w)
@@ -90,6 +88,12 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"wrote {len(lines)} steps to {args.output}")
+    if args.corrupt:
+        bad = list(lines)
+        bad[500] = f"{int(bad[500], 16) ^ (1 << (50 + factor_w + 40)):x}"
+        with open(args.corrupt, "w") as handle:
+            handle.write("\n".join(bad) + "\n")
+        print(f"wrote {args.corrupt} with result 500 corrupted")
 
 
 if __name__ == "__main__":

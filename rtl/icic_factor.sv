@@ -41,8 +41,8 @@ module icic_factor
   typedef row_t rows_t [48];
 
   // ARITHMETIC
-  // Carry-save trees and prefix adders are written out, so that synthesis keeps their depth instead of
-  // trading it for area. All sums are modulo 2^64, and every user takes only the bits it needs.
+  // Carry-save trees and prefix adders are written out in full. All sums are modulo 2^64, and every
+  // user takes only the bits it needs.
   // Carry-save reduction of the first `used` rows to two. Extra levels would ripple carries through
   // half adders, so `used` must be the real count.
   function automatic logic [1:0][63:0] compress(input rows_t in_rows, input int used);

@@ -123,7 +123,6 @@ module icic_reciprocal
   end
 
   // CARRY-SAVE AND PREFIX ARITHMETIC
-  // Both are written out so that synthesis keeps their depth instead of trading it for area.
   function automatic logic [1:0][31:0] compress(input logic [31:0] in_rows [LOW_W+1], input int used);
     logic [31:0] level_rows [LOW_W+1];
     int count;

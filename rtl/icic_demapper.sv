@@ -28,6 +28,9 @@ module icic_demapper
   localparam int PRODUCT_W = WEIGHT_W + TERM_W + 1;
   localparam int LLR_SHIFT = 2 * XE_FRAC + PE_FRAC - LLR_FRAC - 2;
 
+  // Pipeline data registers load every cycle and only the valid bits are reset, which keeps
+  // the enable nets small. Only the level stage holds its value while the four bits are formed.
+
   // INPUT STAGE
   logic                          input_valid;
   logic [1:0]                    input_modulation;
@@ -44,13 +47,11 @@ module icic_demapper
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      input_modulation <= in_modulation;
-      input_x[0] <= in_xe[XE_W-1:0];
-      input_x[1] <= in_xe[2*XE_W-1:XE_W];
-      input_rho <= in_rho;
-      input_tag <= in_tag;
-    end
+    input_modulation <= in_modulation;
+    input_x[0] <= in_xe[XE_W-1:0];
+    input_x[1] <= in_xe[2*XE_W-1:XE_W];
+    input_rho <= in_rho;
+    input_tag <= in_tag;
   end
 
   // LEVEL STEP
@@ -63,29 +64,20 @@ module icic_demapper
     endcase
   endfunction
 
-  // SHIFT AND WEIGHT
+  // SHIFT AND WEIGHT HALVES
+  // x + M*c, and rho times the two 6-bit halves of c.
   logic                          shift_valid;
   logic [1:0]                    shift_modulation;
   logic signed [XE_W-1:0]        shift_x [2];
   logic signed [SHIFTED_W-1:0]   shift_value [2];
-  logic [WEIGHT_W-1:0]           shift_weight;
+  logic [PE_W+5:0]               shift_weight_low;
+  logic [PE_W+5:0]               shift_weight_high;
+  logic [STEP_W:0]               shift_pitch;
   logic [TAG_BITS-1:0]           shift_tag;
   logic [STEP_W-1:0]             input_step;
   logic [STEP_W+4:0]             input_offset;
 
-  logic [WEIGHT_W-1:0]           input_weight;
-
   assign input_step = level_step(input_modulation);
-
-  // One constant multiplier per modulation, so that each is a short adder tree.
-  always_comb begin
-    case (input_modulation)
-      2'd0: input_weight = input_rho * 12'd2896;
-      2'd1: input_weight = input_rho * 12'd1295;
-      2'd2: input_weight = input_rho * 12'd632;
-      default: input_weight = input_rho * 12'd314;
-    endcase
-  end
   assign input_offset = {5'd0, input_step} << ({1'b0, input_modulation} + 3'd1);
 
   always_ff @(posedge clk) begin
@@ -97,19 +89,68 @@ module icic_demapper
   end
 
   always_ff @(posedge clk) begin
-    if (input_valid) begin
-      shift_modulation <= input_modulation;
-      shift_tag <= input_tag;
-      shift_weight <= input_weight;
-      for (int axis = 0; axis < 2; axis++) begin
-        shift_x[axis] <= input_x[axis];
-        shift_value[axis] <= SHIFTED_W'(input_x[axis]) + $signed({1'b0, input_offset});
-      end
+    shift_modulation <= input_modulation;
+    shift_tag <= input_tag;
+    shift_pitch <= {input_step, 1'b0};
+    shift_weight_low <= input_rho * input_step[5:0];
+    shift_weight_high <= input_rho * input_step[11:6];
+    for (int axis = 0; axis < 2; axis++) begin
+      shift_x[axis] <= input_x[axis];
+      shift_value[axis] <= SHIFTED_W'(input_x[axis]) + $signed({1'b0, input_offset});
     end
   end
 
   // NEAREST LEVEL
-  // floor(shifted / 2c) by restoring division, clamped to the level count.
+  // floor(shifted / 2c) by restoring division over two stages, clamped to the level count.
+  logic                          divide_valid;
+  logic [1:0]                    divide_modulation;
+  logic signed [XE_W-1:0]        divide_x [2];
+  logic [SHIFTED_W-1:0]          divide_remainder [2];
+  logic [1:0]                    divide_quotient [2];
+  logic                          divide_low [2];         // x below the lowest level's region
+  logic                          divide_high [2];        // x past 16 level regions
+  logic [STEP_W:0]               divide_pitch;
+  logic [WEIGHT_W-1:0]           divide_weight;
+  logic [TAG_BITS-1:0]           divide_tag;
+  logic [SHIFTED_W-1:0]          upper_remainder [2][3];
+  logic [1:0]                    upper_quotient [2];
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      upper_remainder[axis][2] = shift_value[axis];
+      for (int position = 1; position >= 0; position--) begin
+        upper_quotient[axis][position] = upper_remainder[axis][position+1] >= (SHIFTED_W'(shift_pitch) << (position + 2));
+        if (upper_quotient[axis][position]) begin
+          upper_remainder[axis][position] = upper_remainder[axis][position+1] - (SHIFTED_W'(shift_pitch) << (position + 2));
+        end else begin
+          upper_remainder[axis][position] = upper_remainder[axis][position+1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_valid <= 1'b0;
+    end else begin
+      divide_valid <= shift_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    divide_modulation <= shift_modulation;
+    divide_tag <= shift_tag;
+    divide_pitch <= shift_pitch;
+    divide_weight <= WEIGHT_W'(shift_weight_high) * 64 + WEIGHT_W'(shift_weight_low);
+    for (int axis = 0; axis < 2; axis++) begin
+      divide_x[axis] <= shift_x[axis];
+      divide_remainder[axis] <= upper_remainder[axis][0];
+      divide_quotient[axis] <= upper_quotient[axis];
+      divide_low[axis] <= shift_value[axis] < 0;
+      divide_high[axis] <= shift_value[axis] >= $signed(SHIFTED_W'(shift_pitch) << 4);
+    end
+  end
+
   logic                          level_valid;
   logic [1:0]                    level_modulation;
   logic signed [XE_W-1:0]        level_x [2];
@@ -117,30 +158,28 @@ module icic_demapper
   logic [WEIGHT_W-1:0]           level_weight;
   logic [TAG_BITS-1:0]           level_tag;
   logic [3:0]                    next_level [2];
-  logic [STEP_W:0]               shift_pitch;
-  logic [3:0]                    shift_last;
-
-  assign shift_pitch = {level_step(shift_modulation), 1'b0};
-  assign shift_last = 4'((5'd2 << shift_modulation) - 5'd1);
-
-  logic [SHIFTED_W-1:0]          remainder [2][5];
+  logic [3:0]                    divide_last;
+  logic [SHIFTED_W-1:0]          lower_remainder [2][3];
   logic [3:0]                    quotient [2];
+
+  assign divide_last = 4'((5'd2 << divide_modulation) - 5'd1);
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      remainder[axis][4] = shift_value[axis];
-      for (int position = 3; position >= 0; position--) begin
-        quotient[axis][position] = remainder[axis][position+1] >= (SHIFTED_W'(shift_pitch) << position);
+      lower_remainder[axis][2] = divide_remainder[axis];
+      quotient[axis][3:2] = divide_quotient[axis];
+      for (int position = 1; position >= 0; position--) begin
+        quotient[axis][position] = lower_remainder[axis][position+1] >= (SHIFTED_W'(divide_pitch) << position);
         if (quotient[axis][position]) begin
-          remainder[axis][position] = remainder[axis][position+1] - (SHIFTED_W'(shift_pitch) << position);
+          lower_remainder[axis][position] = lower_remainder[axis][position+1] - (SHIFTED_W'(divide_pitch) << position);
         end else begin
-          remainder[axis][position] = remainder[axis][position+1];
+          lower_remainder[axis][position] = lower_remainder[axis][position+1];
         end
       end
-      if (shift_value[axis] < 0) begin
+      if (divide_low[axis]) begin
         next_level[axis] = 4'd0;
-      end else if (shift_value[axis] >= $signed(SHIFTED_W'(shift_pitch) << 4) || quotient[axis] > shift_last) begin
-        next_level[axis] = shift_last;
+      end else if (divide_high[axis] || quotient[axis] > divide_last) begin
+        next_level[axis] = divide_last;
       end else begin
         next_level[axis] = quotient[axis];
       end
@@ -151,17 +190,17 @@ module icic_demapper
     if (!rst_n) begin
       level_valid <= 1'b0;
     end else begin
-      level_valid <= shift_valid;
+      level_valid <= divide_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      level_modulation <= shift_modulation;
-      level_weight <= shift_weight;
-      level_tag <= shift_tag;
+    if (divide_valid) begin
+      level_modulation <= divide_modulation;
+      level_weight <= divide_weight;
+      level_tag <= divide_tag;
       for (int axis = 0; axis < 2; axis++) begin
-        level_x[axis] <= shift_x[axis];
+        level_x[axis] <= divide_x[axis];
         level_index[axis] <= next_level[axis];
       end
     end
@@ -221,28 +260,29 @@ module icic_demapper
   end
 
   always_ff @(posedge clk) begin
-    if (sequence_active) begin
-      pick_bit <= sequence_bit;
-      pick_unused <= sequence_bit > level_modulation;
-      pick_weight <= level_weight;
-      for (int axis = 0; axis < 2; axis++) begin
-        pick_digits[axis] <= table_digits[axis];
-        pick_midpoint[axis] <= table_midpoint[axis];
-        pick_x[axis] <= level_x[axis];
-      end
-      if (sequence_bit == 2'd3) begin
-        pick_tag <= level_tag;
-      end
+    pick_bit <= sequence_bit;
+    pick_unused <= sequence_bit > level_modulation;
+    pick_weight <= level_weight;
+    for (int axis = 0; axis < 2; axis++) begin
+      pick_digits[axis] <= table_digits[axis];
+      pick_midpoint[axis] <= table_midpoint[axis];
+      pick_x[axis] <= level_x[axis];
+    end
+    if (sequence_active && sequence_bit == 2'd3) begin
+      pick_tag <= level_tag;
     end
   end
 
   // SHIFTED ERRORS
-  // e = x - sigma*c, and delta*e as the sum of two signed, shifted copies of e.
+  // e = x - sigma*c, and delta*e as the sum of two shifted copies of e, each negated in the
+  // adder of the next stage by inverting it and adding one.
   logic                          copy_valid;
   logic [1:0]                    copy_bit;
   logic                          copy_unused;
   logic signed [TERM_W-1:0]      copy_first [2];
   logic signed [TERM_W-1:0]      copy_second [2];
+  logic                          copy_negate [2];
+  logic                          copy_subtract [2];
   logic [WEIGHT_W-1:0]           copy_weight;
   logic signed [ERROR_W-1:0]     pick_error [2];
   logic signed [TERM_W-1:0]      shifted_first [2];
@@ -265,18 +305,14 @@ module icic_demapper
   end
 
   always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      copy_bit <= pick_bit;
-      copy_unused <= pick_unused;
-      copy_weight <= pick_weight;
-      for (int axis = 0; axis < 2; axis++) begin
-        copy_first[axis] <= pick_digits[axis][4] ? -shifted_first[axis] : shifted_first[axis];
-        if (!pick_digits[axis][1]) begin
-          copy_second[axis] <= '0;
-        end else begin
-          copy_second[axis] <= pick_digits[axis][0] ? -shifted_second[axis] : shifted_second[axis];
-        end
-      end
+    copy_bit <= pick_bit;
+    copy_unused <= pick_unused;
+    copy_weight <= pick_weight;
+    for (int axis = 0; axis < 2; axis++) begin
+      copy_first[axis] <= shifted_first[axis];
+      copy_second[axis] <= pick_digits[axis][1] ? shifted_second[axis] : '0;
+      copy_negate[axis] <= pick_digits[axis][4];
+      copy_subtract[axis] <= pick_digits[axis][1] & pick_digits[axis][0];
     end
   end
 
@@ -297,16 +333,16 @@ module icic_demapper
   end
 
   always_ff @(posedge clk) begin
-    if (copy_valid) begin
-      term_bit <= copy_bit;
-      term_unused <= copy_unused;
-      term_weight <= copy_weight;
-      for (int axis = 0; axis < 2; axis++) begin
-        term_value[axis] <= copy_first[axis] + copy_second[axis];
-      end
-      if (copy_bit == 2'd3) begin
-        term_tag <= pick_tag;
-      end
+    term_bit <= copy_bit;
+    term_unused <= copy_unused;
+    term_weight <= copy_weight;
+    for (int axis = 0; axis < 2; axis++) begin
+      term_value[axis] <= (copy_first[axis] ^ {TERM_W{copy_negate[axis]}})
+        + (copy_second[axis] ^ {TERM_W{copy_subtract[axis]}})
+        + TERM_W'(copy_negate[axis]) + TERM_W'(copy_subtract[axis]);
+    end
+    if (copy_valid && copy_bit == 2'd3) begin
+      term_tag <= pick_tag;
     end
   end
 
@@ -329,15 +365,13 @@ module icic_demapper
   end
 
   always_ff @(posedge clk) begin
-    if (term_valid) begin
-      part_bit <= term_bit;
-      part_unused <= term_unused;
-      for (int axis = 0; axis < 2; axis++) begin
-        part_ll[axis] <= term_weight[W_LOW-1:0] * term_value[axis][T_LOW-1:0];
-        part_lh[axis] <= $signed({1'b0, term_weight[W_LOW-1:0]}) * $signed(term_value[axis][TERM_W-1:T_LOW]);
-        part_hl[axis] <= term_weight[WEIGHT_W-1:W_LOW] * term_value[axis][T_LOW-1:0];
-        part_hh[axis] <= $signed({1'b0, term_weight[WEIGHT_W-1:W_LOW]}) * $signed(term_value[axis][TERM_W-1:T_LOW]);
-      end
+    part_bit <= term_bit;
+    part_unused <= term_unused;
+    for (int axis = 0; axis < 2; axis++) begin
+      part_ll[axis] <= term_weight[W_LOW-1:0] * term_value[axis][T_LOW-1:0];
+      part_lh[axis] <= $signed({1'b0, term_weight[W_LOW-1:0]}) * $signed(term_value[axis][TERM_W-1:T_LOW]);
+      part_hl[axis] <= term_weight[WEIGHT_W-1:W_LOW] * term_value[axis][T_LOW-1:0];
+      part_hh[axis] <= $signed({1'b0, term_weight[WEIGHT_W-1:W_LOW]}) * $signed(term_value[axis][TERM_W-1:T_LOW]);
     end
   end
 
@@ -357,13 +391,11 @@ module icic_demapper
   end
 
   always_ff @(posedge clk) begin
-    if (part_valid) begin
-      pair_bit <= part_bit;
-      pair_unused <= part_unused;
-      for (int axis = 0; axis < 2; axis++) begin
-        pair_high[axis] <= ((PRODUCT_W-W_LOW)'(part_hh[axis]) <<< T_LOW) + (PRODUCT_W-W_LOW)'(part_hl[axis]);
-        pair_low[axis] <= ((W_LOW+TERM_W+1)'(part_lh[axis]) <<< T_LOW) + (W_LOW+TERM_W+1)'(part_ll[axis]);
-      end
+    pair_bit <= part_bit;
+    pair_unused <= part_unused;
+    for (int axis = 0; axis < 2; axis++) begin
+      pair_high[axis] <= ((PRODUCT_W-W_LOW)'(part_hh[axis]) <<< T_LOW) + (PRODUCT_W-W_LOW)'(part_hl[axis]);
+      pair_low[axis] <= ((W_LOW+TERM_W+1)'(part_lh[axis]) <<< T_LOW) + (W_LOW+TERM_W+1)'(part_ll[axis]);
     end
   end
 

@@ -196,6 +196,8 @@ module scilly_icic_tb;
   int stream_waiting [2];                       // entry whose _first waits for its configuration
   int stream_stall_left [2];
   int stream_blocked [2];                       // cycles the beat on offer has waited
+  int stream_taken [2];                         // beats taken since power-up
+  int stream_jump [2];                          // next beat after the one on offer, -1 for none
   bit stream_stalls [2];                        // long valid-low stretches enabled
   int stream_stall_from [2];                    // stalls only from this beat on
   int stream_stall_to [2];                      // and before this beat
@@ -377,6 +379,7 @@ module scilly_icic_tb;
       stream_entry_beats[s] = 0;
       stream_waiting[s] = -1;
       stream_stall_left[s] = 0;
+      stream_jump[s] = -1;
       for (int e = 0; e < MAX_SYMBOLS; e++) begin
         stream_first_cycle[s][e] = -1;
         stream_last_cycle[s][e] = -1;
@@ -456,6 +459,59 @@ module scilly_icic_tb;
       stream_last_cycle[s][stream_current[s]] = cycle;
     end
     stream_next[s] = i + 1;
+    stream_taken[s]++;
+    if (stream_jump[s] >= 0) begin
+      place_stream(s, stream_jump[s]);
+      stream_jump[s] = -1;
+    end
+  endtask
+
+  task automatic place_stream(input int s, input int beat);
+    int e;
+    e = -1;
+    for (int i = beat; i >= 0; i--) begin
+      if (beat_entry[s][i] != -2) begin
+        e = beat_entry[s][i];
+        break;
+      end
+    end
+    stream_next[s] = beat;
+    stream_current[s] = e;
+    if (e >= 0) begin
+      stream_entry[s] = e;
+      stream_entry_beats[s] = beat - entry_start[s][e];
+    end
+  endtask
+
+  // Moves a stream to another beat, as an upstream source that resumes elsewhere
+  // after a core reset. A beat already on offer is still delivered first.
+  task automatic move_stream(input int s, input int beat);
+    if (stream_valid[s]) begin
+      stream_jump[s] = beat;
+    end else begin
+      place_stream(s, beat);
+    end
+  endtask
+
+  function automatic int stream_resume(input int s);
+    return (stream_jump[s] >= 0) ? stream_jump[s] : stream_next[s];
+  endfunction
+
+  // Prints how long after a core reset release each stream took its first beat.
+  task automatic report_first_takes(input int released);
+    int start [2];
+    int took [2];
+    for (int s = 0; s < 2; s++) begin
+      start[s] = stream_taken[s];
+      took[s] = -1;
+    end
+    while (took[0] < 0 || took[1] < 0) begin
+      @(negedge clk_core);
+      for (int s = 0; s < 2; s++) begin
+        if (took[s] < 0 && stream_taken[s] != start[s]) took[s] = cycle - 1 - released;
+      end
+    end
+    $display("INFO first beats after the core reset taken %0d (west) and %0d (north) cycles after release", took[0], took[1]);
   endtask
 
   function automatic bit stall_allowed(input int s);
@@ -575,7 +631,8 @@ module scilly_icic_tb;
 
   // CORE RESET
   function automatic int next_entry_of_stream(input int s);
-    for (int i = stream_next[s]; i < beat_count[s]; i++) begin
+    if (stream_jump[s] >= 0 && beat_entry[s][stream_next[s]] >= 0) return beat_entry[s][stream_next[s]];
+    for (int i = stream_resume(s); i < beat_count[s]; i++) begin
       if (beat_entry[s][i] >= 0) return beat_entry[s][i];
     end
     return symbol_count;
@@ -605,7 +662,7 @@ module scilly_icic_tb;
     end
     expect_beat = 0;
     $display("INFO cycle %0d: core reset released with west at beat %0d and north at beat %0d, output resumes at entry %0d",
-             cycle, stream_next[0], stream_next[1], restart);
+             cycle, stream_resume(0), stream_resume(1), restart);
     @(posedge clk_core);
     rst_core_n <= 1'b1;
   endtask
@@ -906,6 +963,8 @@ module scilly_icic_tb;
       stream_stalls[s] = 1'b0;
       stream_stall_left[s] = 0;
       stream_blocked[s] = 0;
+      stream_taken[s] = 0;
+      stream_jump[s] = -1;
       stream_stall_from[s] = 0;
       stream_stall_to[s] = 0;
       stream_entry[s] = -1;
@@ -1047,6 +1106,7 @@ module scilly_icic_tb;
         stop_now("core_reset needs one configuration for every symbol of case small");
       end
     end
+    keep_symbols(3);
     start_case();
     north_hold = entry_start[1][0] + entry_tones[0] - 40;
     stream_stop[1] = north_hold;
@@ -1059,8 +1119,15 @@ module scilly_icic_tb;
     end
     core_reset_assert();
     wait_cycles(16);
+
+    // The FFT side resumes well ahead, inside symbol 12, while the estimates resume
+    // inside symbol 11. The design keeps its own streams close, so the skew is set here.
+    @(negedge clk_core);
+    move_stream(0, entry_start[0][1] + entry_tones[1] / 2);
     stream_stop[1] = beat_count[1];
     core_reset_release();
+    released = cycle;
+    report_first_takes(released);
     wait_delivered("the symbols after the reset");
     while (stream_next[0] < beat_count[0] || stream_next[1] < beat_count[1]) @(negedge clk_core);
 
@@ -1103,14 +1170,12 @@ module scilly_icic_tb;
     hclk_wait(60);
     @(negedge clk_core);
     for (int s = 0; s < 2; s++) stream_stop[s] = beat_count[s];
-    stream_next[1] = entry_start[1][1] + entry_tones[1] / 3;
+    move_stream(1, entry_start[1][1] + entry_tones[1] / 3);
     core_reset_release();
     released = cycle;
     @(negedge clk_core);
     if (!tone_valid || !tone_first || !chest_valid) fail("the streams were not offered in the first cycle after release");
-    while (stream_entry[0] < 3 || stream_entry[1] < 3) @(negedge clk_core);
-    $display("INFO first beats after release taken %0d and %0d cycles after release",
-             stream_first_cycle[0][3] - released, stream_first_cycle[1][3] - released);
+    report_first_takes(released);
     wait_config_idle();
     wait_delivered("symbol 0 after the reset");
     config_auto = 1'b1;
@@ -1231,8 +1296,9 @@ module scilly_icic_tb;
     wait_delivered("all symbols after the reset");
 
     // the same symbols again on the last configuration, with no write
-    phase = "symbols on the last configuration";
+    phase = "symbol 4 on the last configuration";
     config_auto = 1'b0;
+    keep_symbols(1);
     start_case();
     while (stream_entry[0] < 0 || stream_entry[1] < 0 || stream_entry_beats[0] < entry_tones[0] / 3
            || stream_entry_beats[1] < entry_tones[0] / 3) begin
@@ -1243,7 +1309,7 @@ module scilly_icic_tb;
     add_write(ADDR_IRQ_ENABLE, CHEST_LONG);
     add_read(ADDR_IRQ_ENABLE, CHEST_LONG);
     check_registers(1'b1, 1'b1);
-    while (stream_entry[1] < 1) @(negedge clk_core);
+    while (stream_next[1] < beat_count[1]) @(negedge clk_core);
     hclk_wait(30);
     error_expect = CHEST_LONG;
     check_registers();
@@ -1255,7 +1321,7 @@ module scilly_icic_tb;
     add_model_read(7);
     ahb_issue();
     check_irq();
-    wait_delivered("all symbols on the last configuration");
+    wait_delivered("symbol 4 on the last configuration");
     config_auto = 1'b1;
   endtask
 

@@ -125,10 +125,12 @@ module scilly_icic_tb;
     end
   endfunction
 
+  // The caller is held, because the simulator ends the run only after the time step.
   task automatic stop_now(input string message);
     fail(message);
     $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
     $finish;
+    forever #1000;
   endtask
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);

@@ -788,3 +788,70 @@ streams always deliver the same windows to the same lanes.
   zero beats and sets ``TONE_SHORT`` or ``CHEST_SHORT``.
 - Beats past the count before a ``_first`` are dropped and set ``TONE_LONG`` or
   ``CHEST_LONG``.
+
+Timing and grade
+----------------
+
+The modem is qualified for a 15-year automotive mission profile, so every
+corner carries the aging and hot-carrier settings below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Nets
+     - Memories (typical views only)
+   * - SS, 0.63 V, 100 C
+     - +9% late (5% OCV and 4% aging), -5% early
+     - +-5%
+     - +14% late, -10% early
+   * - FF
+     - +-5%, and +9% late on clock-path cells
+     - +-5%
+     - +-10%
+   * - TT
+     - +-5%
+     - +-5%
+     - +-10%
+
+Every hold check at FF is therefore the aged-capture check. A later capture
+clock only tightens hold, so this one check bounds the plain one.
+
+- Maximum transition is 120 ps on data nets and 60 ps on clock nets.
+- SLVT cells stay under 35% of all cells.
+- Crossings between ``clk_core`` and ``hclk`` are bounded by
+  ``set_max_delay`` of at most 1.0 ns, with hold cut. No false path lies
+  inside a clock.
+- Every data input goes into a register and every output comes from one,
+  placed at its pin edge, with the two exceptions of the interface note
+  (``llr_ready`` and the AHB address phase).
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as it is high, sized from a
+starting utilization of 54% of the synthesized cell and macro area. It is
+fixed at RTL freeze from the measured area.
+
+- Lane 0 takes the west half and lane 1 the east half, mirrored about the
+  vertical centre line.
+- The fakeram signal pins lie on one long edge, on M4, so every macro is R0
+  or MY and faces a channel to its east or west.
+- A north row holds the six 256x128 macros. Each lane's column pair faces
+  across a 20 um channel that holds only the read registers and the memory
+  input hold buffers. The Gram arithmetic sits in the band right below the
+  pair, behind one more register stage on the 256-bit read. The factor store
+  sits beside the pair, its pins towards the factor engine.
+- A south row holds each lane's two tone banks, facing each other across a
+  20 um channel, and its soft store, facing a second channel.
+- The tone ingress sits at the middle of the west edge, the egress at the
+  middle of the east edge, the band builder below the north row's central gap
+  where ``chest_*`` enters, and the register port, the crossing and the clock
+  root in the south-centre gap.
+- Macros keep 2 um halos.
+- Signals route on M1 to M7. The ``clk_core`` trunk runs from the south-centre
+  root as an M7 spine with M6 branches to the last buffer level. M8 and M9
+  carry the power mesh, with pins on M9, over M1/M2 rails and M5/M6 straps.
+- Static IR drop is analysed with feeds at an assumed bump array of 50 um
+  pitch per rail, under 16 um pads, and must stay within 2% per rail.

@@ -63,7 +63,7 @@ proc scan_sync_first {inst clock} {
     if {[regexp {^(DFF|SDF)} $master]} {
       return [expr {[scan_clock_port [$source findITerm CLK]] ne $clock}]
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return 0
     }
     set net [[$source findITerm A] getNet]

@@ -17,7 +17,7 @@ CHAINS = {index: "clk_core" for index in range(15)} | {15: "hclk"}
 SIDE_OF_PORT = [(r"tone_", "west", "M4"), (r"chest_", "north", "M5"), (r"llr_", "east", "M4"),
                 (r"h|irq$|clk_core$|rst_core_n$|test_mode$|scan_", "south", "M5")]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def read_lef(paths):

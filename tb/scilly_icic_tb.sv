@@ -6,6 +6,7 @@ module scilly_icic_tb;
   localparam int SYMBOL_TIME = 32130;           // cycles of a 35.7 us symbol at 900 MHz
   localparam int AHB_LIST = 64;
   localparam int PRINT_LIMIT = 12;
+  localparam real DRIVE_DELAY = 0.1;            // ns after a rising edge for signals set by tasks
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -510,7 +511,7 @@ module scilly_icic_tb;
     while (took[0] < 0 || took[1] < 0) begin
       @(negedge clk_core);
       for (int s = 0; s < 2; s++) begin
-        if (took[s] < 0 && stream_taken[s] != start[s]) took[s] = cycle - 1 - released;
+        if (took[s] < 0 && stream_taken[s] != start[s]) took[s] = cycle - released;
       end
     end
     $display("INFO first beats after the core reset taken %0d (west) and %0d (north) cycles after release", took[0], took[1]);
@@ -666,7 +667,8 @@ module scilly_icic_tb;
     $display("INFO cycle %0d: core reset released with west at beat %0d and north at beat %0d, output resumes at entry %0d",
              cycle, stream_resume(0), stream_resume(1), restart);
     @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
   endtask
 
   // AHB MANAGER
@@ -791,56 +793,68 @@ module scilly_icic_tb;
     ahb_random = xorshift(ahb_random);
     if (i < 0) begin
       // idle with the design still selected, so that htrans must be decoded
-      hsel <= 1'b1;
-      htrans <= HTRANS_IDLE;
-      hwrite <= 1'b1;
-      haddr <= ADDR_IRQ_ENABLE;
-      hsize <= SIZE_WORD;
+      hsel = 1'b1;
+      htrans = HTRANS_IDLE;
+      hwrite = 1'b1;
+      haddr = ADDR_IRQ_ENABLE;
+      hsize = SIZE_WORD;
     end else begin
-      hsel <= ahb_to_dut[i];
-      htrans <= HTRANS_NONSEQ;
-      hwrite <= ahb_is_write[i];
-      haddr <= ahb_address[i];
-      hsize <= ahb_size[i];
+      hsel = ahb_to_dut[i];
+      htrans = HTRANS_NONSEQ;
+      hwrite = ahb_is_write[i];
+      haddr = ahb_address[i];
+      hsize = ahb_size[i];
     end
   endtask
 
   // Runs the list as single transfers, each address phase beside the previous data
-  // phase. It starts at the next hclk edge, where it may also release hresetn.
+  // phase. The bus is sampled on the falling hclk edge and driven just after the
+  // rising one, because a task in an initial block may not rely on non-blocking
+  // assignments to keep its changes off the edge. It starts at the next rising
+  // edge, where it may also release hresetn.
   task automatic ahb_issue(input bit release_reset = 1'b0);
     int on_address;
     int on_data;
     int waits_left;
+    logic ready;
+    logic resp;
+    logic [31:0] rdata;
     on_address = (ahb_length > 0) ? 0 : -1;
     on_data = -1;
     waits_left = 0;
     @(posedge hclk);
-    if (release_reset) hresetn <= 1'b1;
+    #(DRIVE_DELAY);
+    if (release_reset) hresetn = 1'b1;
     drive_address(on_address);
     while (on_address >= 0 || on_data >= 0) begin
+      @(negedge hclk);
+      ready = hready;
+      resp = hresp;
+      rdata = hrdata;
       @(posedge hclk);
-      if (hready) begin
+      #(DRIVE_DELAY);
+      if (ready) begin
         if (on_data >= 0 && ahb_to_dut[on_data]) begin
-          ahb_rdata[on_data] = hrdata;
-          if (hresp !== 1'b0) fail($sformatf("ERROR response at address %h", ahb_address[on_data]));
+          ahb_rdata[on_data] = rdata;
+          if (resp !== 1'b0) fail($sformatf("ERROR response at address %h", ahb_address[on_data]));
         end
         on_data = on_address;
         ahb_random = xorshift(ahb_random);
         if (on_data >= 0) begin
-          hwdata <= ahb_is_write[on_data] ? ahb_wdata[on_data] : ahb_random;
-          phantom_data_phase <= !ahb_to_dut[on_data];
-          phantom_ready <= (ahb_waits[on_data] == 0);
+          hwdata = ahb_is_write[on_data] ? ahb_wdata[on_data] : ahb_random;
+          phantom_data_phase = !ahb_to_dut[on_data];
+          phantom_ready = (ahb_waits[on_data] == 0);
           waits_left = ahb_waits[on_data];
         end else begin
-          hwdata <= ahb_random;
-          phantom_data_phase <= 1'b0;
-          phantom_ready <= 1'b1;
+          hwdata = ahb_random;
+          phantom_data_phase = 1'b0;
+          phantom_ready = 1'b1;
         end
         on_address = (on_address >= 0 && on_address + 1 < ahb_length) ? on_address + 1 : -1;
         drive_address(on_address);
       end else begin
         waits_left--;
-        phantom_ready <= (waits_left <= 0);
+        phantom_ready = (waits_left <= 0);
       end
     end
     for (int i = 0; i < ahb_length; i++) begin
@@ -983,9 +997,11 @@ module scilly_icic_tb;
     repeat (6) @(posedge hclk);
     checks_on = 1'b1;
     @(posedge hclk);
-    hresetn <= 1'b1;
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
     @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
     repeat (40) @(posedge hclk);
     phase = "registers after power-up";
     check_registers();
@@ -1006,7 +1022,8 @@ module scilly_icic_tb;
     haddr = ADDR_IRQ_ENABLE;
     hsize = SIZE_WORD;
     @(posedge hclk);
-    hwdata <= 32'h0000_001F;
+    #(DRIVE_DELAY);
+    hwdata = 32'h0000_001F;
     repeat (3) @(posedge hclk);
     if (irq !== 1'b0) fail("irq stays high while hresetn is low");
   endtask

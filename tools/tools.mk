@@ -29,29 +29,40 @@ picture_script = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -threads 2 -e
 SIM := tools/sim.sh
 
 # EQUIVALENCE
-# The placed netlist, scan stitched, against the RTL. scan_en is held at 0 and scan_out, which the RTL
-# ties low, is taken off both sides. eqcheck refuses links and inputs in its own folder, so it runs in the
-# real folder with its inputs in in/.
+# Two jobs prove the placed netlist equal to the RTL. The first proves the synthesized netlist against
+# the RTL with the stages of synthesis as hints, in the mode replace, and takes an x of the RTL as free
+# to match, because the reference lists x and undriven bits. The second proves the placed netlist, scan
+# stitched, against the synthesized one register by register, with scan_en held at 0. scan_out, which
+# the RTL ties low, is taken off all three. eqcheck refuses links and inputs in its own folder, so it
+# runs in the real folder with its inputs in in/.
 EQUIV_DIR := $(BUILD)/eqcheck
-EQUIV_NETLIST := $(BUILD)/place/$(TOP).odb
+EQUIV_LIBS := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+equiv_job = sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+  -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e "s|,\]|]|" tools/eqcheck/$(1).yaml > $(EQUIV_DIR)/$(1).yaml
+equiv_netlist = EQUIV_DESIGN=$(1) EQUIV_NETLIST=$(EQUIV_DIR)/in/$(2).v EQUIV_TOP=$(TOP) EQUIV_LIBS="$(EQUIV_LIBS)" \
+  $(call pnr_script,tools/eqcheck/netlist.tcl) > $(EQUIV_DIR)/$(2).log 2>&1 || { tail -20 $(EQUIV_DIR)/$(2).log; exit 1; }
 
-$(EQUIV_DIR)/passed: $(EQUIV_NETLIST) $(SOURCES) tools/eqcheck/job.yaml tools/eqcheck/netlist.tcl tools/tools.mk
+$(EQUIV_DIR)/passed: $(BUILD)/place/$(TOP).def tools/eqcheck/rtl.yaml tools/eqcheck/layout.yaml \
+    tools/eqcheck/netlist.tcl tools/tools.mk
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	start=$$(date +%s)
-	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(SOURCES) \
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(SOURCES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	EQUIV_ODB=$(EQUIV_NETLIST) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
-	  $(call pnr_script,tools/eqcheck/netlist.tcl) > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	$(call equiv_netlist,$(BUILD)/synth/$(TOP).v,synth)
+	$(call equiv_netlist,$(BUILD)/place/$(TOP).odb,placed)
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
-	  -e "s|@LIBS@|$(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),'$(lib)',)|" tools/eqcheck/job.yaml \
-	  | sed -e "s|,\]|]|" > $(EQUIV_DIR)/job.yaml
+	$(call equiv_job,rtl)
+	$(call equiv_job,layout)
 	cd "$$(realpath $(EQUIV_DIR))"
-	status=0
-	$(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1 || status=$$?
-	tail -5 eqcheck.out
-	echo "equivalence: eqcheck exit $$status in $$(( $$(date +%s) - start )) s" | tee status.txt
-	test $$status -eq 0
+	failed=0
+	for job in rtl layout; do
+	  status=0
+	  $(EQUIV_EXE) --config $$job.yaml > $$job.out 2>&1 || status=$$?
+	  grep "Verdict" $$job.out | tail -1
+	  echo "equivalence: $$job job exit $$status at $$(( $$(date +%s) - start )) s" | tee -a status.txt
+	  [ $$status -eq 0 ] || failed=1
+	done
+	[ $$failed -eq 0 ]
 	touch passed

@@ -2,9 +2,9 @@ Verification
 ============
 
 The block is verified at its ports by one self-checking testbench,
-``scilly_icic_tb`` in ``tb/scilly_icic_tb.sv``. We wrote it from the
-specification and the interface note, without reading the RTL beyond the port
-list of ``scilly_icic``. Its expected LLRs come from the bit-accurate reference
+``scilly_icic_tb`` in ``tb/scilly_icic_tb.sv``. It is written from the
+specification and the interface note, and takes nothing from the RTL beyond
+the port list of ``scilly_icic``. Its expected LLRs come from the bit-accurate reference
 model, through the vectors that the model writes into ``tests/cases/``. The
 bench instantiates the design once, as ``dut``, with no parameter override, no
 hierarchical reference into it, no DPI and no file output, so the same source
@@ -35,6 +35,12 @@ and checks everything that leaves the block.
   place transfers to another subordinate (``hsel`` low) that inserts wait
   states, during which the design sees its own address phase with ``hready``
   low. Idle cycles keep ``hsel`` high with ``htrans`` IDLE.
+- Tasks that run from the initial block drive the bus and the reset releases
+  0.1 ns after a rising edge with blocking assignments, and the manager samples
+  the bus on the falling ``hclk`` edge. Verilator runs a non-blocking
+  assignment in such a task as a blocking one, so a change made at the edge
+  itself would race the design. The stream drivers and the LLR sink are
+  always blocks and use non-blocking assignments on the edge.
 - A register model follows every write, with byte lanes, read-only registers,
   unused addresses and write-one-to-clear, and each full register check reads
   all nine registers and three unused addresses against it.
@@ -126,7 +132,10 @@ added. The review findings are those of the design review.
      - small, twice
      - First, the north stream is held 40 beats before the end of symbol 11 while
        the west stream runs on until the design stops it, and ``rst_core_n`` falls
-       between edges. After release both streams go on where they were. Second,
+       between edges. The design keeps its two streams within a few beats of each
+       other, so the skew is made at the source: after the beat on offer, the west
+       stream resumes in the middle of symbol 12 while the north stream resumes
+       in symbol 11. Symbol 13 must then come out right. Second, from symbol 12 on,
        the west stream is held at symbol 0, a wrong configuration (300 tones, QPSK)
        is sent to the core, and the reset falls while symbol 13 is leaving. During
        the reset the right configuration is written and the reset is held for 60
@@ -151,7 +160,7 @@ added. The review findings are those of the design review.
        read from the first cycle after release. The case then runs again with no
        configuration write, so the core must keep its last configuration, and a
        second ``hresetn`` is followed by a write in the first cycle.
-       ``ERROR`` is cleared by write-one at the end.
+       ``ERROR`` is cleared by write-one at the end. Only symbol 4 is run again.
      - R4, R5, S5
    * - ``config_change``
      - config, twice
@@ -160,15 +169,15 @@ added. The review findings are those of the design review.
        the second symbol wait for ``CONFIG_BUSY``.
      - R6
    * - ``backpressure``
-     - small
+     - small, symbols 11 to 13
      - ``llr_ready`` in random stretches, a quarter of the low ones 600 to 2,646
        cycles long, and random single-cycle drops inside the high ones.
      - S5
    * - ``stalls``
-     - small
+     - small, symbols 11 to 13
      - Random valid-low stretches of 1,000 to 5,095 cycles and short gaps on the
-       west stream for symbols 11 and 12, and on the north stream for 13 and 0,
-       while the other stream runs.
+       west stream for symbol 11, and on the north stream for 12 and 13, while
+       the other stream runs.
      -
    * - ``carrier_widths``
      - widths
@@ -178,12 +187,113 @@ added. The review findings are those of the design review.
 Results
 -------
 
-Not yet run on the RTL.
+The figures below come from ``signoff run signoff/scilly_icic.toml --only
+design,bench`` on commit 5f9d06b, which built the bench in Verilator with
+random initial values and ran each entry with ``+verilator+seed+1``. The
+design check passed and the bench check failed, with 19.3 s of simulation for
+all nine runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+     - Seconds
+     - LLR beats checked, wrong
+     - Notes
+   * - ``workload``
+     - fail
+     - 115,069
+     - 6.3
+     - 13,104, 0
+     - ``symbol_cycles`` 27,930 (intervals 27,636, 28,224 and 27,636)
+   * - ``isolated``
+     - fail
+     - 27,253
+     - 1.3
+     - 1,556, 0
+     - ``llr_last`` 5,270, 5,526 and 5,617 cycles after the last input beat
+   * - ``core_reset``
+     - fail
+     - 45,982
+     - 2.1
+     - 3,096, 0
+     - 3 symbols dropped by the resets, first beats taken 5 cycles after each release
+   * - ``framing``
+     - fail
+     - 55,066
+     - 2.9
+     - 4,680, 0
+     - ``ERROR`` reads 0 after each case, ``irq`` stays 0
+   * - ``hclk_reset``
+     - fail
+     - 32,995
+     - 2.0
+     - 2,808, 0
+     - ``CHEST_LONG`` never reads 1
+   * - ``config_change``
+     - fail
+     - 32,497
+     - 1.9
+     - 2,800, 0
+     -
+   * - ``backpressure``
+     - fail
+     - 56,311
+     - 2.1
+     - 2,808, 0
+     - LLR beats waited 29,999 cycles for ``llr_ready``
+   * - ``stalls``
+     - fail
+     - 39,421
+     - 2.0
+     - 2,808, 0
+     -
+   * - ``carrier_widths``
+     - fail
+     - 18,217
+     - 1.3
+     - 1,556, 0
+     -
+
+Every LLR beat of every run matches the model, including the symbols after
+each reset and across every configuration change. Each run fails on the
+register side only:
+
+- ``STATUS.SYMBOLS`` reads 0 at the end of every run (first in ``workload`` at
+  cycle 115,057, with 4 symbols delivered).
+- ``ERROR`` never reads a set bit and ``irq`` never rises. In ``framing`` the
+  first miss is at cycle 20,908 (``TONE_SHORT`` expected after ``tone_short``),
+  and in ``hclk_reset`` at cycle 11,533 (``CHEST_LONG`` expected).
+
+These are open against the RTL. With other start values the same build shows
+a third fault: from all ones (``+verilator+rand+reset+1``), or from random
+values with seed 7, ``TONES`` and ``MODULATION`` read 0, ``NOISE`` 0x3C93 and
+``VAR_FLOOR`` 0x61 after the power-up ``hresetn``, which is the failing case of
+R4. Sign-off's gate-level runs start from such values, so they will meet it.
+
+After both core resets the design takes a beat 5 cycles after release, with
+the right configuration each time. The interface note (Resets) says the fetch
+takes about 20 core cycles. The bench does not fail on this, and it is listed for
+the owners of the crossing.
 
 Bench checks on a bad input
 ---------------------------
 
-Not yet run on the RTL.
+The sign-off binary was run from a folder holding a copy of ``small`` in which
+one bit of beat 1,500 of ``llr.hex`` is flipped (beat 564 of symbol 12). Run
+``stalls`` failed at that beat and at no other:
+
+.. code-block:: text
+
+   BENCH FAIL 25921000 ps, cycle 23331, input stalls, waiting for all symbols: case small,
+   symbol 12 (entry 1), LLR beat 564: got last 0 symbol 12 data 0008617df7e1, expected
+   last 0 symbol 12 data 0008617df5e1
+
+A copy of ``widths`` with ``chest.hex`` cut to 1,000 tokens, one without
+``chest.hex``, one without the case folder and an unknown run name each ended
+in ``BENCH FAIL`` before any traffic.
 
 Not checked
 -----------
@@ -204,6 +314,12 @@ Not checked
   which symbol after a reset is not fixed.
 - The two clocks keep a fixed phase (3.333 ns is three core periods), so the
   crossings are exercised at one phase only.
+- The bench cannot tell a configuration fetched at release from one that the
+  crossing still held. In the wrap part of ``core_reset`` the configuration
+  written during the reset is pending at release, so a design that delivers
+  it without a fetch also passes. No case uses the reset values of the
+  registers, so a symbol can never run on a fetched default.
+- A configuration transfer in flight across a core reset release is not tested.
 
 Interpretations
 ---------------

@@ -117,7 +117,6 @@ module scilly_icic_tb;
   int unsigned cycle_limit = 100000;
   int errors = 0;
   bit checks_on = 1'b0;
-  int figures_printed = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -204,8 +203,7 @@ module scilly_icic_tb;
   bit stream_stalls [2];                        // long valid-low stretches enabled
   int stream_stall_from [2];                    // stalls only from this beat on
   int stream_stall_to [2];                      // and before this beat
-  int stream_first_cycle [2][MAX_SYMBOLS];      // cycle of each entry's first taken beat
-  int stream_last_cycle [2][MAX_SYMBOLS];       // and of its last
+  int stream_last_cycle [2][MAX_SYMBOLS];       // cycle of each entry's last taken beat
   logic [31:0] stream_random [2];
   logic [103:0] stream_junk [2];
   wire [1:0] stream_ready = {chest_ready, tone_ready};
@@ -238,9 +236,7 @@ module scilly_icic_tb;
   int beats_checked = 0;
   int beats_wrong = 0;
   int symbols_dropped = 0;
-  int symbols_seen = 0;                         // llr_last beats taken
-  int symbols_since_hreset = 0;                 // of them, taken with hresetn high since its last release
-  int first_llr_cycle = -1;
+  int symbols_since_hreset = 0;                 // llr_last beats taken with hresetn high since its release
 
   // OUTPUT READY PATTERN
   bit llr_random_ready = 1'b0;
@@ -384,7 +380,6 @@ module scilly_icic_tb;
       stream_stall_left[s] = 0;
       stream_jump[s] = -1;
       for (int e = 0; e < MAX_SYMBOLS; e++) begin
-        stream_first_cycle[s][e] = -1;
         stream_last_cycle[s][e] = -1;
       end
       stream_run[s] = 1'b1;
@@ -453,7 +448,6 @@ module scilly_icic_tb;
       stream_entry[s] = e;
       stream_entry_beats[s] = 0;
       stream_current[s] = e;
-      stream_first_cycle[s][e] = cycle;
     end else if (e == -1) begin
       stream_current[s] = -1;
     end
@@ -602,11 +596,7 @@ module scilly_icic_tb;
     int e;
     int index;
     logic [52:0] want;
-    if (got[52]) begin
-      symbols_seen++;
-      if (hresetn) symbols_since_hreset++;
-    end
-    if (first_llr_cycle < 0) first_llr_cycle = cycle;
+    if (got[52] && hresetn) symbols_since_hreset++;
     if (expect_head >= expect_length) begin
       fail($sformatf("unexpected LLR beat (symbol %0d, last %0d, data %h) after every expected beat",
                      got[51:48], got[52], got[47:0]));
@@ -1030,7 +1020,6 @@ module scilly_icic_tb;
 
   // FINAL CHECKS
   task automatic finish_run();
-    logic [31:0] value;
     phase = "final checks";
     wait_cycles(400);
     if (expect_head < expect_length) begin
@@ -1109,7 +1098,6 @@ module scilly_icic_tb;
   endtask
 
   task automatic run_core_reset();
-    logic [31:0] status;
     int north_hold;
     int west_mark;
     int quiet;
@@ -1199,7 +1187,7 @@ module scilly_icic_tb;
     wait_delivered("symbol 0 after the reset");
     config_auto = 1'b1;
 
-    // framing errors after a reset are not fixed by the specification
+    // Which stream skips which symbol after a reset is left open, so ERROR is not compared.
     error_known = 1'b0;
   endtask
 
@@ -1314,7 +1302,7 @@ module scilly_icic_tb;
     check_irq();
     wait_delivered("all symbols after the reset");
 
-    // the same symbols again on the last configuration, with no write
+    // symbol 4 again on the last configuration, with no write
     phase = "symbol 4 on the last configuration";
     config_auto = 1'b0;
     keep_symbols(1);

@@ -275,7 +275,7 @@ Resets
    ``llr_valid`` fall in the same cycle, so no beat moves while the reset is
    low. Every symbol in flight is lost, and no partial symbol is sent. After
    release the core fetches the configuration from the register port and keeps
-   both ready outputs low until it has it, which takes about 20 core cycles.
+   both ready outputs low until it has it, a few core cycles after release.
    Each stream then discards beats up to its next ``_first``. Registers on the
    ``hclk`` side keep their values.
 

@@ -2,7 +2,7 @@
 # Unit test of the factor engine; extra arguments go to vectors.py (for example --seed 5 or --corrupt 100).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit-factor
+out=${FACTOR_OUT:-$root/build/unit-factor}
 python3 "$root/tests/unit/factor/vectors.py" --out "$out/vectors" "$@"
 "$root/tools/sim.sh" build "$out/sim" tb_factor "$root/rtl/icic_pkg.sv" "$root/rtl/icic_reciprocal.sv" \
   "$root/rtl/icic_factor.sv" "$root/tests/unit/factor/tb_factor.sv"

@@ -26,139 +26,74 @@ module icic_factor
   localparam int GS_W = 27;                     // pre-shifted squared magnitude, frac 18, unsigned
   localparam int PD_W = 26;                     // pivot, frac 18, unsigned
   localparam int PD_FRAC = 18;
-  localparam int C_W = 26;                      // forward substitution partial sum, frac 16
-  localparam int W_W = 41;                      // cross term, frac 32
-  localparam int G_W = 40;                      // squared magnitude, frac 32
-  localparam int LP_W = 36;                     // u times mantissa, frac 32
-
-  // STAGES
-  // A row enters stage 0 with row_valid. Every unit below names the stages at which it starts work for
-  // a row. Rows come at least SLOT stages apart, and each unit starts all its work for one row within
-  // SLOT stages, so no two rows meet in a unit.
+  localparam int C_W = 26;                      // forward partial sum, frac 16
+  localparam int PS_W = 41;                     // pair unit sum
+  localparam int MX_W = 28;                     // mantissa unit operand
+  localparam int MS_W = 45;                     // mantissa unit sum
+  localparam int FX_W = 20;                     // forward unit operands
+  localparam int FY_W = 18;
+  localparam int FS_W = 39;                     // forward unit sum
   localparam int LAST = 17;
 
-  typedef logic [63:0] row_t;
-  typedef row_t rows_t [48];
+  // STAGES
+  // A row enters stage 0 with row_valid. Each of the three product units (pair, mantissa, forward) and
+  // each unit behind them serves one row at up to seven stages that lie within a span of seven, so two
+  // rows never meet in a unit when rows come SLOT cycles or more apart. The units select their work by
+  // the stage that holds a row.
+  //
+  //   stage   pair unit      pair shift     mantissa unit  forward unit    forward post
+  //   2       w real
+  //   3       w imag         ws real
+  //   4       |u2|^2         ws imag        ws real * M2
+  //   5       u2 real * M2   gs2            ws imag * M2   (u1 real)
+  //   6       u2 imag * M2   L2 real        gs2 * M2       (u1 imag)
+  //   7                      L2 imag                       (pivot less its t-2 term)
+  //   8       |u1|^2
+  //   9                      gs1                           L2 * z2 real
+  //   10                                    gs1 * M1       L2 * z2 imag    c real
+  //   11                                    (pivot term)   u1 real * M1    c imag
+  //   12                                    (subtract)     u1 imag * M1    L1 real
+  //   13                                    (normalize)                    L1 imag
+  //   14                                    (table)        L1 * z1 real
+  //   15                                    (interpolate)  L1 * z1 imag    z real
+  //   16                                    (interpolate)                  z imag, M
 
-  // ARITHMETIC
-  // Carry-save trees and prefix adders are written out in full. All sums are modulo 2^64, and every
-  // user takes only the bits it needs.
-  // Carry-save reduction of the first `used` rows to two. Extra levels would ripple carries through
-  // half adders, so `used` must be the real count.
-  function automatic logic [1:0][63:0] compress(input rows_t in_rows, input int used);
-    rows_t level_rows;
-    int count;
-    int next;
-    level_rows = in_rows;
-    count = used;
-    while (count > 2) begin
-      next = 0;
-      for (int i = 0; i + 2 < count; i += 3) begin
-        level_rows[next] = in_rows[i] ^ in_rows[i+1] ^ in_rows[i+2];
-        level_rows[next+1] = ((in_rows[i] & in_rows[i+1]) | (in_rows[i] & in_rows[i+2])
-                              | (in_rows[i+1] & in_rows[i+2])) << 1;
-        next += 2;
-      end
-      for (int i = count - count % 3; i < count; i++) begin
-        level_rows[next] = in_rows[i];
-        next += 1;
-      end
-      count = next;
-      in_rows = level_rows;
+  // SIGNED HELPERS
+  function automatic logic signed [U_W-1:0] saturate_u(input logic signed [A_W-1:0] value);
+    if (value > A_W'((1 << (U_W - 1)) - 1)) begin
+      return U_W'((1 << (U_W - 1)) - 1);
     end
-    return {level_rows[1], level_rows[0]};
+    if (value < -A_W'(1 << (U_W - 1))) begin
+      return U_W'(-(1 << (U_W - 1)));
+    end
+    return U_W'(value);
   endfunction
 
-  // Han-Carlson prefix adder: odd bits first, then the even bits from their odd neighbours.
-  function automatic row_t prefix_add(input row_t x, input row_t y);
-    row_t g0;
-    row_t p0;
-    row_t g;
-    row_t p;
-    g0 = x & y;
-    p0 = x ^ y;
-    g = g0;
-    p = p0;
-    for (int i = 1; i < 64; i += 2) begin
-      g[i] = g0[i] | (p0[i] & g0[i-1]);
-      p[i] = p0[i] & p0[i-1];
+  // Right shift of a product by its shift code (the shift plus 4, or plus 1 in the forward unit).
+  // A code at or below the offset is a left shift and needs no rounding half.
+  function automatic logic [23:0] rounding_half(input logic [4:0] code, input int offset);
+    if (code <= 5'(offset)) begin
+      return '0;
     end
-    for (int span = 2; span < 64; span = span * 2) begin
-      for (int i = 63; i >= 1; i -= 2) begin
-        if (i - span >= 1) begin
-          g[i] = g[i] | (p[i] & g[i-span]);
-          p[i] = p[i] & p[i-span];
-        end
-      end
-    end
-    for (int i = 2; i < 64; i += 2) begin
-      g[i] = g0[i] | (p0[i] & g[i-1]);
-    end
-    return p0 ^ {g[62:0], 1'b0};
-  endfunction
-
-  function automatic row_t sum_rows(input rows_t in_rows, input int used);
-    logic [1:0][63:0] pair;
-    pair = compress(in_rows, used);
-    return prefix_add(pair[0], pair[1]);
-  endfunction
-
-  // Rows of x * y from rows[base], x signed of x_bits and y of y_bits, signed when y_signed. The sign bit
-  // of each row is inverted instead of extended, and the difference goes into the constant row.
-  function automatic void add_product(inout rows_t rows, inout row_t constant, input int base, input row_t x,
-                                      input int x_bits, input row_t y, input int y_bits, input logic y_signed);
-    row_t part;
-    row_t low_mask;
-    low_mask = (row_t'(1) << (x_bits - 1)) - row_t'(1);
-    for (int i = 0; i < y_bits; i++) begin
-      part = y[i] ? x : '0;
-      if (y_signed && i == y_bits - 1) begin
-        rows[base+i] = ((part & (row_t'(1) << (x_bits - 1))) | (~part & low_mask)) << i;
-        constant = constant + (row_t'(1) << i) - (row_t'(1) << (x_bits - 1 + i));
-      end else begin
-        rows[base+i] = ((~part & (row_t'(1) << (x_bits - 1))) | (part & low_mask)) << i;
-        constant = constant - (row_t'(1) << (x_bits - 1 + i));
-      end
-    end
-  endfunction
-
-  // One signed row without its sign extension.
-  function automatic void add_row(inout rows_t rows, inout row_t constant, input int index, input row_t x,
-                                  input int x_bits);
-    rows[index] = (x ^ (row_t'(1) << (x_bits - 1))) & ((row_t'(1) << x_bits) - row_t'(1));
-    constant = constant - (row_t'(1) << (x_bits - 1));
-  endfunction
-
-  function automatic row_t shift_right(input row_t x, input logic [4:0] amount, input logic arithmetic);
-    for (int k = 0; k < 5; k++) begin
-      if (amount[k]) begin
-        x = arithmetic ? row_t'(signed'(x) >>> (1 << k)) : x >> (1 << k);
-      end
-    end
-    return x;
-  endfunction
-
-  // Right shift of a pre-shift: 18 - E, from 0 for E = 18 to 25 for E = -7.
-  function automatic logic [4:0] pre_shift(input logic signed [RE_W-1:0] exponent);
-    return 5'(6'(PD_FRAC) - 6'(exponent));
+    return 24'(1) << (code - 5'(offset) - 5'd1);
   endfunction
 
   // CONTROL
   logic [LAST:0] valid_q;                       // a row sits in stage s
-  logic [1:0] seq_q [LAST];                     // row index modulo 4
+  logic [LAST-1:0] parity_q;                    // parity of that row in its sweep count
   logic [1:0] age_q [LAST];                     // rows of its sweep before it, up to P
-  logic [1:0] seq_count_q;
+  logic parity_count_q;
   logic [1:0] depth_q;                          // rows of the open sweep, up to P
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
-      seq_count_q <= '0;
+      parity_count_q <= 1'b0;
       depth_q <= '0;
     end else begin
       valid_q <= {valid_q[LAST-1:0], row_valid};
       if (row_valid) begin
-        seq_count_q <= seq_count_q + 2'd1;
+        parity_count_q <= ~parity_count_q;
         if (row_first) begin
           depth_q <= 2'd1;
         end else if (depth_q != 2'(P)) begin
@@ -169,373 +104,306 @@ module icic_factor
   end
 
   always_ff @(posedge clk) begin
-    seq_q[0] <= seq_count_q;
+    parity_q[0] <= parity_count_q;
     age_q[0] <= row_first ? 2'd0 : depth_q;
     for (int s = 1; s < LAST; s++) begin
-      seq_q[s] <= seq_q[s-1];
+      parity_q[s] <= parity_q[s-1];
       age_q[s] <= age_q[s-1];
     end
   end
 
-  // Older rows of the sweep are absent for the first rows of a sweep.
-  function automatic logic known(input logic [1:0] age, input int back);
-    return age >= 2'(back);
-  endfunction
+  logic [LAST-1:0] near_known;                  // the row before is part of the sweep
+  logic [LAST-1:0] older_known;                 // the row two back is part of the sweep
+
+  always_comb begin
+    for (int s = 0; s < LAST; s++) begin
+      near_known[s] = age_q[s] != 2'd0;
+      older_known[s] = age_q[s] == 2'(P);
+    end
+  end
 
   // ROW INPUTS
-  // A row is read up to stage 13, so two copies by row parity hold it; a1 and a0 are read by stage 6.
-  function automatic logic signed [U_W-1:0] saturate_u(input logic signed [A_W-1:0] value);
-    if (value > (1 <<< (U_W - 1)) - 1) begin
-      return U_W'((1 << (U_W - 1)) - 1);
-    end
-    if (value < -(1 <<< (U_W - 1))) begin
-      return U_W'(-(1 << (U_W - 1)));
-    end
-    return U_W'(value);
-  endfunction
-
-  logic signed [U_W-1:0] a2_re_q [2];
-  logic signed [U_W-1:0] a2_im_q [2];
+  // u2 and a1 are read up to stage 5 and a0 at stage 5. b is read at stages 8 and 9, and the tag at
+  // stage 10, so they have two copies by parity.
+  logic signed [U_W-1:0] a2_re_q;
+  logic signed [U_W-1:0] a2_im_q;
   logic signed [U_W-1:0] a1_re_q;
   logic signed [U_W-1:0] a1_im_q;
   logic [A_W-1:0] a0_q;
   logic signed [B_W-1:0] b_re_q [2];
   logic signed [B_W-1:0] b_im_q [2];
-  logic [TAG_W-1:0] tag_q [4];
+  logic [TAG_W-1:0] tag_q [2];
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
-      a2_re_q[seq_count_q[0]] <= saturate_u(a_off[2*A_W +: A_W]);
-      a2_im_q[seq_count_q[0]] <= saturate_u(a_off[3*A_W +: A_W]);
+      a2_re_q <= saturate_u(a_off[2*A_W +: A_W]);
+      a2_im_q <= saturate_u(a_off[3*A_W +: A_W]);
       a1_re_q <= saturate_u(a_off[0 +: A_W]);
       a1_im_q <= saturate_u(a_off[A_W +: A_W]);
       a0_q <= a_diag;
-      b_re_q[seq_count_q[0]] <= b[0 +: B_W];
-      b_im_q[seq_count_q[0]] <= b[B_W +: B_W];
-      tag_q[seq_count_q] <= row_tag;
+      b_re_q[parity_count_q] <= b[0 +: B_W];
+      b_im_q[parity_count_q] <= b[B_W +: B_W];
+      tag_q[parity_count_q] <= row_tag;
     end
   end
 
   // HISTORY
-  // Each value of a row is kept until the rows that read it have passed: u1 and L in one register,
-  // M, E and z in two by row parity, so that a row reads its predecessor at parity ~p and the row
-  // before that at its own parity p.
+  // M, E and z are kept in two copies by parity, so that a row reads its predecessor at the other
+  // parity and the row two back at its own. u1 of the row before is read before it is overwritten.
+  // The real part of z is kept negated for the forward unit.
   logic signed [U_W-1:0] u1_re_q;
   logic signed [U_W-1:0] u1_im_q;
   logic [RM_W-1:0] m_q [2];
   logic signed [RE_W-1:0] e_q [2];
-  logic signed [Z_W-1:0] z_re_q [2];
+  logic signed [Z_W:0] z_neg_re_q [2];
   logic signed [Z_W-1:0] z_im_q [2];
   logic signed [L_W-1:0] l2_re_q;
   logic signed [L_W-1:0] l2_im_q;
-  logic signed [L_W-1:0] l1_re_q;
-  logic signed [L_W-1:0] l1_im_q;
   logic [PD_W-1:0] pivot_a_q;                   // diagonal less the term of the row two back
   logic signed [C_W-1:0] c_re_q;                // b less the term of the row two back
   logic signed [C_W-1:0] c_im_q;
   logic signed [RE_W-1:0] recip_exponent;
   logic [RM_W-1:0] recip_mantissa;
 
-  // CROSS TERM w = u(t, t-2) * conj(u(t-1, t-2)), stages 0 (real) and 1 (imaginary)
-  // Every product in this unit and the ones below starts from operand registers, loaded one stage ahead,
-  // because the operand nets fan out to a whole row of partial products.
-  // The imaginary part u2i * U1r - u2r * U1i is taken as u2i * U1r + u2r * ~U1i + u2r.
-  logic signed [U_W-1:0] cross_x_q [2];
-  logic signed [U_W-1:0] cross_y_q [2];
-  logic cross_imag_q;
-  logic entry_known;
+  // At most one row sits in stages 1 to 7 and one in stages 8 to 14, so each range has one reader of
+  // the history at a time.
+  logic early_parity;
+  logic early_near;
+  logic early_older;
+  logic late_parity;
+  logic late_near;
+  logic late_older;
 
   always_comb begin
-    entry_known = !row_first && depth_q != 2'd0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      cross_x_q[0] <= saturate_u(a_off[2*A_W +: A_W]);
-      cross_x_q[1] <= saturate_u(a_off[3*A_W +: A_W]);
-      cross_y_q[0] <= entry_known ? u1_re_q : '0;
-      cross_y_q[1] <= entry_known ? u1_im_q : '0;
-      cross_imag_q <= 1'b0;
-    end else if (valid_q[0]) begin
-      cross_x_q[0] <= cross_x_q[1];
-      cross_x_q[1] <= cross_x_q[0];
-      cross_y_q[1] <= ~cross_y_q[1];
-      cross_imag_q <= 1'b1;
+    early_parity = 1'b0;
+    early_near = 1'b0;
+    early_older = 1'b0;
+    late_parity = 1'b0;
+    late_near = 1'b0;
+    late_older = 1'b0;
+    for (int s = 1; s <= 7; s++) begin
+      early_parity |= valid_q[s] & parity_q[s];
+      early_near |= valid_q[s] & near_known[s];
+      early_older |= valid_q[s] & older_known[s];
+    end
+    for (int s = 8; s <= 14; s++) begin
+      late_parity |= valid_q[s] & parity_q[s];
+      late_near |= valid_q[s] & near_known[s];
+      late_older |= valid_q[s] & older_known[s];
     end
   end
 
-  rows_t cross_rows;
-  row_t cross_constant;
-  logic [1:0][63:0] cross_pair;
-  logic [W_W:0] cross_sum_q;
-  logic [W_W:0] cross_carry_q;
-  logic signed [W_W-1:0] cross_q;
+  logic signed [RE_W-1:0] older_e;              // E(t-2) for stages 1 to 7
+  logic signed [RE_W-1:0] near_e;               // E(t-1) for stages 1 to 7
+  logic [RM_W-1:0] older_m;                     // M(t-2) for stages 1 to 7
+  logic signed [U_W-1:0] prior_re;              // u(t-1, t-2) for stages 1 to 7
+  logic signed [U_W-1:0] prior_im;
+  logic signed [RE_W-1:0] factor_e;             // E(t-1) for stages 8 to 14
+  logic [RM_W-1:0] factor_m;                    // M(t-1) for stages 8 to 14
+  logic signed [Z_W:0] older_z_neg_re;          // z(t-2) for stages 8 to 14
+  logic signed [Z_W-1:0] older_z_im;
+  logic signed [Z_W:0] near_z_neg_re;           // z(t-1) for stages 8 to 14
+  logic signed [Z_W-1:0] near_z_im;
 
   always_comb begin
-    cross_rows = '{default: '0};
-    cross_constant = '0;
-    add_product(cross_rows, cross_constant, 0, row_t'(cross_x_q[0]), U_W, row_t'(cross_y_q[0]), U_W, 1'b1);
-    add_product(cross_rows, cross_constant, U_W, row_t'(cross_x_q[1]), U_W, row_t'(cross_y_q[1]), U_W, 1'b1);
-    add_row(cross_rows, cross_constant, 2 * U_W, cross_imag_q ? row_t'(cross_x_q[1]) : '0, U_W);
-    cross_rows[2*U_W+1] = cross_constant;
-    cross_pair = compress(cross_rows, 2 * U_W + 2);
+    older_e = early_older ? e_q[early_parity] : '0;
+    near_e = early_near ? e_q[~early_parity] : '0;
+    older_m = early_older ? m_q[early_parity] : '0;
+    prior_re = early_near ? u1_re_q : '0;
+    prior_im = early_near ? u1_im_q : '0;
+    factor_e = late_near ? e_q[~late_parity] : '0;
+    factor_m = late_near ? m_q[~late_parity] : '0;
+    older_z_neg_re = late_older ? z_neg_re_q[late_parity] : '0;
+    older_z_im = late_older ? z_im_q[late_parity] : '0;
+    near_z_neg_re = late_near ? z_neg_re_q[~late_parity] : '0;
+    near_z_im = late_near ? z_im_q[~late_parity] : '0;
   end
+
+  // Shift code of a pre-shift (14 - E) plus 4, from 0 for E = 18 to 25 for E = -7, and of an L shift
+  // (17 - E) plus 4.
+  function automatic logic [4:0] pre_code(input logic signed [RE_W-1:0] exponent);
+    return 5'(6'(18) - 6'(exponent));
+  endfunction
+
+  function automatic logic [4:0] factor_code(input logic signed [RE_W-1:0] exponent, input int offset);
+    return 5'(6'(17 + offset) - 6'(exponent));
+  endfunction
+
+  // PAIR UNIT LOADS, stages 1 to 5 and 7
+  // The unit forms x0 * y0 + x1 * y1 + h, with h the rounding half of the shift that follows.
+  // w = u2 * conj(U1) for U1 = u(t-1, t-2): real u2r * U1r + u2i * U1i, imaginary u2r * -U1i + u2i * U1r.
+  logic signed [U_W-1:0] pair_x0_q;
+  logic signed [U_W-1:0] pair_x1_q;
+  logic signed [U_W:0] pair_y0_q;
+  logic signed [U_W:0] pair_y1_q;
+  logic [4:0] pair_code_q;
+  logic [4:0] pair_shift_q;
 
   always_ff @(posedge clk) begin
-    cross_sum_q <= cross_pair[0][W_W:0];
-    cross_carry_q <= cross_pair[1][W_W:0];
-    cross_q <= W_W'(prefix_add(row_t'(cross_sum_q), row_t'(cross_carry_q)));
-  end
-
-  // CROSS PRE-SHIFT ws = sat(round(w * 2^E(t-2) / 2^14)), stages 2 and 3
-  // The rounding bit is passed on and added inside the next product, which saves an incrementer.
-  logic [4:0] cross_shift_q;
-  row_t cross_shifted;
-  row_t cross_truncated;
-  logic cross_over;
-  logic cross_top;
-  logic signed [WS_W-1:0] cross_pre;
-  logic cross_round;
-
-  always_ff @(posedge clk) begin
-    if (valid_q[1]) begin
-      cross_shift_q <= pre_shift(known(age_q[1], 2) ? e_q[seq_q[1][0]] : '0);
-    end
-  end
-
-  always_comb begin
-    cross_shifted = shift_right(row_t'(cross_q) << 5, cross_shift_q, 1'b1);
-    cross_truncated = row_t'(signed'(cross_shifted) >>> 1);
-    cross_over = cross_truncated[63:WS_W-1] != '0 && cross_truncated[63:WS_W-1] != '1;
-    cross_top = cross_truncated[WS_W-1:0] == WS_W'((1 << (WS_W - 1)) - 1);
-    if (cross_over) begin
-      cross_pre = cross_truncated[63] ? WS_W'(1 << (WS_W - 1)) : WS_W'((1 << (WS_W - 1)) - 1);
+    pair_x0_q <= valid_q[7] ? u1_re_q : a2_re_q;
+    pair_x1_q <= valid_q[7] ? u1_im_q : a2_im_q;
+    if (valid_q[7]) begin
+      pair_y0_q <= u1_re_q;
+      pair_y1_q <= u1_im_q;
+      pair_code_q <= pre_code(near_e);
+    end else if (valid_q[5]) begin
+      pair_y0_q <= '0;
+      pair_y1_q <= $signed({1'b0, older_m});
+      pair_code_q <= factor_code(older_e, 4);
+    end else if (valid_q[4]) begin
+      pair_y0_q <= $signed({1'b0, older_m});
+      pair_y1_q <= '0;
+      pair_code_q <= factor_code(older_e, 4);
+    end else if (valid_q[3]) begin
+      pair_y0_q <= a2_re_q;
+      pair_y1_q <= a2_im_q;
+      pair_code_q <= pre_code(older_e);
+    end else if (valid_q[2]) begin
+      pair_y0_q <= -(U_W+1)'(prior_im);
+      pair_y1_q <= prior_re;
+      pair_code_q <= pre_code(older_e);
     end else begin
-      cross_pre = WS_W'(cross_truncated);
+      pair_y0_q <= prior_re;
+      pair_y1_q <= prior_im;
+      pair_code_q <= pre_code(older_e);
     end
-    cross_round = cross_shifted[0] && !cross_over && !cross_top;
+    pair_shift_q <= pair_code_q;
   end
 
-  // SQUARED MAGNITUDE g = ur^2 + ui^2, stages 2 (u of the row two back) and 7 (u of the row before)
-  // |x|^2 = y^2 + s * (2y + 1) with s the sign of x and y = x ^ s, and y^2 from half of its products.
-  logic signed [U_W-1:0] square_in_q [2];
+  // PAIR UNIT, stages 2 to 6 and 8
+  logic signed [PS_W-1:0] pair_p0;
+  logic signed [PS_W-1:0] pair_p1;
+  logic signed [PS_W-1:0] pair_q;
+
+  assign pair_p0 = pair_x0_q * pair_y0_q;
+  assign pair_p1 = pair_x1_q * pair_y1_q;
 
   always_ff @(posedge clk) begin
-    if (valid_q[1]) begin
-      square_in_q[0] <= a2_re_q[seq_q[1][0]];
-      square_in_q[1] <= a2_im_q[seq_q[1][0]];
-    end else if (valid_q[6]) begin
-      square_in_q[0] <= u1_re_q;
-      square_in_q[1] <= u1_im_q;
-    end
+    pair_q <= pair_p0 + pair_p1 + PS_W'(rounding_half(pair_code_q, 4));
   end
 
-  rows_t square_rows;
-  logic [1:0][63:0] square_pair;
-  logic [G_W:0] square_sum_q;
-  logic [G_W:0] square_carry_q;
-  logic [G_W-1:0] square_q;
-  logic [U_W-1:0] magnitude [2];
-  logic sign [2];
+  // PAIR SHIFT, stages 3 to 7 and 9
+  // ws = sat(round(w * 2^E / 2^14)), gs = sat(round(|u|^2 * 2^E / 2^14)), L2 = sat(round(u2 * M * 2^E / 2^17)).
+  logic signed [PS_W+3:0] pair_shifted;
+  logic signed [WS_W-1:0] pair_ws;
+  logic [GS_W-1:0] pair_gs;
+  logic signed [L_W-1:0] pair_l;
 
   always_comb begin
-    square_rows = '{default: '0};
-    for (int part = 0; part < 2; part++) begin
-      sign[part] = square_in_q[part][U_W-1];
-      magnitude[part] = square_in_q[part] ^ {U_W{sign[part]}};
-      for (int i = 0; i < U_W - 1; i++) begin
-        if (magnitude[part][i]) begin
-          square_rows[part*U_W+i] = ((row_t'(magnitude[part]) >> (i + 1)) << (2 * i + 2)) | (row_t'(1) << (2 * i));
-        end
-      end
-      square_rows[part*U_W+U_W-1] = sign[part] ? ((row_t'(magnitude[part]) << 1) | row_t'(1)) : '0;
+    pair_shifted = $signed({pair_q, 4'b0}) >>> pair_shift_q;
+    if (pair_shifted > (PS_W+4)'((1 << (WS_W - 1)) - 1)) begin
+      pair_ws = WS_W'((1 << (WS_W - 1)) - 1);
+    end else if (pair_shifted < -(PS_W+4)'(1 << (WS_W - 1))) begin
+      pair_ws = WS_W'(1 << (WS_W - 1));
+    end else begin
+      pair_ws = WS_W'(pair_shifted);
     end
-    square_pair = compress(square_rows, 2 * U_W);
-  end
-
-  always_ff @(posedge clk) begin
-    square_sum_q <= square_pair[0][G_W:0];
-    square_carry_q <= square_pair[1][G_W:0];
-    square_q <= G_W'(prefix_add(row_t'(square_sum_q), row_t'(square_carry_q)));
-  end
-
-  // SQUARE PRE-SHIFT gs = sat(round(g * 2^E / 2^14)), stages 4 (E of the row two back) and 9 (row before)
-  logic [4:0] square_shift_q;
-  row_t square_shifted;
-  row_t square_truncated;
-  logic square_over;
-  logic square_top;
-  logic [GS_W-1:0] square_pre;
-  logic square_round;
-
-  always_ff @(posedge clk) begin
-    if (valid_q[3]) begin
-      square_shift_q <= pre_shift(known(age_q[3], 2) ? e_q[seq_q[3][0]] : '0);
-    end else if (valid_q[8]) begin
-      square_shift_q <= pre_shift(known(age_q[8], 1) ? e_q[~seq_q[8][0]] : '0);
+    if (pair_shifted > (PS_W+4)'((1 << GS_W) - 1)) begin
+      pair_gs = '1;
+    end else begin
+      pair_gs = GS_W'(pair_shifted);
+    end
+    if (pair_shifted > (PS_W+4)'((1 << (L_W - 1)) - 1)) begin
+      pair_l = L_W'((1 << (L_W - 1)) - 1);
+    end else if (pair_shifted < -(PS_W+4)'(1 << (L_W - 1))) begin
+      pair_l = L_W'(1 << (L_W - 1));
+    end else begin
+      pair_l = L_W'(pair_shifted);
     end
   end
 
-  always_comb begin
-    square_shifted = shift_right(row_t'(square_q) << 5, square_shift_q, 1'b0);
-    square_truncated = square_shifted >> 1;
-    square_over = square_truncated[63:GS_W] != '0;
-    square_top = square_truncated[GS_W-1:0] == '1;
-    square_pre = square_over ? '1 : GS_W'(square_truncated);
-    square_round = square_shifted[0] && !square_over && !square_top;
+  always_ff @(posedge clk) begin
+    if (valid_q[6]) begin
+      l2_re_q <= pair_l;
+    end
+    if (valid_q[7]) begin
+      l2_im_q <= pair_l;
+    end
   end
 
-  // MANTISSA OPERANDS
-  // M(t-2) for stages 3 to 8 and M(t-1) for stages 10 and 11. Both can be written in the same cycle
-  // as they are loaded, so the new mantissa is taken straight from the reciprocal then.
-  logic [RM_W-1:0] older_m_q;
+  // MANTISSA UNIT LOADS, stages 3 to 5 and 9
+  // The unit forms A - x * M in one sum: u1 = sat(a1 - round(ws * M / 2^18)) as
+  // (a1 * 2^18 + 2^17 - 1 - ws * M) >> 18, the pivot term a0 * 2^2 - round(gs * M / 2^16) as
+  // (a0 * 2^18 + 2^15 - 1 - gs * M) >> 16, and in the loop -round(gs * M / 2^16) as (2^15 - 1 - gs * M) >> 16.
+  // M(t-1) is taken straight from the reciprocal when it arrives in the cycle of the load.
+  logic signed [MX_W-1:0] mantissa_x_q;
+  logic [RM_W-1:0] mantissa_m_q;
+  logic signed [MS_W-1:0] mantissa_a_q;
   logic [RM_W-1:0] near_m;
-  logic [RM_W-1:0] older_m;
 
   always_comb begin
-    if (valid_q[16] && seq_q[16][0] == seq_q[2][0]) begin
-      older_m = recip_mantissa;
-    end else begin
-      older_m = m_q[seq_q[2][0]];
-    end
     if (valid_q[16]) begin
       near_m = recip_mantissa;
     end else begin
-      near_m = m_q[~seq_q[9][0]];
+      near_m = m_q[~parity_q[9]];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_q[2]) begin
-      older_m_q <= known(age_q[2], 2) ? older_m : '0;
-    end
-  end
-
-  // OLD-TERM PRODUCTS, stages 3 and 4 (ws * M(t-2) for u1) and 5 (gs * M(t-2) for the pivot)
-  // u1 = sat(a1 - round(ws * M / 2^18)) is one sum: a1 * 2^18 + 2^17 - 1 - p, with -p = ~s + ~c + 2.
-  logic signed [27:0] older_x_q;
-  logic older_round_q;
-
-  always_ff @(posedge clk) begin
-    if (valid_q[2] || valid_q[3]) begin
-      older_x_q <= 28'(cross_pre);
-      older_round_q <= cross_round;
-    end else if (valid_q[4]) begin
-      older_x_q <= 28'(square_pre);
-      older_round_q <= square_round;
-    end
-  end
-
-  rows_t older_rows;
-  row_t older_constant;
-  logic [1:0][63:0] older_pair;
-  logic [45:0] older_sum_q;
-  logic [45:0] older_carry_q;
-
-  always_comb begin
-    older_rows = '{default: '0};
-    older_constant = '0;
-    add_product(older_rows, older_constant, 0, row_t'(older_x_q), 28, row_t'(older_m_q), RM_W, 1'b0);
-    older_rows[RM_W] = older_round_q ? row_t'(older_m_q) : '0;
-    older_rows[RM_W+1] = older_constant;
-    older_pair = compress(older_rows, RM_W + 2);
-  end
-
-  rows_t older_fold;
-  row_t older_total;
-  logic signed [27:0] older_u;
-
-  always_comb begin
-    older_fold = '{default: '0};
-    if (valid_q[6]) begin
-      older_fold[0] = (row_t'(a0_q) << 18) | row_t'((1 << 15) + 1);
+    if (valid_q[5] || valid_q[9]) begin
+      mantissa_x_q <= $signed({1'b0, pair_gs});
     end else begin
-      older_fold[0] = (row_t'(valid_q[5] ? a1_im_q : a1_re_q) << 18) | row_t'((1 << 17) + 1);
+      mantissa_x_q <= pair_ws;
     end
-    older_fold[1] = ~row_t'(older_sum_q);
-    older_fold[2] = ~row_t'(older_carry_q);
-    older_total = sum_rows(older_fold, 3);
-    older_u = older_total[45:18];
+    if (valid_q[9]) begin
+      mantissa_m_q <= near_known[9] ? near_m : '0;
+      mantissa_a_q <= MS_W'((1 << 15) - 1);
+    end else begin
+      mantissa_m_q <= older_m;
+      if (valid_q[5]) begin
+        mantissa_a_q <= $signed({3'b0, a0_q, 18'((1 << 15) - 1)});
+      end else if (valid_q[4]) begin
+        mantissa_a_q <= $signed({{7{a1_im_q[U_W-1]}}, a1_im_q, 18'((1 << 17) - 1)});
+      end else begin
+        mantissa_a_q <= $signed({{7{a1_re_q[U_W-1]}}, a1_re_q, 18'((1 << 17) - 1)});
+      end
+    end
   end
+
+  // MANTISSA UNIT, stages 4 to 6 and 10
+  logic signed [MS_W-1:0] mantissa_product;
+  logic signed [MS_W-1:0] mantissa_q;
+
+  assign mantissa_product = mantissa_x_q * $signed({1'b0, mantissa_m_q});
 
   always_ff @(posedge clk) begin
-    older_sum_q <= older_pair[0][45:0];
-    older_carry_q <= older_pair[1][45:0];
-    if (valid_q[4]) begin
-      u1_re_q <= saturate_wide(older_u);
-    end
-    if (valid_q[5]) begin
-      u1_im_q <= saturate_wide(older_u);
-    end
-    if (valid_q[6]) begin
-      pivot_a_q <= older_total[45] ? '0 : older_total[41:16];
-    end
+    mantissa_q <= mantissa_a_q - mantissa_product;
   end
 
-  function automatic logic signed [U_W-1:0] saturate_wide(input logic signed [27:0] value);
-    if (value > 28'sd524287) begin
-      return U_W'(524287);
+  // MANTISSA RESULTS, stages 5 to 7 and 11
+  function automatic logic signed [U_W-1:0] saturate_wide(input logic signed [MS_W-19:0] value);
+    if (value > (MS_W-18)'((1 << (U_W - 1)) - 1)) begin
+      return U_W'((1 << (U_W - 1)) - 1);
     end
-    if (value < -28'sd524288) begin
-      return U_W'(-524288);
+    if (value < -(MS_W-18)'(1 << (U_W - 1))) begin
+      return U_W'(-(1 << (U_W - 1)));
     end
     return U_W'(value);
   endfunction
 
-  // PIVOT LOOP, stages 10 to 16
-  // 10, 11: q = round(gs * M(t-1) / 2^16); 12: d = max(a - q, 0); 13 to 16: the reciprocal.
-  logic [GS_W-1:0] loop_x_q;
-  logic loop_round_q;
-  logic [RM_W-1:0] loop_m_q;
+  logic signed [27:0] loop_q_q;                 // -round(gs1 * M(t-1) / 2^16)
 
   always_ff @(posedge clk) begin
-    if (valid_q[9]) begin
-      loop_x_q <= square_pre;
-      loop_round_q <= square_round;
-      loop_m_q <= known(age_q[9], 1) ? near_m : '0;
+    if (valid_q[5]) begin
+      u1_re_q <= saturate_wide(mantissa_q[MS_W-1:18]);
     end
+    if (valid_q[6]) begin
+      u1_im_q <= saturate_wide(mantissa_q[MS_W-1:18]);
+    end
+    if (valid_q[7]) begin
+      pivot_a_q <= mantissa_q[MS_W-1] ? '0 : mantissa_q[PD_W+15:16];
+    end
+    loop_q_q <= mantissa_q[43:16];
   end
 
-  rows_t loop_rows;
-  logic [1:0][63:0] loop_pair;
-  logic [43:0] loop_sum_q;
-  logic [43:0] loop_carry_q;
-  logic [27:0] loop_q_q;
-  rows_t loop_fold;
-  row_t loop_total;
-  rows_t loop_difference_rows;
-  row_t loop_difference;
+  // PIVOT LOOP
+  // 10: gs1 * M(t-1); 11: its rounding; 12: d = max(a - q, 0); 13 to 16: the reciprocal.
+  logic signed [28:0] loop_difference;
   logic [PD_W-1:0] pivot_d;
-  always_comb begin
-    loop_rows = '{default: '0};
-    for (int i = 0; i < RM_W; i++) begin
-      loop_rows[i] = loop_m_q[i] ? row_t'(loop_x_q) << i : '0;
-    end
-    loop_rows[RM_W] = loop_round_q ? row_t'(loop_m_q) : '0;
-    loop_pair = compress(loop_rows, RM_W + 1);
-  end
 
   always_comb begin
-    loop_fold = '{default: '0};
-    loop_fold[0] = row_t'(loop_sum_q);
-    loop_fold[1] = row_t'(loop_carry_q);
-    loop_fold[2] = row_t'(1) << 15;
-    loop_total = sum_rows(loop_fold, 3);
-  end
-
-  always_comb begin
-    loop_difference_rows = '{default: '0};
-    loop_difference_rows[0] = row_t'(pivot_a_q);
-    loop_difference_rows[1] = ~row_t'(loop_q_q);
-    loop_difference_rows[2] = row_t'(1);
-    loop_difference = sum_rows(loop_difference_rows, 3);
-    pivot_d = loop_difference[63] ? '0 : PD_W'(loop_difference);
-  end
-
-  always_ff @(posedge clk) begin
-    loop_sum_q <= loop_pair[0][43:0];
-    loop_carry_q <= loop_pair[1][43:0];
-    loop_q_q <= loop_total[43:16];
+    loop_difference = $signed({3'b0, pivot_a_q}) + 29'(loop_q_q);
+    pivot_d = loop_difference[28] ? '0 : PD_W'(loop_difference);
   end
 
   icic_reciprocal #(
@@ -550,185 +418,150 @@ module icic_factor
 
   always_ff @(posedge clk) begin
     if (valid_q[13]) begin
-      e_q[seq_q[13][0]] <= recip_exponent;
+      e_q[parity_q[13]] <= recip_exponent;
     end
     if (valid_q[16]) begin
-      m_q[seq_q[16][0]] <= recip_mantissa;
+      m_q[parity_q[16]] <= recip_mantissa;
     end
   end
 
-  // L PRODUCTS u * M, stages 7 and 8 (L2 with M(t-2)) and 10 and 11 (L1 with M(t-1))
-  logic signed [U_W-1:0] factor_u_q;
-  logic [RM_W-1:0] factor_m_q;
-
-  always_ff @(posedge clk) begin
-    if (valid_q[6]) begin
-      factor_u_q <= a2_re_q[seq_q[6][0]];
-      factor_m_q <= older_m_q;
-    end else if (valid_q[7]) begin
-      factor_u_q <= a2_im_q[seq_q[7][0]];
-    end else if (valid_q[9]) begin
-      factor_u_q <= u1_re_q;
-      factor_m_q <= known(age_q[9], 1) ? near_m : '0;
-    end else if (valid_q[10]) begin
-      factor_u_q <= u1_im_q;
-    end
-  end
-
-  rows_t factor_rows;
-  row_t factor_constant;
-  logic [1:0][63:0] factor_pair;
-  logic [LP_W:0] factor_sum_q;
-  logic [LP_W:0] factor_carry_q;
-  logic signed [LP_W-1:0] factor_q;
-
-  always_comb begin
-    factor_rows = '{default: '0};
-    factor_constant = '0;
-    add_product(factor_rows, factor_constant, 0, row_t'(factor_u_q), U_W, row_t'(factor_m_q), RM_W, 1'b0);
-    factor_rows[RM_W] = factor_constant;
-    factor_pair = compress(factor_rows, RM_W + 1);
-  end
-
-  always_ff @(posedge clk) begin
-    factor_sum_q <= factor_pair[0][LP_W:0];
-    factor_carry_q <= factor_pair[1][LP_W:0];
-    factor_q <= LP_W'(prefix_add(row_t'(factor_sum_q), row_t'(factor_carry_q)));
-  end
-
-  // L SHIFT L = sat(round(u * M * 2^E / 2^17)), stages 9, 10 (L2, E(t-2)) and 12, 13 (L1, E(t-1))
-  logic [4:0] factor_shift_q;
-  row_t factor_shifted;
-  row_t factor_rounded;
+  // FORWARD UNIT LOADS, stages 8 to 11, 13 and 14
+  // The unit forms A + x0 * y0 + x1 * y1. The forward terms enter negated, with -z(re) from the history:
+  // real -Lr * zr + Li * zi, imaginary -Li * zr - Lr * zi. c = b - round(p / 2^11) is
+  // (b * 2^11 + 2^10 - 1 - p) >> 11, and z = sat(round((c - round(p / 2^11)) / 2^4)) is
+  // (c * 2^11 + 2^14 + 2^10 - 1 - p) >> 15. The L products take the rounding half of their shift.
+  logic signed [FX_W-1:0] forward_x0_q;
+  logic signed [FX_W-1:0] forward_x1_q;
+  logic signed [FY_W-1:0] forward_y0_q;
+  logic signed [FY_W-1:0] forward_y1_q;
+  logic signed [FS_W-1:0] forward_a_q;
+  logic forward_z_q;
+  logic [4:0] forward_code_q;
   logic signed [L_W-1:0] factor_l;
+  logic signed [L_W-1:0] l1_re;
+  logic signed [L_W-1:0] l1_im;
+  logic [4:0] factor_e_code;
+
+  assign factor_e_code = factor_code(factor_e, 1);
 
   always_ff @(posedge clk) begin
-    if (valid_q[8]) begin
-      factor_shift_q <= pre_shift(known(age_q[8], 2) ? e_q[seq_q[8][0]] : '0);
-    end else if (valid_q[11]) begin
-      factor_shift_q <= pre_shift(known(age_q[11], 1) ? e_q[~seq_q[11][0]] : '0);
-    end
-  end
-
-  always_comb begin
-    factor_shifted = shift_right(row_t'(factor_q) << 2, factor_shift_q, 1'b1);
-    factor_rounded = row_t'(signed'(prefix_add(factor_shifted, row_t'(1))) >>> 1);
-    if (factor_rounded[63:L_W-1] != '0 && factor_rounded[63:L_W-1] != '1) begin
-      factor_l = factor_rounded[63] ? L_W'(1 << (L_W - 1)) : L_W'((1 << (L_W - 1)) - 1);
-    end else begin
-      factor_l = L_W'(factor_rounded);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_q[9]) begin
-      l2_re_q <= factor_l;
-    end
-    if (valid_q[10]) begin
-      l2_im_q <= factor_l;
-    end
-    if (valid_q[12]) begin
-      l1_re_q <= factor_l;
-    end
-    if (valid_q[13]) begin
-      l1_im_q <= factor_l;
-    end
-  end
-
-  // FORWARD TERMS L * z, stages 11, 12 (L2 with z(t-2)) and 14, 15 (L1 with z(t-1))
-  // The real part Lr * zr - Li * zi is taken as Lr * zr + Li * ~zi + Li. The imaginary part of L is
-  // loaded as the shift delivers it.
-  logic signed [L_W-1:0] forward_x_q [2];
-  logic signed [Z_W-1:0] forward_y_q [2];
-  logic forward_real_q;
-
-  always_ff @(posedge clk) begin
-    if (valid_q[10]) begin
-      forward_x_q[0] <= l2_re_q;
-      forward_x_q[1] <= factor_l;
-      forward_y_q[0] <= known(age_q[10], 2) ? z_re_q[seq_q[10][0]] : '0;
-      forward_y_q[1] <= ~(known(age_q[10], 2) ? z_im_q[seq_q[10][0]] : Z_W'(0));
-      forward_real_q <= 1'b1;
+    forward_z_q <= valid_q[13] || valid_q[14];
+    if (valid_q[14]) begin
+      forward_x0_q <= l1_im;
+      forward_x1_q <= l1_re;
+      forward_y0_q <= near_z_neg_re;
+      forward_y1_q <= -FY_W'(near_z_im);
+      forward_a_q <= $signed({c_im_q, 11'((1 << 10) - 1)});
     end else if (valid_q[13]) begin
-      forward_x_q[0] <= l1_re_q;
-      forward_x_q[1] <= factor_l;
-      forward_y_q[0] <= known(age_q[13], 1) ? z_re_q[~seq_q[13][0]] : '0;
-      forward_y_q[1] <= ~(known(age_q[13], 1) ? z_im_q[~seq_q[13][0]] : Z_W'(0));
-      forward_real_q <= 1'b1;
-    end else if (valid_q[11] || valid_q[14]) begin
-      forward_y_q[0] <= ~forward_y_q[1];
-      forward_y_q[1] <= forward_y_q[0];
-      forward_real_q <= 1'b0;
+      forward_x0_q <= l1_re;
+      forward_x1_q <= factor_l;
+      forward_y0_q <= near_z_neg_re;
+      forward_y1_q <= near_z_im;
+      forward_a_q <= $signed({c_re_q, 11'((1 << 10) - 1)});
+    end else if (valid_q[10] || valid_q[11]) begin
+      forward_x0_q <= valid_q[11] ? u1_im_q : u1_re_q;
+      forward_x1_q <= u1_re_q;
+      forward_y0_q <= $signed({1'b0, factor_m});
+      forward_y1_q <= '0;
+      forward_a_q <= FS_W'(rounding_half(factor_e_code, 1));
+    end else begin
+      forward_x0_q <= valid_q[9] ? l2_im_q : l2_re_q;
+      forward_x1_q <= valid_q[9] ? l2_re_q : l2_im_q;
+      forward_y0_q <= older_z_neg_re;
+      forward_y1_q <= valid_q[9] ? -FY_W'(older_z_im) : FY_W'(older_z_im);
+      forward_a_q <= $signed({valid_q[9] ? b_im_q[parity_q[9]] : b_re_q[parity_q[8]], 11'((1 << 10) - 1)});
+    end
+    if (valid_q[11]) begin
+      forward_code_q <= factor_e_code;
     end
   end
 
-  rows_t forward_rows;
-  row_t forward_constant;
-  logic [1:0][63:0] forward_pair;
-  logic [39:0] forward_sum_q;
-  logic [39:0] forward_carry_q;
+  // FORWARD UNIT, stages 9 to 12, 14 and 15
+  logic signed [FS_W-1:0] forward_p0;
+  logic signed [FS_W-1:0] forward_p1;
+  logic signed [FS_W-1:0] forward_q;
 
-  always_comb begin
-    forward_rows = '{default: '0};
-    forward_constant = '0;
-    add_product(forward_rows, forward_constant, 0, row_t'(forward_x_q[0]), L_W, row_t'(forward_y_q[0]), Z_W, 1'b1);
-    add_product(forward_rows, forward_constant, Z_W, row_t'(forward_x_q[1]), L_W, row_t'(forward_y_q[1]), Z_W, 1'b1);
-    add_row(forward_rows, forward_constant, 2 * Z_W, forward_real_q ? row_t'(forward_x_q[1]) : '0, L_W);
-    forward_rows[2*Z_W+1] = forward_constant;
-    forward_pair = compress(forward_rows, 2 * Z_W + 2);
+  assign forward_p0 = forward_x0_q * forward_y0_q;
+  assign forward_p1 = forward_x1_q * forward_y1_q;
+
+  always_ff @(posedge clk) begin
+    forward_q <= forward_a_q + (forward_z_q ? FS_W'(1 << 14) : FS_W'(0)) + forward_p0 + forward_p1;
   end
 
-  // Stages 12, 13: c = b - round(p / 2^11). Stages 15, 16: z = sat(round((c - round(p / 2^11)) / 2^4)),
-  // one sum c * 2^11 + 2^14 + 2^10 - 1 - p.
-  rows_t forward_fold;
-  row_t forward_total;
-  logic signed [23:0] forward_wide;
+  // FORWARD RESULTS, stages 10 to 13, 15 and 16
+  // L1 = sat(round(u1 * M * 2^E / 2^17)) and z = sat(c'), with c' the sum above.
+  logic signed [FS_W:0] forward_shifted;
+  logic signed [FS_W-16:0] forward_wide;
   logic signed [Z_W-1:0] forward_z_out;
 
   always_comb begin
-    forward_fold = '{default: '0};
-    if (valid_q[15] || valid_q[16]) begin
-      forward_fold[0] = row_t'(valid_q[16] ? c_im_q : c_re_q) << 11;
-      forward_fold[3] = row_t'((1 << 14) + (1 << 10) + 1);
+    forward_shifted = $signed({forward_q, 1'b0}) >>> forward_code_q;
+    if (forward_shifted > (FS_W+1)'((1 << (L_W - 1)) - 1)) begin
+      factor_l = L_W'((1 << (L_W - 1)) - 1);
+    end else if (forward_shifted < -(FS_W+1)'(1 << (L_W - 1))) begin
+      factor_l = L_W'(1 << (L_W - 1));
     end else begin
-      forward_fold[0] = (row_t'(valid_q[13] ? b_im_q[seq_q[13][0]] : b_re_q[seq_q[12][0]]) << 11) | row_t'((1 << 10) + 1);
+      factor_l = L_W'(forward_shifted);
     end
-    forward_fold[1] = ~row_t'(forward_sum_q);
-    forward_fold[2] = ~row_t'(forward_carry_q);
-    forward_total = sum_rows(forward_fold, 4);
-    forward_wide = forward_total[38:15];
-    if (forward_wide > 24'sd65535) begin
-      forward_z_out = Z_W'(65535);
-    end else if (forward_wide < -24'sd65536) begin
-      forward_z_out = Z_W'(-65536);
+    forward_wide = forward_q[FS_W-1:15];
+    if (forward_wide > (FS_W-15)'((1 << (Z_W - 1)) - 1)) begin
+      forward_z_out = Z_W'((1 << (Z_W - 1)) - 1);
+    end else if (forward_wide < -(FS_W-15)'(1 << (Z_W - 1))) begin
+      forward_z_out = Z_W'(-(1 << (Z_W - 1)));
     end else begin
       forward_z_out = Z_W'(forward_wide);
     end
   end
 
   always_ff @(posedge clk) begin
-    forward_sum_q <= forward_pair[0][39:0];
-    forward_carry_q <= forward_pair[1][39:0];
-    if (valid_q[12]) begin
-      c_re_q <= forward_total[36:11];
+    if (valid_q[10]) begin
+      c_re_q <= forward_q[C_W+10:11];
     end
-    if (valid_q[13]) begin
-      c_im_q <= forward_total[36:11];
+    if (valid_q[11]) begin
+      c_im_q <= forward_q[C_W+10:11];
     end
     if (valid_q[15]) begin
-      z_re_q[seq_q[15][0]] <= forward_z_out;
+      z_neg_re_q[parity_q[15]] <= -(Z_W+1)'(forward_z_out);
     end
     if (valid_q[16]) begin
-      z_im_q[seq_q[16][0]] <= forward_z_out;
+      z_im_q[parity_q[16]] <= forward_z_out;
     end
   end
 
-  // STORE WORD, stage 17
+  // STORE WORD
+  // Each field is written as its value is formed, from stage 10 on, after the word of the row before has
+  // been taken. The L1 fields also hold L1 for the forward unit.
+  localparam int M_AT = 0;
+  localparam int E_AT = RM_W;
+  localparam int Z_RE_AT = RM_W + RE_W;
+  localparam int Z_IM_AT = Z_RE_AT + Z_W;
+  localparam int L1_RE_AT = Z_IM_AT + Z_W;
+  localparam int L1_IM_AT = L1_RE_AT + L_W;
+  localparam int L2_RE_AT = L1_IM_AT + L_W;
+  localparam int L2_IM_AT = L2_RE_AT + L_W;
+
+  assign l1_re = store_word[L1_RE_AT +: L_W];
+  assign l1_im = store_word[L1_IM_AT +: L_W];
+
   always_ff @(posedge clk) begin
+    if (valid_q[10]) begin
+      store_tag <= tag_q[parity_q[10]];
+      store_word[L2_RE_AT +: L_W] <= l2_re_q;
+      store_word[L2_IM_AT +: L_W] <= l2_im_q;
+    end
+    if (valid_q[12]) begin
+      store_word[L1_RE_AT +: L_W] <= factor_l;
+    end
+    if (valid_q[13]) begin
+      store_word[L1_IM_AT +: L_W] <= factor_l;
+      store_word[E_AT +: RE_W] <= recip_exponent;
+    end
+    if (valid_q[15]) begin
+      store_word[Z_RE_AT +: Z_W] <= forward_z_out;
+    end
     if (valid_q[16]) begin
-      store_tag <= tag_q[seq_q[16]];
-      store_word <= {l2_im_q, l2_re_q, l1_im_q, l1_re_q, forward_z_out, z_re_q[seq_q[16][0]], e_q[seq_q[16][0]],
-                     recip_mantissa};
+      store_word[Z_IM_AT +: Z_W] <= forward_z_out;
+      store_word[M_AT +: RM_W] <= recip_mantissa;
     end
   end
 

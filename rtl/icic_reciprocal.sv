@@ -51,8 +51,7 @@ module icic_reciprocal
   logic [SLOPE_W-1:0] slope_q;
   logic [LOW_W-1:0] low_q;
   logic [SEED_W-1:0] seed_hold_q;
-  logic [31:0] sum_q;
-  logic [31:0] carry_q;
+  logic [SLOPE_W+LOW_W-1:0] drop_q;             // slope times the low bits, plus half an LSB
 
   // NORMALIZE
   logic [31:0] normal;
@@ -81,39 +80,19 @@ module icic_reciprocal
 
   // INTERPOLATE
   logic [SEED_W+SLOPE_W-1:0] entry;
-  logic [31:0] rows [LOW_W+1];
-  logic [1:0][31:0] product;
 
   always_comb begin
     entry = RECIP_TABLE[fraction_q[FRACTION_W-1 -: INDEX_W]];
   end
 
-  // slope times the low fraction bits, plus half an LSB of the drop
-  always_comb begin
-    for (int i = 0; i < LOW_W; i++) begin
-      rows[i] = low_q[i] ? 32'(slope_q) << i : '0;
-    end
-    rows[LOW_W] = 32'(1) << (LOW_W - 1);
-    product = compress(rows, LOW_W + 1);
-  end
-
-  // The mantissa (seed - floor(p / 2^11) + 2) >> 2 is one sum, seed * 2^11 - p + 2^12 + 2^11 - 1, with
-  // -p = ~sum + ~carry + 2, where p already holds the half LSB.
-  logic [31:0] fold [LOW_W+1];
-  logic [1:0][31:0] folded;
-  logic [31:0] total;
-  logic [31:0] rounded;
+  // The mantissa (seed - floor(p / 2^11) + 2) >> 2 is one sum, (seed * 2^11 + 2^12 + 2^11 - 1 - p) >> 13.
+  logic [SEED_W+LOW_W:0] total;
+  logic [SEED_W-ROUND_BITS:0] rounded;
 
   always_comb begin
-    fold = '{default: '0};
-    fold[0] = 32'(seed_hold_q) << LOW_W;
-    fold[1] = ~sum_q;
-    fold[2] = ~carry_q;
-    fold[3] = 32'((1 << (LOW_W + 1)) + (1 << LOW_W) + 1);
-    folded = compress(fold, 4);
-    total = prefix_add(folded[0], folded[1]);
-    rounded = total >> (LOW_W + ROUND_BITS);
-    if (rounded[31:RM_W] != '0) begin
+    total = ({1'b0, seed_hold_q} << LOW_W) + (SEED_W+LOW_W+1)'((1 << (LOW_W + 1)) + (1 << LOW_W) - 1) - (SEED_W+LOW_W+1)'(drop_q);
+    rounded = total[SEED_W+LOW_W:LOW_W+ROUND_BITS];
+    if (rounded[SEED_W-ROUND_BITS]) begin
       mantissa = '1;
     end else if (!rounded[RM_W-1]) begin
       mantissa = RM_W'(1) << (RM_W - 1);
@@ -121,45 +100,6 @@ module icic_reciprocal
       mantissa = rounded[RM_W-1:0];
     end
   end
-
-  // CARRY-SAVE AND PREFIX ARITHMETIC
-  function automatic logic [1:0][31:0] compress(input logic [31:0] in_rows [LOW_W+1], input int used);
-    logic [31:0] level_rows [LOW_W+1];
-    int count;
-    int next;
-    level_rows = in_rows;
-    count = used;
-    while (count > 2) begin
-      next = 0;
-      for (int i = 0; i + 2 < count; i += 3) begin
-        level_rows[next] = in_rows[i] ^ in_rows[i+1] ^ in_rows[i+2];
-        level_rows[next+1] = ((in_rows[i] & in_rows[i+1]) | (in_rows[i] & in_rows[i+2])
-                              | (in_rows[i+1] & in_rows[i+2])) << 1;
-        next += 2;
-      end
-      for (int i = count - count % 3; i < count; i++) begin
-        level_rows[next] = in_rows[i];
-        next += 1;
-      end
-      count = next;
-      in_rows = level_rows;
-    end
-    return {level_rows[1], level_rows[0]};
-  endfunction
-
-  function automatic logic [31:0] prefix_add(input logic [31:0] x, input logic [31:0] y);
-    logic [31:0] g;
-    logic [31:0] p;
-    g = x & y;
-    p = x ^ y;
-    for (int span = 1; span < 32; span = span * 2) begin
-      for (int i = 31; i >= span; i--) begin
-        g[i] = g[i] | (p[i] & g[i-span]);
-        p[i] = p[i] & p[i-span];
-      end
-    end
-    return x ^ y ^ {g[30:0], 1'b0};
-  endfunction
 
   // REGISTERS
   always_ff @(posedge clk) begin
@@ -169,8 +109,7 @@ module icic_reciprocal
     slope_q <= entry[SLOPE_W-1:0];
     low_q <= fraction_q[LOW_W-1:0];
     seed_hold_q <= seed_q;
-    sum_q <= product[0];
-    carry_q <= product[1];
+    drop_q <= slope_q * low_q + (SLOPE_W+LOW_W)'(1 << (LOW_W - 1));
   end
 
 endmodule

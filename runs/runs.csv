@@ -1,2 +1,3 @@
 run,commit,top,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,utilization_pct,record
 bringup,5fb975c,provisional,detailed placement,-22.5,-76.5,15.6,0.0994,not routed,17836.9,51268,58.1,bringup.rst
+fullrtl1,65918d5,scilly_icic,detailed placement,-77.6,-1128.4,6.2,0.0992,not routed,42617.4,258927,62.8,fullrtl1.rst

@@ -4,6 +4,7 @@ module icic_band_builder
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // NORTH PORT
   input  logic                   chest_valid,
@@ -50,6 +51,27 @@ module icic_band_builder
     RUN
   } mode_t;
 
+  // CLOCK GATES
+  // The port gate runs while ready is 1, the only cycles whose data can become a beat. The beat gate
+  // runs when the FIFO or the lane stage takes, shifts or hands on a beat.
+  logic port_clk;
+  logic beat_clk;
+  logic beat_enable;
+
+  icic_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(chest_ready | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(port_clk)
+  );
+
+  icic_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_enable),
+    .test_enable(scan_en),
+    .gclk(beat_clk)
+  );
+
   // PORT REGISTERS
   logic                port_valid;
   logic                port_ready;
@@ -58,7 +80,7 @@ module icic_band_builder
   logic [SYMBOL_W-1:0] port_symbol;
   logic                port_beat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     port_data <= chest_data;
     port_first <= chest_first;
     port_symbol <= chest_symbol;
@@ -124,7 +146,7 @@ module icic_band_builder
     end
 
     if (i < DEPTH - 1) begin : g_shift
-      always_ff @(posedge clk) begin
+      always_ff @(posedge beat_clk) begin
         if (write_here[i]) begin
           entry_data[i] <= port_prepared;
           entry_first[i] <= port_first;
@@ -136,7 +158,7 @@ module icic_band_builder
         end
       end
     end else begin : g_last
-      always_ff @(posedge clk) begin
+      always_ff @(posedge beat_clk) begin
         if (write_here[i]) begin
           entry_data[i] <= port_prepared;
           entry_first[i] <= port_first;
@@ -146,7 +168,7 @@ module icic_band_builder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
@@ -337,7 +359,9 @@ module icic_band_builder
   assign lane_column_valid[0] = stage_valid & stage_lanes[0] & lane_free[1];
   assign lane_column_valid[1] = stage_valid & stage_lanes[1] & lane_free[0];
 
-  always_ff @(posedge clk) begin
+  assign beat_enable = ~rst_n | port_beat | pop | send | stage_move;
+
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_lanes <= '0;
@@ -350,7 +374,7 @@ module icic_band_builder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (send) begin
       lane_column_addr[primary_lane] <= local_index;
       lane_column_addr[~primary_lane] <= local_index + 8'(STEP);

@@ -4,6 +4,7 @@ module icic_tone_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // WEST PORT
   input  logic                 tone_valid,
@@ -49,6 +50,27 @@ module icic_tone_ingress
     RUN
   } mode_t;
 
+  // CLOCK GATES
+  // The port gate runs while ready is 1, the only cycles whose data can become a beat. The beat gate
+  // runs when the FIFO or the lane stage takes, shifts or hands on a beat.
+  logic port_clk;
+  logic beat_clk;
+  logic beat_enable;
+
+  icic_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(tone_ready | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(port_clk)
+  );
+
+  icic_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_enable),
+    .test_enable(scan_en),
+    .gclk(beat_clk)
+  );
+
   // PORT REGISTERS
   logic                port_valid;
   logic                port_ready;
@@ -57,7 +79,7 @@ module icic_tone_ingress
   logic [SYMBOL_W-1:0] port_symbol;
   logic                port_beat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     port_data <= tone_data;
     port_first <= tone_first;
     port_symbol <= tone_symbol;
@@ -99,7 +121,7 @@ module icic_tone_ingress
     end
 
     if (i < DEPTH - 1) begin : g_shift
-      always_ff @(posedge clk) begin
+      always_ff @(posedge beat_clk) begin
         if (write_here[i]) begin
           entry_data[i] <= port_data;
           entry_first[i] <= port_first;
@@ -111,7 +133,7 @@ module icic_tone_ingress
         end
       end
     end else begin : g_last
-      always_ff @(posedge clk) begin
+      always_ff @(posedge beat_clk) begin
         if (write_here[i]) begin
           entry_data[i] <= port_data;
           entry_first[i] <= port_first;
@@ -121,7 +143,7 @@ module icic_tone_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
@@ -282,18 +304,24 @@ module icic_tone_ingress
   // CONFIGURATION SNAPSHOT
   config_t             snapshot;
   logic [SYMBOL_W-1:0] snapshot_symbol;
+  logic                snapshot_clk;
 
   assign symbol_tones = (settings.tones < TONE_BITS'(MIN_TONES)) ? TONE_BITS'(MIN_TONES) : settings.tones;
 
-  always_ff @(posedge clk) begin
-    if (mode == WAIT) begin
-      snapshot.tones <= symbol_tones;
-      snapshot.modulation <= settings.modulation;
-      snapshot.noise <= (settings.noise < NOISE_W'(NOISE_MIN)) ? NOISE_W'(NOISE_MIN) : settings.noise;
-      snapshot.var_floor <= (settings.var_floor == '0) ? VC_W'(1) : settings.var_floor;
-      snapshot.llr_scale <= settings.llr_scale;
-      snapshot_symbol <= head_symbol;
-    end
+  icic_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable((mode == WAIT) | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot.tones <= symbol_tones;
+    snapshot.modulation <= settings.modulation;
+    snapshot.noise <= (settings.noise < NOISE_W'(NOISE_MIN)) ? NOISE_W'(NOISE_MIN) : settings.noise;
+    snapshot.var_floor <= (settings.var_floor == '0) ? VC_W'(1) : settings.var_floor;
+    snapshot.llr_scale <= settings.llr_scale;
+    snapshot_symbol <= head_symbol;
   end
 
   // WINDOW DISPATCH
@@ -358,7 +386,9 @@ module icic_tone_ingress
   assign lane_tone_valid[0] = stage_valid & stage_lanes[0] & lane_free[1];
   assign lane_tone_valid[1] = stage_valid & stage_lanes[1] & lane_free[0];
 
-  always_ff @(posedge clk) begin
+  assign beat_enable = ~rst_n | port_beat | pop | send | stage_move;
+
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_lanes <= '0;
@@ -371,7 +401,7 @@ module icic_tone_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (send) begin
       lane_tone_addr[primary_lane] <= local_index;
       lane_tone_addr[~primary_lane] <= local_index + 8'(STEP);

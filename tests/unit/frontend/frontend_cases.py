@@ -217,6 +217,20 @@ def case_reset(rng):
     return tones, chests, configs, (pre_tones, pre_chests)
 
 
+def case_reset_waiting(rng, waiting):
+    """A core reset while one stream stands at a first beat with a full FIFO and the other is stuck inside
+    the symbol before, then the traffic of the reset case."""
+    configs = [Config(tones=260), Config(tones=200)]
+    ahead = symbol_beats(rng, 260, 5, random_tone) + symbol_beats(rng, 20, 6, random_tone)
+    stuck = symbol_beats(rng, 260, 5, random_estimate)[:100]
+    if waiting == "chest":
+        ahead = symbol_beats(rng, 260, 5, random_estimate) + symbol_beats(rng, 20, 6, random_estimate)
+        stuck = symbol_beats(rng, 260, 5, random_tone)[:100]
+    tones, chests, configs, _ = case_reset(rng)
+    pre = (ahead, stuck) if waiting == "tone" else (stuck, ahead)
+    return tones, chests, configs, pre
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
@@ -226,7 +240,10 @@ def main():
     global Q
     Q = arguments.q
     rng = random.Random(arguments.seed)
-    for name, maker in (("basic", case_basic), ("errors", case_errors), ("reset", case_reset)):
+    makers = (("basic", case_basic), ("errors", case_errors), ("reset", case_reset),
+              ("reset_tone_waiting", lambda rng: case_reset_waiting(rng, "tone")),
+              ("reset_chest_waiting", lambda rng: case_reset_waiting(rng, "chest")))
+    for name, maker in makers:
         made = maker(rng)
         started, errors = write_case(os.path.join(arguments.out, name), *made)
         print("case %s: %d symbols, errors %s" % (name, started, errors))

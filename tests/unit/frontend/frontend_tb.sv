@@ -163,6 +163,8 @@ module frontend_tb;
   int  tone_stall [2];
   int  column_stall [2];
   int  end_stall = 0;                             // 1 holds the last tone beat of a symbol, 2 the last column
+  bit  reset_stuck = 1'b0;                        // reset once no beat has moved for a while
+  int  quiet_cycles = 0;
   bit  newest_last [2];
   bit  end_stalled [2][2];
 
@@ -232,6 +234,9 @@ module frontend_tb;
       if (!rst_n) fail("estimate beat taken during reset");
       chest_index++;
     end
+    if ((tone_valid & tone_ready) | (chest_valid & chest_ready) | |(lane_tone_valid & lane_tone_ready)
+        | |(lane_column_valid & lane_column_ready)) quiet_cycles = 0;
+    else quiet_cycles++;
     if (tone_ready) ready_cycles++;
 
     if ((!tone_valid || tone_ready) && (pre_phase || checking)) begin
@@ -385,6 +390,7 @@ module frontend_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
     full_rate = $test$plusargs("full_rate");
     if (!$value$plusargs("end_stall=%d", end_stall)) end_stall = 0;
+    reset_stuck = $test$plusargs("reset_stuck");
 
     $readmemh({case_dir, "/tone_in.hex"}, tone_in);
     $readmemh({case_dir, "/chest_in.hex"}, chest_in);
@@ -445,7 +451,10 @@ module frontend_tb;
     if (tone_pre_count > 0) begin
       pre_phase = 1'b1;
       reset_at = tone_pre_count / 2;
-      wait (tone_index >= reset_at);
+      if (reset_stuck) wait ((tone_index > 0) && (quiet_cycles >= 40));
+      else wait (tone_index >= reset_at);
+      $display("core reset after %0d of %0d tone and %0d of %0d estimate beats", tone_index, tone_pre_count,
+               chest_index, chest_pre_count);
       @(posedge clk);
       #0.3;
       rst_core_n = 1'b0;

@@ -47,6 +47,13 @@ for name in basic errors reset; do
     expect PASS "$build/${name}_seed$seed.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/$name" +seed=$seed
   done
 done
+# A reset while one stream waits at a first beat, where only the reset opens the beat gate
+for name in reset_tone_waiting reset_chest_waiting; do
+  for seed in $(seq 1 5); do
+    expect PASS "$build/${name}_seed$seed.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/$name" +seed=$seed \
+      +reset_stuck
+  done
+done
 for held in 1 2; do
   for seed in 1 2 3 4; do
     expect PASS "$build/basic_end_stall${held}_seed$seed.log" tools/sim.sh run "$build/frontend" "+case=$build/cases/basic" \

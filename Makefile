@@ -84,7 +84,8 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha256
 	cp $(BUILD)/floorplan/$(TOP).sdc $(ORFS_RESULTS)/2_floorplan.sdc
 	$(ORFS) do-place > $(BUILD)/place/flow.log 2>&1 || { tail -30 $(BUILD)/place/flow.log; exit 1; }
 	cp $(ORFS_RESULTS)/3_place.odb $(BUILD)/place/$(TOP).odb
-	cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/scan_chains.txt $(BUILD)/place/
+	cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/scan_chains.txt $(ORFS_WORK)/reports/asap7/$(TOP)/base/scan_plain.txt \
+	  $(BUILD)/place/
 	PLACE_ODB=$(BUILD)/place/$(TOP).odb PLACE_DIR=$(BUILD)/place \
 	  $(call pnr_script,flow/place_report.tcl) > $(BUILD)/place/report.log 2>&1 || { tail -30 $(BUILD)/place/report.log; exit 1; }
 	cat $(BUILD)/place/summary.txt

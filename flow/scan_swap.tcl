@@ -42,6 +42,9 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan: $swapped flops swapped for SDFH, [llength $plain] stay plain"
+set plain_file [open $::env(REPORTS_DIR)/scan_plain.txt w]
 foreach entry [lsort $plain] {
   puts "scan: plain $entry"
+  puts $plain_file $entry
 }
+close $plain_file

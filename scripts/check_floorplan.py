@@ -206,7 +206,8 @@ def check(args):
 
     # SCAN CHAINS
     # Each chain runs from scan_in[k] through SI and QN to scan_out[k], every scan flop lies on one, and
-    # each flop's clock is the port behind its CLK through clock gates, buffers and inverters.
+    # each flop's clock is the port behind its CLK through clock gates, buffers and inverters. No chain
+    # ends on a flop whose D comes from a flop of the other clock.
     driver_of, loads_of, net_of = {}, defaultdict(list), {}
     for net, terminals in nets.items():
         for instance, pin in terminals:
@@ -282,6 +283,13 @@ def check(args):
             failures.append(f"chains: scan_in[{index}] does not reach scan_out[{index}] through scan flops")
             continue
         chained.update(chain)
+        last = chain[-1]
+        source = driver_of.get(net_of.get((last, "D")))
+        while source and source[0] != "PIN" and PASS_THROUGH.match(components[source[0]]["master"]):
+            source = driver_of.get(net_of.get((source[0], "A")))
+        if source and source[0] != "PIN" and re.match(r"^(DFF|SDF)", components[source[0]]["master"]):
+            if clock_of(source[0]) != clock:
+                failures.append(f"chains: chain {index} ends on {last}, the first stage of a synchronizer")
         clocks = {clock_of(flop) for flop in chain}
         if clocks != {clock}:
             failures.append(f"chains: chain {index} runs on {', '.join(sorted(map(str, clocks)))}, not {clock}")

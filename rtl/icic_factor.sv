@@ -232,16 +232,14 @@ module icic_factor
   // PAIR UNIT LOADS, stages 1 to 5 and 7
   // The unit forms x0 * y0 + x1 * y1 + h, with h the rounding half of the shift that follows.
   // w = u2 * conj(U1) for U1 = u(t-1, t-2): real u2r * U1r + u2i * U1i, imaginary u2r * -U1i + u2i * U1r.
-  logic signed [U_W-1:0] pair_x0_q;
-  logic signed [U_W-1:0] pair_x1_q;
+  logic signed [U_W-1:0] pair_x0;
+  logic signed [U_W-1:0] pair_x1;
   logic signed [U_W:0] pair_y0_q;
   logic signed [U_W:0] pair_y1_q;
   logic [4:0] pair_code_q;
   logic [4:0] pair_shift_q;
 
   always_ff @(posedge clk) begin
-    pair_x0_q <= valid_q[7] ? u1_re_q : a2_re_q;
-    pair_x1_q <= valid_q[7] ? u1_im_q : a2_im_q;
     if (valid_q[7]) begin
       pair_y0_q <= u1_re_q;
       pair_y1_q <= u1_im_q;
@@ -275,8 +273,11 @@ module icic_factor
   logic signed [PS_W-1:0] pair_p1;
   logic signed [PS_W-1:0] pair_q;
 
-  assign pair_p0 = pair_x0_q * pair_y0_q;
-  assign pair_p1 = pair_x1_q * pair_y1_q;
+  // x comes straight from the row or u1 registers, which hold it through the product stage.
+  assign pair_x0 = valid_q[8] ? u1_re_q : a2_re_q;
+  assign pair_x1 = valid_q[8] ? u1_im_q : a2_im_q;
+  assign pair_p0 = pair_x0 * pair_y0_q;
+  assign pair_p1 = pair_x1 * pair_y1_q;
 
   always_ff @(posedge clk) begin
     pair_q <= pair_p0 + pair_p1 + PS_W'(rounding_half(pair_code_q, 4));
@@ -328,7 +329,6 @@ module icic_factor
   // M(t-1) is taken straight from the reciprocal when it arrives in the cycle of the load.
   logic signed [MX_W-1:0] mantissa_x_q;
   logic [RM_W-1:0] mantissa_m_q;
-  logic signed [MS_W-1:0] mantissa_a_q;
   logic [RM_W-1:0] near_m;
 
   always_comb begin
@@ -345,18 +345,21 @@ module icic_factor
     end else begin
       mantissa_x_q <= pair_ws;
     end
-    if (valid_q[9]) begin
-      mantissa_m_q <= near_known[9] ? near_m : '0;
-      mantissa_a_q <= MS_W'((1 << 15) - 1);
+    mantissa_m_q <= valid_q[9] ? (near_known[9] ? near_m : '0) : older_m;
+  end
+
+  // The row registers still hold a1 and a0 in the product stage, so the first term comes straight from them.
+  logic signed [MS_W-1:0] mantissa_a;
+
+  always_comb begin
+    if (valid_q[4]) begin
+      mantissa_a = $signed({{7{a1_re_q[U_W-1]}}, a1_re_q, 18'((1 << 17) - 1)});
+    end else if (valid_q[5]) begin
+      mantissa_a = $signed({{7{a1_im_q[U_W-1]}}, a1_im_q, 18'((1 << 17) - 1)});
+    end else if (valid_q[6]) begin
+      mantissa_a = $signed({3'b0, a0_q, 18'((1 << 15) - 1)});
     end else begin
-      mantissa_m_q <= older_m;
-      if (valid_q[5]) begin
-        mantissa_a_q <= $signed({3'b0, a0_q, 18'((1 << 15) - 1)});
-      end else if (valid_q[4]) begin
-        mantissa_a_q <= $signed({{7{a1_im_q[U_W-1]}}, a1_im_q, 18'((1 << 17) - 1)});
-      end else begin
-        mantissa_a_q <= $signed({{7{a1_re_q[U_W-1]}}, a1_re_q, 18'((1 << 17) - 1)});
-      end
+      mantissa_a = MS_W'((1 << 15) - 1);
     end
   end
 
@@ -367,7 +370,7 @@ module icic_factor
   assign mantissa_product = mantissa_x_q * $signed({1'b0, mantissa_m_q});
 
   always_ff @(posedge clk) begin
-    mantissa_q <= mantissa_a_q - mantissa_product;
+    mantissa_q <= mantissa_a - mantissa_product;
   end
 
   // MANTISSA RESULTS, stages 5 to 7 and 11
@@ -434,8 +437,6 @@ module icic_factor
   logic signed [FX_W-1:0] forward_x1_q;
   logic signed [FY_W-1:0] forward_y0_q;
   logic signed [FY_W-1:0] forward_y1_q;
-  logic signed [FS_W-1:0] forward_a_q;
-  logic forward_z_q;
   logic [4:0] forward_code_q;
   logic signed [L_W-1:0] factor_l;
   logic signed [L_W-1:0] l1_re;
@@ -445,33 +446,28 @@ module icic_factor
   assign factor_e_code = factor_code(factor_e, 1);
 
   always_ff @(posedge clk) begin
-    forward_z_q <= valid_q[13] || valid_q[14];
     if (valid_q[14]) begin
       forward_x0_q <= l1_im;
       forward_x1_q <= l1_re;
       forward_y0_q <= near_z_neg_re;
       forward_y1_q <= -FY_W'(near_z_im);
-      forward_a_q <= $signed({c_im_q, 11'((1 << 10) - 1)});
     end else if (valid_q[13]) begin
       forward_x0_q <= l1_re;
       forward_x1_q <= factor_l;
       forward_y0_q <= near_z_neg_re;
       forward_y1_q <= near_z_im;
-      forward_a_q <= $signed({c_re_q, 11'((1 << 10) - 1)});
     end else if (valid_q[10] || valid_q[11]) begin
       forward_x0_q <= valid_q[11] ? u1_im_q : u1_re_q;
       forward_x1_q <= u1_re_q;
       forward_y0_q <= $signed({1'b0, factor_m});
       forward_y1_q <= '0;
-      forward_a_q <= FS_W'(rounding_half(factor_e_code, 1));
     end else begin
       forward_x0_q <= valid_q[9] ? l2_im_q : l2_re_q;
       forward_x1_q <= valid_q[9] ? l2_re_q : l2_im_q;
       forward_y0_q <= older_z_neg_re;
       forward_y1_q <= valid_q[9] ? -FY_W'(older_z_im) : FY_W'(older_z_im);
-      forward_a_q <= $signed({valid_q[9] ? b_im_q[parity_q[9]] : b_re_q[parity_q[8]], 11'((1 << 10) - 1)});
     end
-    if (valid_q[11]) begin
+    if (valid_q[10]) begin
       forward_code_q <= factor_e_code;
     end
   end
@@ -484,8 +480,26 @@ module icic_factor
   assign forward_p0 = forward_x0_q * forward_y0_q;
   assign forward_p1 = forward_x1_q * forward_y1_q;
 
+  // b, c and the shift code stay in their registers through the product stage, so the first term comes
+  // from them.
+  logic signed [FS_W-1:0] forward_a;
+
+  always_comb begin
+    if (valid_q[9]) begin
+      forward_a = $signed({b_re_q[parity_q[9]], 11'((1 << 10) - 1)});
+    end else if (valid_q[10]) begin
+      forward_a = $signed({b_im_q[parity_q[10]], 11'((1 << 10) - 1)});
+    end else if (valid_q[14]) begin
+      forward_a = $signed({c_re_q, 11'((1 << 10) - 1)});
+    end else if (valid_q[15]) begin
+      forward_a = $signed({c_im_q, 11'((1 << 10) - 1)});
+    end else begin
+      forward_a = FS_W'(rounding_half(forward_code_q, 1));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    forward_q <= forward_a_q + (forward_z_q ? FS_W'(1 << 14) : FS_W'(0)) + forward_p0 + forward_p1;
+    forward_q <= forward_a + ((valid_q[14] || valid_q[15]) ? FS_W'(1 << 14) : FS_W'(0)) + forward_p0 + forward_p1;
   end
 
   // FORWARD RESULTS, stages 10 to 13, 15 and 16

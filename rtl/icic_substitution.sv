@@ -12,7 +12,7 @@ module icic_substitution
   input  logic [FACTOR_W-1:0]   store_word,
   input  logic [31:0]           soft_word,       // the prior of the step ("soft" is a keyword)
   output logic                  out_valid,
-  output logic                  out_pass,
+  output logic                  out_pass,        // the outputs below hold only while out_valid is high
   output logic [TAG_W-1:0]      out_tag,
   output logic [2*XE_W-1:0]     xe,
   output logic [PE_W-1:0]       rho_e
@@ -23,30 +23,36 @@ module icic_substitution
   localparam int S_FRAC = 18;
   localparam int X_W = 18;                      // posterior mean less the prior, frac 14
   localparam int X_FRAC = 14;
-  localparam int A_OP_W = 20;
-  localparam int B_OP_W = L_W > 17 ? L_W : 17;
-  localparam int PROD_W = A_OP_W + B_OP_W;
-  localparam int ACC_W = PROD_W + 3;
-  localparam int SCALE_W = 34;                  // z*M and sigma^2*M
-  localparam int SHIFTED_W = SCALE_W + 18;
+  localparam int TERMS = 2 * P;                 // real products of one dot product
+  localparam int DOTS = P == 2 ? 1 : 2;         // dot product units
+  localparam int SUM_W = S_W + L_W + $clog2(TERMS);
+  localparam int RESULT_W = SUM_W - L_FRAC;
+  localparam int SCALE_OP_W = Z_W > NOISE_W ? Z_W : NOISE_W + 1;
+  localparam int SCALE_W = SCALE_OP_W + RM_W;
+  localparam int SHIFTED_W = SCALE_W + 17;
+  localparam int CLAMP_W = S_W + 2;             // wide enough that a clamped value still saturates
   localparam int GAP_W = S_FRAC + 1;
-  localparam int NUMERATOR_W = X_W + 9 + 8;
-  localparam int PV_W = GAP_W + 9;
+  localparam int CODE_W = VC_W + 1;             // the code of pass 1 is 256
+  localparam int GAIN_W = X_W + CODE_W - 1;
+  localparam int PV_W = GAP_W + VC_W;           // p * code <= 2^26
   localparam int RHO_SHIFT = PE_FRAC + VC_W;
   localparam int GAIN_SHIFT = XE_FRAC + S_FRAC - X_FRAC - VC_W;
+  localparam int Z_SHIFT = Z_FRAC + RM_W - X_FRAC;
+  localparam int NOISE_SHIFT = NOISE_W + RM_W - S_FRAC;
+
+  if (P != 2 && P != 4) begin : g_unsupported
+    icic_substitution_builds_q1_or_q2_only unsupported ();
+  end
 
   // PHASES
-  // phase[k] is high k cycles after the feed. The recursion selects multiplier operands in
-  // phases 1 to P + 3, so the next step may follow seven cycles later for P up to 4. Each
-  // product is formed in the phase after its selection and combined in the one after that.
-  localparam int PH_SCALE = P + 1;              // z*M and sigma^2*M selected
-  localparam int PH_MEAN = P + 2;               // conj(L) * x selected
-  localparam int PH_COLUMN = P + 3;             // new band column rounded, level 2 selected
-  localparam int PH_SHIFT = P + 4;              // scale shift, first stage
-  localparam int PH_ROUND = P + 5;              // scale shift, rounding
-  localparam int PH_DIAGONAL = P + 6;           // Sigma(t, t) and x(t) formed
-  localparam int PH_GAP = P + 7;
-  localparam int PH_PRODUCT = P + 8;
+  // phase[k] is high k cycles after the feed. A step selects the operands of its dot products in
+  // phases 0 to 6, so the next step may follow seven cycles later. Every register that a later
+  // step overwrites is read by this one before that.
+  localparam int PH_BAND = 4;                   // band shifted down one step
+  localparam int PH_SCALE = 1;                  // first operand of the reciprocal products
+  localparam int PH_MID = 7;                    // fields of the feed copied on
+  localparam int PH_LATE = 14;
+  localparam int PH_TAIL = P + 8;               // clamp, gap and products by the code
   localparam int PH_DIVIDE = P + 9;
   localparam int PH_RESULT = P + 16;
   localparam int PHASES = P + 17;
@@ -68,24 +74,17 @@ module icic_substitution
   logic [RM_W-1:0]              cur_mantissa;
   logic signed [RE_W-1:0]       cur_exponent;
   logic signed [Z_W-1:0]        cur_z [2];
-  logic signed [L_W-1:0]        cur_l [1:P][2];
   logic [NOISE_W-1:0]           cur_noise;
+  logic                         cur_first;
   logic                         cur_pass;
   logic [TAG_W-1:0]             cur_tag;
   logic [31:0]                  cur_soft;
-  logic                         cur_generation;
-  logic                         generation;
-
-  // L(t+l, t) comes from the word l feeds back, as its entry l.
-  logic signed [L_W-1:0]        history [1:P][1:P][2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      generation <= 1'b0;
-    end else if (feed_valid && feed_first) begin
-      generation <= !generation;
-    end
-  end
+  logic                         mid_pass;
+  logic [TAG_W-1:0]             mid_tag;
+  logic [31:0]                  mid_soft;
+  logic                         late_pass;
+  logic [TAG_W-1:0]             late_tag;
+  logic signed [M_W-1:0]        late_prior [2];
 
   always_ff @(posedge clk) begin
     if (feed_valid) begin
@@ -93,468 +92,606 @@ module icic_substitution
       cur_exponent <= store_word[RM_W +: RE_W];
       cur_z[0] <= store_word[RM_W+RE_W +: Z_W];
       cur_z[1] <= store_word[RM_W+RE_W+Z_W +: Z_W];
+      cur_noise <= noise;
+      cur_first <= feed_first;
+      cur_pass <= feed_pass;
+      cur_tag <= feed_tag;
+      cur_soft <= soft_word;
+    end
+    if (phase[PH_MID]) begin
+      mid_pass <= cur_pass;
+      mid_tag <= cur_tag;
+      mid_soft <= cur_soft;
+    end
+    if (phase[PH_LATE]) begin
+      late_pass <= mid_pass;
+      late_tag <= mid_tag;
+      late_prior[0] <= mid_pass ? mid_soft[M_W-1:0] : '0;
+      late_prior[1] <= mid_pass ? mid_soft[2*M_W-1:M_W] : '0;
+    end
+  end
+
+  assign out_pass = late_pass;
+  assign out_tag = late_tag;
+
+  // L TERMS
+  // L(t+l, t) is entry l of the word l feeds back. The feed loads the step's own terms into the
+  // multiplier operands, keeps its word for the next steps and ages the older entries. A first
+  // feed zeroes everything older, so the recursion needs no clear: every product of the first
+  // step is zero, and its shifts take in zeros.
+  logic signed [L_W-1:0]        cur_l [1:P][2];
+  logic signed [L_W-1:0]        history [1:P][1:P][2];  // [j][k]: entry k of the word j + 1 feeds back, k > j
+  logic [TERMS-1:0][L_W-1:0]    step_l;                 // term 2(l-1) + part: L(t+l, t), I then Q
+
+  always_ff @(posedge clk) begin
+    if (feed_valid) begin
       for (int k = 1; k <= P; k++) begin
         for (int part = 0; part < 2; part++) begin
           cur_l[k][part] <= store_word[RM_W+RE_W+2*Z_W+(2*(k-1)+part)*L_W +: L_W];
         end
       end
-      cur_noise <= noise;
-      cur_pass <= feed_pass;
-      cur_tag <= feed_tag;
-      cur_soft <= soft_word;
-      cur_generation <= generation ^ feed_first;
-      for (int l = 1; l <= P; l++) begin
-        for (int k = 1; k <= P; k++) begin
+      for (int j = 1; j < P; j++) begin
+        for (int k = j + 1; k <= P; k++) begin
           for (int part = 0; part < 2; part++) begin
             if (feed_first) begin
-              history[l][k][part] <= '0;
-            end else if (l == 1) begin
-              history[l][k][part] <= cur_l[k][part];
+              history[j][k][part] <= '0;
+            end else if (j == 1) begin
+              history[j][k][part] <= cur_l[k][part];
             end else begin
-              history[l][k][part] <= history[l-1][k][part];
+              history[j][k][part] <= history[j-1][k][part];
             end
           end
         end
       end
-    end
-  end
-
-  // CARRIED FIELDS
-  // Copied before the next feed replaces them.
-  logic                         mid_pass;
-  logic [TAG_W-1:0]             mid_tag;
-  logic [31:0]                  mid_soft;
-  logic                         mid_generation;
-  logic signed [7:0]            mid_shift_z;
-  logic signed [7:0]            mid_shift_s;
-
-  always_ff @(posedge clk) begin
-    if (phase[PH_SCALE]) begin
-      mid_pass <= cur_pass;
-      mid_tag <= cur_tag;
-      mid_soft <= cur_soft;
-      mid_generation <= cur_generation;
-      mid_shift_z <= 8'(Z_FRAC + RM_W - X_FRAC) - 8'(cur_exponent);
-      mid_shift_s <= 8'(NOISE_W + RM_W - S_FRAC) - 8'(cur_exponent);
+      for (int l = 1; l <= P; l++) begin
+        for (int part = 0; part < 2; part++) begin
+          if (feed_first) begin
+            step_l[2*(l-1)+part] <= '0;
+          end else if (l == 1) begin
+            step_l[2*(l-1)+part] <= cur_l[1][part];
+          end else begin
+            step_l[2*(l-1)+part] <= history[l-1][l][part];
+          end
+        end
+      end
     end
   end
 
   // RECURSION STATE
-  // band_*[k][l] = Sigma(t+k, t+l) for k >= l, and post_*[k] = x(t+k), for the step in flight.
+  // band_*[k][l] = Sigma(t+k, t+l) for k >= l and post_*[k] = x(t+k), as the step finds them.
+  // column_*[k] holds Sigma(t+k, t) of the step for k >= 2. Sigma(t+1, t) goes straight into
+  // band_*[2][1], which no later selection of the step reads as the older value.
   logic signed [S_W-1:0]        band_re [1:P][1:P];
   logic signed [S_W-1:0]        band_im [1:P][1:P];
   logic signed [X_W-1:0]        post_re [1:P];
   logic signed [X_W-1:0]        post_im [1:P];
-  logic signed [S_W-1:0]        diagonal;
-  logic signed [X_W-1:0]        mean [2];
-  logic                         clear;
-  logic signed [ACC_W-1:0]      level_re [1:P];
-  logic signed [ACC_W-1:0]      level_im [1:P];
-  logic signed [S_W-1:0]        next_column_re [1:P];
-  logic signed [S_W-1:0]        next_column_im [1:P];
+  logic signed [S_W-1:0]        column_re [2:P];
+  logic signed [S_W-1:0]        column_im [2:P];
 
-  assign clear = feed_valid & feed_first;
+  // DOT PRODUCT SCHEDULE
+  // Operations: Sigma(t+k, t) I and Q as 2(k-1) and 2(k-1) + 1, then x(t) I and Q and
+  // Sigma(t, t). The columns k = 2 .. P come first and k = 1 last, because only that one needs
+  // Sigma(t+1, t+1), the last value of the step before. x and Sigma(t, t) run on unit 0.
+  localparam int OP_NONE = -1;
+  localparam int OP_MEAN_RE = 2 * P;
+  localparam int OP_MEAN_IM = 2 * P + 1;
+  localparam int OP_DIAGONAL = 2 * P + 2;
+  localparam int PH_MEAN = 4;
 
-  // COMPLEX MULTIPLIERS
-  // Multiplier i takes row i of the band in level 1, and term i of the sums after it.
-  typedef enum logic [1:0] {
-    PLAIN = 2'd0,
-    CONJ_A = 2'd1,
-    CONJ_B = 2'd2
-  } mode_t;
-
-  logic signed [A_OP_W-1:0]     op_a_re [1:P];
-  logic signed [A_OP_W-1:0]     op_a_im [1:P];
-  logic signed [B_OP_W-1:0]     op_b_re [1:P];
-  logic signed [B_OP_W-1:0]     op_b_im [1:P];
-  mode_t                        op_mode [1:P];
-  logic signed [PROD_W-1:0]     prod_rr [1:P];
-  logic signed [PROD_W-1:0]     prod_ii [1:P];
-  logic signed [PROD_W-1:0]     prod_ri [1:P];
-  logic signed [PROD_W-1:0]     prod_ir [1:P];
-  mode_t                        prod_mode [1:P];
-  logic signed [PROD_W:0]       comb_re [1:P];
-  logic signed [PROD_W:0]       comb_im [1:P];
-  logic                         select_level;
-  int                           select_column;
-
-  // Level 1 takes the columns from P down to 1, so that Sigma(t+1, t+1), the last value of
-  // the step before, is needed last.
-  always_comb begin
-    select_level = 1'b0;
-    select_column = 1;
-    for (int j = 1; j <= P; j++) begin
-      if (phase[j]) begin
-        select_level = 1'b1;
-        select_column = P + 1 - j;
-      end
+  function automatic int select_phase(input int op);
+    int k;
+    int slot;
+    if (op >= OP_MEAN_RE) begin
+      return PH_MEAN + op - OP_MEAN_RE;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 1; i <= P; i++) begin
-      if (select_level) begin
-        if (i > select_column) begin
-          op_a_re[i] <= A_OP_W'(band_re[i][select_column]);
-          op_a_im[i] <= A_OP_W'(band_im[i][select_column]);
-          op_mode[i] <= PLAIN;
-        end else if (i == select_column) begin
-          op_a_re[i] <= A_OP_W'(band_re[i][i]);
-          op_a_im[i] <= '0;
-          op_mode[i] <= PLAIN;
-        end else begin
-          op_a_re[i] <= A_OP_W'(band_re[select_column][i]);
-          op_a_im[i] <= A_OP_W'(band_im[select_column][i]);
-          op_mode[i] <= CONJ_A;
-        end
-        op_b_re[i] <= B_OP_W'(history[select_column][select_column][0]);
-        op_b_im[i] <= B_OP_W'(history[select_column][select_column][1]);
-      end else if (phase[PH_SCALE]) begin
-        if (i == 1) begin
-          op_a_re[i] <= A_OP_W'(cur_z[0]);
-          op_a_im[i] <= A_OP_W'(cur_z[1]);
-        end else begin
-          op_a_re[i] <= A_OP_W'($signed({1'b0, cur_noise}));
-          op_a_im[i] <= '0;
-        end
-        op_b_re[i] <= B_OP_W'($signed({1'b0, cur_mantissa}));
-        op_b_im[i] <= '0;
-        op_mode[i] <= PLAIN;
-      end else if (phase[PH_MEAN]) begin
-        op_a_re[i] <= A_OP_W'(post_re[i]);
-        op_a_im[i] <= A_OP_W'(post_im[i]);
-        op_b_re[i] <= B_OP_W'(history[i][i][0]);
-        op_b_im[i] <= B_OP_W'(history[i][i][1]);
-        op_mode[i] <= CONJ_B;
-      end else if (phase[PH_COLUMN]) begin
-        op_a_re[i] <= A_OP_W'(next_column_re[i]);
-        op_a_im[i] <= A_OP_W'(next_column_im[i]);
-        op_b_re[i] <= B_OP_W'(history[i][i][0]);
-        op_b_im[i] <= B_OP_W'(history[i][i][1]);
-        op_mode[i] <= CONJ_B;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 1; i <= P; i++) begin
-      prod_rr[i] <= op_a_re[i] * op_b_re[i];
-      prod_ii[i] <= op_a_im[i] * op_b_im[i];
-      prod_ri[i] <= op_a_re[i] * op_b_im[i];
-      prod_ir[i] <= op_a_im[i] * op_b_re[i];
-      prod_mode[i] <= op_mode[i];
-    end
-  end
-
-  always_comb begin
-    for (int i = 1; i <= P; i++) begin
-      case (prod_mode[i])
-        CONJ_A: begin
-          comb_re[i] = (PROD_W+1)'(prod_rr[i]) + (PROD_W+1)'(prod_ii[i]);
-          comb_im[i] = (PROD_W+1)'(prod_ri[i]) - (PROD_W+1)'(prod_ir[i]);
-        end
-        CONJ_B: begin
-          comb_re[i] = (PROD_W+1)'(prod_rr[i]) + (PROD_W+1)'(prod_ii[i]);
-          comb_im[i] = (PROD_W+1)'(prod_ir[i]) - (PROD_W+1)'(prod_ri[i]);
-        end
-        default: begin
-          comb_re[i] = (PROD_W+1)'(prod_rr[i]) - (PROD_W+1)'(prod_ii[i]);
-          comb_im[i] = (PROD_W+1)'(prod_ri[i]) + (PROD_W+1)'(prod_ir[i]);
-        end
-      endcase
-    end
-  end
-
-  // SATURATION
-  function automatic logic signed [S_W-1:0] band_limit(input logic signed [ACC_W-1:0] value);
-    if (value > ACC_W'(2 ** (S_W - 1) - 1)) begin
-      return S_W'(2 ** (S_W - 1) - 1);
-    end else if (value < -ACC_W'(2 ** (S_W - 1))) begin
-      return S_W'(-(2 ** (S_W - 1)));
-    end
-    return S_W'(value);
+    k = op / 2 + 1;
+    slot = 2 * (k == 1 ? P - 1 : k - 2) + op % 2;
+    return slot / DOTS;
   endfunction
 
-  function automatic logic signed [X_W-1:0] mean_limit(input logic signed [ACC_W-1:0] value);
-    if (value > ACC_W'(2 ** (X_W - 1) - 1)) begin
-      return X_W'(2 ** (X_W - 1) - 1);
-    end else if (value < -ACC_W'(2 ** (X_W - 1))) begin
-      return X_W'(-(2 ** (X_W - 1)));
+  function automatic int select_dot(input int op);
+    int k;
+    if (op >= OP_MEAN_RE) begin
+      return 0;
     end
-    return X_W'(value);
+    k = op / 2 + 1;
+    return (2 * (k == 1 ? P - 1 : k - 2) + op % 2) % DOTS;
   endfunction
 
-  function automatic logic signed [ACC_W-1:0] round_l(input logic signed [ACC_W-1:0] value);
-    return (value + (ACC_W'(1) <<< (L_FRAC - 1))) >>> L_FRAC;
+  function automatic int op_at(input int select, input int dot);
+    for (int op = 0; op <= OP_DIAGONAL; op++) begin
+      if (select_phase(op) == select && select_dot(op) == dot) begin
+        return op;
+      end
+    end
+    return OP_NONE;
   endfunction
 
-  // LEVEL 1: NEW BAND COLUMN
-  // Sigma(t+i, t) = -sum_c Sigma(t+i, t+c) L(t+c, t), each product added as it is combined.
+  // OPERAND SOURCES
+  localparam int SOURCES = 1 + 2 * P * P + 4 * P;
+
+  function automatic int band_re_source(input int k, input int l);
+    return k >= l ? 1 + (k - 1) * P + (l - 1) : 1 + (l - 1) * P + (k - 1);
+  endfunction
+
+  function automatic int band_im_source(input int k, input int l);
+    return k >= l ? 1 + P * P + (k - 1) * P + (l - 1) : 1 + P * P + (l - 1) * P + (k - 1);
+  endfunction
+
+  function automatic int post_source(input int k, input int part);
+    return 1 + 2 * P * P + part * P + (k - 1);
+  endfunction
+
+  function automatic int column_source(input int k, input int part);
+    if (k == 1) begin
+      return part == 0 ? band_re_source(2, 1) : band_im_source(2, 1);
+    end
+    return 1 + 2 * P * P + (2 + part) * P + (k - 1);
+  endfunction
+
+  // Term 2(l-1) + q of an operation multiplies its operand by L(t+l, t), I for q = 0 and Q
+  // for q = 1. Every sum enters negated, so Sigma(t+k, t) = round(-sum) needs no negation after
+  // the tree, and x(t) and Sigma(t, t) add their start value to it. Above the diagonal Sigma is
+  // read from below with its Q part negated.
+  function automatic int term_source(input int op, input int term);
+    int l;
+    int q;
+    int k;
+    l = term / 2 + 1;
+    q = term % 2;
+    k = op / 2 + 1;
+    if (op == OP_NONE) begin
+      return 0;
+    end else if (op == OP_MEAN_RE) begin
+      return post_source(l, q);
+    end else if (op == OP_MEAN_IM) begin
+      return post_source(l, 1 - q);
+    end else if (op == OP_DIAGONAL) begin
+      return column_source(l, q);
+    end else if ((op % 2 == 0) == (q == 0)) begin
+      return band_re_source(k, l);
+    end else if (l == k) begin
+      return 0;
+    end
+    return band_im_source(k, l);
+  endfunction
+
+  function automatic logic term_negative(input int op, input int term);
+    int l;
+    int q;
+    int k;
+    l = term / 2 + 1;
+    q = term % 2;
+    k = op / 2 + 1;
+    if (op == OP_NONE) begin
+      return 1'b0;
+    end else if (op == OP_MEAN_IM) begin
+      return q == 0;
+    end else if (op >= OP_MEAN_RE) begin
+      return 1'b1;
+    end else if ((op % 2 == 0) == (q == 0)) begin
+      return 1'b1;
+    end else if (op % 2 == 0) begin
+      return l > k;
+    end
+    return l < k;
+  endfunction
+
+  logic signed [S_W-1:0]        source [SOURCES];
+
+  assign source[0] = '0;
+
+  for (genvar k = 1; k <= P; k++) begin : g_source
+    for (genvar l = 1; l <= P; l++) begin : g_band
+      if (l <= k) begin : g_re
+        assign source[1+(k-1)*P+(l-1)] = band_re[k][l];
+      end else begin : g_re_unused
+        assign source[1+(k-1)*P+(l-1)] = '0;
+      end
+      if (l < k) begin : g_im
+        assign source[1+P*P+(k-1)*P+(l-1)] = band_im[k][l];
+      end else begin : g_im_unused
+        assign source[1+P*P+(k-1)*P+(l-1)] = '0;
+      end
+    end
+    assign source[post_source(k, 0)] = S_W'(post_re[k]);
+    assign source[post_source(k, 1)] = S_W'(post_im[k]);
+    if (k >= 2) begin : g_column
+      assign source[1+2*P*P+2*P+(k-1)] = column_re[k];
+      assign source[1+2*P*P+3*P+(k-1)] = column_im[k];
+    end else begin : g_column_unused
+      assign source[1+2*P*P+2*P] = '0;
+      assign source[1+2*P*P+3*P] = '0;
+    end
+  end
+
+  // OPERAND SELECTION
+  // The selects are phase bits, one at a time, so each operand is an AND-OR of its sources.
+  logic [TERMS-1:0][S_W-1:0]    op_a [DOTS];
+  logic [TERMS-1:0]             op_negative [DOTS];
+
+  for (genvar d = 0; d < DOTS; d++) begin : g_select
+    for (genvar t = 0; t < TERMS; t++) begin : g_term
+      logic [SLOT-1:0][S_W-1:0] choice;
+      logic [SLOT-1:0]          choice_negative;
+      logic [S_W-1:0]           value;
+
+      for (genvar p = 0; p < SLOT; p++) begin : g_phase
+        localparam int OP = op_at(p, d);
+        localparam int SOURCE = term_source(OP, t);
+        localparam logic NEGATIVE = term_negative(OP, t);
+        assign choice[p] = phase[p] ? source[SOURCE] : '0;
+        assign choice_negative[p] = phase[p] & NEGATIVE;
+      end
+
+      always_comb begin
+        value = '0;
+        for (int p = 0; p < SLOT; p++) begin
+          value = value | choice[p];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        op_a[d][t] <= value;
+        op_negative[d][t] <= |choice_negative;
+      end
+    end
+  end
+
+  // DOT PRODUCTS
+  // Each unit forms the radix-4 Booth parts of its products, adds them with the start row in a
+  // carry-save tree and registers the last three rows. A part has its sign bit inverted instead
+  // of extended, which adds -2^S_W at its offset, and the constant row takes that back. A
+  // digit's +1 of negation goes into the free low bits of the next digit's row, and the top
+  // digit's into a row of its own, the first of them into the constant row. Rows are ordered by
+  // digit, so that each adder of the first level takes three rows at one offset.
+  localparam int DIGITS = L_W / 2;
+  localparam int PARTS = DIGITS * TERMS;
+  localparam int ROWS = PARTS + TERMS + 1;
+
+  typedef logic [SUM_W-1:0] row_t;
+  typedef logic [TERMS-1:0][S_W-1:0] operands_t;
+  typedef logic [TERMS-1:0][L_W-1:0] multipliers_t;
+
+  function automatic row_t sign_constant();
+    row_t value;
+    value = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      value = value - row_t'(TERMS) * (row_t'(1) << (S_W + 2 * i));
+    end
+    return value;
+  endfunction
+
+  localparam row_t CONSTANT = sign_constant();
+
+  // Three rows whose sum is start plus the sum of the signed products, modulo 2^SUM_W. The tree
+  // stops one full adder short of two rows, and the sum stage takes the last.
+  function automatic logic [2:0][SUM_W-1:0] dot_rows(input operands_t a, input multipliers_t b,
+                                                     input logic [TERMS-1:0] negate, input row_t start);
+    row_t rows [ROWS];
+    row_t next_rows [ROWS];
+    int count;
+    int used;
+    for (int i = 0; i < ROWS; i++) begin
+      rows[i] = '0;
+    end
+    for (int t = 0; t < TERMS; t++) begin
+      logic [L_W:0] multiplier;
+      multiplier = {b[t], 1'b0};
+      for (int i = 0; i < DIGITS; i++) begin
+        logic [2:0] window;
+        logic one;
+        logic two;
+        logic negative;
+        logic [S_W:0] magnitude;
+        logic [S_W:0] part;
+        window = multiplier[2*i +: 3];
+        one = window[1] ^ window[0];
+        two = (window == 3'b011) || (window == 3'b100);
+        negative = window[2] ^ negate[t];
+        if (one) begin
+          magnitude = {a[t][S_W-1], a[t]};
+        end else if (two) begin
+          magnitude = {a[t], 1'b0};
+        end else begin
+          magnitude = '0;
+        end
+        part = negative ? ~magnitude : magnitude;
+        rows[i*TERMS+t] = rows[i*TERMS+t] | (row_t'({~part[S_W], part[S_W-1:0]}) << (2 * i));
+        if (i < DIGITS - 1) begin
+          rows[(i+1)*TERMS+t] = rows[(i+1)*TERMS+t] | (row_t'(negative) << (2 * i));
+        end else begin
+          rows[PARTS+t] = row_t'(negative) << (2 * i);
+        end
+      end
+    end
+    rows[PARTS] = rows[PARTS] | CONSTANT;
+    rows[ROWS-1] = start;
+    count = ROWS;
+    next_rows = rows;
+    while (count > 3) begin
+      used = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        next_rows[used] = rows[i] ^ rows[i+1] ^ rows[i+2];
+        next_rows[used+1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
+        used += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        next_rows[used] = rows[i];
+        used += 1;
+      end
+      rows = next_rows;
+      count = used;
+    end
+    return {rows[2], rows[1], rows[0]};
+  endfunction
+
+  logic [SUM_W-1:0]             dot_start [DOTS];
+  logic [2:0][SUM_W-1:0]        dot_rows_q [DOTS];
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i <= P; i++) begin
-      if (phase[3]) begin
-        level_re[i] <= ACC_W'(comb_re[i]);
-        level_im[i] <= ACC_W'(comb_im[i]);
-      end else if (|phase[P+2:4]) begin
-        level_re[i] <= level_re[i] + ACC_W'(comb_re[i]);
-        level_im[i] <= level_im[i] + ACC_W'(comb_im[i]);
-      end
+    for (int d = 0; d < DOTS; d++) begin
+      dot_rows_q[d] <= dot_rows(op_a[d], step_l, op_negative[d], dot_start[d]);
+    end
+  end
+
+  // SCALED RECIPROCALS
+  // z*M for x(t) and sigma^2*M for Sigma(t, t) share one multiplier in phases 2 to 4. Each is
+  // shifted by its exponent, rounded and saturated over the next two phases, and enters the
+  // tree of its dot product as the start value. The shift stage clamps to CLAMP_W bits, which
+  // keeps every result that the last saturation would not change.
+  logic signed [SCALE_OP_W-1:0] scale_operand;
+  logic                         scale_noise;
+  logic signed [SCALE_W-1:0]    scale_product;
+  logic                         product_noise;
+  logic                         product_right;
+  logic [5:0]                   product_distance;
+  logic signed [CLAMP_W-1:0]    scale_shifted;
+  logic                         shifted_noise;
+  logic                         shifted_right;
+  logic signed [S_W-1:0]        start_value;
+  logic                         start_valid;
+  logic signed [6:0]            scale_amount;
+  logic signed [SHIFTED_W-1:0]  shift_full;
+  logic signed [CLAMP_W:0]      scale_rounded;
+
+  always_ff @(posedge clk) begin
+    if (phase[PH_SCALE]) begin
+      scale_operand <= SCALE_OP_W'(cur_z[0]);
+    end else if (phase[PH_SCALE+1]) begin
+      scale_operand <= SCALE_OP_W'(cur_z[1]);
+    end else begin
+      scale_operand <= SCALE_OP_W'($signed({1'b0, cur_noise}));
+    end
+    scale_noise <= phase[PH_SCALE+2];
+  end
+
+  assign scale_amount = 7'(scale_noise ? NOISE_SHIFT : Z_SHIFT) - 7'(cur_exponent);
+
+  always_ff @(posedge clk) begin
+    scale_product <= scale_operand * $signed({1'b0, cur_mantissa});
+    product_noise <= scale_noise;
+    product_right <= scale_amount > 0;
+    if (scale_amount > 0) begin
+      product_distance <= scale_amount > 7'sd41 ? 6'd40 : 6'(scale_amount - 7'sd1);
+    end else begin
+      product_distance <= scale_amount < -7'sd17 ? 6'd17 : 6'(-scale_amount);
     end
   end
 
   always_comb begin
-    for (int i = 1; i <= P; i++) begin
-      next_column_re[i] = band_limit(round_l(-level_re[i]));
-      next_column_im[i] = band_limit(round_l(-level_im[i]));
-    end
-  end
-
-  // SCALED RECIPROCAL
-  // z*M and sigma^2*M leave the multipliers in phase PH_COLUMN, then round_shift by the
-  // exponent over two phases: an arithmetic shift to one bit above the result, then the
-  // rounding, or a left shift when the exponent is large.
-  logic signed [SCALE_W-1:0]    scale_value [3];         // z re, z im, sigma^2
-  logic signed [SHIFTED_W-1:0]  scale_shifted [3];
-  logic                         scale_right [3];
-  logic signed [X_W-1:0]        start_mean [2];
-  logic signed [S_W-1:0]        start_diagonal;
-  logic signed [SHIFTED_W-1:0]  scale_rounded [3];
-
-  always_ff @(posedge clk) begin
-    if (phase[PH_COLUMN]) begin
-      scale_value[0] <= SCALE_W'(comb_re[1]);
-      scale_value[1] <= SCALE_W'(comb_im[1]);
-      scale_value[2] <= SCALE_W'(comb_re[2]);
+    if (product_right) begin
+      shift_full = SHIFTED_W'(scale_product) >>> product_distance;
+    end else begin
+      shift_full = SHIFTED_W'(scale_product) <<< product_distance;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase[PH_SHIFT]) begin
-      for (int n = 0; n < 3; n++) begin
-        logic signed [7:0] amount;
-        amount = n == 2 ? mid_shift_s : mid_shift_z;
-        scale_right[n] <= amount > 0;
-        if (amount > 0) begin
-          scale_shifted[n] <= SHIFTED_W'(scale_value[n]) >>> (amount > 8'sd40 ? 8'd40 : amount - 8'sd1);
-        end else begin
-          scale_shifted[n] <= SHIFTED_W'(scale_value[n]) <<< (amount < -8'sd17 ? 8'd17 : -amount);
-        end
-      end
+    if (shift_full > SHIFTED_W'(2 ** (CLAMP_W - 1) - 1)) begin
+      scale_shifted <= CLAMP_W'(2 ** (CLAMP_W - 1) - 1);
+    end else if (shift_full < -SHIFTED_W'(2 ** (CLAMP_W - 1))) begin
+      scale_shifted <= CLAMP_W'(-(2 ** (CLAMP_W - 1)));
+    end else begin
+      scale_shifted <= CLAMP_W'(shift_full);
+    end
+    shifted_noise <= product_noise;
+    shifted_right <= product_right;
+  end
+
+  assign scale_rounded = shifted_right ? ((CLAMP_W+1)'(scale_shifted) + 1) >>> 1 : (CLAMP_W+1)'(scale_shifted);
+
+  // The start value is zero outside the phases of its trees, so it enters them unmuxed.
+  always_ff @(posedge clk) begin
+    start_valid <= phase[PH_SCALE+3] | phase[PH_SCALE+4] | phase[PH_SCALE+5];
+    if (!(phase[PH_SCALE+3] | phase[PH_SCALE+4] | phase[PH_SCALE+5])) begin
+      start_value <= '0;
+    end else if (shifted_noise) begin
+      start_value <= scale_rounded > (CLAMP_W+1)'(2 ** (S_W - 1) - 1) ? S_W'(2 ** (S_W - 1) - 1) : S_W'(scale_rounded);
+    end else if (scale_rounded > (CLAMP_W+1)'(2 ** (X_W - 1) - 1)) begin
+      start_value <= S_W'(2 ** (X_W - 1) - 1);
+    end else if (scale_rounded < -(CLAMP_W+1)'(2 ** (X_W - 1))) begin
+      start_value <= S_W'(-(2 ** (X_W - 1)));
+    end else begin
+      start_value <= S_W'(scale_rounded);
     end
   end
+
+  // SUMS
+  // result = floor((start * 2^L_FRAC - sum + half - 1) / 2^L_FRAC) = start - round(sum) for x and
+  // Sigma(t, t), and floor((-sum + half) / 2^L_FRAC) = round(-sum) for the columns.
+  localparam logic [L_FRAC-1:0] HALF = L_FRAC'(1) << (L_FRAC - 1);
+
+  logic [SUM_W-1:0]             sum_total [DOTS];
+  logic signed [RESULT_W-1:0]   sum_result [DOTS];
+  logic signed [S_W-1:0]        band_value [DOTS];
+  logic signed [X_W-1:0]        mean_value [DOTS];
 
   always_comb begin
-    for (int n = 0; n < 3; n++) begin
-      scale_rounded[n] = scale_right[n] ? (scale_shifted[n] + 1) >>> 1 : scale_shifted[n];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase[PH_ROUND]) begin
-      for (int n = 0; n < 2; n++) begin
-        if (scale_rounded[n] > SHIFTED_W'(2 ** (X_W - 1) - 1)) begin
-          start_mean[n] <= X_W'(2 ** (X_W - 1) - 1);
-        end else if (scale_rounded[n] < -SHIFTED_W'(2 ** (X_W - 1))) begin
-          start_mean[n] <= X_W'(-(2 ** (X_W - 1)));
-        end else begin
-          start_mean[n] <= X_W'(scale_rounded[n]);
-        end
-      end
-      if (scale_rounded[2] > SHIFTED_W'(2 ** (S_W - 1) - 1)) begin
-        start_diagonal <= S_W'(2 ** (S_W - 1) - 1);
+    for (int d = 0; d < DOTS; d++) begin
+      if (d == 0) begin
+        dot_start[d] = {(SUM_W-L_FRAC)'(start_value), start_valid ? HALF - 1'b1 : HALF};
       end else begin
-        start_diagonal <= S_W'(scale_rounded[2]);
+        dot_start[d] = SUM_W'(HALF);
+      end
+      sum_total[d] = dot_rows_q[d][0] + dot_rows_q[d][1] + dot_rows_q[d][2];
+      sum_result[d] = sum_total[d][SUM_W-1:L_FRAC];
+      if (sum_result[d] > RESULT_W'(2 ** (S_W - 1) - 1)) begin
+        band_value[d] = S_W'(2 ** (S_W - 1) - 1);
+      end else if (sum_result[d] < -RESULT_W'(2 ** (S_W - 1))) begin
+        band_value[d] = S_W'(-(2 ** (S_W - 1)));
+      end else begin
+        band_value[d] = S_W'(sum_result[d]);
+      end
+      if (sum_result[d] > RESULT_W'(2 ** (X_W - 1) - 1)) begin
+        mean_value[d] = X_W'(2 ** (X_W - 1) - 1);
+      end else if (sum_result[d] < -RESULT_W'(2 ** (X_W - 1))) begin
+        mean_value[d] = X_W'(-(2 ** (X_W - 1)));
+      end else begin
+        mean_value[d] = X_W'(sum_result[d]);
       end
     end
   end
-
-  // POSTERIOR MEAN SUM AND LEVEL 2
-  logic signed [ACC_W-1:0]      mean_terms [2];
-  logic signed [ACC_W-1:0]      diagonal_terms;
-  logic signed [ACC_W-1:0]      mean_sum [2];
-  logic signed [ACC_W-1:0]      diagonal_sum;
-  logic signed [S_W-1:0]        new_diagonal;
-  logic signed [X_W-1:0]        new_mean [2];
-
-  always_comb begin
-    mean_terms[0] = '0;
-    mean_terms[1] = '0;
-    diagonal_terms = '0;
-    for (int i = 1; i <= P; i++) begin
-      mean_terms[0] = mean_terms[0] + ACC_W'(comb_re[i]);
-      mean_terms[1] = mean_terms[1] + ACC_W'(comb_im[i]);
-      diagonal_terms = diagonal_terms + ACC_W'(comb_re[i]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase[PH_SHIFT]) begin
-      mean_sum <= mean_terms;
-    end
-    if (phase[PH_ROUND]) begin
-      diagonal_sum <= diagonal_terms;
-    end
-  end
-
-  assign new_diagonal = band_limit(ACC_W'(start_diagonal) - round_l(diagonal_sum));
-  assign new_mean[0] = mean_limit(ACC_W'(start_mean[0]) - round_l(mean_sum[0]));
-  assign new_mean[1] = mean_limit(ACC_W'(start_mean[1]) - round_l(mean_sum[1]));
 
   // STATE UPDATE
-  // A step of an older sweep may still be in flight after a first feed, so its late writes
-  // are dropped by the sweep generation.
-  logic                         live_column;
-  logic                         live_diagonal;
+  // An operation selected in phase p writes its result in phase p + 2.
+  localparam int WRITE_MEAN_RE = select_phase(OP_MEAN_RE) + 2;
+  localparam int WRITE_MEAN_IM = select_phase(OP_MEAN_IM) + 2;
+  localparam int WRITE_DIAGONAL = select_phase(OP_DIAGONAL) + 2;
 
-  assign live_column = phase[PH_COLUMN] && cur_generation == generation;
-  assign live_diagonal = phase[PH_DIAGONAL] && mid_generation == generation;
+  logic [TERMS-1:0]             column_write;
+  logic signed [S_W-1:0]        column_value [TERMS];
 
-  always_ff @(posedge clk) begin
-    if (phase[PH_DIAGONAL]) begin
-      diagonal <= new_diagonal;
-      mean <= new_mean;
-    end
+  for (genvar op = 0; op < TERMS; op++) begin : g_column_write
+    assign column_write[op] = phase[select_phase(op)+2];
+    assign column_value[op] = band_value[select_dot(op)];
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 1; k <= P; k++) begin
-      for (int l = 1; l <= k; l++) begin
-        if (clear) begin
-          band_re[k][l] <= '0;
-          band_im[k][l] <= '0;
-        end else if (live_column && k > 1) begin
-          if (l == 1) begin
-            band_re[k][l] <= next_column_re[k-1];
-            band_im[k][l] <= next_column_im[k-1];
-          end else begin
-            band_re[k][l] <= band_re[k-1][l-1];
-            band_im[k][l] <= band_im[k-1][l-1];
+    if (column_write[0]) begin
+      band_re[2][1] <= column_value[0];
+    end
+    if (column_write[1]) begin
+      band_im[2][1] <= column_value[1];
+    end
+    for (int k = 2; k <= P; k++) begin
+      if (column_write[2*(k-1)]) begin
+        column_re[k] <= column_value[2*(k-1)];
+      end
+      if (column_write[2*(k-1)+1]) begin
+        column_im[k] <= column_value[2*(k-1)+1];
+      end
+    end
+    if (phase[WRITE_DIAGONAL]) begin
+      band_re[1][1] <= band_value[0];
+    end
+    if (phase[PH_BAND]) begin
+      for (int k = 2; k <= P; k++) begin
+        for (int l = 2; l <= k; l++) begin
+          band_re[k][l] <= cur_first ? '0 : band_re[k-1][l-1];
+          if (l < k) begin
+            band_im[k][l] <= cur_first ? '0 : band_im[k-1][l-1];
           end
-        end else if (live_diagonal && k == 1) begin
-          band_re[k][l] <= new_diagonal;
-          band_im[k][l] <= '0;
+        end
+        if (k > 2) begin
+          band_re[k][1] <= column_re[k-1];
+          band_im[k][1] <= column_im[k-1];
         end
       end
     end
-    for (int k = 1; k <= P; k++) begin
-      if (clear) begin
-        post_re[k] <= '0;
-        post_im[k] <= '0;
-      end else if (live_diagonal) begin
-        if (k == 1) begin
-          post_re[k] <= new_mean[0];
-          post_im[k] <= new_mean[1];
-        end else begin
-          post_re[k] <= post_re[k-1];
-          post_im[k] <= post_im[k-1];
-        end
+    if (phase[WRITE_MEAN_RE]) begin
+      post_re[1] <= mean_value[0];
+      for (int k = 2; k <= P; k++) begin
+        post_re[k] <= cur_first ? '0 : post_re[k-1];
+      end
+    end
+    if (phase[WRITE_MEAN_IM]) begin
+      post_im[1] <= mean_value[0];
+      for (int k = 2; k <= P; k++) begin
+        post_im[k] <= cur_first ? '0 : post_im[k-1];
       end
     end
   end
 
   // EXTRINSIC VALUES
   // xe = m + x v/(v - p) and rho_e = (v - p)/(p v), with p = Sigma(t, t) clamped to [0, v].
-  logic                         gap_pass;
-  logic [TAG_W-1:0]             gap_tag;
-  logic [31:0]                  gap_soft;
-  logic [8:0]                   gap_code;
-  logic [GAP_W-1:0]             gap_variance;
-  logic [GAP_W-1:0]             gap_value;
-  logic signed [X_W-1:0]        gap_mean [2];
+  // The divisors are held for the dividers from the load to their last step.
+  logic [CODE_W-1:0]            prior_code;
   logic [GAP_W-1:0]             prior;
-  logic [8:0]                   prior_code;
+  logic [GAP_W-1:0]             variance;
+  logic [X_W-1:0]               magnitude [2];
+  logic [GAIN_W-1:0]            tail_gain [2];
+  logic                         tail_negative [2];
+  logic [GAP_W-1:0]             tail_gap;
+  logic [GAP_W-1:0]             divisor_gap;
+  logic [PV_W-1:0]              divisor_rho;
+  logic                         late_negative [2];
 
-  assign prior_code = mid_pass ? {1'b0, mid_soft[31:24]} : 9'd256;
+  assign prior_code = mid_pass ? CODE_W'(mid_soft[31:24]) : CODE_W'(256);
   assign prior = GAP_W'(prior_code) << (S_FRAC - VC_W);
 
-  always_ff @(posedge clk) begin
-    if (phase[PH_GAP]) begin
-      gap_pass <= mid_pass;
-      gap_tag <= mid_tag;
-      gap_soft <= mid_soft;
-      gap_code <= prior_code;
-      gap_mean <= mean;
-      if (diagonal < 0) begin
-        gap_variance <= '0;
-        gap_value <= prior;
-      end else if (GAP_W'(diagonal) > prior) begin
-        gap_variance <= prior;
-        gap_value <= '0;
-      end else begin
-        gap_variance <= GAP_W'(diagonal);
-        gap_value <= prior - GAP_W'(diagonal);
-      end
+  always_comb begin
+    if (band_re[1][1] < 0) begin
+      variance = '0;
+    end else if (GAP_W'(band_re[1][1]) > prior) begin
+      variance = prior;
+    end else begin
+      variance = GAP_W'(band_re[1][1]);
     end
+    magnitude[0] = post_re[1] < 0 ? X_W'(-post_re[1]) : X_W'(post_re[1]);
+    magnitude[1] = post_im[1] < 0 ? X_W'(-post_im[1]) : X_W'(post_im[1]);
   end
 
-  logic signed [X_W+9:0]        product_mean [2];
-  logic [PV_W-1:0]              product_variance;
-  logic [GAP_W-1:0]             product_gap;
-
+  // Only a product of a negative x and a zero code could differ in sign from x, and its gain is 0.
   always_ff @(posedge clk) begin
-    if (phase[PH_PRODUCT]) begin
-      for (int n = 0; n < 2; n++) begin
-        product_mean[n] <= gap_mean[n] * $signed({1'b0, gap_code});
-      end
-      product_variance <= gap_variance * gap_code;
-      product_gap <= gap_value;
+    for (int n = 0; n < 2; n++) begin
+      tail_gain[n] <= magnitude[n] * prior_code;
+    end
+    tail_negative[0] <= post_re[1] < 0;
+    tail_negative[1] <= post_im[1] < 0;
+    tail_gap <= prior - variance;
+    if (phase[PH_TAIL]) begin
+      divisor_gap <= prior == variance ? GAP_W'(1) : prior - variance;
+      divisor_rho <= variance * prior_code;
+    end
+    if (phase[PH_DIVIDE]) begin
+      late_negative <= tail_negative;
     end
   end
 
   // DIVIDERS
-  logic [NUMERATOR_W-1:0]       divide_mean [2];
+  localparam int MEAN_NUM_W = GAIN_W + GAIN_SHIFT;
+  localparam int RHO_NUM_W = GAP_W + RHO_SHIFT;
+
   logic [15:0]                  quotient_mean [2];
   logic [15:0]                  quotient_rho;
-  logic [GAP_W-1:0]             divide_gap;
-
-  assign divide_gap = product_gap == '0 ? GAP_W'(1) : product_gap;
 
   for (genvar n = 0; n < 2; n++) begin : g_mean
-    assign divide_mean[n] = NUMERATOR_W'(product_mean[n] < 0 ? -product_mean[n] : product_mean[n]) << GAIN_SHIFT;
-
     icic_substitution_divider #(
-      .NUM_W(NUMERATOR_W),
+      .NUM_W(MEAN_NUM_W),
       .DEN_W(GAP_W)
     ) u_divider (
       .clk(clk),
-      .rst_n(rst_n),
       .start(phase[PH_DIVIDE]),
-      .numerator(divide_mean[n]),
-      .denominator(divide_gap),
+      .numerator(MEAN_NUM_W'(tail_gain[n]) << GAIN_SHIFT),
+      .divisor(divisor_gap),
       .quotient(quotient_mean[n])
     );
   end
 
   icic_substitution_divider #(
-    .NUM_W(GAP_W + RHO_SHIFT),
+    .NUM_W(RHO_NUM_W),
     .DEN_W(PV_W)
   ) u_rho_divider (
     .clk(clk),
-    .rst_n(rst_n),
     .start(phase[PH_DIVIDE]),
-    .numerator((GAP_W + RHO_SHIFT)'(product_gap) << RHO_SHIFT),
-    .denominator(product_variance),
+    .numerator(RHO_NUM_W'(tail_gap) << RHO_SHIFT),
+    .divisor(divisor_rho),
     .quotient(quotient_rho)
   );
 
   // RESULT
-  logic                         late_pass;
-  logic [TAG_W-1:0]             late_tag;
-  logic signed [M_W-1:0]        late_prior [2];
-  logic                         late_negative [2];
   logic signed [XE_W+2:0]       result_mean [2];
-
-  always_ff @(posedge clk) begin
-    if (phase[PH_DIVIDE]) begin
-      late_pass <= gap_pass;
-      late_tag <= gap_tag;
-      late_prior[0] <= gap_pass ? gap_soft[M_W-1:0] : '0;
-      late_prior[1] <= gap_pass ? gap_soft[2*M_W-1:M_W] : '0;
-      late_negative[0] <= product_mean[0] < 0;
-      late_negative[1] <= product_mean[1] < 0;
-    end
-  end
 
   always_comb begin
     for (int n = 0; n < 2; n++) begin
@@ -572,18 +709,14 @@ module icic_substitution
   end
 
   always_ff @(posedge clk) begin
-    if (phase[PH_RESULT]) begin
-      out_pass <= late_pass;
-      out_tag <= late_tag;
-      rho_e <= quotient_rho;
-      for (int n = 0; n < 2; n++) begin
-        if (result_mean[n] > (XE_W+3)'(2 ** (XE_W - 1) - 1)) begin
-          xe[n*XE_W +: XE_W] <= XE_W'(2 ** (XE_W - 1) - 1);
-        end else if (result_mean[n] < -(XE_W+3)'(2 ** (XE_W - 1))) begin
-          xe[n*XE_W +: XE_W] <= XE_W'(-(2 ** (XE_W - 1)));
-        end else begin
-          xe[n*XE_W +: XE_W] <= XE_W'(result_mean[n]);
-        end
+    rho_e <= quotient_rho;
+    for (int n = 0; n < 2; n++) begin
+      if (result_mean[n] > (XE_W+3)'(2 ** (XE_W - 1) - 1)) begin
+        xe[n*XE_W +: XE_W] <= XE_W'(2 ** (XE_W - 1) - 1);
+      end else if (result_mean[n] < -(XE_W+3)'(2 ** (XE_W - 1))) begin
+        xe[n*XE_W +: XE_W] <= XE_W'(-(2 ** (XE_W - 1)));
+      end else begin
+        xe[n*XE_W +: XE_W] <= XE_W'(result_mean[n]);
       end
     end
   end

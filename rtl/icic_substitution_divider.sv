@@ -1,26 +1,22 @@
 // Unsigned divider that rounds half up and saturates at 2^16 - 1, three quotient bits a cycle.
 module icic_substitution_divider #(
   parameter int NUM_W = 34,
-  parameter int DEN_W = 27
+  parameter int DEN_W = 19
 ) (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic              start,               // at most one every seven cycles
   input  logic [NUM_W-1:0]  numerator,
-  input  logic [DEN_W-1:0]  denominator,
+  input  logic [DEN_W-1:0]  divisor,             // held from start until the quotient is read
   output logic [15:0]       quotient             // valid seven cycles after start
 );
 
   localparam int QUOTIENT_W = 18;               // two bits below the result for the rounding
-  localparam int ROUNDS = QUOTIENT_W / 3;
 
-  logic [DEN_W-1:0]       divisor;
   logic [DEN_W-1:0]       remainder;
   logic [QUOTIENT_W-1:0]  dividend;              // bits still to be brought down
   logic [QUOTIENT_W-1:0]  bits;
   logic                   overflow;
-  logic [2:0]             rounds;
-  logic [DEN_W:0]         trial [4];
+  logic [DEN_W:0]         trial [3];
   logic [DEN_W-1:0]       partial [4];
   logic [2:0]             step_bits;
   logic [16:0]            rounded;
@@ -40,30 +36,28 @@ module icic_substitution_divider #(
   end
 
   // LOAD AND ITERATE
-  // The quotient reaches 2^16 exactly when numerator >> 16 >= denominator, so that case is
-  // decided at the load and the division runs on the remaining 18 bits.
+  // The quotient reaches 2^16 exactly when numerator >> 16 >= divisor, so that case is decided
+  // at the load and the division runs on the remaining 18 bits. Nothing holds after the sixth
+  // step: the quotient is read in the cycle before the next step changes it, and the bits of
+  // the cycle of the load are shifted out by then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rounds <= 3'd0;
-    end else if (start) begin
-      rounds <= 3'(ROUNDS);
-    end else if (rounds != 3'd0) begin
-      rounds <= rounds - 3'd1;
+    if (start) begin
+      overflow <= (numerator >> 16) >= NUM_W'(divisor);
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      overflow <= (numerator >> 16) >= NUM_W'(denominator);
       remainder <= DEN_W'(numerator >> 16);
       dividend <= {numerator[15:0], 2'b00};
-      divisor <= denominator;
-      bits <= '0;
-    end else if (rounds != 3'd0) begin
+    end else begin
       remainder <= partial[3];
       dividend <= dividend << 3;
-      bits <= {bits[QUOTIENT_W-4:0], step_bits};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bits <= {bits[QUOTIENT_W-4:0], step_bits};
   end
 
   // ROUNDING

@@ -2,7 +2,7 @@
 # Substitution against its model, then once on a corrupted vector file, which must fail.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit-subst/substitution
+out=${1:-$root/build/unit-subst/substitution}
 cd "$root"
 python3 tests/unit/substitution/model_check.py
 python3 tests/unit/substitution/vectors.py "$out/vectors.hex" --corrupt "$out/corrupt.hex"

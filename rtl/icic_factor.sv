@@ -79,11 +79,20 @@ module icic_factor
   endfunction
 
   // CONTROL
+  // Rows come SLOT cycles or more apart, so stages 0 to 6, 7 to 13 and 14 to 17 hold one row each at most.
+  // The row of each group carries its parity and whether the rows before it belong to its sweep.
+  typedef struct packed {
+    logic parity;                               // parity of the row in its sweep count
+    logic near;                                 // the row before is part of the sweep
+    logic older;                                // the row two back is part of the sweep
+  } slot_t;
+
   logic [LAST:0] valid_q;                       // a row sits in stage s
-  logic [LAST-1:0] parity_q;                    // parity of that row in its sweep count
-  logic [1:0] age_q [LAST];                     // rows of its sweep before it, up to P
   logic parity_count_q;
   logic [1:0] depth_q;                          // rows of the open sweep, up to P
+  slot_t first_q;                               // the row in stages 0 to 6
+  slot_t middle_q;                              // the row in stages 7 to 13
+  slot_t last_q;                                // the row in stages 14 to 17
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,21 +113,16 @@ module icic_factor
   end
 
   always_ff @(posedge clk) begin
-    parity_q[0] <= parity_count_q;
-    age_q[0] <= row_first ? 2'd0 : depth_q;
-    for (int s = 1; s < LAST; s++) begin
-      parity_q[s] <= parity_q[s-1];
-      age_q[s] <= age_q[s-1];
+    if (row_valid) begin
+      first_q.parity <= parity_count_q;
+      first_q.near <= !row_first && depth_q != 2'd0;
+      first_q.older <= !row_first && depth_q == 2'(P);
     end
-  end
-
-  logic [LAST-1:0] near_known;                  // the row before is part of the sweep
-  logic [LAST-1:0] older_known;                 // the row two back is part of the sweep
-
-  always_comb begin
-    for (int s = 0; s < LAST; s++) begin
-      near_known[s] = age_q[s] != 2'd0;
-      older_known[s] = age_q[s] == 2'(P);
+    if (valid_q[6]) begin
+      middle_q <= first_q;
+    end
+    if (valid_q[13]) begin
+      last_q <= middle_q;
     end
   end
 
@@ -165,58 +169,30 @@ module icic_factor
   logic signed [RE_W-1:0] recip_exponent;
   logic [RM_W-1:0] recip_mantissa;
 
-  // At most one row sits in stages 1 to 7 and one in stages 8 to 14, so each range has one reader of
-  // the history at a time.
-  logic early_parity;
-  logic early_near;
-  logic early_older;
-  logic late_parity;
-  logic late_near;
-  logic late_older;
-
-  always_comb begin
-    early_parity = 1'b0;
-    early_near = 1'b0;
-    early_older = 1'b0;
-    late_parity = 1'b0;
-    late_near = 1'b0;
-    late_older = 1'b0;
-    for (int s = 1; s <= 7; s++) begin
-      early_parity |= valid_q[s] & parity_q[s];
-      early_near |= valid_q[s] & near_known[s];
-      early_older |= valid_q[s] & older_known[s];
-    end
-    for (int s = 8; s <= 14; s++) begin
-      late_parity |= valid_q[s] & parity_q[s];
-      late_near |= valid_q[s] & near_known[s];
-      late_older |= valid_q[s] & older_known[s];
-    end
-  end
-
-  logic signed [RE_W-1:0] older_e;              // E(t-2) for stages 1 to 7
-  logic signed [RE_W-1:0] near_e;               // E(t-1) for stages 1 to 7
-  logic [RM_W-1:0] older_m;                     // M(t-2) for stages 1 to 7
-  logic signed [U_W-1:0] prior_re;              // u(t-1, t-2) for stages 1 to 7
+  logic signed [RE_W-1:0] older_e;              // E(t-2) for stages 0 to 6
+  logic [RM_W-1:0] older_m;                     // M(t-2) for stages 0 to 6
+  logic signed [U_W-1:0] prior_re;              // u(t-1, t-2) for stages 0 to 6
   logic signed [U_W-1:0] prior_im;
-  logic signed [RE_W-1:0] factor_e;             // E(t-1) for stages 8 to 14
-  logic [RM_W-1:0] factor_m;                    // M(t-1) for stages 8 to 14
-  logic signed [Z_W:0] older_z_neg_re;          // z(t-2) for stages 8 to 14
+  logic signed [RE_W-1:0] near_e;               // E(t-1) for stages 7 to 13
+  logic [RM_W-1:0] near_m;                      // M(t-1) for stages 7 to 13
+  logic signed [Z_W:0] older_z_neg_re;          // z(t-2) for stages 7 to 13
   logic signed [Z_W-1:0] older_z_im;
-  logic signed [Z_W:0] near_z_neg_re;           // z(t-1) for stages 8 to 14
+  slot_t forward_slot;                          // the row of a forward unit load, stages 7 to 14
+  logic signed [Z_W:0] near_z_neg_re;           // z(t-1) for that row
   logic signed [Z_W-1:0] near_z_im;
 
   always_comb begin
-    older_e = early_older ? e_q[early_parity] : '0;
-    near_e = early_near ? e_q[~early_parity] : '0;
-    older_m = early_older ? m_q[early_parity] : '0;
-    prior_re = early_near ? u1_re_q : '0;
-    prior_im = early_near ? u1_im_q : '0;
-    factor_e = late_near ? e_q[~late_parity] : '0;
-    factor_m = late_near ? m_q[~late_parity] : '0;
-    older_z_neg_re = late_older ? z_neg_re_q[late_parity] : '0;
-    older_z_im = late_older ? z_im_q[late_parity] : '0;
-    near_z_neg_re = late_near ? z_neg_re_q[~late_parity] : '0;
-    near_z_im = late_near ? z_im_q[~late_parity] : '0;
+    older_e = first_q.older ? e_q[first_q.parity] : '0;
+    older_m = first_q.older ? m_q[first_q.parity] : '0;
+    prior_re = first_q.near ? u1_re_q : '0;
+    prior_im = first_q.near ? u1_im_q : '0;
+    near_e = middle_q.near ? e_q[~middle_q.parity] : '0;
+    near_m = middle_q.near ? m_q[~middle_q.parity] : '0;
+    older_z_neg_re = middle_q.older ? z_neg_re_q[middle_q.parity] : '0;
+    older_z_im = middle_q.older ? z_im_q[middle_q.parity] : '0;
+    forward_slot = valid_q[14] ? last_q : middle_q;
+    near_z_neg_re = forward_slot.near ? z_neg_re_q[~forward_slot.parity] : '0;
+    near_z_im = forward_slot.near ? z_im_q[~forward_slot.parity] : '0;
   end
 
   // Shift code of a pre-shift (14 - E) plus 4, from 0 for E = 18 to 25 for E = -7, and of an L shift
@@ -329,13 +305,15 @@ module icic_factor
   // M(t-1) is taken straight from the reciprocal when it arrives in the cycle of the load.
   logic signed [MX_W-1:0] mantissa_x_q;
   logic [RM_W-1:0] mantissa_m_q;
-  logic [RM_W-1:0] near_m;
+  logic [RM_W-1:0] loop_m;
 
   always_comb begin
-    if (valid_q[16]) begin
-      near_m = recip_mantissa;
+    if (!middle_q.near) begin
+      loop_m = '0;
+    end else if (valid_q[16]) begin
+      loop_m = recip_mantissa;
     end else begin
-      near_m = m_q[~parity_q[9]];
+      loop_m = m_q[~middle_q.parity];
     end
   end
 
@@ -345,7 +323,7 @@ module icic_factor
     end else begin
       mantissa_x_q <= pair_ws;
     end
-    mantissa_m_q <= valid_q[9] ? (near_known[9] ? near_m : '0) : older_m;
+    mantissa_m_q <= valid_q[9] ? loop_m : older_m;
   end
 
   // The row registers still hold a1 and a0 in the product stage, so the first term comes straight from them.
@@ -421,10 +399,10 @@ module icic_factor
 
   always_ff @(posedge clk) begin
     if (valid_q[13]) begin
-      e_q[parity_q[13]] <= recip_exponent;
+      e_q[middle_q.parity] <= recip_exponent;
     end
     if (valid_q[16]) begin
-      m_q[parity_q[16]] <= recip_mantissa;
+      m_q[last_q.parity] <= recip_mantissa;
     end
   end
 
@@ -443,7 +421,7 @@ module icic_factor
   logic signed [L_W-1:0] l1_im;
   logic [4:0] factor_e_code;
 
-  assign factor_e_code = factor_code(factor_e, 1);
+  assign factor_e_code = factor_code(near_e, 1);
 
   always_ff @(posedge clk) begin
     if (valid_q[14]) begin
@@ -459,7 +437,7 @@ module icic_factor
     end else if (valid_q[10] || valid_q[11]) begin
       forward_x0_q <= valid_q[11] ? u1_im_q : u1_re_q;
       forward_x1_q <= u1_re_q;
-      forward_y0_q <= $signed({1'b0, factor_m});
+      forward_y0_q <= $signed({1'b0, near_m});
       forward_y1_q <= '0;
     end else begin
       forward_x0_q <= valid_q[9] ? l2_im_q : l2_re_q;
@@ -486,9 +464,9 @@ module icic_factor
 
   always_comb begin
     if (valid_q[9]) begin
-      forward_a = $signed({b_re_q[parity_q[9]], 11'((1 << 10) - 1)});
+      forward_a = $signed({b_re_q[middle_q.parity], 11'((1 << 10) - 1)});
     end else if (valid_q[10]) begin
-      forward_a = $signed({b_im_q[parity_q[10]], 11'((1 << 10) - 1)});
+      forward_a = $signed({b_im_q[middle_q.parity], 11'((1 << 10) - 1)});
     end else if (valid_q[14]) begin
       forward_a = $signed({c_re_q, 11'((1 << 10) - 1)});
     end else if (valid_q[15]) begin
@@ -535,10 +513,10 @@ module icic_factor
       c_im_q <= forward_q[C_W+10:11];
     end
     if (valid_q[15]) begin
-      z_neg_re_q[parity_q[15]] <= -(Z_W+1)'(forward_z_out);
+      z_neg_re_q[last_q.parity] <= -(Z_W+1)'(forward_z_out);
     end
     if (valid_q[16]) begin
-      z_im_q[parity_q[16]] <= forward_z_out;
+      z_im_q[last_q.parity] <= forward_z_out;
     end
   end
 
@@ -554,28 +532,33 @@ module icic_factor
   localparam int L2_RE_AT = L1_IM_AT + L_W;
   localparam int L2_IM_AT = L2_RE_AT + L_W;
 
+  logic [FACTOR_W-1:0] store_n_q;
+  logic [TAG_W-1:0] store_tag_n_q;
+
+  assign store_word = ~store_n_q;
+  assign store_tag = ~store_tag_n_q;
   assign l1_re = store_word[L1_RE_AT +: L_W];
   assign l1_im = store_word[L1_IM_AT +: L_W];
 
   always_ff @(posedge clk) begin
     if (valid_q[10]) begin
-      store_tag <= tag_q[parity_q[10]];
-      store_word[L2_RE_AT +: L_W] <= l2_re_q;
-      store_word[L2_IM_AT +: L_W] <= l2_im_q;
+      store_tag_n_q <= ~tag_q[middle_q.parity];
+      store_n_q[L2_RE_AT +: L_W] <= ~l2_re_q;
+      store_n_q[L2_IM_AT +: L_W] <= ~l2_im_q;
     end
     if (valid_q[12]) begin
-      store_word[L1_RE_AT +: L_W] <= factor_l;
+      store_n_q[L1_RE_AT +: L_W] <= ~factor_l;
     end
     if (valid_q[13]) begin
-      store_word[L1_IM_AT +: L_W] <= factor_l;
-      store_word[E_AT +: RE_W] <= recip_exponent;
+      store_n_q[L1_IM_AT +: L_W] <= ~factor_l;
+      store_n_q[E_AT +: RE_W] <= ~recip_exponent;
     end
     if (valid_q[15]) begin
-      store_word[Z_RE_AT +: Z_W] <= forward_z_out;
+      store_n_q[Z_RE_AT +: Z_W] <= ~forward_z_out;
     end
     if (valid_q[16]) begin
-      store_word[Z_IM_AT +: Z_W] <= forward_z_out;
-      store_word[M_AT +: RM_W] <= recip_mantissa;
+      store_n_q[Z_IM_AT +: Z_W] <= ~forward_z_out;
+      store_n_q[M_AT +: RM_W] <= ~recip_mantissa;
     end
   end
 

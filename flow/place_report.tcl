@@ -26,6 +26,9 @@ report_checks -path_delay min -digits 1 > $out/hold_path.txt
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set hold [worst_slack -min]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
 
 # CELLS AND AREA
 set block [ord::get_db_block]
@@ -59,6 +62,7 @@ set macro_um2 [expr {$macro_area / double($micron * $micron)}]
 set summary [open $out/summary.txt w]
 foreach {key value} [list \
     wns_ps [format %.1f $wns] tns_ps [format %.1f $tns] hold_ps [format %.1f $hold] \
+    slew_cap_fanout_violations [join $electrical /] \
     placed_cells $cells taps_and_fill $physical slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
     cell_area_um2 [format %.1f $cell_um2] \
     macro_area_um2 [format %.1f $macro_um2] \

@@ -27,7 +27,7 @@ module icic_substitution
   localparam int DOTS = P == 2 ? 1 : 2;         // dot product units
   localparam int SUM_W = S_W + L_W + $clog2(TERMS);
   localparam int RESULT_W = SUM_W - L_FRAC;
-  localparam int SCALE_OP_W = Z_W > NOISE_W ? Z_W : NOISE_W + 1;
+  localparam int SCALE_OP_W = X_W;              // z, sigma^2 and x all fit
   localparam int SCALE_W = SCALE_OP_W + RM_W;
   localparam int SHIFTED_W = SCALE_W + 17;
   localparam int CLAMP_W = S_W + 2;             // wide enough that a clamped value still saturates
@@ -52,7 +52,8 @@ module icic_substitution
   localparam int PH_SCALE = 1;                  // first operand of the reciprocal products
   localparam int PH_MID = 7;                    // fields of the feed copied on
   localparam int PH_LATE = 14;
-  localparam int PH_TAIL = P + 8;               // clamp, gap and products by the code
+  localparam int PH_GAP = P + 7;                // clamp and gap
+  localparam int PH_TAIL = P + 8;               // products by the code
   localparam int PH_DIVIDE = P + 9;
   localparam int PH_RESULT = P + 16;
   localparam int PHASES = P + 17;
@@ -206,6 +207,11 @@ module icic_substitution
     end
     return OP_NONE;
   endfunction
+
+  // An operation selected in phase p writes its result in phase p + 2.
+  localparam int WRITE_MEAN_RE = select_phase(OP_MEAN_RE) + 2;
+  localparam int WRITE_MEAN_IM = select_phase(OP_MEAN_IM) + 2;
+  localparam int WRITE_DIAGONAL = select_phase(OP_DIAGONAL) + 2;
 
   // OPERAND SOURCES
   localparam int SOURCES = 1 + 2 * P * P + 4 * P;
@@ -428,6 +434,10 @@ module icic_substitution
 
   logic [SUM_W-1:0]             dot_start [DOTS];
   logic [2:0][SUM_W-1:0]        dot_rows_q [DOTS];
+  logic [SUM_W-1:0]             sum_total [DOTS];
+  logic signed [RESULT_W-1:0]   sum_result [DOTS];
+  logic signed [S_W-1:0]        band_value [DOTS];
+  logic signed [X_W-1:0]        mean_value [DOTS];
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < DOTS; d++) begin
@@ -435,13 +445,17 @@ module icic_substitution
     end
   end
 
-  // SCALED RECIPROCALS
+  // SCALED RECIPROCALS AND GAINS
   // z*M for x(t) and sigma^2*M for Sigma(t, t) share one multiplier in phases 2 to 4. Each is
   // shifted by its exponent, rounded and saturated over the next two phases, and enters the
   // tree of its dot product as the start value. The shift stage clamps to CLAMP_W bits, which
-  // keeps every result that the last saturation would not change.
+  // keeps every result that the last saturation would not change. In phases 7 and 8 the same
+  // multiplier forms x(t) times the code for the extrinsic gain, with x taken from the sum stage
+  // as it is written.
   logic signed [SCALE_OP_W-1:0] scale_operand;
+  logic [RM_W-1:0]              scale_factor;
   logic                         scale_noise;
+  logic [CODE_W-1:0]            cur_code;
   logic signed [SCALE_W-1:0]    scale_product;
   logic                         product_noise;
   logic                         product_right;
@@ -455,13 +469,22 @@ module icic_substitution
   logic signed [SHIFTED_W-1:0]  shift_full;
   logic signed [CLAMP_W:0]      scale_rounded;
 
+  assign cur_code = cur_pass ? CODE_W'(cur_soft[31:24]) : CODE_W'(256);
+
   always_ff @(posedge clk) begin
     if (phase[PH_SCALE]) begin
       scale_operand <= SCALE_OP_W'(cur_z[0]);
     end else if (phase[PH_SCALE+1]) begin
       scale_operand <= SCALE_OP_W'(cur_z[1]);
+    end else if (phase[WRITE_MEAN_RE] || phase[WRITE_MEAN_IM]) begin
+      scale_operand <= SCALE_OP_W'(mean_value[0]);
     end else begin
       scale_operand <= SCALE_OP_W'($signed({1'b0, cur_noise}));
+    end
+    if (phase[WRITE_MEAN_RE] || phase[WRITE_MEAN_IM]) begin
+      scale_factor <= RM_W'(cur_code);
+    end else begin
+      scale_factor <= cur_mantissa;
     end
     scale_noise <= phase[PH_SCALE+2];
   end
@@ -469,7 +492,7 @@ module icic_substitution
   assign scale_amount = 7'(scale_noise ? NOISE_SHIFT : Z_SHIFT) - 7'(cur_exponent);
 
   always_ff @(posedge clk) begin
-    scale_product <= scale_operand * $signed({1'b0, cur_mantissa});
+    scale_product <= scale_operand * $signed({1'b0, scale_factor});
     product_noise <= scale_noise;
     product_right <= scale_amount > 0;
     if (scale_amount > 0) begin
@@ -522,10 +545,6 @@ module icic_substitution
   // Sigma(t, t), and floor((-sum + half) / 2^L_FRAC) = round(-sum) for the columns.
   localparam logic [L_FRAC-1:0] HALF = L_FRAC'(1) << (L_FRAC - 1);
 
-  logic [SUM_W-1:0]             sum_total [DOTS];
-  logic signed [RESULT_W-1:0]   sum_result [DOTS];
-  logic signed [S_W-1:0]        band_value [DOTS];
-  logic signed [X_W-1:0]        mean_value [DOTS];
 
   always_comb begin
     for (int d = 0; d < DOTS; d++) begin
@@ -554,10 +573,6 @@ module icic_substitution
   end
 
   // STATE UPDATE
-  // An operation selected in phase p writes its result in phase p + 2.
-  localparam int WRITE_MEAN_RE = select_phase(OP_MEAN_RE) + 2;
-  localparam int WRITE_MEAN_IM = select_phase(OP_MEAN_IM) + 2;
-  localparam int WRITE_DIAGONAL = select_phase(OP_DIAGONAL) + 2;
 
   logic [TERMS-1:0]             column_write;
   logic signed [S_W-1:0]        column_value [TERMS];
@@ -615,11 +630,12 @@ module icic_substitution
 
   // EXTRINSIC VALUES
   // xe = m + x v/(v - p) and rho_e = (v - p)/(p v), with p = Sigma(t, t) clamped to [0, v].
-  // The divisors are held for the dividers from the load to their last step.
+  // The stages load every cycle and are read one cycle later, except the divisors, which are
+  // held for the dividers from the load to their last step.
   logic [CODE_W-1:0]            prior_code;
   logic [GAP_W-1:0]             prior;
-  logic [GAP_W-1:0]             variance;
-  logic [X_W-1:0]               magnitude [2];
+  logic [GAP_W-1:0]             gap_variance;
+  logic [GAP_W-1:0]             gap_value;
   logic [GAIN_W-1:0]            tail_gain [2];
   logic                         tail_negative [2];
   logic [GAP_W-1:0]             tail_gap;
@@ -630,29 +646,30 @@ module icic_substitution
   assign prior_code = mid_pass ? CODE_W'(mid_soft[31:24]) : CODE_W'(256);
   assign prior = GAP_W'(prior_code) << (S_FRAC - VC_W);
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (band_re[1][1] < 0) begin
-      variance = '0;
+      gap_variance <= '0;
+      gap_value <= prior;
     end else if (GAP_W'(band_re[1][1]) > prior) begin
-      variance = prior;
+      gap_variance <= prior;
+      gap_value <= '0;
     end else begin
-      variance = GAP_W'(band_re[1][1]);
+      gap_variance <= GAP_W'(band_re[1][1]);
+      gap_value <= prior - GAP_W'(band_re[1][1]);
     end
-    magnitude[0] = post_re[1] < 0 ? X_W'(-post_re[1]) : X_W'(post_re[1]);
-    magnitude[1] = post_im[1] < 0 ? X_W'(-post_im[1]) : X_W'(post_im[1]);
   end
 
-  // Only a product of a negative x and a zero code could differ in sign from x, and its gain is 0.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
-      tail_gain[n] <= magnitude[n] * prior_code;
+      if (phase[WRITE_MEAN_RE+2+n]) begin
+        tail_gain[n] <= GAIN_W'(scale_product < 0 ? -scale_product : scale_product);
+        tail_negative[n] <= scale_product < 0;
+      end
     end
-    tail_negative[0] <= post_re[1] < 0;
-    tail_negative[1] <= post_im[1] < 0;
-    tail_gap <= prior - variance;
+    tail_gap <= gap_value;
     if (phase[PH_TAIL]) begin
-      divisor_gap <= prior == variance ? GAP_W'(1) : prior - variance;
-      divisor_rho <= variance * prior_code;
+      divisor_gap <= gap_value == '0 ? GAP_W'(1) : gap_value;
+      divisor_rho <= gap_variance * prior_code;
     end
     if (phase[PH_DIVIDE]) begin
       late_negative <= tail_negative;

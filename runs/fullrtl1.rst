@@ -71,6 +71,20 @@ Faults found and fixed
      - exit 2 after 980 s (one job, stand-in engines)
      - exit 0 and exit 0 in 162 s (two jobs, full RTL)
 
+Checks seen to fail
+-------------------
+
+On copies of this run's layout:
+
+- ``flow/place_checks.tcl`` on the globally placed database with lane 0's factor store turned to MX
+  and unfixed, and one cell's VDD pin taken off its net, stopped the step with three failures:
+  ``macro u_lane0.u_factor_store.u_macro is PLACED``, ``... is MX`` and
+  ``1 supply pins are on no net``. The grid check alone passed that copy, since before legalization
+  it looks at the grid and not at cells.
+- ``scripts/check_floorplan.py`` on a copy of the placed DEF in which chain 7 ends on
+  ``u_crossing.u_config_to_core.meta``: ``chain 7 ends on u_crossing.u_config_to_core.meta$_DFF_P_,
+  the first stage of a synchronizer`` and 189 flops on no chain.
+
 Not checked
 -----------
 

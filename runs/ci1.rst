@@ -1,0 +1,56 @@
+First CI run in a clean clone
+=============================
+
+``.ci/run`` was run once as CI runs it: in a fresh clone of commit ``7e885f0`` with a copy of the
+shared folder beside it, with ``CI=true`` and an empty ``HOME``. It closed with
+``ci: 13 passed, 1 failed`` and exit 1, after about 15 minutes of steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - function (lock, design, bench)
+     - failed: lock and design passed, all 9 bench runs failed at their final register checks
+     - 37 s
+   * - pytest and the 9 unit scripts
+     - passed
+     - 56 s in all
+   * - place (synthesis, floorplan, placement with its checks)
+     - passed
+     - 144 s
+   * - equivalence (two jobs)
+     - passed
+     - 152 s
+   * - early sign-off on the placed DEF
+     - passed (PARTIAL)
+     - 508 s
+   * - floorplan and scan check
+     - passed
+     - 13 s
+
+The bench failures are the RTL's and the bench's, for example
+``STATUS reads 00000000, so SYMBOLS is 0 where 4 to 4 symbols were delivered`` in the workload run.
+The mutant step was not run, because it waits for a bench that passes.
+
+At this commit the layout figures were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 167,523, of them 23,912 registers
+   * - Die and core
+     - 305.424 x 218.160 um, core 301.104 x 213.840 um
+   * - Placed standard cells
+     - 229,575, utilization 62.1%, overflow 0.0990
+   * - Placed timing at SS, functional mode
+     - WNS -20.5 ps, TNS -158.8 ps, hold +8.2 ps with ideal clocks
+   * - Stage times
+     - synthesis 35 s, floorplan 25 s, placement 84 s
+
+The early sign-off run is over half of the time. Once mutants run, the CI will need more than the
+20 minutes it aims at, and the mutant step is bounded at 60 minutes.

@@ -47,7 +47,7 @@ module icic_reciprocal
   // PIPELINE REGISTERS
   logic [D_W-1:0] d_q;
   logic [FRACTION_W-1:0] fraction_q;
-  logic [SEED_W-1:0] seed_q;
+  logic [INDEX_W-1:0] index_q;
   logic [SLOPE_W-1:0] slope_q;
   logic [LOW_W-1:0] low_q;
   logic [SEED_W-1:0] seed_hold_q;
@@ -79,10 +79,13 @@ module icic_reciprocal
   end
 
   // INTERPOLATE
-  logic [SEED_W+SLOPE_W-1:0] entry;
+  // The seed is read a stage after the slope, from the held index, since it is needed only at the last step.
+  logic [SLOPE_W-1:0] slope;
+  logic [SEED_W-1:0] seed;
 
   always_comb begin
-    entry = RECIP_TABLE[fraction_q[FRACTION_W-1 -: INDEX_W]];
+    slope = RECIP_TABLE[fraction_q[FRACTION_W-1 -: INDEX_W]][SLOPE_W-1:0];
+    seed = RECIP_TABLE[index_q][SEED_W+SLOPE_W-1:SLOPE_W];
   end
 
   // The mantissa (seed - floor(p / 2^11) + 2) >> 2 is one sum, (seed * 2^11 + 2^12 + 2^11 - 1 - p) >> 13.
@@ -105,10 +108,10 @@ module icic_reciprocal
   always_ff @(posedge clk) begin
     d_q <= d;
     fraction_q <= normal[30 -: FRACTION_W];
-    seed_q <= entry[SEED_W+SLOPE_W-1:SLOPE_W];
-    slope_q <= entry[SLOPE_W-1:0];
+    index_q <= fraction_q[FRACTION_W-1 -: INDEX_W];
+    slope_q <= slope;
     low_q <= fraction_q[LOW_W-1:0];
-    seed_hold_q <= seed_q;
+    seed_hold_q <= seed;
     drop_q <= slope_q * low_q + (SLOPE_W+LOW_W)'(1 << (LOW_W - 1));
   end
 

@@ -50,6 +50,8 @@ Decisions
   without pins, so the stitching hook runs a first global placement itself.
 - Repair puts buffers on scan links and on scan ports, so the chain trace in the floorplan check
   passes through buffers and inverters.
+- Each stage is keyed to the hashes of its inputs. Touching ``flow/pdn.tcl`` and the top's source
+  redid nothing, and a changed source redid synthesis and every stage after it.
 
 Checks seen to fail
 -------------------

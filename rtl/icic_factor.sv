@@ -535,7 +535,12 @@ module icic_factor
   logic [FACTOR_W-1:0] store_n_q;
   logic [TAG_W-1:0] store_tag_n_q;
 
-  assign store_word = ~store_n_q;
+  always_comb begin
+    store_word = ~store_n_q;
+    store_word[M_AT +: RM_W] = m_q[last_q.parity];
+    store_word[E_AT +: RE_W] = e_q[last_q.parity];
+    store_word[Z_IM_AT +: Z_W] = z_im_q[last_q.parity];
+  end
   assign store_tag = ~store_tag_n_q;
   assign l1_re = store_word[L1_RE_AT +: L_W];
   assign l1_im = store_word[L1_IM_AT +: L_W];
@@ -551,14 +556,9 @@ module icic_factor
     end
     if (valid_q[13]) begin
       store_n_q[L1_IM_AT +: L_W] <= ~factor_l;
-      store_n_q[E_AT +: RE_W] <= ~recip_exponent;
     end
     if (valid_q[15]) begin
       store_n_q[Z_RE_AT +: Z_W] <= ~forward_z_out;
-    end
-    if (valid_q[16]) begin
-      store_n_q[Z_IM_AT +: Z_W] <= ~forward_z_out;
-      store_n_q[M_AT +: RM_W] <= ~recip_mantissa;
     end
   end
 

@@ -268,22 +268,19 @@ module icic_factor
 
   always_comb begin
     pair_shifted = $signed({pair_q, 4'b0}) >>> pair_shift_q;
-    if (pair_shifted > (PS_W+4)'((1 << (WS_W - 1)) - 1)) begin
-      pair_ws = WS_W'((1 << (WS_W - 1)) - 1);
-    end else if (pair_shifted < -(PS_W+4)'(1 << (WS_W - 1))) begin
-      pair_ws = WS_W'(1 << (WS_W - 1));
+    if (pair_shifted[PS_W+3:WS_W-1] != '0 && pair_shifted[PS_W+3:WS_W-1] != '1) begin
+      pair_ws = {pair_shifted[PS_W+3], {(WS_W-1){~pair_shifted[PS_W+3]}}};
     end else begin
       pair_ws = WS_W'(pair_shifted);
     end
-    if (pair_shifted > (PS_W+4)'((1 << GS_W) - 1)) begin
+    // A squared magnitude is never negative.
+    if (pair_shifted[PS_W+3:GS_W] != '0) begin
       pair_gs = '1;
     end else begin
       pair_gs = GS_W'(pair_shifted);
     end
-    if (pair_shifted > (PS_W+4)'((1 << (L_W - 1)) - 1)) begin
-      pair_l = L_W'((1 << (L_W - 1)) - 1);
-    end else if (pair_shifted < -(PS_W+4)'(1 << (L_W - 1))) begin
-      pair_l = L_W'(1 << (L_W - 1));
+    if (pair_shifted[PS_W+3:L_W-1] != '0 && pair_shifted[PS_W+3:L_W-1] != '1) begin
+      pair_l = {pair_shifted[PS_W+3], {(L_W-1){~pair_shifted[PS_W+3]}}};
     end else begin
       pair_l = L_W'(pair_shifted);
     end
@@ -488,18 +485,14 @@ module icic_factor
 
   always_comb begin
     forward_shifted = $signed({forward_q, 1'b0}) >>> forward_code_q;
-    if (forward_shifted > (FS_W+1)'((1 << (L_W - 1)) - 1)) begin
-      factor_l = L_W'((1 << (L_W - 1)) - 1);
-    end else if (forward_shifted < -(FS_W+1)'(1 << (L_W - 1))) begin
-      factor_l = L_W'(1 << (L_W - 1));
+    if (forward_shifted[FS_W:L_W-1] != '0 && forward_shifted[FS_W:L_W-1] != '1) begin
+      factor_l = {forward_shifted[FS_W], {(L_W-1){~forward_shifted[FS_W]}}};
     end else begin
       factor_l = L_W'(forward_shifted);
     end
     forward_wide = forward_q[FS_W-1:15];
-    if (forward_wide > (FS_W-15)'((1 << (Z_W - 1)) - 1)) begin
-      forward_z_out = Z_W'((1 << (Z_W - 1)) - 1);
-    end else if (forward_wide < -(FS_W-15)'(1 << (Z_W - 1))) begin
-      forward_z_out = Z_W'(-(1 << (Z_W - 1)));
+    if (forward_wide[FS_W-16:Z_W-1] != '0 && forward_wide[FS_W-16:Z_W-1] != '1) begin
+      forward_z_out = {forward_wide[FS_W-16], {(Z_W-1){~forward_wide[FS_W-16]}}};
     end else begin
       forward_z_out = Z_W'(forward_wide);
     end

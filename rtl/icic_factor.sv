@@ -60,11 +60,8 @@ module icic_factor
 
   // SIGNED HELPERS
   function automatic logic signed [U_W-1:0] saturate_u(input logic signed [A_W-1:0] value);
-    if (value > A_W'((1 << (U_W - 1)) - 1)) begin
-      return U_W'((1 << (U_W - 1)) - 1);
-    end
-    if (value < -A_W'(1 << (U_W - 1))) begin
-      return U_W'(-(1 << (U_W - 1)));
+    if (value[A_W-1:U_W-1] != '0 && value[A_W-1:U_W-1] != '1) begin
+      return {value[A_W-1], {(U_W-1){~value[A_W-1]}}};
     end
     return U_W'(value);
   endfunction
@@ -350,11 +347,8 @@ module icic_factor
 
   // MANTISSA RESULTS, stages 5 to 7 and 11
   function automatic logic signed [U_W-1:0] saturate_wide(input logic signed [MS_W-19:0] value);
-    if (value > (MS_W-18)'((1 << (U_W - 1)) - 1)) begin
-      return U_W'((1 << (U_W - 1)) - 1);
-    end
-    if (value < -(MS_W-18)'(1 << (U_W - 1))) begin
-      return U_W'(-(1 << (U_W - 1)));
+    if (value[MS_W-19:U_W-1] != '0 && value[MS_W-19:U_W-1] != '1) begin
+      return {value[MS_W-19], {(U_W-1){~value[MS_W-19]}}};
     end
     return U_W'(value);
   endfunction

@@ -25,212 +25,52 @@ module icic_gram
 
   // SIZES
   localparam int T = TAPS;
-  localparam int SLOTS = 4 * Q + 1;              // register window, steps t-2Q .. t+2Q
-  localparam int CENTER = 2 * Q;                 // slot of step t
-  localparam int UNITS = (T * (5 + 2 * Q) + SLOT - 1) / SLOT;
-  localparam int OUTPUTS = P + 2;                // diagonal, A(t, t-k), b
-  localparam int RHS = P + 1;
-  localparam int HOT_W = SLOT + 3;
+  localparam int AGES = 2 * Q + 1;               // columns n-2Q .. n during feed n
+  localparam int HOT_W = SLOT + 3;               // bit i is cycle i+1 after a feed
+  localparam int LINE = 2 * Q + 1;               // rows of A held between their feed and their emit
+  localparam int EARLIEST_EDGE = 4;              // first edge after a feed that may load a row field
+  localparam int ROW_LOAD = 5;                   // edge that loads b, the tag and the flags
 
   // FORMATS
   localparam int Y_FRAC = 12;
   localparam int E_W = 18;                       // residual y - H m, frac 12
   localparam int E_FRAC = 12;
-  localparam int OP_W = (TAP_W > E_W) ? TAP_W : E_W;
-  localparam int SPLIT = OP_W / 2;
-  localparam int PRODUCT_W = TAP_W + OP_W;
-  localparam int ACC_W = PRODUCT_W + 5;
-  localparam int SUM_W = ACC_W + 3;
   localparam int TERM_W = 25;
   localparam int GRAM_SHIFT = 2 * TAP_FRAC - A_FRAC;
   localparam int TONE_SHIFT = TAP_FRAC + M_FRAC - Y_FRAC;
   localparam int RESIDUAL_SHIFT = TAP_FRAC + M_FRAC - E_FRAC;
   localparam int RHS_SHIFT = TAP_FRAC + E_FRAC - B_FRAC;
 
-  // OPERAND SOURCES
-  localparam int TAP_WORDS = 4 * T;              // I and Q of every tap of a column
-  localparam int TAP_SOURCES = SLOTS * TAP_WORDS;
-  localparam int A_ZERO = TAP_SOURCES;
-  localparam int MEAN_BASE = TAP_SOURCES;        // m of steps t .. t+2Q
-  localparam int OLD_BASE = MEAN_BASE + 2 * T;   // e of rows t-Q .. t+Q-1
-  localparam int NEW_BASE = OLD_BASE + 4 * P;    // e of row t+Q
-  localparam int B_ZERO = NEW_BASE + 4;
-
-  // SCHEDULE
-  // Phases 0 and 1 of units 0 .. 2Q rebuild e of row t+Q, one antenna a phase.
-  // The other jobs fill the remaining unit phases in order, aligned to the
-  // end, so the two b terms of row t+Q come last, once that e is rounded.
-  localparam int JOBS = T * (3 + 2 * Q);
-  localparam int SPARE = T * (SLOT - 2) + (UNITS - T) * SLOT - JOBS;
-  localparam int OFF_BASE = T;
-  localparam int RHS_BASE = T + P * T;
-  localparam int KIND_NONE = 0;
-  localparam int KIND_RESIDUAL = 1;
-  localparam int KIND_DIAGONAL = 2;
-  localparam int KIND_OFF = 3;
-  localparam int KIND_RHS = 4;
-
-  function automatic int job_at(int unit, int phase);
-    int slot;
-    if (unit < T && phase < 2) begin
-      return JOBS + phase * T + unit;
+  // Signed width that holds every value up to the bound in magnitude.
+  function automatic int bits_for(longint bound);
+    int width;
+    width = 1;
+    while ((longint'(1) << (width - 1)) <= bound) begin
+      width++;
     end
-    slot = (unit < T) ? phase - 2 : phase;
-    for (int u = 0; u < unit; u++) begin
-      slot += (u < T) ? SLOT - 2 : SLOT;
-    end
-    return (slot >= SPARE) ? slot - SPARE : -1;
+    return width;
   endfunction
 
-  function automatic int job_kind(int job);
-    if (job < 0) begin
-      return KIND_NONE;
-    end
-    if (job >= JOBS) begin
-      return KIND_RESIDUAL;
-    end
-    if (job < OFF_BASE) begin
-      return KIND_DIAGONAL;
-    end
-    if (job < RHS_BASE) begin
-      return KIND_OFF;
-    end
-    return KIND_RHS;
-  endfunction
+  // Exact sums, sized by the largest value they can reach.
+  localparam longint PRODUCT_MAX = longint'(1) << (2 * TAP_W - 1);  // one part of a tap product
+  localparam int R_W = bits_for((longint'(1) << (Y_W - 1 + TONE_SHIFT)) + (longint'(1) << (RESIDUAL_SHIFT - 1))
+                                + T * (longint'(1) << (TAP_W + M_W - 1)));
+  localparam int RHS_W = bits_for((longint'(1) << (RHS_SHIFT - 1)) + 2 * T * (longint'(1) << (TAP_W + E_W - 1)));
+  localparam int OFF_SUM_W = bits_for((longint'(1) << (GRAM_SHIFT - 1)) + 4 * Q * PRODUCT_MAX);
+  localparam int DIAGONAL_W = bits_for((longint'(1) << (GRAM_SHIFT - 1)) + 2 * T * PRODUCT_MAX);
 
-  // lag k of an off-diagonal job, or the rest of its index within that lag
-  function automatic int off_field(int job, bit want_rest);
-    int rest;
-    rest = job - OFF_BASE;
-    for (int k = 1; k <= P; k++) begin
-      if (rest < 2 * (T - k)) begin
-        return want_rest ? rest : k;
-      end
-      rest -= 2 * (T - k);
-    end
-    return 0;
-  endfunction
-
-  function automatic int job_lag(int job);
-    return (job_kind(job) == KIND_OFF) ? off_field(job, 1'b0) : 0;
-  endfunction
-
-  function automatic int job_antenna(int job);
-    case (job_kind(job))
-      KIND_RESIDUAL: return (job - JOBS) / T;
-      KIND_OFF: return off_field(job, 1'b1) / (T - job_lag(job));
-      KIND_RHS: return (job - RHS_BASE) % 2;
-      default: return 0;
-    endcase
-  endfunction
-
-  // row offset i of the job, row t+i
-  function automatic int job_row(int job);
-    case (job_kind(job))
-      KIND_RESIDUAL: return Q;
-      KIND_DIAGONAL: return job - Q;
-      KIND_OFF: return off_field(job, 1'b1) % (T - job_lag(job)) - Q;
-      KIND_RHS: return (job - RHS_BASE) / 2 - Q;
-      default: return 0;
-    endcase
-  endfunction
-
-  function automatic int tap_source(int slot, int antenna, int tap, int part);
-    return slot * TAP_WORDS + 2 * (antenna * T + tap) + part;
-  endfunction
-
-  // Multipliers 0 .. 3 take (Xr, Yr), (Xi, Yi), (Xr, Yi), (Xi, Yr). A diagonal
-  // job squares both antennas' taps instead.
-  function automatic int source_a(int job, int mult);
-    int tap_column;
-    tap_column = (job - JOBS) % T;
-    case (job_kind(job))
-      KIND_RESIDUAL: return tap_source(CENTER + tap_column, job_antenna(job), 2 * Q - tap_column, mult % 2);
-      KIND_DIAGONAL: return tap_source(CENTER, mult / 2, job_row(job) + Q, mult % 2);
-      KIND_OFF: return tap_source(CENTER, job_antenna(job), job_row(job) + Q, mult % 2);
-      KIND_RHS: return tap_source(CENTER, job_antenna(job), job_row(job) + Q, mult % 2);
-      default: return A_ZERO;
-    endcase
-  endfunction
-
-  function automatic int source_b(int job, int mult);
-    int part;
-    int tap_column;
-    int k;
-    part = (mult == 1 || mult == 2) ? 1 : 0;
-    tap_column = (job - JOBS) % T;
-    k = job_lag(job);
-    case (job_kind(job))
-      KIND_RESIDUAL: return MEAN_BASE + 2 * tap_column + part;
-      KIND_DIAGONAL: return tap_source(CENTER, mult / 2, job_row(job) + Q, mult % 2);
-      KIND_OFF: return tap_source(CENTER - k, job_antenna(job), job_row(job) + k + Q, part);
-      KIND_RHS: begin
-        if (job_row(job) == Q) begin
-          return NEW_BASE + 2 * job_antenna(job) + part;
-        end
-        return OLD_BASE + 2 * (2 * (job_row(job) + Q) + job_antenna(job)) + part;
-      end
-      default: return B_ZERO;
-    endcase
-  endfunction
-
-  // window slots that must be live for the job's product to count
-  function automatic int live_mask(int job);
-    int tap_column;
-    tap_column = (job - JOBS) % T;
-    case (job_kind(job))
-      KIND_RESIDUAL: return (1 << (3 * Q)) | (1 << (CENTER + tap_column));
-      KIND_DIAGONAL: return (1 << (CENTER + job_row(job))) | (1 << CENTER);
-      KIND_OFF: return (1 << (CENTER + job_row(job))) | (1 << CENTER) | (1 << (CENTER - job_lag(job)));
-      KIND_RHS: return (1 << (CENTER + job_row(job))) | (1 << CENTER);
-      default: return 0;
-    endcase
-  endfunction
-
-  function automatic int job_output(int job);
-    case (job_kind(job))
-      KIND_DIAGONAL: return 0;
-      KIND_OFF: return job_lag(job);
-      KIND_RHS: return RHS;
-      default: return -1;
-    endcase
-  endfunction
-
-  // phases of a unit whose job goes to one output
-  function automatic int output_phases(int unit, int out);
-    int phases;
-    phases = 0;
-    for (int p = 0; p < SLOT; p++) begin
-      if (job_output(job_at(unit, p)) == out) begin
-        phases |= 1 << p;
-      end
-    end
-    return phases;
-  endfunction
-
-  function automatic int kind_phases(int unit, int kind_a, int kind_b);
-    int phases;
-    phases = 0;
-    for (int p = 0; p < SLOT; p++) begin
-      if (job_kind(job_at(unit, p)) == kind_a || job_kind(job_at(unit, p)) == kind_b) begin
-        phases |= 1 << p;
-      end
-    end
-    return phases;
-  endfunction
-
-  function automatic int lowest_bit(int phases);
-    for (int p = 0; p < SLOT; p++) begin
-      if (phases[p]) begin
-        return p;
-      end
-    end
-    return 0;
+  // A(t, t-k) sums 2(2Q+1-k) products, so its rounded value needs this many bits.
+  function automatic int off_width(int k);
+    return bits_for(((ANTENNAS * (2 * Q + 1 - k) * PRODUCT_MAX) >> GRAM_SHIFT) + 1);
   endfunction
 
   // CONTROL
-  logic [HOT_W-1:0] hot;                         // bit i is cycle i+1 after a feed
-  logic [SLOTS-1:0] live;
+  logic [HOT_W-1:0] hot;
+  logic [HOT_W:0] phase;                         // phase s is cycle s after a feed, 0 the feed itself
+  logic [AGES-1:0] live;                         // step n-age lies in the window
+  logic [Q:1] ahead;                             // row n+d lies in the window
+  logic [8:0] step_count;                        // n, from the sweep's first feed
+  logic [8:0] count_next;
   logic pending_first;
   logic sequence_pass;
   logic sequence_emit;
@@ -238,39 +78,44 @@ module icic_gram
   logic [TAG_W-1:0] sequence_tag;
   logic [NOISE_W-1:0] sequence_noise;
   logic output_emit;
-  logic output_first;
-  logic [TAG_W-1:0] output_tag;
 
+  assign phase = {hot, feed_valid};
+  assign count_next = feed_first ? 9'd0 : step_count + 9'd1;
+
+  // The sweep is 256 live steps, so a row that is not yet fed is live exactly when it comes
+  // before step 256 and the current step is live.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hot <= '0;
       live <= '0;
+      ahead <= '0;
+      step_count <= '0;
       pending_first <= 1'b0;
       sequence_emit <= 1'b0;
       sequence_first <= 1'b0;
       output_emit <= 1'b0;
-      output_first <= 1'b0;
-      row_valid <= 1'b0;
       row_first <= 1'b0;
+      row_valid <= 1'b0;
     end else begin
       hot <= {hot[HOT_W-2:0], feed_valid};
       if (feed_valid) begin
-        live[SLOTS-1] <= feed_live;
-        for (int w = 0; w < SLOTS - 1; w++) begin
-          live[w] <= live[w+1] & ~feed_first;
+        live[0] <= feed_live;
+        for (int age = 1; age < AGES; age++) begin
+          live[age] <= live[age-1] & ~feed_first;
         end
+        for (int d = 1; d <= Q; d++) begin
+          ahead[d] <= feed_live & (count_next < 9'(WINDOW - d));
+        end
+        step_count <= count_next;
         pending_first <= (pending_first | feed_first) & ~feed_emit;
         sequence_emit <= feed_emit;
         sequence_first <= feed_emit & (pending_first | feed_first);
       end
-      if (hot[SLOT-1]) begin
+      if (phase[ROW_LOAD]) begin
         output_emit <= sequence_emit;
-        output_first <= sequence_first;
+        row_first <= sequence_first;
       end
-      row_valid <= hot[SLOT+2] & output_emit;
-      if (hot[SLOT+2]) begin
-        row_first <= output_first;
-      end
+      row_valid <= phase[SLOT+3] & output_emit;
     end
   end
 
@@ -280,22 +125,21 @@ module icic_gram
       sequence_tag <= feed_tag;
       sequence_noise <= noise;
     end
-    if (hot[SLOT-1]) begin
-      output_tag <= sequence_tag;
+    if (phase[ROW_LOAD]) begin
+      row_tag <= sequence_tag;
     end
   end
 
   // REGISTER WINDOW
-  // The column port loads only the newest slot, so the read registers in the
-  // channel drive one flop a bit and the fan-out to the multipliers starts
-  // here. A downward sweep stores its taps in reverse, so slot offsets follow
-  // the sweep.
+  // The column port loads only the newest column, so the read registers in the channel drive one
+  // flop a bit and the fan-out to the multipliers starts here. A downward sweep stores its taps in
+  // reverse, so tap offsets follow the sweep. Older columns keep only the taps on rows that later
+  // feeds still use: column n-age keeps tap d for d >= age-Q.
   logic [COLUMN_W-1:0] loaded;
-  logic [COLUMN_W-1:0] window [SLOTS];
-  logic [63:0] tone_window [Q+1];
-  logic [31:0] soft_window [2*Q+1];
-  logic signed [E_W-1:0] residual_old [P][2][2]; // row t-Q+j, antenna, I or Q
-  logic signed [E_W-1:0] residual_new [2][2];
+  logic [2*TAP_W-1:0] tap [AGES][ANTENNAS][T];
+  logic [31:0] soft_new;
+  logic [2*M_W-1:0] mean_old [2*Q];              // m of steps n-1 .. n-2Q+1, index = age
+  logic [63:0] tone_window [Q];                  // y of steps n .. n-Q+1, index = age
 
   always_comb begin
     for (int r = 0; r < ANTENNAS; r++) begin
@@ -309,313 +153,699 @@ module icic_gram
     end
   end
 
+  for (genvar age = 0; age < AGES; age++) begin : g_age
+    for (genvar r = 0; r < ANTENNAS; r++) begin : g_antenna
+      for (genvar j = age; j < T; j++) begin : g_tap
+        always_ff @(posedge clk) begin
+          if (feed_valid) begin
+            if (age == 0) begin
+              tap[age][r][j] <= loaded[2*TAP_W*(r*T+j) +: 2*TAP_W];
+            end else begin
+              tap[age][r][j] <= tap[age-1][r][j];
+            end
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (feed_valid) begin
-      for (int w = 0; w < SLOTS - 1; w++) begin
-        window[w] <= window[w+1];
+      soft_new <= soft_word;
+      for (int age = 1; age < 2 * Q; age++) begin
+        mean_old[age] <= (age == 1) ? soft_new[2*M_W-1:0] : mean_old[age-1];
       end
-      window[SLOTS-1] <= loaded;
-      for (int j = 0; j < Q; j++) begin
-        tone_window[j] <= tone_window[j+1];
+      tone_window[0] <= tone;
+      for (int age = 1; age < Q; age++) begin
+        tone_window[age] <= tone_window[age-1];
       end
-      tone_window[Q] <= tone;
-      for (int j = 0; j < 2 * Q; j++) begin
-        soft_window[j] <= soft_window[j+1];
-      end
-      soft_window[2*Q] <= soft_word;
-      for (int j = 0; j < P - 1; j++) begin
-        residual_old[j] <= residual_old[j+1];
-      end
-      residual_old[P-1] <= residual_new;
     end
   end
 
-  // SOURCE BUSES
-  logic signed [TAP_W-1:0] a_bus [TAP_SOURCES+1];
-  logic signed [OP_W-1:0] b_bus [B_ZERO+1];
-  logic signed [M_W-1:0] mean [2*Q+1][2];
+  // RESIDUAL REBUILD
+  // Groups 0 and 1 finish e of row n-Q for antennas 0 and 1 with the product of column n. Groups
+  // 2 and 3 start row n-Q+1 from y, with the products of columns n-2Q+1 .. n. Group 0 reads the
+  // feed itself, so that its residual is rounded by cycle 2.
+  localparam int R_UNITS = Q;
+  localparam int R_SPAN = (2 * Q + R_UNITS - 1) / R_UNITS;
+  localparam logic signed [R_W-1:0] RESIDUAL_HALF = R_W'(1) <<< (RESIDUAL_SHIFT - 1);
+  localparam logic signed [R_W-1:0] RESIDUAL_MAX = (R_W'(1) <<< (E_W - 1 + RESIDUAL_SHIFT)) - 1;
+  localparam logic signed [R_W-1:0] RESIDUAL_MIN = -(R_W'(1) <<< (E_W - 1 + RESIDUAL_SHIFT));
 
-  for (genvar w = 0; w < SLOTS; w++) begin : g_slot
-    for (genvar x = 0; x < TAP_WORDS; x++) begin : g_word
-      assign a_bus[w*TAP_WORDS+x] = window[w][x*TAP_W +: TAP_W];
-      assign b_bus[w*TAP_WORDS+x] = OP_W'(a_bus[w*TAP_WORDS+x]);
+  function automatic int r_group(int s);
+    if (s < 2) begin
+      return s;
     end
-  end
-  assign a_bus[A_ZERO] = '0;
-
-  for (genvar c = 0; c <= 2 * Q; c++) begin : g_mean
-    for (genvar part = 0; part < 2; part++) begin : g_part
-      assign mean[c][part] = soft_window[c][part*M_W +: M_W];
-      assign b_bus[MEAN_BASE+2*c+part] = OP_W'(mean[c][part]);
+    if (s < 2 + 2 * R_SPAN) begin
+      return 2 + (s - 2) / R_SPAN;
     end
-  end
+    return -1;
+  endfunction
 
-  for (genvar r = 0; r < 2; r++) begin : g_residual
-    for (genvar part = 0; part < 2; part++) begin : g_part
-      for (genvar j = 0; j < P; j++) begin : g_old
-        assign b_bus[OLD_BASE+2*(2*j+r)+part] = OP_W'(residual_old[j][r][part]);
+  function automatic int r_start(int g);
+    return (g < 2) ? g : 2 + (g - 2) * R_SPAN;
+  endfunction
+
+  // job of unit u at phase s within its group, or -1
+  function automatic int r_job(int u, int s);
+    int g;
+    int k;
+    g = r_group(s);
+    if (g < 0) begin
+      return -1;
+    end
+    k = (s - r_start(g)) * R_UNITS + u;
+    if (g < 2) begin
+      return (k == 0) ? 0 : -1;
+    end
+    return (k < 2 * Q) ? k : -1;
+  endfunction
+
+  logic signed [TAP_W-1:0] r_tap_re [R_UNITS];
+  logic signed [TAP_W-1:0] r_tap_im [R_UNITS];
+  logic signed [M_W-1:0] r_mean_re [R_UNITS];
+  logic signed [M_W-1:0] r_mean_im [R_UNITS];
+
+  for (genvar u = 0; u < R_UNITS; u++) begin : g_r_unit
+    logic [2*TAP_W-1:0] pick_tap [SLOT];
+    logic [2*M_W-1:0] pick_mean [SLOT];
+
+    for (genvar s = 0; s < SLOT; s++) begin : g_phase
+      localparam int G = r_group(s);
+      localparam int K = r_job(u, s);
+      localparam int ANTENNA = G % 2;
+      localparam int AGE = (G < 2) ? 0 : K;
+      localparam int J = (G < 2) ? 0 : K + 1;    // tap -Q finishes row n-Q, tap K-Q+1 starts row n-Q+1
+      localparam int ROW_AGE = (G < 2) ? Q : Q - 1;
+
+      if (K < 0) begin : g_idle
+        assign pick_tap[s] = '0;
+        assign pick_mean[s] = '0;
+      end else if (s == 0) begin : g_feed
+        // Before the window shifts, row n-Q is the step that will be age Q after this feed.
+        logic enable;
+        assign enable = feed_valid & feed_pass & feed_live & live[Q-1] & ~feed_first;
+        assign pick_tap[s] = enable ? loaded[2*TAP_W*(ANTENNA*T+J) +: 2*TAP_W] : '0;
+        assign pick_mean[s] = enable ? soft_word[2*M_W-1:0] : '0;
+      end else begin : g_window
+        logic enable;
+        assign enable = phase[s] & sequence_pass & live[AGE] & live[ROW_AGE];
+        assign pick_tap[s] = enable ? tap[AGE][ANTENNA][J] : '0;
+        if (AGE == 0) begin : g_new
+          assign pick_mean[s] = enable ? soft_new[2*M_W-1:0] : '0;
+        end else begin : g_old
+          assign pick_mean[s] = enable ? mean_old[AGE] : '0;
+        end
       end
-      assign b_bus[NEW_BASE+2*r+part] = OP_W'(residual_new[r][part]);
     end
-  end
-  assign b_bus[B_ZERO] = '0;
 
-  // OPERAND SELECT
-  logic signed [TAP_W-1:0] pick_a [UNITS][SLOT][4];
-  logic signed [OP_W-1:0] pick_b [UNITS][SLOT][4];
-  logic signed [TAP_W-1:0] select_a [UNITS][4];
-  logic signed [OP_W-1:0] select_b [UNITS][4];
-  logic signed [TAP_W+SPLIT:0] low [UNITS][4];
-  logic signed [TAP_W+OP_W-SPLIT-1:0] high [UNITS][4];
-  logic signed [ACC_W-1:0] low_wide [UNITS][4];
-  logic signed [ACC_W-1:0] high_wide [UNITS][4];
-
-  for (genvar u = 0; u < UNITS; u++) begin : g_unit
-    for (genvar p = 0; p < SLOT; p++) begin : g_phase
-      localparam int JOB = job_at(u, p);
-      localparam logic [SLOTS-1:0] LIVE_MASK = SLOTS'(live_mask(JOB));
-      localparam bit NEEDS_PASS = (job_kind(JOB) == KIND_RESIDUAL);
-      logic enable;
-
-      // In pass 1 m is zero, so the rebuild products are off. Both operands of
-      // an idle product are zeroed, so an unwritten register never reaches a sum.
-      assign enable = hot[p] & (&(live | ~LIVE_MASK)) & (sequence_pass | ~NEEDS_PASS);
-      for (genvar m = 0; m < 4; m++) begin : g_mult
-        localparam int SOURCE_A = source_a(JOB, m);
-        localparam int SOURCE_B = source_b(JOB, m);
-
-        assign pick_a[u][p][m] = enable ? a_bus[SOURCE_A] : '0;
-        assign pick_b[u][p][m] = enable ? b_bus[SOURCE_B] : '0;
-      end
-    end
+    logic [2*TAP_W-1:0] tap_any;
+    logic [2*M_W-1:0] mean_any;
 
     always_comb begin
-      for (int m = 0; m < 4; m++) begin
-        select_a[u][m] = '0;
-        select_b[u][m] = '0;
-        for (int p = 0; p < SLOT; p++) begin
-          select_a[u][m] = select_a[u][m] | pick_a[u][p][m];
-          select_b[u][m] = select_b[u][m] | pick_b[u][p][m];
-        end
+      tap_any = '0;
+      mean_any = '0;
+      for (int s = 0; s < SLOT; s++) begin
+        tap_any = tap_any | pick_tap[s];
+        mean_any = mean_any | pick_mean[s];
       end
     end
 
-    icic_gram_unit #(
-      .A_WIDTH(TAP_W),
-      .B_WIDTH(OP_W),
-      .SPLIT(SPLIT)
-    ) u_unit (
-      .clk(clk),
-      .a(select_a[u]),
-      .b(select_b[u]),
-      .low(low[u]),
-      .high(high[u])
-    );
-
-    for (genvar m = 0; m < 4; m++) begin : g_wide
-      assign low_wide[u][m] = ACC_W'(low[u][m]);
-      assign high_wide[u][m] = ACC_W'(high[u][m]) <<< SPLIT;
+    always_ff @(posedge clk) begin
+      r_tap_re[u] <= tap_any[TAP_W-1:0];
+      r_tap_im[u] <= tap_any[2*TAP_W-1:TAP_W];
+      r_mean_re[u] <= mean_any[M_W-1:0];
+      r_mean_im[u] <= mean_any[2*M_W-1:M_W];
     end
   end
 
-  // RESIDUAL ROW
+  logic signed [R_W-1:0] residual_acc_re [ANTENNAS];  // row n-Q+1 less the products of columns up to n
+  logic signed [R_W-1:0] residual_acc_im [ANTENNAS];
+  logic signed [R_W-1:0] r_start_re;
+  logic signed [R_W-1:0] r_start_im;
+  logic signed [R_W-1:0] r_sum_re;
+  logic signed [R_W-1:0] r_sum_im;
+  logic signed [R_W-1:0] r_out_re;
+  logic signed [R_W-1:0] r_out_im;
+  logic signed [R_W-1:0] tone_start_re [ANTENNAS];
+  logic signed [R_W-1:0] tone_start_im [ANTENNAS];
+
   // The sum starts from y and half an LSB, so the rounding is a plain shift.
-  localparam logic signed [ACC_W-1:0] RESIDUAL_HALF = ACC_W'(1) <<< (RESIDUAL_SHIFT - 1);
-  localparam logic signed [ACC_W-1:0] RESIDUAL_MAX = (ACC_W'(1) <<< (E_W - 1)) - 1;
-  localparam logic signed [ACC_W-1:0] RESIDUAL_MIN = -(ACC_W'(1) <<< (E_W - 1));
+  for (genvar r = 0; r < ANTENNAS; r++) begin : g_tone_start
+    assign tone_start_re[r] = (R_W'(signed'(tone_window[Q-1][32*r +: Y_W])) <<< TONE_SHIFT) + RESIDUAL_HALF;
+    assign tone_start_im[r] = (R_W'(signed'(tone_window[Q-1][32*r+16 +: Y_W])) <<< TONE_SHIFT) + RESIDUAL_HALF;
+  end
 
-  logic residual_antenna;
-  logic signed [Y_W-1:0] tone_re;
-  logic signed [Y_W-1:0] tone_im;
-  logic signed [ACC_W-1:0] residual_sum_re;
-  logic signed [ACC_W-1:0] residual_sum_im;
-  logic signed [ACC_W-1:0] residual_sum_re_q;
-  logic signed [ACC_W-1:0] residual_sum_im_q;
-  logic signed [ACC_W-1:0] residual_re;
-  logic signed [ACC_W-1:0] residual_im;
-  logic signed [E_W-1:0] residual_re_sat;
-  logic signed [E_W-1:0] residual_im_sat;
-
-  assign residual_antenna = hot[3];
-  assign tone_re = residual_antenna ? tone_window[0][32 +: Y_W] : tone_window[0][0 +: Y_W];
-  assign tone_im = residual_antenna ? tone_window[0][48 +: Y_W] : tone_window[0][16 +: Y_W];
-
+  // A job selected in phase s is multiplied in phase s+1.
   always_comb begin
-    residual_sum_re = (ACC_W'(tone_re) <<< TONE_SHIFT) + RESIDUAL_HALF;
-    residual_sum_im = (ACC_W'(tone_im) <<< TONE_SHIFT) + RESIDUAL_HALF;
-    for (int c = 0; c < T; c++) begin
-      residual_sum_re = residual_sum_re - high_wide[c][0] - low_wide[c][0] + high_wide[c][1] + low_wide[c][1];
-      residual_sum_im = residual_sum_im - high_wide[c][2] - low_wide[c][2] - high_wide[c][3] - low_wide[c][3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hot[2] | hot[3]) begin
-      residual_sum_re_q <= residual_sum_re;
-      residual_sum_im_q <= residual_sum_im;
-    end
-  end
-
-  assign residual_re = residual_sum_re_q >>> RESIDUAL_SHIFT;
-  assign residual_im = residual_sum_im_q >>> RESIDUAL_SHIFT;
-
-  always_comb begin
-    residual_re_sat = residual_re[E_W-1:0];
-    if (residual_re > RESIDUAL_MAX) begin
-      residual_re_sat = RESIDUAL_MAX[E_W-1:0];
-    end
-    if (residual_re < RESIDUAL_MIN) begin
-      residual_re_sat = RESIDUAL_MIN[E_W-1:0];
-    end
-    residual_im_sat = residual_im[E_W-1:0];
-    if (residual_im > RESIDUAL_MAX) begin
-      residual_im_sat = RESIDUAL_MAX[E_W-1:0];
-    end
-    if (residual_im < RESIDUAL_MIN) begin
-      residual_im_sat = RESIDUAL_MIN[E_W-1:0];
-    end
-  end
-
-  // Rows outside the window are not cleared here, because every b product is
-  // gated by the live bit of its row.
-  always_ff @(posedge clk) begin
-    if (hot[3] | hot[4]) begin
-      residual_new[hot[4]][0] <= residual_re_sat;
-      residual_new[hot[4]][1] <= residual_im_sat;
-    end
-  end
-
-  // PARTIAL SUMS
-  // Each part is one output's run of jobs on one unit. Diagonal jobs add all
-  // four squares, the others form conj(X) * Y.
-  logic signed [ACC_W-1:0] part_re [UNITS][OUTPUTS];
-  logic signed [ACC_W-1:0] part_im [UNITS][OUTPUTS];
-
-  for (genvar u = 0; u < UNITS; u++) begin : g_sum
-    for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
-      localparam logic [SLOT-1:0] PHASES = SLOT'(output_phases(u, o));
-
-      if (PHASES != '0) begin : g_part
-        localparam int FIRST = lowest_bit(int'(PHASES));
-        logic active;
-        logic signed [ACC_W-1:0] start_re;
-        logic signed [ACC_W-1:0] sum_re_q;
-
-        assign active = |(hot[SLOT+1:2] & PHASES);
-        assign start_re = hot[FIRST+2] ? ACC_W'(0) : sum_re_q;
-
-        if (o == 0) begin : g_diagonal
-          always_ff @(posedge clk) begin
-            if (active) begin
-              sum_re_q <= start_re + high_wide[u][0] + low_wide[u][0] + high_wide[u][1] + low_wide[u][1]
-                + high_wide[u][2] + low_wide[u][2] + high_wide[u][3] + low_wide[u][3];
-            end
-          end
-          assign part_im[u][o] = '0;
-        end else begin : g_complex
-          logic signed [ACC_W-1:0] start_im;
-          logic signed [ACC_W-1:0] sum_im_q;
-
-          assign start_im = hot[FIRST+2] ? ACC_W'(0) : sum_im_q;
-          always_ff @(posedge clk) begin
-            if (active) begin
-              sum_re_q <= start_re + high_wide[u][0] + low_wide[u][0] + high_wide[u][1] + low_wide[u][1];
-              sum_im_q <= start_im + high_wide[u][2] + low_wide[u][2] - high_wide[u][3] - low_wide[u][3];
-            end
-          end
-          assign part_im[u][o] = sum_im_q;
+    r_start_re = '0;
+    r_start_im = '0;
+    for (int s = 0; s < SLOT; s++) begin
+      if (r_group(s) >= 0 && phase[s+1]) begin
+        if (r_group(s) >= 2 && s == r_start(r_group(s))) begin
+          r_start_re = tone_start_re[r_group(s) % 2];
+          r_start_im = tone_start_im[r_group(s) % 2];
+        end else begin
+          r_start_re = residual_acc_re[r_group(s) % 2];
+          r_start_im = residual_acc_im[r_group(s) % 2];
         end
-        assign part_re[u][o] = sum_re_q;
-      end else begin : g_none
-        assign part_re[u][o] = '0;
-        assign part_im[u][o] = '0;
       end
     end
+  end
+
+  icic_gram_unit #(
+    .UNITS(R_UNITS),
+    .A_WIDTH(TAP_W),
+    .B_WIDTH(M_W),
+    .SUM_WIDTH(R_W),
+    .CONJUGATE(1'b0)
+  ) u_residual (
+    .a_re(r_tap_re),
+    .a_im(r_tap_im),
+    .b_re(r_mean_re),
+    .b_im(r_mean_im),
+    .start_re(r_start_re),
+    .start_im(r_start_im),
+    .sum_re(r_sum_re),
+    .sum_im(r_sum_im)
+  );
+
+  always_ff @(posedge clk) begin
+    r_out_re <= r_sum_re;
+    r_out_im <= r_sum_im;
+    for (int s = 2; s < SLOT; s++) begin
+      if (r_group(s) >= 2 && phase[s+1]) begin
+        residual_acc_re[r_group(s) % 2] <= r_sum_re;
+        residual_acc_im[r_group(s) % 2] <= r_sum_im;
+      end
+    end
+  end
+
+  // Residual of row n-Q, rounded and saturated in the cycle after its last product.
+  logic signed [E_W-1:0] residual_re;
+  logic signed [E_W-1:0] residual_im;
+  logic signed [E_W-1:0] residual_q_re [ANTENNAS];
+  logic signed [E_W-1:0] residual_q_im [ANTENNAS];
+
+  function automatic logic signed [E_W-1:0] residual_saturate(logic signed [R_W-1:0] sum);
+    if (sum > RESIDUAL_MAX) begin
+      return {1'b0, {(E_W - 1){1'b1}}};
+    end
+    if (sum < RESIDUAL_MIN) begin
+      return {1'b1, {(E_W - 1){1'b0}}};
+    end
+    return E_W'(sum >>> RESIDUAL_SHIFT);
+  endfunction
+
+  assign residual_re = residual_saturate(r_out_re);
+  assign residual_im = residual_saturate(r_out_im);
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ANTENNAS; r++) begin
+      if (phase[r+2]) begin
+        residual_q_re[r] <= residual_re;
+        residual_q_im[r] <= residual_im;
+      end
+    end
+  end
+
+  // RIGHT-HAND SIDE
+  // Row n-Q adds conj(H(n-Q, n-j)) e(n-Q) to b(n-j) for j = 2Q down to 0. b(n-2Q) is then
+  // complete. The others are kept exact in rhs_part, where index j holds b(n-j).
+  localparam int B_UNITS = Q;
+  localparam int B_SPAN = (ANTENNAS + B_UNITS - 1) / B_UNITS;
+  localparam int B_START = (B_UNITS == 1) ? 2 : 3;  // both residuals are known from here
+  localparam int B_GROUPS = 2 * Q + 1;
+  localparam int B_OUT_EDGE = B_START + B_SPAN + 1;
+  localparam logic signed [RHS_W-1:0] RHS_HALF = RHS_W'(1) <<< (RHS_SHIFT - 1);
+  localparam logic signed [RHS_W-1:0] RHS_MAX = (RHS_W'(1) <<< (B_W - 1 + RHS_SHIFT)) - 1;
+  localparam logic signed [RHS_W-1:0] RHS_MIN = -(RHS_W'(1) <<< (B_W - 1 + RHS_SHIFT));
+
+  // group (0 for j = 2Q) * ANTENNAS + antenna of unit u at phase s, or -1
+  function automatic int b_job(int u, int s);
+    int relative;
+    int k;
+    relative = s - B_START;
+    if (relative < 0 || relative >= B_GROUPS * B_SPAN) begin
+      return -1;
+    end
+    k = (relative % B_SPAN) * B_UNITS + u;
+    return (k < ANTENNAS) ? (relative / B_SPAN) * ANTENNAS + k : -1;
+  endfunction
+
+  logic signed [TAP_W-1:0] b_tap_re [B_UNITS];
+  logic signed [TAP_W-1:0] b_tap_im [B_UNITS];
+  logic signed [E_W-1:0] b_residual_re [B_UNITS];
+  logic signed [E_W-1:0] b_residual_im [B_UNITS];
+
+  for (genvar u = 0; u < B_UNITS; u++) begin : g_b_unit
+    logic [2*TAP_W-1:0] pick_tap [SLOT+1];
+    logic [2*E_W-1:0] pick_residual [SLOT+1];
+
+    for (genvar s = 0; s <= SLOT; s++) begin : g_phase
+      localparam int JOB = b_job(u, s);
+      localparam int AGE = 2 * Q - JOB / ANTENNAS;
+      localparam int ANTENNA = JOB % ANTENNAS;
+
+      if (JOB < 0) begin : g_idle
+        assign pick_tap[s] = '0;
+        assign pick_residual[s] = '0;
+      end else begin : g_job
+        logic enable;
+        assign enable = phase[s] & live[Q] & live[AGE];
+        assign pick_tap[s] = enable ? tap[AGE][ANTENNA][AGE] : '0;
+        // In the cycle after its last product the residual is read before its register.
+        if (s == ANTENNA + 2) begin : g_direct
+          assign pick_residual[s] = enable ? {residual_im, residual_re} : '0;
+        end else begin : g_held
+          assign pick_residual[s] = enable ? {residual_q_im[ANTENNA], residual_q_re[ANTENNA]} : '0;
+        end
+      end
+    end
+
+    logic [2*TAP_W-1:0] tap_any;
+    logic [2*E_W-1:0] residual_any;
+
+    always_comb begin
+      tap_any = '0;
+      residual_any = '0;
+      for (int s = 0; s <= SLOT; s++) begin
+        tap_any = tap_any | pick_tap[s];
+        residual_any = residual_any | pick_residual[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      b_tap_re[u] <= tap_any[TAP_W-1:0];
+      b_tap_im[u] <= tap_any[2*TAP_W-1:TAP_W];
+      b_residual_re[u] <= residual_any[E_W-1:0];
+      b_residual_im[u] <= residual_any[2*E_W-1:E_W];
+    end
+  end
+
+  logic signed [RHS_W-1:0] rhs_part_re [2*Q];
+  logic signed [RHS_W-1:0] rhs_part_im [2*Q];
+  logic signed [RHS_W-1:0] b_start_re;
+  logic signed [RHS_W-1:0] b_start_im;
+  logic signed [RHS_W-1:0] b_sum_re;
+  logic signed [RHS_W-1:0] b_sum_im;
+  logic signed [RHS_W-1:0] b_out_re;
+  logic signed [RHS_W-1:0] b_out_im;
+
+  // Each group starts from the part that the previous feed left one index lower, and later
+  // phases of a group add to the part in place. b(n) starts from half an output LSB.
+  always_comb begin
+    b_start_re = '0;
+    b_start_im = '0;
+    for (int s = B_START; s < B_START + B_GROUPS * B_SPAN; s++) begin
+      if (phase[s+1]) begin
+        if ((s - B_START) % B_SPAN == 0) begin
+          if ((s - B_START) / B_SPAN == B_GROUPS - 1) begin
+            b_start_re = RHS_HALF;
+            b_start_im = RHS_HALF;
+          end else begin
+            b_start_re = rhs_part_re[2*Q-1-(s-B_START)/B_SPAN];
+            b_start_im = rhs_part_im[2*Q-1-(s-B_START)/B_SPAN];
+          end
+        end else if ((s - B_START) / B_SPAN == 0) begin
+          b_start_re = b_out_re;
+          b_start_im = b_out_im;
+        end else begin
+          b_start_re = rhs_part_re[2*Q-(s-B_START)/B_SPAN];
+          b_start_im = rhs_part_im[2*Q-(s-B_START)/B_SPAN];
+        end
+      end
+    end
+  end
+
+  icic_gram_unit #(
+    .UNITS(B_UNITS),
+    .A_WIDTH(TAP_W),
+    .B_WIDTH(E_W),
+    .SUM_WIDTH(RHS_W),
+    .CONJUGATE(1'b1)
+  ) u_rhs (
+    .a_re(b_tap_re),
+    .a_im(b_tap_im),
+    .b_re(b_residual_re),
+    .b_im(b_residual_im),
+    .start_re(b_start_re),
+    .start_im(b_start_im),
+    .sum_re(b_sum_re),
+    .sum_im(b_sum_im)
+  );
+
+  always_ff @(posedge clk) begin
+    b_out_re <= b_sum_re;
+    b_out_im <= b_sum_im;
+    for (int s = B_START + B_SPAN; s < B_START + B_GROUPS * B_SPAN; s++) begin
+      if (phase[s+1]) begin
+        rhs_part_re[2*Q-(s-B_START)/B_SPAN] <= b_sum_re;
+        rhs_part_im[2*Q-(s-B_START)/B_SPAN] <= b_sum_im;
+      end
+    end
+  end
+
+  function automatic logic signed [B_W-1:0] rhs_saturate(logic signed [RHS_W-1:0] sum);
+    if (sum > RHS_MAX) begin
+      return {1'b0, {(B_W - 1){1'b1}}};
+    end
+    if (sum < RHS_MIN) begin
+      return {1'b1, {(B_W - 1){1'b0}}};
+    end
+    return B_W'(sum >>> RHS_SHIFT);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (phase[B_OUT_EDGE]) begin
+      b[0 +: B_W] <= rhs_saturate(b_out_re);
+      b[B_W +: B_W] <= rhs_saturate(b_out_im);
+    end
+  end
+
+  // OFF-DIAGONALS
+  // A(n, n-k) = sum of conj(H(n+i, n)) H(n+i, n-k) over both antennas and i = -Q .. Q-k, one
+  // group for each k in turn.
+  localparam logic signed [OFF_SUM_W-1:0] OFF_HALF = OFF_SUM_W'(1) <<< (GRAM_SHIFT - 1);
+
+  function automatic int o_size(int k);
+    return ANTENNAS * (2 * Q + 1 - k);
+  endfunction
+
+  function automatic int o_phases(int units);
+    int total;
+    total = 0;
+    for (int k = 1; k <= P; k++) begin
+      total += (o_size(k) + units - 1) / units;
+    end
+    return total;
+  endfunction
+
+  function automatic int o_unit_count();
+    for (int units = 1; units < 4 * Q * Q + 4; units++) begin
+      if (o_phases(units) <= SLOT) begin
+        return units;
+      end
+    end
+    return 0;
+  endfunction
+
+  localparam int O_UNITS = o_unit_count();
+
+  function automatic int o_span(int k);
+    return (o_size(k) + O_UNITS - 1) / O_UNITS;
+  endfunction
+
+  function automatic int o_start(int k);
+    int s;
+    s = 1;
+    for (int lag = 1; lag < k; lag++) begin
+      s += o_span(lag);
+    end
+    return s;
+  endfunction
+
+  function automatic int o_lag(int s);
+    for (int k = 1; k <= P; k++) begin
+      if (s >= o_start(k) && s < o_start(k) + o_span(k)) begin
+        return k;
+      end
+    end
+    return 0;
+  endfunction
+
+  // index (i+Q)*ANTENNAS + antenna of the job of unit u at phase s, or -1
+  function automatic int o_job(int u, int s);
+    int k;
+    int index;
+    k = o_lag(s);
+    if (k == 0) begin
+      return -1;
+    end
+    index = (s - o_start(k)) * O_UNITS + u;
+    return (index < o_size(k)) ? index : -1;
+  endfunction
+
+  logic [2*Q:0] row_live;                        // row n+offset, index offset+Q
+  for (genvar offset = -Q; offset <= Q; offset++) begin : g_row_live
+    if (offset <= 0) begin : g_fed
+      assign row_live[offset+Q] = live[-offset];
+    end else begin : g_ahead
+      assign row_live[offset+Q] = ahead[offset];
+    end
+  end
+
+  logic signed [TAP_W-1:0] o_x_re [O_UNITS];
+  logic signed [TAP_W-1:0] o_x_im [O_UNITS];
+  logic signed [TAP_W-1:0] o_y_re [O_UNITS];
+  logic signed [TAP_W-1:0] o_y_im [O_UNITS];
+
+  for (genvar u = 0; u < O_UNITS; u++) begin : g_o_unit
+    logic [2*TAP_W-1:0] pick_x [SLOT+1];
+    logic [2*TAP_W-1:0] pick_y [SLOT+1];
+
+    for (genvar s = 0; s <= SLOT; s++) begin : g_phase
+      localparam int JOB = o_job(u, s);
+      localparam int LAG = o_lag(s);
+      localparam int OFFSET = JOB / ANTENNAS - Q;
+      localparam int ANTENNA = JOB % ANTENNAS;
+
+      if (JOB < 0) begin : g_idle
+        assign pick_x[s] = '0;
+        assign pick_y[s] = '0;
+      end else begin : g_job
+        logic enable;
+        assign enable = phase[s] & live[0] & live[LAG] & row_live[OFFSET+Q];
+        assign pick_x[s] = enable ? tap[0][ANTENNA][OFFSET+Q] : '0;
+        assign pick_y[s] = enable ? tap[LAG][ANTENNA][OFFSET+LAG+Q] : '0;
+      end
+    end
+
+    logic [2*TAP_W-1:0] x_any;
+    logic [2*TAP_W-1:0] y_any;
+
+    always_comb begin
+      x_any = '0;
+      y_any = '0;
+      for (int s = 0; s <= SLOT; s++) begin
+        x_any = x_any | pick_x[s];
+        y_any = y_any | pick_y[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      o_x_re[u] <= x_any[TAP_W-1:0];
+      o_x_im[u] <= x_any[2*TAP_W-1:TAP_W];
+      o_y_re[u] <= y_any[TAP_W-1:0];
+      o_y_im[u] <= y_any[2*TAP_W-1:TAP_W];
+    end
+  end
+
+  logic signed [OFF_SUM_W-1:0] o_start_re;
+  logic signed [OFF_SUM_W-1:0] o_start_im;
+  logic signed [OFF_SUM_W-1:0] o_sum_re;
+  logic signed [OFF_SUM_W-1:0] o_sum_im;
+  logic signed [OFF_SUM_W-1:0] o_out_re;
+  logic signed [OFF_SUM_W-1:0] o_out_im;
+
+  always_comb begin
+    o_start_re = o_out_re;
+    o_start_im = o_out_im;
+    for (int k = 1; k <= P; k++) begin
+      if (phase[o_start(k)+1]) begin
+        o_start_re = OFF_HALF;
+        o_start_im = OFF_HALF;
+      end
+    end
+  end
+
+  icic_gram_unit #(
+    .UNITS(O_UNITS),
+    .A_WIDTH(TAP_W),
+    .B_WIDTH(TAP_W),
+    .SUM_WIDTH(OFF_SUM_W),
+    .CONJUGATE(1'b1)
+  ) u_off (
+    .a_re(o_x_re),
+    .a_im(o_x_im),
+    .b_re(o_y_re),
+    .b_im(o_y_im),
+    .start_re(o_start_re),
+    .start_im(o_start_im),
+    .sum_re(o_sum_re),
+    .sum_im(o_sum_im)
+  );
+
+  always_ff @(posedge clk) begin
+    o_out_re <= o_sum_re;
+    o_out_im <= o_sum_im;
+  end
+
+  // DIAGONAL
+  // Sum of |H(n+d, n)|^2 over both antennas and d = -Q .. Q, finished in the last phase of the slot.
+  localparam int D_UNITS = Q;
+  localparam int D_SIZE = ANTENNAS * T;
+  localparam int D_SPAN = (D_SIZE + D_UNITS - 1) / D_UNITS;
+  localparam int D_START = SLOT - D_SPAN;
+  localparam logic signed [DIAGONAL_W-1:0] DIAGONAL_HALF = DIAGONAL_W'(1) <<< (GRAM_SHIFT - 1);
+
+  function automatic int d_job(int u, int s);
+    int index;
+    if (s < D_START || s >= D_START + D_SPAN) begin
+      return -1;
+    end
+    index = (s - D_START) * D_UNITS + u;
+    return (index < D_SIZE) ? index : -1;
+  endfunction
+
+  logic signed [TAP_W-1:0] d_tap_re [D_UNITS];
+  logic signed [TAP_W-1:0] d_tap_im [D_UNITS];
+  logic signed [TAP_W-1:0] d_unused [D_UNITS];
+
+  for (genvar u = 0; u < D_UNITS; u++) begin : g_d_unit
+    logic [2*TAP_W-1:0] pick_tap [SLOT+1];
+
+    for (genvar s = 0; s <= SLOT; s++) begin : g_phase
+      localparam int JOB = d_job(u, s);
+      localparam int OFFSET = JOB / ANTENNAS - Q;
+      localparam int ANTENNA = JOB % ANTENNAS;
+
+      if (JOB < 0) begin : g_idle
+        assign pick_tap[s] = '0;
+      end else begin : g_job
+        logic enable;
+        assign enable = phase[s] & live[0] & row_live[OFFSET+Q];
+        assign pick_tap[s] = enable ? tap[0][ANTENNA][OFFSET+Q] : '0;
+      end
+    end
+
+    logic [2*TAP_W-1:0] tap_any;
+
+    always_comb begin
+      tap_any = '0;
+      for (int s = 0; s <= SLOT; s++) begin
+        tap_any = tap_any | pick_tap[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      d_tap_re[u] <= tap_any[TAP_W-1:0];
+      d_tap_im[u] <= tap_any[2*TAP_W-1:TAP_W];
+    end
+
+    assign d_unused[u] = '0;
+  end
+
+  logic signed [DIAGONAL_W-1:0] d_start;
+  logic signed [DIAGONAL_W-1:0] d_sum;
+  logic signed [DIAGONAL_W-1:0] d_sum_im;
+  logic signed [DIAGONAL_W-1:0] d_out;
+
+  assign d_start = phase[D_START+1] ? DIAGONAL_HALF : d_out;
+
+  icic_gram_unit #(
+    .UNITS(D_UNITS),
+    .A_WIDTH(TAP_W),
+    .B_WIDTH(TAP_W),
+    .SUM_WIDTH(DIAGONAL_W),
+    .MAGNITUDE(1'b1)
+  ) u_diagonal (
+    .a_re(d_tap_re),
+    .a_im(d_tap_im),
+    .b_re(d_unused),
+    .b_im(d_unused),
+    .start_re(d_start),
+    .start_im('0),
+    .sum_re(d_sum),
+    .sum_im(d_sum_im)
+  );
+
+  always_ff @(posedge clk) begin
+    d_out <= d_sum;
   end
 
   // PRIOR TERM
   logic [TERM_W-1:0] term;
 
   icic_gram_prior #(
-    .SCALE_W(TERM_W)
+    .TERM_W(TERM_W)
   ) u_prior (
     .clk(clk),
-    .load(hot[0]),
-    .look_up(hot[1]),
-    .multiply(hot[2]),
-    .finish(hot[3]),
+    .step(phase[SLOT:1]),
     .second_pass(sequence_pass),
     .noise(sequence_noise),
-    .code(soft_window[0][2*M_W +: VC_W]),
+    .code(soft_new[2*M_W +: VC_W]),
     .term(term)
   );
 
-  // ROW TOTALS
-  // Half an output LSB joins each total, so rounding is a shift and the
-  // saturation reads the top bits of the sum.
-  localparam logic signed [SUM_W-1:0] GRAM_HALF = SUM_W'(1) <<< (GRAM_SHIFT - 1);
-  localparam logic signed [SUM_W-1:0] RHS_HALF = SUM_W'(1) <<< (RHS_SHIFT - 1);
-  localparam logic signed [SUM_W-1:0] DIAGONAL_MAX = (SUM_W'(1) <<< A_W) - 1;
-  localparam logic signed [SUM_W-1:0] B_MAX = (SUM_W'(1) <<< (B_W - 1)) - 1;
-  localparam logic signed [SUM_W-1:0] B_MIN = -(SUM_W'(1) <<< (B_W - 1));
+  // The diagonal is a sum of squares and a positive term, so only its top can clip.
+  localparam int DIAGONAL_EDGE = SLOT + 1;
+  localparam logic [TERM_W:0] DIAGONAL_MAX = (TERM_W+1)'((1 << A_W) - 1);
 
-  logic signed [SUM_W-1:0] total_re [OUTPUTS];
-  logic signed [SUM_W-1:0] total_im [OUTPUTS];
-  logic signed [SUM_W-1:0] rounded_re [OUTPUTS];
-  logic signed [SUM_W-1:0] rounded_im [OUTPUTS];
-  logic [A_W-1:0] diagonal_sat;
-  logic [P*2*A_W-1:0] off_sat;
-  logic [2*B_W-1:0] rhs_sat;
+  logic [TERM_W:0] diagonal_total;
+  logic [A_W-1:0] diagonal_new;
 
-  always_comb begin
-    for (int o = 0; o < OUTPUTS; o++) begin
-      total_re[o] = (o == RHS) ? RHS_HALF : GRAM_HALF;
-      total_im[o] = (o == RHS) ? RHS_HALF : GRAM_HALF;
-      for (int u = 0; u < UNITS; u++) begin
-        total_re[o] = total_re[o] + SUM_W'(part_re[u][o]);
-        total_im[o] = total_im[o] + SUM_W'(part_im[u][o]);
+  assign diagonal_total = (TERM_W+1)'(d_out >>> GRAM_SHIFT) + (TERM_W+1)'(term);
+  assign diagonal_new = (diagonal_total > DIAGONAL_MAX) ? A_W'(DIAGONAL_MAX) : diagonal_total[A_W-1:0];
+
+  // ROW LINE
+  // A(n, .) waits 2Q feeds for its emit. Each field enters the line at the edge that finishes it
+  // and shifts at the same edge of every feed, so the last stage holds A(n-2Q, .) while the row
+  // is offered. A field finished before EARLIEST_EDGE waits in a register of its own until then.
+  logic [A_W-1:0] diagonal_line [LINE];
+
+  always_ff @(posedge clk) begin
+    if (phase[DIAGONAL_EDGE]) begin
+      diagonal_line[0] <= diagonal_new;
+      for (int stage = 1; stage < LINE; stage++) begin
+        diagonal_line[stage] <= diagonal_line[stage-1];
       end
-      rounded_re[o] = total_re[o] >>> ((o == RHS) ? RHS_SHIFT : GRAM_SHIFT);
-      rounded_im[o] = total_im[o] >>> ((o == RHS) ? RHS_SHIFT : GRAM_SHIFT);
-    end
-    total_re[0] = total_re[0] + (SUM_W'(term) <<< GRAM_SHIFT);
-    rounded_re[0] = total_re[0] >>> GRAM_SHIFT;
-
-    // The diagonal is a sum of squares and a positive term, so only its top can clip.
-    diagonal_sat = rounded_re[0][A_W-1:0];
-    if (rounded_re[0] > DIAGONAL_MAX) begin
-      diagonal_sat = DIAGONAL_MAX[A_W-1:0];
-    end
-
-    // Taps stay within +-2, so |A(t, t-k)| <= 16*(2Q+1-k) <= 64 and never clips.
-    for (int k = 1; k <= P; k++) begin
-      off_sat[2*A_W*(k-1) +: A_W] = rounded_re[k][A_W-1:0];
-      off_sat[2*A_W*(k-1)+A_W +: A_W] = rounded_im[k][A_W-1:0];
-    end
-
-    rhs_sat[0 +: B_W] = rounded_re[RHS][B_W-1:0];
-    if (rounded_re[RHS] > B_MAX) begin
-      rhs_sat[0 +: B_W] = B_MAX[B_W-1:0];
-    end
-    if (rounded_re[RHS] < B_MIN) begin
-      rhs_sat[0 +: B_W] = B_MIN[B_W-1:0];
-    end
-    rhs_sat[B_W +: B_W] = rounded_im[RHS][B_W-1:0];
-    if (rounded_im[RHS] > B_MAX) begin
-      rhs_sat[B_W +: B_W] = B_MAX[B_W-1:0];
-    end
-    if (rounded_im[RHS] < B_MIN) begin
-      rhs_sat[B_W +: B_W] = B_MIN[B_W-1:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hot[SLOT+2]) begin
-      row_tag <= output_tag;
-      a_diag <= diagonal_sat;
-      a_off <= off_sat;
-      b <= rhs_sat;
+  assign a_diag = diagonal_line[LINE-1];
+
+  for (genvar k = 1; k <= P; k++) begin : g_off_line
+    localparam int W = off_width(k);
+    localparam int FINISH = o_start(k) + o_span(k);
+    localparam int SHIFT = (FINISH < EARLIEST_EDGE) ? EARLIEST_EDGE : FINISH;
+    logic signed [OFF_SUM_W-1:0] rounded_re;
+    logic signed [OFF_SUM_W-1:0] rounded_im;
+    logic signed [W-1:0] entry_re;
+    logic signed [W-1:0] entry_im;
+    logic signed [W-1:0] line_re [LINE];
+    logic signed [W-1:0] line_im [LINE];
+
+    // The half LSB was the group's start, so rounding is a shift. |A(t, t-k)| stays below the
+    // format's limit, so no saturation is built.
+    assign rounded_re = o_sum_re >>> GRAM_SHIFT;
+    assign rounded_im = o_sum_im >>> GRAM_SHIFT;
+
+    if (FINISH < EARLIEST_EDGE) begin : g_wait
+      always_ff @(posedge clk) begin
+        if (phase[FINISH]) begin
+          entry_re <= W'(rounded_re);
+          entry_im <= W'(rounded_im);
+        end
+      end
+    end else begin : g_direct
+      assign entry_re = W'(rounded_re);
+      assign entry_im = W'(rounded_im);
     end
+
+    always_ff @(posedge clk) begin
+      if (phase[SHIFT]) begin
+        line_re[0] <= entry_re;
+        line_im[0] <= entry_im;
+        for (int stage = 1; stage < LINE; stage++) begin
+          line_re[stage] <= line_re[stage-1];
+          line_im[stage] <= line_im[stage-1];
+        end
+      end
+    end
+
+    assign a_off[2*A_W*(k-1) +: A_W] = A_W'(line_re[LINE-1]);
+    assign a_off[2*A_W*(k-1)+A_W +: A_W] = A_W'(line_im[LINE-1]);
   end
 
 endmodule

@@ -1,35 +1,62 @@
-// Four registered multipliers of the Gram unit, each split in two halves of its b operand.
+// Complex products of a few units added to one running sum, in one tree.
 module icic_gram_unit #(
+  parameter int UNITS = 1,
   parameter int A_WIDTH = 20,
   parameter int B_WIDTH = 20,
-  parameter int SPLIT = 10                       // low bits of b in the low product
+  parameter int SUM_WIDTH = 44,
+  parameter bit CONJUGATE = 1'b1,                // add conj(a) * b, else take a * b from the sum
+  parameter bit MAGNITUDE = 1'b0                 // add |a|^2 to the real part, b unused
 ) (
-  input  logic clk,
-  input  logic signed [A_WIDTH-1:0] a [4],
-  input  logic signed [B_WIDTH-1:0] b [4],
-  output logic signed [A_WIDTH+SPLIT:0] low [4],
-  output logic signed [A_WIDTH+B_WIDTH-SPLIT-1:0] high [4]
+  input  logic signed [A_WIDTH-1:0] a_re [UNITS],
+  input  logic signed [A_WIDTH-1:0] a_im [UNITS],
+  input  logic signed [B_WIDTH-1:0] b_re [UNITS],
+  input  logic signed [B_WIDTH-1:0] b_im [UNITS],
+  input  logic signed [SUM_WIDTH-1:0] start_re,
+  input  logic signed [SUM_WIDTH-1:0] start_im,
+  output logic signed [SUM_WIDTH-1:0] sum_re,
+  output logic signed [SUM_WIDTH-1:0] sum_im
 );
 
-  logic signed [A_WIDTH-1:0] a_q [4];
-  logic signed [B_WIDTH-1:0] b_q [4];
-  logic signed [SPLIT:0] b_low [4];
-  logic signed [B_WIDTH-SPLIT-1:0] b_high [4];
+  // Every operand is widened to the sum first, so each product is exact modulo 2^SUM_WIDTH.
+  logic signed [SUM_WIDTH-1:0] ar [UNITS];
+  logic signed [SUM_WIDTH-1:0] ai [UNITS];
+  logic signed [SUM_WIDTH-1:0] br [UNITS];
+  logic signed [SUM_WIDTH-1:0] bi [UNITS];
 
-  // The product is high * 2^SPLIT + low, added up where the products are summed.
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      b_low[m] = {1'b0, b_q[m][SPLIT-1:0]};
-      b_high[m] = b_q[m][B_WIDTH-1:SPLIT];
+    for (int u = 0; u < UNITS; u++) begin
+      ar[u] = SUM_WIDTH'(a_re[u]);
+      ai[u] = SUM_WIDTH'(a_im[u]);
+      br[u] = SUM_WIDTH'(b_re[u]);
+      bi[u] = SUM_WIDTH'(b_im[u]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      a_q[m] <= a[m];
-      b_q[m] <= b[m];
-      low[m] <= a_q[m] * b_low[m];
-      high[m] <= a_q[m] * b_high[m];
+  // REAL PART
+  always_comb begin
+    sum_re = start_re;
+    for (int u = 0; u < UNITS; u++) begin
+      if (MAGNITUDE) begin
+        sum_re = sum_re + ar[u] * ar[u] + ai[u] * ai[u];
+      end else if (CONJUGATE) begin
+        sum_re = sum_re + ar[u] * br[u] + ai[u] * bi[u];
+      end else begin
+        sum_re = sum_re - ar[u] * br[u] + ai[u] * bi[u];
+      end
+    end
+  end
+
+  // IMAGINARY PART
+  always_comb begin
+    sum_im = start_im;
+    for (int u = 0; u < UNITS; u++) begin
+      if (MAGNITUDE) begin
+        sum_im = start_im;
+      end else if (CONJUGATE) begin
+        sum_im = sum_im + ar[u] * bi[u] - ai[u] * br[u];
+      end else begin
+        sum_im = sum_im - ar[u] * bi[u] - ai[u] * br[u];
+      end
     end
   end
 

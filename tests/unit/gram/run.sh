@@ -2,7 +2,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=build/unit-gram/bench
+out=${1:-build/unit-gram/bench}
 here=tests/unit/gram
 sources=(rtl/icic_gram_unit.sv rtl/icic_gram_prior.sv rtl/icic_gram.sv "$here/icic_gram_tb.sv")
 status=0

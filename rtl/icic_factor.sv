@@ -26,7 +26,7 @@ module icic_factor
   localparam int GS_W = 27;                     // pre-shifted squared magnitude, frac 18, unsigned
   localparam int PD_W = 26;                     // pivot, frac 18, unsigned
   localparam int PD_FRAC = 18;
-  localparam int C_W = 26;                      // forward partial sum, frac 16
+  localparam int C_W = 25;                      // forward partial sum, frac 16
   localparam int PS_W = 41;                     // pair unit sum
   localparam int MX_W = 28;                     // mantissa unit operand
   localparam int MS_W = 45;                     // mantissa unit sum

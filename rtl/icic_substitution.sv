@@ -313,16 +313,23 @@ module icic_substitution
 
   // OPERAND SELECTION
   // The selects are phase bits, one at a time, so each operand is an AND-OR of its sources.
+  // Phase 0 takes the operands of an idle cycle, so feed_valid, which loads half the unit,
+  // does not reach them. No other step is in phases 1 to 6 then.
   logic [TERMS-1:0][S_W-1:0]    op_a [DOTS];
   logic [TERMS-1:0]             op_negative [DOTS];
+  logic                         selecting;
+
+  assign selecting = |phase[SLOT-1:1];
 
   for (genvar d = 0; d < DOTS; d++) begin : g_select
     for (genvar t = 0; t < TERMS; t++) begin : g_term
-      logic [SLOT-1:0][S_W-1:0] choice;
-      logic [SLOT-1:0]          choice_negative;
+      localparam int FIRST = term_source(op_at(0, d), t);
+      localparam logic FIRST_NEGATIVE = term_negative(op_at(0, d), t);
+      logic [SLOT-1:1][S_W-1:0] choice;
+      logic [SLOT-1:1]          choice_negative;
       logic [S_W-1:0]           value;
 
-      for (genvar p = 0; p < SLOT; p++) begin : g_phase
+      for (genvar p = 1; p < SLOT; p++) begin : g_phase
         localparam int OP = op_at(p, d);
         localparam int SOURCE = term_source(OP, t);
         localparam logic NEGATIVE = term_negative(OP, t);
@@ -332,14 +339,14 @@ module icic_substitution
 
       always_comb begin
         value = '0;
-        for (int p = 0; p < SLOT; p++) begin
+        for (int p = 1; p < SLOT; p++) begin
           value = value | choice[p];
         end
       end
 
       always_ff @(posedge clk) begin
-        op_a[d][t] <= value;
-        op_negative[d][t] <= |choice_negative;
+        op_a[d][t] <= selecting ? value : source[FIRST];
+        op_negative[d][t] <= selecting ? |choice_negative : FIRST_NEGATIVE;
       end
     end
   end

@@ -6,8 +6,8 @@ module icic_substitution_divider #(
   input  logic              clk,
   input  logic              start,               // at most one every seven cycles
   input  logic [NUM_W-1:0]  numerator,
-  input  logic [DEN_W-1:0]  divisor,             // held from start until the quotient is read
-  output logic [15:0]       quotient             // valid seven cycles after start
+  input  logic [DEN_W-1:0]  divisor,             // held from start until the last step
+  output logic [15:0]       quotient             // registered, valid seven cycles after start
 );
 
   localparam int QUOTIENT_W = 18;               // two bits below the result for the rounding
@@ -18,14 +18,18 @@ module icic_substitution_divider #(
   logic                   overflow;
   logic [DEN_W:0]         trial [3];
   logic [DEN_W-1:0]       partial [4];
+  logic [QUOTIENT_W-1:0]  bring;
   logic [2:0]             step_bits;
   logic [16:0]            rounded;
 
   // THREE RESTORING STEPS
+  // The cycle of the start takes its first three bits from the numerator itself, so the
+  // quotient is complete six cycles after the start and rounded in the seventh.
   always_comb begin
-    partial[0] = remainder;
+    partial[0] = start ? DEN_W'(numerator >> 16) : remainder;
+    bring = start ? {numerator[15:0], 2'b00} : dividend;
     for (int k = 0; k < 3; k++) begin
-      trial[k] = {partial[k], dividend[QUOTIENT_W-1-k]};
+      trial[k] = {partial[k], bring[QUOTIENT_W-1-k]};
       step_bits[2-k] = trial[k] >= {1'b0, divisor};
       if (step_bits[2-k]) begin
         partial[k+1] = DEN_W'(trial[k] - {1'b0, divisor});
@@ -35,11 +39,10 @@ module icic_substitution_divider #(
     end
   end
 
-  // LOAD AND ITERATE
+  // ITERATE
   // The quotient reaches 2^16 exactly when numerator >> 16 >= divisor, so that case is decided
-  // at the load and the division runs on the remaining 18 bits. Nothing holds after the sixth
-  // step: the quotient is read in the cycle before the next step changes it, and the bits of
-  // the cycle of the load are shifted out by then.
+  // at the start and the division runs on the remaining 18 bits. Nothing holds: each register
+  // is read in the cycle before the next start or step changes it.
   always_ff @(posedge clk) begin
     if (start) begin
       overflow <= (numerator >> 16) >= NUM_W'(divisor);
@@ -47,21 +50,16 @@ module icic_substitution_divider #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      remainder <= DEN_W'(numerator >> 16);
-      dividend <= {numerator[15:0], 2'b00};
-    end else begin
-      remainder <= partial[3];
-      dividend <= dividend << 3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    remainder <= partial[3];
+    dividend <= bring << 3;
     bits <= {bits[QUOTIENT_W-4:0], step_bits};
   end
 
   // ROUNDING
   assign rounded = 17'((bits + 18'd2) >> 2);
-  assign quotient = overflow || rounded[16] ? 16'hffff : rounded[15:0];
+
+  always_ff @(posedge clk) begin
+    quotient <= overflow || rounded[16] ? 16'hffff : rounded[15:0];
+  end
 
 endmodule

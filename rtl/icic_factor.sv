@@ -213,31 +213,38 @@ module icic_factor
   logic [4:0] pair_shift_q;
 
   always_ff @(posedge clk) begin
-    if (valid_q[7]) begin
-      pair_y0_q <= u1_re_q;
-      pair_y1_q <= u1_im_q;
-      pair_code_q <= pre_code(near_e);
-    end else if (valid_q[5]) begin
-      pair_y0_q <= '0;
-      pair_y1_q <= $signed({1'b0, older_m});
-      pair_code_q <= factor_code(older_e, 4);
-    end else if (valid_q[4]) begin
-      pair_y0_q <= $signed({1'b0, older_m});
-      pair_y1_q <= '0;
-      pair_code_q <= factor_code(older_e, 4);
-    end else if (valid_q[3]) begin
-      pair_y0_q <= a2_re_q;
-      pair_y1_q <= a2_im_q;
-      pair_code_q <= pre_code(older_e);
-    end else if (valid_q[2]) begin
-      pair_y0_q <= -(U_W+1)'(prior_im);
-      pair_y1_q <= prior_re;
-      pair_code_q <= pre_code(older_e);
-    end else begin
-      pair_y0_q <= prior_re;
-      pair_y1_q <= prior_im;
-      pair_code_q <= pre_code(older_e);
-    end
+    unique case (1'b1)
+      valid_q[2]: begin
+        pair_y0_q <= -(U_W+1)'(prior_im);
+        pair_y1_q <= prior_re;
+        pair_code_q <= pre_code(older_e);
+      end
+      valid_q[3]: begin
+        pair_y0_q <= a2_re_q;
+        pair_y1_q <= a2_im_q;
+        pair_code_q <= pre_code(older_e);
+      end
+      valid_q[4]: begin
+        pair_y0_q <= $signed({1'b0, older_m});
+        pair_y1_q <= '0;
+        pair_code_q <= factor_code(older_e, 4);
+      end
+      valid_q[5]: begin
+        pair_y0_q <= '0;
+        pair_y1_q <= $signed({1'b0, older_m});
+        pair_code_q <= factor_code(older_e, 4);
+      end
+      valid_q[7]: begin
+        pair_y0_q <= u1_re_q;
+        pair_y1_q <= u1_im_q;
+        pair_code_q <= pre_code(near_e);
+      end
+      default: begin
+        pair_y0_q <= prior_re;
+        pair_y1_q <= prior_im;
+        pair_code_q <= pre_code(older_e);
+      end
+    endcase
     pair_shift_q <= pair_code_q;
   end
 
@@ -415,27 +422,44 @@ module icic_factor
   assign factor_e_code = factor_code(near_e, 1);
 
   always_ff @(posedge clk) begin
-    if (valid_q[14]) begin
-      forward_x0_q <= l1_im;
-      forward_x1_q <= l1_re;
-      forward_y0_q <= near_z_neg_re;
-      forward_y1_q <= -FY_W'(near_z_im);
-    end else if (valid_q[13]) begin
-      forward_x0_q <= l1_re;
-      forward_x1_q <= factor_l;
-      forward_y0_q <= near_z_neg_re;
-      forward_y1_q <= near_z_im;
-    end else if (valid_q[10] || valid_q[11]) begin
-      forward_x0_q <= valid_q[11] ? u1_im_q : u1_re_q;
-      forward_x1_q <= u1_re_q;
-      forward_y0_q <= $signed({1'b0, near_m});
-      forward_y1_q <= '0;
-    end else begin
-      forward_x0_q <= valid_q[9] ? l2_im_q : l2_re_q;
-      forward_x1_q <= valid_q[9] ? l2_re_q : l2_im_q;
-      forward_y0_q <= older_z_neg_re;
-      forward_y1_q <= valid_q[9] ? -FY_W'(older_z_im) : FY_W'(older_z_im);
-    end
+    unique case (1'b1)
+      valid_q[9]: begin
+        forward_x0_q <= l2_im_q;
+        forward_x1_q <= l2_re_q;
+        forward_y0_q <= older_z_neg_re;
+        forward_y1_q <= -FY_W'(older_z_im);
+      end
+      valid_q[10]: begin
+        forward_x0_q <= u1_re_q;
+        forward_x1_q <= u1_re_q;
+        forward_y0_q <= $signed({1'b0, near_m});
+        forward_y1_q <= '0;
+      end
+      valid_q[11]: begin
+        forward_x0_q <= u1_im_q;
+        forward_x1_q <= u1_re_q;
+        forward_y0_q <= $signed({1'b0, near_m});
+        forward_y1_q <= '0;
+      end
+      valid_q[13]: begin
+        forward_x0_q <= l1_re;
+        forward_x1_q <= factor_l;
+        forward_y0_q <= near_z_neg_re;
+        forward_y1_q <= near_z_im;
+      end
+      valid_q[14]: begin
+        forward_x0_q <= l1_im;
+        forward_x1_q <= l1_re;
+        forward_y0_q <= near_z_neg_re;
+        forward_y1_q <= -FY_W'(near_z_im);
+      end
+      default: begin
+        forward_x0_q <= l2_re_q;
+        forward_x1_q <= l2_im_q;
+        forward_y0_q <= older_z_neg_re;
+        forward_y1_q <= older_z_im;
+      end
+    endcase
     if (valid_q[10]) begin
       forward_code_q <= factor_e_code;
     end

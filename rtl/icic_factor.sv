@@ -36,27 +36,18 @@ module icic_factor
   localparam int LAST = 17;
 
   // STAGES
-  // A row enters stage 0 with row_valid. Each of the three product units (pair, mantissa, forward) and
-  // each unit behind them serves one row at up to seven stages that lie within a span of seven, so two
-  // rows never meet in a unit when rows come SLOT cycles or more apart. The units select their work by
-  // the stage that holds a row.
-  //
-  //   stage   pair unit      pair shift     mantissa unit  forward unit    forward post
-  //   2       w real
-  //   3       w imag         ws real
-  //   4       |u2|^2         ws imag        ws real * M2
-  //   5       u2 real * M2   gs2            ws imag * M2   (u1 real)
-  //   6       u2 imag * M2   L2 real        gs2 * M2       (u1 imag)
-  //   7                      L2 imag                       (pivot less its t-2 term)
-  //   8       |u1|^2
-  //   9                      gs1                           L2 * z2 real
-  //   10                                    gs1 * M1       L2 * z2 imag    c real
-  //   11                                    (pivot term)   u1 real * M1    c imag
-  //   12                                    (subtract)     u1 imag * M1    L1 real
-  //   13                                    (normalize)                    L1 imag
-  //   14                                    (table)        L1 * z1 real
-  //   15                                    (interpolate)  L1 * z1 imag    z real
-  //   16                                    (interpolate)                  z imag, M
+  // A row enters stage 0 with row_valid. Each product unit, and each unit behind one, serves a row at
+  // stages that lie within a span of seven, so two rows never meet in a unit when they come SLOT cycles
+  // or more apart. A unit picks its work by the stage that holds a row.
+  //   pair unit        2 w real, 3 w imag, 4 |u2|^2, 5 u2 real * M2, 6 u2 imag * M2, 8 |u1|^2
+  //   pair shift       3 ws real, 4 ws imag, 5 gs2, 6 L2 real, 7 L2 imag, 9 gs1
+  //   mantissa unit    4 ws real * M2, 5 ws imag * M2, 6 gs2 * M2, 10 gs1 * M1
+  //   mantissa result  5 u1 real, 6 u1 imag, 7 pivot less its t-2 term, 11 loop term
+  //   pivot loop       10 and 11 product, 12 subtract, 13 normalize (E), 14 table, 15 and 16 interpolate (M)
+  //   forward unit     9 L2 * z2 real, 10 imaginary, 11 u1 real * M1, 12 u1 imag * M1, 14 L1 * z1 real,
+  //                    15 imaginary
+  //   forward result   10 c real, 11 c imag, 12 L1 real, 13 L1 imag, 15 z real, 16 z imag
+  //   store word       17
 
   // SIGNED HELPERS
   function automatic logic signed [U_W-1:0] saturate_u(input logic signed [A_W-1:0] value);
@@ -66,8 +57,8 @@ module icic_factor
     return U_W'(value);
   endfunction
 
-  // Right shift of a product by its shift code (the shift plus 4, or plus 1 in the forward unit).
-  // A code at or below the offset is a left shift and needs no rounding half.
+  // Rounding half of a right shift given by its code, the shift plus the unit's offset (4 in the pair unit,
+  // 1 in the forward unit). A code at or below the offset is no shift or a left shift.
   function automatic logic [23:0] rounding_half(input logic [4:0] code, input int offset);
     if (code <= 5'(offset)) begin
       return '0;
@@ -124,8 +115,8 @@ module icic_factor
   end
 
   // ROW INPUTS
-  // u2 and a1 are read up to stage 5 and a0 at stage 5. b is read at stages 8 and 9, and the tag at
-  // stage 10, so they have two copies by parity.
+  // u2, a1 and a0 are read up to stage 6, before the next row replaces them. b is read at stages 9 and 10
+  // and the tag at stage 10, so these two have a copy for each parity.
   logic signed [U_W-1:0] a2_re_q;
   logic signed [U_W-1:0] a2_im_q;
   logic signed [U_W-1:0] a1_re_q;
@@ -192,8 +183,8 @@ module icic_factor
     near_z_im = forward_slot.near ? z_im_q[~forward_slot.parity] : '0;
   end
 
-  // Shift code of a pre-shift (14 - E) plus 4, from 0 for E = 18 to 25 for E = -7, and of an L shift
-  // (17 - E) plus 4.
+  // Shift code of a pre-shift, (14 - E) plus 4, from 0 for E = 18 to 25 for E = -7, and of an L shift,
+  // (17 - E) plus the unit's offset.
   function automatic logic [4:0] pre_code(input logic signed [RE_W-1:0] exponent);
     return 5'(6'(18) - 6'(exponent));
   endfunction
@@ -376,7 +367,8 @@ module icic_factor
   end
 
   // PIVOT LOOP
-  // 10: gs1 * M(t-1); 11: its rounding; 12: d = max(a - q, 0); 13 to 16: the reciprocal.
+  // 10: -round(gs1 * M(t-1) / 2^16) in the mantissa unit; 11: the term is held; 12: d = max(a - q, 0);
+  // 13 to 16: the reciprocal. Stage 11 only holds the term, so that the loop keeps seven registered steps.
   logic signed [28:0] loop_difference;
   logic [PD_W-1:0] pivot_d;
 
@@ -532,44 +524,35 @@ module icic_factor
   end
 
   // STORE WORD
-  // Each field is written as its value is formed, from stage 10 on, after the word of the row before has
-  // been taken. The L1 fields also hold L1 for the forward unit.
-  localparam int M_AT = 0;
-  localparam int E_AT = RM_W;
-  localparam int Z_RE_AT = RM_W + RE_W;
-  localparam int Z_IM_AT = Z_RE_AT + Z_W;
-  localparam int L1_RE_AT = Z_IM_AT + Z_W;
-  localparam int L1_IM_AT = L1_RE_AT + L_W;
-  localparam int L2_RE_AT = L1_IM_AT + L_W;
-  localparam int L2_IM_AT = L2_RE_AT + L_W;
-
-  logic [FACTOR_W-1:0] store_n_q;
+  // The L fields and the real part of z are written as they are formed, from stage 10 on, after the
+  // word of the row before has been taken. The L1 fields also hold L1 for the forward unit. M, E and the
+  // imaginary part of z come from the history, which keeps them until the row two later. The fields are
+  // held inverted: the library's flops have an inverted output only, and the port bits then need no
+  // inverter.
+  logic [2*L_W-1:0] store_l2_n_q;
+  logic [2*L_W-1:0] store_l1_n_q;
+  logic [Z_W-1:0] store_z_re_n_q;
   logic [TAG_W-1:0] store_tag_n_q;
 
-  always_comb begin
-    store_word = ~store_n_q;
-    store_word[M_AT +: RM_W] = m_q[last_q.parity];
-    store_word[E_AT +: RE_W] = e_q[last_q.parity];
-    store_word[Z_IM_AT +: Z_W] = z_im_q[last_q.parity];
-  end
+  assign store_word = {~store_l2_n_q, ~store_l1_n_q, z_im_q[last_q.parity], ~store_z_re_n_q,
+                       e_q[last_q.parity], m_q[last_q.parity]};
   assign store_tag = ~store_tag_n_q;
-  assign l1_re = store_word[L1_RE_AT +: L_W];
-  assign l1_im = store_word[L1_IM_AT +: L_W];
+  assign l1_re = ~store_l1_n_q[0 +: L_W];
+  assign l1_im = ~store_l1_n_q[L_W +: L_W];
 
   always_ff @(posedge clk) begin
     if (valid_q[10]) begin
       store_tag_n_q <= ~tag_q[middle_q.parity];
-      store_n_q[L2_RE_AT +: L_W] <= ~l2_re_q;
-      store_n_q[L2_IM_AT +: L_W] <= ~l2_im_q;
+      store_l2_n_q <= ~{l2_im_q, l2_re_q};
     end
     if (valid_q[12]) begin
-      store_n_q[L1_RE_AT +: L_W] <= ~factor_l;
+      store_l1_n_q[0 +: L_W] <= ~factor_l;
     end
     if (valid_q[13]) begin
-      store_n_q[L1_IM_AT +: L_W] <= ~factor_l;
+      store_l1_n_q[L_W +: L_W] <= ~factor_l;
     end
     if (valid_q[15]) begin
-      store_n_q[Z_RE_AT +: Z_W] <= ~forward_z_out;
+      store_z_re_n_q <= ~forward_z_out;
     end
   end
 

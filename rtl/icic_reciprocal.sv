@@ -50,7 +50,7 @@ module icic_reciprocal
   logic [INDEX_W-1:0] index_q;
   logic [SLOPE_W-1:0] slope_q;
   logic [LOW_W-1:0] low_q;
-  logic [SEED_W-1:0] seed_hold_q;
+  logic [SEED_W-1:0] seed_q;
   logic [SLOPE_W+LOW_W-1:0] drop_q;             // slope times the low bits, plus half an LSB
 
   // NORMALIZE
@@ -93,7 +93,8 @@ module icic_reciprocal
   logic [SEED_W-ROUND_BITS:0] rounded;
 
   always_comb begin
-    total = ({1'b0, seed_hold_q} << LOW_W) + (SEED_W+LOW_W+1)'((1 << (LOW_W + 1)) + (1 << LOW_W) - 1) - (SEED_W+LOW_W+1)'(drop_q);
+    total = ({1'b0, seed_q} << LOW_W) + (SEED_W+LOW_W+1)'((1 << (LOW_W + 1)) + (1 << LOW_W) - 1)
+            - (SEED_W+LOW_W+1)'(drop_q);
     rounded = total[SEED_W+LOW_W:LOW_W+ROUND_BITS];
     if (rounded[SEED_W-ROUND_BITS]) begin
       mantissa = '1;
@@ -111,7 +112,7 @@ module icic_reciprocal
     index_q <= fraction_q[FRACTION_W-1 -: INDEX_W];
     slope_q <= slope;
     low_q <= fraction_q[LOW_W-1:0];
-    seed_hold_q <= seed;
+    seed_q <= seed;
     drop_q <= slope_q * low_q + (SLOPE_W+LOW_W)'(1 << (LOW_W - 1));
   end
 

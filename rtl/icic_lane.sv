@@ -24,11 +24,10 @@ module icic_lane
   output logic                 emit_issue,
   output logic                 emit_issue_last,
   output logic                 result_valid,
-  output logic [2*XE_W-1:0]    result_xe,
-  output logic [PE_W-1:0]      result_rho,
+  output logic [8*LLR_W-1:0]   result_llr,
   output logic                 result_last,
   output logic [SYMBOL_W-1:0]  result_symbol,
-  output logic [9:0]           result_config,
+  output logic [7:0]           result_scale,
 
   // STATUS
   output logic                 busy
@@ -90,6 +89,13 @@ module icic_lane
   logic                soft_valid;
   logic [7:0]          soft_addr;
   logic [31:0]         soft_word;
+  logic [2*XE_W-1:0]   late_xe;
+  logic [PE_W-1:0]     late_rho;
+  logic                deliver_valid;
+  logic                deliver_last;
+  logic [SYMBOL_W-1:0] deliver_symbol;
+  logic [9:0]          deliver_config;
+  logic                soft_busy;
 
   // CLOCK GATES
   logic                gram_enable;
@@ -159,12 +165,12 @@ module icic_lane
     .grant(grant),
     .emit_issue(emit_issue),
     .emit_issue_last(emit_issue_last),
-    .result_valid(result_valid),
-    .result_xe(result_xe),
-    .result_rho(result_rho),
-    .result_last(result_last),
-    .result_symbol(result_symbol),
-    .result_config(result_config),
+    .result_valid(deliver_valid),
+    .result_xe(late_xe),
+    .result_rho(late_rho),
+    .result_last(deliver_last),
+    .result_symbol(deliver_symbol),
+    .result_config(deliver_config),
     .gram_enable(gram_enable),
     .factor_enable(factor_enable),
     .substitution_enable(substitution_enable),
@@ -308,9 +314,11 @@ module icic_lane
   );
 
   // SOFT-SYMBOL UNIT
+  // The unit also demaps the delivered pass 2 results, which lane control does not count, so its
+  // gate opens for them too and stays open while the unit reports work inside.
   icic_clock_gate u_soft_gate (
     .clk(clk),
-    .enable(soft_enable),
+    .enable(soft_enable | deliver_valid | soft_busy),
     .test_enable(scan_en),
     .gclk(soft_clk)
   );
@@ -318,15 +326,26 @@ module icic_lane
   icic_soft_symbol u_soft_symbol (
     .clk(soft_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(soft_in_valid),
     .in_tag(out_tag),
-    .in_xe(out_xe),
-    .in_rho(out_rho),
     .in_modulation(soft_modulation),
     .in_var_floor(soft_var_floor),
+    .late_xe(late_xe),
+    .late_rho(late_rho),
+    .deliver_valid(deliver_valid),
+    .deliver_last(deliver_last),
+    .deliver_symbol(deliver_symbol),
+    .deliver_config(deliver_config),
     .soft_we(soft_valid),
     .soft_addr(soft_addr),
-    .soft_wdata(soft_word)
+    .soft_wdata(soft_word),
+    .result_valid(result_valid),
+    .result_llr(result_llr),
+    .result_last(result_last),
+    .result_symbol(result_symbol),
+    .result_scale(result_scale),
+    .busy(soft_busy)
   );
 
 endmodule

@@ -1,104 +1,207 @@
-// Soft-symbol unit that turns pass 1 results into the mean and variance code of each symbol.
+// Soft-symbol unit: the lane's demapper for both passes and the soft mapping of pass 1 results.
 module icic_soft_symbol
   import icic_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 in_valid,          // at most one a slot
+  input  logic                 scan_en,
+
+  // SUBSTITUTION RESULTS
+  input  logic                 in_valid,          // pass 1 result, whole slots apart
   input  logic [TAG_W-1:0]     in_tag,
-  input  logic [2*XE_W-1:0]    in_xe,
-  input  logic [PE_W-1:0]      in_rho,
   input  logic [1:0]           in_modulation,
   input  logic [VC_W-1:0]      in_var_floor,
+  input  logic [2*XE_W-1:0]    late_xe,           // either pass, a cycle after its out_valid
+  input  logic [PE_W-1:0]      late_rho,
+  input  logic                 deliver_valid,     // pass 2 result for the egress, with late_xe
+  input  logic                 deliver_last,
+  input  logic [SYMBOL_W-1:0]  deliver_symbol,
+  input  logic [9:0]           deliver_config,    // {llr_scale, modulation}
+
+  // SOFT STORE
   output logic                 soft_we,
   output logic [7:0]           soft_addr,
-  output logic [31:0]          soft_wdata
+  output logic [31:0]          soft_wdata,
+
+  // EGRESS
+  output logic                 result_valid,
+  output logic [8*LLR_W-1:0]   result_llr,        // held for at least SLOT - 1 cycles
+  output logic                 result_last,
+  output logic [SYMBOL_W-1:0]  result_symbol,
+  output logic [7:0]           result_scale,
+
+  output logic                 busy
 );
 
   localparam int T_FRAC = 10;
-  localparam int BIT_W = 12;                     // tanh(LLR/2), frac 10
-  localparam int INNER_W = 14;                   // inner mean, 1.0 to 15.0 in frac 10
+  localparam int SOFT_W = 12;                     // tanh(LLR/2), frac 10
+  localparam int INNER_W = 15;                    // inner mean, 1.0 to 15.0 in frac 10
+  localparam int SECOND_W = 18;                   // second moment, at most 225.0 in frac 10
   localparam int MEAN_W = 16;
-  localparam int SECOND_W = 20;
-  localparam int HALF_W = 7;
-  localparam int CHAIN_W = BIT_W + INNER_W + 1;
-  localparam int CONTROL_W = 8 + 2 + VC_W;
-  localparam int STEPS = 14;
+  localparam int VARIANCE_W = SECOND_W + 1;       // sum over both axes
+  localparam int HALF_W = 10;                     // low part of the variance sum in one product
+  localparam int A_W = 15;
+  localparam int B_W = 16;
+  localparam int PRODUCT_W = A_W + B_W;
+  localparam int CODE_W = VARIANCE_W + 16;
+  localparam int TAG_BITS = 1 + 2 + 8 + 8;
+  localparam int FIRST = 10;                      // demapper latency
+  localparam int LAST = 24;
 
-  // DEMAPPER
-  // The control fields ride in the demapper's tag.
+  // DEMAPPER FEED
+  // Both passes enter the demapper a cycle after the substitution's out_valid, from the lane's
+  // registered copy of the result, because the lane's pass 2 side information comes then. The
+  // pass 1 address is kept from the cycle before. The tag carries {pass, modulation, floor or
+  // LLR scale, address or {last, symbol}}.
+  logic                    pass1_next;
+  logic [7:0]              pass1_address;
+  logic                    demap_in_valid;
+  logic [1:0]              demap_in_modulation;
+  logic [TAG_BITS-1:0]     demap_in_tag;
   logic                    demap_valid;
   logic [8*LLR_W-1:0]      demap_llr;
-  logic [CONTROL_W-1:0]    demap_control;
+  logic [TAG_BITS-1:0]     demap_tag;
+  logic                    demap_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass1_next <= 1'b0;
+    end else begin
+      pass1_next <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass1_address <= in_tag[7:0];
+  end
+
+  assign demap_in_valid = pass1_next | deliver_valid;
+  assign demap_in_modulation = deliver_valid ? deliver_config[1:0] : in_modulation;
+  assign demap_in_tag = deliver_valid
+    ? {1'b1, deliver_config[1:0], deliver_config[9:2], 3'b000, deliver_last, deliver_symbol}
+    : {1'b0, in_modulation, in_var_floor, pass1_address};
 
   icic_demapper #(
-    .TAG_BITS(CONTROL_W)
+    .TAG_BITS(TAG_BITS)
   ) u_demapper (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(in_valid),
-    .in_modulation(in_modulation),
-    .in_xe(in_xe),
-    .in_rho(in_rho),
-    .in_tag({in_var_floor, in_modulation, in_tag[7:0]}),
+    .scan_en(scan_en),
+    .in_valid(demap_in_valid),
+    .in_modulation(demap_in_modulation),
+    .in_xe(late_xe),
+    .in_rho(late_rho),
+    .in_tag(demap_in_tag),
     .out_valid(demap_valid),
     .out_llr(demap_llr),
-    .out_tag(demap_control)
+    .out_tag(demap_tag),
+    .busy(demap_busy)
   );
 
+  // EGRESS RESULTS
+  assign result_valid = demap_valid & demap_tag[TAG_BITS-1];
+  assign result_llr = demap_llr;
+  assign result_scale = demap_tag[15:8];
+  assign result_last = demap_tag[SYMBOL_W];
+  assign result_symbol = demap_tag[SYMBOL_W-1:0];
+
   // STEP SEQUENCE
-  // step[k] is high k + 1 cycles after the demapper's output pulse.
-  logic [STEPS-1:0]        step;
+  // step[d] is high d cycles after the demapper's input, for pass 1 results only. The LLRs stay
+  // on the demapper's output until its next result, at step 17 or later.
+  logic [LAST:FIRST+1]     step;
+  logic                    start;
+
+  assign start = demap_valid & ~demap_tag[TAG_BITS-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
-      step <= {step[STEPS-2:0], demap_valid};
+      step <= {step[LAST-1:FIRST+1], start};
     end
   end
 
+  assign busy = pass1_next | demap_busy | (|step);
+
+  // CLOCK GATES
+  logic                    chain_clk;
+  logic                    variance_clk;
+  logic                    mean_clk;
+  logic                    tag_clk;
+  logic                    scaled_clk;
+  logic                    write_clk;
+
+  icic_clock_gate u_chain_gate (
+    .clk(clk),
+    .enable(step[11] | step[13] | step[15] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(chain_clk)
+  );
+
+  icic_clock_gate u_variance_gate (
+    .clk(clk),
+    .enable(step[16] | step[19] | step[20] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(variance_clk)
+  );
+
+  icic_clock_gate u_mean_gate (
+    .clk(clk),
+    .enable(step[17] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(mean_clk)
+  );
+
+  icic_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(step[16] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(tag_clk)
+  );
+
+  icic_clock_gate u_scaled_gate (
+    .clk(clk),
+    .enable(step[21] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(scaled_clk)
+  );
+
+  icic_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(step[23] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
   // CONTROL FIELDS
+  // The demapper's tag serves the chain up to step 16, and a copy the steps after it.
+  logic [1:0]              chain_modulation;
   logic [1:0]              modulation;
   logic [VC_W-1:0]         var_floor;
   logic [7:0]              address;
-  logic [1:0]              late_modulation;
-  logic [VC_W-1:0]         late_floor;
-  logic [7:0]              late_address;
 
-  always_ff @(posedge clk) begin
-    if (demap_valid) begin
-      var_floor <= demap_control[CONTROL_W-1 -: VC_W];
-      modulation <= demap_control[9:8];
-      address <= demap_control[7:0];
-    end
+  assign chain_modulation = demap_tag[17:16];
+
+  always_ff @(posedge tag_clk) begin
+    modulation <= demap_tag[17:16];
+    var_floor <= demap_tag[15:8];
+    address <= demap_tag[7:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (step[5]) begin
-      late_modulation <= modulation;
-      late_floor <= var_floor;
-      late_address <= address;
-    end
-  end
-
-  // TANH TABLE
-  // The next input's LLRs overwrite label bits 0 and 1 four cycles after the output pulse and
-  // the higher bits one cycle apart after that, so the bits are read from the top down at once.
-  logic                    read_step;
-  logic [1:0]              read_position;
+  // SOFT BITS
+  // Label positions 3, 2, 1 and 0 are read in steps 10, 11, 13 and 15, a cycle before their use.
+  logic [1:0]              position;
   logic signed [LLR_W-1:0] read_llr [2];
-  logic [LLR_W:0]          read_absolute [2];
+  logic [LLR_W-1:0]        read_absolute [2];
   logic [7:0]              read_magnitude [2];
   logic [10:0]             table_value [2];
-  logic signed [BIT_W-1:0] soft_bit [2][4];
+  logic signed [SOFT_W-1:0] tanh_bit [2];
 
-  assign read_step = demap_valid | step[0] | step[1] | step[2];
-  assign read_position = demap_valid ? 2'd3 : step[0] ? 2'd2 : step[1] ? 2'd1 : 2'd0;
+  assign position = start ? 2'd3 : step[11] ? 2'd2 : step[13] ? 2'd1 : 2'd0;
 
-  for (genvar axis = 0; axis < 2; axis++) begin : g_table
-    assign read_llr[axis] = demap_llr[(2*read_position+axis)*LLR_W +: LLR_W];
-    assign read_absolute[axis] = read_llr[axis] < 0 ? -(LLR_W+1)'(read_llr[axis]) : (LLR_W+1)'(read_llr[axis]);
+  for (genvar axis = 0; axis < 2; axis++) begin : g_tanh
+    assign read_llr[axis] = demap_llr[(2*position+axis)*LLR_W +: LLR_W];
+    assign read_absolute[axis] = read_llr[axis] < 0 ? LLR_W'(-read_llr[axis]) : LLR_W'(read_llr[axis]);
     assign read_magnitude[axis] = read_absolute[axis] > 255 ? 8'd255 : read_absolute[axis][7:0];
 
     icic_soft_symbol_tanh u_tanh (
@@ -108,171 +211,148 @@ module icic_soft_symbol
   end
 
   always_ff @(posedge clk) begin
-    if (read_step) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        if (read_llr[axis] < 0) begin
-          soft_bit[axis][read_position] <= -$signed({1'b0, table_value[axis]});
-        end else begin
-          soft_bit[axis][read_position] <= $signed({1'b0, table_value[axis]});
-        end
-      end
+    for (int axis = 0; axis < 2; axis++) begin
+      tanh_bit[axis] <= read_llr[axis] < 0 ? -$signed({1'b0, table_value[axis]}) : $signed({1'b0, table_value[axis]});
     end
   end
 
-  // NESTED LEVELS AND MEAN
-  // One multiplier an axis, two cycles a product: levels for label positions 3, 2 and 1 are
-  // issued in steps 0, 2 and 4 and the mean in step 6. Each is split at bit HALF_W of the
-  // inner mean, which is always positive.
-  logic                           chain_issue;
-  logic [1:0]                     chain_position;
-  logic                           chain_active;
-  logic [1:0]                     chain_shift;
-  logic                           level_active;
-  logic [1:0]                     level_shift;
-  logic                           chain_mean;
-  logic [INNER_W-1:0]             inner [2];
-  logic signed [SECOND_W-1:0]     second [2];
-  logic signed [BIT_W+HALF_W:0]   chain_low [2];
-  logic signed [BIT_W+HALF_W:0]   chain_high [2];
-  logic signed [CHAIN_W-1:0]     chain_sum [2];
-  logic signed [SECOND_W-1:0]     chain_rounded [2];
-  logic signed [SECOND_W-1:0]     level_constant;
-  logic signed [SECOND_W-1:0]     level_square;
-  logic signed [MEAN_W-1:0]       mean [2];
-
-  assign chain_issue = step[0] | step[2] | step[4] | step[6];
-  assign chain_position = step[0] ? 2'd3 : step[2] ? 2'd2 : step[4] ? 2'd1 : 2'd0;
-
-  // Position p is a level only when p <= modulation; its constant is 2^(modulation + 1 - p).
-  always_ff @(posedge clk) begin
-    if (chain_issue) begin
-      chain_active <= chain_position != 2'd0 && chain_position <= modulation;
-      chain_shift <= modulation - chain_position;
-      chain_mean <= chain_position == 2'd0;
-      for (int axis = 0; axis < 2; axis++) begin
-        chain_low[axis] <= soft_bit[axis][chain_position] * $signed({1'b0, inner[axis][HALF_W-1:0]});
-        chain_high[axis] <= soft_bit[axis][chain_position] * $signed({1'b0, inner[axis][INNER_W-1:HALF_W]});
-      end
-    end
-  end
-
-  assign level_active = chain_active & (step[1] | step[3] | step[5]);
-  assign level_shift = chain_shift;
-  assign level_constant = SECOND_W'(1 << T_FRAC) <<< ({1'b0, level_shift} + 3'd1);
-  assign level_square = SECOND_W'(1 << T_FRAC) <<< (2 * ({1'b0, level_shift} + 3'd1));
+  // SHARED MULTIPLIERS
+  // One multiplier an axis, a product a cycle at most, in steps 12, 14 and 16 for the nested
+  // levels and the mean, 18 for the square, 20 for the scaled mean and 22 for the variance code.
+  // These fall in six different phases of the slot, so results that come whole slots apart never
+  // meet on a multiplier. Axis 0 takes the high part of the variance sum and axis 1 the low part.
+  logic signed [A_W-1:0]   operand_a [2];
+  logic signed [B_W-1:0]   operand_b [2];
+  logic signed [PRODUCT_W-1:0] product [2];
+  logic [INNER_W-1:0]      inner [2];
+  logic signed [MEAN_W-1:0] mean [2];
+  logic [VARIANCE_W-1:0]   variance [2];
+  logic [15:0]             code_scale;
 
   always_comb begin
+    case (modulation)
+      2'd0: code_scale = 16'd16384;               // 2^17 / 8, shifted back after the product
+      2'd1: code_scale = 16'd26214;
+      2'd2: code_scale = 16'd6242;
+      default: code_scale = 16'd1542;
+    endcase
     for (int axis = 0; axis < 2; axis++) begin
-      chain_sum[axis] = (CHAIN_W'(chain_high[axis]) <<< HALF_W) + CHAIN_W'(chain_low[axis]);
-      chain_rounded[axis] = SECOND_W'((chain_sum[axis] + (1 <<< (T_FRAC - 1))) >>> T_FRAC);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      if (demap_valid) begin
-        inner[axis] <= INNER_W'(1 << T_FRAC);
-        second[axis] <= SECOND_W'(1 << T_FRAC);
-      end else if (level_active) begin
-        inner[axis] <= INNER_W'(level_constant - chain_rounded[axis]);
-        second[axis] <= level_square - (chain_rounded[axis] <<< ({1'b0, level_shift} + 3'd2)) + second[axis];
-      end
-      if (step[7]) begin
-        mean[axis] <= MEAN_W'(chain_rounded[axis]);
-      end
-    end
-  end
-
-  // SQUARE AND SCALED MEAN
-  logic [INNER_W-1:0]             magnitude [2];
-  logic [INNER_W+HALF_W-1:0]      square_low [2];
-  logic [INNER_W+HALF_W-1:0]      square_high [2];
-  logic signed [MEAN_W+14:0]      scaled [2];
-  logic signed [SECOND_W-1:0]     late_second [2];
-  logic signed [SECOND_W-1:0]     square [2];
-  logic signed [M_W-1:0]          mean_out [2];
-  logic [2*INNER_W-1:0]           square_sum [2];
-  logic signed [MEAN_W:0]         scaled_rounded [2];
-
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      magnitude[axis] = mean[axis] < 0 ? INNER_W'(-mean[axis]) : INNER_W'(mean[axis]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[6]) begin
-      late_second <= second;
-    end
-    if (step[8]) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        square_low[axis] <= magnitude[axis] * magnitude[axis][HALF_W-1:0];
-        square_high[axis] <= magnitude[axis] * magnitude[axis][INNER_W-1:HALF_W];
-        case (late_modulation)
-          2'd0: scaled[axis] <= mean[axis] * $signed(15'd11585);
-          2'd1: scaled[axis] <= mean[axis] * $signed(15'd5181);
-          2'd2: scaled[axis] <= mean[axis] * $signed(15'd2528);
-          default: scaled[axis] <= mean[axis] * $signed(15'd1257);
+      operand_a[axis] = A_W'(tanh_bit[axis]);
+      operand_b[axis] = B_W'(inner[axis]);
+      if (step[18]) begin
+        operand_a[axis] = A_W'(mean[axis]);
+        operand_b[axis] = mean[axis];
+      end else if (step[20]) begin
+        operand_a[axis] = A_W'(mean[axis]);
+        case (modulation)
+          2'd0: operand_b[axis] = 16'sd11585;
+          2'd1: operand_b[axis] = 16'sd5181;
+          2'd2: operand_b[axis] = 16'sd2528;
+          default: operand_b[axis] = 16'sd1257;
         endcase
+      end else if (step[22]) begin
+        operand_a[axis] = axis == 0 ? A_W'(variance[0][VARIANCE_W-1:HALF_W]) : A_W'(variance[0][HALF_W-1:0]);
+        operand_b[axis] = $signed(code_scale);
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++) begin
-      square_sum[axis] = (2*INNER_W)'(square_high[axis]) << HALF_W;
-      square_sum[axis] = square_sum[axis] + (2*INNER_W)'(square_low[axis]);
-      scaled_rounded[axis] = (MEAN_W+1)'((scaled[axis] + (1 <<< 13)) >>> 14);
+      product[axis] <= operand_a[axis] * operand_b[axis];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[9]) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        square[axis] <= SECOND_W'((square_sum[axis] + (1 << (T_FRAC - 1))) >> T_FRAC);
-        if (scaled_rounded[axis] > (2 ** (M_W - 1) - 1)) begin
-          mean_out[axis] <= M_W'(2 ** (M_W - 1) - 1);
-        end else if (scaled_rounded[axis] < -(2 ** (M_W - 1))) begin
-          mean_out[axis] <= M_W'(-(2 ** (M_W - 1)));
+  // NESTED LEVELS
+  // Position 3 needs no product, because the inner mean is still 1.0. Position p is a level only
+  // when p <= modulation, and its constant is a = 2^(modulation + 1 - p).
+  logic signed [PRODUCT_W-T_FRAC:0] rounded [2];
+  logic [1:0]              level_shift;
+  logic                    level_active;
+  logic [SECOND_W+2:0]     level_square;
+  logic [INNER_W:0]        level_constant;
+
+  assign level_active = step[13] ? chain_modulation >= 2'd2 : chain_modulation != 2'd0;
+  assign level_shift = step[13] ? chain_modulation - 2'd2 : chain_modulation - 2'd1;
+  assign level_constant = (INNER_W+1)'(1 << T_FRAC) << ({1'b0, level_shift} + 3'd1);
+  assign level_square = (SECOND_W+3)'(1 << T_FRAC) << (2 * ({1'b0, level_shift} + 3'd1));
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      rounded[axis] = (product[axis] + (1 <<< (T_FRAC - 1))) >>> T_FRAC;
+    end
+  end
+
+  logic [SECOND_W-1:0]     second [2];
+
+  always_ff @(posedge chain_clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      if (step[11]) begin
+        if (chain_modulation == 2'd3) begin
+          inner[axis] <= INNER_W'(2048 - tanh_bit[axis]);
+          second[axis] <= SECOND_W'(5120 - 4 * tanh_bit[axis]);
         end else begin
-          mean_out[axis] <= M_W'(scaled_rounded[axis]);
+          inner[axis] <= INNER_W'(1 << T_FRAC);
+          second[axis] <= SECOND_W'(1 << T_FRAC);
         end
+      end else if (level_active) begin
+        inner[axis] <= INNER_W'(level_constant - rounded[axis]);
+        second[axis] <= SECOND_W'(level_square - (rounded[axis] <<< ({1'b0, level_shift} + 3'd2)) + second[axis]);
+      end
+    end
+  end
+
+  // MEAN, SQUARE AND VARIANCE
+  always_ff @(posedge mean_clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      mean[axis] <= MEAN_W'(rounded[axis]);
+    end
+  end
+
+  always_ff @(posedge variance_clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      if (step[16]) begin
+        variance[axis] <= VARIANCE_W'(second[axis]);
+      end else if (step[19]) begin
+        variance[axis] <= variance[axis] > VARIANCE_W'(rounded[axis]) ? variance[axis] - VARIANCE_W'(rounded[axis]) : '0;
+      end
+    end
+    if (step[20]) begin
+      variance[0] <= variance[0] + variance[1];
+    end
+  end
+
+  // SCALED MEAN
+  logic signed [PRODUCT_W-14:0] scaled_rounded [2];
+  logic signed [M_W-1:0]   scaled [2];
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      scaled_rounded[axis] = (product[axis] + (1 <<< 13)) >>> 14;
+    end
+  end
+
+  always_ff @(posedge scaled_clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      if (scaled_rounded[axis] > (2 ** (M_W - 1) - 1)) begin
+        scaled[axis] <= M_W'(2 ** (M_W - 1) - 1);
+      end else if (scaled_rounded[axis] < -(2 ** (M_W - 1))) begin
+        scaled[axis] <= M_W'(-(2 ** (M_W - 1)));
+      end else begin
+        scaled[axis] <= M_W'(scaled_rounded[axis]);
       end
     end
   end
 
   // VARIANCE CODE
-  logic [SECOND_W:0]       variance [2];
-  logic [SECOND_W:0]       variance_sum;
-  logic [SECOND_W+17:0]    code_product;
-  logic [SECOND_W+17:0]    code_rounded;
+  logic [CODE_W-1:0]       code_full;
+  logic [CODE_W-1:0]       code_rounded;
   logic [VC_W-1:0]         code_least;
   logic [VC_W-1:0]         code;
-  logic signed [M_W-1:0]   late_mean [2];
 
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      variance[axis] = late_second[axis] > square[axis] ? (SECOND_W+1)'(late_second[axis] - square[axis]) : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[10]) begin
-      variance_sum <= variance[0] + variance[1];
-      late_mean <= mean_out;
-    end
-    if (step[11]) begin
-      case (late_modulation)
-        2'd0: code_product <= (SECOND_W+18)'(variance_sum) << 17;
-        2'd1: code_product <= variance_sum * 15'd26214;
-        2'd2: code_product <= variance_sum * 15'd6242;
-        default: code_product <= variance_sum * 15'd1542;
-      endcase
-    end
-  end
-
-  assign code_rounded = (code_product + (1 << 19)) >> 20;
-  assign code_least = late_floor == '0 ? VC_W'(1) : late_floor;
+  assign code_full = (CODE_W'(product[0]) << HALF_W) + CODE_W'(product[1]);
+  assign code_rounded = modulation == 2'd0 ? (code_full + (1 << 16)) >> 17 : (code_full + (1 << 19)) >> 20;
+  assign code_least = var_floor == '0 ? VC_W'(1) : var_floor;
 
   always_comb begin
     if (code_rounded > (2 ** VC_W - 1)) begin
@@ -289,15 +369,15 @@ module icic_soft_symbol
     if (!rst_n) begin
       soft_we <= 1'b0;
     end else begin
-      soft_we <= step[12];
+      soft_we <= step[LAST-1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[12]) begin
-      soft_addr <= late_address;
-      soft_wdata <= {code, late_mean[1], late_mean[0]};
-    end
+  always_ff @(posedge write_clk) begin
+    soft_addr <= address;
+    soft_wdata[31:24] <= code;
   end
+
+  assign soft_wdata[23:0] = {scaled[1], scaled[0]};
 
 endmodule

@@ -195,11 +195,10 @@ module scilly_icic
   logic [1:0]                emit_issue;
   logic [1:0]                emit_issue_last;
   logic [1:0]                result_valid;
-  logic [1:0][2*XE_W-1:0]    result_xe;
-  logic [1:0][PE_W-1:0]      result_rho;
+  logic [1:0][8*LLR_W-1:0]   result_llr;
   logic [1:0]                result_last;
   logic [1:0][SYMBOL_W-1:0]  result_symbol;
-  logic [1:0][9:0]           result_config;
+  logic [1:0][7:0]           result_scale;
   logic [1:0]                lane_busy;
 
   icic_lane u_lane0 (
@@ -221,11 +220,10 @@ module scilly_icic
     .emit_issue(emit_issue[0]),
     .emit_issue_last(emit_issue_last[0]),
     .result_valid(result_valid[0]),
-    .result_xe(result_xe[0]),
-    .result_rho(result_rho[0]),
+    .result_llr(result_llr[0]),
     .result_last(result_last[0]),
     .result_symbol(result_symbol[0]),
-    .result_config(result_config[0]),
+    .result_scale(result_scale[0]),
     .busy(lane_busy[0])
   );
 
@@ -248,11 +246,10 @@ module scilly_icic
     .emit_issue(emit_issue[1]),
     .emit_issue_last(emit_issue_last[1]),
     .result_valid(result_valid[1]),
-    .result_xe(result_xe[1]),
-    .result_rho(result_rho[1]),
+    .result_llr(result_llr[1]),
     .result_last(result_last[1]),
     .result_symbol(result_symbol[1]),
-    .result_config(result_config[1]),
+    .result_scale(result_scale[1]),
     .busy(lane_busy[1])
   );
 
@@ -261,15 +258,15 @@ module scilly_icic
     .clk(clk_core),
     .rst_n(rst_n),
     .rst_async_n(rst_n),
+    .scan_en(scan_en),
     .grant(grant),
     .emit_issue(emit_issue),
     .emit_issue_last(emit_issue_last),
     .result_valid(result_valid),
-    .result_xe(result_xe),
-    .result_rho(result_rho),
+    .result_llr(result_llr),
     .result_last(result_last),
     .result_symbol(result_symbol),
-    .result_config(result_config),
+    .result_scale(result_scale),
     .symbol_done(symbol_done),
     .llr_valid(llr_valid),
     .llr_data(llr_data),

@@ -4,8 +4,7 @@ module demapper_tb;
 
   localparam int WORD_W = 2 + 2 * XE_W + PE_W + 8 * LLR_W;
   localparam int COUNT_MAX = 8192;
-  localparam int LATENCY = 13;
-  localparam int INTERVAL = 4;
+  localparam int LATENCY = 10;
 
   logic                 clk = 1'b0;
   logic                 rst_n;
@@ -17,6 +16,10 @@ module demapper_tb;
   logic                 out_valid;
   logic [8*LLR_W-1:0]   out_llr;
   logic [TAG_W-1:0]     out_tag;
+  logic                 busy;
+  logic [8*LLR_W-1:0]   held_llr;
+  logic [TAG_W-1:0]     held_tag;
+  logic                 holding = 1'b0;
 
   logic [WORD_W-1:0]    vectors [COUNT_MAX];
   int                   count;
@@ -31,14 +34,26 @@ module demapper_tb;
 
 
   icic_demapper u_dut (
-    .clk(clk), .rst_n(rst_n), .in_valid(in_valid), .in_modulation(in_modulation), .in_xe(in_xe),
-    .in_rho(in_rho), .in_tag(in_tag), .out_valid(out_valid), .out_llr(out_llr), .out_tag(out_tag)
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .in_valid(in_valid), .in_modulation(in_modulation),
+    .in_xe(in_xe), .in_rho(in_rho), .in_tag(in_tag), .out_valid(out_valid), .out_llr(out_llr),
+    .out_tag(out_tag), .busy(busy)
   );
 
   // CHECK
+  // Each result must also stay on out_llr and out_tag until the next out_valid.
   always @(posedge clk) begin
     if (in_valid) begin
       issued_at[in_tag] = cycle;
+    end
+    if (rst_n && holding && !out_valid && (out_llr !== held_llr || out_tag !== held_tag)) begin
+      $display("FAIL cycle %0d: result of vector %0d changed before the next out_valid", cycle, held_tag);
+      errors++;
+      holding = 1'b0;
+    end
+    if (rst_n && busy !== 1'b1 && checked < count && issued_at[checked] >= 0
+        && cycle > issued_at[checked] && cycle - issued_at[checked] <= LATENCY) begin
+      $display("FAIL cycle %0d: busy low with vector %0d inside", cycle, checked);
+      errors++;
     end
     if (rst_n && out_valid) begin
       logic [8*LLR_W-1:0] want;
@@ -58,6 +73,9 @@ module demapper_tb;
         errors++;
       end
       checked++;
+      holding = 1'b1;
+      held_llr = out_llr;
+      held_tag = out_tag;
     end
     cycle++;
   end
@@ -77,6 +95,9 @@ module demapper_tb;
       count++;
     end
     $fclose(file);
+    for (int index = 0; index < COUNT_MAX; index++) begin
+      issued_at[index] = -1;
+    end
     in_valid = 1'b0;
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
@@ -94,7 +115,8 @@ module demapper_tb;
       in_modulation = 'x;
       in_xe = 'x;
       in_rho = 'x;
-      repeat (INTERVAL - 1 + (index % 7 == 3 ? index % 5 : 0)) @(posedge clk);
+      // Mostly back to back, with some longer gaps that need not be whole slots.
+      repeat (SLOT - 1 + (index % 7 == 3 ? index % 5 : 0)) @(posedge clk);
       #1;
     end
     repeat (LATENCY + 4) @(posedge clk);

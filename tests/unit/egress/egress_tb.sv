@@ -2,9 +2,9 @@
 module egress_tb;
   import icic_pkg::*;
 
-  localparam int WORD_W = 113;
+  localparam int WORD_W = 160;
   localparam int COUNT_MAX = 2048;
-  localparam int RESULT_LATENCY = 21;
+  localparam int RESULT_LATENCY = 32;             // emit_issue to result_valid in a lane
   localparam int TIMEOUT = 200000;
 
   logic                      clk = 1'b0;
@@ -14,11 +14,10 @@ module egress_tb;
   logic [1:0]                emit_issue;
   logic [1:0]                emit_issue_last;
   logic [1:0]                result_valid;
-  logic [1:0][2*XE_W-1:0]    result_xe;
-  logic [1:0][PE_W-1:0]      result_rho;
+  logic [1:0][8*LLR_W-1:0]   result_llr;
   logic [1:0]                result_last;
   logic [1:0][SYMBOL_W-1:0]  result_symbol;
-  logic [1:0][9:0]           result_config;
+  logic [1:0][7:0]           result_scale;
   logic                      symbol_done;
   logic                      llr_valid;
   logic [47:0]               llr_data;
@@ -45,6 +44,7 @@ module egress_tb;
   int                        lane_wait [2];
   int                        due_cycle [2][$];
   int                        due_index [2][$];
+  int                        hold_left [2] = '{0, 0};
   int                        issued = 0;
 
   // Scoreboard
@@ -61,16 +61,16 @@ module egress_tb;
   always #5 clk = ~clk;
 
   icic_llr_egress u_dut (
-    .clk(clk), .rst_n(rst_n), .rst_async_n(rst_async_n), .grant(grant), .emit_issue(emit_issue),
-    .emit_issue_last(emit_issue_last), .result_valid(result_valid), .result_xe(result_xe),
-    .result_rho(result_rho), .result_last(result_last), .result_symbol(result_symbol),
-    .result_config(result_config), .symbol_done(symbol_done), .llr_valid(llr_valid), .llr_data(llr_data),
+    .clk(clk), .rst_n(rst_n), .rst_async_n(rst_async_n), .scan_en(1'b0), .grant(grant),
+    .emit_issue(emit_issue), .emit_issue_last(emit_issue_last), .result_valid(result_valid),
+    .result_llr(result_llr), .result_last(result_last), .result_symbol(result_symbol),
+    .result_scale(result_scale), .symbol_done(symbol_done), .llr_valid(llr_valid), .llr_data(llr_data),
     .llr_last(llr_last), .llr_symbol(llr_symbol), .llr_ready(llr_ready)
   );
 
   function automatic int first_of_phase(input int which);
     for (int index = 0; index < count; index++) begin
-      if (int'(vectors[index][64]) == which) begin
+      if (int'(vectors[index][110]) == which) begin
         return index;
       end
     end
@@ -80,11 +80,11 @@ module egress_tb;
   task automatic load_phase(input int which);
     window_first.delete();
     window_end.delete();
-    for (int index = first_of_phase(which); index < count && int'(vectors[index][64]) == which; index++) begin
+    for (int index = first_of_phase(which); index < count && int'(vectors[index][110]) == which; index++) begin
       if (window_first.size() == window_end.size()) begin
         window_first.push_back(index);
       end
-      if (vectors[index][63]) begin
+      if (vectors[index][109]) begin
         window_end.push_back(index);
       end
     end
@@ -94,13 +94,15 @@ module egress_tb;
       lane_wait[lane] = 0;
       due_cycle[lane].delete();
       due_index[lane].delete();
+      hold_left[lane] = 0;
     end
     issued = first_of_phase(which);
     taken = first_of_phase(which);
   endtask
 
   // LANES AND BACK-PRESSURE
-  // Driven on the falling edge from the grant that the rising edge left.
+  // Driven on the falling edge from the grant that the rising edge left. A lane holds its result
+  // for the SLOT - 1 cycles after result_valid, as the soft-symbol unit does, and then drives x.
   always @(negedge clk) begin
     emit_issue = 2'b00;
     emit_issue_last = 2'b00;
@@ -115,16 +117,20 @@ module egress_tb;
         logic [WORD_W-1:0] word;
         word = vectors[due_index[lane][0]];
         result_valid[lane] = 1'b1;
-        result_xe[lane] = word[31:0];
-        result_rho[lane] = word[47:32];
-        result_config[lane] = word[57:48];
-        result_last[lane] = word[58];
-        result_symbol[lane] = word[62:59];
+        result_llr[lane] = word[95:0];
+        result_scale[lane] = word[103:96];
+        result_last[lane] = word[104];
+        result_symbol[lane] = word[108:105];
+        hold_left[lane] = SLOT - 1;
         void'(due_cycle[lane].pop_front());
         void'(due_index[lane].pop_front());
+      end else if (hold_left[lane] > 0) begin
+        hold_left[lane]--;
       end else begin
-        result_xe[lane] = 'x;
-        result_rho[lane] = 'x;
+        result_llr[lane] = 'x;
+        result_scale[lane] = 'x;
+        result_last[lane] = 'x;
+        result_symbol[lane] = 'x;
       end
     end
     case ((cycle / 150) % 4)
@@ -186,15 +192,15 @@ module egress_tb;
       stalls += holding;
       if (llr_valid && llr_ready) begin
         logic [WORD_W-1:0] word;
-        if (!running || taken >= count || int'(vectors[taken][64]) != phase) begin
+        if (!running || taken >= count || int'(vectors[taken][110]) != phase) begin
           $display("FAIL cycle %0d: a beat with none expected", cycle);
           errors++;
         end else begin
           word = vectors[taken];
-          if (llr_data !== word[112:65] || llr_last !== word[58] || llr_symbol !== word[62:59]) begin
+          if (llr_data !== word[158:111] || llr_last !== word[104] || llr_symbol !== word[108:105]) begin
             if (errors < 10) begin
               $display("FAIL cycle %0d: result %0d got %h last %0b symbol %0d, want %h last %0b symbol %0d",
-                       cycle, taken, llr_data, llr_last, llr_symbol, word[112:65], word[58], word[62:59]);
+                       cycle, taken, llr_data, llr_last, llr_symbol, word[158:111], word[104], word[108:105]);
             end
             errors++;
           end

@@ -1,4 +1,5 @@
-"""Egress vectors: windows of pass 2 results in output order, with the model's port LLRs."""
+"""Egress vectors: windows of pass 2 results in output order, as the lanes' internal LLRs, with
+the model's port LLRs."""
 
 import argparse
 import os
@@ -36,18 +37,19 @@ def main():
                 last = window_last and window % WINDOWS_A_SYMBOL == WINDOWS_A_SYMBOL - 1
                 llr = demapper.demap(xe, rho_e, modulation)
                 data = 0
+                packed = 0
                 for k, value in enumerate(llr):
                     data |= to_field(demapper.port_llr(value, scale), formats.OUT_LLR_W) << (6 * k)
+                    packed |= to_field(value, formats.LLR_W) << (formats.LLR_W * k)
                 if args.corrupt and phase == 1 and window == 5 and index == 0:
                     data ^= 1 << 20
-                word = to_field(xe[0], 16) | (to_field(xe[1], 16) << 16) | (rho_e << 32)
-                word |= (modulation | (scale << 2)) << 48
-                word |= int(last) << 58
-                word |= symbol << 59
-                word |= int(window_last) << 63
-                word |= phase << 64
-                word |= data << 65
-                lines.append(f"{word:029x}")
+                word = packed | (scale << 96)
+                word |= int(last) << 104
+                word |= symbol << 105
+                word |= int(window_last) << 109
+                word |= phase << 110
+                word |= data << 111
+                lines.append(f"{word:040x}")
             if window % WINDOWS_A_SYMBOL == WINDOWS_A_SYMBOL - 1:
                 symbol = (symbol + 1) % 14
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)

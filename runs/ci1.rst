@@ -54,3 +54,17 @@ At this commit the layout figures were:
 
 The early sign-off run is over half of the time. Once mutants run, the CI will need more than the
 20 minutes it aims at, and the mutant step is bounded at 60 minutes.
+
+Second run
+----------
+
+A second clean-clone run at commit ``b656b80``, after the chain and report changes of the flow, gave
+the same verdicts (``ci: 13 passed, 1 failed``) in 899 s of steps. The design had shrunk to 146,037
+synthesized cells (21,712 registers) and 202,409 placed cells, on a die of 293.706 x 209.790 um
+(core 289.386 x 205.470 um). Placed timing at SS was WNS -23.2 ps and TNS -126.4 ps, hold +8.9 ps,
+utilization 62.0%, SLVT 14.5%. Two pins were over the 120 ps slew limit after placement repair::
+
+  rebuffer57169/A                       120.00  183.93  -63.93 (VIOLATED)
+  _219302_/SN                           120.00  183.86  -63.86 (VIOLATED)
+
+These are left to the repair after the clock tree.

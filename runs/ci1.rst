@@ -52,6 +52,15 @@ At this commit the layout figures were:
    * - Stage times
      - synthesis 35 s, floorplan 25 s, placement 84 s
 
+The shift mode of the same layout, timed at FF with ``constraints/shift.sdc`` and ideal clocks, had
+482 ps of setup slack and a hold miss of -6.8 ps (TNS -24.0 ps), worst at a tone bank's data pin::
+
+  Startpoint: u_ingress.lane_tone_word[55]$_DFFE_PP_
+  Endpoint: u_lane0.g_tone_bank[0].u_tone_bank.u_macro
+           -6.8   slack (VIOLATED)
+
+Hold repair after the clock tree has to cover the fakeram inputs in both modes.
+
 The early sign-off run is over half of the time. Once mutants run, the CI will need more than the
 20 minutes it aims at, and the mutant step is bounded at 60 minutes.
 

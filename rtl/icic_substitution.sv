@@ -53,8 +53,8 @@ module icic_substitution
   localparam int PH_MID = 7;                    // fields of the feed copied on
   localparam int PH_LATE = 14;
   localparam int PH_GAP = P + 7;                // clamp and gap
-  localparam int PH_TAIL = P + 8;               // products by the code
-  localparam int PH_DIVIDE = P + 9;
+  localparam int PH_TAIL = P + 8;               // p * code; the dividers of xe start
+  localparam int PH_DIVIDE = P + 9;             // the divider of rho_e starts
   localparam int PH_RESULT = P + 16;
   localparam int PHASES = P + 17;
 
@@ -82,10 +82,14 @@ module icic_substitution
   logic [31:0]                  cur_soft;
   logic                         mid_pass;
   logic [TAG_W-1:0]             mid_tag;
-  logic [31:0]                  mid_soft;
+  logic [2*M_W-1:0]             mid_prior;
+  logic [VC_W:0]                mid_code;         // 256 in pass 1
   logic                         late_pass;
   logic [TAG_W-1:0]             late_tag;
   logic signed [M_W-1:0]        late_prior [2];
+  logic [VC_W:0]                cur_code;
+
+  assign cur_code = cur_pass ? (VC_W+1)'(cur_soft[31:24]) : (VC_W+1)'(256);
 
   always_ff @(posedge clk) begin
     if (feed_valid) begin
@@ -102,13 +106,14 @@ module icic_substitution
     if (phase[PH_MID]) begin
       mid_pass <= cur_pass;
       mid_tag <= cur_tag;
-      mid_soft <= cur_soft;
+      mid_prior <= cur_pass ? cur_soft[2*M_W-1:0] : '0;
+      mid_code <= cur_code;
     end
     if (phase[PH_LATE]) begin
       late_pass <= mid_pass;
       late_tag <= mid_tag;
-      late_prior[0] <= mid_pass ? mid_soft[M_W-1:0] : '0;
-      late_prior[1] <= mid_pass ? mid_soft[2*M_W-1:M_W] : '0;
+      late_prior[0] <= mid_prior[M_W-1:0];
+      late_prior[1] <= mid_prior[2*M_W-1:M_W];
     end
   end
 
@@ -462,11 +467,10 @@ module icic_substitution
   logic signed [SCALE_OP_W-1:0] scale_operand;
   logic [RM_W-1:0]              scale_factor;
   logic                         scale_noise;
-  logic [CODE_W-1:0]            cur_code;
   logic signed [SCALE_W-1:0]    scale_product;
   logic                         product_noise;
   logic                         product_right;
-  logic [5:0]                   product_distance;
+  logic [5:0]                   product_shift;
   logic signed [CLAMP_W-1:0]    scale_shifted;
   logic                         shifted_noise;
   logic                         shifted_right;
@@ -475,8 +479,6 @@ module icic_substitution
   logic signed [6:0]            scale_amount;
   logic signed [SHIFTED_W-1:0]  shift_full;
   logic signed [CLAMP_W:0]      scale_rounded;
-
-  assign cur_code = cur_pass ? CODE_W'(cur_soft[31:24]) : CODE_W'(256);
 
   always_ff @(posedge clk) begin
     if (phase[PH_SCALE]) begin
@@ -503,19 +505,15 @@ module icic_substitution
     product_noise <= scale_noise;
     product_right <= scale_amount > 0;
     if (scale_amount > 0) begin
-      product_distance <= scale_amount > 7'sd41 ? 6'd40 : 6'(scale_amount - 7'sd1);
+      product_shift <= scale_amount > 7'sd41 ? 6'd57 : 6'(scale_amount + 7'sd16);
     end else begin
-      product_distance <= scale_amount < -7'sd17 ? 6'd17 : 6'(-scale_amount);
+      product_shift <= scale_amount < -7'sd17 ? 6'd0 : 6'(scale_amount + 7'sd17);
     end
   end
 
-  always_comb begin
-    if (product_right) begin
-      shift_full = SHIFTED_W'(scale_product) >>> product_distance;
-    end else begin
-      shift_full = SHIFTED_W'(scale_product) <<< product_distance;
-    end
-  end
+  // One right shift of the product placed 17 bits up covers both directions: by amount - 1
+  // more than 17 for a right shift, and by 17 less the amount for a left one.
+  assign shift_full = (SHIFTED_W'(scale_product) <<< 17) >>> product_shift;
 
   always_ff @(posedge clk) begin
     if (shift_full > SHIFTED_W'(2 ** (CLAMP_W - 1) - 1)) begin
@@ -641,28 +639,33 @@ module icic_substitution
   // held for the dividers from the load to their last step.
   logic [CODE_W-1:0]            prior_code;
   logic [GAP_W-1:0]             prior;
+  logic [GAP_W-1:0]             variance;
   logic [GAP_W-1:0]             gap_variance;
   logic [GAP_W-1:0]             gap_value;
   logic [GAIN_W-1:0]            tail_gain [2];
   logic                         tail_negative [2];
-  logic [GAP_W-1:0]             tail_gap;
   logic [GAP_W-1:0]             divisor_gap;
   logic [PV_W-1:0]              divisor_rho;
   logic                         late_negative [2];
 
-  assign prior_code = mid_pass ? CODE_W'(mid_soft[31:24]) : CODE_W'(256);
+  assign prior_code = mid_code;
   assign prior = GAP_W'(prior_code) << (S_FRAC - VC_W);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (band_re[1][1] < 0) begin
-      gap_variance <= '0;
-      gap_value <= prior;
+      variance = '0;
     end else if (GAP_W'(band_re[1][1]) > prior) begin
-      gap_variance <= prior;
-      gap_value <= '0;
+      variance = prior;
     end else begin
-      gap_variance <= GAP_W'(band_re[1][1]);
-      gap_value <= prior - GAP_W'(band_re[1][1]);
+      variance = GAP_W'(band_re[1][1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gap_variance <= variance;
+    gap_value <= prior - variance;
+    if (phase[PH_GAP]) begin
+      divisor_gap <= prior == variance ? GAP_W'(1) : prior - variance;
     end
   end
 
@@ -673,9 +676,7 @@ module icic_substitution
         tail_negative[n] <= scale_product < 0;
       end
     end
-    tail_gap <= gap_value;
     if (phase[PH_TAIL]) begin
-      divisor_gap <= gap_value == '0 ? GAP_W'(1) : gap_value;
       divisor_rho <= gap_variance * prior_code;
     end
     if (phase[PH_DIVIDE]) begin
@@ -693,10 +694,11 @@ module icic_substitution
   for (genvar n = 0; n < 2; n++) begin : g_mean
     icic_substitution_divider #(
       .NUM_W(MEAN_NUM_W),
-      .DEN_W(GAP_W)
+      .DEN_W(GAP_W),
+      .REGISTERED(1'b1)
     ) u_divider (
       .clk(clk),
-      .start(phase[PH_DIVIDE]),
+      .start(phase[PH_TAIL]),
       .numerator(MEAN_NUM_W'(tail_gain[n]) << GAIN_SHIFT),
       .divisor(divisor_gap),
       .quotient(quotient_mean[n])
@@ -709,7 +711,7 @@ module icic_substitution
   ) u_rho_divider (
     .clk(clk),
     .start(phase[PH_DIVIDE]),
-    .numerator(RHO_NUM_W'(tail_gap) << RHO_SHIFT),
+    .numerator(RHO_NUM_W'(gap_value) << RHO_SHIFT),
     .divisor(divisor_rho),
     .quotient(quotient_rho)
   );

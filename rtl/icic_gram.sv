@@ -281,14 +281,15 @@ module icic_gram
 
   logic signed [R_W-1:0] residual_acc_re [ANTENNAS];  // row n-Q+1 less the products of columns up to n
   logic signed [R_W-1:0] residual_acc_im [ANTENNAS];
+  logic signed [R_W-1:0] tone_start_re [ANTENNAS];
+  logic signed [R_W-1:0] tone_start_im [ANTENNAS];
+  logic [ANTENNAS-1:0] r_from_acc;
+  logic [ANTENNAS-1:0] r_from_tone;
+  logic [ANTENNAS-1:0] r_to_acc;
   logic signed [R_W-1:0] r_start_re;
   logic signed [R_W-1:0] r_start_im;
   logic signed [R_W-1:0] r_sum_re;
   logic signed [R_W-1:0] r_sum_im;
-  logic signed [R_W-1:0] r_out_re;
-  logic signed [R_W-1:0] r_out_im;
-  logic signed [R_W-1:0] tone_start_re [ANTENNAS];
-  logic signed [R_W-1:0] tone_start_im [ANTENNAS];
 
   // The sum starts from y and half an LSB, so the rounding is a plain shift.
   for (genvar r = 0; r < ANTENNAS; r++) begin : g_tone_start
@@ -296,20 +297,26 @@ module icic_gram
     assign tone_start_im[r] = (R_W'(signed'(tone_window[Q-1][32*r+16 +: Y_W])) <<< TONE_SHIFT) + RESIDUAL_HALF;
   end
 
-  // A job selected in phase s is multiplied in phase s+1.
+  // A job selected in phase s is multiplied in phase s+1. Row n-Q+1 is built in place.
   always_comb begin
+    r_from_acc = '0;
+    r_from_tone = '0;
+    r_to_acc = '0;
+    for (int s = 0; s < SLOT; s++) begin
+      if (r_group(s) >= 2 && s == r_start(r_group(s))) begin
+        r_from_tone[r_group(s) % 2] |= phase[s+1];
+      end else if (r_group(s) >= 0) begin
+        r_from_acc[r_group(s) % 2] |= phase[s+1];
+      end
+      if (r_group(s) >= 2) begin
+        r_to_acc[r_group(s) % 2] |= phase[s+1];
+      end
+    end
     r_start_re = '0;
     r_start_im = '0;
-    for (int s = 0; s < SLOT; s++) begin
-      if (r_group(s) >= 0 && phase[s+1]) begin
-        if (r_group(s) >= 2 && s == r_start(r_group(s))) begin
-          r_start_re = tone_start_re[r_group(s) % 2];
-          r_start_im = tone_start_im[r_group(s) % 2];
-        end else begin
-          r_start_re = residual_acc_re[r_group(s) % 2];
-          r_start_im = residual_acc_im[r_group(s) % 2];
-        end
-      end
+    for (int r = 0; r < ANTENNAS; r++) begin
+      r_start_re = r_start_re | (r_from_acc[r] ? residual_acc_re[r] : '0) | (r_from_tone[r] ? tone_start_re[r] : '0);
+      r_start_im = r_start_im | (r_from_acc[r] ? residual_acc_im[r] : '0) | (r_from_tone[r] ? tone_start_im[r] : '0);
     end
   end
 
@@ -330,22 +337,9 @@ module icic_gram
     .sum_im(r_sum_im)
   );
 
-  always_ff @(posedge clk) begin
-    r_out_re <= r_sum_re;
-    r_out_im <= r_sum_im;
-    for (int s = 2; s < SLOT; s++) begin
-      if (r_group(s) >= 2 && phase[s+1]) begin
-        residual_acc_re[r_group(s) % 2] <= r_sum_re;
-        residual_acc_im[r_group(s) % 2] <= r_sum_im;
-      end
-    end
-  end
-
-  // Residual of row n-Q, rounded and saturated in the cycle after its last product.
-  logic signed [E_W-1:0] residual_re;
-  logic signed [E_W-1:0] residual_im;
-  logic signed [E_W-1:0] residual_q_re [ANTENNAS];
-  logic signed [E_W-1:0] residual_q_im [ANTENNAS];
+  // The residual of row n-Q is rounded and saturated as its sum leaves the tree.
+  logic signed [E_W-1:0] residual_re [ANTENNAS];
+  logic signed [E_W-1:0] residual_im [ANTENNAS];
 
   function automatic logic signed [E_W-1:0] residual_saturate(logic signed [R_W-1:0] sum);
     if (sum > RESIDUAL_MAX) begin
@@ -357,14 +351,15 @@ module icic_gram
     return E_W'(sum >>> RESIDUAL_SHIFT);
   endfunction
 
-  assign residual_re = residual_saturate(r_out_re);
-  assign residual_im = residual_saturate(r_out_im);
-
   always_ff @(posedge clk) begin
     for (int r = 0; r < ANTENNAS; r++) begin
-      if (phase[r+2]) begin
-        residual_q_re[r] <= residual_re;
-        residual_q_im[r] <= residual_im;
+      if (r_to_acc[r]) begin
+        residual_acc_re[r] <= r_sum_re;
+        residual_acc_im[r] <= r_sum_im;
+      end
+      if (phase[r+1]) begin
+        residual_re[r] <= residual_saturate(r_sum_re);
+        residual_im[r] <= residual_saturate(r_sum_im);
       end
     end
   end
@@ -374,7 +369,7 @@ module icic_gram
   // complete. The others are kept exact in rhs_part, where index j holds b(n-j).
   localparam int B_UNITS = Q;
   localparam int B_SPAN = (ANTENNAS + B_UNITS - 1) / B_UNITS;
-  localparam int B_START = (B_UNITS == 1) ? 2 : 3;  // both residuals are known from here
+  localparam int B_START = (B_UNITS == 1) ? 2 : 3;  // the residual of each job is held from here
   localparam int B_GROUPS = 2 * Q + 1;
   localparam int B_OUT_EDGE = B_START + B_SPAN + 1;
   localparam logic signed [RHS_W-1:0] RHS_HALF = RHS_W'(1) <<< (RHS_SHIFT - 1);
@@ -414,12 +409,7 @@ module icic_gram
         logic enable;
         assign enable = phase[s] & live[Q] & live[AGE];
         assign pick_tap[s] = enable ? tap[AGE][ANTENNA][AGE] : '0;
-        // In the cycle after its last product the residual is read before its register.
-        if (s == ANTENNA + 2) begin : g_direct
-          assign pick_residual[s] = enable ? {residual_im, residual_re} : '0;
-        end else begin : g_held
-          assign pick_residual[s] = enable ? {residual_q_im[ANTENNA], residual_q_re[ANTENNA]} : '0;
-        end
+        assign pick_residual[s] = enable ? {residual_im[ANTENNA], residual_re[ANTENNA]} : '0;
       end
     end
 
@@ -445,36 +435,40 @@ module icic_gram
 
   logic signed [RHS_W-1:0] rhs_part_re [2*Q];
   logic signed [RHS_W-1:0] rhs_part_im [2*Q];
+  logic [2*Q-1:0] b_from_part;
+  logic [2*Q-1:0] b_to_part;
+  logic b_from_half;
   logic signed [RHS_W-1:0] b_start_re;
   logic signed [RHS_W-1:0] b_start_im;
   logic signed [RHS_W-1:0] b_sum_re;
   logic signed [RHS_W-1:0] b_sum_im;
-  logic signed [RHS_W-1:0] b_out_re;
-  logic signed [RHS_W-1:0] b_out_im;
 
-  // Each group starts from the part that the previous feed left one index lower, and later
-  // phases of a group add to the part in place. b(n) starts from half an output LSB.
+  // Group j starts from the part that the previous feed left at index j-1 and builds b(n-j) in
+  // place at index j. b(n-2Q) is built at index 2Q-1, which group 2Q-1 takes over right after the
+  // row reads it. b(n) starts from half an output LSB.
+  function automatic int b_index(int g);
+    return (g == 0) ? 2 * Q - 1 : 2 * Q - g;
+  endfunction
+
   always_comb begin
-    b_start_re = '0;
-    b_start_im = '0;
+    b_from_part = '0;
+    b_to_part = '0;
+    b_from_half = 1'b0;
     for (int s = B_START; s < B_START + B_GROUPS * B_SPAN; s++) begin
-      if (phase[s+1]) begin
-        if ((s - B_START) % B_SPAN == 0) begin
-          if ((s - B_START) / B_SPAN == B_GROUPS - 1) begin
-            b_start_re = RHS_HALF;
-            b_start_im = RHS_HALF;
-          end else begin
-            b_start_re = rhs_part_re[2*Q-1-(s-B_START)/B_SPAN];
-            b_start_im = rhs_part_im[2*Q-1-(s-B_START)/B_SPAN];
-          end
-        end else if ((s - B_START) / B_SPAN == 0) begin
-          b_start_re = b_out_re;
-          b_start_im = b_out_im;
-        end else begin
-          b_start_re = rhs_part_re[2*Q-(s-B_START)/B_SPAN];
-          b_start_im = rhs_part_im[2*Q-(s-B_START)/B_SPAN];
-        end
+      if ((s - B_START) % B_SPAN != 0) begin
+        b_from_part[b_index((s - B_START) / B_SPAN)] |= phase[s+1];
+      end else if ((s - B_START) / B_SPAN == B_GROUPS - 1) begin
+        b_from_half |= phase[s+1];
+      end else begin
+        b_from_part[2*Q-1-(s-B_START)/B_SPAN] |= phase[s+1];
       end
+      b_to_part[b_index((s - B_START) / B_SPAN)] |= phase[s+1];
+    end
+    b_start_re = b_from_half ? RHS_HALF : '0;
+    b_start_im = b_from_half ? RHS_HALF : '0;
+    for (int i = 0; i < 2 * Q; i++) begin
+      b_start_re = b_start_re | (b_from_part[i] ? rhs_part_re[i] : '0);
+      b_start_im = b_start_im | (b_from_part[i] ? rhs_part_im[i] : '0);
     end
   end
 
@@ -496,12 +490,10 @@ module icic_gram
   );
 
   always_ff @(posedge clk) begin
-    b_out_re <= b_sum_re;
-    b_out_im <= b_sum_im;
-    for (int s = B_START + B_SPAN; s < B_START + B_GROUPS * B_SPAN; s++) begin
-      if (phase[s+1]) begin
-        rhs_part_re[2*Q-(s-B_START)/B_SPAN] <= b_sum_re;
-        rhs_part_im[2*Q-(s-B_START)/B_SPAN] <= b_sum_im;
+    for (int i = 0; i < 2 * Q; i++) begin
+      if (b_to_part[i]) begin
+        rhs_part_re[i] <= b_sum_re;
+        rhs_part_im[i] <= b_sum_im;
       end
     end
   end
@@ -518,8 +510,8 @@ module icic_gram
 
   always_ff @(posedge clk) begin
     if (phase[B_OUT_EDGE]) begin
-      b[0 +: B_W] <= rhs_saturate(b_out_re);
-      b[B_W +: B_W] <= rhs_saturate(b_out_im);
+      b[0 +: B_W] <= rhs_saturate(rhs_part_re[2*Q-1]);
+      b[B_W +: B_W] <= rhs_saturate(rhs_part_im[2*Q-1]);
     end
   end
 
@@ -648,16 +640,17 @@ module icic_gram
   logic signed [OFF_SUM_W-1:0] o_out_re;
   logic signed [OFF_SUM_W-1:0] o_out_im;
 
+  logic o_from_half;
+
   always_comb begin
-    o_start_re = o_out_re;
-    o_start_im = o_out_im;
+    o_from_half = 1'b0;
     for (int k = 1; k <= P; k++) begin
-      if (phase[o_start(k)+1]) begin
-        o_start_re = OFF_HALF;
-        o_start_im = OFF_HALF;
-      end
+      o_from_half |= phase[o_start(k)+1];
     end
   end
+
+  assign o_start_re = o_from_half ? OFF_HALF : o_out_re;
+  assign o_start_im = o_from_half ? OFF_HALF : o_out_im;
 
   icic_gram_unit #(
     .UNITS(O_UNITS),
@@ -682,11 +675,11 @@ module icic_gram
   end
 
   // DIAGONAL
-  // Sum of |H(n+d, n)|^2 over both antennas and d = -Q .. Q, finished in the last phase of the slot.
+  // Sum of |H(n+d, n)|^2 over both antennas and d = -Q .. Q, selected up to the last phase of the slot.
   localparam int D_UNITS = Q;
   localparam int D_SIZE = ANTENNAS * T;
   localparam int D_SPAN = (D_SIZE + D_UNITS - 1) / D_UNITS;
-  localparam int D_START = SLOT - D_SPAN;
+  localparam int D_START = SLOT + 1 - D_SPAN;
   localparam logic signed [DIAGONAL_W-1:0] DIAGONAL_HALF = DIAGONAL_W'(1) <<< (GRAM_SHIFT - 1);
 
   function automatic int d_job(int u, int s);
@@ -779,7 +772,7 @@ module icic_gram
   );
 
   // The diagonal is a sum of squares and a positive term, so only its top can clip.
-  localparam int DIAGONAL_EDGE = SLOT + 1;
+  localparam int DIAGONAL_EDGE = SLOT + 2;
   localparam logic [TERM_W:0] DIAGONAL_MAX = (TERM_W+1)'((1 << A_W) - 1);
 
   logic [TERM_W:0] diagonal_total;

@@ -6,53 +6,66 @@ module icic_gram_prior
 ) (
   input  logic clk,
   input  logic [SLOT-1:0] step,                  // one-hot, cycles 1 .. SLOT after the feed
-  input  logic second_pass,
-  input  logic [NOISE_W-1:0] noise,              // held from the feed through cycle SLOT
+  input  logic second_pass,                      // held from the feed through cycle SLOT
+  input  logic [NOISE_W-1:0] noise,              // held likewise
   input  logic [VC_W-1:0] code,                  // held likewise
-  output logic [TERM_W-1:0] term                 // frac 16, valid in cycle SLOT+1
+  output logic [TERM_W-1:0] term                 // frac 16, valid in cycle SLOT+2
 );
 
-  // R = round(2^24/code) = floor((2^24 + code/2) / code) has 25 bits. Cycles 1 to 5 divide out
-  // five quotient bits each, MSB first. Cycles 2 to 6 fold each group of five into noise * R, and
-  // cycle 7 rounds off 16 bits. The registers load in every cycle and are read only in these.
-  localparam int DIGIT_W = 5;
-  localparam int DIGITS = 5;
+  // The term is round(noise * R / 2^16) with R = round(2^24/code) = floor((2^24 + code/2) / code).
+  // For code 2 and up R has 24 bits. Cycles 1 to 6 divide out four quotient bits each, MSB first,
+  // cycles 2 to 7 fold them into noise * R, and cycle 8 rounds off 16 bits. Code 0 is read as
+  // code 1, and R = 2^24 is then taken as 2^24 - 1 with one more noise added in the last fold.
+  // Pass 1 folds R = 2^16. The registers load in every cycle and are read only in these.
+  localparam int DIGIT_W = 4;
+  localparam int DIGITS = 6;
   localparam int QUOTIENT_W = DIGIT_W * DIGITS;
   localparam int PRODUCT_W = NOISE_W + QUOTIENT_W;
+  localparam logic [QUOTIENT_W-1:0] FIRST_PASS = QUOTIENT_W'(1) << 16;
 
-  // Bit i of the dividend 2^24 + floor(code/2) at cycle c, bit b of the group.
+  // dividend bit at cycle c, bit b of the group: 2^24 + floor(code/2) below bit 24
   function automatic int dividend_bit(int c, int b);
     return QUOTIENT_W - 1 - DIGIT_W * c - b;
   endfunction
 
-  logic [VC_W-1:0] divisor;
-  logic [QUOTIENT_W-1:0] dividend;
+  logic whole;                                   // code 0 or 1, R = 2^24
   logic [VC_W-1:0] remainder;
   logic [VC_W-1:0] remainder_next;
-  logic [DIGIT_W-1:0] digit;
+  logic [DIGIT_W-1:0] quotient_next;
   logic [DIGIT_W-1:0] digit_next;
+  logic [DIGIT_W-1:0] digit;
   logic [PRODUCT_W-1:0] product;
 
-  // Code 0 is read as code 1, so a zero soft word never divides by zero.
-  assign divisor = (code == '0) ? VC_W'(1) : code;
-  assign dividend = (QUOTIENT_W'(1) << (QUOTIENT_W - 1)) | QUOTIENT_W'(divisor >> 1);
+  assign whole = code[VC_W-1:1] == '0;
 
   // DIVIDE
+  // Bit 24 of the dividend leaves the remainder 1, since the divisor is at least 2.
   always_comb begin
     logic [VC_W:0] trial;
     logic [VC_W-1:0] partial;
     logic in_bit;
-    partial = step[0] ? '0 : remainder;
+    partial = step[0] ? VC_W'(1) : remainder;
     for (int b = 0; b < DIGIT_W; b++) begin
       in_bit = 1'b0;
       for (int c = 0; c < DIGITS; c++) begin
-        in_bit = in_bit | (step[c] & dividend[dividend_bit(c, b)]);
+        if (dividend_bit(c, b) < VC_W - 1) begin
+          in_bit = in_bit | (step[c] & code[dividend_bit(c, b)+1]);
+        end
       end
       trial = {partial, in_bit};
-      digit_next[DIGIT_W-1-b] = trial >= {1'b0, divisor};
-      partial = digit_next[DIGIT_W-1-b] ? VC_W'(trial - {1'b0, divisor}) : trial[VC_W-1:0];
+      quotient_next[DIGIT_W-1-b] = trial >= {1'b0, code};
+      partial = quotient_next[DIGIT_W-1-b] ? VC_W'(trial - {1'b0, code}) : trial[VC_W-1:0];
     end
     remainder_next = partial;
+    digit_next = quotient_next;
+    if (!second_pass) begin
+      digit_next = '0;
+      for (int c = 0; c < DIGITS; c++) begin
+        digit_next = digit_next | (step[c] ? FIRST_PASS[QUOTIENT_W-1-DIGIT_W*c -: DIGIT_W] : '0);
+      end
+    end else if (whole) begin
+      digit_next = '1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -61,9 +74,13 @@ module icic_gram_prior
   end
 
   // MULTIPLY AND ROUND
+  logic [PRODUCT_W-1:0] extra;
+
+  assign extra = (step[DIGITS] & second_pass & whole) ? PRODUCT_W'(noise) : '0;
+
   always_ff @(posedge clk) begin
-    product <= (step[1] ? '0 : product << DIGIT_W) + PRODUCT_W'(noise) * PRODUCT_W'(digit);
-    term <= second_pass ? TERM_W'((product + PRODUCT_W'(1 << 15)) >> 16) : TERM_W'(noise);
+    product <= (step[1] ? '0 : product << DIGIT_W) + PRODUCT_W'(noise) * PRODUCT_W'(digit) + extra;
+    term <= TERM_W'((product + PRODUCT_W'(1 << 15)) >> 16);
   end
 
 endmodule

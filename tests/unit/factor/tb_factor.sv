@@ -93,6 +93,12 @@ module tb_factor;
     logic [ROW_BITS-1:0] line;
     int gap;
     $readmemh("counts.hex", counts);
+    // A missing or empty stream would compare nothing and pass.
+    if ($isunknown(counts[0]) || $isunknown(counts[1]) || counts[0] == 0 || counts[1] == 0) begin
+      $display("no row stream in counts.hex");
+      $display("BENCH FAIL");
+      $finish;
+    end
     $readmemh("rows.hex", rows, 0, counts[0] - 1);
     $readmemh("expected.hex", expected, 0, counts[1] - 1);
     repeat (4) @(negedge clk);

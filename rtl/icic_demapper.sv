@@ -2,7 +2,9 @@
 module icic_demapper
   import icic_pkg::*;
 #(
-  parameter int TAG_BITS = TAG_W
+  parameter int TAG_BITS = TAG_W,
+  parameter int SHARE_A_W = 20,
+  parameter int SHARE_P_W = 36
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -13,9 +15,17 @@ module icic_demapper
   input  logic [PE_W-1:0]           in_rho,
   input  logic [TAG_BITS-1:0]       in_tag,
   output logic                      out_valid,
-  output logic [8*LLR_W-1:0]        out_llr,           // held until the next out_valid
+  output logic [8*LLR_W-1:0]        out_llr,           // LLRs 2j and 2j + 1 held 6 - j cycles
   output logic [TAG_BITS-1:0]       out_tag,
-  output logic                      busy
+  output logic                      busy,
+
+  // SHARED MULTIPLIERS
+  // share_load[a] puts share_a and share_b on the operand registers of axis a, whose product
+  // comes on share_product two cycles later. Only phases 1 and 3, and 2 on axis 1, are free.
+  input  logic [1:0]                share_load,
+  input  logic [1:0][SHARE_A_W-1:0] share_a,
+  input  logic [1:0][XE_W-1:0]      share_b,
+  output logic [1:0][SHARE_P_W-1:0] share_product       // product bits 44 down to 9
 );
 
   localparam int STEP_W = 12;
@@ -24,15 +34,15 @@ module icic_demapper
   localparam int ERROR_W = XE_W + 1;
   localparam int FULL_W = FACTOR_W + ERROR_W;
   localparam int LLR_SHIFT = 2 * XE_FRAC + PE_FRAC - LLR_FRAC - 2;
-  localparam int KEPT_W = FULL_W - LLR_SHIFT;        // product bits 44 down to 23
+  localparam int KEPT_W = FULL_W - LLR_SHIFT;        // product bits 44 down to 23 for the LLRs
   localparam int LATENCY = 10;
 
   // SCHEDULE
   // phase[k] is high k cycles after in_valid. The levels are found in phases 0 to 2, rho_e * c
-  // takes the axis 0 multiplier in phase 3, and bit j is read from the table in phase 3 + j,
-  // weighted in phase 4 + j, multiplied in phase 5 + j and rounded in phase 6 + j. No register
-  // is written again before its last read and the multipliers are free in phases 3 and 4 of the
-  // next input, so inputs may follow each other at any spacing of SLOT cycles or more.
+  // takes the axis 0 multiplier in phase 3, and bit 3 - k is read from the table in phase 3 + k,
+  // weighted in phase 4 + k, multiplied in phase 5 + k and rounded into its output register in
+  // phase 6 + k. No register is written again before its last read, so inputs may follow each
+  // other at any spacing of SLOT cycles or more.
   logic [LATENCY:1]              phase;
   logic [1:0]                    bit_index;
 
@@ -46,7 +56,7 @@ module icic_demapper
 
   assign out_valid = phase[LATENCY];
   assign busy = |phase;
-  assign bit_index = {phase[5] | phase[6], phase[4] | phase[6]};
+  assign bit_index = ~{phase[5] | phase[6], phase[4] | phase[6]};
 
   // CLOCK GATES
   // The registers that hold a value across the slot sit behind gates, which costs one cell
@@ -54,7 +64,7 @@ module icic_demapper
   logic                          input_clk;
   logic                          divide_clk;
   logic                          weight_clk;
-  logic                          output_clk;
+  logic [3:0]                    output_clk;
 
   icic_clock_gate u_input_gate (
     .clk(clk),
@@ -77,12 +87,15 @@ module icic_demapper
     .gclk(weight_clk)
   );
 
-  icic_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(phase[LATENCY-1] | ~rst_n),
-    .test_enable(scan_en),
-    .gclk(output_clk)
-  );
+  // Bit j loads its LLRs in phase 9 - j, and the tag goes with bit 0.
+  for (genvar j = 0; j < 4; j++) begin : g_output_gate
+    icic_clock_gate u_output_gate (
+      .clk(clk),
+      .enable(phase[LATENCY-1-j] | ~rst_n),
+      .test_enable(scan_en),
+      .gclk(output_clk[j])
+    );
+  end
 
   // LEVEL STEP
   function automatic logic [STEP_W-1:0] level_step(input logic [1:0] modulation);
@@ -219,7 +232,7 @@ module icic_demapper
   // negated by inverting it and adding one. In phase 2 axis 0 passes rho_e and c instead.
   logic [6:0]                    digits [2];
   logic signed [13:0]            midpoint [2];
-  logic [WEIGHT_W-1:0]           multiplicand [2];
+  logic signed [FACTOR_W-1:0]    multiplicand [2];
   logic signed [XE_W-1:0]        minuend [2];
   logic signed [FACTOR_W-1:0]    first_copy [2];
   logic signed [FACTOR_W-1:0]    second_copy [2];
@@ -229,19 +242,27 @@ module icic_demapper
     for (int axis = 0; axis < 2; axis++) begin
       digits[axis] = read_digits[axis];
       midpoint[axis] = read_midpoint[axis];
-      multiplicand[axis] = weight;
+      multiplicand[axis] = FACTOR_W'(weight);
       minuend[axis] = x[axis];
     end
     if (phase[2]) begin
       digits[0] = '0;
       midpoint[0] = '0;
-      multiplicand[0] = WEIGHT_W'(rho);
+      multiplicand[0] = FACTOR_W'(rho);
       minuend[0] = XE_W'(step);
     end
     for (int axis = 0; axis < 2; axis++) begin
-      first_copy[axis] = (FACTOR_W'(multiplicand[axis]) << digits[axis][6:5]) ^ {FACTOR_W{digits[axis][4]}};
+      if (share_load[axis]) begin
+        digits[axis] = '0;
+        midpoint[axis] = '0;
+        multiplicand[axis] = FACTOR_W'($signed(share_a[axis]));
+        minuend[axis] = share_b[axis];
+      end
+    end
+    for (int axis = 0; axis < 2; axis++) begin
+      first_copy[axis] = (multiplicand[axis] << digits[axis][6:5]) ^ {FACTOR_W{digits[axis][4]}};
       second_copy[axis] = digits[axis][1]
-        ? (FACTOR_W'(multiplicand[axis]) << digits[axis][3:2]) ^ {FACTOR_W{digits[axis][0]}} : '0;
+        ? (multiplicand[axis] << digits[axis][3:2]) ^ {FACTOR_W{digits[axis][0]}} : '0;
       second_negate[axis] = digits[axis][1] & digits[axis][0];
     end
   end
@@ -256,14 +277,23 @@ module icic_demapper
   end
 
   // PRODUCTS
-  // Only bits 23 and up are kept: floor((p + 2^23) / 2^24) = (floor(p / 2^23) + 1) >> 1.
+  // Bits 9 and up are kept for the shared products. The LLRs take bits 23 and up, since
+  // floor((p + 2^23) / 2^24) = (floor(p / 2^23) + 1) >> 1.
+  logic signed [SHARE_P_W-1:0]   product [2];
   logic signed [KEPT_W-1:0]      kept [2];
   logic                          kept_unused;
 
   always_ff @(posedge clk) begin
     kept_unused <= unused;
     for (int axis = 0; axis < 2; axis++) begin
-      kept[axis] <= full[axis][FULL_W-2 -: KEPT_W];
+      product[axis] <= full[axis][FULL_W-2 -: SHARE_P_W];
+    end
+  end
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      kept[axis] = product[axis][SHARE_P_W-1 -: KEPT_W];
+      share_product[axis] = product[axis];
     end
   end
 
@@ -271,7 +301,6 @@ module icic_demapper
   logic signed [KEPT_W:0]        rounded [2];
   logic signed [LLR_W-1:0]       llr_value [2];
   logic [2*LLR_W-1:0]            pair;
-  logic [2*LLR_W-1:0]            earlier [3];
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
@@ -291,15 +320,16 @@ module icic_demapper
   assign pair = {llr_value[1], llr_value[0]};
 
   // OUTPUT
-  // Bits 0 to 2 wait in a plain delay line, and all eight LLRs load together in phase 9.
-  always_ff @(posedge clk) begin
-    earlier[0] <= pair;
-    earlier[1] <= earlier[0];
-    earlier[2] <= earlier[1];
+  // Each bit's LLRs stay until the next input's LLRs of that bit, which makes 6 - j cycles after
+  // out_valid for bit j at the closest spacing. The top bits go first because the soft mapping
+  // reads them first.
+  for (genvar j = 0; j < 4; j++) begin : g_output
+    always_ff @(posedge output_clk[j]) begin
+      out_llr[2*j*LLR_W +: 2*LLR_W] <= pair;
+    end
   end
 
-  always_ff @(posedge output_clk) begin
-    out_llr <= {pair, earlier[0], earlier[1], earlier[2]};
+  always_ff @(posedge output_clk[0]) begin
     out_tag <= late_tag;
   end
 

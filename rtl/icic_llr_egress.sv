@@ -14,7 +14,7 @@ module icic_llr_egress
   input  logic [1:0]                emit_issue,
   input  logic [1:0]                emit_issue_last,
   input  logic [1:0]                result_valid,
-  input  logic [1:0][8*LLR_W-1:0]   result_llr,          // held for SLOT - 1 cycles after result_valid
+  input  logic [1:0][8*LLR_W-1:0]   result_llr,          // LLRs 2j, 2j + 1 held 6 - j cycles after result_valid
   input  logic [1:0]                result_last,
   input  logic [1:0][SYMBOL_W-1:0]  result_symbol,
   input  logic [1:0][7:0]           result_scale,
@@ -76,9 +76,10 @@ module icic_llr_egress
   end
 
   // HALF SEQUENCE
-  // A result takes two cycles, LLRs 0 to 3 and then 4 to 7, read from the lane's output, which
-  // holds them. Results arrive in issue order and at most one a slot from each lane, so one
-  // waits at most, for two cycles, while the other is read.
+  // A result takes two cycles, LLRs 4 to 7 and then 0 to 3, read from the lane's output, which
+  // holds them for at least 3 and 5 cycles after result_valid. Results arrive in issue order and
+  // at most one a slot from each lane, so one waits at most, for two cycles, while the other is
+  // read, and every half is read in time.
   logic                          second_due;
   logic                          second_lane;
   logic                          wait_valid;
@@ -147,13 +148,13 @@ module icic_llr_egress
     half_scale <= result_scale[pick_lane];
     half_meta <= {result_symbol[pick_lane], result_last[pick_lane]};
     for (int k = 0; k < HALF; k++) begin
-      half_llr[k] <= result_llr[pick_lane][((pick_second ? HALF : 0) + k)*LLR_W +: LLR_W];
+      half_llr[k] <= result_llr[pick_lane][((pick_second ? 0 : HALF) + k)*LLR_W +: LLR_W];
     end
   end
 
   // PORT SCALING
-  // floor((llr * LLR_SCALE + 128) / 256), clamped to +-31, four LLRs a cycle. The first half
-  // waits a cycle in a plain register for the second.
+  // floor((llr * LLR_SCALE + 128) / 256), clamped to +-31, four LLRs a cycle. The upper half
+  // waits a cycle in a plain register for the lower.
   logic signed [LLR_W+8:0]       scale_product [HALF];
   logic signed [LLR_W:0]         scale_rounded [HALF];
   logic [HALF*OUT_LLR_W-1:0]     scale_port;
@@ -180,7 +181,7 @@ module icic_llr_egress
   end
 
   assign beat_valid = half_valid & half_second;
-  assign beat = {half_meta, scale_port, first_port};
+  assign beat = {half_meta, first_port, scale_port};
 
   // EAST SKID BUFFER
   // The port registers hold the oldest beat and the store the rest. llr_ready goes straight

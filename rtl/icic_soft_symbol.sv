@@ -39,14 +39,11 @@ module icic_soft_symbol
   localparam int SECOND_W = 18;                   // second moment, at most 225.0 in frac 10
   localparam int MEAN_W = 16;
   localparam int VARIANCE_W = SECOND_W + 1;       // sum over both axes
-  localparam int HALF_W = 10;                     // low part of the variance sum in one product
-  localparam int A_W = 15;
-  localparam int B_W = 16;
-  localparam int PRODUCT_W = A_W + B_W;
-  localparam int CODE_W = VARIANCE_W + 16;
+  localparam int SHARE_A_W = VARIANCE_W + 1;
+  localparam int SHARE_P_W = 36;                  // shared product bits 44 down to 9
   localparam int TAG_BITS = 1 + 2 + 8 + 8;
   localparam int FIRST = 10;                      // demapper latency
-  localparam int LAST = 24;
+  localparam int LAST = 26;
 
   // DEMAPPER FEED
   // Both passes enter the demapper a cycle after the substitution's out_valid, from the lane's
@@ -62,6 +59,10 @@ module icic_soft_symbol
   logic [8*LLR_W-1:0]      demap_llr;
   logic [TAG_BITS-1:0]     demap_tag;
   logic                    demap_busy;
+  logic [1:0]              share_load;
+  logic [1:0][SHARE_A_W-1:0] share_a;
+  logic [1:0][XE_W-1:0]    share_b;
+  logic [1:0][SHARE_P_W-1:0] share_product;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,7 +83,9 @@ module icic_soft_symbol
     : {1'b0, in_modulation, in_var_floor, pass1_address};
 
   icic_demapper #(
-    .TAG_BITS(TAG_BITS)
+    .TAG_BITS(TAG_BITS),
+    .SHARE_A_W(SHARE_A_W),
+    .SHARE_P_W(SHARE_P_W)
   ) u_demapper (
     .clk(clk),
     .rst_n(rst_n),
@@ -95,7 +98,11 @@ module icic_soft_symbol
     .out_valid(demap_valid),
     .out_llr(demap_llr),
     .out_tag(demap_tag),
-    .busy(demap_busy)
+    .busy(demap_busy),
+    .share_load(share_load),
+    .share_a(share_a),
+    .share_b(share_b),
+    .share_product(share_product)
   );
 
   // EGRESS RESULTS
@@ -128,8 +135,9 @@ module icic_soft_symbol
   logic                    variance_clk;
   logic                    mean_clk;
   logic                    tag_clk;
-  logic                    scaled_clk;
-  logic                    write_clk;
+  logic                    late_clk;
+  logic                    first_clk;
+  logic                    second_clk;
 
   icic_clock_gate u_chain_gate (
     .clk(clk),
@@ -159,26 +167,36 @@ module icic_soft_symbol
     .gclk(tag_clk)
   );
 
-  icic_clock_gate u_scaled_gate (
-    .clk(clk),
-    .enable(step[21] | ~rst_n),
-    .test_enable(scan_en),
-    .gclk(scaled_clk)
-  );
-
-  icic_clock_gate u_write_gate (
+  icic_clock_gate u_late_gate (
     .clk(clk),
     .enable(step[23] | ~rst_n),
     .test_enable(scan_en),
-    .gclk(write_clk)
+    .gclk(late_clk)
+  );
+
+  icic_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(step[24] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(first_clk)
+  );
+
+  icic_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(step[25] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(second_clk)
   );
 
   // CONTROL FIELDS
-  // The demapper's tag serves the chain up to step 16, and a copy the steps after it.
+  // The demapper's tag serves the chain up to step 16, a copy the steps up to 23, and the
+  // address and code limits are taken once more for the write.
   logic [1:0]              chain_modulation;
   logic [1:0]              modulation;
   logic [VC_W-1:0]         var_floor;
   logic [7:0]              address;
+  logic [VC_W-1:0]         code_least;
+  logic                    code_qpsk;
 
   assign chain_modulation = demap_tag[17:16];
 
@@ -186,6 +204,12 @@ module icic_soft_symbol
     modulation <= demap_tag[17:16];
     var_floor <= demap_tag[15:8];
     address <= demap_tag[7:0];
+  end
+
+  always_ff @(posedge late_clk) begin
+    soft_addr <= address;
+    code_least <= var_floor == '0 ? VC_W'(1) : var_floor;
+    code_qpsk <= modulation == 2'd0;
   end
 
   // SOFT BITS
@@ -216,74 +240,28 @@ module icic_soft_symbol
     end
   end
 
-  // SHARED MULTIPLIERS
-  // One multiplier an axis, a product a cycle at most, in steps 12, 14 and 16 for the nested
-  // levels and the mean, 18 for the square, 20 for the scaled mean and 22 for the variance code.
-  // These fall in six different phases of the slot, so results that come whole slots apart never
-  // meet on a multiplier. Axis 0 takes the high part of the variance sum and axis 1 the low part.
-  logic signed [A_W-1:0]   operand_a [2];
-  logic signed [B_W-1:0]   operand_b [2];
-  logic signed [PRODUCT_W-1:0] product [2];
-  logic [INNER_W-1:0]      inner [2];
-  logic signed [MEAN_W-1:0] mean [2];
-  logic [VARIANCE_W-1:0]   variance [2];
-  logic [15:0]             code_scale;
-
-  always_comb begin
-    case (modulation)
-      2'd0: code_scale = 16'd16384;               // 2^17 / 8, shifted back after the product
-      2'd1: code_scale = 16'd26214;
-      2'd2: code_scale = 16'd6242;
-      default: code_scale = 16'd1542;
-    endcase
-    for (int axis = 0; axis < 2; axis++) begin
-      operand_a[axis] = A_W'(tanh_bit[axis]);
-      operand_b[axis] = B_W'(inner[axis]);
-      if (step[18]) begin
-        operand_a[axis] = A_W'(mean[axis]);
-        operand_b[axis] = mean[axis];
-      end else if (step[20]) begin
-        operand_a[axis] = A_W'(mean[axis]);
-        case (modulation)
-          2'd0: operand_b[axis] = 16'sd11585;
-          2'd1: operand_b[axis] = 16'sd5181;
-          2'd2: operand_b[axis] = 16'sd2528;
-          default: operand_b[axis] = 16'sd1257;
-        endcase
-      end else if (step[22]) begin
-        operand_a[axis] = axis == 0 ? A_W'(variance[0][VARIANCE_W-1:HALF_W]) : A_W'(variance[0][HALF_W-1:0]);
-        operand_b[axis] = $signed(code_scale);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      product[axis] <= operand_a[axis] * operand_b[axis];
-    end
-  end
-
   // NESTED LEVELS
-  // Position 3 needs no product, because the inner mean is still 1.0. Position p is a level only
-  // when p <= modulation, and its constant is a = 2^(modulation + 1 - p).
-  logic signed [PRODUCT_W-T_FRAC:0] rounded [2];
+  // One multiplier an axis forms round(t * y) in steps 12, 14 and 16, with the rounding constant
+  // inside the product. Position 3 needs no product, because the inner mean is still 1.0.
+  // Position p is a level only when p <= modulation, and its constant is a = 2^(modulation + 1 - p).
+  logic [INNER_W-1:0]      inner [2];
+  logic [SECOND_W-1:0]     second [2];
+  logic signed [MEAN_W-1:0] rounded [2];
   logic [1:0]              level_shift;
   logic                    level_active;
   logic [SECOND_W+2:0]     level_square;
   logic [INNER_W:0]        level_constant;
 
+  always_ff @(posedge clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      rounded[axis] <= MEAN_W'((tanh_bit[axis] * $signed({1'b0, inner[axis]}) + (1 <<< (T_FRAC - 1))) >>> T_FRAC);
+    end
+  end
+
   assign level_active = step[13] ? chain_modulation >= 2'd2 : chain_modulation != 2'd0;
   assign level_shift = step[13] ? chain_modulation - 2'd2 : chain_modulation - 2'd1;
   assign level_constant = (INNER_W+1)'(1 << T_FRAC) << ({1'b0, level_shift} + 3'd1);
   assign level_square = (SECOND_W+3)'(1 << T_FRAC) << (2 * ({1'b0, level_shift} + 3'd1));
-
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      rounded[axis] = (product[axis] + (1 <<< (T_FRAC - 1))) >>> T_FRAC;
-    end
-  end
-
-  logic [SECOND_W-1:0]     second [2];
 
   always_ff @(posedge chain_clk) begin
     for (int axis = 0; axis < 2; axis++) begin
@@ -302,10 +280,58 @@ module icic_soft_symbol
     end
   end
 
-  // MEAN, SQUARE AND VARIANCE
-  always_ff @(posedge mean_clk) begin
+  // PRODUCTS ON THE DEMAPPER'S MULTIPLIERS
+  // The squares of the means go in step 18, the scaled mean of axis 0 and the variance code in
+  // step 23 and the scaled mean of axis 1 in step 24, each loaded a cycle before. These phases of
+  // the slot are free on the demapper's multipliers, and results come whole slots apart.
+  logic signed [MEAN_W-1:0] mean [2];
+  logic [VARIANCE_W-1:0]   variance [2];
+  logic [15:0]             mean_scale;
+  logic [15:0]             code_scale;
+
+  always_comb begin
+    case (modulation)
+      2'd0: mean_scale = 16'd11585;
+      2'd1: mean_scale = 16'd5181;
+      2'd2: mean_scale = 16'd2528;
+      default: mean_scale = 16'd1257;
+    endcase
+    case (modulation)
+      2'd0: code_scale = 16'd16384;               // 2^17 / 8, the code shifts by 17 instead of 20
+      2'd1: code_scale = 16'd26214;
+      2'd2: code_scale = 16'd6242;
+      default: code_scale = 16'd1542;
+    endcase
+  end
+
+  assign share_load[0] = step[17] | step[22];
+  assign share_load[1] = step[17] | step[22] | step[23];
+
+  always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      mean[axis] <= MEAN_W'(rounded[axis]);
+      share_a[axis] = SHARE_A_W'(mean[axis]);
+      share_b[axis] = mean_scale;
+      if (step[17]) begin
+        share_a[axis] = SHARE_A_W'(rounded[axis]);
+        share_b[axis] = rounded[axis];
+      end
+    end
+    if (step[22]) begin
+      share_a[1] = SHARE_A_W'(variance[0]);
+      share_b[1] = code_scale;
+    end
+  end
+
+  // MEAN, SQUARE AND VARIANCE
+  logic [SECOND_W:0]       square [2];
+
+  always_ff @(posedge mean_clk) begin
+    mean <= rounded;
+  end
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      square[axis] = (share_product[axis][SECOND_W:0] + 1'b1) >> 1;
     end
   end
 
@@ -314,7 +340,7 @@ module icic_soft_symbol
       if (step[16]) begin
         variance[axis] <= VARIANCE_W'(second[axis]);
       end else if (step[19]) begin
-        variance[axis] <= variance[axis] > VARIANCE_W'(rounded[axis]) ? variance[axis] - VARIANCE_W'(rounded[axis]) : '0;
+        variance[axis] <= variance[axis] > square[axis] ? variance[axis] - square[axis] : '0;
       end
     end
     if (step[20]) begin
@@ -322,37 +348,40 @@ module icic_soft_symbol
     end
   end
 
-  // SCALED MEAN
-  logic signed [PRODUCT_W-14:0] scaled_rounded [2];
+  // SCALED MEANS
+  // round(mean * S_m / 2^14) from product bits 28 down to 13.
+  logic signed [16:0]      scaled_rounded [2];
+  logic signed [M_W-1:0]   scaled_value [2];
   logic signed [M_W-1:0]   scaled [2];
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      scaled_rounded[axis] = (product[axis] + (1 <<< 13)) >>> 14;
-    end
-  end
-
-  always_ff @(posedge scaled_clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
+      scaled_rounded[axis] = ($signed(share_product[axis][19:4]) + 17'sd1) >>> 1;
       if (scaled_rounded[axis] > (2 ** (M_W - 1) - 1)) begin
-        scaled[axis] <= M_W'(2 ** (M_W - 1) - 1);
+        scaled_value[axis] = M_W'(2 ** (M_W - 1) - 1);
       end else if (scaled_rounded[axis] < -(2 ** (M_W - 1))) begin
-        scaled[axis] <= M_W'(-(2 ** (M_W - 1)));
+        scaled_value[axis] = M_W'(-(2 ** (M_W - 1)));
       end else begin
-        scaled[axis] <= M_W'(scaled_rounded[axis]);
+        scaled_value[axis] = M_W'(scaled_rounded[axis]);
       end
     end
   end
 
+  always_ff @(posedge first_clk) begin
+    scaled[0] <= scaled_value[0];
+  end
+
+  always_ff @(posedge second_clk) begin
+    scaled[1] <= scaled_value[1];
+  end
+
   // VARIANCE CODE
-  logic [CODE_W-1:0]       code_full;
-  logic [CODE_W-1:0]       code_rounded;
-  logic [VC_W-1:0]         code_least;
+  // round(sum * S_v / 2^20) from product bits 19 and up, or bits 16 and up for QPSK.
+  logic [SHARE_P_W-7:0]    code_rounded;
   logic [VC_W-1:0]         code;
 
-  assign code_full = (CODE_W'(product[0]) << HALF_W) + CODE_W'(product[1]);
-  assign code_rounded = modulation == 2'd0 ? (code_full + (1 << 16)) >> 17 : (code_full + (1 << 19)) >> 20;
-  assign code_least = var_floor == '0 ? VC_W'(1) : var_floor;
+  assign code_rounded = code_qpsk ? (share_product[1][SHARE_P_W-1:7] + 1'b1) >> 1
+                                  : (SHARE_P_W-6)'((share_product[1][SHARE_P_W-1:10] + 1'b1) >> 1);
 
   always_comb begin
     if (code_rounded > (2 ** VC_W - 1)) begin
@@ -364,6 +393,12 @@ module icic_soft_symbol
     end
   end
 
+  always_ff @(posedge first_clk) begin
+    soft_wdata[31:24] <= code;
+  end
+
+  assign soft_wdata[23:0] = {scaled[1], scaled[0]};
+
   // SOFT STORE WRITE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -372,12 +407,5 @@ module icic_soft_symbol
       soft_we <= step[LAST-1];
     end
   end
-
-  always_ff @(posedge write_clk) begin
-    soft_addr <= address;
-    soft_wdata[31:24] <= code;
-  end
-
-  assign soft_wdata[23:0] = {scaled[1], scaled[0]};
 
 endmodule

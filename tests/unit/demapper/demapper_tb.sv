@@ -20,6 +20,7 @@ module demapper_tb;
   logic [8*LLR_W-1:0]   held_llr;
   logic [TAG_W-1:0]     held_tag;
   logic                 holding = 1'b0;
+  int                   held_cycles;
 
   logic [WORD_W-1:0]    vectors [COUNT_MAX];
   int                   count;
@@ -36,19 +37,31 @@ module demapper_tb;
   icic_demapper u_dut (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .in_valid(in_valid), .in_modulation(in_modulation),
     .in_xe(in_xe), .in_rho(in_rho), .in_tag(in_tag), .out_valid(out_valid), .out_llr(out_llr),
-    .out_tag(out_tag), .busy(busy)
+    .out_tag(out_tag), .busy(busy), .share_load(2'b00), .share_a('0), .share_b('0), .share_product()
   );
 
   // CHECK
-  // Each result must also stay on out_llr and out_tag until the next out_valid.
+  // The LLRs of bit j must also stay on out_llr for 6 - j cycles after out_valid, and the tag
+  // until the next out_valid.
   always @(posedge clk) begin
     if (in_valid) begin
       issued_at[in_tag] = cycle;
     end
-    if (rst_n && holding && !out_valid && (out_llr !== held_llr || out_tag !== held_tag)) begin
-      $display("FAIL cycle %0d: result of vector %0d changed before the next out_valid", cycle, held_tag);
-      errors++;
-      holding = 1'b0;
+    if (rst_n && holding && !out_valid) begin
+      held_cycles++;
+      for (int j = 0; j < 4; j++) begin
+        if (held_cycles <= 6 - j && out_llr[2*j*LLR_W +: 2*LLR_W] !== held_llr[2*j*LLR_W +: 2*LLR_W]) begin
+          $display("FAIL cycle %0d: bit %0d of vector %0d changed %0d cycles after out_valid", cycle, j,
+                   held_tag, held_cycles);
+          errors++;
+          holding = 1'b0;
+        end
+      end
+      if (out_tag !== held_tag) begin
+        $display("FAIL cycle %0d: tag of vector %0d changed before the next out_valid", cycle, held_tag);
+        errors++;
+        holding = 1'b0;
+      end
     end
     if (rst_n && busy !== 1'b1 && checked < count && issued_at[checked] >= 0
         && cycle > issued_at[checked] && cycle - issued_at[checked] <= LATENCY) begin
@@ -74,6 +87,7 @@ module demapper_tb;
       end
       checked++;
       holding = 1'b1;
+      held_cycles = 0;
       held_llr = out_llr;
       held_tag = out_tag;
     end

@@ -4,7 +4,7 @@ module soft_symbol_tb;
 
   localparam int WORD_W = 164;
   localparam int COUNT_MAX = 8192;
-  localparam int SOFT_LATENCY = 25;              // in_valid to soft_we
+  localparam int SOFT_LATENCY = 27;              // in_valid to soft_we
   localparam int RESULT_LATENCY = 10;            // deliver_valid to result_valid
 
   logic                 clk = 1'b0;
@@ -55,13 +55,21 @@ module soft_symbol_tb;
   );
 
   // CHECK
-  // Writes and results come back in input order. A result must also stay on the outputs for the
-  // SLOT - 1 cycles after result_valid.
+  // Writes and results come back in input order. LLRs 2j and 2j + 1 of a result must also stay
+  // for 6 - j cycles after result_valid, and the rest of the result for 6.
   always @(posedge clk) begin
     if (rst_n && held_for > 0) begin
-      if ({result_llr, result_last, result_symbol, result_scale} !== held) begin
-        $display("FAIL cycle %0d: a pass 2 result changed %0d cycles after result_valid", cycle, SLOT - held_for);
+      int after;
+      after = SLOT - held_for;
+      if ({result_last, result_symbol, result_scale} !== held[12:0]) begin
+        $display("FAIL cycle %0d: pass 2 side information changed %0d cycles after result_valid", cycle, after);
         errors++;
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (after <= 6 - j && result_llr[2*j*LLR_W +: 2*LLR_W] !== held[13 + 2*j*LLR_W +: 2*LLR_W]) begin
+          $display("FAIL cycle %0d: pass 2 LLRs of bit %0d changed %0d cycles after result_valid", cycle, j, after);
+          errors++;
+        end
       end
       held_for--;
     end

@@ -101,8 +101,9 @@ module egress_tb;
   endtask
 
   // LANES AND BACK-PRESSURE
-  // Driven on the falling edge from the grant that the rising edge left. A lane holds its result
-  // for the SLOT - 1 cycles after result_valid, as the soft-symbol unit does, and then drives x.
+  // Driven on the falling edge from the grant that the rising edge left. A lane holds LLRs 2j and
+  // 2j + 1 for 6 - j cycles after result_valid and the rest of the result for 6, as the
+  // soft-symbol unit does, and then drives x.
   always @(negedge clk) begin
     emit_issue = 2'b00;
     emit_issue_last = 2'b00;
@@ -126,6 +127,11 @@ module egress_tb;
         void'(due_index[lane].pop_front());
       end else if (hold_left[lane] > 0) begin
         hold_left[lane]--;
+        for (int j = 0; j < 4; j++) begin
+          if (hold_left[lane] < j) begin
+            result_llr[lane][2*j*LLR_W +: 2*LLR_W] = 'x;
+          end
+        end
       end else begin
         result_llr[lane] = 'x;
         result_scale[lane] = 'x;

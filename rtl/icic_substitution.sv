@@ -707,7 +707,8 @@ module icic_substitution
 
   icic_substitution_divider #(
     .NUM_W(RHO_NUM_W),
-    .DEN_W(PV_W)
+    .DEN_W(PV_W),
+    .PAIRED(1'b1)
   ) u_rho_divider (
     .clk(clk),
     .start(phase[PH_DIVIDE]),

@@ -2,7 +2,8 @@
 module icic_substitution_divider #(
   parameter int NUM_W = 34,
   parameter int DEN_W = 19,
-  parameter bit REGISTERED = 1'b0               // round in a cycle of its own
+  parameter bit REGISTERED = 1'b0,              // round in a cycle of its own
+  parameter bit PAIRED = 1'b0                   // the first two steps of a cycle as one radix-4 step
 ) (
   input  logic              clk,
   input  logic              start,               // at most one every seven cycles
@@ -17,23 +18,63 @@ module icic_substitution_divider #(
   logic [QUOTIENT_W-1:0]  dividend;              // bits still to be brought down
   logic [QUOTIENT_W-1:0]  bits;
   logic                   overflow;
-  logic [DEN_W:0]         trial [3];
-  logic [DEN_W-1:0]       partial [4];
+  logic [DEN_W-1:0]       next_remainder;
   logic [2:0]             step_bits;
   logic [16:0]            rounded;
   logic [15:0]            limited;
 
   // THREE RESTORING STEPS
-  always_comb begin
-    partial[0] = remainder;
-    for (int k = 0; k < 3; k++) begin
-      trial[k] = {partial[k], dividend[QUOTIENT_W-1-k]};
-      step_bits[2-k] = trial[k] >= {1'b0, divisor};
-      if (step_bits[2-k]) begin
-        partial[k+1] = DEN_W'(trial[k] - {1'b0, divisor});
+  // Paired, the first two steps compare against d, 2d and 3d at once, so a cycle holds two
+  // subtractions in series instead of three. 3d is formed in the cycle after the load.
+  if (PAIRED) begin : g_paired
+    logic [DEN_W+1:0]     thrice;
+    logic [DEN_W+1:0]     window;
+    logic [DEN_W+2:0]     less [1:3];
+    logic [DEN_W-1:0]     middle;
+    logic [DEN_W:0]       last;
+
+    always_ff @(posedge clk) begin
+      thrice <= (DEN_W+2)'(divisor) + (DEN_W+2)'({divisor, 1'b0});
+    end
+
+    always_comb begin
+      window = {remainder, dividend[QUOTIENT_W-1 -: 2]};
+      less[1] = {1'b0, window} - (DEN_W+3)'(divisor);
+      less[2] = {1'b0, window} - (DEN_W+3)'({divisor, 1'b0});
+      less[3] = {1'b0, window} - (DEN_W+3)'(thrice);
+      if (!less[3][DEN_W+2]) begin
+        step_bits[2:1] = 2'd3;
+        middle = DEN_W'(less[3]);
+      end else if (!less[2][DEN_W+2]) begin
+        step_bits[2:1] = 2'd2;
+        middle = DEN_W'(less[2]);
+      end else if (!less[1][DEN_W+2]) begin
+        step_bits[2:1] = 2'd1;
+        middle = DEN_W'(less[1]);
       end else begin
-        partial[k+1] = trial[k][DEN_W-1:0];
+        step_bits[2:1] = 2'd0;
+        middle = DEN_W'(window);
       end
+      last = {middle, dividend[QUOTIENT_W-3]};
+      step_bits[0] = last >= {1'b0, divisor};
+      next_remainder = step_bits[0] ? DEN_W'(last - {1'b0, divisor}) : last[DEN_W-1:0];
+    end
+  end else begin : g_single
+    logic [DEN_W:0]       trial [3];
+    logic [DEN_W-1:0]     partial [4];
+
+    always_comb begin
+      partial[0] = remainder;
+      for (int k = 0; k < 3; k++) begin
+        trial[k] = {partial[k], dividend[QUOTIENT_W-1-k]};
+        step_bits[2-k] = trial[k] >= {1'b0, divisor};
+        if (step_bits[2-k]) begin
+          partial[k+1] = DEN_W'(trial[k] - {1'b0, divisor});
+        end else begin
+          partial[k+1] = trial[k][DEN_W-1:0];
+        end
+      end
+      next_remainder = partial[3];
     end
   end
 
@@ -53,7 +94,7 @@ module icic_substitution_divider #(
       remainder <= DEN_W'(numerator >> 16);
       dividend <= {numerator[15:0], 2'b00};
     end else begin
-      remainder <= partial[3];
+      remainder <= next_remainder;
       dividend <= dividend << 3;
     end
   end

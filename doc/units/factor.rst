@@ -24,62 +24,79 @@ stored ``L(t-1, t-2)``. The product by ``r(t-2)`` then comes last, and the
 path from ``r(t-2)`` to the next pivot fits in the 7 cycles that the
 recursion allows.
 
-Pipeline
---------
+Structure
+---------
 
-A row enters stage 0 with ``row_valid``. Every value that a later row reads
-is kept in registers that hold until the last reader has passed: ``M``, ``E``
-and ``z`` in two copies by row parity, so that a row reads its predecessor at
-the other parity and the row two back at its own. ``u(t, t-1)``, the L terms,
-the partial pivot and the partial ``z`` need one register each. This holds
-for any spacing of 7 cycles or more, so gaps between rows need no handling.
-Rows closer than 7 cycles overwrite history that is still to be read, and the
-engine does not check for them.
+A row needs 24 real products besides the reciprocal's interpolation. Three
+product units share them over the 7-cycle slot. Each unit takes new operands
+every cycle, forms its whole sum in one stage and registers it. A row uses a
+unit at stages that lie within a span of seven, so two rows never meet in a
+unit when they come 7 cycles or more apart, and the unit picks its work by the
+stage that holds a row.
 
-========  ==============================================================================
-Stage     Work
-========  ==============================================================================
-0, 1      ``w``, real and imaginary part
-2, 3      ``w`` pre-shifted by ``E(t-2)``; ``|u(t, t-2)|^2`` from stage 2
-3, 4      ``u(t, t-1)``, real and imaginary part, from ``w`` and ``M(t-2)``
-5         pivot less its ``r(t-2)`` term
-7         ``|u(t, t-1)|^2``; L products of ``u(t, t-2)`` at 7 and 8
-9         ``|u(t, t-1)|^2`` pre-shifted by ``E(t-1)``; L shifts at 9, 10, 12 and 13
-10 to 16  pivot loop: 10, 11 product by ``M(t-1)``; 12 subtract; 13 normalize (``E``);
-          14 table; 15, 16 interpolation (``M``)
-10, 11    L products of ``u(t, t-1)``
-11 to 16  forward terms with ``z(t-2)`` at 11, 12 and with ``z(t-1)`` at 14, 15
-17        store word and ``store_valid``
-========  ==============================================================================
+=============  ==================================  =======================================================
+Unit           Sum                                 Work (stage)
+=============  ==================================  =======================================================
+pair           ``x0 * y0 + x1 * y1 + h``,          ``w`` real (2) and imaginary (3), ``|u(t, t-2)|^2`` (4),
+               20 x 21 signed                      ``u(t, t-2) * M(t-2)`` real (5) and imaginary (6),
+                                                   ``|u(t, t-1)|^2`` (8)
+mantissa       ``A - x * M``, 28 x 17 signed       ``ws * M(t-2)`` real (4) and imaginary (5),
+                                                   ``gs * M(t-2)`` (6), ``gs * M(t-1)`` (10)
+forward        ``A + x0 * y0 + x1 * y1``,          ``L(t, t-2) z(t-2)`` real (9) and imaginary (10),
+               20 x 18 signed                      ``u(t, t-1) * M(t-1)`` real (11) and imaginary (12),
+                                                   ``L(t, t-1) z(t-1)`` real (14) and imaginary (15)
+reciprocal     ``slope * low``, 10 x 11            interpolation (15)
+=============  ==================================  =======================================================
 
-The pivot recursion has seven registered steps. A row loads the ``M`` of its
-predecessor at stage 9, in the cycle in which the predecessor's reciprocal
-delivers it at stage 16, and multiplies by it at stages 10 and 11. At stage 2
-it loads the ``M`` of the row two back in the same way. Both loads take the
-new mantissa straight from the reciprocal when it arrives in that cycle. The
-``E`` of a row is known at stage 14, three cycles ahead of its ``M``, so the
-squared magnitudes and ``w`` are shifted by it before they meet the mantissa.
+The stage after each pair sum shifts it by its exponent and saturates it
+(``ws``, ``gs`` or ``L(t, t-2)``). The stage after each forward sum either
+keeps the partial ``z`` (``c``), shifts and saturates an ``L(t, t-1)``, or
+saturates ``z``. The mantissa unit's sums need fixed shifts only. Every
+rounding of a shift that follows a product enters that product's sum as its
+half LSB (``h``, or the first term ``A``), and a rounded difference such as
+``a - round(p / 2^18)`` is the single sum ``(a * 2^18 + 2^17 - 1 - p) >> 18``.
+The forward terms enter negated, so that the unit always adds.
 
-Each product unit serves one row for at most 7 consecutive stages, so two
-rows never meet in a unit.
+The pivot loop keeps seven registered steps:
 
-=================  ==================  ============================
-Unit               Products            Stages
-=================  ==================  ============================
-cross term         two 20 x 20 signed  0, 1
-squared magnitude  two 20-bit squares  2, 7
-old terms          28 x 16             3, 4, 5
-pivot loop         27 x 16             10
-L products         20 x 16             7, 8, 10, 11
-forward terms      two 18 x 17 signed  11, 12, 14, 15
-reciprocal         10 x 11             15
-=================  ==================  ============================
+=====  ==================================================================
+Stage  Step
+=====  ==================================================================
+10     ``-round(gs * M(t-1) / 2^16)`` in the mantissa unit
+11     the term is held
+12     ``d = max(a - q, 0)``, with ``a`` the diagonal less its ``t-2`` term
+13     leading-zero count and normalization, ``E``
+14     table read of the slope (the seed is read a stage later)
+15     slope times the low bits
+16     seed less that product, ``M``
+=====  ==================================================================
 
-Every product starts from operand registers loaded a stage ahead, because each
-operand bit fans out to a whole row of partial products. Partial products,
-carry-save trees and prefix adders are written out in the RTL. Signed
-partial products carry an inverted sign bit instead of their extension, and
-the difference goes into one constant row.
+A row loads ``M(t-1)`` into the mantissa unit at stage 9, in the cycle in
+which the reciprocal of the row before delivers it, and takes it straight from
+the reciprocal then. Every other read of ``M``, ``E`` and ``z`` comes from the
+history after its write.
+
+History and control
+-------------------
+
+``M``, ``E`` and ``z`` are kept in two copies by row parity, so that a row
+reads its predecessor at the other parity and the row two back at its own.
+The real part of ``z`` is kept negated for the forward unit. ``u(t, t-1)``,
+the L terms, ``a``, ``c`` and the row's inputs need one register each, except
+``b`` and the tag, which are read after the next row has arrived and have two
+copies by parity. This holds for any spacing of 7 cycles or more, so gaps
+between rows need no handling. Rows closer than 7 cycles overwrite history
+that is still to be read, and the engine does not check for them.
+
+Stages 0 to 6, 7 to 13 and 14 to 17 hold one row each at most. Each group has
+a slot with its row's parity and whether the rows one and two back belong to
+its sweep. The slot moves on with the row at stages 6 and 13.
+
+The store word is written field by field from stage 10 on, after the word of
+the row before has been taken. The L fields, the real part of ``z`` and the
+tag are held inverted, because the library's flops have an inverted output
+only and the port then needs no inverters. ``M``, ``E`` and the imaginary
+part of ``z`` come from the history at stage 17.
 
 A row with ``row_first``, and the first row after ``rst_n``, has no history,
 so the ``M``, ``E``, ``z`` and u terms of older rows are read as zero. That
@@ -104,7 +121,7 @@ pre-shifted ``|u|^2``                 27 bits, frac 18           ``round(|u|^2 *
 term of ``u(t, t-1)``                 frac 16                    ``round(w' * M / 2^18)``
 pivot ``d`` and its terms             26 bits, frac 18           ``round(g' * M / 2^16)``; a pivot below 0 is 0
 ``L``                                 18 bits, frac 15           ``round(u * M * 2^E / 2^17)``, saturated
-partial ``z`` and its terms           26 bits, frac 16           ``round(L * z / 2^11)``
+partial ``z`` and its terms           25 bits, frac 16           ``round(L * z / 2^11)``
 ``z``                                 17 bits, frac 12           ``round(c / 2^4)``, saturated
 ====================================  =========================  ==================================================
 
@@ -164,11 +181,12 @@ the weak random one.
 Unit test
 ---------
 
-``tests/unit/factor/run.sh`` writes a stream of 1,966 rows and the model's
-store words into ``build/unit-factor/vectors`` (``vectors.py``). It then runs
-``tb_factor`` in two states and in four states. The testbench compares every
-store word and tag bit for bit, checks that each word comes 18 cycles after
-its row, and ends with ``BENCH PASS`` or ``BENCH FAIL``. The whole run takes
+``tests/unit/factor/run.sh`` writes a stream of rows and the model's store
+words into ``build/unit-factor/vectors`` (``vectors.py``), or below the folder
+that ``FACTOR_OUT`` names. It then runs ``tb_factor`` in two states and in
+four states. The testbench compares every store word and tag bit for bit,
+checks that each word comes 18 cycles after its row, fails a missing or empty
+stream, and ends with ``BENCH PASS`` or ``BENCH FAIL``. The whole run takes
 about two seconds.
 
 The stream holds, in order:
@@ -181,11 +199,17 @@ The stream holds, in order:
 - 40 sweeps of 1 to 12 rows back to back, so that first markers fall
   mid-stream
 - 8 sweeps at random gaps of 7 to 40 cycles
+- 24 three-row sweeps built to meet exact rounding ties of ``u(t, t-1)``, the
+  pivot terms and the forward term, and the saturation limits of the
+  pre-shifted cross term and squares, with later diagonals that keep an error
+  of one LSB visible in the store word
 - three resets in mid-traffic, two cycles long, three cycles after a row
 
-Over the stream the model meets 257 saturated u terms, 465 saturated cross
-terms, 440 saturated squares, 511 clamped pivots, 526 saturated L terms and
-260 saturated ``z``.
+Over the stream the model meets 260 saturated u terms, 467 saturated cross
+terms, 461 saturated squares, 542 clamped pivots, 565 saturated L terms and
+260 saturated ``z``. A count of the model's roundings that land exactly on a
+half gives 9 at a shift of 18 bits, 7 at 16, 6 at 11, 239 at 4, 4 at 3 and 2
+at 1.
 
 .. list-table::
    :header-rows: 1
@@ -194,26 +218,37 @@ terms, 440 saturated squares, 511 clamped pivots, 526 saturated L terms and
      - Store words
      - Result
    * - ``run.sh``, two states
-     - 1,957 of 1,957
+     - 2,029 of 2,029
      - 0 mismatches, latency 18, ``BENCH PASS``
    * - ``run.sh``, four states
-     - 1,957 of 1,957
+     - 2,029 of 2,029
      - 0 mismatches, ``BENCH PASS``
    * - ``run.sh --corrupt 700``
-     - 1,957 of 1,957
+     - 2,029 of 2,029
      - 1 mismatch (word 700), ``BENCH FAIL``
+   * - both states, no vectors in the run folder
+     - none
+     - ``BENCH FAIL``
    * - four states, valid bits left unreset
-     - 1,957 of 1,957
+     - 2,029 of 2,029
      - 54 mismatches, 18 unknown ``store_valid``, ``BENCH FAIL``
 
-The resets drop nine rows, which the stream expects. The last run was made
-on a copy of the RTL with the reset of ``valid_q`` removed. It shows that the
-four-state run catches a valid bit that is not reset.
+The resets drop nine rows, which the stream expects. The last two runs were
+made on the stream in an empty folder and on a copy of the RTL with the reset
+of ``valid_q`` removed.
+
+We also ran the two-state bench on eight copies of the RTL with one fault
+each. Every one fails: the rounding constant of ``u(t, t-1)`` one higher,
+real part (4 mismatches) and imaginary part (2); the same for the pivot term
+(2), the loop term (2) and ``c`` (1); the square's saturation limit doubled
+(2); the ``z`` rounding half halved (842); and ``M(t-1)`` read from the
+history only, without the bypass from the reciprocal (1,350). Before the
+three-row sweeps were added, the first and the sixth of these passed.
 
 Timing and size
 ---------------
 
-``tools/unit_timing.sh icic_factor build/unit-factor/syn rtl/icic_pkg.sv
+``tools/unit_timing.sh icic_factor build/area-factor/syn rtl/icic_pkg.sv
 rtl/icic_reciprocal.sv rtl/icic_factor.sv`` synthesizes the engine at SS with
 a 1,000 ps clock. The last row of the table is the RTL as committed.
 
@@ -225,77 +260,96 @@ a 1,000 ps clock. The last row of the table is the RTL as committed.
      - Registers
      - Synthesis estimate
      - Plain report, worst
-   * - operand multiplexers inside the product stages
-     - 20,890
-     - 1,649
-     - missed by 59 ps
-     - -525 ps
-   * - operands registered, no sign extension
-     - 19,942
-     - 1,886
-     - met, 3 ps to spare
-     - -116 ps
-   * - each tree reduces only its live rows
+   * - written-out trees, one unit per kind of product
      - 16,670
      - 1,895
      - met, 2 ps to spare
      - -58 ps
+   * - three time-shared units, product operators
+     - 10,403
+     - 1,234
+     - met, 2 ps to spare
+     - -37 ps
+   * - operands and first terms read from the registers that hold them
+     - 10,228
+     - 1,130
+     - met, 4 ps to spare
+     - -58 ps
+   * - row slots, inverted store fields, ``M``, ``E`` and ``z`` read from the
+       history
+     - 10,013
+     - 1,046
+     - met, 9 ps to spare
+     - -70 ps
+   * - saturation by the sign bits instead of comparisons with the limits
+     - 9,880
+     - 1,046
+     - met, 2 ps to spare
+     - -59 ps
+   * - operand selects as unique cases on the stage bits
+     - 9,535
+     - 1,044
+     - met, 2 ps to spare
+     - -55 ps
 
-The cell area is 1,974 µm². The reciprocal alone, synthesized by the same
-script as top ``icic_reciprocal``, takes 1,467 cells and meets the plain
-report with 23 ps to spare.
+The cell area is 1,137 µm². A register costs two to three cells here: the
+flop, an inverter at its output and, where it holds, a multiplexer. That is
+why removing registers gained more than narrowing sums. The count also moves
+by up to about 150 cells with synthesis's own choices between builds of the
+same logic, so rows that differ by less than that do not measure their step.
+The reciprocal alone, synthesized by the same script as top
+``icic_reciprocal``, takes 1,294 cells (101 registers) and meets the estimate
+with 19 ps to spare.
 
-The third step made the largest gain. The reduction at first ran the schedule
-of a 48-row tree on every tree, so the surplus levels added half adders that
-rippled the carries of the live rows, up to 8 levels of them in front of the
-3-row sums before each adder.
+The plain report misses as before, and for the reason given with the first
+row: it times the netlist without the buffers that the estimate expects on
+nets of high fan-out. Its worst paths are the pair unit's operand select from
+the row slot (-55 ps), the pair sum (-54 ps) and the pair shift into ``L``
+(-53 ps). Within the pivot loop its worst step is the interpolation product
+at -39 ps.
 
-The plain report still misses, and positive slack there is not reached.
-Synthesis trades any spare time for area until its own estimate sits at the
-clock. The plain report then times that netlist without the buffers that the
-estimate expects on nets of high fan-out and with the smallest cells it chose.
-On the worst path an operand register drives 23 loads and takes 126 ps, and
-the gate behind it takes 96 ps more with the slew it gets. The worst paths by
-the plain report are:
-
-- the cross-term tree at stage 0, -58 ps
-- the squared-magnitude tree, -53 ps, and the forward-term tree, -51 ps
-- the cross pre-shift into the old-term operands, -46 ps
-- the L shift, -41 ps
-
-We also tried four changes that did not help, and none is in the RTL:
+These changes did not help, and none is in the RTL:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Cells
-     - Plain report, worst
-   * - one copy of each shift amount per 16-bit slice
-     - 20,930
-     - -117 ps (before the third step)
-   * - two copies of every product operand
-     - 19,839
-     - -112 ps, the select of the copies' loads
-   * - trees split 6 rows ahead of the adder, reciprocal clamp reduced
-     - 17,386
-     - -132 ps
-   * - every tree level and adder step kept as a net, latency 20
-     - 21,983
-     - -114 ps
+     - Against
+   * - forward unit ``x`` selected after its registers instead of before
+     - 10,594
+     - 10,197
+   * - rounding by a shift one bit short, plus one, instead of ``h``
+     - 10,386
+     - 10,228
+   * - ``h`` of the pair unit registered as a one-hot word
+     - 10,397
+     - 10,228
+   * - real part of ``z`` kept positive and negated at the forward loads
+     - 10,029
+     - 9,880
 
-In each case synthesis gave the time won back as area until its estimate sat
-at the clock again, and the plain report lost the same margin on other paths.
+In the first and the last the forward unit, which holds the critical path,
+got a longer operand path. We take it that synthesis then built its tree for
+speed at a larger size.
+
+Q = 2
+-----
+
+The RTL is built for ``Q = 1`` only. With ``Q = 2`` its elaboration stops at
+an instance of the undefined module ``icic_factor_builds_q1_only``. At
+``P = 4`` a row needs six cross terms, four squares, four L terms and four
+forward terms, against one, two, two and two, and ``u(t, t-1)`` ends a chain
+of three u levels instead of one. That work does not fit three units in one
+slot. It needs a schedule of its own and about twice the product hardware,
+so the time-shared engine above is not parameterized by ``Q``. The model
+covers both.
 
 Open items
 ----------
 
-- The plain timing report of the unit script misses by 58 ps (above).
-- The RTL is built for ``Q = 1`` only. With ``Q = 2`` its elaboration stops
-  at an instance of the undefined module ``icic_factor_builds_q1_only``. The
-  model covers both.
-- The L products could share the old-term and pivot-loop multipliers at one
-  more cycle of latency, which would save a 20 x 16 multiplier.
+- The plain timing report of the unit script misses by 55 ps (above).
+- ``Q = 2`` does not elaborate (above).
 
 Lane control relies on the following:
 

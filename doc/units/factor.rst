@@ -248,7 +248,7 @@ three-row sweeps were added, the first and the sixth of these passed.
 Timing and size
 ---------------
 
-``tools/unit_timing.sh icic_factor build/area-factor/syn rtl/icic_pkg.sv
+``tools/unit_timing.sh icic_factor build/unit-factor/syn rtl/icic_pkg.sv
 rtl/icic_reciprocal.sv rtl/icic_factor.sv`` synthesizes the engine at SS with
 a 1,000 ps clock. The last row of the table is the RTL as committed.
 

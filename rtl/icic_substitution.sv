@@ -122,12 +122,15 @@ module icic_substitution
 
   // L TERMS
   // L(t+l, t) is entry l of the word l feeds back. The feed loads the step's own terms into the
-  // multiplier operands, keeps its word for the next steps and ages the older entries. A first
-  // feed zeroes everything older, so the recursion needs no clear: every product of the first
-  // step is zero, and its shifts take in zeros.
+  // multiplier operands as radix-4 Booth digits, keeps its word for the next steps and ages the
+  // older entries. A first feed zeroes everything older, so the recursion needs no clear: every
+  // product of the first step is zero, and its shifts take in zeros.
   logic signed [L_W-1:0]        cur_l [1:P][2];
   logic signed [L_W-1:0]        history [1:P][1:P][2];  // [j][k]: entry k of the word j + 1 feeds back, k > j
   logic [TERMS-1:0][L_W-1:0]    step_l;                 // term 2(l-1) + part: L(t+l, t), I then Q
+  logic [TERMS-1:0][L_W/2-1:0]  booth_one;              // digit is +-1
+  logic [TERMS-1:0][L_W/2-1:0]  booth_two;              // digit is +-2
+  logic [TERMS-1:0][L_W/2-1:0]  booth_sign;
 
   always_ff @(posedge clk) begin
     if (feed_valid) begin
@@ -149,15 +152,27 @@ module icic_substitution
           end
         end
       end
-      for (int l = 1; l <= P; l++) begin
-        for (int part = 0; part < 2; part++) begin
-          if (feed_first) begin
-            step_l[2*(l-1)+part] <= '0;
-          end else if (l == 1) begin
-            step_l[2*(l-1)+part] <= cur_l[1][part];
-          end else begin
-            step_l[2*(l-1)+part] <= history[l-1][l][part];
-          end
+      for (int t = 0; t < TERMS; t++) begin
+        logic [L_W:0] multiplier;
+        multiplier = {step_l[t], 1'b0};
+        for (int i = 0; i < L_W / 2; i++) begin
+          booth_one[t][i] <= multiplier[2*i+1] ^ multiplier[2*i];
+          booth_two[t][i] <= (multiplier[2*i +: 3] == 3'b011) || (multiplier[2*i +: 3] == 3'b100);
+          booth_sign[t][i] <= multiplier[2*i+2];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 1; l <= P; l++) begin
+      for (int part = 0; part < 2; part++) begin
+        if (feed_first) begin
+          step_l[2*(l-1)+part] = '0;
+        end else if (l == 1) begin
+          step_l[2*(l-1)+part] = cur_l[1][part];
+        end else begin
+          step_l[2*(l-1)+part] = history[l-1][l][part];
         end
       end
     end
@@ -369,7 +384,7 @@ module icic_substitution
 
   typedef logic [SUM_W-1:0] row_t;
   typedef logic [TERMS-1:0][S_W-1:0] operands_t;
-  typedef logic [TERMS-1:0][L_W-1:0] multipliers_t;
+  typedef logic [TERMS-1:0][DIGITS-1:0] digits_t;
 
   function automatic row_t sign_constant();
     row_t value;
@@ -384,8 +399,9 @@ module icic_substitution
 
   // Three rows whose sum is start plus the sum of the signed products, modulo 2^SUM_W. The tree
   // stops one full adder short of two rows, and the sum stage takes the last.
-  function automatic logic [2:0][SUM_W-1:0] dot_rows(input operands_t a, input multipliers_t b,
-                                                     input logic [TERMS-1:0] negate, input row_t start);
+  function automatic logic [2:0][SUM_W-1:0] dot_rows(input operands_t a, input digits_t ones, input digits_t twos,
+                                                     input digits_t signs, input logic [TERMS-1:0] negate,
+                                                     input row_t start);
     row_t rows [ROWS];
     row_t next_rows [ROWS];
     int count;
@@ -394,19 +410,15 @@ module icic_substitution
       rows[i] = '0;
     end
     for (int t = 0; t < TERMS; t++) begin
-      logic [L_W:0] multiplier;
-      multiplier = {b[t], 1'b0};
       for (int i = 0; i < DIGITS; i++) begin
-        logic [2:0] window;
         logic one;
         logic two;
         logic negative;
         logic [S_W:0] magnitude;
         logic [S_W:0] part;
-        window = multiplier[2*i +: 3];
-        one = window[1] ^ window[0];
-        two = (window == 3'b011) || (window == 3'b100);
-        negative = window[2] ^ negate[t];
+        one = ones[t][i];
+        two = twos[t][i];
+        negative = signs[t][i] ^ negate[t];
         if (one) begin
           magnitude = {a[t][S_W-1], a[t]};
         end else if (two) begin
@@ -453,7 +465,7 @@ module icic_substitution
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < DOTS; d++) begin
-      dot_rows_q[d] <= dot_rows(op_a[d], step_l, op_negative[d], dot_start[d]);
+      dot_rows_q[d] <= dot_rows(op_a[d], booth_one, booth_two, booth_sign, op_negative[d], dot_start[d]);
     end
   end
 

@@ -101,7 +101,9 @@ module substitution_tb;
       feed_pass = 'x;
       prior = 'x;
       store_word = 'x;
-      repeat (SLOT - 1 + (index % 9 == 4 ? index % 5 : 0)) @(posedge clk);
+      // Mostly the shortest spacing, some steps up to four cycles later, and now and then a
+      // long pause inside a sweep, as when the egress holds a lane.
+      repeat (SLOT - 1 + (index % 9 == 4 ? index % 5 : 0) + (index % 97 == 50 ? 40 : 0)) @(posedge clk);
       #1;
     end
     repeat (LATENCY + 4) @(posedge clk);

@@ -26,10 +26,12 @@ module icic_gram
   // SIZES
   localparam int T = TAPS;
   localparam int AGES = 2 * Q + 1;               // columns n-2Q .. n during feed n
-  localparam int HOT_W = SLOT + 3;               // bit i is cycle i+1 after a feed
-  localparam int LINE = 2 * Q + 1;               // rows of A held between their feed and their emit
-  localparam int EARLIEST_EDGE = 4;              // first edge after a feed that may load a row field
-  localparam int ROW_LOAD = 5;                   // edge that loads b, the tag and the flags
+  localparam int HOT_W = SLOT + 2;               // bit i is cycle i+1 after a feed
+  localparam int B_UNITS = Q;                    // right-hand side units
+  localparam int B_SPAN = (ANTENNAS + B_UNITS - 1) / B_UNITS;
+  localparam int B_START = (B_UNITS == 1) ? 2 : 3;  // the residual of each job is held from here
+  localparam int ROW_CYCLE = B_START + B_SPAN + 1;  // row_valid, the cycle after b(n-2Q) is complete
+  localparam int LINE = 2 * Q;                   // rows of A held between their feed and their emit
 
   // FORMATS
   localparam int Y_FRAC = 12;
@@ -77,7 +79,6 @@ module icic_gram
   logic sequence_first;
   logic [TAG_W-1:0] sequence_tag;
   logic [NOISE_W-1:0] sequence_noise;
-  logic output_emit;
 
   assign phase = {hot, feed_valid};
   assign count_next = feed_first ? 9'd0 : step_count + 9'd1;
@@ -93,8 +94,6 @@ module icic_gram
       pending_first <= 1'b0;
       sequence_emit <= 1'b0;
       sequence_first <= 1'b0;
-      output_emit <= 1'b0;
-      row_first <= 1'b0;
       row_valid <= 1'b0;
     end else begin
       hot <= {hot[HOT_W-2:0], feed_valid};
@@ -111,11 +110,7 @@ module icic_gram
         sequence_emit <= feed_emit;
         sequence_first <= feed_emit & (pending_first | feed_first);
       end
-      if (phase[ROW_LOAD]) begin
-        output_emit <= sequence_emit;
-        row_first <= sequence_first;
-      end
-      row_valid <= phase[SLOT+3] & output_emit;
+      row_valid <= phase[ROW_CYCLE-1] & sequence_emit;
     end
   end
 
@@ -125,10 +120,11 @@ module icic_gram
       sequence_tag <= feed_tag;
       sequence_noise <= noise;
     end
-    if (phase[ROW_LOAD]) begin
-      row_tag <= sequence_tag;
-    end
   end
+
+  // The row leaves before the next feed, so its tag and flag are read from the feed's own registers.
+  assign row_tag = sequence_tag;
+  assign row_first = sequence_first;
 
   // REGISTER WINDOW
   // The column port loads only the newest column, so the read registers in the channel drive one
@@ -367,11 +363,7 @@ module icic_gram
   // RIGHT-HAND SIDE
   // Row n-Q adds conj(H(n-Q, n-j)) e(n-Q) to b(n-j) for j = 2Q down to 0. b(n-2Q) is then
   // complete. The others are kept exact in rhs_part, where index j holds b(n-j).
-  localparam int B_UNITS = Q;
-  localparam int B_SPAN = (ANTENNAS + B_UNITS - 1) / B_UNITS;
-  localparam int B_START = (B_UNITS == 1) ? 2 : 3;  // the residual of each job is held from here
   localparam int B_GROUPS = 2 * Q + 1;
-  localparam int B_OUT_EDGE = B_START + B_SPAN + 1;
   localparam logic signed [RHS_W-1:0] RHS_HALF = RHS_W'(1) <<< (RHS_SHIFT - 1);
   localparam logic signed [RHS_W-1:0] RHS_MAX = (RHS_W'(1) <<< (B_W - 1 + RHS_SHIFT)) - 1;
   localparam logic signed [RHS_W-1:0] RHS_MIN = -(RHS_W'(1) <<< (B_W - 1 + RHS_SHIFT));
@@ -508,12 +500,9 @@ module icic_gram
     return B_W'(sum >>> RHS_SHIFT);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (phase[B_OUT_EDGE]) begin
-      b[0 +: B_W] <= rhs_saturate(rhs_part_re[2*Q-1]);
-      b[B_W +: B_W] <= rhs_saturate(rhs_part_im[2*Q-1]);
-    end
-  end
+  // b(n-2Q) stays at index 2Q-1 for the cycle of row_valid only.
+  assign b[0 +: B_W] = rhs_saturate(rhs_part_re[2*Q-1]);
+  assign b[B_W +: B_W] = rhs_saturate(rhs_part_im[2*Q-1]);
 
   // OFF-DIAGONALS
   // A(n, n-k) = sum of conj(H(n+i, n)) H(n+i, n-k) over both antennas and i = -Q .. Q-k, one
@@ -783,8 +772,13 @@ module icic_gram
 
   // ROW LINE
   // A(n, .) waits 2Q feeds for its emit. Each field enters the line at the edge that finishes it
-  // and shifts at the same edge of every feed, so the last stage holds A(n-2Q, .) while the row
-  // is offered. A field finished before EARLIEST_EDGE waits in a register of its own until then.
+  // and shifts at the same edge of every feed. Rows leave in cycle ROW_CYCLE, before any field of
+  // the feed is loaded, so the last of 2Q stages still holds A(n-2Q, .) then. A field finished
+  // earlier waits in a register of its own until that edge.
+  if (DIAGONAL_EDGE < ROW_CYCLE || DIAGONAL_EDGE >= ROW_CYCLE + SLOT) begin : g_diagonal_edge_check
+    $error("the diagonal must finish between the row cycle and the next feed's");
+  end
+
   logic [A_W-1:0] diagonal_line [LINE];
 
   always_ff @(posedge clk) begin
@@ -801,7 +795,11 @@ module icic_gram
   for (genvar k = 1; k <= P; k++) begin : g_off_line
     localparam int W = off_width(k);
     localparam int FINISH = o_start(k) + o_span(k);
-    localparam int SHIFT = (FINISH < EARLIEST_EDGE) ? EARLIEST_EDGE : FINISH;
+    localparam int SHIFT = (FINISH < ROW_CYCLE) ? ROW_CYCLE : FINISH;
+
+    if (SHIFT >= ROW_CYCLE + SLOT) begin : g_edge_check
+      $error("A(t, t-k) must finish before the next feed's row cycle");
+    end
     logic signed [OFF_SUM_W-1:0] rounded_re;
     logic signed [OFF_SUM_W-1:0] rounded_im;
     logic signed [W-1:0] entry_re;
@@ -814,7 +812,7 @@ module icic_gram
     assign rounded_re = o_sum_re >>> GRAM_SHIFT;
     assign rounded_im = o_sum_im >>> GRAM_SHIFT;
 
-    if (FINISH < EARLIEST_EDGE) begin : g_wait
+    if (FINISH < ROW_CYCLE) begin : g_wait
       always_ff @(posedge clk) begin
         if (phase[FINISH]) begin
           entry_re <= W'(rounded_re);

@@ -74,13 +74,14 @@ module icic_gram_prior
   end
 
   // MULTIPLY AND ROUND
+  // The last fold also adds half an LSB of the term, so the rounding is a shift.
   logic [PRODUCT_W-1:0] extra;
 
-  assign extra = (step[DIGITS] & second_pass & whole) ? PRODUCT_W'(noise) : '0;
+  assign extra = step[DIGITS] ? PRODUCT_W'(1 << 15) + ((second_pass & whole) ? PRODUCT_W'(noise) : '0) : '0;
 
   always_ff @(posedge clk) begin
     product <= (step[1] ? '0 : product << DIGIT_W) + PRODUCT_W'(noise) * PRODUCT_W'(digit) + extra;
-    term <= TERM_W'((product + PRODUCT_W'(1 << 15)) >> 16);
+    term <= TERM_W'(product >> 16);
   end
 
 endmodule

@@ -11,7 +11,7 @@ from icic_model.fixed import pack  # noqa: E402
 from icic_model.gram import gram_sweep, unpack_column, unpack_soft, unpack_tone  # noqa: E402
 
 STEPS = formats.WINDOW
-LATENCY = 11
+LATENCY = 5
 TAG_W = 16
 GAP_W = 16
 CONTROL_W = 8

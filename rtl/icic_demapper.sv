@@ -16,7 +16,7 @@ module icic_demapper
   input  logic [TAG_BITS-1:0]       in_tag,
   output logic                      out_valid,
   output logic [8*LLR_W-1:0]        out_llr,           // LLRs 2j and 2j + 1 held 6 - j cycles
-  output logic [TAG_BITS-1:0]       out_tag,
+  output logic [TAG_BITS-1:0]       out_tag,           // held 3 cycles after out_valid
   output logic                      busy,
 
   // SHARED MULTIPLIERS
@@ -87,7 +87,7 @@ module icic_demapper
     .gclk(weight_clk)
   );
 
-  // Bit j loads its LLRs in phase 9 - j, and the tag goes with bit 0.
+  // Bit j loads its LLRs in phase 9 - j, and the tag goes with bit 3 from the input registers.
   for (genvar j = 0; j < 4; j++) begin : g_output_gate
     icic_clock_gate u_output_gate (
       .clk(clk),
@@ -139,8 +139,8 @@ module icic_demapper
   // r = x, or its inverse for r = ~x = -x - 1 below zero, so that a tie on a boundary still goes
   // to the upper level. The quotient comes by restoring division one bit a phase, 8c with the
   // start, then 4c and 2c, each only where the modulation has that bit. It saturates at all ones,
-  // which gives the clamp to 0 .. M-1.
-  localparam int REMAINDER_W = XE_W - 1;
+  // which gives the clamp to 0 .. M-1, so r is clamped to 13 bits first.
+  localparam int REMAINDER_W = 13;                   // 8191 is past every threshold sum
 
   logic                          positive [2];
   logic [REMAINDER_W-1:0]        remainder [2];
@@ -148,6 +148,7 @@ module icic_demapper
   logic [STEP_W-1:0]             start_step;
   logic [STEP_W+1:0]             threshold;
   logic                          divide_active;
+  logic [XE_W-2:0]               start_magnitude [2];
   logic [REMAINDER_W-1:0]        start_remainder [2];
   logic                          start_take [2];
   logic                          divide_take [2];
@@ -158,7 +159,8 @@ module icic_demapper
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      start_remainder[axis] = in_xe[axis*XE_W +: REMAINDER_W] ^ {REMAINDER_W{in_xe[(axis+1)*XE_W-1]}};
+      start_magnitude[axis] = in_xe[axis*XE_W +: XE_W-1] ^ {(XE_W-1){in_xe[(axis+1)*XE_W-1]}};
+      start_remainder[axis] = start_magnitude[axis] > (2 ** REMAINDER_W - 1) ? '1 : REMAINDER_W'(start_magnitude[axis]);
       start_take[axis] = in_modulation == 2'd3 && start_remainder[axis] >= REMAINDER_W'({start_step, 3'b000});
       divide_take[axis] = remainder[axis] >= REMAINDER_W'(threshold);
     end
@@ -184,10 +186,8 @@ module icic_demapper
 
   // SHARED MULTIPLIERS
   // Axis 0 forms rho_e * c in phase 3 from operands that its pipeline registers take in phase 2,
-  // and each axis forms rho_e * c * delta * e for its four bits in phases 5 to 8. The tag moves on
-  // with the weight, since the input registers take the next input before the output is loaded.
+  // and each axis forms rho_e * c * delta * e for its four bits in phases 5 to 8.
   logic [WEIGHT_W-1:0]           weight;
-  logic [TAG_BITS-1:0]           late_tag;
   logic signed [FACTOR_W-1:0]    factor [2];
   logic signed [ERROR_W-1:0]     error [2];
   logic                          unused;
@@ -201,7 +201,6 @@ module icic_demapper
 
   always_ff @(posedge weight_clk) begin
     weight <= WEIGHT_W'(full[0]);
-    late_tag <= tag;
   end
 
   // TABLE READ
@@ -229,50 +228,43 @@ module icic_demapper
 
   // FACTOR AND ERROR
   // delta is +-2^a1 +- 2^a2, so delta * rho_e * c is two shifted copies of the weight, each
-  // negated by inverting it and adding one. In phase 2 axis 0 passes rho_e and c instead.
-  logic [6:0]                    digits [2];
-  logic signed [13:0]            midpoint [2];
-  logic signed [FACTOR_W-1:0]    multiplicand [2];
-  logic signed [XE_W-1:0]        minuend [2];
+  // negated by inverting it and adding one. In phase 2 axis 0 takes rho_e and c instead, and an
+  // axis takes the shared operands on share_load.
   logic signed [FACTOR_W-1:0]    first_copy [2];
   logic signed [FACTOR_W-1:0]    second_copy [2];
   logic                          second_negate [2];
+  logic                          direct [2];
+  logic signed [FACTOR_W-1:0]    direct_factor [2];
+  logic signed [ERROR_W-1:0]     direct_error [2];
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      digits[axis] = read_digits[axis];
-      midpoint[axis] = read_midpoint[axis];
-      multiplicand[axis] = FACTOR_W'(weight);
-      minuend[axis] = x[axis];
+      first_copy[axis] = (FACTOR_W'(weight) << read_digits[axis][6:5]) ^ {FACTOR_W{read_digits[axis][4]}};
+      second_copy[axis] = read_digits[axis][1]
+        ? (FACTOR_W'(weight) << read_digits[axis][3:2]) ^ {FACTOR_W{read_digits[axis][0]}} : '0;
+      second_negate[axis] = read_digits[axis][1] & read_digits[axis][0];
+      direct[axis] = share_load[axis];
+      direct_factor[axis] = FACTOR_W'($signed(share_a[axis]));
+      direct_error[axis] = ERROR_W'($signed(share_b[axis]));
     end
     if (phase[2]) begin
-      digits[0] = '0;
-      midpoint[0] = '0;
-      multiplicand[0] = FACTOR_W'(rho);
-      minuend[0] = XE_W'(step);
-    end
-    for (int axis = 0; axis < 2; axis++) begin
-      if (share_load[axis]) begin
-        digits[axis] = '0;
-        midpoint[axis] = '0;
-        multiplicand[axis] = FACTOR_W'($signed(share_a[axis]));
-        minuend[axis] = share_b[axis];
-      end
-    end
-    for (int axis = 0; axis < 2; axis++) begin
-      first_copy[axis] = (multiplicand[axis] << digits[axis][6:5]) ^ {FACTOR_W{digits[axis][4]}};
-      second_copy[axis] = digits[axis][1]
-        ? (multiplicand[axis] << digits[axis][3:2]) ^ {FACTOR_W{digits[axis][0]}} : '0;
-      second_negate[axis] = digits[axis][1] & digits[axis][0];
+      direct[0] = 1'b1;
+      direct_factor[0] = FACTOR_W'(rho);
+      direct_error[0] = ERROR_W'(step);
     end
   end
 
   always_ff @(posedge clk) begin
     unused <= read_unused;
     for (int axis = 0; axis < 2; axis++) begin
-      factor[axis] <= first_copy[axis] + second_copy[axis] + FACTOR_W'(digits[axis][4])
-        + FACTOR_W'(second_negate[axis]);
-      error[axis] <= ERROR_W'(minuend[axis]) - ERROR_W'(midpoint[axis]);
+      if (direct[axis]) begin
+        factor[axis] <= direct_factor[axis];
+        error[axis] <= direct_error[axis];
+      end else begin
+        factor[axis] <= first_copy[axis] + second_copy[axis] + FACTOR_W'(read_digits[axis][4])
+          + FACTOR_W'(second_negate[axis]);
+        error[axis] <= ERROR_W'(x[axis]) - ERROR_W'($signed(read_midpoint[axis]));
+      end
     end
   end
 
@@ -329,8 +321,8 @@ module icic_demapper
     end
   end
 
-  always_ff @(posedge output_clk[0]) begin
-    out_tag <= late_tag;
+  always_ff @(posedge output_clk[3]) begin
+    out_tag <= tag;
   end
 
 endmodule

@@ -2,7 +2,7 @@
 module icic_llr_egress
   import icic_pkg::*;
 #(
-  parameter int RESULT_DEPTH = 6                        // results issued and not yet sent
+  parameter int RESULT_DEPTH = 10                       // results issued and not yet sent
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -15,7 +15,7 @@ module icic_llr_egress
   input  logic [1:0]                emit_issue_last,
   input  logic [1:0]                result_valid,
   input  logic [1:0][8*LLR_W-1:0]   result_llr,          // LLRs 2j, 2j + 1 held 6 - j cycles after result_valid
-  input  logic [1:0]                result_last,
+  input  logic [1:0]                result_last,         // these held 3 cycles
   input  logic [1:0][SYMBOL_W-1:0]  result_symbol,
   input  logic [1:0][7:0]           result_scale,
   output logic                      symbol_done,
@@ -77,7 +77,7 @@ module icic_llr_egress
 
   // HALF SEQUENCE
   // A result takes two cycles, LLRs 4 to 7 and then 0 to 3, read from the lane's output, which
-  // holds them for at least 3 and 5 cycles after result_valid. Results arrive in issue order and
+  // holds them for at least 3 and 5 cycles after result_valid, and the rest for 3. Results arrive in issue order and
   // at most one a slot from each lane, so one waits at most, for two cycles, while the other is
   // read, and every half is read in time.
   logic                          second_due;
@@ -176,12 +176,19 @@ module icic_llr_egress
     end
   end
 
+  // The beat is registered whole before it fans out to the port and the store.
   always_ff @(posedge clk) begin
-    first_port <= scale_port;
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= half_valid & half_second;
+    end
   end
 
-  assign beat_valid = half_valid & half_second;
-  assign beat = {half_meta, first_port, scale_port};
+  always_ff @(posedge clk) begin
+    first_port <= scale_port;
+    beat <= {half_meta, first_port, scale_port};
+  end
 
   // EAST SKID BUFFER
   // The port registers hold the oldest beat and the store the rest. llr_ready goes straight

@@ -162,14 +162,14 @@ module icic_soft_symbol
 
   icic_clock_gate u_tag_gate (
     .clk(clk),
-    .enable(step[16] | ~rst_n),
+    .enable(step[13] | ~rst_n),
     .test_enable(scan_en),
     .gclk(tag_clk)
   );
 
   icic_clock_gate u_late_gate (
     .clk(clk),
-    .enable(step[23] | ~rst_n),
+    .enable(step[20] | ~rst_n),
     .test_enable(scan_en),
     .gclk(late_clk)
   );
@@ -189,16 +189,17 @@ module icic_soft_symbol
   );
 
   // CONTROL FIELDS
-  // The demapper's tag serves the chain up to step 16, a copy the steps up to 23, and the
-  // address and code limits are taken once more for the write.
+  // The demapper's tag holds up to step 13, a copy from there to step 20, and a second copy of
+  // what the last steps need from there to the write.
   logic [1:0]              chain_modulation;
   logic [1:0]              modulation;
   logic [VC_W-1:0]         var_floor;
   logic [7:0]              address;
+  logic [1:0]              late_modulation;
   logic [VC_W-1:0]         code_least;
   logic                    code_qpsk;
 
-  assign chain_modulation = demap_tag[17:16];
+  assign chain_modulation = step[15] ? modulation : demap_tag[17:16];
 
   always_ff @(posedge tag_clk) begin
     modulation <= demap_tag[17:16];
@@ -208,6 +209,7 @@ module icic_soft_symbol
 
   always_ff @(posedge late_clk) begin
     soft_addr <= address;
+    late_modulation <= modulation;
     code_least <= var_floor == '0 ? VC_W'(1) : var_floor;
     code_qpsk <= modulation == 2'd0;
   end
@@ -290,13 +292,13 @@ module icic_soft_symbol
   logic [15:0]             code_scale;
 
   always_comb begin
-    case (modulation)
+    case (late_modulation)
       2'd0: mean_scale = 16'd11585;
       2'd1: mean_scale = 16'd5181;
       2'd2: mean_scale = 16'd2528;
       default: mean_scale = 16'd1257;
     endcase
-    case (modulation)
+    case (late_modulation)
       2'd0: code_scale = 16'd16384;               // 2^17 / 8, the code shifts by 17 instead of 20
       2'd1: code_scale = 16'd26214;
       2'd2: code_scale = 16'd6242;

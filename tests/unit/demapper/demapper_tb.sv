@@ -42,7 +42,7 @@ module demapper_tb;
 
   // CHECK
   // The LLRs of bit j must also stay on out_llr for 6 - j cycles after out_valid, and the tag
-  // until the next out_valid.
+  // for 3.
   always @(posedge clk) begin
     if (in_valid) begin
       issued_at[in_tag] = cycle;
@@ -57,8 +57,9 @@ module demapper_tb;
           holding = 1'b0;
         end
       end
-      if (out_tag !== held_tag) begin
-        $display("FAIL cycle %0d: tag of vector %0d changed before the next out_valid", cycle, held_tag);
+      if (held_cycles <= 3 && out_tag !== held_tag) begin
+        $display("FAIL cycle %0d: tag of vector %0d changed %0d cycles after out_valid", cycle, held_tag,
+                 held_cycles);
         errors++;
         holding = 1'b0;
       end

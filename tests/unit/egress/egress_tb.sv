@@ -102,7 +102,7 @@ module egress_tb;
 
   // LANES AND BACK-PRESSURE
   // Driven on the falling edge from the grant that the rising edge left. A lane holds LLRs 2j and
-  // 2j + 1 for 6 - j cycles after result_valid and the rest of the result for 6, as the
+  // 2j + 1 for 6 - j cycles after result_valid and the rest of the result for 3, as the
   // soft-symbol unit does, and then drives x.
   always @(negedge clk) begin
     emit_issue = 2'b00;
@@ -131,6 +131,11 @@ module egress_tb;
           if (hold_left[lane] < j) begin
             result_llr[lane][2*j*LLR_W +: 2*LLR_W] = 'x;
           end
+        end
+        if (hold_left[lane] < 3) begin
+          result_scale[lane] = 'x;
+          result_last[lane] = 'x;
+          result_symbol[lane] = 'x;
         end
       end else begin
         result_llr[lane] = 'x;

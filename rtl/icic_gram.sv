@@ -178,6 +178,30 @@ module icic_gram
     end
   end
 
+  // TAP LIVENESS
+  // A tap counts when its column and its row both lie in the window. Every operand is zeroed
+  // unless its own tap or step counts, so each product needs no test of its own.
+  logic [2*Q:0] row_live;                        // row n+offset, index offset+Q
+  logic tap_live [AGES][T];                      // tap j of column n-age lies on row n-age+j-Q
+
+  for (genvar offset = -Q; offset <= Q; offset++) begin : g_row_live
+    if (offset <= 0) begin : g_fed
+      assign row_live[offset+Q] = live[-offset];
+    end else begin : g_ahead
+      assign row_live[offset+Q] = ahead[offset];
+    end
+  end
+
+  for (genvar age = 0; age < AGES; age++) begin : g_tap_live
+    for (genvar j = age; j < T; j++) begin : g_index
+      assign tap_live[age][j] = live[age] & row_live[j-age];
+    end
+  end
+
+  function automatic int tap_code(int age, int antenna, int index);
+    return (age * ANTENNAS + antenna) * T + index;
+  endfunction
+
   // RESIDUAL REBUILD
   // Groups 0 and 1 finish e of row n-Q for antennas 0 and 1 with the product of column n. Groups
   // 2 and 3 start row n-Q+1 from y, with the products of columns n-2Q+1 .. n. Group 0 reads the
@@ -232,25 +256,28 @@ module icic_gram
       localparam int ANTENNA = G % 2;
       localparam int AGE = (G < 2) ? 0 : K;
       localparam int J = (G < 2) ? 0 : K + 1;    // tap -Q finishes row n-Q, tap K-Q+1 starts row n-Q+1
-      localparam int ROW_AGE = (G < 2) ? Q : Q - 1;
 
       if (K < 0) begin : g_idle
         assign pick_tap[s] = '0;
         assign pick_mean[s] = '0;
       end else if (s == 0) begin : g_feed
         // Before the window shifts, row n-Q is the step that will be age Q after this feed.
-        logic enable;
-        assign enable = feed_valid & feed_pass & feed_live & live[Q-1] & ~feed_first;
-        assign pick_tap[s] = enable ? loaded[2*TAP_W*(ANTENNA*T+J) +: 2*TAP_W] : '0;
-        assign pick_mean[s] = enable ? soft_word[2*M_W-1:0] : '0;
+        logic tap_on;
+        logic mean_on;
+        assign tap_on = feed_valid & feed_live & live[Q-1] & ~feed_first;
+        assign mean_on = feed_valid & feed_live & feed_pass;
+        assign pick_tap[s] = tap_on ? loaded[2*TAP_W*(ANTENNA*T+J) +: 2*TAP_W] : '0;
+        assign pick_mean[s] = mean_on ? soft_word[2*M_W-1:0] : '0;
       end else begin : g_window
-        logic enable;
-        assign enable = phase[s] & sequence_pass & live[AGE] & live[ROW_AGE];
-        assign pick_tap[s] = enable ? tap[AGE][ANTENNA][J] : '0;
+        logic tap_on;
+        logic mean_on;
+        assign tap_on = phase[s] & tap_live[AGE][J];
+        assign mean_on = phase[s] & sequence_pass & live[AGE];
+        assign pick_tap[s] = tap_on ? tap[AGE][ANTENNA][J] : '0;
         if (AGE == 0) begin : g_new
-          assign pick_mean[s] = enable ? soft_new[2*M_W-1:0] : '0;
+          assign pick_mean[s] = mean_on ? soft_new[2*M_W-1:0] : '0;
         end else begin : g_old
-          assign pick_mean[s] = enable ? mean_old[AGE] : '0;
+          assign pick_mean[s] = mean_on ? mean_old[AGE] : '0;
         end
       end
     end
@@ -360,6 +387,182 @@ module icic_gram
     end
   end
 
+  // OFF-DIAGONALS
+  // A(n, n-k) = sum of conj(H(n+i, n)) H(n+i, n-k) over both antennas and i = -Q .. Q-k, one
+  // group for each k in turn.
+  localparam logic signed [OFF_SUM_W-1:0] OFF_HALF = OFF_SUM_W'(1) <<< (GRAM_SHIFT - 1);
+
+  function automatic int o_size(int k);
+    return ANTENNAS * (2 * Q + 1 - k);
+  endfunction
+
+  function automatic int o_phases(int units);
+    int total;
+    total = 0;
+    for (int k = 1; k <= P; k++) begin
+      total += (o_size(k) + units - 1) / units;
+    end
+    return total;
+  endfunction
+
+  function automatic int o_unit_count();
+    for (int units = 1; units < 4 * Q * Q + 4; units++) begin
+      if (o_phases(units) <= SLOT) begin
+        return units;
+      end
+    end
+    return 0;
+  endfunction
+
+  localparam int O_UNITS = o_unit_count();
+
+  function automatic int o_span(int k);
+    return (o_size(k) + O_UNITS - 1) / O_UNITS;
+  endfunction
+
+  function automatic int o_start(int k);
+    int s;
+    s = SLOT + 1 - o_phases(O_UNITS);
+    for (int lag = 1; lag < k; lag++) begin
+      s += o_span(lag);
+    end
+    return s;
+  endfunction
+
+  function automatic int o_lag(int s);
+    for (int k = 1; k <= P; k++) begin
+      if (s >= o_start(k) && s < o_start(k) + o_span(k)) begin
+        return k;
+      end
+    end
+    return 0;
+  endfunction
+
+  // index of the job of unit u at phase s, or -1. Jobs run from row n+Q-k down to row n-Q, so
+  // that the buses carry taps in the order that the right-hand side and diagonal take them.
+  function automatic int o_job(int u, int s);
+    int k;
+    int index;
+    k = o_lag(s);
+    if (k == 0) begin
+      return -1;
+    end
+    index = (s - o_start(k)) * O_UNITS + u;
+    return (index < o_size(k)) ? index : -1;
+  endfunction
+
+  function automatic int o_offset(int u, int s);
+    return Q - o_lag(s) - o_job(u, s) / ANTENNAS;
+  endfunction
+
+  function automatic int o_x_code(int u, int s);
+    if (o_job(u, s) < 0) begin
+      return -1;
+    end
+    return tap_code(0, o_job(u, s) % ANTENNAS, o_offset(u, s) + Q);
+  endfunction
+
+  function automatic int o_y_code(int u, int s);
+    if (o_job(u, s) < 0) begin
+      return -1;
+    end
+    return tap_code(o_lag(s), o_job(u, s) % ANTENNAS, o_offset(u, s) + o_lag(s) + Q);
+  endfunction
+
+  // unit whose x (or y) bus carries this tap at phase s, or -1
+  function automatic int o_bus_unit(int code, int s, bit y_bus);
+    for (int u = 0; u < O_UNITS; u++) begin
+      if (code >= 0 && code == (y_bus ? o_y_code(u, s) : o_x_code(u, s))) begin
+        return u;
+      end
+    end
+    return -1;
+  endfunction
+
+  logic [2*TAP_W-1:0] o_x_bus [O_UNITS];
+  logic [2*TAP_W-1:0] o_y_bus [O_UNITS];
+  logic signed [TAP_W-1:0] o_x_re [O_UNITS];
+  logic signed [TAP_W-1:0] o_x_im [O_UNITS];
+  logic signed [TAP_W-1:0] o_y_re [O_UNITS];
+  logic signed [TAP_W-1:0] o_y_im [O_UNITS];
+
+  for (genvar u = 0; u < O_UNITS; u++) begin : g_o_unit
+    logic [2*TAP_W-1:0] pick_x [SLOT+1];
+    logic [2*TAP_W-1:0] pick_y [SLOT+1];
+
+    for (genvar s = 0; s <= SLOT; s++) begin : g_phase
+      localparam int JOB = o_job(u, s);
+      localparam int LAG = o_lag(s);
+      localparam int OFFSET = o_offset(u, s);
+      localparam int ANTENNA = JOB % ANTENNAS;
+
+      if (JOB < 0) begin : g_idle
+        assign pick_x[s] = '0;
+        assign pick_y[s] = '0;
+      end else begin : g_job
+        assign pick_x[s] = (phase[s] & tap_live[0][OFFSET+Q]) ? tap[0][ANTENNA][OFFSET+Q] : '0;
+        assign pick_y[s] = (phase[s] & tap_live[LAG][OFFSET+LAG+Q]) ? tap[LAG][ANTENNA][OFFSET+LAG+Q] : '0;
+      end
+    end
+
+    always_comb begin
+      o_x_bus[u] = '0;
+      o_y_bus[u] = '0;
+      for (int s = 0; s <= SLOT; s++) begin
+        o_x_bus[u] = o_x_bus[u] | pick_x[s];
+        o_y_bus[u] = o_y_bus[u] | pick_y[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      o_x_re[u] <= o_x_bus[u][TAP_W-1:0];
+      o_x_im[u] <= o_x_bus[u][2*TAP_W-1:TAP_W];
+      o_y_re[u] <= o_y_bus[u][TAP_W-1:0];
+      o_y_im[u] <= o_y_bus[u][2*TAP_W-1:TAP_W];
+    end
+  end
+
+  logic signed [OFF_SUM_W-1:0] o_start_re;
+  logic signed [OFF_SUM_W-1:0] o_start_im;
+  logic signed [OFF_SUM_W-1:0] o_sum_re;
+  logic signed [OFF_SUM_W-1:0] o_sum_im;
+  logic signed [OFF_SUM_W-1:0] o_out_re;
+  logic signed [OFF_SUM_W-1:0] o_out_im;
+
+  logic o_from_half;
+
+  always_comb begin
+    o_from_half = 1'b0;
+    for (int k = 1; k <= P; k++) begin
+      o_from_half |= phase[o_start(k)+1];
+    end
+  end
+
+  assign o_start_re = o_from_half ? OFF_HALF : o_out_re;
+  assign o_start_im = o_from_half ? OFF_HALF : o_out_im;
+
+  icic_gram_unit #(
+    .UNITS(O_UNITS),
+    .A_WIDTH(TAP_W),
+    .B_WIDTH(TAP_W),
+    .SUM_WIDTH(OFF_SUM_W),
+    .CONJUGATE(1'b1)
+  ) u_off (
+    .a_re(o_x_re),
+    .a_im(o_x_im),
+    .b_re(o_y_re),
+    .b_im(o_y_im),
+    .start_re(o_start_re),
+    .start_im(o_start_im),
+    .sum_re(o_sum_re),
+    .sum_im(o_sum_im)
+  );
+
+  always_ff @(posedge clk) begin
+    o_out_re <= o_sum_re;
+    o_out_im <= o_sum_im;
+  end
+
   // RIGHT-HAND SIDE
   // Row n-Q adds conj(H(n-Q, n-j)) e(n-Q) to b(n-j) for j = 2Q down to 0. b(n-2Q) is then
   // complete. The others are kept exact in rhs_part, where index j holds b(n-j).
@@ -389,19 +592,46 @@ module icic_gram
     logic [2*TAP_W-1:0] pick_tap [SLOT+1];
     logic [2*E_W-1:0] pick_residual [SLOT+1];
 
+    // A tap that an off-diagonal bus carries in the same phase is taken from that bus.
+    logic [O_UNITS-1:0] from_x;
+    logic [O_UNITS-1:0] from_y;
+
     for (genvar s = 0; s <= SLOT; s++) begin : g_phase
       localparam int JOB = b_job(u, s);
       localparam int AGE = 2 * Q - JOB / ANTENNAS;
       localparam int ANTENNA = JOB % ANTENNAS;
+      localparam int CODE = (JOB < 0) ? -1 : tap_code(AGE, ANTENNA, AGE);
+      localparam int X_UNIT = o_bus_unit(CODE, s, 1'b0);
+      localparam int Y_UNIT = o_bus_unit(CODE, s, 1'b1);
 
       if (JOB < 0) begin : g_idle
         assign pick_tap[s] = '0;
         assign pick_residual[s] = '0;
       end else begin : g_job
-        logic enable;
-        assign enable = phase[s] & live[Q] & live[AGE];
-        assign pick_tap[s] = enable ? tap[AGE][ANTENNA][AGE] : '0;
-        assign pick_residual[s] = enable ? {residual_im[ANTENNA], residual_re[ANTENNA]} : '0;
+        if (X_UNIT >= 0 || Y_UNIT >= 0) begin : g_bus
+          assign pick_tap[s] = '0;
+        end else begin : g_own
+          assign pick_tap[s] = (phase[s] & tap_live[AGE][AGE]) ? tap[AGE][ANTENNA][AGE] : '0;
+        end
+        assign pick_residual[s] = (phase[s] & live[Q]) ? {residual_im[ANTENNA], residual_re[ANTENNA]} : '0;
+      end
+    end
+
+    always_comb begin
+      from_x = '0;
+      from_y = '0;
+      for (int s = 0; s <= SLOT; s++) begin
+        for (int bus = 0; bus < O_UNITS; bus++) begin
+          if (b_job(u, s) >= 0) begin
+            if (o_bus_unit(tap_code(2 * Q - b_job(u, s) / ANTENNAS, b_job(u, s) % ANTENNAS,
+                                    2 * Q - b_job(u, s) / ANTENNAS), s, 1'b0) == bus) begin
+              from_x[bus] |= phase[s];
+            end else if (o_bus_unit(tap_code(2 * Q - b_job(u, s) / ANTENNAS, b_job(u, s) % ANTENNAS,
+                                             2 * Q - b_job(u, s) / ANTENNAS), s, 1'b1) == bus) begin
+              from_y[bus] |= phase[s];
+            end
+          end
+        end
       end
     end
 
@@ -414,6 +644,9 @@ module icic_gram
       for (int s = 0; s <= SLOT; s++) begin
         tap_any = tap_any | pick_tap[s];
         residual_any = residual_any | pick_residual[s];
+      end
+      for (int bus = 0; bus < O_UNITS; bus++) begin
+        tap_any = tap_any | (from_x[bus] ? o_x_bus[bus] : '0) | (from_y[bus] ? o_y_bus[bus] : '0);
       end
     end
 
@@ -504,165 +737,6 @@ module icic_gram
   assign b[0 +: B_W] = rhs_saturate(rhs_part_re[2*Q-1]);
   assign b[B_W +: B_W] = rhs_saturate(rhs_part_im[2*Q-1]);
 
-  // OFF-DIAGONALS
-  // A(n, n-k) = sum of conj(H(n+i, n)) H(n+i, n-k) over both antennas and i = -Q .. Q-k, one
-  // group for each k in turn.
-  localparam logic signed [OFF_SUM_W-1:0] OFF_HALF = OFF_SUM_W'(1) <<< (GRAM_SHIFT - 1);
-
-  function automatic int o_size(int k);
-    return ANTENNAS * (2 * Q + 1 - k);
-  endfunction
-
-  function automatic int o_phases(int units);
-    int total;
-    total = 0;
-    for (int k = 1; k <= P; k++) begin
-      total += (o_size(k) + units - 1) / units;
-    end
-    return total;
-  endfunction
-
-  function automatic int o_unit_count();
-    for (int units = 1; units < 4 * Q * Q + 4; units++) begin
-      if (o_phases(units) <= SLOT) begin
-        return units;
-      end
-    end
-    return 0;
-  endfunction
-
-  localparam int O_UNITS = o_unit_count();
-
-  function automatic int o_span(int k);
-    return (o_size(k) + O_UNITS - 1) / O_UNITS;
-  endfunction
-
-  function automatic int o_start(int k);
-    int s;
-    s = 1;
-    for (int lag = 1; lag < k; lag++) begin
-      s += o_span(lag);
-    end
-    return s;
-  endfunction
-
-  function automatic int o_lag(int s);
-    for (int k = 1; k <= P; k++) begin
-      if (s >= o_start(k) && s < o_start(k) + o_span(k)) begin
-        return k;
-      end
-    end
-    return 0;
-  endfunction
-
-  // index (i+Q)*ANTENNAS + antenna of the job of unit u at phase s, or -1
-  function automatic int o_job(int u, int s);
-    int k;
-    int index;
-    k = o_lag(s);
-    if (k == 0) begin
-      return -1;
-    end
-    index = (s - o_start(k)) * O_UNITS + u;
-    return (index < o_size(k)) ? index : -1;
-  endfunction
-
-  logic [2*Q:0] row_live;                        // row n+offset, index offset+Q
-  for (genvar offset = -Q; offset <= Q; offset++) begin : g_row_live
-    if (offset <= 0) begin : g_fed
-      assign row_live[offset+Q] = live[-offset];
-    end else begin : g_ahead
-      assign row_live[offset+Q] = ahead[offset];
-    end
-  end
-
-  logic signed [TAP_W-1:0] o_x_re [O_UNITS];
-  logic signed [TAP_W-1:0] o_x_im [O_UNITS];
-  logic signed [TAP_W-1:0] o_y_re [O_UNITS];
-  logic signed [TAP_W-1:0] o_y_im [O_UNITS];
-
-  for (genvar u = 0; u < O_UNITS; u++) begin : g_o_unit
-    logic [2*TAP_W-1:0] pick_x [SLOT+1];
-    logic [2*TAP_W-1:0] pick_y [SLOT+1];
-
-    for (genvar s = 0; s <= SLOT; s++) begin : g_phase
-      localparam int JOB = o_job(u, s);
-      localparam int LAG = o_lag(s);
-      localparam int OFFSET = JOB / ANTENNAS - Q;
-      localparam int ANTENNA = JOB % ANTENNAS;
-
-      if (JOB < 0) begin : g_idle
-        assign pick_x[s] = '0;
-        assign pick_y[s] = '0;
-      end else begin : g_job
-        logic enable;
-        assign enable = phase[s] & live[0] & live[LAG] & row_live[OFFSET+Q];
-        assign pick_x[s] = enable ? tap[0][ANTENNA][OFFSET+Q] : '0;
-        assign pick_y[s] = enable ? tap[LAG][ANTENNA][OFFSET+LAG+Q] : '0;
-      end
-    end
-
-    logic [2*TAP_W-1:0] x_any;
-    logic [2*TAP_W-1:0] y_any;
-
-    always_comb begin
-      x_any = '0;
-      y_any = '0;
-      for (int s = 0; s <= SLOT; s++) begin
-        x_any = x_any | pick_x[s];
-        y_any = y_any | pick_y[s];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      o_x_re[u] <= x_any[TAP_W-1:0];
-      o_x_im[u] <= x_any[2*TAP_W-1:TAP_W];
-      o_y_re[u] <= y_any[TAP_W-1:0];
-      o_y_im[u] <= y_any[2*TAP_W-1:TAP_W];
-    end
-  end
-
-  logic signed [OFF_SUM_W-1:0] o_start_re;
-  logic signed [OFF_SUM_W-1:0] o_start_im;
-  logic signed [OFF_SUM_W-1:0] o_sum_re;
-  logic signed [OFF_SUM_W-1:0] o_sum_im;
-  logic signed [OFF_SUM_W-1:0] o_out_re;
-  logic signed [OFF_SUM_W-1:0] o_out_im;
-
-  logic o_from_half;
-
-  always_comb begin
-    o_from_half = 1'b0;
-    for (int k = 1; k <= P; k++) begin
-      o_from_half |= phase[o_start(k)+1];
-    end
-  end
-
-  assign o_start_re = o_from_half ? OFF_HALF : o_out_re;
-  assign o_start_im = o_from_half ? OFF_HALF : o_out_im;
-
-  icic_gram_unit #(
-    .UNITS(O_UNITS),
-    .A_WIDTH(TAP_W),
-    .B_WIDTH(TAP_W),
-    .SUM_WIDTH(OFF_SUM_W),
-    .CONJUGATE(1'b1)
-  ) u_off (
-    .a_re(o_x_re),
-    .a_im(o_x_im),
-    .b_re(o_y_re),
-    .b_im(o_y_im),
-    .start_re(o_start_re),
-    .start_im(o_start_im),
-    .sum_re(o_sum_re),
-    .sum_im(o_sum_im)
-  );
-
-  always_ff @(posedge clk) begin
-    o_out_re <= o_sum_re;
-    o_out_im <= o_sum_im;
-  end
-
   // DIAGONAL
   // Sum of |H(n+d, n)|^2 over both antennas and d = -Q .. Q, selected up to the last phase of the slot.
   localparam int D_UNITS = Q;
@@ -670,6 +744,11 @@ module icic_gram
   localparam int D_SPAN = (D_SIZE + D_UNITS - 1) / D_UNITS;
   localparam int D_START = SLOT + 1 - D_SPAN;
   localparam logic signed [DIAGONAL_W-1:0] DIAGONAL_HALF = DIAGONAL_W'(1) <<< (GRAM_SHIFT - 1);
+
+  // row offset of diagonal job index, in the order of the off-diagonal x bus: Q-1 down to -Q, then Q
+  function automatic int d_offset(int index);
+    return (index / ANTENNAS < 2 * Q) ? Q - 1 - index / ANTENNAS : Q;
+  endfunction
 
   function automatic int d_job(int u, int s);
     int index;
@@ -687,17 +766,30 @@ module icic_gram
   for (genvar u = 0; u < D_UNITS; u++) begin : g_d_unit
     logic [2*TAP_W-1:0] pick_tap [SLOT+1];
 
+    logic [O_UNITS-1:0] from_x;
+
     for (genvar s = 0; s <= SLOT; s++) begin : g_phase
       localparam int JOB = d_job(u, s);
-      localparam int OFFSET = JOB / ANTENNAS - Q;
+      localparam int OFFSET = d_offset(JOB);
       localparam int ANTENNA = JOB % ANTENNAS;
+      localparam int CODE = (JOB < 0) ? -1 : tap_code(0, ANTENNA, OFFSET + Q);
 
-      if (JOB < 0) begin : g_idle
+      if (JOB < 0 || o_bus_unit(CODE, s, 1'b0) >= 0) begin : g_idle
         assign pick_tap[s] = '0;
-      end else begin : g_job
-        logic enable;
-        assign enable = phase[s] & live[0] & row_live[OFFSET+Q];
-        assign pick_tap[s] = enable ? tap[0][ANTENNA][OFFSET+Q] : '0;
+      end else begin : g_own
+        assign pick_tap[s] = (phase[s] & tap_live[0][OFFSET+Q]) ? tap[0][ANTENNA][OFFSET+Q] : '0;
+      end
+    end
+
+    always_comb begin
+      from_x = '0;
+      for (int s = 0; s <= SLOT; s++) begin
+        for (int bus = 0; bus < O_UNITS; bus++) begin
+          if (d_job(u, s) >= 0 && o_bus_unit(tap_code(0, d_job(u, s) % ANTENNAS, d_offset(d_job(u, s)) + Q),
+                                             s, 1'b0) == bus) begin
+            from_x[bus] |= phase[s];
+          end
+        end
       end
     end
 
@@ -707,6 +799,9 @@ module icic_gram
       tap_any = '0;
       for (int s = 0; s <= SLOT; s++) begin
         tap_any = tap_any | pick_tap[s];
+      end
+      for (int bus = 0; bus < O_UNITS; bus++) begin
+        tap_any = tap_any | (from_x[bus] ? o_x_bus[bus] : '0);
       end
     end
 

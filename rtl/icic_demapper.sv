@@ -135,16 +135,17 @@ module icic_demapper
   assign step = level_step(modulation);
 
   // NEAREST LEVEL
-  // The top bit of the level is the sign of x, and the bits below it are floor(r / 2c) for
-  // r = x, or its inverse for r = ~x = -x - 1 below zero, so that a tie on a boundary still goes
-  // to the upper level. The quotient comes by restoring division one bit a phase, 8c with the
-  // start, then 4c and 2c, each only where the modulation has that bit. It saturates at all ones,
-  // which gives the clamp to 0 .. M-1, so r is clamped to 13 bits first.
+  // The top bit of the level is the sign of x, and the bits below it are q = floor(r / 2c) for
+  // r = x, or their inverse for r = ~x = -x - 1 below zero, so that a tie on a boundary still goes
+  // to the upper level. q comes by restoring division one bit a phase, 8c with the start, then 4c
+  // and 2c, each only where the modulation has that bit. It saturates at all ones, which gives
+  // the clamp to 0 .. M-1, so r is clamped to 13 bits first. The table holds the upper half
+  // M/2 + q, which is the mirror of the level below zero.
   localparam int REMAINDER_W = 13;                   // 8191 is past every threshold sum
 
   logic                          positive [2];
   logic [REMAINDER_W-1:0]        remainder [2];
-  logic [3:0]                    level [2];
+  logic [2:0]                    level [2];          // q
   logic [STEP_W-1:0]             start_step;
   logic [STEP_W+1:0]             threshold;
   logic                          divide_active;
@@ -172,14 +173,12 @@ module icic_demapper
         positive[axis] <= !in_xe[(axis+1)*XE_W-1];
         remainder[axis] <= start_take[axis] ? start_remainder[axis] - REMAINDER_W'({start_step, 3'b000})
                                             : start_remainder[axis];
-        level[axis] <= in_modulation == 2'd3
-          ? {2'b00, !in_xe[(axis+1)*XE_W-1], start_take[axis] ~^ !in_xe[(axis+1)*XE_W-1]}
-          : {3'b000, !in_xe[(axis+1)*XE_W-1]};
+        level[axis] <= {2'b00, start_take[axis]};
       end else if (divide_active) begin
         if (divide_take[axis]) begin
           remainder[axis] <= remainder[axis] - REMAINDER_W'(threshold);
         end
-        level[axis] <= {level[axis][2:0], divide_take[axis] ~^ positive[axis]};
+        level[axis] <= {level[axis][1:0], divide_take[axis]};
       end
     end
   end
@@ -204,11 +203,14 @@ module icic_demapper
   end
 
   // TABLE READ
+  // Below zero the mirror negates sigma, and delta for every bit but bit 0.
   logic [6:0]                    table_digits [2];
   logic [13:0]                   table_midpoint [2];
   logic [6:0]                    read_digits [2];
   logic [13:0]                   read_midpoint [2];
   logic                          read_unused;
+  logic                          read_negative [2];
+  logic                          read_inner;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_table
     icic_demapper_table u_table (
@@ -222,8 +224,12 @@ module icic_demapper
 
   always_ff @(posedge clk) begin
     read_unused <= bit_index > modulation;
+    read_inner <= bit_index != 2'd0;
     read_digits <= table_digits;
     read_midpoint <= table_midpoint;
+    for (int axis = 0; axis < 2; axis++) begin
+      read_negative[axis] <= !positive[axis];
+    end
   end
 
   // FACTOR AND ERROR
@@ -232,6 +238,7 @@ module icic_demapper
   // axis takes the shared operands on share_load.
   logic signed [FACTOR_W-1:0]    first_copy [2];
   logic signed [FACTOR_W-1:0]    second_copy [2];
+  logic                          first_negate [2];
   logic                          second_negate [2];
   logic                          direct [2];
   logic signed [FACTOR_W-1:0]    direct_factor [2];
@@ -239,10 +246,11 @@ module icic_demapper
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      first_copy[axis] = (FACTOR_W'(weight) << read_digits[axis][6:5]) ^ {FACTOR_W{read_digits[axis][4]}};
+      first_negate[axis] = read_digits[axis][4] ^ (read_negative[axis] & read_inner);
+      second_negate[axis] = read_digits[axis][1] & (read_digits[axis][0] ^ (read_negative[axis] & read_inner));
+      first_copy[axis] = (FACTOR_W'(weight) << read_digits[axis][6:5]) ^ {FACTOR_W{first_negate[axis]}};
       second_copy[axis] = read_digits[axis][1]
-        ? (FACTOR_W'(weight) << read_digits[axis][3:2]) ^ {FACTOR_W{read_digits[axis][0]}} : '0;
-      second_negate[axis] = read_digits[axis][1] & read_digits[axis][0];
+        ? (FACTOR_W'(weight) << read_digits[axis][3:2]) ^ {FACTOR_W{second_negate[axis]}} : '0;
       direct[axis] = share_load[axis];
       direct_factor[axis] = FACTOR_W'($signed(share_a[axis]));
       direct_error[axis] = ERROR_W'($signed(share_b[axis]));
@@ -261,9 +269,10 @@ module icic_demapper
         factor[axis] <= direct_factor[axis];
         error[axis] <= direct_error[axis];
       end else begin
-        factor[axis] <= first_copy[axis] + second_copy[axis] + FACTOR_W'(read_digits[axis][4])
+        factor[axis] <= first_copy[axis] + second_copy[axis] + FACTOR_W'(first_negate[axis])
           + FACTOR_W'(second_negate[axis]);
-        error[axis] <= ERROR_W'(x[axis]) - ERROR_W'($signed(read_midpoint[axis]));
+        error[axis] <= read_negative[axis] ? ERROR_W'(x[axis]) + ERROR_W'($signed(read_midpoint[axis]))
+                                           : ERROR_W'(x[axis]) - ERROR_W'($signed(read_midpoint[axis]));
       end
     end
   end

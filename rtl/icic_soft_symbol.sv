@@ -326,6 +326,7 @@ module icic_soft_symbol
 
   // MEAN, SQUARE AND VARIANCE
   logic [SECOND_W:0]       square [2];
+  logic signed [VARIANCE_W:0] difference [2];
 
   always_ff @(posedge mean_clk) begin
     mean <= rounded;
@@ -334,6 +335,7 @@ module icic_soft_symbol
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
       square[axis] = (share_product[axis][SECOND_W:0] + 1'b1) >> 1;
+      difference[axis] = $signed({1'b0, variance[axis]}) - $signed({1'b0, square[axis]});
     end
   end
 
@@ -342,7 +344,7 @@ module icic_soft_symbol
       if (step[16]) begin
         variance[axis] <= VARIANCE_W'(second[axis]);
       end else if (step[19]) begin
-        variance[axis] <= variance[axis] > square[axis] ? variance[axis] - square[axis] : '0;
+        variance[axis] <= difference[axis] < 0 ? '0 : VARIANCE_W'(difference[axis]);
       end
     end
     if (step[20]) begin

@@ -315,10 +315,10 @@ Units
      - backward sweep, band of ``A^-1``, posterior and extrinsic mean and variance
    * - soft-symbol unit
      - ``icic_soft_symbol``
-     - pass 1 demapping and soft mapping into the soft store
+     - demapping of both passes, soft mapping of pass 1 into the soft store
    * - demapper
      - ``icic_demapper``
-     - max-log LLRs up to 256QAM, shared by the soft-symbol unit and the egress
+     - max-log LLRs up to 256QAM, one in each soft-symbol unit
    * - lane control
      - ``icic_lane_control``
      - phase sequencing, column address map, store interlocks, clock gate enables
@@ -327,7 +327,7 @@ Units
      - one lane: its units, memories and clock gates
    * - egress
      - ``icic_llr_egress``
-     - lanes' pass 2 results in window order, demapping, east skid buffer
+     - lanes' pass 2 LLRs in window order, port scaling, east skid buffer
    * - register port
      - ``icic_ahb_regs``
      - AHB-Lite subordinate in ``hclk``
@@ -529,14 +529,21 @@ Q). A positive LLR favours a 0. Unused bits of a lower modulation are 0. The
 LLR is the exact max-log value, ``rho_e`` times the difference between the
 nearest squared distances with the bit at 1 and at 0.
 
-The soft-symbol unit maps pass 1 LLRs to the mean and variance of the symbol,
-floors the variance code at ``VAR_FLOOR`` and writes the soft store at the
-tag's address.
+Each lane has one demapper, inside its soft-symbol unit, and it demaps every
+result of the lane's substitution. Both passes enter it a cycle after the
+substitution's ``out_valid``, from lane control's registered copy of the
+result. The soft-symbol unit maps pass 1 LLRs to the mean and variance of the
+symbol, floors the variance code at ``VAR_FLOOR`` and writes the soft store at
+the tag's address. It hands each delivered pass 2 result to the egress as its
+eight LLRs, with the symbol number, ``llr_last`` and ``LLR_SCALE`` of its
+window. The substitution gives at most one result a slot, and its results come
+whole slots apart, which the soft-symbol unit's schedule needs.
 
-The egress takes pass 2 results from the lane that holds the next window in
-output order. Lane control tells it of each issued result that it will deliver
-(``emit_issue``) and of the last one of a window, and the egress grants a lane
-only while its buffer has room for all results in flight.
+The egress takes the pass 2 LLRs from the lane that holds the next window in
+output order, scales them to port LLRs and sends them east. Lane control tells
+it of each issued result that it will deliver (``emit_issue``) and of the last
+one of a window, and the egress grants a lane only while its buffer has room
+for all results issued and not yet taken at the port.
 
 .. list-table::
    :header-rows: 1
@@ -561,14 +568,10 @@ only while its buffer has room for all results in flight.
      - in
      - 1
      - a delivered result arrives
-   * - ``result_xe[l]``
+   * - ``result_llr[l]``
      - in
-     - ``2*XE_W``
-     - 
-   * - ``result_rho[l]``
-     - in
-     - ``PE_W``
-     - 
+     - ``8*LLR_W``
+     - the result's internal LLRs, bit ``k`` of the label in bits ``[k*LLR_W +: LLR_W]``
    * - ``result_last[l]``
      - in
      - 1
@@ -577,19 +580,21 @@ only while its buffer has room for all results in flight.
      - in
      - 4
      - 
-   * - ``result_config[l]``
+   * - ``result_scale[l]``
      - in
-     - 10
-     - ``{llr_scale, modulation}`` of the result's window
+     - 8
+     - ``LLR_SCALE`` of the result's window
    * - ``symbol_done``
      - out
      - 1
      - one cycle when a beat with ``llr_last`` is taken
 
 Results reach the egress in the order issued, a fixed latency after issue, and
-never more than one a slot from each lane. The grant passes to the other lane
-when the window's last result is issued. Lane 0 holds the first window after a
-core reset.
+never more than one a slot from each lane. A lane holds LLRs ``2j`` and
+``2j+1`` of a result for ``6 - j`` cycles after ``result_valid`` and the other
+result fields for 3 cycles. The grant passes to the other lane when the
+window's last result is issued. Lane 0 holds the first window after a core
+reset.
 
 Lane interface
 ~~~~~~~~~~~~~~

@@ -64,12 +64,14 @@ module scilly_icic
   config_t    register_settings;
   logic       config_write;
   logic       config_busy;
+  logic       status_valid;
   logic [4:0] error_events;
   logic [7:0] symbols_added;
 
   icic_ahb_regs u_regs (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -84,6 +86,7 @@ module scilly_icic
     .register_settings(register_settings),
     .config_write(config_write),
     .config_busy(config_busy),
+    .status_valid(status_valid),
     .error_events(error_events),
     .symbols_added(symbols_added)
   );
@@ -104,6 +107,7 @@ module scilly_icic
     .register_settings(register_settings),
     .config_write(config_write),
     .config_busy(config_busy),
+    .status_valid(status_valid),
     .error_events(error_events),
     .symbols_added(symbols_added),
     .clk(clk_core),
@@ -138,6 +142,7 @@ module scilly_icic
   icic_tone_ingress u_ingress (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .tone_valid(tone_valid),
     .tone_data(tone_data),
     .tone_first(tone_first),
@@ -168,6 +173,7 @@ module scilly_icic
   icic_band_builder u_builder (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .chest_valid(chest_valid),
     .chest_data(chest_data),
     .chest_first(chest_first),

@@ -83,13 +83,13 @@ module icic_substitution
   logic                         mid_pass;
   logic [TAG_W-1:0]             mid_tag;
   logic [2*M_W-1:0]             mid_prior;
-  logic [VC_W:0]                mid_code;         // 256 in pass 1
+  logic [CODE_W-1:0]            mid_code;
   logic                         late_pass;
   logic [TAG_W-1:0]             late_tag;
   logic signed [M_W-1:0]        late_prior [2];
-  logic [VC_W:0]                cur_code;
+  logic [CODE_W-1:0]            cur_code;
 
-  assign cur_code = cur_pass ? (VC_W+1)'(cur_soft[31:24]) : (VC_W+1)'(256);
+  assign cur_code = cur_pass ? CODE_W'(cur_soft[31:24]) : CODE_W'(256);
 
   always_ff @(posedge clk) begin
     if (feed_valid) begin
@@ -562,7 +562,6 @@ module icic_substitution
   // Sigma(t, t), and floor((-sum + half) / 2^L_FRAC) = round(-sum) for the columns.
   localparam logic [L_FRAC-1:0] HALF = L_FRAC'(1) << (L_FRAC - 1);
 
-
   always_comb begin
     for (int d = 0; d < DOTS; d++) begin
       if (d == 0) begin
@@ -590,7 +589,6 @@ module icic_substitution
   end
 
   // STATE UPDATE
-
   logic [TERMS-1:0]             column_write;
   logic signed [S_W-1:0]        column_value [TERMS];
 
@@ -649,7 +647,6 @@ module icic_substitution
   // xe = m + x v/(v - p) and rho_e = (v - p)/(p v), with p = Sigma(t, t) clamped to [0, v].
   // The stages load every cycle and are read one cycle later, except the divisors, which are
   // held for the dividers from the load to their last step.
-  logic [CODE_W-1:0]            prior_code;
   logic [GAP_W-1:0]             prior;
   logic [GAP_W-1:0]             variance;
   logic [GAP_W-1:0]             gap_variance;
@@ -660,8 +657,7 @@ module icic_substitution
   logic [PV_W-1:0]              divisor_rho;
   logic                         late_negative [2];
 
-  assign prior_code = mid_code;
-  assign prior = GAP_W'(prior_code) << (S_FRAC - VC_W);
+  assign prior = GAP_W'(mid_code) << (S_FRAC - VC_W);
 
   always_comb begin
     if (band_re[1][1] < 0) begin
@@ -689,7 +685,7 @@ module icic_substitution
       end
     end
     if (phase[PH_TAIL]) begin
-      divisor_rho <= gap_variance * prior_code;
+      divisor_rho <= gap_variance * mid_code;
     end
     if (phase[PH_DIVIDE]) begin
       late_negative <= tail_negative;

@@ -1,32 +1,137 @@
 Gram unit
 =========
 
-The Gram unit (``icic_gram``) turns one feed of the sweep into one row of the
-banded system. Each feed shifts a register window of ``4Q+1`` steps (band
-columns, tone words and soft words). The row of step ``t`` is formed when the
-feed of step ``t+2Q`` has arrived: the diagonal ``A(t, t)`` with its prior
-term, the off-diagonals ``A(t, t-k)`` for ``k = 1 .. 2Q``, and ``b(t)``. In
-pass 2 the unit also rebuilds the residual ``e = y - H m`` one row a feed and
-forms ``b`` from it.
+The Gram unit (``icic_gram``) turns each feed of a sweep into one row of the
+banded system. The row of step ``t`` leaves with the feed of step ``t+2Q``. It
+holds the diagonal ``A(t, t)`` with its prior term, the off-diagonals
+``A(t, t-k)`` for ``k = 1 .. 2Q``, and ``b(t)``. In pass 2 the unit also
+rebuilds the residual ``e = y - H m`` that ``b`` is formed from.
 
-The products of a row are spread over the 7 cycles of a slot. The unit holds
-``U`` complex multiply units of four real multipliers each, 3 at ``Q = 1``
-(12 multipliers) and 7 at ``Q = 2`` (28), and one more multiplier for the
-prior term. The work of one feed is fixed:
+We compute every entry as early as its taps allow and keep rounded results
+rather than columns:
 
-- the residual of row ``t+Q``, ``2(2Q+1)`` complex products ``H m``
-- the diagonal, ``2Q+1`` jobs that each square both antennas' taps of one row
-- the off-diagonals, ``2Q(2Q+1)`` conjugate products
-- ``b``, ``2(2Q+1)`` conjugate products of a tap and a residual
+- ``A(n, n)`` and ``A(n, n-k)`` are formed at feed ``n``, from column ``n``
+  and the older taps that these rows need. They wait ``2Q`` feeds in a short
+  row line, rounded.
+- The residual of row ``n-Q`` is finished at feed ``n`` with the single product
+  that column ``n`` adds. The other products of the next row are started in the
+  same slot and kept, exact, for the next feed.
+- Row ``n-Q`` then adds its term ``conj(H(n-Q, n-j)) e(n-Q)`` to ``b(n-j)`` for
+  ``j = 2Q .. 0``. ``b(n-2Q)`` is complete, and the ``2Q`` newer sums are kept
+  exact.
 
-This comes to 21 unit jobs at ``Q = 1``, exactly 3 units over 7 phases, and 45
-at ``Q = 2``, which leaves 4 of 49 unit phases idle.
+Older columns keep only the taps that later feeds still read: column
+``n-age`` keeps tap ``d`` for ``d >= age-Q``. At ``Q = 1`` that is 480 bits of
+taps, against 1,200 for a window of five whole columns.
+
+Engines
+-------
+
+Four engines share the 7 cycles of a slot. Each has ``U`` complex units, whose
+products and the running sum are added in one tree with one carry-propagate
+adder. The sum starts from half an output LSB or from a kept value, so that
+every rounding is a plain shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Product
+     - Units at ``Q = 1``, ``Q = 2``
+     - Jobs a slot at ``Q = 1``
+     - Sum width at ``Q = 1``
+   * - residual
+     - ``H m``, 20 x 12 bits
+     - 1, 2
+     - 6
+     - 35 bits
+   * - right-hand side
+     - ``conj(H) e``, 20 x 18 bits
+     - 1, 2
+     - 6
+     - 41 bits
+   * - off-diagonal
+     - ``conj(H) H``, 20 x 20 bits
+     - 1, 4
+     - 6
+     - 43 bits
+   * - diagonal
+     - ``|H|^2``, two squares
+     - 1, 2
+     - 6
+     - 43 bits
+
+The sum widths follow from the largest value that each exact sum can reach,
+and the RTL computes them from the formats, so ``Q = 2`` builds from the same
+text. The prior term ``sigma^2/v`` has a module of its own
+(``icic_gram_prior``). It divides ``round(2^24/code)`` out four quotient bits a
+cycle and folds each group into ``noise * R`` as it comes, so it needs no
+table and no full multiplier.
+
+The slot at ``Q = 1`` runs as below. A job is selected in the cycle named and
+multiplied in the next. The off-diagonal engine puts its taps on two buses,
+and the right-hand side and diagonal engines take a tap from a bus whenever it
+carries the one they need (marked x and y).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Residual
+     - Right-hand side
+     - Off-diagonal
+     - Diagonal
+   * - 0
+     - finish row ``n-1``, antenna 0
+     -
+     -
+     -
+   * - 1
+     - finish row ``n-1``, antenna 1
+     -
+     -
+     -
+   * - 2
+     - start row ``n``, antenna 0
+     - ``b(n-2)``, antenna 0
+     - ``A(n, n-1)``, row ``n``, antenna 0
+     - row ``n``, antenna 0 (x)
+   * - 3
+     - start row ``n``, antenna 0
+     - ``b(n-2)``, antenna 1
+     - ``A(n, n-1)``, row ``n``, antenna 1
+     - row ``n``, antenna 1 (x)
+   * - 4
+     - start row ``n``, antenna 1
+     - ``b(n-1)``, antenna 0 (y)
+     - ``A(n, n-1)``, row ``n-1``, antenna 0
+     - row ``n-1``, antenna 0 (x)
+   * - 5
+     - start row ``n``, antenna 1
+     - ``b(n-1)``, antenna 1 (y)
+     - ``A(n, n-1)``, row ``n-1``, antenna 1
+     - row ``n-1``, antenna 1 (x)
+   * - 6
+     -
+     - ``b(n)``, antenna 0 (x)
+     - ``A(n, n-2)``, antenna 0
+     - row ``n+1``, antenna 0
+   * - 7
+     -
+     - ``b(n)``, antenna 1 (x)
+     - ``A(n, n-2)``, antenna 1
+     - row ``n+1``, antenna 1
+
+The first residual job reads the feed's column and soft word directly, so
+that both residuals of row ``n-1`` are held by cycle 2, when the right-hand
+side needs them. Every engine reads the window for the last time in cycle 7,
+in which the next feed may already arrive.
 
 Arithmetic
 ----------
 
-Every sum of products is kept exact, and each value is rounded once, half up,
-with saturation where it can overflow. The bit-accurate model
+Every sum of products is exact, and each value is rounded once, half up, with
+saturation where it can overflow. The bit-accurate model
 ``model/icic_model/gram.py`` fixes the order of these steps.
 
 .. list-table::
@@ -37,9 +142,9 @@ with saturation where it can overflow. The bit-accurate model
      - Rounding
    * - residual ``e`` of a row and antenna
      - 18 bits, frac 12, signed
-     - once per row, from ``y*2^k - sum H m``, saturated
-   * - products and partial sums
-     - exact, frac ``2*TAP_FRAC`` (Gram) or ``TAP_FRAC + 12`` (``b``)
+     - once, from ``y*2^k - sum H m``, saturated
+   * - products and kept partial sums
+     - exact, frac ``2*TAP_FRAC`` (Gram), ``TAP_FRAC + 10`` (residual) or ``TAP_FRAC + 12`` (``b``)
      - none
    * - prior term ``sigma^2/v``
      - 25 bits, frac 16, unsigned
@@ -48,87 +153,40 @@ with saturation where it can overflow. The bit-accurate model
      - as in Scilly-ICIC specification, Number formats
      - once, from the exact sum
 
-The prior term uses ``R = 2^16`` in pass 1. In pass 2 it uses
-``R = round(2^24/code)``, a table of 256 entries held as constants, and code
-0 is read as code 1. A zero soft word, as the flush feeds carry, therefore
-never divides by zero. The term joins the diagonal's exact sum before the
-output rounding.
+The prior term uses ``R = 2^16`` in pass 1 and ``R = round(2^24/code)`` in
+pass 2, with code 0 read as code 1. ``R = 2^24`` does not fit the 24-bit
+quotient, so for codes 0 and 1 the unit folds ``2^24 - 1`` and adds one more
+``sigma^2``. The term joins the rounded sum of squares. That is exact, because
+the term is a whole multiple of the output LSB.
 
-Saturation is built only where a value can reach it.
+Saturation is built only where a value can reach it. ``a_diag`` can only clip
+at its top. ``|A(t, t-k)|`` stays within ``16(2Q+1-k)``, inside the format, so
+the off-diagonals carry no saturation and the row line keeps only the bits
+that they can reach (23 and 22 bits at ``Q = 1``). The residual and ``b``
+saturate at both ``Q``.
 
-- ``a_diag`` can exceed its range only through the prior term (code 1 with a
-  large ``sigma^2``), so only its upper limit is kept.
-- Taps lie within +-2 at both ``Q``, so ``|A(t, t-k)| <= 16(2Q+1-k) <= 64``.
-  That is well inside the +-128 of the format, and the off-diagonals carry no
-  saturation.
-- The residual stays inside +-32 at ``Q = 1``, but can reach +-48 at
-  ``Q = 2``, so its saturation is kept for both.
-- ``b`` saturates at both ``Q``.
+Liveness
+--------
 
 A window uses only its own rows and columns. The unit keeps a live bit for
-each window slot. Every product is enabled only when its row and both of its
-columns are live, and ``feed_first`` clears the live bits of the older slots.
-A tap that lands before the sweep's first step or on a flush feed therefore
-adds nothing, whatever the register holds. Both operands of a disabled product
-are forced to zero, so an unwritten register never reaches a sum, even in a
-four-state simulation.
+each of the ``2Q+1`` newest steps, and ``feed_first`` clears the older ones. A
+tap counts when its column and its row are both live, and every operand is
+zeroed unless its own tap counts. An unwritten register therefore never
+reaches a sum, even in four states, and a product needs no test of its own.
+
+The diagonal and, at ``Q = 2``, ``A(t, t-1)`` use taps on rows up to ``Q``
+steps beyond the current feed. The unit counts the feeds of a sweep and takes
+such a row as live when the current step is live and the row comes before step
+256. That is exact for the sweeps of the specification (256 live steps, then
+``2Q`` flush feeds), and for a sweep cut short, whose last emitted row needs
+no later step. A sweep whose live steps end early and are followed by flush
+feeds would not be handled, and lane control never issues one.
 
 A downward sweep stores each column with its taps in reverse, so that within
-the window a tap's position always counts along the sweep. In pass 1 the
-residual products are disabled and ``e = y``.
+the window a tap's position always counts along the sweep.
 
-Schedule
---------
-
-Phases 0 and 1 of units ``0 .. 2Q`` rebuild the residual of row ``t+Q``, one
-antenna a phase, one column per unit. The other jobs fill the remaining unit
-phases in a fixed order: diagonal, off-diagonals by lag, then ``b`` with the
-two terms of row ``t+Q`` last. Spare phases go at the front, so those two
-terms always fall in phases 5 and 6 of the last unit, after that residual is
-rounded. A run of one output's jobs on one unit is a part, with its own
-accumulator. Parts are added at the end. At ``Q = 1`` the schedule is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Phase
-     - Unit 0
-     - Unit 1
-     - Unit 2
-   * - 0
-     - ``e``, antenna 0, column ``t``
-     - ``e``, antenna 0, column ``t+1``
-     - ``e``, antenna 0, column ``t+2``
-   * - 1
-     - ``e``, antenna 1, column ``t``
-     - ``e``, antenna 1, column ``t+1``
-     - ``e``, antenna 1, column ``t+2``
-   * - 2
-     - diagonal, row ``t-1``
-     - ``A(t, t-1)``, antenna 1, row ``t-1``
-     - ``b``, antenna 1, row ``t-1``
-   * - 3
-     - diagonal, row ``t``
-     - ``A(t, t-1)``, antenna 1, row ``t``
-     - ``b``, antenna 0, row ``t``
-   * - 4
-     - diagonal, row ``t+1``
-     - ``A(t, t-2)``, antenna 0, row ``t-1``
-     - ``b``, antenna 1, row ``t``
-   * - 5
-     - ``A(t, t-1)``, antenna 0, row ``t-1``
-     - ``A(t, t-2)``, antenna 1, row ``t-1``
-     - ``b``, antenna 0, row ``t+1``
-   * - 6
-     - ``A(t, t-1)``, antenna 0, row ``t``
-     - ``b``, antenna 0, row ``t-1``
-     - ``b``, antenna 1, row ``t+1``
-
-The RTL computes this table, and the one for ``Q = 2``, from constant
-functions of ``Q``, so the two builds share one text.
-
-Pipeline
---------
+Pipeline and interface
+----------------------
 
 Cycle 0 is the cycle in which ``feed_valid`` is high.
 
@@ -138,69 +196,65 @@ Cycle 0 is the cycle in which ``feed_valid`` is high.
    * - Cycle
      - Work
    * - 0
-     - the window shifts, and noise, pass, emit flag and tag are taken
+     - window shifts, flags, tag and noise taken, first residual job selected
+   * - 1, 2
+     - residuals of row ``n-Q`` multiplied, rounded and held
    * - 1 to 7
-     - operand select of phases 0 to 6
-   * - 2 to 8
-     - multiply, each product as two halves split at the middle of its second operand
-   * - 3 to 9
-     - partial sums, and in cycles 3 and 4 the residual sums of antennas 0 and 1
-   * - 4 and 5
-     - residuals of row ``t+Q`` saturated and stored
-   * - 1 to 4
-     - prior term: taken, table read, multiplied, rounded
-   * - 10
-     - parts totalled, rounded and saturated into the row registers
-   * - 11
-     - ``row_valid``
+     - operand selects of the four engines
+   * - 4
+     - ``b(n-2Q)`` summed and held, ``row_valid`` set
+   * - 5
+     - ``row_valid`` high
+   * - 6 to 9
+     - off-diagonals and the diagonal enter the row line
+   * - 1 to 8
+     - prior term: six division cycles, six folds lagging by one, rounding
 
-A row therefore leaves 11 cycles after the feed that emits it. At the least
-spacing of 7 cycles, the next feed writes the partial sums, the prior term and
-the newest residual in the same edge at which the current feed reads them for
-the last time. A shorter spacing corrupts rows, and the unit does not check
-it.
+A row therefore leaves 5 cycles after the feed that emits it, against 11
+before this structure. Lane control counts rows by ``row_valid`` and holds the
+unit's clock for ``GATE_HOLD`` cycles after the last row, so no constant there
+depends on the latency.
 
-The newest window slot is the extra register stage on the column read. The
-column port drives only that slot through the swap for downward sweeps, so the
-read registers of the column pair each drive one flop, and the fan-out to the
-multipliers starts inside the unit.
-
-Interface notes
----------------
-
-- The soft store port is named ``soft_word``, because ``soft`` is a reserved
-  word of SystemVerilog.
-- The tone word holds antenna ``r`` in bits ``[32r+31:32r]``, I in the low
-  half, as the whole-block model packs it.
-- ``noise`` is taken with every feed, and the row uses the value of the feed
-  that emits it. It must be the effective ``sigma^2``, at least 16.
-- Feeds come at least 7 cycles apart. ``feed_pass`` and ``feed_down`` must
-  stay constant through a sweep. Every sweep starts with ``feed_first``, and
-  its first emitting feed gives ``row_first``.
+- Feeds come at least 7 cycles apart, and ``feed_pass`` and ``feed_down`` stay
+  constant through a sweep. A shorter spacing corrupts rows, and the unit does
+  not check it.
+- ``column``, ``tone`` and ``soft_word`` are read only in the feed cycle. The
+  column port drives only the newest column register and, for the first
+  residual job, one operand register.
+- ``noise`` is taken with every feed, and the diagonal of step ``t`` uses the
+  value of feed ``t``. It must be the effective ``sigma^2``, at least 16. Lane
+  control holds it for a whole sweep.
+- The row outputs are valid in the cycle of ``row_valid`` only. ``b`` is the
+  saturated kept sum, which changes in the next cycle, and ``row_tag`` and
+  ``row_first`` hold until the next feed.
 - A sweep may be cut short. The next ``feed_first`` alone clears the window.
-- ``rst_n`` clears the sequence, live bits and output flags. Rows in flight
+- ``rst_n`` clears the sequence, live bits and ``row_valid``. Rows in flight
   are lost, and the first feed after a reset must carry ``feed_first``.
-- There is no backpressure. Every row is offered for one cycle.
-- The unit's clock may stop 11 cycles after the last feed.
+- There is no backpressure.
+- The unit's clock must run for 9 cycles after the last feed, while the line
+  and kept sums are written.
+- The soft store port is named ``soft_word``, because ``soft`` is a reserved
+  word of SystemVerilog. The tone word holds antenna ``r`` in bits
+  ``[32r+31:32r]``, I in the low half.
 
 Verification
 ------------
 
-``tests/unit/gram/run.sh`` runs every check below in about four seconds, and
-fails unless each gives the expected outcome.
+``tests/unit/gram/run.sh [OUTPUT_FOLDER]`` runs every check below in about
+four seconds, and fails unless each gives the expected outcome.
 
 - ``check_model.py`` compares the model with dense floating-point ``A`` and
   ``b`` of 40-step windows at both ``Q``, both passes and both directions. It
   also checks that the comparison catches a model that reads the sweep the
   wrong way round.
-- ``vectors.py`` builds sweeps from the model. The sweeps hold random columns,
-  full taps at the window edges, padded tails of zero columns and tones, and
-  extreme values that saturate ``a_diag``, ``b`` and (at ``Q = 2``) the
-  residual. They run both passes and both directions, and most feeds come 7
-  cycles apart, with random longer gaps. Two sweeps are cut short, one
-  followed by ``feed_first`` alone and one by a reset in mid-sweep. Idle
-  cycles carry inverted data.
-- ``icic_gram_tb.sv`` compares every row bit for bit with the model. It checks
+- ``vectors.py`` builds sweeps from the model: random columns, full taps at
+  the window edges, padded tails of zero columns and tones, and extreme values
+  that saturate ``a_diag``, ``b`` and (at ``Q = 2``) the residual, with codes 0,
+  1, 2 and 255 among the soft words. They run both passes and both directions,
+  mostly 7 cycles apart with random longer gaps. Two sweeps are cut short, one
+  followed by ``feed_first`` alone and one by a reset in mid-sweep. Idle cycles
+  carry inverted data.
+- ``icic_gram_tb.sv`` compares every row bit for bit with the model, checks
   that the latency is constant and that ``row_valid`` is never unknown after
   reset, and ends with ``BENCH PASS`` or ``BENCH FAIL``. It runs in two states
   and in four states.
@@ -218,18 +272,27 @@ fails unless each gives the expected outcome.
      - Gram entries within 0.71 LSB in pass 1 and 1.04 LSB in pass 2
    * - ``Q = 1``, two and four states
      - 3,573
-     - 0 mismatched, latency 11, ``BENCH PASS``
+     - 0 mismatched, latency 5, ``BENCH PASS``
    * - ``Q = 2``, two and four states
      - 1,737
-     - 0 mismatched, latency 11, ``BENCH PASS``
+     - 0 mismatched, latency 5, ``BENCH PASS``
    * - ``Q = 1`` with row 700 wrong
      - 3,573
      - 1 mismatched, ``BENCH FAIL`` as required
 
+The top-level bench (``signoff run signoff/scilly_icic.toml --only
+design,bench``) was run on the committed tree with this unit and with the
+previous one. Every run checked the same LLR beats with 0 wrong in both, and
+both failed the same STATUS and ERROR register checks, which lie outside this
+unit. ``symbol_cycles`` went from 27,930 to 27,825. The lane bench
+(``tests/unit/lane/run.sh``) was not run to a result: in the committed tree it
+does not build, because its stand-in soft-symbol unit and its bench still have
+the soft-symbol unit's and the egress's former ports.
+
 Timing and size
 ---------------
 
-``tools/unit_timing.sh icic_gram build/unit-gram/syn rtl/icic_pkg.sv
+``tools/unit_timing.sh icic_gram build/area-gram/syn rtl/icic_pkg.sv
 rtl/icic_gram*.sv`` synthesizes the unit at SS with a 1,000 ps clock. The
 ``Q = 2`` run takes a copy of the package with ``Q = 2``, as the unit test
 makes it.
@@ -240,24 +303,69 @@ makes it.
    * - Figure
      - ``Q = 1``
      - ``Q = 2``
+     - ``Q = 1`` before
    * - cells
+     - 16,772
+     - 24,376
      - 26,264
-     - 31,564
    * - registers
+     - 1,728
+     - 2,962
      - 3,325
-     - 5,050
    * - cell area
+     - 2,046 µm²
+     - 3,036 µm²
      - 3,240 µm²
-     - 4,078 µm²
    * - slack by the synthesis estimate of the layout
+     - 1 ps (met)
+     - 2 ps (met)
      - 0 ps (met)
-     - 8 ps
    * - worst slack of the script's plain timing report
-     - -114 ps (table read of the prior term)
-     - -148 ps (the same path)
+     - -73 ps (off-diagonal tree into the row line)
+     - -69 ps (feed count from ``feed_valid``)
+     - -114 ps
 
 Synthesis gives up any spare time for area, so its estimate ends within a few
 picoseconds of the clock. The plain report times the same netlist with ideal
-clocks and wire loads from the fan-out, which the synthesis estimate does not
-use, and it stays negative. Positive slack in that report is not reached. The
-latest paths by the estimate are the multiply stage and the residual sum.
+clocks and wire loads from the fan-out, and it stays negative. Its next paths
+at ``Q = 1`` are the prior term's fold (-72 ps) and the right-hand side tree
+into the kept sums.
+
+The cell count moves by about 2% with any change of the text, as the synthesis
+tool states for its seeds. Runs of the same sources with seeds 0 to 3 gave
+16,590 to 16,878 cells (mean 16,756). A synthesis with the four trees and the
+prior module kept as modules of their own, at the same clock and outside the
+repository's scripts, splits the unit as follows (its total is 17,160):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - off-diagonal tree
+     - 4,293
+   * - right-hand side tree
+     - 3,585
+   * - residual tree
+     - 2,374
+   * - diagonal tree
+     - 1,039
+   * - prior term
+     - 673
+   * - window, kept sums, row line, operand selects and control
+     - 5,196
+
+The unit misses the aim of 16,000 cells by about 800. The four trees hold 84
+real products a slot on 14 multiplier equivalents, and their widths and
+counts follow from the model, so most of what is left is in them. We tried
+these and kept none, because each came out larger or no smaller, by the mean
+of four seeds or in a trial build:
+
+- three-product complex multiplies (Gauss) for the off-diagonal and
+  right-hand side engines;
+- carry-save trees written out with Booth rows, resolved once a group;
+- operands split at the middle, each half summed on its own;
+- duplicated operand registers to halve their fan-out;
+- the residual rounded a cycle after its tree rather than at its output;
+- registers that hold complements, so that flop outputs need no inverters;
+- the off-diagonals rounded a cycle after their tree.

@@ -25,7 +25,7 @@ module icic_soft_symbol
 
   // EGRESS
   output logic                 result_valid,
-  output logic [8*LLR_W-1:0]   result_llr,        // held for at least SLOT - 1 cycles
+  output logic [8*LLR_W-1:0]   result_llr,        // LLRs 2j, 2j + 1 held 6 - j cycles
   output logic                 result_last,
   output logic [SYMBOL_W-1:0]  result_symbol,
   output logic [7:0]           result_scale,
@@ -42,8 +42,7 @@ module icic_soft_symbol
   localparam int SHARE_A_W = VARIANCE_W + 1;
   localparam int SHARE_P_W = 36;                  // shared product bits 44 down to 9
   localparam int TAG_BITS = 1 + 2 + 8 + 8;
-  localparam int FIRST = 10;                      // demapper latency
-  localparam int LAST = 26;
+  localparam int LAST = 27;
 
   // DEMAPPER FEED
   // Both passes enter the demapper a cycle after the substitution's out_valid, from the lane's
@@ -113,51 +112,70 @@ module icic_soft_symbol
   assign result_symbol = demap_tag[SYMBOL_W-1:0];
 
   // STEP SEQUENCE
-  // step[d] is high d cycles after the demapper's input, for pass 1 results only. The LLRs stay
-  // on the demapper's output until its next result, at step 17 or later.
-  logic [LAST:FIRST+1]     step;
-  logic                    start;
-
-  assign start = demap_valid & ~demap_tag[TAG_BITS-1];
+  // step[d] is high d cycles after a pass 1 result enters the demapper. Its LLRs of bit j come
+  // out in step 9 - j and stay until step 16 - j.
+  logic [LAST:1]           step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= '0;
     end else begin
-      step <= {step[LAST-1:FIRST+1], start};
+      step <= {step[LAST-1:1], pass1_next};
     end
   end
 
   assign busy = pass1_next | demap_busy | (|step);
 
   // CLOCK GATES
-  logic                    chain_clk;
+  logic [1:0]              chain_clk;
+  logic [1:0]              mean_clk;
   logic                    variance_clk;
-  logic                    mean_clk;
+  logic                    sum_clk;
   logic                    tag_clk;
   logic                    late_clk;
-  logic                    first_clk;
-  logic                    second_clk;
+  logic                    scaled_clk;
+  logic                    write_clk;
 
-  icic_clock_gate u_chain_gate (
+  icic_clock_gate u_chain0_gate (
     .clk(clk),
-    .enable(step[11] | step[13] | step[15] | ~rst_n),
+    .enable(step[9] | step[11] | step[13] | ~rst_n),
     .test_enable(scan_en),
-    .gclk(chain_clk)
+    .gclk(chain_clk[0])
+  );
+
+  icic_clock_gate u_chain1_gate (
+    .clk(clk),
+    .enable(step[10] | step[12] | step[14] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(chain_clk[1])
+  );
+
+  icic_clock_gate u_mean0_gate (
+    .clk(clk),
+    .enable(step[15] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(mean_clk[0])
+  );
+
+  icic_clock_gate u_mean1_gate (
+    .clk(clk),
+    .enable(step[16] | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(mean_clk[1])
   );
 
   icic_clock_gate u_variance_gate (
     .clk(clk),
-    .enable(step[16] | step[19] | step[20] | ~rst_n),
+    .enable(step[15] | step[17] | step[18] | ~rst_n),
     .test_enable(scan_en),
     .gclk(variance_clk)
   );
 
-  icic_clock_gate u_mean_gate (
+  icic_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(step[17] | ~rst_n),
+    .enable(step[19] | ~rst_n),
     .test_enable(scan_en),
-    .gclk(mean_clk)
+    .gclk(sum_clk)
   );
 
   icic_clock_gate u_tag_gate (
@@ -174,32 +192,33 @@ module icic_soft_symbol
     .gclk(late_clk)
   );
 
-  icic_clock_gate u_first_gate (
+  icic_clock_gate u_scaled_gate (
     .clk(clk),
     .enable(step[24] | ~rst_n),
     .test_enable(scan_en),
-    .gclk(first_clk)
+    .gclk(scaled_clk)
   );
 
-  icic_clock_gate u_second_gate (
+  icic_clock_gate u_write_gate (
     .clk(clk),
-    .enable(step[25] | ~rst_n),
+    .enable(step[26] | ~rst_n),
     .test_enable(scan_en),
-    .gclk(second_clk)
+    .gclk(write_clk)
   );
 
   // CONTROL FIELDS
   // The demapper's tag holds up to step 13, a copy from there to step 20, and a second copy of
   // what the last steps need from there to the write.
-  logic [1:0]              chain_modulation;
   logic [1:0]              modulation;
   logic [VC_W-1:0]         var_floor;
   logic [7:0]              address;
   logic [1:0]              late_modulation;
+  logic [7:0]              late_address;
   logic [VC_W-1:0]         code_least;
   logic                    code_qpsk;
+  logic [1:0]              chain_modulation;
 
-  assign chain_modulation = step[15] ? modulation : demap_tag[17:16];
+  assign chain_modulation = step[14] ? modulation : demap_tag[17:16];
 
   always_ff @(posedge tag_clk) begin
     modulation <= demap_tag[17:16];
@@ -208,25 +227,27 @@ module icic_soft_symbol
   end
 
   always_ff @(posedge late_clk) begin
-    soft_addr <= address;
+    late_address <= address;
     late_modulation <= modulation;
     code_least <= var_floor == '0 ? VC_W'(1) : var_floor;
     code_qpsk <= modulation == 2'd0;
   end
 
   // SOFT BITS
-  // Label positions 3, 2, 1 and 0 are read in steps 10, 11, 13 and 15, a cycle before their use.
-  logic [1:0]              position;
+  // Axis 0 reads label positions 3, 2, 1 and 0 in steps 8, 9, 11 and 13, and axis 1 a step
+  // later, each a step before its use.
+  logic [1:0]              position [2];
   logic signed [LLR_W-1:0] read_llr [2];
   logic [LLR_W-1:0]        read_absolute [2];
   logic [7:0]              read_magnitude [2];
   logic [10:0]             table_value [2];
   logic signed [SOFT_W-1:0] tanh_bit [2];
 
-  assign position = start ? 2'd3 : step[11] ? 2'd2 : step[13] ? 2'd1 : 2'd0;
+  assign position[0] = step[8] ? 2'd3 : step[9] ? 2'd2 : step[11] ? 2'd1 : 2'd0;
+  assign position[1] = step[9] ? 2'd3 : step[10] ? 2'd2 : step[12] ? 2'd1 : 2'd0;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_tanh
-    assign read_llr[axis] = demap_llr[(2*position+axis)*LLR_W +: LLR_W];
+    assign read_llr[axis] = demap_llr[(2*position[axis]+axis)*LLR_W +: LLR_W];
     assign read_absolute[axis] = read_llr[axis] < 0 ? LLR_W'(-read_llr[axis]) : LLR_W'(read_llr[axis]);
     assign read_magnitude[axis] = read_absolute[axis] > 255 ? 8'd255 : read_absolute[axis][7:0];
 
@@ -243,31 +264,44 @@ module icic_soft_symbol
   end
 
   // NESTED LEVELS
-  // One multiplier an axis forms round(t * y) in steps 12, 14 and 16, with the rounding constant
-  // inside the product. Position 3 needs no product, because the inner mean is still 1.0.
-  // Position p is a level only when p <= modulation, and its constant is a = 2^(modulation + 1 - p).
+  // One multiplier forms round(t * y) for axis 0 in steps 10, 12 and 14 and for axis 1 in steps
+  // 11, 13 and 15, with the rounding constant inside the product, the last of each the mean.
+  // Position 3 needs no product, because the inner mean is still 1.0. Position p is a level
+  // only when p <= modulation, and its constant is a = 2^(modulation + 1 - p).
   logic [INNER_W-1:0]      inner [2];
   logic [SECOND_W-1:0]     second [2];
-  logic signed [MEAN_W-1:0] rounded [2];
+  logic                    chain_axis;
+  logic signed [MEAN_W-1:0] rounded;
   logic [1:0]              level_shift;
   logic                    level_active;
   logic [SECOND_W+2:0]     level_square;
   logic [INNER_W:0]        level_constant;
+  logic                    chain_start [2];
+  logic                    chain_inner [2];
 
+  // The axis select is a register of its own to keep the step decoding off the product path.
   always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      rounded[axis] <= MEAN_W'((tanh_bit[axis] * $signed({1'b0, inner[axis]}) + (1 <<< (T_FRAC - 1))) >>> T_FRAC);
-    end
+    chain_axis <= step[10] | step[12] | step[14];
   end
 
-  assign level_active = step[13] ? chain_modulation >= 2'd2 : chain_modulation != 2'd0;
-  assign level_shift = step[13] ? chain_modulation - 2'd2 : chain_modulation - 2'd1;
+  always_ff @(posedge clk) begin
+    rounded <= MEAN_W'((tanh_bit[chain_axis] * $signed({1'b0, inner[chain_axis]}) + (1 <<< (T_FRAC - 1)))
+                       >>> T_FRAC);
+  end
+
+  // Position 2 is updated in steps 11 and 12, position 1 in steps 13 and 14.
+  assign chain_start[0] = step[9];
+  assign chain_start[1] = step[10];
+  assign chain_inner[0] = step[11];
+  assign chain_inner[1] = step[12];
+  assign level_active = (step[11] | step[12]) ? chain_modulation >= 2'd2 : chain_modulation != 2'd0;
+  assign level_shift = (step[11] | step[12]) ? chain_modulation - 2'd2 : chain_modulation - 2'd1;
   assign level_constant = (INNER_W+1)'(1 << T_FRAC) << ({1'b0, level_shift} + 3'd1);
   assign level_square = (SECOND_W+3)'(1 << T_FRAC) << (2 * ({1'b0, level_shift} + 3'd1));
 
-  always_ff @(posedge chain_clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      if (step[11]) begin
+  for (genvar axis = 0; axis < 2; axis++) begin : g_chain
+    always_ff @(posedge chain_clk[axis]) begin
+      if (chain_start[axis]) begin
         if (chain_modulation == 2'd3) begin
           inner[axis] <= INNER_W'(2048 - tanh_bit[axis]);
           second[axis] <= SECOND_W'(5120 - 4 * tanh_bit[axis]);
@@ -276,23 +310,25 @@ module icic_soft_symbol
           second[axis] <= SECOND_W'(1 << T_FRAC);
         end
       end else if (level_active) begin
-        inner[axis] <= INNER_W'(level_constant - rounded[axis]);
-        second[axis] <= SECOND_W'(level_square - (rounded[axis] <<< ({1'b0, level_shift} + 3'd2)) + second[axis]);
+        inner[axis] <= INNER_W'(level_constant - rounded);
+        second[axis] <= SECOND_W'(level_square - (rounded <<< ({1'b0, level_shift} + 3'd2)) + second[axis]);
       end
     end
   end
 
   // PRODUCTS ON THE DEMAPPER'S MULTIPLIERS
-  // The squares of the means go in step 18, the scaled mean of axis 0 and the variance code in
-  // step 23 and the scaled mean of axis 1 in step 24, each loaded a cycle before. These phases of
-  // the slot are free on the demapper's multipliers, and results come whole slots apart.
+  // Each is loaded a step before: the squares in steps 16 (axis 0 multiplier) and 17 (axis 1),
+  // the scaled means in steps 18 (axis 1 mean, axis 0 multiplier) and 23 (axis 0 mean, axis 1
+  // multiplier), and the variance code in step 25. These phases of the slot are free on the
+  // demapper's multipliers, and results come whole slots apart.
   logic signed [MEAN_W-1:0] mean [2];
   logic [VARIANCE_W-1:0]   variance [2];
+  logic [VARIANCE_W-1:0]   variance_sum;
   logic [15:0]             mean_scale;
   logic [15:0]             code_scale;
 
   always_comb begin
-    case (late_modulation)
+    case (step[17] ? modulation : late_modulation)
       2'd0: mean_scale = 16'd11585;
       2'd1: mean_scale = 16'd5181;
       2'd2: mean_scale = 16'd2528;
@@ -306,20 +342,23 @@ module icic_soft_symbol
     endcase
   end
 
-  assign share_load[0] = step[17] | step[22];
-  assign share_load[1] = step[17] | step[22] | step[23];
+  assign share_load[0] = step[15] | step[17];
+  assign share_load[1] = step[16] | step[22] | step[24];
 
   always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      share_a[axis] = SHARE_A_W'(mean[axis]);
-      share_b[axis] = mean_scale;
-      if (step[17]) begin
-        share_a[axis] = SHARE_A_W'(rounded[axis]);
-        share_b[axis] = rounded[axis];
-      end
+    share_a[0] = SHARE_A_W'(rounded);
+    share_b[0] = rounded;
+    if (step[17]) begin
+      share_a[0] = SHARE_A_W'(mean[1]);
+      share_b[0] = mean_scale;
     end
+    share_a[1] = SHARE_A_W'(rounded);
+    share_b[1] = rounded;
     if (step[22]) begin
-      share_a[1] = SHARE_A_W'(variance[0]);
+      share_a[1] = SHARE_A_W'(mean[0]);
+      share_b[1] = mean_scale;
+    end else if (step[24]) begin
+      share_a[1] = SHARE_A_W'(variance_sum);
       share_b[1] = code_scale;
     end
   end
@@ -328,8 +367,10 @@ module icic_soft_symbol
   logic [SECOND_W:0]       square [2];
   logic signed [VARIANCE_W:0] difference [2];
 
-  always_ff @(posedge mean_clk) begin
-    mean <= rounded;
+  for (genvar axis = 0; axis < 2; axis++) begin : g_mean
+    always_ff @(posedge mean_clk[axis]) begin
+      mean[axis] <= rounded;
+    end
   end
 
   always_comb begin
@@ -339,48 +380,55 @@ module icic_soft_symbol
     end
   end
 
+  // Square 0 is on the axis 0 multiplier in step 17 and square 1 on axis 1 in step 18.
   always_ff @(posedge variance_clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      if (step[16]) begin
+    if (step[15]) begin
+      for (int axis = 0; axis < 2; axis++) begin
         variance[axis] <= VARIANCE_W'(second[axis]);
-      end else if (step[19]) begin
-        variance[axis] <= difference[axis] < 0 ? '0 : VARIANCE_W'(difference[axis]);
       end
     end
-    if (step[20]) begin
-      variance[0] <= variance[0] + variance[1];
+    if (step[17]) begin
+      variance[0] <= difference[0] < 0 ? '0 : VARIANCE_W'(difference[0]);
+    end
+    if (step[18]) begin
+      variance[1] <= difference[1] < 0 ? '0 : VARIANCE_W'(difference[1]);
     end
   end
 
   // SCALED MEANS
-  // round(mean * S_m / 2^14) from product bits 28 down to 13.
+  // round(mean * S_m / 2^14) from product bits 28 down to 13: axis 1 in step 19 from the axis 0
+  // multiplier, axis 0 in step 24 from the axis 1 multiplier.
   logic signed [16:0]      scaled_rounded [2];
   logic signed [M_W-1:0]   scaled_value [2];
-  logic signed [M_W-1:0]   scaled [2];
+  logic signed [M_W-1:0]   scaled_i;
 
   always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      scaled_rounded[axis] = ($signed(share_product[axis][19:4]) + 17'sd1) >>> 1;
-      if (scaled_rounded[axis] > (2 ** (M_W - 1) - 1)) begin
-        scaled_value[axis] = M_W'(2 ** (M_W - 1) - 1);
-      end else if (scaled_rounded[axis] < -(2 ** (M_W - 1))) begin
-        scaled_value[axis] = M_W'(-(2 ** (M_W - 1)));
+    for (int source = 0; source < 2; source++) begin
+      scaled_rounded[source] = ($signed(share_product[source][19:4]) + 17'sd1) >>> 1;
+      if (scaled_rounded[source] > (2 ** (M_W - 1) - 1)) begin
+        scaled_value[source] = M_W'(2 ** (M_W - 1) - 1);
+      end else if (scaled_rounded[source] < -(2 ** (M_W - 1))) begin
+        scaled_value[source] = M_W'(-(2 ** (M_W - 1)));
       end else begin
-        scaled_value[axis] = M_W'(scaled_rounded[axis]);
+        scaled_value[source] = M_W'(scaled_rounded[source]);
       end
     end
   end
 
-  always_ff @(posedge first_clk) begin
-    scaled[0] <= scaled_value[0];
+  logic signed [M_W-1:0]   scaled_q;
+
+  // The variance sum and the scaled mean of axis 1 come in the same step.
+  always_ff @(posedge sum_clk) begin
+    variance_sum <= variance[0] + variance[1];
+    scaled_q <= scaled_value[0];
   end
 
-  always_ff @(posedge second_clk) begin
-    scaled[1] <= scaled_value[1];
+  always_ff @(posedge scaled_clk) begin
+    scaled_i <= scaled_value[1];
   end
 
   // VARIANCE CODE
-  // round(sum * S_v / 2^20) from product bits 19 and up, or bits 16 and up for QPSK.
+  // round(sum * S_v / 2^20) from product bits 19 and up, or bits 16 and up for QPSK, in step 26.
   logic [SHARE_P_W-7:0]    code_rounded;
   logic [VC_W-1:0]         code;
 
@@ -397,13 +445,12 @@ module icic_soft_symbol
     end
   end
 
-  always_ff @(posedge first_clk) begin
-    soft_wdata[31:24] <= code;
+  // SOFT STORE WRITE
+  always_ff @(posedge write_clk) begin
+    soft_addr <= late_address;
+    soft_wdata <= {code, scaled_q, scaled_i};
   end
 
-  assign soft_wdata[23:0] = {scaled[1], scaled[0]};
-
-  // SOFT STORE WRITE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       soft_we <= 1'b0;

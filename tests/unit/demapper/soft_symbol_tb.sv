@@ -4,7 +4,7 @@ module soft_symbol_tb;
 
   localparam int WORD_W = 164;
   localparam int COUNT_MAX = 8192;
-  localparam int SOFT_LATENCY = 27;              // in_valid to soft_we
+  localparam int SOFT_LATENCY = 28;              // in_valid to soft_we
   localparam int RESULT_LATENCY = 10;            // deliver_valid to result_valid
 
   logic                 clk = 1'b0;

@@ -230,8 +230,13 @@ module icic_llr_egress
     .gclk(port_clk)
   );
 
+  // llr_last is a control output, so it is reset; symbol and data are not
   always_ff @(posedge port_clk) begin
-    {llr_symbol, llr_last, llr_data} <= from_store ? store_entry[store_read] : beat;
+    if (!rst_n) begin
+      llr_last <= 1'b0;
+    end else begin
+      {llr_symbol, llr_last, llr_data} <= from_store ? store_entry[store_read] : beat;
+    end
   end
 
   always_ff @(posedge clk) begin

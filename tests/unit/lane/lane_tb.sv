@@ -112,11 +112,10 @@ module lane_tb;
   logic [1:0]          emit_issue;
   logic [1:0]          emit_issue_last;
   logic [1:0]          result_valid;
-  logic [2*XE_W-1:0]   result_xe [2];
-  logic [PE_W-1:0]     result_rho [2];
+  logic [8*LLR_W-1:0]  result_llr [2];
   logic [1:0]          result_last;
   logic [SYMBOL_W-1:0] result_symbol [2];
-  logic [9:0]          result_config [2];
+  logic [7:0]          result_scale [2];
   logic [1:0]          busy;
 
   // FRONT END
@@ -292,15 +291,15 @@ module lane_tb;
     .clk(clk),
     .rst_n(rst_n),
     .rst_async_n(rst_n),
+    .scan_en(1'b0),
     .grant(egress_grant),
     .emit_issue(emit_issue),
     .emit_issue_last(emit_issue_last),
     .result_valid(result_valid),
-    .result_xe({result_xe[1], result_xe[0]}),
-    .result_rho({result_rho[1], result_rho[0]}),
+    .result_llr({result_llr[1], result_llr[0]}),
     .result_last(result_last),
     .result_symbol({result_symbol[1], result_symbol[0]}),
-    .result_config({result_config[1], result_config[0]}),
+    .result_scale({result_scale[1], result_scale[0]}),
     .symbol_done(symbol_done_pulse),
     .llr_valid(llr_valid),
     .llr_data(llr_data),
@@ -396,8 +395,8 @@ module lane_tb;
             errors++;
           end else begin
 `ifdef LANE_STANDIN_SUBSTITUTION
-            if (result_xe[l][7:0] != 8'(tone) || result_xe[l][9] != 1'b1 || result_xe[l][11] != 1'b1) begin
-              $display("FAIL window %0d: result for tone %0d carries tag %h", id, tone, result_xe[l][15:0]);
+            if (result_llr[l][7:0] != 8'(tone) || result_llr[l][9] != 1'b1 || result_llr[l][11] != 1'b1) begin
+              $display("FAIL window %0d: result for tone %0d carries tag %h", id, tone, result_llr[l][15:0]);
               errors++;
             end
 `endif
@@ -406,8 +405,8 @@ module lane_tb;
               errors++;
             end
             if (result_symbol[l] != SYMBOL_W'(win_symbol[id] % 14)
-                || result_config[l] != {info_of(id).settings.llr_scale, info_of(id).settings.modulation}) begin
-              $display("FAIL window %0d: result symbol %0d config %h", id, result_symbol[l], result_config[l]);
+                || result_scale[l] != info_of(id).settings.llr_scale) begin
+              $display("FAIL window %0d: result symbol %0d scale %h", id, result_symbol[l], result_scale[l]);
               errors++;
             end
             delivered[id]++;
@@ -449,11 +448,10 @@ module lane_tb;
       .emit_issue(emit_issue[l]),
       .emit_issue_last(emit_issue_last[l]),
       .result_valid(result_valid[l]),
-      .result_xe(result_xe[l]),
-      .result_rho(result_rho[l]),
+      .result_llr(result_llr[l]),
       .result_last(result_last[l]),
       .result_symbol(result_symbol[l]),
-      .result_config(result_config[l]),
+      .result_scale(result_scale[l]),
       .busy(busy[l])
     );
 

@@ -41,3 +41,7 @@ were both caused by the new lane result ports and were fixed after the run:
 
 The placed WNS of -25.5 ps is inside the 55 ps allowed at this stage. Four pins break the slew limit
 before the clock tree. Nothing after placement was run.
+
+The next run, ``ci4`` on commit ``3bbe7fc`` with both fixes, passed all 16 steps. Its placement
+gave 143,018 cells, WNS -10.3 ps and TNS -73.7 ps at SS in func, hold +9.3 ps, SLVT 19.0% and three
+pins over the slew limit. Its overflow and utilization were not read into the table.

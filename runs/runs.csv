@@ -4,3 +4,4 @@ fullrtl1,65918d5,scilly_icic,detailed placement,-77.6,-1128.4,6.2,0.0992,not rou
 ci1,7e885f0,scilly_icic,detailed placement,-20.5,-158.8,8.2,0.0990,not routed,39961.6,229575,62.1,ci1.rst
 ci2,b656b80,scilly_icic,detailed placement,-23.2,-126.4,8.9,0.0986,not routed,36850.5,202409,62.0,ci1.rst
 ci3,02e47d6,scilly_icic,detailed placement,-25.5,-494.0,8.9,0.0991,not routed,17672.2,143546,61.2,ci3.rst
+ci4,3bbe7fc,scilly_icic,detailed placement,-10.3,-73.7,9.3,,not routed,17652.8,143018,,ci3.rst

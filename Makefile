@@ -108,3 +108,8 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 
 clean:
 	rm -rf $(BUILD)
+
+# SCAN SHIFT
+.PHONY: scan-flush
+scan-flush:
+	bash tests/scan/run.sh $(BUILD)/final/$(TOP).v

@@ -1,0 +1,122 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+out=${CHECKS_OUT:-build/checks}
+placed=${PLACED_DEF:-build/scilly_icic/place/scilly_icic.def}
+routed=${ROUTED_DEF:-}
+fixture=tests/cases/clock_layers.def
+lef_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lef
+cell_lefs=$(ls $lef_dir/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef)
+macro_lefs=$(ls $lef_dir/{fakeram_256x64,fakeram_256x128,fakeram7_256x32}.lef)
+tech_lef=$lef_dir/asap7_tech_1x_201209.lef
+mkdir -p "$out"
+passed=0
+failed=0
+
+# expect NAME STATUS COMMAND...: runs one check and compares its exit status
+expect() {
+  local name=$1 want=$2
+  shift 2
+  "$@" > "$out/$name.txt" 2>&1
+  local got=$?
+  if [ "$got" -eq "$want" ]; then
+    passed=$((passed + 1))
+    echo "ok    $name (exit $got)"
+    grep -E '(_pct|_aspect|_outline) |^FAIL' "$out/$name.txt" | head -n 4 | sed 's/^/      /'
+  else
+    failed=$((failed + 1))
+    echo "MISS  $name: exit $got, expected $want"
+    tail -n 5 "$out/$name.txt" | sed 's/^/      /'
+  fi
+}
+
+# BAD INPUTS
+# Each copy changes one thing that its check must catch. Copies from an earlier run are removed first, so
+# that a copy that can't be made fails its case.
+rm -f "$out"/{slvt_40pct,die_one_site,trunk_on_m3,trunk_m5_drop,clock_layers_4000}.def
+python3 - "$placed" "$out" <<'EOF'
+import re
+import sys
+placed, out = sys.argv[1:]
+try:
+    text = open(placed).read()
+except OSError as error:
+    sys.exit(f"no placed DEF to copy: {error}")
+
+# SLVT swapped in until 40% of the cells are SLVT
+start, end = text.index("\nCOMPONENTS "), text.index("\nEND COMPONENTS")
+lines = text[start:end].split("\n")
+cells = [i for i, line in enumerate(lines) if re.match(r"\s*- \S+ \S+_ASAP7_75t_(R|L|SL) ", line)
+         and not re.match(r"\s*- \S+ (TAPCELL|FILL|DECAP)", line)]
+slvt = sum(1 for i in cells if "_75t_SL " in lines[i])
+for i in cells:
+    if slvt >= 0.40 * len(cells):
+        break
+    if "_75t_SL " not in lines[i]:
+        lines[i] = re.sub(r"_75t_(R|L) ", "_75t_SL ", lines[i], count=1)
+        slvt += 1
+open(f"{out}/slvt_40pct.def", "w").write(text[:start] + "\n".join(lines) + text[end:])
+
+# die one site wider
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+site = round(0.054 * units)
+wider = re.sub(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)",
+               lambda m: f"DIEAREA ( {m[1]} {m[2]} ) ( {int(m[3]) + site} {m[4]} )", text, count=1, flags=re.M)
+open(f"{out}/die_one_site.def", "w").write(wider)
+EOF
+[ $? -eq 0 ] || echo "could not make the bad copies of $placed"
+
+sed 's/NEW M6 ( 2187 12000 ) ( 16227 12000 )/NEW M3 ( 2187 12000 ) ( 16227 12000 )/' $fixture > "$out/trunk_on_m3.def"
+sed 's/^      NEW M6 ( 16227 12000 ) ( 16227 15255 ) VIA56$/      NEW M6 ( 16227 12000 ) ( 16227 13000 ) VIA56\
+      NEW M5 ( 16227 13000 ) ( 16227 15255 )/' $fixture > "$out/trunk_m5_drop.def"
+python3 - "$fixture" "$out/clock_layers_4000.def" <<'EOF'
+import re
+import sys
+source, target = sys.argv[1:]
+scale = lambda m: "( " + " ".join(str(4 * int(t)) if re.fullmatch(r"-?\d+", t) else t for t in m[1].split()) + " )"
+text = open(source).read().replace("UNITS DISTANCE MICRONS 1000", "UNITS DISTANCE MICRONS 4000")
+open(target, "w").write(re.sub(r"\(([^()]*)\)", scale, text))
+EOF
+
+# SLVT SHARE
+expect slvt_placed 0 python3 scripts/check_slvt.py --def "$placed"
+expect slvt_40pct 1 python3 scripts/check_slvt.py --def "$out/slvt_40pct.def"
+
+# OUTLINE
+expect outline_placed 0 python3 scripts/check_outline.py --def "$placed" --lef $cell_lefs $macro_lefs \
+  --outline flow/outline.frozen
+expect outline_die_one_site 1 python3 scripts/check_outline.py --def "$out/die_one_site.def" \
+  --lef $cell_lefs $macro_lefs --outline flow/outline.frozen
+
+# CLOCK LAYERS
+expect clock_layers_fixture 0 python3 scripts/check_clock_layers.py --def $fixture --lef $tech_lef $cell_lefs
+expect clock_layers_4000 0 python3 scripts/check_clock_layers.py --def "$out/clock_layers_4000.def" \
+  --lef $tech_lef $cell_lefs
+if cmp -s "$out/clock_layers_fixture.txt" "$out/clock_layers_4000.txt"; then
+  passed=$((passed + 1))
+  echo "ok    clock_layers_units (same figures at 1000 and 4000 units)"
+else
+  failed=$((failed + 1))
+  echo "MISS  clock_layers_units: the figures differ between 1000 and 4000 units"
+fi
+expect clock_layers_trunk_on_m3 1 python3 scripts/check_clock_layers.py --def "$out/trunk_on_m3.def" \
+  --lef $tech_lef $cell_lefs
+expect clock_layers_trunk_m5_drop 1 python3 scripts/check_clock_layers.py --def "$out/trunk_m5_drop.def" \
+  --lef $tech_lef $cell_lefs
+expect clock_layers_unrouted 1 python3 scripts/check_clock_layers.py --def "$placed" \
+  --lef $tech_lef $cell_lefs $macro_lefs
+
+# ROUTED LAYOUT
+if [ -n "$routed" ]; then
+  expect slvt_routed 0 python3 scripts/check_slvt.py --def "$routed"
+  expect outline_routed 0 python3 scripts/check_outline.py --def "$routed" --lef $cell_lefs $macro_lefs \
+    --outline flow/outline.frozen
+  expect clock_layers_routed 0 python3 scripts/check_clock_layers.py --def "$routed" \
+    --lef $tech_lef $cell_lefs $macro_lefs
+else
+  echo "note: ROUTED_DEF is not set, so no routed layout was checked"
+fi
+
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -113,3 +113,17 @@ clean:
 .PHONY: scan-flush
 scan-flush:
 	bash tests/scan/run.sh $(BUILD)/final/$(TOP).v
+
+# LAYOUT TARGETS
+# SLVT share, outline and clock trunk layers of the routed layout, each run even when one before it fails.
+.PHONY: check-layout
+check-layout: $(BUILD)/final/$(TOP).def
+	mkdir -p $(BUILD)/checks
+	status=0
+	$(PYTHON) scripts/check_slvt.py --def $< > $(BUILD)/checks/slvt.txt || status=1
+	$(PYTHON) scripts/check_outline.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --outline flow/outline.frozen \
+	  > $(BUILD)/checks/outline.txt || status=1
+	$(PYTHON) scripts/check_clock_layers.py --def $< --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(CELL_LEFS) $(MACRO_LEFS) > $(BUILD)/checks/clock_layers.txt || status=1
+	grep -h -E '(_pct|_aspect|_outline) |^FAIL|: (PASS|FAIL)$$|could not run' $(BUILD)/checks/{slvt,outline,clock_layers}.txt
+	exit $$status

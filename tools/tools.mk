@@ -66,3 +66,8 @@ $(EQUIV_DIR)/passed: $(BUILD)/place/$(TOP).def tools/eqcheck/rtl.yaml tools/eqch
 	done
 	[ $$failed -eq 0 ]
 	touch passed
+
+# HOOKS
+# The router's own setting that holds the clock trunks to M6 and M7, sourced by the flow's clock tree and
+# routing steps.
+export CLOCK_TRUNK_LAYERS_TCL := $(abspath tools/hooks/clock_trunk_layers.tcl)

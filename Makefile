@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all synth floorplan place equivalence early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final equivalence early check-floorplan picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -33,7 +33,13 @@ SYNTH_INPUTS = $(SOURCES) design.json $(CONSTRAINTS) tools/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) flow/config.mk flow/floorplan.py flow/flow.sdc \
   flow/pdn.tcl flow/scan_swap.tcl flow/parasitics.tcl
 PLACE_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl \
-  flow/place_report.tcl
+  flow/stage_report.tcl
+CTS_INPUTS = $(BUILD)/place/$(TOP).odb flow/config.mk flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl \
+  $(CLOCK_TRUNK_LAYERS_TCL) flow/stage_report.tcl
+GRT_INPUTS = $(BUILD)/cts/$(TOP).odb flow/config.mk flow/config_route.mk flow/route_pre.tcl flow/grt_post.tcl $(CLOCK_TRUNK_LAYERS_TCL)
+ROUTE_INPUTS = $(BUILD)/grt/$(TOP).odb flow/config.mk flow/config_route.mk flow/route_pre.tcl $(CLOCK_TRUNK_LAYERS_TCL)
+ECO_INPUTS = $(BUILD)/route/$(TOP).odb flow/config.mk flow/config_route.mk flow/eco.tcl $(CONSTRAINTS)
+FINAL_INPUTS = $(BUILD)/eco/$(TOP).odb flow/config.mk flow/config_route.mk flow/final.tcl flow/stage_report.tcl
 
 $(BUILD)/%/inputs.sha256: FORCE
 	mkdir -p $(@D)
@@ -42,10 +48,20 @@ $(BUILD)/%/inputs.sha256: FORCE
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb
 
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_grt = $(GRT_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_eco = $(ECO_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
@@ -84,12 +100,92 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha256
 	cp $(BUILD)/floorplan/$(TOP).sdc $(ORFS_RESULTS)/2_floorplan.sdc
 	$(ORFS) do-place > $(BUILD)/place/flow.log 2>&1 || { tail -30 $(BUILD)/place/flow.log; exit 1; }
 	cp $(ORFS_RESULTS)/3_place.odb $(BUILD)/place/$(TOP).odb
+	cp $(BUILD)/floorplan/$(TOP).sdc $(BUILD)/place/$(TOP).sdc
 	cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/scan_chains.txt $(ORFS_WORK)/reports/asap7/$(TOP)/base/scan_plain.txt \
 	  $(BUILD)/place/
-	PLACE_ODB=$(BUILD)/place/$(TOP).odb PLACE_DIR=$(BUILD)/place \
-	  $(call pnr_script,flow/place_report.tcl) > $(BUILD)/place/report.log 2>&1 || { tail -30 $(BUILD)/place/report.log; exit 1; }
-	cat $(BUILD)/place/summary.txt
+	$(call stage_report,place,ideal,placement)
 	echo "placement: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/place/elapsed.txt
+
+# CLOCK TREES
+# The trees for clk_core and hclk, with the fakeram clock pins moved onto the register tree and the trunks
+# held to M6 and M7, then setup and hold repair against the propagated clocks.
+cts: $(BUILD)/cts/$(TOP).odb
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	start=$$(date +%s)
+	$(call orfs_stage,place,3_place,do-cts,4_cts,cts)
+	$(call stage_report,cts,propagated,placement)
+	echo "clock trees: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/cts/elapsed.txt
+
+# GLOBAL ROUTING
+# Global routing with repair on its parasitics. Its overflow and timing decide whether detailed routing
+# is worth a run.
+grt: $(BUILD)/grt/$(TOP).odb
+
+$(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha256
+	start=$$(date +%s)
+	$(call orfs_stage,cts,4_cts,do-5_1_grt,5_1_grt,grt)
+	cp $(ORFS_REPORTS)/grt_*.txt $(BUILD)/grt/
+	grep -E "GRT-0096|Total|overflow" $(ORFS_LOGS)/5_1_grt.log | tail -12 > $(BUILD)/grt/congestion.txt || true
+	cat $(BUILD)/grt/congestion.txt
+	cat $(BUILD)/grt/grt_summary.txt
+	echo "global routing: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/grt/elapsed.txt
+
+# DETAILED ROUTING
+route: $(BUILD)/route/$(TOP).odb
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+	start=$$(date +%s)
+	$(call orfs_stage,grt,5_1_grt,do-5_2_route,5_2_route,route)
+	grep -E "Total wire length|Total number of vias|violations" $(ORFS_LOGS)/5_2_route.log | tail -5 \
+	  | tee $(BUILD)/route/summary.txt
+	echo "detailed routing: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/route/elapsed.txt
+
+# ECO
+# Repairs on the routed database with extracted parasitics, routed again incrementally.
+eco: $(BUILD)/eco/$(TOP).odb
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
+	start=$$(date +%s)
+	ECO_IN=$(BUILD)/route/$(TOP).odb ECO_OUT=$@ ECO_DIR=$(BUILD)/eco \
+	  $(call pnr_script,flow/eco.tcl) > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
+	grep "^eco:" $(BUILD)/eco/eco.log | tee $(BUILD)/eco/summary.txt
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/eco/elapsed.txt
+
+# FINAL
+# Filler cells and supply connections, the final database, DEF, netlist and GDS, and the routed figures.
+final: $(BUILD)/final/$(TOP).gds
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
+	start=$$(date +%s)
+	FINAL_IN=$(BUILD)/eco/$(TOP).odb FINAL_OUT=$(BUILD)/final \
+	  $(call pnr_script,flow/final.tcl) > $(BUILD)/final/final.log 2>&1 || { tail -30 $(BUILD)/final/final.log; exit 1; }
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/final/$(TOP).def $(ORFS_RESULTS)/6_final.def
+	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
+	$(ORFS) do-gds > $(BUILD)/final/gds.log 2>&1 || { tail -30 $(BUILD)/final/gds.log; exit 1; }
+	$(call stage_report,final,propagated,extracted)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	echo "final: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/final/elapsed.txt
+
+# $(call stage_report,STAGE,CLOCKS,PARASITICS) times a saved stage and writes its figures, DEF and netlist.
+stage_report = STAGE_NAME=$(1) STAGE_ODB=$(BUILD)/$(1)/$(TOP).odb STAGE_DIR=$(BUILD)/$(1) STAGE_CLOCKS=$(2) \
+  STAGE_PARASITICS=$(3) $(call pnr_script,flow/stage_report.tcl) > $(BUILD)/$(1)/report.log 2>&1 \
+  || { tail -30 $(BUILD)/$(1)/report.log; exit 1; }; cat $(BUILD)/$(1)/summary.txt
+
+# $(call orfs_stage,FROM,FROM_NAME,TARGET,RESULT_NAME,STAGE) runs flow steps on a saved database.
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+orfs_stage = mkdir -p $(ORFS_RESULTS); cp $(BUILD)/$(1)/$(TOP).odb $(ORFS_RESULTS)/$(2).odb; \
+  cp $(BUILD)/$(1)/$(TOP).sdc $(ORFS_RESULTS)/$(2).sdc; rm -f $(ORFS_RESULTS)/$(4).sdc; \
+  $(ORFS) $(3) > $(BUILD)/$(5)/flow.log 2>&1 || { tail -30 $(BUILD)/$(5)/flow.log; exit 1; }; \
+  cp $(ORFS_RESULTS)/$(4).odb $(BUILD)/$(5)/$(TOP).odb; \
+  if [ -e $(ORFS_RESULTS)/$(4).sdc ]; then cp $(ORFS_RESULTS)/$(4).sdc $(BUILD)/$(5)/$(TOP).sdc; \
+  else cp $(BUILD)/$(1)/$(TOP).sdc $(BUILD)/$(5)/$(TOP).sdc; fi
+
+# A stage's database comes with its DEF or GDS.
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/$(TOP).def ;
+$(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).gds ;
 
 picture: $(BUILD)/place/layout.png
 
@@ -109,11 +205,6 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 clean:
 	rm -rf $(BUILD)
 
-# SCAN SHIFT
-.PHONY: scan-flush
-scan-flush:
-	bash tests/scan/run.sh $(BUILD)/final/$(TOP).v
-
 # LAYOUT TARGETS
 # SLVT share, outline and clock trunk layers of the routed layout, each run even when one before it fails.
 .PHONY: check-layout
@@ -127,3 +218,29 @@ check-layout: $(BUILD)/final/$(TOP).def
 	  $(CELL_LEFS) $(MACRO_LEFS) > $(BUILD)/checks/clock_layers.txt || status=1
 	grep -h -E '(_pct|_aspect|_outline) |^FAIL|: (PASS|FAIL)$$|could not run' $(BUILD)/checks/{slvt,outline,clock_layers}.txt
 	exit $$status
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks. Every part runs, and the
+# target fails when any part failed. SIGNOFF_JOBS bounds the parallel tools, since a whole run of this
+# size needs most of the machine's memory.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff power-sources
+signoff: final
+	status=0
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) || status=1
+	$(MAKE) --no-print-directory check-layout || status=1
+	$(MAKE) --no-print-directory scan-flush || status=1
+	bash tests/reset/run.sh || status=1
+	$(MAKE) --no-print-directory power-sources || status=1
+	exit $$status
+
+# The feed points of the assumed bump array follow the power grid, so the committed list must equal one
+# written from the final DEF.
+power-sources: $(BUILD)/final/$(TOP).def
+	$(PYTHON) scripts/power_sources.py --def $< --out $(BUILD)/final/power.toml
+	diff -q signoff/$(TOP).power.toml $(BUILD)/final/power.toml
+
+# SCAN SHIFT
+.PHONY: scan-flush
+scan-flush:
+	bash tests/scan/run.sh $(BUILD)/final/$(TOP).v

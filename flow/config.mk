@@ -54,5 +54,8 @@ export SCAN_CHAINS = 16
 export SCAN_SE_GROUP = 24
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Settings of the clock tree and routing steps stand apart, so that a change there keeps the placement.
+include $(FLOW_DIR)/config_route.mk
+

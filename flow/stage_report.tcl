@@ -1,5 +1,6 @@
-# Placed timing at the slow corner in the functional mode, the placed figures, and the DEF for sign-off.
-# Run from the project root with PLACE_ODB and PLACE_DIR set.
+# Timing of a saved stage at the slow corner in the functional mode, its figures, and its DEF and netlist.
+# Run from the project root with STAGE_NAME, STAGE_ODB, STAGE_DIR, STAGE_CLOCKS (ideal or propagated) and
+# STAGE_PARASITICS (placement or extracted) set.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lef_dir $::env(PLATFORM_DIR)/lef
 
@@ -12,14 +13,30 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
-read_db $::env(PLACE_ODB)
+read_db $::env(STAGE_ODB)
 set ::env(SIGNOFF_ROLE) slow
+set block [ord::get_db_block]
+set clock_tree_built [expr {$::env(STAGE_CLOCKS) eq "propagated"}]
+set ::clock_tree_built $clock_tree_built
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
-estimate_parasitics -placement
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+switch $::env(STAGE_PARASITICS) {
+  placement {
+    estimate_parasitics -placement
+  }
+  extracted {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
+  default {
+    error "stage report: unknown parasitics $::env(STAGE_PARASITICS)"
+  }
+}
 
 # TIMING
-set out $::env(PLACE_DIR)
+set out $::env(STAGE_DIR)
 report_checks -path_delay max -group_path_count 10 -format end > $out/setup_endpoints.txt
 report_checks -path_delay max -digits 1 > $out/setup_path.txt
 report_checks -path_delay min -digits 1 > $out/hold_path.txt
@@ -29,9 +46,12 @@ set hold [worst_slack -min]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   [sta::max_fanout_violation_count]]
+if {$clock_tree_built} {
+  report_clock_skew -digits 1 > $out/clock_skew.txt
+  report_clock_min_period > $out/clock_period.txt
+}
 
 # CELLS AND AREA
-set block [ord::get_db_block]
 set cells 0
 set cell_area 0
 set macro_area 0
@@ -69,7 +89,7 @@ foreach {key value} [list \
     utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
     die_um [format "%.3f x %.3f" [expr {[$die dx] / double($micron)}] [expr {[$die dy] / double($micron)}]] \
     core_um [format "%.3f x %.3f" [expr {[$core dx] / double($micron)}] [expr {[$core dy] / double($micron)}]]] {
-  puts "place: $key $value"
+  puts "$::env(STAGE_NAME): $key $value"
   puts $summary "$key $value"
 }
 close $summary

@@ -1,0 +1,102 @@
+# MACRO CLOCK PINS
+# Each fakeram clock pin gets a buffer of its own beside the pin, driven from the input net of the nearest
+# last-level buffer among those that its old net now drives through buffers alone. The macro so keeps its
+# gate and its polarity and sees about the registers' insertion delay, and no leaf drives a far macro.
+# A net takes one such buffer at most, because three on one branch broke the clock transition limit.
+set macro_sources [dict create]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+proc cts_is_register_clock {pin} {
+  set master [[$pin getInst] getMaster]
+  return [expr {[[$pin getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]}]
+}
+
+# Last-level buffers behind a net through buffers alone.
+proc cts_leaf_buffers {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach pin [$current getITerms] {
+      if {[$pin isOutputSignal] || ![regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set drives_register 0
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal] && [cts_is_register_clock $load]} {
+          set drives_register 1
+        }
+      }
+      if {$drives_register} {
+        lappend leaves $inst
+      } else {
+        lappend queue $output
+      }
+    }
+  }
+  return $leaves
+}
+
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm clk]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "cts: the clock net $net_name of $inst_name is gone"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set source $net
+  set best_distance inf
+  foreach leaf [cts_leaf_buffers $net] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set parent [[$leaf findITerm A] getNet]
+    if {$distance < $best_distance && ![dict exists $macro_sources [$parent getName]]} {
+      set source $parent
+      set best_distance $distance
+    }
+  }
+  dict set macro_sources [$source getName] $inst_name
+
+  # The buffer stands in the channel in front of the pin edge, and legalization finds its row.
+  set box [$inst getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - 4 * $micron}]
+  } else {
+    set x [expr {[$box xMax] + 3 * $micron}]
+  }
+  regsub -all {[^A-Za-z0-9_]} $inst_name _ name
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clknet_macro_$name]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  puts [format "cts: %s clk behind its own buffer on %s, %.1f um from the nearest leaf buffer" $inst_name \
+    [$source getName] [expr {$best_distance / double($micron)}]]
+}
+global_connect
+
+# TRUNK LAYERS
+source $::env(CLOCK_TRUNK_LAYERS_TCL)
+
+# TIMING REPAIR
+# The port budgets count from the mean clock arrival, which the constraints read only once the tree
+# exists, so they are read again before repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

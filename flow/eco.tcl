@@ -1,0 +1,89 @@
+# Repairs on the routed database: slew and capacitance, hold at the fast corner and setup at the slow one,
+# on extracted parasitics, then incremental global and detailed routing of the nets that changed.
+# Run from the project root with ECO_IN, ECO_OUT and ECO_DIR set.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set lef_dir $::env(PLATFORM_DIR)/lef
+
+# CORNERS
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+set ::env(SIGNOFF_ROLE) {slow fast}
+set ::env(FLOW_SCAN_FREE) 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/parasitics.tcl
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/route_pre.tcl
+
+# NET SIGNATURES
+# A net is rerouted when its pins or the places of their cells change.
+proc eco_signature {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    lappend pins "[$inst getName]/[[$pin getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![[$net getSigType] in {POWER GROUND}]} {
+    dict set before [$net getName] [eco_signature $net]
+  }
+}
+
+# BEFORE
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set start_wns [worst_slack -max]
+set start_hold [worst_slack -min]
+set start_slew [sta::max_slew_violation_count]
+puts [format "eco: before wns_ps %.1f hold_ps %.1f slew_violations %d" $start_wns $start_hold $start_slew]
+
+# REPAIRS
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+# CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[[$net getSigType] in {POWER GROUND}]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [eco_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets changed"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0 \
+  -output_drc $::env(ECO_DIR)/route_drc.rpt
+
+# AFTER
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts [format "eco: after wns_ps %.1f hold_ps %.1f slew_violations %d" [worst_slack -max] [worst_slack -min] \
+  [sta::max_slew_violation_count]]
+write_db $::env(ECO_OUT)

@@ -1,0 +1,17 @@
+# Filler cells in every free site, supply connections of every cell, and the final database, DEF and
+# netlist. Run from the project root with FINAL_IN and FINAL_OUT set.
+read_db $::env(FINAL_IN)
+set fillers {}
+foreach size {xp5 {}} {
+  lappend fillers FILLER${size}_ASAP7_75t_R
+}
+foreach size {1 2 4 6 10} {
+  lappend fillers DECAPx${size}_ASAP7_75t_R
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+set out $::env(FINAL_OUT)
+write_db $out/scilly_icic.odb
+write_def $out/scilly_icic.def

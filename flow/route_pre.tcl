@@ -1,0 +1,2 @@
+# TRUNK LAYERS
+source $::env(CLOCK_TRUNK_LAYERS_TCL)

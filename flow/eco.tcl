@@ -42,7 +42,7 @@ proc eco_signature {net} {
 }
 set before [dict create]
 foreach net [$block getNets] {
-  if {![[$net getSigType] in {POWER GROUND}]} {
+  if {[$net getSigType] ni {POWER GROUND}} {
     dict set before [$net getName] [eco_signature $net]
   }
 }
@@ -65,7 +65,7 @@ check_placement
 # CHANGED NETS
 set changed 0
 foreach net [$block getNets] {
-  if {[[$net getSigType] in {POWER GROUND}]} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]

@@ -1,9 +1,16 @@
-include = "signoff/scilly_icic.limits.toml"
+include = ["signoff/scilly_icic.limits.toml", "signoff/scilly_icic.power.toml"]
 design = "design.json"
+# A large flat block: every tool gets three times its usual time.
+patience = 3
+
+[vars]
+# The layout stage that the layout checks read; final is the routed database with fill, and earlier stages
+# (place, cts) serve for timing between layouts.
+stage = "final"
 
 [files]
 synth = "build/scilly_icic/synth/scilly_icic.v"
-def = "build/scilly_icic/final/scilly_icic.def"
+def = "build/scilly_icic/$stage/scilly_icic.def"
 gds = "build/scilly_icic/final/scilly_icic.gds"
 
 [[mode]]
@@ -28,3 +35,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.config_ack", "u_crossing.config_request", "u_crossing.fetch", "u_crossing.status_ack", "u_crossing.status_request"]
+reason = "four-phase request and acknowledge of the configuration and status words, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.config_holding"]
+to = ["u_crossing.settings"]
+reason = "the configuration word is held in hclk from request to acknowledge, and clk_core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.symbols_holding", "u_crossing.errors_holding"]
+to = ["u_regs.hrdata", "u_regs.symbols", "u_regs.error", "u_regs.irq"]
+reason = "the status words are held in clk_core from request to acknowledge, and hclk takes them on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_sync.meta", "u_reset_sync.held"]
+reason = "the core reset is asserted asynchronously into the reset synchronizer and released through it"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "the core reset reaches the three handshake flops (tone_ready, chest_ready, llr_valid) through their asynchronous clear, so that no port accepts or offers a transfer once it falls, and the synchronously reset registers through the synchronizer's clear; the reset is held for at least two clk_core edges after the clock gates open, so each register settles before the synchronized release"

@@ -69,3 +69,10 @@ set_input_delay {*}$bus_outside -max $bus_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$bus_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$bus_outside -max $bus_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[15]}]
+
+# FLOW ONLY
+# With scan_en left free in the flow, its paths into the hclk flops count against the clk_core to hclk
+# crossing bound at the functional period, which no mode has. Sign-off times them in the shift mode.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks hclk]
+}

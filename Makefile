@@ -30,7 +30,7 @@ all: place
 # Each stage depends on a list of its inputs' hashes, which is rewritten only when a hash changes, so a
 # stage is redone when its inputs' content changes and not when only their dates do.
 SYNTH_INPUTS = $(SOURCES) design.json $(CONSTRAINTS) tools/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) flow/config.mk flow/floorplan.py flow/flow.sdc \
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) flow/config.mk flow/floorplan.py flow/outline.frozen flow/flow.sdc \
   flow/pdn.tcl flow/scan_swap.tcl flow/parasitics.tcl
 PLACE_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl \
   flow/stage_report.tcl
@@ -80,7 +80,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	start=$$(date +%s)
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --out $(BUILD)/floorplan | tee $(BUILD)/floorplan/floorplan.txt
+	  --frozen flow/outline.frozen --out $(BUILD)/floorplan | tee $(BUILD)/floorplan/floorplan.txt
 	rm -rf $(ORFS_WORK)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan > $(BUILD)/floorplan/flow.log 2>&1 \
 	  || { tail -30 $(BUILD)/floorplan/flow.log; exit 1; }

@@ -121,6 +121,17 @@ def outline(area):
     return (0.0, 0.0, die_width, die_height), (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
 
 
+def read_frozen(path):
+    boxes = {}
+    for line in Path(path).read_text().splitlines():
+        if "=" in line and not line.lstrip().startswith("#"):
+            key, value = (part.strip() for part in line.split("=", 1))
+            boxes[key] = tuple(float(v) for v in value.split())
+    if sorted(boxes) != ["core", "die"] or any(len(box) != 4 for box in boxes.values()):
+        sys.exit(f"floorplan: {path} must give die and core as four numbers each")
+    return boxes["die"], boxes["core"]
+
+
 def place_lane0(lane, core):
     # Lane 0 takes the west half. The factor store stands at the core edge with its pins towards the
     # column pair, whose macros face each other across PAIR_CHANNEL. In the south row the tone banks face
@@ -224,6 +235,7 @@ def main():
     parser.add_argument("--top", default="scilly_icic")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--frozen", help="outline fixed at RTL freeze, which replaces the one from the netlist")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -234,6 +246,11 @@ def main():
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if not m.startswith("fakeram"))
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if m.startswith("fakeram"))
     die, core = outline(cell_area + macro_area)
+    if args.frozen:
+        netlist_die = die
+        die, core = read_frozen(args.frozen)
+        print(f"floorplan: frozen outline {args.frozen}; the netlist alone would give a die of "
+              f"{netlist_die[2]:.3f} x {netlist_die[3]:.3f} um")
 
     lanes = classify_macros(instances, sizes)
     west, north_end, south_end = place_lane0(lanes["u_lane0"], core)

@@ -1,12 +1,15 @@
 # Filler cells in every free site, supply connections of every cell, and the final database, DEF and
 # netlist. Run from the project root with FINAL_IN and FINAL_OUT set.
 read_db $::env(FINAL_IN)
+# The filler takes each threshold flavour, since a gap between two cells of one flavour needs its implant.
 set fillers {}
-foreach size {xp5 {}} {
-  lappend fillers FILLER${size}_ASAP7_75t_R
-}
-foreach size {1 2 4 6 10} {
-  lappend fillers DECAPx${size}_ASAP7_75t_R
+foreach vt {R L SL} {
+  foreach size {xp5 {}} {
+    lappend fillers FILLER${size}_ASAP7_75t_$vt
+  }
+  foreach size {1 2 4 6 10} {
+    lappend fillers DECAPx${size}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 check_placement

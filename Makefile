@@ -143,14 +143,26 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	echo "detailed routing: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/route/elapsed.txt
 
 # ECO
-# Repairs on the routed database with extracted parasitics, routed again incrementally.
+# Rounds of repair on the routed database with extracted parasitics, each routed again incrementally, one
+# corner a session: slow, fast, then slow again for what the fast round's hold buffers took from setup.
+ECO_ROUNDS := slow fast slow
 eco: $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	start=$$(date +%s)
-	ECO_IN=$(BUILD)/route/$(TOP).odb ECO_OUT=$@ ECO_DIR=$(BUILD)/eco \
-	  $(call pnr_script,flow/eco.tcl) > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
-	grep "^eco:" $(BUILD)/eco/eco.log | tee $(BUILD)/eco/summary.txt
+	input=$(BUILD)/route/$(TOP).odb
+	round=0
+	rm -f $(BUILD)/eco/summary.txt
+	for corner in $(ECO_ROUNDS); do
+	  round=$$((round + 1))
+	  output=$(BUILD)/eco/round$$round.odb
+	  ECO_CORNER=$$corner ECO_IN=$$input ECO_OUT=$$output ECO_DIR=$(BUILD)/eco \
+	    $(call pnr_script,flow/eco.tcl) > $(BUILD)/eco/round$$round.log 2>&1 \
+	    || { tail -30 $(BUILD)/eco/round$$round.log; exit 1; }
+	  grep "^eco:" $(BUILD)/eco/round$$round.log | sed "s/^eco:/eco: round $$round/" | tee -a $(BUILD)/eco/summary.txt
+	  input=$$output
+	done
+	cp $$input $@
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/eco/elapsed.txt
 
 # FINAL
@@ -190,8 +202,8 @@ $(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).gds ;
 
 picture: $(BUILD)/place/layout.png
 
-$(BUILD)/place/layout.png: $(BUILD)/place/$(TOP).def flow/picture.tcl
-	PLACE_DEF=$< PICTURE=$@ $(call picture_script,flow/picture.tcl) > $(BUILD)/place/picture.log 2>&1
+$(BUILD)/%/layout.png: $(BUILD)/%/$(TOP).def flow/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$@ $(call picture_script,flow/picture.tcl) > $(@D)/picture.log 2>&1
 
 # CHECKS
 equivalence: $(EQUIV_DIR)/passed
@@ -219,6 +231,18 @@ check-layout: $(BUILD)/final/$(TOP).def
 	  $(CELL_LEFS) $(MACRO_LEFS) > $(BUILD)/checks/clock_layers.txt || status=1
 	grep -h -E '(_pct|_aspect|_outline) |^FAIL|: (PASS|FAIL)$$|could not run' $(BUILD)/checks/{slvt,outline,clock_layers}.txt
 	exit $$status
+
+# HAND-OFF
+# GDS, LEF abstract, Liberty timing model at the aged slow corner, netlist, SPEF and constraints.
+.PHONY: handoff
+handoff: $(BUILD)/handoff/$(TOP).lef
+
+$(BUILD)/handoff/$(TOP).lef: $(BUILD)/final/$(TOP).gds flow/handoff.tcl
+	mkdir -p $(@D)
+	HANDOFF_IN=$(BUILD)/final/$(TOP).odb HANDOFF_OUT=$(@D) $(call pnr_script,flow/handoff.tcl) > $(@D)/handoff.log 2>&1 \
+	  || { tail -30 $(@D)/handoff.log; exit 1; }
+	cp $(BUILD)/final/$(TOP).gds $(@D)/$(TOP).gds
+	ls -l $(@D)
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks. Every part runs, and the

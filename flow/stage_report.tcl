@@ -14,26 +14,40 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
 read_db $::env(STAGE_ODB)
-set ::env(SIGNOFF_ROLE) slow
 set block [ord::get_db_block]
 set clock_tree_built [expr {$::env(STAGE_CLOCKS) eq "propagated"}]
+
+# PARASITICS AND CONSTRAINTS
+# The parasitics come first, as in sign-off, because the port budgets pick their reference register from
+# the clock arrivals, and come again after the constraints, whose loads need them read once more.
+source flow/parasitics.tcl
+proc stage_parasitics {} {
+  switch $::env(STAGE_PARASITICS) {
+    placement {
+      estimate_parasitics -placement
+    }
+    extracted {
+      set spef $::env(STAGE_DIR)/stage.spef
+      if {![file exists $spef]} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
+      }
+      read_spef $spef
+    }
+    default {
+      error "stage report: unknown parasitics $::env(STAGE_PARASITICS)"
+    }
+  }
+}
+file delete $::env(STAGE_DIR)/stage.spef
+stage_parasitics
+set ::env(SIGNOFF_ROLE) slow
 set ::clock_tree_built $clock_tree_built
 read_sdc constraints/func.sdc
-source flow/parasitics.tcl
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-switch $::env(STAGE_PARASITICS) {
-  placement {
-    estimate_parasitics -placement
-  }
-  extracted {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  }
-  default {
-    error "stage report: unknown parasitics $::env(STAGE_PARASITICS)"
-  }
-}
+stage_parasitics
 
 # TIMING
 set out $::env(STAGE_DIR)

@@ -194,7 +194,7 @@ module icic_llr_egress
   // The port registers hold the oldest beat and the store the rest. llr_ready goes straight
   // into the load of the port registers, so a beat leaves in the cycle that it is taken.
   // Each store entry and the port registers load through their own clock gate.
-  logic [BEAT_W-1:0]             store_entry [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0][BEAT_W-1:0] store_entry;  // packed: each entry has its own gated clock
   logic [STORE_AW-1:0]           store_write;
   logic [STORE_AW-1:0]           store_read;
   logic [COUNT_W-1:0]            store_count;

@@ -268,8 +268,9 @@ module icic_soft_symbol
   // 11, 13 and 15, with the rounding constant inside the product, the last of each the mean.
   // Position 3 needs no product, because the inner mean is still 1.0. Position p is a level
   // only when p <= modulation, and its constant is a = 2^(modulation + 1 - p).
-  logic [INNER_W-1:0]      inner [2];
-  logic [SECOND_W-1:0]     second [2];
+  // Packed, because each axis loads on its own gated clock, which a memory cannot model.
+  logic [1:0][INNER_W-1:0] inner;
+  logic [1:0][SECOND_W-1:0] second;
   logic                    chain_axis;
   logic signed [MEAN_W-1:0] rounded;
   logic [1:0]              level_shift;
@@ -321,7 +322,7 @@ module icic_soft_symbol
   // the scaled means in steps 18 (axis 1 mean, axis 0 multiplier) and 23 (axis 0 mean, axis 1
   // multiplier), and the variance code in step 25. These phases of the slot are free on the
   // demapper's multipliers, and results come whole slots apart.
-  logic signed [MEAN_W-1:0] mean [2];
+  logic [1:0][MEAN_W-1:0]  mean;                   // signed, packed as inner
   logic [VARIANCE_W-1:0]   variance [2];
   logic [VARIANCE_W-1:0]   variance_sum;
   logic [15:0]             mean_scale;
@@ -349,13 +350,13 @@ module icic_soft_symbol
     share_a[0] = SHARE_A_W'(rounded);
     share_b[0] = rounded;
     if (step[17]) begin
-      share_a[0] = SHARE_A_W'(mean[1]);
+      share_a[0] = SHARE_A_W'($signed(mean[1]));
       share_b[0] = mean_scale;
     end
     share_a[1] = SHARE_A_W'(rounded);
     share_b[1] = rounded;
     if (step[22]) begin
-      share_a[1] = SHARE_A_W'(mean[0]);
+      share_a[1] = SHARE_A_W'($signed(mean[0]));
       share_b[1] = mean_scale;
     end else if (step[24]) begin
       share_a[1] = SHARE_A_W'(variance_sum);

@@ -6,7 +6,7 @@ import sys
 
 BUMP_PITCH = 50.0   # um between bumps of one rail
 PAD_SIZE = 16.0     # um, square
-RAIL_OFFSET = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+RAIL_OFFSET = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}   # columns of each rail, rows shared
 POINTS_ALONG = (-6.0, 0.0, 6.0)   # um from the pad centre along each strap
 
 

@@ -36,6 +36,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+# PORTS
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register port answers every transfer with no wait state and OKAY, as the interface note states"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[1] alone tells a transfer from IDLE and BUSY, and no register field lies above bit 15"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -836,8 +836,26 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.4 times as wide as it is high, sized from a
-starting utilization of 54% of the synthesized cell and macro area. It is
-fixed at RTL freeze from the measured area.
+starting utilization of 54% of the synthesized cell and macro area. It was
+fixed at RTL freeze from the synthesized netlist (14,162.3 um2 of cells and
+11,938.1 um2 of macros), and the floorplan reads it from
+``flow/outline.frozen`` from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 265.356
+     - 189.540
+     - 50,295.6
+   * - Core, 2.16 um inside the die
+     - 261.036
+     - 185.220
+     - 48,349.1
 
 - Lane 0 takes the west half and lane 1 the east half, mirrored about the
   vertical centre line.
@@ -859,4 +877,14 @@ fixed at RTL freeze from the measured area.
   root as an M7 spine with M6 branches to the last buffer level. M8 and M9
   carry the power mesh, with pins on M9, over M1/M2 rails and M5/M6 straps.
 - Static IR drop is analysed with feeds at an assumed bump array of 50 um
-  pitch per rail, under 16 um pads, and must stay within 2% per rail.
+  pitch per rail, under 16 um pads, and must stay within 2% per rail. The
+  ``VDD`` bumps sit at (25 + 50i, 25 + 50j) um and the ``VSS`` bumps at
+  (50 + 50i, 50 + 50j) um from the die origin, and each feeds the M9 straps of
+  its net that cross its pad, at three points 6 um apart along each strap.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``6b4ee61``, together with the outline above.
+From then on an RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason.

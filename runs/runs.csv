@@ -5,3 +5,4 @@ ci1,7e885f0,scilly_icic,detailed placement,-20.5,-158.8,8.2,0.0990,not routed,39
 ci2,b656b80,scilly_icic,detailed placement,-23.2,-126.4,8.9,0.0986,not routed,36850.5,202409,62.0,ci1.rst
 ci3,02e47d6,scilly_icic,detailed placement,-25.5,-494.0,8.9,0.0991,not routed,17672.2,143546,61.2,ci3.rst
 ci4,3bbe7fc,scilly_icic,detailed placement,-10.3,-73.7,9.3,,not routed,17652.8,143018,,ci3.rst
+signoff1,cf5b63f,scilly_icic,GDS and whole sign-off,+20.6,0.0,+7.3,0 (global routing),23894 (103 of 513 windows),18653.1,152102,63.7,signoff1.rst

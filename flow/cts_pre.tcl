@@ -20,3 +20,9 @@ puts "cts: [llength $::macro_clock_pins] macro clock pins taken off their nets"
 # CLOCK WIRES
 # The trunks run on M6 and M7 and the leaves mostly on M4 and M5, so the tree is estimated with M5.
 set_wire_rc -clock -layer M5
+
+# CLOCK TRANSITION TARGET
+# The tree is built to 45 ps against the 60 ps limit, because the trunks routed on M6 and M7 alone come
+# out longer than the tree builder estimates them; one layout read up to 77 ps at SS on trunk nets. The
+# constraints, read again after the tree, restore the limit.
+set_max_transition -clock_path 45 [all_clocks]

@@ -61,13 +61,14 @@ puts [format "eco: $corner before wns_ps %.1f hold_ps %.1f slew_violations %d" $
 
 # REPAIRS
 # Each repair runs only where its check fails, because a setup repair with nothing to mend resizes the
-# whole design for area.
-set hold_margin 5
+# whole design for area, and a hold repair called for a slack of +3.6 ps against a 5 ps margin changed
+# 3,293 nets and took 10.7 ps of setup at SS.
+set hold_margin 3
 global_route -start_incremental
 if {$start_slew > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design
 }
-if {[worst_slack -min] < $hold_margin} {
+if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $hold_margin
 }
 if {[worst_slack -max] < 0} {

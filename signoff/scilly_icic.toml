@@ -11,7 +11,7 @@ stage = "final"
 [files]
 synth = "build/scilly_icic/synth/scilly_icic.v"
 def = "build/scilly_icic/$stage/scilly_icic.def"
-gds = "build/scilly_icic/final/scilly_icic.gds"
+gds = "build/scilly_icic/$stage/scilly_icic.gds"
 
 [[mode]]
 name = "func"

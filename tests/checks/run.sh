@@ -107,6 +107,21 @@ expect clock_layers_trunk_m5_drop 1 python3 scripts/check_clock_layers.py --def 
 expect clock_layers_unrouted 1 python3 scripts/check_clock_layers.py --def "$placed" \
   --lef $tech_lef $cell_lefs $macro_lefs
 
+# FEED POINTS
+# The committed feed points must equal those written from the grid, and differ once the M9 straps move.
+python3 - "$placed" "$out/m9_moved.def" <<'PY'
+import re, sys
+# Every M9 strap moves 5.4 um east, half the mesh pitch.
+shift = lambda m: "%s%d %s%d " % (m.group(1), int(m.group(2)) + 5400, m.group(3), int(m.group(4)) + 5400)
+text = re.sub(r"(M9 \d+ \+ SHAPE STRIPE \( )(\d+) (\d+ \) \( )(\d+) ", shift, open(sys.argv[1]).read())
+open(sys.argv[2], "w").write(text)
+PY
+same_points() {
+  python3 scripts/power_sources.py --def "$1" --out "$out/$2.toml" && diff -q signoff/scilly_icic.power.toml "$out/$2.toml"
+}
+expect power_sources_placed 0 same_points "$placed" power_placed
+expect power_sources_m9_moved 1 same_points "$out/m9_moved.def" power_m9_moved
+
 # ROUTED LAYOUT
 if [ -n "$routed" ]; then
   expect slvt_routed 0 python3 scripts/check_slvt.py --def "$routed"

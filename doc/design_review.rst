@@ -87,8 +87,8 @@ Second review
    * - S4
      - medium
      - No check held clock nets to the 60 ps transition limit, since the locked limits carry only the 120 ps data limit.
-     - A project script checks every clock net against 60 ps in every mode and corner.
-     - not written yet, an own check is planned
+     - The constraints set 60 ps on every clock path with ``set_max_transition -clock_path``, so sign-off's ``electrical`` check holds each clock pin to it in every mode and corner.
+     - sign-off runs ``signoff1`` and ``signoff2`` (``runs/``): no clock pin over 60 ps
    * - S5
      - medium
      - Registering every input broke the LLR and AHB handshakes: a beat was sent twice, or a read returned old data.

@@ -295,6 +295,44 @@ A copy of ``widths`` with ``chest.hex`` cut to 1,000 tokens, one without
 ``chest.hex``, one without the case folder and an unknown run name each ended
 in ``BENCH FAIL`` before any traffic.
 
+Checks on the layout
+--------------------
+
+Beside the sign-off command, ``make signoff`` runs the project's own checks on
+the final layout. Each has a case in ``tests/checks/run.sh`` or its own script
+in which a bad input must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Bad input that it fails
+   * - Scan flush: a pseudo-random stream through each of the 16 chains of the
+       routed netlist, at the traced length and inversion, bit by bit
+     - ``tests/scan/run.sh`` (``make scan-flush``)
+     - chain 7 cut at flop 500; wrong length and parity expected
+   * - No control output unknown after reset, in four states (R4)
+     - ``tests/reset/run.sh``
+     - ``config_valid`` without reset; the ``TONES`` gate without ``hresetn``
+   * - SLVT share at most 35% of standard cells
+     - ``scripts/check_slvt.py``
+     - SLVT swapped in to 40%
+   * - Outline equal to the frozen one, 1.4:1, and utilization
+     - ``scripts/check_outline.py``
+     - die one site wider
+   * - Clock trunk wire on M6 and M7 apart from pin access
+     - ``scripts/check_clock_layers.py``
+     - a trunk segment on M3; a trunk drop on M5; an unrouted tree
+   * - Feed points of the drop analysis equal to those of the final grid
+     - ``make power-sources``
+     - M9 straps moved half a pitch
+
+The 60 ps limit on clock transitions is set in the constraints
+(``set_max_transition -clock_path``), so sign-off's ``electrical`` check holds
+every clock pin to it in each mode and corner. Skew and insertion delay at the
+port registers are sign-off's ``clocks`` figures. Neither has a script here.
+
 Not checked
 -----------
 

@@ -879,8 +879,11 @@ fixed at RTL freeze from the synthesized netlist (14,162.3 um2 of cells and
 - Static IR drop is analysed with feeds at an assumed bump array of 50 um
   pitch per rail, under 16 um pads, and must stay within 2% per rail. The
   ``VDD`` bumps sit at (25 + 50i, 25 + 50j) um and the ``VSS`` bumps at
-  (50 + 50i, 50 + 50j) um from the die origin, and each feeds the M9 straps of
-  its net that cross its pad, at three points 6 um apart along each strap.
+  (50 + 50i, 25 + 50j) um from the die origin, in columns of each rail with the
+  rows shared, so that both rails have a row 25 um inside the south and north
+  edges. Each bump feeds the M9 straps of its net that cross its pad, at three
+  points 6 um apart along each strap. The chip's bump array must be aligned
+  to the block this way.
 
 RTL freeze
 ----------

@@ -79,3 +79,15 @@ registers that synthesis joined. The registers are listed under ``[[retimed]]``,
 
 Not run or not judged: the DRC deck ran on a sample of 103 windows; ``faults`` has no entry;
 ``record`` wrote ``runs/signoff.csv``.
+
+The ``rtl`` check alone
+-----------------------
+
+With ``tail_negative``, ``xe`` and the RTL's ``late_negative`` listed, a run of ``rtl`` alone found the
+difference move to the lane's ``out_xe`` and ``result_xe``, with the RTL's ``u_lane*.out_xe`` and the
+layout's ``u_substitution.xe`` left without partners. Sign-off's reading of the RTL names the
+substitution result register by the lane net that its port drives, and the layout by its own name, so
+the two were never paired. With ``u_lane*.out_xe`` listed too, ``rtl`` passed every item (run on the
+final layout of ``193cc82`` with the configuration of the next commit); 1,957 of 46,763 compare points
+rest on 20,000 random cycles. Its only miss was the ``signoff/pending`` row of ``rtl``, which is now
+removed with the file.

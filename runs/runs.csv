@@ -8,3 +8,4 @@ ci4,3bbe7fc,scilly_icic,detailed placement,-10.3,-73.7,9.3,,not routed,17652.8,1
 signoff1,cf5b63f,scilly_icic,GDS and whole sign-off,+20.6,0.0,+7.3,0 (global routing),23894 (103 of 513 windows),18653.1,152102,63.7,signoff1.rst
 ci5,193cc82,scilly_icic,detailed placement (CI),-9.1,-56.0,6.6,,not routed,17722.8,143958,61.3,signoff2.rst
 signoff2,193cc82,scilly_icic,GDS and whole sign-off,+24.0,0.0,+3.2,0 (global routing),0 (103 of 513 windows),18818.0,154143,64.0,signoff2.rst
+signoff3,193cc82,scilly_icic,GDS and whole sign-off (rtl alone on 346765c),+24.0,0.0,+3.2,0 (global routing),0 (103 of 513 windows),18818.0,154143,64.0,signoff2.rst

@@ -91,3 +91,12 @@ the two were never paired. With ``u_lane*.out_xe`` listed too, ``rtl`` passed ev
 final layout of ``193cc82`` with the configuration of the next commit); 1,957 of 46,763 compare points
 rest on 20,000 random cycles. Its only miss was the ``signoff/pending`` row of ``rtl``, which is now
 removed with the file.
+
+Third whole run on the same layout
+----------------------------------
+
+``signoff3`` is the whole run again on the final layout of ``193cc82``, started before the
+``[[retimed]]`` entries and with ``signoff/pending`` emptied. It gave the same figures as ``signoff2``
+and SIGNOFF FAIL with 27 checks passed and only ``rtl`` failed, on the same 68 next states. With the
+configuration of ``346765c`` the ``rtl`` check alone passes, so no item of the two runs together is
+left failing; a whole run on that configuration has not been made.

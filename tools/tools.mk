@@ -71,5 +71,7 @@ $(EQUIV_DIR)/passed: $(BUILD)/place/$(TOP).def tools/eqcheck/rtl.yaml tools/eqch
 
 # HOOKS
 # The router's own setting that holds the clock trunks to M6 and M7, sourced by the flow's clock tree and
-# routing steps.
-export CLOCK_TRUNK_LAYERS_TCL := $(abspath tools/hooks/clock_trunk_layers.tcl)
+# routing steps. The stage stamps name it by its path in the project, and the flow, which runs in another
+# folder, gets the absolute path.
+CLOCK_TRUNK_LAYERS_HOOK := tools/hooks/clock_trunk_layers.tcl
+export CLOCK_TRUNK_LAYERS_TCL := $(abspath $(CLOCK_TRUNK_LAYERS_HOOK))

@@ -75,3 +75,8 @@ $(EQUIV_DIR)/passed: $(BUILD)/place/$(TOP).def tools/eqcheck/rtl.yaml tools/eqch
 # folder, gets the absolute path.
 CLOCK_TRUNK_LAYERS_HOOK := tools/hooks/clock_trunk_layers.tcl
 export CLOCK_TRUNK_LAYERS_TCL := $(abspath $(CLOCK_TRUNK_LAYERS_HOOK))
+
+# VIEW HEADER
+# $(call view_header,FILE,LINE) puts LINE in place of the first line that the router writes into every view,
+# which names the tool and its build, so that committed views carry no tool name and equal a rebuild.
+view_header = sed -i -e '1i\$(2)' -e '/^\(\#\|\/\*\) generated-by: laypnr /d' $(1)

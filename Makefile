@@ -262,6 +262,7 @@ $(BUILD)/checks/census.txt: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).def sc
 RUN_NAME ?= $(shell git rev-parse --short HEAD)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DB := $(BUILD)/final/$(TOP).odb
+VIEW_NOTE := Written by make handoff from the final database. Do not edit.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _ss.spef _ff.spef _func.sdc _shift.sdc _ss_aged.lib \
   _ff_aged.lib)
 .PHONY: handoff check-abstract
@@ -283,6 +284,7 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(BUILD)/final/$(TOP).gds flow/handoff_layout.tcl
 	mkdir -p $(@D)
 	$(call handoff_session,HANDOFF_OUT=$(@D),flow/handoff_layout.tcl,$(@D)/layout.log)
+	$(call view_header,$(HANDOFF)/$(TOP).lef,# $(VIEW_NOTE))
 
 # The kit's extraction rules hold one corner, so one extraction serves both files. Rules with more corners
 # stop the recipe, because each corner would then need an extraction of its own.
@@ -297,9 +299,19 @@ $(HANDOFF)/$(TOP)_ss.spef $(HANDOFF)/$(TOP)_ff.spef &: $(BUILD)/final/$(TOP).gds
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP)_ss.spef constraints/%.sdc constraints/common.tcl flow/handoff_mode.tcl \
     flow/handoff_libraries.tcl
 	$(call handoff_session,HANDOFF_MODE=$* HANDOFF_SPEF=$< HANDOFF_SDC=$@,flow/handoff_mode.tcl,$(@D)/mode_$*.log)
+	$(call view_header,$@,# $(VIEW_NOTE))
 
 $(HANDOFF)/$(TOP)_%_aged.lib: $(HANDOFF)/$(TOP)_%.spef $(CONSTRAINTS) flow/handoff_model.tcl flow/handoff_libraries.tcl
 	$(call handoff_session,HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_LIB=$@,flow/handoff_model.tcl,$(@D)/model_$*.log)
+	$(call view_header,$@,/* $(VIEW_NOTE) */)
+
+# COMMITTED VIEWS
+# The small views that a chip team reads are kept in views/, and sign-off compares them with the ones just
+# built. make views copies a new set there after a change that moves them.
+COMMITTED_VIEWS := $(addprefix $(TOP),.lef _ss_aged.lib _ff_aged.lib _func.sdc _shift.sdc)
+.PHONY: views
+views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+	cp $^ views/
 
 # The abstract against the floorplan and the final layout's pins and power straps.
 check-abstract: $(HANDOFF)/$(TOP).lef
@@ -317,12 +329,12 @@ SUBMAKE = $(MAKE) --no-print-directory
 .PHONY: signoff power-sources
 signoff: final
 	status=0
+	$(SUBMAKE) handoff || status=1
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1
 	$(SUBMAKE) check-layout || status=1
 	$(SUBMAKE) scan-flush || status=1
 	bash tests/reset/run.sh || status=1
 	$(SUBMAKE) power-sources || status=1
-	$(SUBMAKE) handoff || status=1
 	$(SUBMAKE) check-abstract || status=1
 	$(SUBMAKE) check-clock-transition || status=1
 	$(SUBMAKE) check-timing-model || status=1

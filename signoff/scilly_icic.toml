@@ -77,3 +77,26 @@ scheme = "other"
 modes = ["func"]
 from = ["rst_core_n"]
 reason = "the core reset reaches the three handshake flops (tone_ready, chest_ready, llr_valid) through their asynchronous clear, so that no port accepts or offers a transfer once it falls, and the synchronously reset registers through the synchronizer's clear; the reset is held for at least two clk_core edges after the clock gates open, so each register settles before the synchronized release"
+
+# HAND-OFF VIEWS
+# The small views that chip integration reads are committed in views/, and each must equal the one that
+# make handoff writes from this run's final database.
+[[rebuilt]]
+committed = "views/scilly_icic.lef"
+built = "build/scilly_icic/handoff/scilly_icic.lef"
+
+[[rebuilt]]
+committed = "views/scilly_icic_ss_aged.lib"
+built = "build/scilly_icic/handoff/scilly_icic_ss_aged.lib"
+
+[[rebuilt]]
+committed = "views/scilly_icic_ff_aged.lib"
+built = "build/scilly_icic/handoff/scilly_icic_ff_aged.lib"
+
+[[rebuilt]]
+committed = "views/scilly_icic_func.sdc"
+built = "build/scilly_icic/handoff/scilly_icic_func.sdc"
+
+[[rebuilt]]
+committed = "views/scilly_icic_shift.sdc"
+built = "build/scilly_icic/handoff/scilly_icic_shift.sdc"

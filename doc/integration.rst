@@ -12,9 +12,12 @@ Views
 -----
 
 Every view is written from the final database of one build by ``make
-handoff``, which ``make signoff`` runs after the sign-off command, so the views
-come from the layout that the run judged. ``views.txt`` lists each file with
-its size, its SHA-256 and the run that made it. Each view is written in a
+handoff``, which ``make signoff`` runs ahead of the sign-off command, so the
+views come from the layout that the run judged. ``views.txt`` lists each file
+with its size, its SHA-256 and the run that made it. The LEF abstract, the two
+Liberty models and the two constraint files are also committed in ``views/``,
+and sign-off's ``rebuilt`` check compares them with the ones that each run
+writes. The GDS, the netlist and the SPEF are not committed. Each view is written in a
 session of its own, and each Liberty view with only its corner's cells loaded,
 so that no view takes another corner's delays.
 

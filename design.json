@@ -73,7 +73,8 @@
       "+test=config_change",
       "+test=backpressure",
       "+test=stalls",
-      "+test=carrier_widths"
+      "+test=carrier_widths",
+      "+test=lane_start"
     ]
   },
   "spec": "doc/specification.rst",

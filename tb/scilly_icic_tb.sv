@@ -7,6 +7,10 @@ module scilly_icic_tb;
   localparam int AHB_LIST = 64;
   localparam int PRINT_LIMIT = 12;
   localparam real DRIVE_DELAY = 0.1;            // ns after a rising edge for signals set by tasks
+  localparam int SYMBOL_RATE = 32100;           // cycles between back-to-back 3,276-tone symbols
+  localparam int WINDOW_STEP = 224;
+  localparam int OVERLAP = 32;
+  localparam int STREAM_FIFO = 4;               // entries behind each input port register
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -1045,6 +1049,34 @@ module scilly_icic_tb;
     $finish;
   endtask
 
+  // STREAM LEAD
+  // One stream is held at beat mark of the first entry, with the lanes idle. Window w >= 2 goes out
+  // only once the held stream has passed local 32 of window w-1, and a lane stage sends only windows
+  // that went out, so the other stream stops with local 0 to 3 of window w in its FIFO.
+  task automatic check_lead(input int held, input int mark);
+    string names [2];
+    int other;
+    int window;
+    int expected;
+    int taken;
+    names = '{"west", "north"};
+    other = 1 - held;
+    window = (mark + WINDOW_STEP - OVERLAP) / WINDOW_STEP + 1;
+    if (window < 2) window = 2;
+    expected = WINDOW_STEP * window + STREAM_FIFO;
+    if (expected >= entry_tones[0]) stop_now($sformatf("the lead check needs more than %0d tones in entry 0", expected));
+    stream_stop[held] = entry_start[held][0] + mark;
+    while (stream_next[held] < stream_stop[held] || stream_blocked[other] < 300) @(negedge clk_core);
+    taken = stream_next[other] - entry_start[other][0];
+    $display("INFO cycle %0d: %s stream held at beat %0d, %s stream stopped after %0d beats", cycle,
+             names[held], mark, names[other], taken);
+    if (taken != expected || stream_ready[other]) begin
+      fail($sformatf("%s stream took %0d beats (ready %b) while the other stood at beat %0d, expected %0d (ready 0)",
+                     names[other], taken, stream_ready[other], mark, expected));
+    end
+    stream_stop[held] = beat_count[held];
+  endtask
+
   // RUNS
   task automatic run_workload();
     int steady;
@@ -1059,6 +1091,7 @@ module scilly_icic_tb;
     end
     steady = (done_cycle[expect_length - 1] - done_cycle[1] + expect_length - 3) / (expect_length - 2);
     $display("FIGURE symbol_cycles %0d", steady);
+    if (steady > SYMBOL_RATE) fail($sformatf("back-to-back symbols leave every %0d cycles, more than %0d", steady, SYMBOL_RATE));
   endtask
 
   task automatic run_isolated();
@@ -1353,6 +1386,7 @@ module scilly_icic_tb;
     keep_symbols(3);
     llr_random_ready = 1'b1;
     start_case();
+    check_lead(1, 200);
     wait_delivered("all symbols");
     llr_random_ready = 1'b0;
   endtask
@@ -1369,6 +1403,7 @@ module scilly_icic_tb;
     stream_stall_from[1] = entry_start[1][1];
     stream_stall_to[1] = beat_count[1];
     start_case();
+    check_lead(0, 200);
     wait_delivered("all symbols");
   endtask
 
@@ -1378,6 +1413,36 @@ module scilly_icic_tb;
     load_case("widths");
     start_case();
     wait_delivered("all symbols");
+  endtask
+
+  // A one-window symbol delivers tone 255 of its window. It runs twice after power-up, so that the
+  // second copy is lane 1's first window, and twice again after a core reset at idle that follows a
+  // 300-tone symbol, whose padded last window leaves other soft values in lane 1.
+  task automatic run_lane_start();
+    cycle_limit = 100000;
+    for (int round = 0; round < 2; round++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        phase = $sformatf("one-window symbol, round %0d, copy %0d", round, copy);
+        load_case("widths");
+        keep_symbols(1);
+        if (entry_tones[0] != 256) stop_now("lane_start needs a first symbol of 256 tones in case widths");
+        start_case();
+        wait_delivered("its LLRs");
+        while (stream_next[0] < beat_count[0] || stream_next[1] < beat_count[1]) @(negedge clk_core);
+      end
+      if (round == 0) begin
+        phase = "two-window symbol before the core reset";
+        load_case("widths");
+        keep_symbols(2);
+        start_case(1'b0, 1);
+        wait_delivered("all symbols");
+        while (stream_next[0] < beat_count[0] || stream_next[1] < beat_count[1]) @(negedge clk_core);
+        wait_cycles(200);
+        core_reset_assert();
+        wait_cycles(16);
+        core_reset_release();
+      end
+    end
   endtask
 
   initial begin
@@ -1392,6 +1457,7 @@ module scilly_icic_tb;
     else if (test_name == "backpressure") run_backpressure();
     else if (test_name == "stalls") run_stalls();
     else if (test_name == "carrier_widths") run_carrier_widths();
+    else if (test_name == "lane_start") run_lane_start();
     else stop_now({"unknown run '", test_name, "'"});
     finish_run();
   end

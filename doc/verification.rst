@@ -121,7 +121,7 @@ added. The review findings are those of the design review.
      - workload
      - Inputs always valid and the output always ready. Every beat is checked, and
        the run prints ``FIGURE symbol_cycles N``, the mean time between the last
-       beats of symbols 1 to 3.
+       beats of symbols 1 to 3. The run fails when it exceeds 32,100 cycles.
      - R2
    * - ``isolated``
      - widths
@@ -171,18 +171,42 @@ added. The review findings are those of the design review.
    * - ``backpressure``
      - small, symbols 11 to 13
      - ``llr_ready`` in random stretches, a quarter of the low ones 600 to 2,646
-       cycles long, and random single-cycle drops inside the high ones.
+       cycles long, and random single-cycle drops inside the high ones. First
+       the north stream is held at beat 200 of symbol 11, and the west stream
+       must stop at the lead bound.
      - S5
    * - ``stalls``
      - small, symbols 11 to 13
      - Random valid-low stretches of 1,000 to 5,095 cycles and short gaps on the
        west stream for symbol 11, and on the north stream for 12 and 13, while
-       the other stream runs.
+       the other stream runs. First the west stream is held at beat 200 of
+       symbol 11, and the north stream must stop at the lead bound.
      -
    * - ``carrier_widths``
      - widths
      - The three widths back to back, with the configuration changed between them.
      - S1
+   * - ``lane_start``
+     - widths, symbols 0 and 1
+     - The 256-tone symbol twice after power-up, so that the second copy is
+       lane 1's first window. Then the 300-tone symbol, whose last window on
+       lane 1 ends in padded tones, a core reset at idle, and the 256-tone
+       symbol twice again. A one-window symbol delivers tone 255 of its window,
+       which no other run checks on a lane's first window.
+     -
+
+Stream lead
+~~~~~~~~~~~
+
+The front end's unit note (Window dispatch) fixes how far one input stream can run
+ahead of the other. Windows 0 and 1 of a symbol go out at once, and window 2
+only when both streams are past local 32 of window 1, that is beat 256. A lane
+stage sends only windows that went out, and each stream has a four-entry FIFO
+behind its port register (Stream pipeline). With one stream held at beat 200 of
+the first symbol and the lanes idle, the other stream must therefore stop after
+exactly 452 beats, 448 sent to the lanes and 4 in its FIFO, with its ready low.
+The bench reads the count once the other stream has waited 300 cycles, and then
+releases the held stream.
 
 Results
 -------
@@ -294,6 +318,130 @@ one bit of beat 1,500 of ``llr.hex`` is flipped (beat 564 of symbol 12). Run
 A copy of ``widths`` with ``chest.hex`` cut to 1,000 tokens, one without
 ``chest.hex``, one without the case folder and an unknown run name each ended
 in ``BENCH FAIL`` before any traffic.
+
+Mutants
+-------
+
+Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 in
+control logic, and the bench must catch 26 and 14 of them. A mutant counts as
+caught when some run fails or hangs. Run ``sig-mutants0`` (``signoff run
+signoff/scilly_icic.toml --only mutants,coverage``) on ``40de663`` caught 26 of
+30 and 18 of 20, with one more control mutant replaced as proved equivalent.
+We answered its six survivors with three checks, and run ``sig-mutants`` on
+``7f83019`` caught 27 of 30 and 20 of 20 on the same draw, again with one
+control mutant replaced as equivalent. Coverage in that run stayed at 98.5% of
+lines (2,058 of 2,090) and 96.6% of branches (969 of 1,003).
+
+.. list-table:: Survivors of ``sig-mutants0`` and their verdicts in ``sig-mutants``
+   :header-rows: 1
+
+   * - Mutant
+     - Module and line
+     - Change
+     - Why the bench missed it
+     - Answer
+     - Verdict
+   * - 1
+     - ``icic_soft_symbol`` 411, lane 0
+     - bit 2 of ``scaled_rounded`` stuck at 1 in the compare with -2,048
+     - It changes no output. The bound is a multiple of 8, and setting bit 2
+       raises a value by at most 4 inside its own aligned group of eight, so no
+       value crosses the bound. The proof, which takes the whole block, did not
+       decide it within its time limit.
+     - none possible
+     - survived
+   * - 8
+     - ``icic_sram_256x128`` 38, lane 1 ``u_column_high``
+     - ``read_returning`` stuck at 1, so the read register loads in every cycle
+     - The held word reaches no port (see below).
+     - none possible
+     - survived
+   * - 11
+     - ``icic_sram_256x64`` 38, lane 1 tone bank 1
+     - hold path of ``rdata[1]`` stuck at 1
+     - The held word reaches no port (see below).
+     - none possible
+     - survived
+   * - 25
+     - ``icic_soft_symbol`` 121, lane 1
+     - bit 6 of the reset value of ``step`` inverted, so ``step[7]`` is 1 during
+       reset
+     - The bit walks through the step sequence after release and writes one soft
+       word that no result made, which lane control counts. The count is cleared
+       only at the end of a pass 2 sweep, so the pass 2 sweep of lane 1's first
+       window reads tone 255 before the pass 1 back substitution writes it.
+       Tone 255 is delivered only by a symbol's last window, and in no run was
+       lane 1's first window the last of its symbol.
+     - run ``lane_start``
+     - caught by ``lane_start``
+   * - 103
+     - ``icic_lane_control`` 495, lane 1
+     - ``~sub_delivered`` stuck at 0 in ``can_sub``, so every substitution step
+       waits for the egress grant
+     - Lane 1 is granted only while its window is next, so its pass 1 backward
+       sweep waits for lane 0's delivery. The LLRs stay right and in order.
+       ``workload`` printed ``symbol_cycles`` but did not judge it.
+     - ``workload`` fails above 32,100 cycles
+     - caught by ``workload``
+   * - 105
+     - ``icic_band_builder`` 230
+     - ``can_send`` stuck at 1 in ``send``
+     - The lane stage takes local 0 of a window that has not gone out and holds
+       it until the lane accepts the window, so every column reaches its lane in
+       the same cycle. Only the north stream takes one beat more while it leads
+       the west stream by a window, and no run judged the lead.
+     - the lead bound in ``stalls`` and ``backpressure``
+     - caught by ``stalls``
+
+The three catches in ``sig-mutants``, each from all-ones initial values:
+
+.. code-block:: text
+
+   25   BENCH FAIL 12652000 ps, cycle 11387, one-window symbol, round 0, copy 1, waiting for its LLRs:
+        case widths, symbol 0 (entry 0), LLR beat 255: got last 1 symbol 0 data 000000000000,
+        expected last 1 symbol 0 data 000000000861
+        (and the same beat of round 1 at cycle 28733)
+   103  BENCH FAIL 172827000 ps, cycle 155560, workload: back-to-back symbols leave every 37891
+        cycles, more than 32100
+   105  BENCH FAIL 1182000 ps, cycle 1064, input stalls: north stream took 453 beats (ready 0) while
+        the other stood at beat 200, expected 452 (ready 0)
+
+Round 1 of ``lane_start`` does not depend on the initial values, because lane
+1's soft store then holds the padded tones of the 300-tone symbol. Sign-off's
+mutant build with mutant 25 on also failed that round from zeros and from two
+random starts (seeds 3 and 7), and the same build with no mutant passed
+``lane_start``, ``stalls`` and ``backpressure`` from zeros, all ones and three
+random starts.
+
+Mutants 8 and 11 sit in the read registers of the memory wrappers, and they
+change the register only after a cycle in which no read returns. The Gram
+unit is the only user of the column store and tone bank data, and it takes
+them only in a feed cycle, two cycles after the issue cycle. A live feed reads
+both stores in its issue cycle, and no write can take that cycle, because lane
+control holds the lane's own tone and column ready low in the issue phase. The
+register has therefore just loaded the read data in every live feed, with or
+without the mutant. Only the two flush feeds at the end of each sweep (steps
+256 and 257, ``feed_live`` low) take a held word. A flush column is loaded with
+its step marked dead, and every tap of a dead step is zeroed before a product.
+A flush tone only starts the residual of row 256 or 257, and a residual enters
+``b`` only while its own step is live (``live[Q]``). The next sweep's first
+feed clears the register window, so neither word reaches a row, and no test at
+the ports can catch these two mutants.
+
+Mutant 1 is equivalent, so it is no weakness of the bench. The three stay in
+the draw as survivors, which the bars allow.
+
+The checks above judge timing only by the symbol rate, the lone symbol's
+latency and the lead bound. Before ``lane_start`` existed, mutant 25 moved
+the LLRs of ``isolated`` and ``stalls`` one slot earlier with every value
+right, and a change of that kind inside the bounds still passes. This was seen
+in a port trace of every run with each survivor on, from a probe that is not
+part of the bench. That trace also showed mutant 105 changing nothing but
+``tone_ready`` and ``chest_ready``.
+
+The ten runs took 13.1 s of simulation together in run ``sig-bench``
+(``--only lock,design,bench``) on ``7f83019``, the longest ``workload`` at
+2.8 s.
 
 Checks on the layout
 --------------------
@@ -495,6 +643,9 @@ Not checked
   it without a fetch also passes. No case uses the reset values of the
   registers, so a symbol can never run on a fetched default.
 - A configuration transfer in flight across a core reset release is not tested.
+- Output and ready timing are judged only by the symbol rate, the lone
+  symbol's latency and the lead bound, so a change that moves beats by a few
+  cycles inside those bounds passes (Mutants).
 
 Interpretations
 ---------------

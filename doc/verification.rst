@@ -327,12 +327,12 @@ control logic, and the bench must catch 26 and 14 of them. A mutant counts as
 caught when some run fails or hangs. Run ``sig-mutants0`` (``signoff run
 signoff/scilly_icic.toml --only mutants,coverage``) on ``40de663`` caught 26 of
 30 and 18 of 20, with one more control mutant replaced as proved equivalent.
-We answered its six survivors with three checks, and run ``sig-mutants`` on
-``7f83019`` caught 27 of 30 and 20 of 20 on the same draw, again with one
+We answered its six survivors with three checks, and run ``sig-mutants-r`` on
+``ca82c84`` caught 27 of 30 and 20 of 20 on the same draw, again with one
 control mutant replaced as equivalent. Coverage in that run stayed at 98.5% of
 lines (2,058 of 2,090) and 96.6% of branches (969 of 1,003).
 
-.. list-table:: Survivors of ``sig-mutants0`` and their verdicts in ``sig-mutants``
+.. list-table:: Survivors of ``sig-mutants0`` and their verdicts in ``sig-mutants-r``
    :header-rows: 1
 
    * - Mutant
@@ -393,7 +393,7 @@ lines (2,058 of 2,090) and 96.6% of branches (969 of 1,003).
      - the lead bound in ``stalls`` and ``backpressure``
      - caught by ``stalls``
 
-The three catches in ``sig-mutants``, each from all-ones initial values:
+The three catches in ``sig-mutants-r``, each from all-ones initial values:
 
 .. code-block:: text
 
@@ -440,7 +440,7 @@ part of the bench. That trace also showed mutant 105 changing nothing but
 ``tone_ready`` and ``chest_ready``.
 
 The ten runs took 13.1 s of simulation together in run ``sig-bench``
-(``--only lock,design,bench``) on ``7f83019``, the longest ``workload`` at
+(``--only lock,design,bench``) on the bench of ``ca82c84``, the longest ``workload`` at
 2.8 s.
 
 Checks on the layout

@@ -152,3 +152,49 @@ reading.
        failed.
      - The limits carry the goal. The frozen die is 50,295.6 um2.
      - sign-off's ``lock`` check
+
+Review of the signed-off design
+-------------------------------
+
+The records, the sign-off configuration and the Makefile were read again
+after ``signoff5``, with the mutant draw of a whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The mutants met the bars exactly (26 of 30) with six survivors that no
+       document listed. Two of them showed that no run judged the flow
+       control between the units: ``can_send`` stuck at 1 in the band builder
+       and ``~sub_delivered`` stuck at 0 in lane 1's substitution grant.
+     - The workload run fails above 32,100 cycles a symbol, ``stalls`` and
+       ``backpressure`` check how far one input stream can lead the other,
+       and the new run ``lane_start`` makes a one-window symbol lane 1's first
+       window. The three survivors left are argued in the verification plan
+       (one equivalent, two read registers whose held word reaches no port).
+     - ``sig-mutants-r`` on ``ca82c84``: 27 of 30 and 20 of 20
+   * - G2
+     - medium
+     - No view was committed, so sign-off's ``rebuilt`` check had nothing to
+       judge, and nothing showed that a checkout rebuilds the views that were
+       handed off.
+     - The LEF abstract, both Liberty models and both constraint files are
+       committed in ``views/`` with the project's own first line in place of
+       the tool stamp, ``make signoff`` writes the views before the sign-off
+       command, and ``[[rebuilt]]`` lists each of the five.
+     - sign-off's ``rebuilt`` check (5 of 5 in ``release0`` on the
+       ``signoff5`` database)
+   * - G3
+     - low
+     - The content stamps of the cts, grt and route stages listed the clock
+       trunk hook by its absolute path, so a checkout in another folder redid
+       those stages although no content had changed.
+     - The stamps name the hook by its path in the project.
+     - ``make final`` from a checkout in another folder than the one that
+       made the build ran no stage

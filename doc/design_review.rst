@@ -178,7 +178,8 @@ after ``signoff5``, with the mutant draw of a whole run.
        and the new run ``lane_start`` makes a one-window symbol lane 1's first
        window. The three survivors left are argued in the verification plan
        (one equivalent, two read registers whose held word reaches no port).
-     - ``sig-mutants-r`` on ``ca82c84``: 27 of 30 and 20 of 20
+     - ``sig-mutants-r`` on ``ca82c84``, ``signoff6`` and ``release1``: 27 of
+       30 and 20 of 20
    * - G2
      - medium
      - No view was committed, so sign-off's ``rebuilt`` check had nothing to
@@ -188,13 +189,13 @@ after ``signoff5``, with the mutant draw of a whole run.
        committed in ``views/`` with the project's own first line in place of
        the tool stamp, ``make signoff`` writes the views before the sign-off
        command, and ``[[rebuilt]]`` lists each of the five.
-     - sign-off's ``rebuilt`` check (5 of 5 in ``release0`` on the
-       ``signoff5`` database)
+     - sign-off's ``rebuilt`` check, 5 of 5 in ``signoff6`` and ``release1``
+       on the release commit ``8bd1482``
    * - G3
      - low
      - The content stamps of the cts, grt and route stages listed the clock
        trunk hook by its absolute path, so a checkout in another folder redid
        those stages although no content had changed.
      - The stamps name the hook by its path in the project.
-     - ``make final`` from a checkout in another folder than the one that
-       made the build ran no stage
+     - ``make final`` from a second checkout in another folder, on the build of
+       ``signoff6``, ran no stage (release record)

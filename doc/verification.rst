@@ -330,7 +330,9 @@ signoff/scilly_icic.toml --only mutants,coverage``) on ``40de663`` caught 26 of
 We answered its six survivors with three checks, and run ``sig-mutants-r`` on
 ``ca82c84`` caught 27 of 30 and 20 of 20 on the same draw, again with one
 control mutant replaced as equivalent. Coverage in that run stayed at 98.5% of
-lines (2,058 of 2,090) and 96.6% of branches (969 of 1,003).
+lines (2,058 of 2,090) and 96.6% of branches (969 of 1,003). The whole runs
+``signoff6`` and ``release1`` on the release commit ``8bd1482`` gave the same
+counts on the same draw.
 
 .. list-table:: Survivors of ``sig-mutants0`` and their verdicts in ``sig-mutants-r``
    :header-rows: 1

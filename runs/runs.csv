@@ -14,3 +14,8 @@ signoff4,84f3f06,scilly_icic,GDS and whole sign-off (make signoff),+39.9,0.0,+5.
 ci8,0385b47,scilly_icic,detailed placement (CI),-2.3,-2.4,19.3,,not routed,17608.5,139138,61.1,signoff5.rst
 signoff5,a96d2ac,scilly_icic,GDS and whole sign-off (make signoff): SIGNOFF PASS,+39.9,0.0,+5.7,0 (global routing),0 (103 of 513 windows),18677.2,150785,63.7,signoff5.rst
 ci9,e4a1fb1,scilly_icic,detailed placement (CI),-2.3,-2.4,19.3,,not routed,17608.5,139138,61.1,signoff5.rst
+views1,ac7ad32,scilly_icic,hand-off views from the signoff5 database (make handoff; make views),,,,,,,,,release1.rst
+release0,a9479e8,scilly_icic,whole sign-off with the release bars on the signoff5 database (trial): SIGNOFF PASS,+39.9,0.0,+5.7,0 (global routing),0 (103 of 513 windows),18677.2,150785,63.7,release1.rst
+ci10,8bd1482,scilly_icic,detailed placement (CI),-2.3,-2.4,19.3,,not routed,17608.5,139138,61.1,release1.rst
+signoff6,8bd1482,scilly_icic,GDS and whole sign-off (make signoff from a clean checkout): SIGNOFF PASS,+39.9,0.0,+5.7,0 (global routing),0 (103 of 513 windows),18677.2,150785,63.7,release1.rst
+release1,8bd1482,scilly_icic,whole sign-off with the release bars (signoff run --release on the signoff6 build): SIGNOFF PASS,+39.9,0.0,+5.7,0 (global routing),0 (103 of 513 windows),18677.2,150785,63.7,release1.rst

@@ -19,7 +19,9 @@ Their verdicts were::
     signoff6   SIGNOFF PASS scilly_icic: 30 passed; not applicable: frozen, antenna, levels, faults
     release1   SIGNOFF PASS scilly_icic: 30 passed; not applicable: frozen, antenna, levels, faults
 
-CI run ``ci10`` on ``8bd1482`` passed 18 of 18 steps in 15.7 minutes.
+CI run ``ci10`` on ``8bd1482`` passed 18 of 18 steps in 15.7 minutes, and
+``ci11`` on ``6eae972``, which adds this record, passed 18 of 18 in 16.0
+minutes.
 ``runs/release1/`` holds the report excerpt (``report.txt``), the clock layer
 report (``clock_layers.txt``) and the manifest of the views that ``signoff6``
 wrote (``views.txt``). The layout

@@ -19,3 +19,4 @@ release0,a9479e8,scilly_icic,whole sign-off with the release bars on the signoff
 ci10,8bd1482,scilly_icic,detailed placement (CI),-2.3,-2.4,19.3,,not routed,17608.5,139138,61.1,release1.rst
 signoff6,8bd1482,scilly_icic,GDS and whole sign-off (make signoff from a clean checkout): SIGNOFF PASS,+39.9,0.0,+5.7,0 (global routing),0 (103 of 513 windows),18677.2,150785,63.7,release1.rst
 release1,8bd1482,scilly_icic,whole sign-off with the release bars (signoff run --release on the signoff6 build): SIGNOFF PASS,+39.9,0.0,+5.7,0 (global routing),0 (103 of 513 windows),18677.2,150785,63.7,release1.rst
+ci11,6eae972,scilly_icic,detailed placement (CI),-2.3,-2.4,19.3,,not routed,17608.5,139138,61.1,release1.rst

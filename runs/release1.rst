@@ -22,11 +22,12 @@ Their verdicts were::
 CI run ``ci10`` on ``8bd1482`` passed 18 of 18 steps in 15.7 minutes, and
 ``ci11`` on ``6eae972``, which adds this record, passed 18 of 18 in 16.0
 minutes.
-``runs/release1/`` holds the report excerpt (``report.txt``), the clock layer
-report (``clock_layers.txt``) and the manifest of the views that ``signoff6``
-wrote (``views.txt``). The layout
-picture is that of ``signoff5`` (``runs/signoff5/layout.png``), because the
-layout is the same.
+``runs/release1/`` holds the routed picture of ``signoff6`` (``layout.png``,
+drawn by ``make build/scilly_icic/final/layout.png`` from its final DEF), the
+report excerpt (``report.txt``), the clock layer report (``clock_layers.txt``)
+and the manifest of the views that ``signoff6`` wrote (``views.txt``). The
+picture is byte for byte that of ``signoff5``, because the layout is the
+same.
 
 Changes since signoff5
 ----------------------
@@ -50,7 +51,9 @@ rates and the bench's simulation time. The commits in between did three things:
 Timing
 ------
 
-Both runs read the same worst paths.
+Both runs read the same worst paths, and so did the trial ``release0`` on the
+``signoff5`` database (every figure of its report equals ``signoff5``'s apart
+from the bench's simulation time).
 
 .. list-table::
    :header-rows: 1

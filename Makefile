@@ -40,7 +40,8 @@ CTS_INPUTS = $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).sdc $(CONSTRAINTS) 
 GRT_INPUTS = $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).sdc flow/config.mk flow/config_route.mk flow/route_pre.tcl flow/grt_post.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
 ROUTE_INPUTS = $(BUILD)/grt/$(TOP).odb $(BUILD)/grt/$(TOP).sdc flow/config.mk flow/config_route.mk flow/route_pre.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
 ECO_INPUTS = $(BUILD)/route/$(TOP).odb flow/config.mk flow/config_route.mk flow/eco.tcl $(CONSTRAINTS)
-FINAL_INPUTS = $(BUILD)/eco/$(TOP).odb flow/config.mk flow/config_route.mk flow/final.tcl flow/stage_report.tcl
+FINAL_INPUTS = $(BUILD)/eco/$(TOP).odb flow/config.mk flow/config_route.mk flow/final.tcl flow/stage_report.tcl \
+  flow/gds_fixed_date.py
 
 $(BUILD)/%/inputs.sha256: FORCE
 	mkdir -p $(@D)
@@ -166,7 +167,9 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/eco/elapsed.txt
 
 # FINAL
-# Filler cells and supply connections, the final database, DEF, netlist and GDS, and the routed figures.
+# Filler cells and supply connections, the final database, DEF, netlist and GDS, and the routed figures. The
+# merge writes the time of day into each date record of the GDS, and these are set to zero, so that one
+# database gives one GDS.
 final: $(BUILD)/final/$(TOP).gds
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
@@ -178,7 +181,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
 	$(ORFS) do-gds > $(BUILD)/final/gds.log 2>&1 || { tail -30 $(BUILD)/final/gds.log; exit 1; }
 	$(call stage_report,final,propagated,extracted)
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(PYTHON) flow/gds_fixed_date.py $(ORFS_RESULTS)/6_final.gds --out $@
 	echo "final: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/final/elapsed.txt
 
 # $(call stage_report,STAGE,CLOCKS,PARASITICS) times a saved stage and writes its figures, DEF and netlist.

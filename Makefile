@@ -30,16 +30,17 @@ all: place
 # Each stage depends on a list of its inputs' hashes, which is rewritten only when a hash changes, so a
 # stage is redone when its inputs' content changes and not when only their dates do.
 SYNTH_INPUTS = $(SOURCES) design.json $(CONSTRAINTS) tools/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) flow/config.mk flow/floorplan.py flow/outline.frozen flow/flow.sdc \
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) flow/config.mk flow/dont_use.txt flow/floorplan.py flow/outline.frozen flow/flow.sdc \
   flow/pdn.tcl flow/scan_swap.tcl flow/parasitics.tcl
-PLACE_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl \
+PLACE_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/config.mk flow/dont_use.txt flow/scan_stitch.tcl flow/place_checks.tcl \
   flow/stage_report.tcl
-CTS_INPUTS = $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).sdc $(CONSTRAINTS) flow/flow.sdc flow/config.mk \
+CTS_INPUTS = $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).sdc $(CONSTRAINTS) flow/flow.sdc flow/config.mk flow/dont_use.txt \
   flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl \
   $(CLOCK_TRUNK_LAYERS_HOOK) flow/stage_report.tcl
-GRT_INPUTS = $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).sdc flow/config.mk flow/config_route.mk flow/route_pre.tcl flow/grt_post.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
+GRT_INPUTS = $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).sdc flow/config.mk flow/dont_use.txt flow/config_route.mk \
+  flow/route_pre.tcl flow/grt_post.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
 ROUTE_INPUTS = $(BUILD)/grt/$(TOP).odb $(BUILD)/grt/$(TOP).sdc flow/config.mk flow/config_route.mk flow/route_pre.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
-ECO_INPUTS = $(BUILD)/route/$(TOP).odb flow/config.mk flow/config_route.mk flow/eco.tcl $(CONSTRAINTS)
+ECO_INPUTS = $(BUILD)/route/$(TOP).odb flow/config.mk flow/dont_use.txt flow/config_route.mk flow/eco.tcl $(CONSTRAINTS)
 FINAL_INPUTS = $(BUILD)/eco/$(TOP).odb flow/config.mk flow/config_route.mk flow/final.tcl flow/stage_report.tcl \
   flow/gds_fixed_date.py
 

@@ -21,8 +21,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The platform sets its own list later, and override keeps this one. DFFHQx4 has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform sets its own list later, and override keeps this one. The delay cells HB1xp67 to HB4xp67 are
+# left out of the list, so that hold repair gets more delay for its area than from BUFx2.
+override export DONT_USE_CELLS = $(shell grep -v '^\#' $(FLOW_DIR)/dont_use.txt | cut -d ' ' -f 1)
 
 # CONSTRAINTS
 # The constraints read both corner roles of the session, and scan_en stays free so that repair also sees
@@ -50,6 +51,10 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export PLACE_DENSITY = 0.66
+# The timing-driven passes of global placement repair a rough placement and would keep what they insert,
+# about 42,000 buffers and inverters in the release 1.0 layout. They only weight nets here, and repair
+# runs on the legal placement and behind the clock tree.
+export GPL_KEEP_OVERFLOW = 0
 export SCAN_CHAINS = 16
 export SCAN_SE_GROUP = 24
 

@@ -32,7 +32,9 @@ read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_propagated_clock [all_clocks]
 read_spef $spef
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use_file [open flow/dont_use.txt]
+set_dont_use [lmap line [split [read $dont_use_file] \n] { if {[regexp {^#|^$} $line]} continue; lindex $line 0 }]
+close $dont_use_file
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/route_pre.tcl
 

@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) flow/config.mk flow/do
 PLACE_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/config.mk flow/dont_use.txt flow/scan_stitch.tcl flow/place_checks.tcl \
   flow/stage_report.tcl
 CTS_INPUTS = $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).sdc $(CONSTRAINTS) flow/flow.sdc flow/config.mk flow/dont_use.txt \
-  flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl \
+  flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
   $(CLOCK_TRUNK_LAYERS_HOOK) flow/stage_report.tcl
 GRT_INPUTS = $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).sdc flow/config.mk flow/dont_use.txt flow/config_route.mk \
   flow/route_pre.tcl flow/grt_post.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
@@ -117,6 +117,7 @@ cts: $(BUILD)/cts/$(TOP).odb
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	start=$$(date +%s)
 	$(call orfs_stage,place,3_place,do-cts,4_cts,cts)
+	cp $(ORFS_REPORTS)/scan_order.txt $(BUILD)/cts/
 	$(call stage_report,cts,propagated,placement)
 	echo "clock trees: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/cts/elapsed.txt
 

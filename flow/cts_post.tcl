@@ -108,6 +108,9 @@ global_connect
 # TRUNK LAYERS
 source $::env(CLOCK_TRUNK_LAYERS_TCL)
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, which the constraints read only once the tree
 # exists, so they are read again before repair.

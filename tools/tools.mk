@@ -80,3 +80,8 @@ export CLOCK_TRUNK_LAYERS_TCL := $(abspath $(CLOCK_TRUNK_LAYERS_HOOK))
 # $(call view_header,FILE,LINE) puts LINE in place of the first line that the router writes into every view,
 # which names the tool and its build, so that committed views carry no tool name and equal a rebuild.
 view_header = sed -i -e '1i\$(2)' -e '/^\(\#\|\/\*\) generated-by: laypnr /d' $(1)
+
+# HOLD REPAIR
+# The option of the router's repair that leaves endpoints which meet the hold margin as they are, used on
+# global routes (flow/grt_pre.tcl).
+export HOLD_MISSED_ONLY_ARGS := -hold_missed_only

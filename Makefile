@@ -38,7 +38,7 @@ CTS_INPUTS = $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).sdc $(CONSTRAINTS) 
   flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
   $(CLOCK_TRUNK_LAYERS_HOOK) flow/stage_report.tcl
 GRT_INPUTS = $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).sdc flow/config.mk flow/dont_use.txt flow/config_route.mk \
-  flow/route_pre.tcl flow/grt_post.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
+  flow/grt_pre.tcl flow/grt_post.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
 ROUTE_INPUTS = $(BUILD)/grt/$(TOP).odb $(BUILD)/grt/$(TOP).sdc flow/config.mk flow/config_route.mk flow/route_pre.tcl $(CLOCK_TRUNK_LAYERS_HOOK)
 ECO_INPUTS = $(BUILD)/route/$(TOP).odb flow/config.mk flow/dont_use.txt flow/config_route.mk flow/eco.tcl $(CONSTRAINTS)
 FINAL_INPUTS = $(BUILD)/eco/$(TOP).odb flow/config.mk flow/config_route.mk flow/final.tcl flow/stage_report.tcl \

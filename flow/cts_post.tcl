@@ -118,6 +118,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+
+# Setup repair here runs without rebuffering. With it, one pass inserted 16,410 buffers to take the worst
+# slack from -83 to -56 ps, and sizing and rebuilt logic then closed the rest. Without it, sizing and
+# rebuilt logic close the same paths with about 3,600 buffers.
+repair_timing_helper -skip_buffering
 detailed_placement
 check_placement -verbose

@@ -260,6 +260,18 @@ $(BUILD)/checks/census.txt: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).def sc
 	[ $$status -eq 0 ]
 	mv $@.new $@
 
+# CELL CAUSES
+# Cells and area by the step that put them in, repair inverters in pairs and behind full adders, hold
+# buffers by the pins that their chains feed, and shift paths within and between clock leaves.
+.PHONY: census-causes
+census-causes: $(BUILD)/checks/causes.txt
+
+$(BUILD)/checks/causes.txt: $(BUILD)/final/$(TOP).odb scripts/census_causes.tcl
+	mkdir -p $(@D)
+	CAUSES_DB=$< CAUSES_OUT=$@ $(call pnr_script,scripts/census_causes.tcl) > $(@D)/causes.log 2>&1 \
+	  || { tail -20 $(@D)/causes.log; exit 1; }
+	cat $@
+
 # HAND-OFF
 # Views of the final database for chip integration: the GDS, LEF abstract, netlist, SPEF at SS and FF, the
 # constraints of each mode and a Liberty model at each aged corner, each timing view from a session with

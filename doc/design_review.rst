@@ -199,3 +199,74 @@ after ``signoff5``, with the mutant draw of a whole run.
      - The stamps name the hook by its path in the project.
      - ``make final`` from a second checkout in another folder, on the build of
        ``signoff6``, ran no stage (release record)
+
+Review of release 1.0 for area
+------------------------------
+
+Release 1.0 grew from 100,499 synthesized cells to 150,785 placed. These rows
+trace each part of that growth to the step that caused it, with the counts of
+``make census-causes`` on the release 1.0 database and on the layout of run
+``area10``, whose flow settings release 1.1 uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - The timing-driven passes of global placement kept what their repair
+       inserted on a rough placement, and the setup repair after the clock
+       tree buffered whole nets again. Of 29,193 repair inverters, 24,024
+       stood in pairs and 21,772 drove under 5 um of wire. In run ``area8``,
+       which already kept none of the placement's repair, one rebuffering
+       pass after the tree still inserted 16,410 buffers to move the worst
+       slack from -83 to -56 ps, and sizing and rebuilt logic closed the rest.
+     - Global placement keeps none of its repair (``GPL_KEEP_OVERFLOW`` 0),
+       INVx1 is barred from repair so that a repeater is one cell, and the
+       setup repair after the tree runs without rebuffering. 3,470 repair
+       buffers and 6,950 slew buffers remain, and 999 repair inverters in
+       pairs.
+     - runs ``area1`` (placement alone: 148,775 to 140,224 cells after the
+       tree), ``area2`` and ``area10`` (117,286 routed cells), and the census
+       of the release 1.1 run
+   * - H2
+     - medium
+     - 8,741 hold buffers. Of these, 4,369 sat on shift paths between flops
+       on different clock leaves (102 on the 6,322 paths within one leaf),
+       since the chains were stitched by place before the tree existed. At
+       global routing the router padded endpoints that met the 8 ps margin,
+       1,999 buffers for 14 endpoints under it whose worst slack did not
+       move. 2,164 more stood at macro inputs, built from BUFx2.
+     - Each chain is ordered again after the tree so that flops of one leaf
+       follow each other (leaf changes 8,809 to 1,734), keeping its flops and
+       ends. Global routing repairs only endpoints that miss the margin. The
+       delay cells HB1xp67 to HB4xp67 are freed for hold repair. 2,151 hold
+       buffers remain, 313 of them on shift paths between leaves and 414 at
+       macro inputs.
+     - runs ``area2`` (scan order), ``area8`` (hold at global routing: 11
+       buffers for 8 endpoints) and ``area10``; hold slack of the release 1.1
+       run
+   * - H3
+     - medium
+     - ASAP7 has one full adder, FAx1, whose outputs rise in 110 ps into
+       2.9 fF at SS against the 120 ps limit. Repair isolated them with
+       INVx1 pairs: 17,610 inverters and buffers sat on the outputs of 10,851
+       adders, 8,626 of them repair inverters with a second one behind.
+     - Repair takes one buffer in place of a pair, and no rebuffering pass
+       runs after the tree. The mapping stays: no larger adder cell exists,
+       and a majority gate with two XOR gates costs 0.45 um2 against 0.20 um2
+       for FAx1 and 0.07 um2 for its buffer. 5,328 cells follow 10,496
+       adders, most of them the inverters of synthesis.
+     - run ``area10`` and the census of the release 1.1 run
+   * - H4
+     - low
+     - The merged GDS carried the time of its writing in 281 date records,
+       so two builds of one database gave two SHA-256 values.
+     - ``flow/gds_fixed_date.py`` sets every date record of the merged GDS to
+       zero where ``make final`` writes it.
+     - the GDS of the release 1.1 run against the GDS of run ``b11`` from the
+       same database

@@ -889,10 +889,12 @@ Size
 ----
 
 The level is planned at about 101,000 synthesized cells, about 15,150 of them
-registers, and about 154,000 placed instances, about 6,100 of them hold
-buffers. This replaces the first estimate of about 50,000 placed instances.
-The cell limit stays at 100,000, and synthesis may reach 1.5 times it. Sign-off's ``size`` check counts
-synthesized cells without buffers and ties against that bound.
+registers. Release 1.0 placed about 151,000 instances, and release 1.1, whose
+area recovery the last part of this section describes, places about 117,000,
+about 2,200 of them hold buffers. This replaces the first estimate of about
+50,000 placed instances. The cell limit stays at 100,000, and synthesis may
+reach 1.5 times it. Sign-off's ``size`` check counts synthesized cells without
+buffers and ties against that bound.
 
 The figures below come from the cell census (``make census``). The first
 two columns are ``census1`` on commit ``193cc82`` (run record Cell census of
@@ -1057,16 +1059,168 @@ synthesis have three sources:
 - The mapping builds inverted functions from plain AND, OR, AO and OA gates
   and an inverter (6,914).
 
-Open for later, to recover area:
+Causes of the growth in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Each inverter pair of the placement repair could be one buffer. 15,274 of
-  its inverters are driven by another of them.
-- Registers of either polarity would let synthesis drop most of the 10,450
-  inverters at ``QN``, but the equivalence check and sign-off pair registers
-  by their polarity.
-- An adder mapping that does not invert would spare inverters behind 10,816
-  full adders.
-- The 2,043 hold buffers of global routing mend 13 endpoints.
+``make census-causes`` reads a routed database and counts cells by the step
+that named them, the repair inverters that stand in pairs, the cells on full
+adder outputs, the hold buffers by the pins that their chains feed, and the
+shift paths within and between clock leaves. On the final database of
+release 1.0 (``signoff6``, byte for byte that of ``signoff5``) it found:
+
+- Repair put in 40,601 cells (2,457 um2), 29,193 of them inverters. 24,024 of
+  these stood in pairs, 21,772 drove under 5 um of wire, and 8,626 stood right
+  behind a full adder. The flow log shows where: the timing-driven passes of
+  global placement repaired a rough placement and kept what they inserted
+  (2,242 um2 in their first pass), and the setup repair after the clock tree
+  removed 4,859 buffers and inserted 6,105.
+- FAx1, the kit's only full adder, rises in 110 ps into 2.9 fF at SS, so its
+  outputs reach the 120 ps limit with one or two loads. 17,610 inverters and
+  buffers stood on the outputs of 10,851 adders.
+- Of the 8,741 hold buffers, 4,369 sat on shift paths between flops on
+  different clock leaves, against 102 on the 6,322 paths within one leaf.
+  2,187 stood before macro pins, mostly BUFx2 after BUFx2. 1,999 came from the
+  repair at global routing, which padded endpoints that met the 8 ps margin;
+  14 endpoints were under it, and its worst slack stayed at 6.4 ps.
+- 10,450 inverters restore ``Q`` behind registers with only ``QN``, and 6,914
+  come from the mapping of inverted functions. These are unchanged.
+
+Release 1.1
+~~~~~~~~~~~
+
+Each cause is fixed in the step where it arises:
+
+- Global placement keeps none of its repair, so repair runs on the legal
+  placement and after the clock tree (``GPL_KEEP_OVERFLOW`` 0).
+- INVx1 is barred from repair, so that a repeater is one buffer and not an
+  inverter pair. The list of barred cells stands in ``flow/dont_use.txt`` with
+  a reason on each line.
+- The setup repair after the clock tree runs without rebuffering. On one
+  layout that pass put in 16,410 buffers for 27 ps, which sizing and rebuilt
+  logic closed anyway; without it the repair inserts 3,615 (run ``area10``).
+- Each scan chain is ordered again after the tree, so that flops of one leaf
+  net follow each other. Each chain keeps its flops, first and last flop, so
+  the ports, the ``scan_en`` tree and the chain report stay as placed. Leaf
+  changes along the chains fall from 8,809 to 1,734.
+- Global routing repairs hold only where an endpoint misses the 8 ps margin.
+- The delay cells HB1xp67 to HB4xp67 are free for hold repair.
+
+The synthesized netlist is the one of release 1.0. Full adders keep their
+mapping, because no larger adder cell exists and a majority gate with two XOR
+gates (0.45 um2) costs more than FAx1 (0.20 um2) with a buffer (0.07 um2). The
+inverters at ``QN`` stay, because synthesis keeps register polarity so that
+the equivalence check and sign-off's RTL comparison pair each register with
+its RTL register.
+
+The routed census of release 1.1 below is that of the flow on commit
+``002c5b6`` (run ``b11``), whose final DEF equals that of run ``area10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, routed
+     - Release 1.0 (``signoff6``)
+     - Release 1.1 (``b11``)
+   * - Registers
+     - 15,152
+     - 15,152
+   * - Clock gates
+     - 66
+     - 66
+   * - Inverters of synthesis
+     - 21,131
+     - 22,080
+   * - Other logic
+     - 60,775
+     - 60,653
+   * - Clock tree buffers
+     - 1,650
+     - 1,598
+   * - Hold buffers
+     - 8,741
+     - 2,151
+   * - ``scan_en`` tree
+     - 1,345
+     - 1,246
+   * - Port buffers
+     - 273
+     - 321
+   * - Repair buffers and inverters
+     - 39,884
+     - 9,919
+   * - Repair logic
+     - 1,663
+     - 3,995
+   * - Ties
+     - 105
+     - 105
+   * - Standard cells without taps and macros
+     - 150,785
+     - 117,286
+   * - Standard-cell area
+     - 18,677 um2
+     - 17,060 um2
+
+Repair logic grows because the setup repair now closes paths by rebuilding
+cones of logic where it used to buffer. By unit, counting every cell that is
+not a register, a clock gate or a macro with the units of the named cells
+that it drives, both lanes together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, both lanes
+     - Cells, 1.0
+     - Of them repair, 1.0
+     - Cells, 1.1
+     - Of them repair, 1.1
+   * - Gram unit
+     - 41,354
+     - 13,169
+     - 32,160
+     - 3,043
+   * - Substitution
+     - 25,676
+     - 8,409
+     - 18,608
+     - 1,536
+   * - Factor engine
+     - 23,815
+     - 7,122
+     - 18,727
+     - 1,431
+   * - Soft-symbol unit and demapper
+     - 16,516
+     - 3,980
+     - 12,934
+     - 615
+   * - Band builder, ingress, egress, register port, crossing, reset
+       synchronizer
+     - 10,062
+     - 1,870
+     - 7,508
+     - 849
+   * - Memory wrappers and lane clock gates
+     - 7,486
+     - 2,381
+     - 4,042
+     - 1,240
+   * - Lane control
+     - 4,009
+     - 567
+     - 2,892
+     - 335
+   * - Several units, ports only, or no named cell
+     - 6,546
+     - 2,386
+     - 5,094
+     - 870
+
+What remains of repair: 6,631 buffers, 2,482 inverters (999 of them in pairs)
+and 806 delay cells used as repeaters. 5,328 cells follow the 10,496 full
+adders, most of them inverters of synthesis. The chains of the 2,151 hold
+buffers end at scan inputs (326 buffers, 313 of them on shift paths between
+leaves), macro pins (414), register data inputs (562) and other logic (843).
 
 RTL freeze
 ----------

@@ -20,3 +20,15 @@ ci10,8bd1482,scilly_icic,detailed placement (CI),-2.3,-2.4,19.3,,not routed,1760
 signoff6,8bd1482,scilly_icic,GDS and whole sign-off (make signoff from a clean checkout): SIGNOFF PASS,+39.9,0.0,+5.7,0 (global routing),0 (103 of 513 windows),18677.2,150785,63.7,release1.rst
 release1,8bd1482,scilly_icic,whole sign-off with the release bars (signoff run --release on the signoff6 build): SIGNOFF PASS,+39.9,0.0,+5.7,0 (global routing),0 (103 of 513 windows),18677.2,150785,63.7,release1.rst
 ci11,6eae972,scilly_icic,detailed placement (CI),-2.3,-2.4,19.3,,not routed,17608.5,139138,61.1,release1.rst
+area1,2ed60a3 + placement setting,scilly_icic,global routing (cells and area after the clock trees),+15.6,0.0,+9.2,0 (2 edges over the adjusted capacity with free tracks),not routed,18060.6,140224,62.0,area.rst
+area2,2ed60a3 + repair and scan order,scilly_icic,global routing (cells and area after the clock trees),+12.4,0.0,+7.6,0 (2 edges over the adjusted capacity with free tracks),not routed,17660.0,127497,61.2,area.rst
+area3,2ed60a3 + hold margin trial,scilly_icic,routed (flow final report),+17.4,0.0,+12.2,0 (1 edge over the adjusted capacity with free tracks),0 (router),17666.4,127514,61.2,area.rst
+area5,2ed60a3 + slack for area (7 threads),scilly_icic,global routing (cells and area after the clock trees),+15.8,0.0,+7.1,not read,not routed,17730.9,128353,not read,area.rst
+area6,2ed60a3 + lower price of area (7 threads),scilly_icic,global routing (cells and area after the clock trees),+13.5,0.0,+6.6,0 (7 edges over the adjusted capacity with free tracks),not routed,17744.2,128188,not read,area.rst
+area7,2ed60a3 + density 0.72,scilly_icic,global routing (cells and area after the clock trees),+15.4,0.0,+7.3,not read,not routed,17696.3,127693,not read,area.rst
+area8,2ed60a3 + delay cells and hold at global routing,scilly_icic,routed (flow final report),+19.3,0.0,+23.4,0 (1 edge over the adjusted capacity with free tracks),0 (router),17521.4,127558,60.9,area.rst
+area9,2ed60a3 + placement not timing-driven (7 threads),scilly_icic,clock trees,+31.1,0.0,+13.8,not routed,not routed,17557.3,127877,not read,area.rst
+area10,2ed60a3 + setup repair without rebuffering,scilly_icic,routed (flow final report),+16.9,0.0,+11.4,0 (1 edge over the adjusted capacity with free tracks),0 (router),17060.0,117286,60.0,area.rst
+area10-slack,2ed60a3 + setup repair without rebuffering,scilly_icic,sign-off slack and electrical checks on the area10 database: PASS,,,,,,,,,area.rst
+b11,002c5b6,scilly_icic,GDS (flow from an empty build folder),+16.9,0.0,+11.4,0 (1 edge over the adjusted capacity with free tracks),0 (router),17060.0,117286,60.0,area.rst
+views2,0b37d29,scilly_icic,hand-off views from the b11 database (make handoff; make views),,,,,,,,,area.rst

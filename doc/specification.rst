@@ -1108,9 +1108,11 @@ Each cause is fixed in the step where it arises:
 The synthesized netlist is the one of release 1.0. Full adders keep their
 mapping, because no larger adder cell exists and a majority gate with two XOR
 gates (0.45 um2) costs more than FAx1 (0.20 um2) with a buffer (0.07 um2). The
-inverters at ``QN`` stay, because synthesis keeps register polarity so that
-the equivalence check and sign-off's RTL comparison pair each register with
-its RTL register.
+inverters at ``QN`` stay. With settings that let it store a complement and
+rebuild the logic between registers, synthesis still stored the true value in
+all 15,152 registers and left 10,330 inverters behind them (10,659 with the
+release settings), although the equivalence check and sign-off's RTL
+comparison both passed on that netlist (run ``pol2``).
 
 The routed census of release 1.1 below is that of the flow on commit
 ``002c5b6`` (run ``b11``), whose final DEF equals that of run ``area10``.

@@ -128,11 +128,65 @@ changed no net. Sign-off's slack and electrical checks on that database
 (``signoff run --only slack,electrical,clocks``, run ``area10-slack``) passed
 48 of 48 and 13 of 13 items.
 
+Register polarity
+-----------------
+
+Every register of the netlist is a flop with only ``QN`` (DFFHQN, then SDFH
+after the scan swap), and synthesis stores the RTL register's own value in
+it. An inverter after ``QN`` gives back ``Q``: 10,659 inverters are driven by
+a register in the synthesized netlist of ``08a9081`` (``make census``'s
+inverter table). Two runs asked whether synthesis, the equivalence check and
+sign-off's RTL comparison would take registers that store the complement,
+so that those inverters could go. Both ran through placement and
+``make equivalence`` in build folders of their own, at 4 threads beside the
+clean-checkout run ``sig9``.
+
+- ``pol1`` allowed synthesis to store a register's complement. The netlist
+  came out byte for byte that of ``08a9081`` (SHA-256 ``3be1c916...``),
+  because the settings that keep each register by its RTL name already keep
+  its value.
+- ``pol2`` also let synthesis rebuild the logic between registers freely,
+  with every register still kept. The equivalence check passed both of its
+  jobs, and sign-off's RTL comparison
+  (``signoff run --only rtl -D stage=place``) passed 7 of 7 items on the
+  placed netlist. Yet the register record still lists all 15,152 registers
+  as read at ``QN`` with the stored value inverted, so no register took the
+  other polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized netlist
+     - ``08a9081`` (and ``pol1``)
+     - ``pol2``
+   * - Cells, taps and macros apart
+     - 100,499
+     - 99,150
+   * - Inverters driven by a register
+     - 10,659
+     - 10,330
+   * - All inverters of synthesis
+     - 22,457
+     - 22,881
+   * - Placed cells, cell area
+     - 107,868, 15,953.3 um2
+     - 106,818, 15,858.9 um2
+   * - Setup WNS at placement (SS)
+     - -115.9 ps
+     - -169.9 ps
+
+So both checks accept a netlist whose logic synthesis rebuilt freely, but
+synthesis gives no register the other polarity, and the inverters at ``QN``
+stay. ``pol2`` saved 94 um2 at placement for 54 ps more of negative slack,
+which repair after the tree would have to win back, so its settings were not
+taken.
+
 Not done
 --------
 
 - ``area5``, ``area6``, ``area7`` and ``area9`` ran at 7 threads beside other
   runs, so their figures differ from an 8-thread run by more than the change
   alone. None came near the 1,300 um2 that the kept changes saved.
-- The 10,450 inverters at ``QN`` and the full adder mapping are unchanged;
-  the specification's size section gives the reasons.
+- The full adder mapping is unchanged, for the reason that the
+  specification's size section gives. No change of the RTL was tried to make
+  registers store their complement.

@@ -32,3 +32,6 @@ area10,2ed60a3 + setup repair without rebuffering,scilly_icic,routed (flow final
 area10-slack,2ed60a3 + setup repair without rebuffering,scilly_icic,sign-off slack and electrical checks on the area10 database: PASS,,,,,,,,,area.rst
 b11,002c5b6,scilly_icic,GDS (flow from an empty build folder),+16.9,0.0,+11.4,0 (1 edge over the adjusted capacity with free tracks),0 (router),17060.0,117286,60.0,area.rst
 views2,0b37d29,scilly_icic,hand-off views from the b11 database (make handoff; make views),,,,,,,,,area.rst
+ci12,6069988,scilly_icic,detailed placement (CI),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,area.rst
+pol1,08a9081 + synthesis allowed to store a register's complement,scilly_icic,detailed placement and equivalence (netlist byte for byte that of 08a9081),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,area.rst
+pol2,08a9081 + synthesis allowed to store a complement and to rebuild the logic between registers,scilly_icic,detailed placement and equivalence,-169.9,-7660.1,12.8,,not routed,15858.9,106818,57.5,area.rst

@@ -232,7 +232,7 @@ trace each part of that growth to the step that caused it, with the counts of
        pairs.
      - runs ``area1`` (placement alone: 148,775 to 140,224 cells after the
        tree), ``area2`` and ``area10`` (117,286 routed cells), and the census
-       of the release 1.1 run
+       of the release 1.1 run ``sig9`` (117,286)
    * - H2
      - medium
      - 8,741 hold buffers. Of these, 4,369 sat on shift paths between flops
@@ -249,7 +249,8 @@ trace each part of that growth to the step that caused it, with the counts of
        macro inputs.
      - runs ``area2`` (scan order), ``area8`` (hold at global routing: 11
        buffers for 8 endpoints) and ``area10``; hold slack of the release 1.1
-       run
+       run ``sig9``: +5.7 ps at FF and +12.2 ps at SS, with 2,151 hold
+       buffers
    * - H3
      - medium
      - ASAP7 has one full adder, FAx1, whose outputs rise in 110 ps into
@@ -261,12 +262,13 @@ trace each part of that growth to the step that caused it, with the counts of
        and a majority gate with two XOR gates costs 0.45 um2 against 0.20 um2
        for FAx1 and 0.07 um2 for its buffer. 5,328 cells follow 10,496
        adders, most of them the inverters of synthesis.
-     - run ``area10`` and the census of the release 1.1 run
+     - run ``area10`` and the census of the release 1.1 run ``sig9``
    * - H4
      - low
      - The merged GDS carried the time of its writing in 281 date records,
        so two builds of one database gave two SHA-256 values.
      - ``flow/gds_fixed_date.py`` sets every date record of the merged GDS to
        zero where ``make final`` writes it.
-     - the GDS of the release 1.1 run against the GDS of run ``b11`` from the
-       same database
+     - the GDS of the release 1.1 run ``sig9`` equals that of run ``b11``
+       from the same database byte for byte (SHA-256 ``e0614f7a...``),
+       built hours apart on two machines

@@ -6,7 +6,8 @@ with its own clock trees, scan chains and power mesh up to M9. These notes say
 what the chip receives and what it must provide around the block. The
 behaviour at the ports is the interface note's (Scilly-ICIC interface), and the
 plan, limits and corners are the specification's. Figures come from the
-signed-off run ``signoff5`` on commit ``a96d2ac`` unless a line names another.
+signed-off run ``sig9`` of release 1.1 on commit ``08a9081`` unless a line
+names another.
 
 Views
 -----
@@ -64,7 +65,7 @@ block. Their periods, uncertainties and relation are the specification's
 timing) count from the mean clock arrival at the block's port registers, so
 the chip must deliver the launching and capturing edges of its own port
 registers at the block's insertion delay below. Hold at FF had +5.7 ps in
-``signoff5`` with minimum port delays of 0, so any skew that the chip adds at
+``sig9`` with minimum port delays of 0, so any skew that the chip adds at
 the ports comes out of that margin.
 
 .. list-table::
@@ -77,36 +78,36 @@ the ports comes out of that margin.
      - Limit (ps)
    * - ``clk_core``, 277 registers
      - SS
-     - 371.7
-     - 16.5
+     - 359.1
+     - 18.9
      - 55.6
    * - ``clk_core``
      - TT
-     - 258.8
-     - 10.9
+     - 247.9
+     - 12.4
      - 55.6
    * - ``clk_core``
      - FF
-     - 202.5
-     - 7.6
+     - 192.2
+     - 9.3
      - 55.6
    * - ``hclk``, 115 registers
      - SS
-     - 136.2
-     - 4.2
+     - 167.9
+     - 2.8
      - 166.7
    * - ``hclk``
      - TT
-     - 92.3
-     - 2.6
+     - 114.4
+     - 2.8
      - 166.7
    * - ``hclk``
      - FF
-     - 70.1
-     - 2.1
+     - 87.8
+     - 2.8
      - 166.7
 
-These are sign-off's ``clocks`` figures in ``signoff5``, in the ``func``
+These are sign-off's ``clocks`` figures in ``sig9``, in the ``func``
 mode. The ``shift`` mode reads the same arrivals.
 
 Resets
@@ -119,7 +120,7 @@ effect at the ports is the interface note's (Resets).
   synchronizes the release itself, so the chip needs no synchronizer for it.
   Any pulse on the pin resets the core at once, so it must be free of
   glitches. Sign-off's ``crossings`` check found two crossings from the pin at
-  its synchronizer and 662 others in ``signoff5``, which the configuration
+  its synchronizer and 662 others in ``sig9``, which the configuration
   lists with their reason and the check does not verify. The block bounds every path from the pin to
   1.0 ns and cuts its hold.
 - ``hresetn`` must be released on an ``hclk`` edge, as an AHB reset is. The
@@ -157,7 +158,7 @@ the port delays that they leave, but not the block's exceptions with
      - absent, since the paths lie inside the block
      - the same bounds when it times the block flat from netlist and SPEF
    * - ``set_max_delay`` 1.0 ns from ``rst_core_n``, latency ignored
-     - a setup arc of about 490 to 560 ps to ``clk_core`` at SS, as for a
+     - a setup arc of about 520 to 545 ps to ``clk_core`` at SS, as for a
        synchronous input
      - either that setup, or the pin as an asynchronous input in its own
        constraints, as the block has it
@@ -256,18 +257,18 @@ Another pitch, offset or pad size needs a new drop analysis.
    :header-rows: 1
 
    * - Rail
-     - Static drop, ``signoff5``
+     - Static drop, ``sig9``
      - Share of the 2% limit
    * - ``VDD``
-     - 1.80% (12.6 mV)
-     - 90%
+     - 1.77% (12.4 mV)
+     - 89%
    * - ``VSS``
-     - 1.86% (13.0 mV)
-     - 93%
+     - 1.82% (12.8 mV)
+     - 91%
 
 The analysis is static, with ideal supplies at the feed points. If the 2% is
 to hold at the block's cells with the chip's bumps and package included, these
-may add only 0.20% on ``VDD`` and 0.14% on ``VSS``.
+may add only 0.23% on ``VDD`` and 0.18% on ``VSS``.
 
 Scan
 ----
@@ -281,7 +282,7 @@ and the reset synchronizers are not in a chain.
 
 Whether a chain inverts depends on the inverters that repair left on its path,
 so the chip must take each chain's parity from the delivered netlist. The
-table gives the trace of the final netlist of ``signoff5`` by the scan
+table gives the trace of the final netlist of ``sig9`` by the scan
 flush. A parity of 1 means that ``scan_out`` gives the inverse of the bit
 shifted in.
 
@@ -319,7 +320,7 @@ Throughput and latency
      - Measured
    * - Cycles between back-to-back 3,276-tone symbols (``symbol_cycles``)
      - at most 32,100
-     - 27,825, bench of ``signoff5``
+     - 27,825, bench of ``sig9``
    * - Cycles from a lone symbol's last input beat to its ``llr_last``
      - at most 32,130
      - 5,254, 5,512 and 5,594 for symbols of 256, 300 and 1,000 tones, bench

@@ -1115,7 +1115,8 @@ release settings), although the equivalence check and sign-off's RTL
 comparison both passed on that netlist (run ``pol2``).
 
 The routed census of release 1.1 below is that of the flow on commit
-``002c5b6`` (run ``b11``), whose final DEF equals that of run ``area10``.
+``002c5b6`` (run ``b11``), whose final DEF equals those of run ``area10`` and
+of the release 1.1 sign-off run ``sig9`` on ``08a9081``.
 
 .. list-table::
    :header-rows: 1

@@ -332,7 +332,7 @@ We answered its six survivors with three checks, and run ``sig-mutants-r`` on
 control mutant replaced as equivalent. Coverage in that run stayed at 98.5% of
 lines (2,058 of 2,090) and 96.6% of branches (969 of 1,003). The whole runs
 ``signoff6`` and ``release1`` on the release commit ``8bd1482`` gave the same
-counts on the same draw.
+counts on the same draw, and so did ``sig9`` of release 1.1 on ``08a9081``.
 
 .. list-table:: Survivors of ``sig-mutants0`` and their verdicts in ``sig-mutants-r``
    :header-rows: 1

@@ -35,3 +35,6 @@ views2,0b37d29,scilly_icic,hand-off views from the b11 database (make handoff; m
 ci12,6069988,scilly_icic,detailed placement (CI),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,area.rst
 pol1,08a9081 + synthesis allowed to store a register's complement,scilly_icic,detailed placement and equivalence (netlist byte for byte that of 08a9081),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,area.rst
 pol2,08a9081 + synthesis allowed to store a complement and to rebuild the logic between registers,scilly_icic,detailed placement and equivalence,-169.9,-7660.1,12.8,,not routed,15858.9,106818,57.5,area.rst
+sig8,08a9081,scilly_icic,GDS and part of sign-off (make signoff from a clean checkout; stopped by hand: no locked copy beside the checkout),+16.9,0.0,+11.4,0 (1 edge over the adjusted capacity with free tracks),0 (router),17060.0,117286,60.0,release2.rst
+sig9,08a9081,scilly_icic,GDS and whole sign-off (make signoff from a clean checkout): SIGNOFF PASS,+26.9,0.0,+5.7,0 (1 edge over the adjusted capacity with free tracks),0 (103 of 513 windows),17060.0,117286,60.4,release2.rst
+ci13,037ee40,scilly_icic,CI stopped by hand after pytest failed to install,,,,,,,,,release2.rst

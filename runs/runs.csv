@@ -38,3 +38,5 @@ pol2,08a9081 + synthesis allowed to store a complement and to rebuild the logic 
 sig8,08a9081,scilly_icic,GDS and part of sign-off (make signoff from a clean checkout; stopped by hand: no locked copy beside the checkout),+16.9,0.0,+11.4,0 (1 edge over the adjusted capacity with free tracks),0 (router),17060.0,117286,60.0,release2.rst
 sig9,08a9081,scilly_icic,GDS and whole sign-off (make signoff from a clean checkout): SIGNOFF PASS,+26.9,0.0,+5.7,0 (1 edge over the adjusted capacity with free tracks),0 (103 of 513 windows),17060.0,117286,60.4,release2.rst
 ci13,037ee40,scilly_icic,CI stopped by hand after pytest failed to install,,,,,,,,,release2.rst
+release2,d38a514,scilly_icic,whole sign-off with the release bars (signoff run --release on the sig9 build): SIGNOFF PASS,+26.9,0.0,+5.7,0 (1 edge over the adjusted capacity with free tracks),0 (103 of 513 windows),17060.0,117286,60.4,release2.rst
+ci14,d38a514,scilly_icic,detailed placement (CI),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,release2.rst

@@ -32,7 +32,9 @@ and its ``record`` check found the 16 figures within their bounds of
 ``runs/signoff.csv``. ``record`` is not applicable in ``sig9`` because
 ``--record`` writes the figures instead of comparing them.
 
-CI run ``ci14`` on ``d38a514`` passed 19 of 19 steps in 15 minutes. A first try, ``sig8`` on ``08a9081``, was
+CI run ``ci14`` on ``d38a514`` passed 19 of 19 steps in 15 minutes. It
+installed pytest from Debian's package. ``ci15`` on ``75c7d1d``, which adds
+this record, passed 18 of 18 in 13 minutes on a machine that already had it. A first try, ``sig8`` on ``08a9081``, was
 stopped by hand after 36 minutes: its checkout had no copy of the locked
 files beside it, so ``lock`` read not applicable. Its flow reached the same
 final DEF and GDS as ``sig9``. A ``--release`` run begun on ``037ee40`` was

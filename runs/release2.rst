@@ -37,7 +37,7 @@ installed pytest from Debian's package. ``ci15`` on ``75c7d1d``, which adds
 this record, passed 18 of 18 in 13 minutes on a machine that already had it. A first try, ``sig8`` on ``08a9081``, was
 stopped by hand after 36 minutes: its checkout had no copy of the locked
 files beside it, so ``lock`` read not applicable. Its flow reached the same
-final DEF and GDS as ``sig9``. A ``--release`` run begun on ``037ee40`` was
+final DEF and GDS as ``sig9``. A ``--release`` run begun on ``037ee40`` (``release2-stopped``) was
 stopped after three checks, when CI on that commit (``ci13``) could not
 install pytest, and began again on ``d38a514``.
 

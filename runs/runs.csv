@@ -41,3 +41,4 @@ ci13,037ee40,scilly_icic,CI stopped by hand after pytest failed to install,,,,,,
 release2,d38a514,scilly_icic,whole sign-off with the release bars (signoff run --release on the sig9 build): SIGNOFF PASS,+26.9,0.0,+5.7,0 (1 edge over the adjusted capacity with free tracks),0 (103 of 513 windows),17060.0,117286,60.4,release2.rst
 ci14,d38a514,scilly_icic,detailed placement (CI),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,release2.rst
 ci15,75c7d1d,scilly_icic,detailed placement (CI),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,release2.rst
+release2-stopped,037ee40,scilly_icic,release bars (signoff run --release on the sig9 build; stopped by hand after rebuilt lock and placement passed when CI on 037ee40 failed),,,,,,,,,release2.rst

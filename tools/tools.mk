@@ -14,8 +14,8 @@ SLOW_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIM
 MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # SYNTHESIS
-# $(call synthesize,OUT_DIR)
-synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(TOP) $(SYNTH_THREADS) constraints/func.sdc $(SOURCES)
+# $(call synthesize,OUT_DIR[,SOURCES]), the design's own sources unless others are given
+synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(TOP) $(SYNTH_THREADS) constraints/func.sdc $(or $(2),$(SOURCES))
 
 # PLACE AND ROUTE
 # ORFS runs its steps on laypnr; own scripts run with the same threads.
@@ -85,3 +85,8 @@ view_header = sed -i -e '1i\$(2)' -e '/^\(\#\|\/\*\) generated-by: laypnr /d' $(
 # The option of the router's repair that leaves endpoints which meet the hold margin as they are, used on
 # global routes (flow/grt_pre.tcl).
 export HOLD_MISSED_ONLY_ARGS := -hold_missed_only
+
+# ECO REPAIR
+# The option of the router's repair that moves no cell, so that the ECO's repairs leave every cell where
+# legalization put it and the frozen cells where they stand (eco/eco1/edit.tcl and repair.tcl).
+export REPAIR_IN_PLACE_ARGS := -skip_cell_moves

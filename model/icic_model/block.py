@@ -49,8 +49,11 @@ def effective(settings):
 
 # ONE WINDOW, BOTH PASSES
 
-def detect_window(q, columns, tones, used):
-    """Internal LLRs of pass 1 and pass 2 for every local tone of one window."""
+def detect_window(q, columns, tones, used, precision=None):
+    """Internal LLRs of pass 1 and pass 2 for every local tone of one window.
+
+    A list given as precision receives (pass 1 rho_e, pass 2 rho_e) of every local tone.
+    """
     noise = used["noise"]
     modulation = used["modulation"]
     blank = [BLANK_SOFT] * len(columns)
@@ -58,6 +61,7 @@ def detect_window(q, columns, tones, used):
     rows = gram.gram_sweep(q, columns, tones, blank, False, False, noise)
     entries = factor.factor_sweep(q, rows)
     results = substitution.substitution_sweep(q, entries, blank, False, noise)
+    first_results = results
     first = [demapper.demap(xe, rho_e, modulation) for xe, rho_e in results]
     softs = [demapper.soft_symbol(llrs, modulation, used["var_floor"]) for llrs in first]
 
@@ -66,13 +70,18 @@ def detect_window(q, columns, tones, used):
     entries = factor.factor_sweep(q, rows)
     results = substitution.substitution_sweep(q, entries, softs[::-1], True, noise)[::-1]
     second = [demapper.demap(xe, rho_e, modulation) for xe, rho_e in results]
+    if precision is not None:
+        precision[:] = [(one[1], two[1]) for one, two in zip(first_results, results)]
     return first, second
 
 
 # ONE SYMBOL
 
-def detect_llrs(tones, chest, settings, q=formats.Q):
-    """Internal LLRs of pass 1 and pass 2 for tones 0..N-1."""
+def detect_llrs(tones, chest, settings, q=formats.Q, precision=None):
+    """Internal LLRs of pass 1 and pass 2 for tones 0..N-1.
+
+    A list given as precision receives (pass 1 rho_e, pass 2 rho_e) of every delivered tone.
+    """
     used = effective(settings)
     n_tones = used["tones"]
     if len(tones) != n_tones or len(chest) != n_tones:
@@ -84,14 +93,19 @@ def detect_llrs(tones, chest, settings, q=formats.Q):
 
     first = [None] * n_tones
     second = [None] * n_tones
+    delivered = [None] * n_tones
+    window_precision = []
     for start, begin, end in band.windows(n_tones):
         stop = min(start + formats.WINDOW, n_tones)
         padding = start + formats.WINDOW - stop
         window_columns = columns[start:stop] + [zero_column] * padding
         window_tones = list(tones[start:stop]) + [zero_tone] * padding
-        pass_1, pass_2 = detect_window(q, window_columns, window_tones, used)
+        pass_1, pass_2 = detect_window(q, window_columns, window_tones, used, window_precision)
         first[start + begin:start + end + 1] = pass_1[begin:end + 1]
         second[start + begin:start + end + 1] = pass_2[begin:end + 1]
+        delivered[start + begin:start + end + 1] = window_precision[begin:end + 1]
+    if precision is not None:
+        precision[:] = delivered
     return first, second
 
 

@@ -38,7 +38,14 @@ RM_W, RE_W = 16, 6
 M_W, M_FRAC = 12, 10
 VC_W = 8
 XE_W, XE_FRAC = 16, 12
-PE_W, PE_FRAC = 16, 6
+PE_W, PE_FRAC = 16, 6           # mantissa of rho_e, frac 6 at exponent 0
+RHO_EXP_SHIFT = 6               # exponent 1 scales the mantissa by 2^6 (ECO 1)
+
+# Format of rho_e:
+#   "release": 16 bits, frac 6, saturating at 65535 / 64 (releases 1.0 and 1.1)
+#   "eco1": a 16-bit mantissa and a 1-bit exponent, value m * 2^(6 e) / 64 (ECO 1)
+#   "unbounded": frac 6 with no saturation, for measuring the other two
+RHO_FORMAT = "release"
 LLR_W, LLR_FRAC = 12, 4
 OUT_LLR_W = 6
 NOISE_W, NOISE_FRAC = 16, 16

@@ -208,7 +208,8 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed, doppler=channel.DOPPL
 
 
 def point(arguments):
-    q, snr, symbols, n_tones, modulation, seed, doppler, kind = arguments
+    q, snr, symbols, n_tones, modulation, seed, doppler, kind, rho_format = arguments
+    formats.RHO_FORMAT = rho_format
     started = time.time()
     result = compare(q, snr, symbols, n_tones, modulation, seed, doppler, kind)
     result["seconds"] = time.time() - started
@@ -226,11 +227,13 @@ def main():
     parser.add_argument("--doppler", type=float, default=channel.DOPPLER, help="normalized Doppler f_D T")
     parser.add_argument("--channel", choices=["doppler", "band"], default="doppler",
                         help="band: strong slopes with ICI only within Q")
+    parser.add_argument("--rho-format", choices=["release", "eco1"], default=formats.RHO_FORMAT,
+                        help="format of rho_e in the fixed-point model")
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
 
     points = [(q, snr, arguments.symbols, arguments.tones, arguments.modulation, arguments.seed, arguments.doppler,
-               arguments.channel)
+               arguments.channel, arguments.rho_format)
               for q in arguments.q for snr in arguments.snr]
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = pool.map(point, points)

@@ -16,6 +16,7 @@ DIVIDE_SHIFT = 16               # quotients below 2^16 are computed, larger ones
 QUOTIENT_MAX = (1 << 16) - 1
 GAIN_SHIFT = formats.XE_FRAC + S_FRAC - X_FRAC - formats.VC_W     # 8
 RHO_SHIFT = formats.PE_FRAC + formats.VC_W                         # 14
+UNBOUNDED_MAX = 1 << 40         # a zero variance in the unbounded format
 
 
 def divide(numerator, denominator, limit):
@@ -23,6 +24,19 @@ def divide(numerator, denominator, limit):
     if (numerator >> DIVIDE_SHIFT) >= denominator:
         return limit
     return min(limit, ((numerator << 2) // denominator + 2) >> 2)
+
+
+def divide_rho(numerator, denominator):
+    """rho_e in frac 6 units, in the format that formats.RHO_FORMAT names."""
+    if formats.RHO_FORMAT == "unbounded":
+        if denominator == 0:
+            return UNBOUNDED_MAX
+        return min(UNBOUNDED_MAX, ((numerator << 2) // denominator + 2) >> 2)
+    if formats.RHO_FORMAT == "release" or (numerator >> DIVIDE_SHIFT) < denominator:
+        return divide(numerator, denominator, QUOTIENT_MAX)
+    # Exponent 1: the numerator drops six bits, so the mantissa keeps 16 bits of the quotient.
+    shifted = numerator >> formats.RHO_EXP_SHIFT
+    return divide(shifted, denominator, QUOTIENT_MAX) << formats.RHO_EXP_SHIFT
 
 
 def scale_reciprocal(value, mantissa, exponent, frac_in, frac_out, bits):
@@ -134,6 +148,6 @@ def substitution_sweep(q, entries, softs, second_pass, noise):
             gain = divide(abs(product) << GAIN_SHIFT, max(gap, 1), QUOTIENT_MAX)
             offset = m_part << (formats.XE_FRAC - formats.M_FRAC)
             xe.append(saturate(offset + (-gain if product < 0 else gain), formats.XE_W))
-        rho_e = divide(gap << RHO_SHIFT, variance * code, QUOTIENT_MAX)
+        rho_e = divide_rho(gap << RHO_SHIFT, variance * code)
         result[t] = ((xe[0], xe[1]), rho_e)
     return result

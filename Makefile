@@ -400,3 +400,123 @@ check-clock-transition: $(CLOCK_CHECK_INPUTS)
 test-clock-transition: $(CLOCK_CHECK_INPUTS)
 	CLOCK_CHECK_SESSION="$(call pnr_script,)" bash tests/checks/clock_transition_bad.sh $^ \
 	  $(BUILD)/checks/clock_transition_bad
+
+# ECO 1
+# The ECO's RTL, model and bench are patches in eco/eco1/, applied to a copy of the frozen files, so
+# that the frozen design still rebuilds release 1.1's database. The copy is made again when the frozen
+# files or the patches change.
+ECO1 := scilly_icic_eco1
+ECO1_BUILD := build/$(ECO1)
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py model/icic_model/*.py))
+ECO1_SOURCES := $(addprefix $(ECO1_SRC)/,$(SOURCES))
+INPUTS_eco1_src = $(ECO1_COPIED) $(ECO1_PATCHES)
+
+.PHONY: eco1-src eco1-synth
+eco1-src: $(ECO1_SRC)/applied
+
+$(ECO1_BUILD)/eco1_src/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(INPUTS_eco1_src) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SRC)/applied: $(ECO1_BUILD)/eco1_src/inputs.sha256
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SRC) < $$patch
+	done
+	find $(ECO1_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1
+	touch $@
+
+# SYNTHESIS OF THE ECO
+# The patched copy with the frozen synthesis script, settings and constraints.
+eco1-synth: $(ECO1_BUILD)/synth/$(TOP).v
+
+$(ECO1_BUILD)/synth/$(TOP).v: $(ECO1_SRC)/applied tools/synth.tcl $(CONSTRAINTS)
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(call synthesize,$(@D),$(ECO1_SOURCES)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+# CONES OF THE ECO
+# The fan-in cones of the changed and added registers, from the resynthesized netlist.
+ECO1_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
+$(ECO1_BUILD)/edit/cones.tcl: $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/synth/registers.tsv eco/eco1/cones.py \
+    eco/eco1/registers.txt
+	mkdir -p $(@D)
+	$(PYTHON) eco/eco1/cones.py --netlist $< --base-registers $(BUILD)/synth/registers.tsv \
+	  --changed eco/eco1/registers.txt --lef $(ECO1_LEFS) --out $@
+
+# EDIT
+# The cones go into release 1.1's final database, the dead gates are swept, the added flops join the
+# chains, the new cells are placed around the locked frozen cells, and the changed nets are routed.
+.PHONY: eco1-edit
+eco1-edit: $(ECO1_BUILD)/edit/$(TOP).odb
+
+$(ECO1_BUILD)/edit/$(TOP).odb: $(ECO1_BUILD)/edit/cones.tcl $(BUILD)/final/$(TOP).odb $(BUILD)/place/scan_chains.txt \
+    eco/eco1/edit.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt \
+    $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+	start=$$(date +%s)
+	ECO_BASE=$(BUILD)/final/$(TOP).odb ECO_CONES=$< ECO_CHAINS_IN=$(BUILD)/place/scan_chains.txt \
+	  ECO_CHAINS_OUT=$(@D)/scan_chains.txt ECO_CORNER=slow ECO_DIR=$(@D) \
+	  $(call pnr_script,eco/eco1/edit.tcl) > $(@D)/edit.log 2>&1 || { tail -30 $(@D)/edit.log; exit 1; }
+	grep "^eco:" $(@D)/edit.log | grep -v "^eco: scan" | tee $(@D)/summary.txt
+	mv $(@D)/edit.odb $@
+	echo "edit: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+
+# REPAIR
+# Rounds of slew, hold and setup repair on extracted parasitics, each routed again incrementally, one
+# corner a session, with every cell of release 1.1 held in size and place.
+ECO1_ROUNDS := slow fast slow
+.PHONY: eco1-repair
+eco1-repair: $(ECO1_BUILD)/repair/$(TOP).odb
+
+$(ECO1_BUILD)/repair/$(TOP).odb: $(ECO1_BUILD)/edit/$(TOP).odb eco/eco1/repair.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl \
+    flow/dont_use.txt $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+	mkdir -p $(@D)
+	start=$$(date +%s)
+	input=$<
+	round=0
+	rm -f $(@D)/summary.txt
+	for corner in $(ECO1_ROUNDS); do
+	  round=$$((round + 1))
+	  output=$(@D)/round$$round.odb
+	  ECO_CORNER=$$corner ECO_IN=$$input ECO_OUT=$$output ECO_DIR=$(@D) ECO_FROZEN=$(ECO1_BUILD)/edit/base_cells.txt \
+	    $(call pnr_script,eco/eco1/repair.tcl) > $(@D)/round$$round.log 2>&1 \
+	    || { tail -30 $(@D)/round$$round.log; exit 1; }
+	  grep "^eco:" $(@D)/round$$round.log | sed "s/^eco:/eco: round $$round/" | tee -a $(@D)/summary.txt
+	  input=$$output
+	done
+	cp $$input $@
+	echo "repair: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+
+# FINAL OF THE ECO
+# Filler cells, supply connections, the final database, DEF and netlist as in release 1.1, then the GDS
+# with its date records set to zero.
+ECO1_ORFS_WORK := $(abspath $(ECO1_BUILD)/orfs)
+ECO1_ORFS_RESULTS := $(ECO1_ORFS_WORK)/results/asap7/$(TOP)/base
+.PHONY: eco1
+eco1: $(ECO1_BUILD)/final/$(TOP).gds
+
+$(ECO1_BUILD)/final/$(TOP).gds: $(ECO1_BUILD)/repair/$(TOP).odb flow/final.tcl flow/stage_report.tcl flow/gds_fixed_date.py \
+    flow/config.mk
+	mkdir -p $(@D)
+	start=$$(date +%s)
+	FINAL_IN=$< FINAL_OUT=$(@D) $(call pnr_script,flow/final.tcl) > $(@D)/final.log 2>&1 \
+	  || { tail -30 $(@D)/final.log; exit 1; }
+	rm -rf $(ECO1_ORFS_WORK)
+	mkdir -p $(ECO1_ORFS_RESULTS) $(ECO1_ORFS_WORK)/logs/asap7/$(TOP)/base $(ECO1_ORFS_WORK)/reports/asap7/$(TOP)/base
+	cp $(@D)/$(TOP).def $(ECO1_ORFS_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ECO1_ORFS_WORK) BLOCK_DIR=$(abspath $(BUILD)) NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOLS) do-gds \
+	  > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	STAGE_NAME=final STAGE_ODB=$(@D)/$(TOP).odb STAGE_DIR=$(@D) STAGE_CLOCKS=propagated STAGE_PARASITICS=extracted \
+	  $(call pnr_script,flow/stage_report.tcl) > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
+	cat $(@D)/summary.txt
+	$(PYTHON) flow/gds_fixed_date.py $(ECO1_ORFS_RESULTS)/6_final.gds --out $@
+	cp $(ECO1_BUILD)/edit/scan_chains.txt $(@D)/scan_chains.txt
+	echo "final: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+
+$(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/$(TOP).def: $(ECO1_BUILD)/final/$(TOP).gds ;

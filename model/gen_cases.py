@@ -10,7 +10,7 @@ from pathlib import Path
 
 # The package pins numpy to one thread a process, so it is imported first.
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from icic_model import band, block, channel  # noqa: E402
+from icic_model import band, block, channel, formats, substitution  # noqa: E402
 
 import numpy as np  # noqa: E402
 
@@ -20,6 +20,15 @@ GENERATOR = "model/gen_cases.py"
 
 MODULATIONS = ("QPSK", "16QAM", "64QAM", "256QAM")
 DEFAULTS = {"modulation": 1, "noise": 0x100, "var_floor": 4, "llr_scale": 32}
+
+# FORMATS OF RHO_E
+# The locked cases of release 1.1 follow its format. A case that names "eco1" follows ECO 1's format,
+# and every other case's LLRs in ECO 1's format go to NAME_eco1/llr.hex where they differ from the
+# locked ones; its other files stay in the locked folder.
+RELEASE = "release"
+ECO1 = "eco1"
+ECO1_SUFFIX = "_eco1"
+CLIPPED = substitution.QUOTIENT_MAX     # a rho_e that release 1.1 clipped reads 65535 (frac 6)
 
 
 def config(tones, **fields):
@@ -80,6 +89,15 @@ CASE_LIST = {
         "north_missing": (0,),
         "note": "estimates of symbol 7 missing",
     },
+    "strong": {
+        "seed": 108,
+        "format": ECO1,
+        "symbols": [
+            (0, config(936, modulation=3, noise=noise_at(30.0), llr_scale=4)),
+            (1, config(936, modulation=2, noise=noise_at(32.0), llr_scale=2)),
+        ],
+        "note": "ECO 1: strong tones whose rho_e release 1.1 clips, with small LLR scales",
+    },
 }
 
 
@@ -110,11 +128,56 @@ def streams(case):
     return west, north
 
 
-def build(name):
+def case_format(name):
+    return CASE_LIST[name].get("format", RELEASE)
+
+
+def stream_model(west, north, configs, rho_format):
+    """block.stream_model in one format of rho_e, with each LLR beat's (pass 1, pass 2) rho_e.
+
+    The expected beats get a "precision" list of (pass 1 rho_e, pass 2 rho_e), frac 6, in beat order.
+    """
+    precision = []
+    detect = block.detect_llrs
+
+    def recording(tones, chest, settings, q=formats.Q, found=None):
+        symbol = []
+        result = detect(tones, chest, settings, q, symbol)
+        precision.extend(symbol)
+        if found is not None:
+            found[:] = symbol
+        return result
+
+    saved = formats.RHO_FORMAT
+    formats.RHO_FORMAT = rho_format
+    block.detect_llrs = recording
+    try:
+        expected = block.stream_model(west, north, configs)
+    finally:
+        block.detect_llrs = detect
+        formats.RHO_FORMAT = saved
+    if len(precision) != len(expected["beats"]):
+        raise RuntimeError(f"{len(precision)} rho_e pairs for {len(expected['beats'])} LLR beats")
+    expected["precision"] = precision
+    return expected
+
+
+def release_clipped(expected):
+    """Per LLR beat of a release-format run: True where 1.1 clipped rho_e in pass 1 or pass 2."""
+    return [max(pair) >= CLIPPED for pair in expected["precision"]]
+
+
+def build(name, rho_format=None):
+    """A case's streams and expected beats, in its own format of rho_e or in rho_format."""
     case = CASE_LIST[name]
     west, north = streams(case)
-    expected = block.stream_model(west, north, [settings for _, settings in case["symbols"]])
+    used = rho_format or case_format(name)
+    expected = stream_model(west, north, [settings for _, settings in case["symbols"]], used)
     return name, west, north, expected
+
+
+def build_task(task):
+    return build(*task)
 
 
 # FILES
@@ -142,10 +205,37 @@ def write_case(folder, west, north, expected):
 
     (folder / "tones.hex").write_text("".join(token(*beat, block.TONE_DATA_W) + "\n" for beat in west))
     (folder / "chest.hex").write_text("".join(token(*beat, block.CHEST_DATA_W) + "\n" for beat in north))
+    write_llr(folder, beats)
+
+
+def write_llr(folder, beats):
+    folder.mkdir(parents=True, exist_ok=True)
     (folder / "llr.hex").write_text("".join(token(*beat, block.LLR_DATA_W) + "\n" for beat in beats))
 
 
-def readme(results):
+def beats_differ(one, other):
+    return sum(a != b for a, b in zip(one["beats"], other["beats"])) + abs(len(one["beats"]) - len(other["beats"]))
+
+
+def eco1_rows(results, others):
+    """Rows of the ECO 1 table: the cases in ECO 1's format and the NAME_eco1 files."""
+    rows = []
+    for name, west, north, expected in results:
+        other = others[name]
+        release = expected if case_format(name) == RELEASE else other
+        clipped = sum(release_clipped(release))
+        differ = beats_differ(expected, other)
+        if case_format(name) == ECO1:
+            rows.append(f"   * - ``{name}``\n     - all five\n     - {len(expected['beats'])}\n"
+                        f"     - {clipped}\n     - {differ}\n     - {CASE_LIST[name]['note']}\n")
+        elif differ:
+            rows.append(f"   * - ``{name}{ECO1_SUFFIX}``\n     - ``llr.hex``\n     - {len(other['beats'])}\n"
+                        f"     - {clipped}\n     - {differ}\n"
+                        f"     - expected LLRs of ``{name}`` with ECO 1's RTL\n")
+    return "".join(rows)
+
+
+def readme(results, others):
     rows = []
     for name, west, north, expected in results:
         records = expected["symbols"]
@@ -206,7 +296,25 @@ count, noise and floor are used as at least 64, 16 and 1.
      - LLR beats
      - Errors set
      - Purpose
-{"".join(rows)}"""
+{"".join(rows)}
+ECO 1 widens the extrinsic precision rho_e from 16 bits (frac 6, at most 1,024, release 1.1) to a
+16-bit mantissa with a 1-bit exponent. A case whose format is ECO 1's has its own folder with all
+five files. For each other case whose expected LLRs change under ECO 1's format,
+``NAME{ECO1_SUFFIX}/llr.hex`` holds them, and its inputs stay in ``NAME/``. The patched bench of
+ECO 1 reads these; release 1.1's bench and RTL go on with the locked folders. Clipped tones are the
+LLR beats whose rho_e release 1.1's format clips in pass 1 or pass 2; differing beats are counted
+against the same inputs in the other format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+     - LLR beats
+     - Tones 1.1 clips
+     - Beats that differ from 1.1
+     - Purpose
+{eco1_rows(results, others)}"""
 
 
 def main():
@@ -215,18 +323,47 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("cases", nargs="*", default=list(CASE_LIST))
     arguments = parser.parse_args()
+    unknown = [name for name in arguments.cases if name not in CASE_LIST]
+    if unknown:
+        parser.error("unknown cases: " + ", ".join(unknown))
 
+    # Each case in its own format, then in the other one: ECO 1's LLRs of a release case, and
+    # release 1.1's clipping of an ECO 1 case.
+    other_format = {RELEASE: ECO1, ECO1: RELEASE}
+    tasks = [(name, case_format(name)) for name in arguments.cases]
+    tasks += [(name, other_format[case_format(name)]) for name in arguments.cases]
     with multiprocessing.Pool(arguments.jobs) as pool:
-        results = pool.map(build, arguments.cases)
+        built = pool.map(build_task, tasks)
+    results = built[:len(arguments.cases)]
+    others = {name: expected for name, _, _, expected in built[len(arguments.cases):]}
 
     with tempfile.TemporaryDirectory() as scratch:
         target = Path(scratch) if arguments.check else CASES
+        eco1_files = {}
         for name, west, north, expected in results:
             write_case(target / name, west, north, expected)
             print(f"{name}: {len(expected['symbols'])} symbols, {len(west)} west, {len(north)} north,"
-                  f" {len(expected['beats'])} LLR beats, errors {sorted(expected['errors'])}")
+                  f" {len(expected['beats'])} LLR beats, errors {sorted(expected['errors'])},"
+                  f" rho_e format {case_format(name)}")
+            if case_format(name) != RELEASE:
+                continue
+            eco1 = others[name]
+            if [beat[:2] for beat in eco1["beats"]] != [beat[:2] for beat in expected["beats"]]:
+                raise RuntimeError(f"{name}: ECO 1's format changes the framing of the LLR beats")
+            differ = beats_differ(expected, eco1)
+            folder = name + ECO1_SUFFIX
+            eco1_files[folder] = differ > 0
+            if differ:
+                write_llr(target / folder, eco1["beats"])
+                print(f"{folder}: {differ} of {len(eco1['beats'])} LLR beats differ from {name}")
+            elif not arguments.check and (CASES / folder / "llr.hex").exists():
+                # No longer needed: the locked LLRs hold for ECO 1 too.
+                (CASES / folder / "llr.hex").unlink()
+                if not any((CASES / folder).iterdir()):
+                    (CASES / folder).rmdir()
+                print(f"{folder}/llr.hex: removed, the LLRs of {name} are the same in ECO 1's format")
         if len(arguments.cases) == len(CASE_LIST):
-            (target / "README.rst").write_text(readme(results))
+            (target / "README.rst").write_text(readme(results, others))
 
         if arguments.check:
             names = [name for name, *_ in results]
@@ -235,6 +372,13 @@ def main():
             for name in names:
                 _, mismatch, missing = filecmp.cmpfiles(target / name, CASES / name, files, shallow=False)
                 differ += [f"{name}/{file}" for file in mismatch + missing]
+            for folder, needed in eco1_files.items():
+                if needed:
+                    _, mismatch, missing = filecmp.cmpfiles(target / folder, CASES / folder, ["llr.hex"],
+                                                            shallow=False)
+                    differ += [f"{folder}/{file}" for file in mismatch + missing]
+                elif (CASES / folder).exists():
+                    differ.append(f"{folder} (not needed: its case's LLRs are the same in ECO 1's format)")
             committed = CASES / "README.rst"
             if len(names) == len(CASE_LIST):
                 if not committed.exists() or not filecmp.cmp(target / "README.rst", committed, shallow=False):
@@ -242,7 +386,7 @@ def main():
             if differ:
                 print("FAIL: differ from a fresh run: " + ", ".join(differ))
                 return 1
-            print(f"PASS: {len(names)} cases match a fresh run")
+            print(f"PASS: {len(names)} cases and {sum(eco1_files.values())} ECO 1 LLR files match a fresh run")
     return 0
 
 

@@ -3,7 +3,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from icic_model import band, block, channel, factor, formats, gram, reference  # noqa: E402
+from icic_model import band, block, channel, factor, formats, gram, reference, substitution  # noqa: E402
 
 import numpy as np  # noqa: E402
 import pytest  # noqa: E402
@@ -327,7 +327,8 @@ def test_framing_count_from_snapshot(recorder):
 HEX_DIGITS = {"tones.hex": 18, "chest.hex": 26, "llr.hex": 14}
 
 
-@pytest.mark.parametrize("case", ["workload", "small", "widths", "config", "tone_short", "chest_long", "mismatch"])
+@pytest.mark.parametrize("case", ["workload", "small", "widths", "config", "tone_short", "chest_long", "mismatch",
+                                  "strong"])
 def test_case_files_consistent(case):
     folder = CASES / case
     counts = [int(line, 16) for line in (folder / "counts.hex").read_text().split()]
@@ -349,6 +350,49 @@ def test_case_files_consistent(case):
         assert all((word >> 48) & 15 == number for word in block_beats)
         position += beats
     assert position == counts[3]
+
+
+# ECO 1 CASES
+
+ECO1_FOLDERS = sorted(path.parent.name for path in CASES.glob("*_eco1/llr.hex"))
+
+
+def test_eco1_folders_present():
+    assert ECO1_FOLDERS == ["widths_eco1", "workload_eco1"]
+    assert not any((CASES / folder / name).exists() for folder in ECO1_FOLDERS
+                   for name in ("counts.hex", "symbols.hex", "tones.hex", "chest.hex"))
+
+
+@pytest.mark.parametrize("folder", ECO1_FOLDERS)
+def test_eco1_llr_framed_as_locked(folder):
+    locked = (CASES / folder[:-len("_eco1")] / "llr.hex").read_text().split()
+    eco1 = (CASES / folder / "llr.hex").read_text().split()
+    assert len(eco1) == len(locked)
+    assert all(len(token) == HEX_DIGITS["llr.hex"] for token in eco1)
+    assert [int(token, 16) >> 48 for token in eco1] == [int(token, 16) >> 48 for token in locked]
+    assert eco1 != locked
+
+
+def test_strong_case_needs_eco1():
+    import gen_cases
+
+    saved = formats.RHO_FORMAT
+    _, _, _, release = gen_cases.build("strong", gen_cases.RELEASE)
+    _, _, _, eco1 = gen_cases.build("strong")
+    assert formats.RHO_FORMAT == saved
+    clipped = gen_cases.release_clipped(release)
+    assert len(clipped) == len(release["beats"]) == len(eco1["beats"])
+    assert sum(clipped) > len(clipped) // 2
+    assert all(max(pair) < substitution.QUOTIENT_MAX << formats.RHO_EXP_SHIFT for pair in eco1["precision"])
+    assert any(max(pair) > substitution.QUOTIENT_MAX for pair in eco1["precision"])
+    differ = [index for index, (a, b) in enumerate(zip(release["beats"], eco1["beats"])) if a != b]
+    assert len(differ) > len(clipped) // 2
+    for index in differ:
+        assert release["beats"][index][:2] == eco1["beats"][index][:2]
+        if not clipped[index]:
+            old = block.unpack_llr(release["beats"][index][2])
+            new = block.unpack_llr(eco1["beats"][index][2])
+            assert max(abs(a - b) for a, b in zip(old, new)) <= 1
 
 
 def test_cases_match_generator():

@@ -346,11 +346,22 @@ SUBMAKE = $(MAKE) --no-print-directory
 .PHONY: signoff power-sources
 signoff: final
 	status=0
+	$(SUBMAKE) signoff-checks || status=1
+	$(SUBMAKE) signoff-eco1 || status=1
+	exit $$status
+
+# One level's sign-off run and own checks on its final database, which are already built. SIGNOFF_CONFIG
+# names the level, and the other variables point the checks at its build.
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+RESET_DESIGN ?= design.json
+.PHONY: signoff-checks
+signoff-checks:
+	status=0
 	$(SUBMAKE) handoff || status=1
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1
 	$(SUBMAKE) check-layout || status=1
 	$(SUBMAKE) scan-flush || status=1
-	bash tests/reset/run.sh || status=1
+	RESET_DESIGN=$(RESET_DESIGN) bash tests/reset/run.sh || status=1
 	$(SUBMAKE) power-sources || status=1
 	$(SUBMAKE) check-abstract || status=1
 	$(SUBMAKE) check-clock-transition || status=1
@@ -383,8 +394,9 @@ test-timing-model: $(BUILD)/handoff/$(TOP)_ss_aged.lib $(BUILD)/final/$(TOP).odb
 
 # SCAN SHIFT
 .PHONY: scan-flush
+SCAN_CHAINS_REPORT ?= $(BUILD)/place/scan_chains.txt
 scan-flush:
-	bash tests/scan/run.sh $(BUILD)/final/$(TOP).v
+	SCAN_CHAINS_REPORT=$(SCAN_CHAINS_REPORT) bash tests/scan/run.sh $(BUILD)/final/$(TOP).v
 
 # CLOCK TRANSITION
 # The clock limit at the aged slow corner and at FF with the aged capture, in both modes, on the final
@@ -520,3 +532,36 @@ $(ECO1_BUILD)/final/$(TOP).gds: $(ECO1_BUILD)/repair/$(TOP).odb flow/final.tcl f
 	echo "final: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
 
 $(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/$(TOP).def: $(ECO1_BUILD)/final/$(TOP).gds ;
+
+# SIGN-OFF OF THE ECO
+# The level's build takes the place of the top level's for the hand-off, the sign-off run and the own
+# checks. Its synthesis and final layout are made by the targets above, so the level's recipes take them
+# as built.
+ECO1_LEVEL := BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=signoff/$(ECO1).toml RESET_DESIGN=eco/eco1/design.json \
+  SCAN_CHAINS_REPORT=$(ECO1_BUILD)/final/scan_chains.txt -o $(ECO1_BUILD)/synth/$(TOP).v -o $(ECO1_BUILD)/final/$(TOP).gds
+.PHONY: signoff-eco1 handoff-eco1
+signoff-eco1: eco1
+	$(SUBMAKE) $(ECO1_LEVEL) signoff-checks
+
+handoff-eco1: eco1
+	$(SUBMAKE) $(ECO1_LEVEL) handoff
+
+# FROZEN TABLE
+# The sign-off's [frozen] table lists each cell that the ECO removes and each clock sink that it adds. The
+# committed table must equal one written from this build.
+ECO1_FROZEN_TABLE := signoff/$(ECO1).frozen.toml
+.PHONY: eco1-frozen-table check-eco1-frozen
+eco1-frozen-table: $(ECO1_BUILD)/final/$(TOP).gds
+	$(PYTHON) eco/eco1/frozen_table.py --removed $(ECO1_BUILD)/edit/removed_cells.txt \
+	  --cones $(ECO1_BUILD)/edit/cones.tcl --start $(BUILD)/final/$(TOP).def --out $(ECO1_FROZEN_TABLE)
+
+check-eco1-frozen: $(ECO1_BUILD)/final/$(TOP).gds
+	$(PYTHON) eco/eco1/frozen_table.py --removed $(ECO1_BUILD)/edit/removed_cells.txt \
+	  --cones $(ECO1_BUILD)/edit/cones.tcl --start $(BUILD)/final/$(TOP).def --out $(ECO1_BUILD)/frozen.toml
+	diff -q $(ECO1_FROZEN_TABLE) $(ECO1_BUILD)/frozen.toml
+
+# EARLY CHECK OF THE ECO
+# The level's constraints and exceptions on its resynthesized netlist, which CI reaches without a layout.
+.PHONY: early-eco1
+early-eco1: $(ECO1_BUILD)/synth/$(TOP).v
+	signoff run signoff/$(ECO1).toml --early $< --out $(ECO1_BUILD)/signoff-early -j $(FLOW_THREADS)

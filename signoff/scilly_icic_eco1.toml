@@ -1,4 +1,5 @@
-include = ["signoff/scilly_icic_eco1.limits.toml", "signoff/scilly_icic.power.toml", "signoff/scilly_icic.common.toml"]
+include = ["signoff/scilly_icic_eco1.limits.toml", "signoff/scilly_icic.power.toml", "signoff/scilly_icic.common.toml",
+  "signoff/scilly_icic_eco1.frozen.toml"]
 design = "eco/eco1/design.json"
 # A large flat block: every tool gets three times its usual time.
 patience = 3
@@ -8,10 +9,41 @@ synth = "build/scilly_icic_eco1/synth/scilly_icic.v"
 def = "build/scilly_icic_eco1/final/scilly_icic.def"
 gds = "build/scilly_icic_eco1/final/scilly_icic.gds"
 
-# FROZEN LAYOUT
-# The ECO starts from release 1.1's final layout, and everything of it stays but the cells that it removes
-# and the clock sinks that it adds.
-[frozen]
-start = "build/scilly_icic/final/scilly_icic.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO 1 on release 1.1's layout: integration keeps its LEF, pins and outline, and the verified placement and clock trees stay"
+# GOALS OF THE ECO
+# No frozen cell moves, and the cells that the ECO adds and removes stay under 5% of release 1.1's 117,286
+# placed cells. The rerouted nets are recorded.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed"
+max = 6000
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
+
+# HAND-OFF VIEWS
+# The abstract must equal release 1.1's byte for byte, so it is compared with the committed one of the top
+# level. The timing views and constraints of the level are its own.
+[[rebuilt]]
+committed = "views/scilly_icic.lef"
+built = "build/scilly_icic_eco1/handoff/scilly_icic.lef"
+
+[[rebuilt]]
+committed = "views/scilly_icic_eco1/scilly_icic_ss_aged.lib"
+built = "build/scilly_icic_eco1/handoff/scilly_icic_ss_aged.lib"
+
+[[rebuilt]]
+committed = "views/scilly_icic_eco1/scilly_icic_ff_aged.lib"
+built = "build/scilly_icic_eco1/handoff/scilly_icic_ff_aged.lib"
+
+[[rebuilt]]
+committed = "views/scilly_icic_eco1/scilly_icic_func.sdc"
+built = "build/scilly_icic_eco1/handoff/scilly_icic_func.sdc"
+
+[[rebuilt]]
+committed = "views/scilly_icic_eco1/scilly_icic_shift.sdc"
+built = "build/scilly_icic_eco1/handoff/scilly_icic_shift.sdc"

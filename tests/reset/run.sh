@@ -11,7 +11,7 @@ mkdir -p "$build"
 status=0
 
 # SOURCES
-mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t design < <(python3 -c "import json, sys; print(\"\\n\".join(json.load(open(sys.argv[1]))[\"files\"]))" "${RESET_DESIGN:-design.json}")
 if [[ ${#design[@]} -eq 0 ]]; then
   echo "MISS  design.json lists no RTL"
   exit 1
@@ -58,13 +58,17 @@ expect() {
 expect PASS reset "" "${sources[@]}"
 
 # BAD COPIES
-# bad_copy NAME FILE OLD NEW copies rtl/FILE to build/reset/NAME with OLD, which must occur exactly
-# once, replaced by NEW, and prints the sources with the copy in place of the design's file.
+# bad_copy NAME FILE OLD NEW copies the design's rtl/FILE to build/reset/NAME with OLD, which must occur
+# exactly once, replaced by NEW, and prints the sources with the copy in place of the design's file.
 bad_copy() {
   local name=$1
   local file=$2
+  local original
+  for original in "${sources[@]}"; do
+    [[ $original == */rtl/$file ]] && break
+  done
   mkdir -p "$build/$name"
-  python3 - "rtl/$file" "$build/$name/$file" "$3" "$4" <<'PY' || return 1
+  python3 - "$original" "$build/$name/$file" "$3" "$4" <<'PY' || return 1
 import sys
 source, target, old, new = sys.argv[1:]
 text = open(source).read()
@@ -72,7 +76,7 @@ if text.count(old) != 1:
     sys.exit("%s: the text to change occurs %d times" % (source, text.count(old)))
 open(target, "w").write(text.replace(old, new))
 PY
-  printf '%s\n' "${sources[@]/#$root\/rtl\/$file/$build/$name/$file}"
+  printf '%s\n' "${sources[@]/#$original/$build/$name/$file}"
 }
 
 # config_valid without its reset: the ready ports go unknown once the core reset is released.

@@ -565,3 +565,13 @@ check-eco1-frozen: $(ECO1_BUILD)/final/$(TOP).gds
 .PHONY: early-eco1
 early-eco1: $(ECO1_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(ECO1).toml --early $< --out $(ECO1_BUILD)/signoff-early -j $(FLOW_THREADS)
+
+# PICTURE OF THE ECO
+.PHONY: picture-eco1
+picture-eco1: $(ECO1_BUILD)/final/eco_cells.png
+
+$(ECO1_BUILD)/final/eco_cells.png: $(ECO1_BUILD)/final/$(TOP).def eco/eco1/picture.tcl
+	LAYOUT_DEF=$< ECO_FROZEN=$(ECO1_BUILD)/edit/base_cells.txt PICTURE=$@ \
+	  $(call picture_window_script,eco/eco1/picture.tcl) > $(@D)/picture.log 2>&1
+	grep "^picture:" $(@D)/picture.log
+	! grep -q "Failed to write image" $(@D)/picture.log

@@ -272,3 +272,87 @@ trace each part of that growth to the step that caused it, with the counts of
      - the GDS of the release 1.1 run ``sig9`` equals that of run ``b11``
        from the same database byte for byte (SHA-256 ``e0614f7a...``),
        built hours apart on two machines
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (format, changed cones, added registers, scan, clock sinks
+and the timing of the copied paths) was reviewed against the requirements
+alone before the ECO level was signed off. The draft it reviewed copied only
+the cones of the overflow flag, remainder, dividend and LLR registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - The copied remainder cone holds the divider's whole iteration, while
+       release 1.1's iteration logic still drove the quotient bits, so each
+       lane had two iteration datapaths (1,922 cells copied, 494 removed) and
+       the dividend and remainder flops drove both.
+     - The quotient bits' cones, whose function is unchanged, are copied
+       too. The old iteration then drives nothing and is swept: 1,441 cells
+       removed in place of 494, and 95 um2 added in place of 220.
+     - runs ``eco1c`` and ``eco1d``
+   * - E2
+     - medium
+     - No test reached ``rho_e`` above 1,024, so a bench that kept release
+       1.1's expected LLRs would pass neither format's check, and the new
+       path would go unexercised.
+     - The model has both formats. The ECO's bench patch adds the run
+       ``strong`` (1,837 of 1,872 tones above 1,024) and checks ``workload``
+       and ``widths`` against the ECO's expected LLRs. Sixteen hand mutants
+       of the new logic were run. The three that survive need a
+       ``rho_e`` of 65,536 or internal LLRs of 2^21 units and more, which no
+       input reaches. The mantissa's saturation at ``e = 1`` is reached by no
+       case, which leaves one branch of the divider uncovered.
+     - run ``strong`` (fails on release 1.1's RTL with 1,836 of 1,872 beats
+       wrong, run ``strong-r11``), the ECO's mutants and coverage
+   * - E3
+     - low
+     - A quotient from 65,535.5 up to 65,536 rounds into bit 16 at ``e = 0``
+       and saturates to 1,023.98, although ``e = 1, m = 1,024`` is exact.
+     - None in the logic. The rule is release 1.1's, is stated in the
+       specification, and the model follows it, so the error stays under
+       one LSB of frac 6 at that one point.
+     - the model's bit-exact cases
+   * - E4
+     - low
+     - Ten remainder bits and ten dividend bits a lane load 0 for both
+       values of ``e``, so their next state does not change, although the
+       draft listed them as changed.
+     - The specification lists the 122 registers a lane whose next state
+       changes. The layout copies the other remainder, dividend and quotient
+       bits too, for E1.
+     - the equivalence of the ECO's final netlist with its resynthesis
+       (sign-off's ``equiv``)
+   * - E5
+     - low
+     - Ten inverting scan flops in six chains change the length of each and
+       the parity of the chains that take an odd number, so a test protocol
+       built from release 1.1's chains fails.
+     - The edit writes the level's chain report from release 1.1's with each
+       chain's new length, and the scan flush runs on the ECO's final
+       netlist with the lengths and parities traced there. The integration
+       notes give the new lengths.
+     - ``make scan-flush`` of the ECO level
+   * - E6
+     - low
+     - The range was sized from pass 1 alone, while the port LLRs come from
+       pass 2.
+     - The model's largest ``rho_e`` with no limit counts both passes:
+       20,164 on the test channels and 23,767 in the case ``strong``, both
+       under 65,535.
+     - run ``prec1``, case ``strong``
+
+Concerns that were worked through and found not to be faults: the shift of
+``N`` by 6 is exact because its 14 low bits are zero, a zero divisor sets
+``e`` and saturates, the exponent registers hold long enough for tones 7
+cycles apart, the added flops need no reset because the mantissa bits beside
+them have none, and the sinks join leaf nets only, so the trunks stay on M6
+and M7.

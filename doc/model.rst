@@ -299,14 +299,58 @@ What we read from these runs:
 Limits
 ------
 
-- The precision ``rho_e`` saturates at 1,024 (16 bits, frac 6). In the
-  Doppler run above, the float pass 1 precision lies beyond that on 11% of
-  the tones at 24 dB, 42% at 28 dB and 81% at 32 dB (the run's last
-  column). Clipping does not change a hard decision, so the BER does not show
-  it, but it scales the LLRs of strong tones down against weak ones and so
-  costs a soft decoder part of its gain.
+- In release 1.1's format the precision ``rho_e`` saturates at 1,024 (16
+  bits, frac 6). In the Doppler run above, the float pass 1 precision lies
+  beyond that on 11% of the tones at 24 dB, 42% at 28 dB and 81% at 32 dB (the
+  run's last column). Clipping does not change a hard decision, so the BER
+  does not show it, but it scales the LLRs of strong tones down against weak
+  ones and so costs a soft decoder part of its gain. ECO 1 removes this limit
+  (next section).
 - The truth of the test channels is the linear model of each tone. Curvature
   of the channel across the symbol is not modelled.
 - A point at the highest SNR carries a few hundred errors, so its BER alone
   is known to about 5%. Both models see the same channels, so their
   difference is far better known. The share of differing decisions bounds it.
+
+Formats of ``rho_e``
+--------------------
+
+``formats.RHO_FORMAT`` selects the format of ``rho_e`` in the bit-accurate
+model: ``release`` (release 1.1, the default in this tree), ``eco1`` (an
+exponent bit over a 16-bit mantissa, the default in the ECO's patched copy)
+or ``unbounded`` (frac 6 with no limit, for measurement). The testbench cases
+of release 1.1 are written in ``release``, and the ECO's own cases in
+``eco1``. ``python3 -m icic_model.precision`` runs the three on the same
+symbols and counts clipped tones and the port LLRs that differ. The
+specification's section ECO 1 gives its table (run ``prec1``).
+
+The BER tables above, run again in each format (run ``ber1``, the same
+commands with ``--rho-format release`` and ``--rho-format eco1``), differ only
+in these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Column
+     - Release 1.1
+     - ECO 1
+   * - Doppler, ``Q = 1``, 32 dB
+     - decisions differ
+     - 9.54e-5
+     - 8.90e-5
+   * - Doppler, ``Q = 2``, 32 dB
+     - pass 2 fixed
+     - 3.85e-3
+     - 3.84e-3
+   * - Doppler, ``Q = 2``, 32 dB
+     - decisions differ
+     - 1.43e-3
+     - 1.44e-3
+
+Every other cell of both tables, the band channel's included, is the same in
+both formats, so no BER is worse with ECO 1. The share of decisions that
+differ from the float model rises by one in 10^5 at ``Q = 2``, 32 dB, which is
+about two bits of the point's 157,248, while the fixed BER there falls. Hard
+decisions are not what ECO 1 changes. Its gain is in the size of the LLRs of
+strong tones, which the clipping table of the specification measures.

@@ -174,7 +174,7 @@ inside each unit.
    * - ``rho_e``
      - 16
      - 6
-     - unsigned
+     - unsigned (ECO 1 adds an exponent bit)
    * - LLR, inside
      - 12
      - 4
@@ -1250,3 +1250,210 @@ Changes after the freeze, each with the report line behind it:
      - Sign-off's RTL comparison: ``only in the RTL:
        u_lane0.u_soft_symbol.u_demapper.remainder[0][0]``. Every threshold is
        even, so the bit never reached an output and synthesis removed it.
+
+ECO 1: precision beyond 1,024
+-----------------------------
+
+Release 1.1 saturates the extrinsic precision ``rho_e`` at 1,024 (16 bits,
+frac 6). Strong tones lie far beyond that at the SNRs where 256QAM is used, so
+their LLRs are scaled down against those of weaker tones. Hard decisions do not
+change, but a soft decoder loses part of its gain. ECO 1 gives ``rho_e`` an
+exponent bit, so that no tone of the test channels is clipped, and is applied
+as a functional ECO to release 1.1's layout (level ``scilly_icic_eco1``). The
+LEF, pins, outline, clock trees and the place of every cell of release 1.1
+stay.
+
+Format
+~~~~~~
+
+``rho_e`` becomes a 17-bit field. Bit 16 is an exponent ``e`` and bits 15:0
+a mantissa ``m``, and the value is ``m * 2^(6e) / 64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - ECO 1
+   * - Field
+     - 16 bits, frac 6
+     - ``{e, m}``, 17 bits
+   * - Range
+     - 0 to 1,023.98, step 1/64
+     - ``e = 0``: as release 1.1. ``e = 1``: 1,024 to 65,535, step 1
+   * - Saturation
+     - 65,535 (1,023.98)
+     - ``m = 65,535`` at ``e = 1`` (65,535)
+   * - Rounding
+     - half up
+     - half up, of the shifted quotient at ``e = 1``
+
+The substitution unit's ``rho_e`` divider takes the numerator
+``N = (v - p) << 14`` and the divisor ``D = p * code``. Both rules are decided
+when the divider starts, side by side:
+
+- ``e = 1`` exactly when ``N >> 16 >= D``, that is when the quotient reaches
+  2^16 before rounding. The division then runs on ``N >> 6``.
+- The mantissa saturates at 65,535 when ``N >> 22 >= D``, or when rounding
+  carries into bit 16. A carry at ``e = 0`` (quotients from 65,535.5 up to
+  65,536) gives 1,023.98 as in release 1.1, not 1,024.
+
+Below 1,024 every value and every LLR is that of release 1.1. The two mean
+dividers of the substitution unit are unchanged.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - Substitution
+     - the ``rho_e`` divider decides ``e`` and loads its remainder and dividend
+       from ``N`` or ``N >> 6``. The ``rho_e`` register gains bit 16. The
+       iterations, the quotient bits and their timing are unchanged
+   * - Lane control
+     - the registered copy of the result (``result_rho``) gains bit 16
+   * - Soft-symbol unit (demapper)
+     - the ``rho_e`` input register gains bit 16, and a register
+       ``weight_exponent`` holds ``e`` beside the weight ``m * c``. The
+       multiplications are those of release 1.1 on the 16-bit mantissa. At
+       ``e = 1`` the LLR is the product divided by 2^18 in place of 2^24
+       (product bits 44 to 17 in place of 44 to 23), rounded half up and
+       saturated to 12 bits as before
+   * - Every other unit
+     - none
+
+Latency, schedule and handshakes are those of release 1.1, so a symbol still
+takes 27,825 cycles on the workload. The soft-symbol unit maps the pass 1 LLRs
+of strong tones from larger values, which reach the tanh table's saturation
+sooner. Pass 2 of the same window then sees slightly different soft symbols,
+and a few pass 2 LLRs of tones that release 1.1 did not clip change by one
+port step.
+
+At the ports
+~~~~~~~~~~~~
+
+Only the values of ``llr_data`` change, and only for tones whose ``rho_e``
+reached 1,024 in either pass, and the few neighbours above. Port widths,
+``LLR_SCALE``, the port saturation at +-31, the order and timing of beats and
+every register are unchanged.
+
+Choice of the format
+~~~~~~~~~~~~~~~~~~~~
+
+The largest precision on the test channels is 20,164 (band channel, 64QAM,
+32 dB, both passes in the model with unbounded ``rho_e``). We compared three
+formats by the registers whose next-state logic changes in each lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Substitution
+     - Lane control
+     - Soft-symbol unit
+   * - A: 21 bits, frac 6 (to 32,768)
+     - divider remainder, dividend, quotient bits (23 bits in the same six
+       cycles, four a cycle), ``rho_e`` 21 bits
+     - ``result_rho`` 21 bits
+     - ``rho`` 21 bits, weight +5 bits, factors +5 bits, product, LLRs
+   * - B: 18 bits, 2-bit exponent, step 4 (to 65,535 x 64)
+     - overflow, remainder, dividend, ``rho_e`` +2 bits, three comparisons
+     - ``result_rho`` +2 bits
+     - ``rho`` +2 bits, exponent register +2, LLRs with a four-way shift
+   * - C: 17 bits, 1-bit exponent, step 2^6 (to 65,535), chosen
+     - overflow, remainder (17 of 27 bits), dividend (8 of 18 bits),
+       ``rho_e`` +1 bit, two comparisons
+     - ``result_rho`` +1 bit
+     - ``rho`` +1 bit, exponent register +1, LLRs with a two-way shift
+
+Format C changes the next state of 122 registers in each lane (overflow, 17
+remainder bits, 8 dividend bits and the 96 LLR bits) and adds five. The
+layout ECO also copies the divider's other remainder and dividend bits and its
+quotient bits, whose functions are unchanged, so that the old iteration logic
+loses its last loads and is removed instead of staying beside the new copy.
+
+Measured clipping
+~~~~~~~~~~~~~~~~~
+
+Six 3,276-tone symbols a point, ``LLR_SCALE`` 32, in the bit-accurate model
+with each format and with an unbounded ``rho_e`` (run ``prec1``,
+``python3 -m icic_model.precision --symbols 6``). A tone counts as clipped when
+its ``rho_e`` saturates in either pass. Port LLRs are counted over the used
+bits of every tone (157,248 at 256QAM, 117,936 at 64QAM).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel, modulation, SNR
+     - Largest ``rho_e``
+     - Clipped, 1.1 / ECO 1
+     - Port LLRs off the unbounded model, 1.1 / ECO 1
+     - Unclipped tones' port LLRs changed (largest step)
+   * - Doppler, 256QAM, 24 dB
+     - 2,341
+     - 10.6% / 0
+     - 758 / 1
+     - 0
+   * - Doppler, 256QAM, 28 dB
+     - 5,894
+     - 41.9% / 0
+     - 2,735 / 5
+     - 0
+   * - Doppler, 256QAM, 32 dB
+     - 14,563
+     - 80.9% / 0
+     - 4,611 / 6
+     - 1 (1)
+   * - Doppler, 64QAM, 24 dB
+     - 1,574
+     - 3.3% / 0
+     - 0 / 0
+     - 0
+   * - Doppler, 64QAM, 28 dB
+     - 3,912
+     - 47.5% / 0
+     - 0 / 0
+     - 0
+   * - Doppler, 64QAM, 32 dB
+     - 9,708
+     - 86.4% / 0
+     - 0 / 0
+     - 0
+   * - Band, 256QAM, 24 dB
+     - 3,057
+     - 8.0% / 0
+     - 440 / 3
+     - 2 (1)
+   * - Band, 256QAM, 28 dB
+     - 7,646
+     - 51.9% / 0
+     - 1,962 / 4
+     - 9 (1)
+   * - Band, 256QAM, 32 dB
+     - 18,724
+     - 87.7% / 0
+     - 1,554 / 3
+     - 1 (1)
+   * - Band, 64QAM, 24 dB
+     - 3,133
+     - 8.1% / 0
+     - 0 / 0
+     - 0
+   * - Band, 64QAM, 28 dB
+     - 7,943
+     - 52.3% / 0
+     - 1 / 0
+     - 0
+   * - Band, 64QAM, 32 dB
+     - 20,164
+     - 87.7% / 0
+     - 1 / 0
+     - 0
+
+At 64QAM and ``LLR_SCALE`` 32 the clipped tones' port LLRs already stand at
++-31, so the clipping hardly shows at the port there. The few port LLRs of ECO 1
+that differ from the unbounded model come from the step of 1 above 1,024. The
+model note gives the BER at both formats.

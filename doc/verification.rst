@@ -662,3 +662,74 @@ the bench takes the reading below.
   ``hclk`` side keep their values.
 - A configuration written while ``rst_core_n`` is low must reach the core,
   whether the core fetches it at release or the crossing delivers it then.
+
+ECO 1
+-----
+
+The ECO level ``scilly_icic_eco1`` runs the same testbench, patched, on the
+patched RTL copy (``make eco1-src``). The patch adds one run, and changes
+where two cases take their expected LLRs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or case
+     - ECO 1
+   * - ``strong`` (new)
+     - two 936-tone symbols of the Doppler channel, 256QAM at 30 dB with
+       ``LLR_SCALE`` 4 and 64QAM at 32 dB with ``LLR_SCALE`` 2, so that the
+       port LLRs stay inside +-31 and show ``rho_e`` above 1,024. Release 1.1
+       clips 1,837 of the 1,872 tones, and the largest ``rho_e`` is 23,767
+   * - ``workload``, ``isolated``, ``carrier_widths``, ``lane_start``
+     - the cases ``workload`` and ``widths`` are checked against
+       ``tests/cases/workload_eco1/llr.hex`` and ``widths_eco1/llr.hex``,
+       which the case generator writes in ECO 1's format beside the locked
+       files
+   * - every other run
+     - as in release 1.1
+
+``tests/eco1/run.sh`` compares each ECO file with its locked one. The two
+files must hold the same beats and differ only in LLR data, and an LLR of a
+tone whose ``rho_e`` release 1.1 did not clip may move by one port step at
+most, which is the bound that pass 2 allows through the changed soft symbols.
+The script then runs on a copy in which one LLR of an unclipped tone moves by
+two steps, which it must reject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Beats
+     - Beats that differ
+     - On clipped tones (largest change)
+     - On unclipped tones
+   * - ``workload``
+     - 13,104
+     - 2,845
+     - 2,845 (20 port steps)
+     - 0
+   * - ``widths``
+     - 1,556
+     - 204
+     - 204 (18 port steps)
+     - 0
+
+On release 1.1's RTL the patched bench fails ``strong`` (1,836 of 1,872 beats
+wrong) and, as expected, ``workload``, ``isolated`` and ``carrier_widths``,
+whose wrong beats are exactly the ones above (run ``strong-r11``). On the ECO's
+RTL all eleven runs pass in 6.5 s of simulation (run ``eco1-bench``).
+
+Mutants and coverage of the patched copy (run ``eco1-mutants``): 27 of 30 and
+20 of 20 in control logic, with the same draw and the same three survivors as
+release 1.1. Lines are covered at 98.5% and branches at 96.5%. No drawn mutant
+falls in the changed logic, so sixteen hand mutants of it were run on scratch
+copies (the exponent forced to 0 or dropped, ``rho_e`` cut to 16 bits, wrong
+shifts, the rounding, the lowest bit at ``e = 1`` stuck). ``strong`` catches
+every one that an input can reach. Three survive: the overflow flag stuck at 0
+at ``e = 1``, which only matters for a ``rho_e`` of 65,536 or more, and two
+changes to the widened rounding and saturation, which only matter for
+internal LLRs of 2^21 units and more. No case saturates the mantissa at
+``e = 1``, so that arm of the divider's limit is the one new branch left
+uncovered. A scratch case with full-scale channel estimates at ``NOISE`` 16
+reached it on 23 tones and matched the model there, but it is not a committed
+case.

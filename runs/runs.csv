@@ -42,3 +42,15 @@ release2,d38a514,scilly_icic,whole sign-off with the release bars (signoff run -
 ci14,d38a514,scilly_icic,detailed placement (CI),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,release2.rst
 ci15,75c7d1d,scilly_icic,detailed placement (CI),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,release2.rst
 release2-stopped,037ee40,scilly_icic,release bars (signoff run --release on the sig9 build; stopped by hand after rebuilt lock and placement passed when CI on 037ee40 failed),,,,,,,,,release2.rst
+prec1,f860e5e,scilly_icic_eco1,model: rho_e clipping at 12 points in each format (none clipped in ECO 1),,,,,,,,,eco1.rst
+ber1,f860e5e,scilly_icic_eco1,model: BER tables at both formats (no point worse),,,,,,,,,eco1.rst
+eco1a,f860e5e (uncommitted edit),scilly_icic_eco1,ECO repair rounds on extracted parasitics (54 divider ends set apart),-385.0,,+5.2,,,,,,eco1.rst
+eco1b,f860e5e (uncommitted edit),scilly_icic_eco1,ECO final with repair on estimates (575 frozen cells moved),+8.6,0.0,+13.2,,0,17280.0,119511,60.4,eco1.rst
+e1t1,f860e5e (uncommitted edit),scilly_icic_eco1,sign-off --only frozen slack electrical clocks on eco1b: frozen FAIL (1069 changes) slack PASS; clocks stopped,,,,,,,,,eco1.rst
+eco1c,f860e5e (uncommitted edit),scilly_icic_eco1,ECO final with frozen cells locked (0 moved),+1.5,0.0,+13.4,,0,17270.4,119445,,eco1.rst
+eco1d,caad228,scilly_icic_eco1,ECO final with the quotient bits copied (2605 added 1441 removed),+10.6,0.0,+13.5,,0,17155.1,118450,,eco1.rst
+e1t2,caad228,scilly_icic_eco1,sign-off --only frozen slack electrical clocks on eco1d: frozen lists only removed cells and added sinks; slack and electrical PASS; clocks stopped,,,,,,,,,eco1.rst
+eco1-bench,caad228,scilly_icic_eco1,sign-off --only lock design bench on the patched copy: PASS (11 runs),,,,,,,,,eco1.rst
+strong-r11,caad228,scilly_icic_eco1,patched bench on release 1.1 RTL: strong FAIL (1836 of 1872 beats wrong) as intended,,,,,,,,,eco1.rst
+eco1-mutants,caad228,scilly_icic_eco1,sign-off --only mutants coverage on the patched copy: 27/30 and 20/20; lines 98.5% branches 96.5%,,,,,,,,,eco1.rst
+e1early,defc613,scilly_icic_eco1,sign-off --early on the resynthesized netlist: SIGNOFF PARTIAL (4 passed),,,,,,,,,eco1.rst

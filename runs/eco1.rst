@@ -90,3 +90,11 @@ Function
   96.5%, the survivors of release 1.1.
 - ``e1early``: ``make early-eco1`` on the resynthesized netlist: lock,
   constrained, exceptions and sdc pass (``SIGNOFF PARTIAL``).
+
+CI
+--
+
+``ci16``: ``.ci/run`` on a clean clone of ``defc613`` with an empty ``HOME``
+passed 23 of 23 steps in 19.9 minutes, the ECO's five among them (patches,
+lock, design and bench, mutants and coverage, early check, LLR differences).
+The placed top level reads as in ``ci15``.

@@ -54,3 +54,4 @@ eco1-bench,caad228,scilly_icic_eco1,sign-off --only lock design bench on the pat
 strong-r11,caad228,scilly_icic_eco1,patched bench on release 1.1 RTL: strong FAIL (1836 of 1872 beats wrong) as intended,,,,,,,,,eco1.rst
 eco1-mutants,caad228,scilly_icic_eco1,sign-off --only mutants coverage on the patched copy: 27/30 and 20/20; lines 98.5% branches 96.5%,,,,,,,,,eco1.rst
 e1early,defc613,scilly_icic_eco1,sign-off --early on the resynthesized netlist: SIGNOFF PARTIAL (4 passed),,,,,,,,,eco1.rst
+ci16,defc613,scilly_icic,detailed placement (CI; 23 of 23 steps in 19.9 min with the ECO's steps),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,eco1.rst

@@ -575,3 +575,10 @@ $(ECO1_BUILD)/final/eco_cells.png: $(ECO1_BUILD)/final/$(TOP).def eco/eco1/pictu
 	  $(call picture_window_script,eco/eco1/picture.tcl) > $(@D)/picture.log 2>&1
 	grep "^picture:" $(@D)/picture.log
 	! grep -q "Failed to write image" $(@D)/picture.log
+
+# COMMITTED VIEWS OF THE ECO
+# The level's timing views and constraints. Its LEF is compared with release 1.1's, which it must equal.
+.PHONY: views-eco1
+views-eco1: handoff-eco1
+	cp $(addprefix $(ECO1_BUILD)/handoff/$(TOP),_ss_aged.lib _ff_aged.lib _func.sdc _shift.sdc) views/$(ECO1)/
+	cmp views/$(TOP).lef $(ECO1_BUILD)/handoff/$(TOP).lef

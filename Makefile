@@ -540,7 +540,7 @@ $(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/$(TOP).def: $(ECO1_BUILD)/fin
 ECO1_LEVEL := BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=signoff/$(ECO1).toml RESET_DESIGN=eco/eco1/design.json \
   SCAN_CHAINS_REPORT=$(ECO1_BUILD)/final/scan_chains.txt -o $(ECO1_BUILD)/synth/$(TOP).v -o $(ECO1_BUILD)/final/$(TOP).gds
 .PHONY: signoff-eco1 handoff-eco1
-signoff-eco1: eco1
+signoff-eco1: eco1 eco1-netlist
 	$(SUBMAKE) $(ECO1_LEVEL) signoff-checks
 
 handoff-eco1: eco1
@@ -582,3 +582,18 @@ $(ECO1_BUILD)/final/eco_cells.png: $(ECO1_BUILD)/final/$(TOP).def eco/eco1/pictu
 views-eco1: handoff-eco1
 	cp $(addprefix $(ECO1_BUILD)/handoff/$(TOP),_ss_aged.lib _ff_aged.lib _func.sdc _shift.sdc) views/$(ECO1)/
 	cmp views/$(TOP).lef $(ECO1_BUILD)/handoff/$(TOP).lef
+
+# NETLIST OF THE ECO
+# Release 1.1's synthesized netlist with the same cones copied in and the same gates swept: the netlist
+# that the ECO's layout implements, which sign-off's equivalence check reads. The resynthesis itself maps
+# the untouched multipliers of the Gram unit and the factor engine in other ways, which the check could
+# not decide (run sig10).
+ECO1_NETLIST := $(ECO1_BUILD)/netlist/$(TOP).v
+.PHONY: eco1-netlist
+eco1-netlist: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(ECO1_BUILD)/edit/cones.tcl $(BUILD)/synth/$(TOP).v eco/eco1/netlist.tcl
+	mkdir -p $(@D)
+	ECO_FROZEN_NETLIST=$(BUILD)/synth/$(TOP).v ECO_CONES=$< ECO_LIBS="$(EQUIV_LIBS)" ECO_OUT=$@ \
+	  $(call pnr_script,eco/eco1/netlist.tcl) > $(@D)/netlist.log 2>&1 || { tail -30 $(@D)/netlist.log; exit 1; }
+	grep "^eco netlist:" $(@D)/netlist.log

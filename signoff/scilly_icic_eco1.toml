@@ -5,7 +5,9 @@ design = "eco/eco1/design.json"
 patience = 3
 
 [files]
-synth = "build/scilly_icic_eco1/synth/scilly_icic.v"
+# Release 1.1's synthesized netlist with the ECO's cones copied in (make eco1-netlist), which the layout
+# implements. The resynthesis of the patched copy, from which the cones come, is build/scilly_icic_eco1/synth.
+synth = "build/scilly_icic_eco1/netlist/scilly_icic.v"
 def = "build/scilly_icic_eco1/final/scilly_icic.def"
 gds = "build/scilly_icic_eco1/final/scilly_icic.gds"
 

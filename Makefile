@@ -342,7 +342,10 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 # The parts run through a variable, because make runs a recipe that names $(MAKE) even under -n, and with
 # .ONESHELL that is the whole sign-off run.
-SUBMAKE = $(MAKE) --no-print-directory
+# LEVEL_FLAGS carries a level's -o options into every nested call, since make passes variables on but
+# not those options.
+LEVEL_FLAGS ?=
+SUBMAKE = $(MAKE) --no-print-directory $(LEVEL_FLAGS)
 .PHONY: signoff power-sources
 signoff: final
 	status=0
@@ -538,7 +541,8 @@ $(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/$(TOP).def: $(ECO1_BUILD)/fin
 # checks. Its synthesis and final layout are made by the targets above, so the level's recipes take them
 # as built.
 ECO1_LEVEL := BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=signoff/$(ECO1).toml RESET_DESIGN=eco/eco1/design.json \
-  SCAN_CHAINS_REPORT=$(ECO1_BUILD)/final/scan_chains.txt -o $(ECO1_BUILD)/synth/$(TOP).v -o $(ECO1_BUILD)/final/$(TOP).gds
+  SCAN_CHAINS_REPORT=$(ECO1_BUILD)/final/scan_chains.txt \
+  LEVEL_FLAGS="-o $(ECO1_BUILD)/synth/$(TOP).v -o $(ECO1_BUILD)/final/$(TOP).gds"
 .PHONY: signoff-eco1 handoff-eco1
 signoff-eco1: eco1 eco1-netlist
 	$(SUBMAKE) $(ECO1_LEVEL) signoff-checks

@@ -13,3 +13,19 @@ scilly_icic,setup_slack_ns,0.026872
 scilly_icic,synth_cells,100499
 scilly_icic,timed_endpoints,63133
 scilly_icic,wire_length_um,663545
+scilly_icic_eco1,bench_symbol_cycles,27825
+scilly_icic_eco1,cell_area_um2,17155.1
+scilly_icic_eco1,core_area_um2,48349.1
+scilly_icic_eco1,die_area_um2,50295.6
+scilly_icic_eco1,eco_cells_changed,4046
+scilly_icic_eco1,eco_nets_rerouted,5135
+scilly_icic_eco1,excepted_endpoints,3038
+scilly_icic_eco1,exceptions,10
+scilly_icic_eco1,hold_slack_ns,0.004959
+scilly_icic_eco1,max_delays_ns,1
+scilly_icic_eco1,period_ns,1.111
+scilly_icic_eco1,power_mw,105.515
+scilly_icic_eco1,setup_slack_ns,0.026825
+scilly_icic_eco1,synth_cells,101422
+scilly_icic_eco1,timed_endpoints,63173
+scilly_icic_eco1,wire_length_um,673508

@@ -540,9 +540,9 @@ $(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/$(TOP).def: $(ECO1_BUILD)/fin
 # The level's build takes the place of the top level's for the hand-off, the sign-off run and the own
 # checks. Its synthesis and final layout are made by the targets above, so the level's recipes take them
 # as built.
-ECO1_LEVEL := BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=signoff/$(ECO1).toml RESET_DESIGN=eco/eco1/design.json \
-  SCAN_CHAINS_REPORT=$(ECO1_BUILD)/final/scan_chains.txt \
-  LEVEL_FLAGS="-o $(ECO1_BUILD)/synth/$(TOP).v -o $(ECO1_BUILD)/final/$(TOP).gds"
+ECO1_LEVEL = BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=signoff/$(ECO1).toml RESET_DESIGN=eco/eco1/design.json \
+  SCAN_CHAINS_REPORT=$(ECO1_BUILD)/final/scan_chains.txt LEVEL_FLAGS="$(ECO1_BUILT)" $(ECO1_BUILT)
+ECO1_BUILT := -o $(ECO1_BUILD)/synth/$(TOP).v -o $(ECO1_BUILD)/final/$(TOP).gds
 .PHONY: signoff-eco1 handoff-eco1
 signoff-eco1: eco1 eco1-netlist
 	$(SUBMAKE) $(ECO1_LEVEL) signoff-checks

@@ -326,10 +326,77 @@ Throughput and latency
      - 5,254, 5,512 and 5,594 for symbols of 256, 300 and 1,000 tones, bench
        of ``signoff2`` on ``193cc82``
 
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 is release 1.1 with ECO 1, the level ``scilly_icic_eco1``, which
+gives the precision ``rho_e`` an exponent bit (specification, section ECO 1).
+The chip receives the same block in every respect that its floorplan and
+wiring see, and new timing views. Figures are from run ``sig10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - LEF abstract, pins, outline, supply straps
+     - unchanged. The ECO level's abstract equals ``views/scilly_icic.lef``
+       byte for byte, and sign-off compares the two at every run
+   * - Port behaviour
+     - ``llr_data`` values of strong tones only, as the specification's
+       section ECO 1 states. Widths, handshakes, latency and registers are
+       unchanged, and a symbol still takes 27,825 cycles
+   * - Liberty models and constraints
+     - new files in ``views/scilly_icic_eco1/``. The models matched flat
+       timing of the ECO's layout at both corners (``make check-timing-model``)
+   * - GDS, netlist, SPEF
+     - new, from ``make handoff-eco1`` into ``build/scilly_icic_eco1/handoff/``
+   * - Clock arrivals at the port registers
+     - ``clk_core`` 359.4 ps at SS (359.1), ``hclk`` 167.9 ps (167.9). The
+       port register skew is 18.8 ps at SS (18.9)
+   * - Power on the workload at TT
+     - 105.5 mW (105.2), 59.3 mW of it in the macros (estimate)
+   * - Static drop
+     - at most 1.82% of a rail (1.82%), with the same assumed bumps
+   * - Scan
+     - the same 16 chains and ends, six of them longer (table below)
+
+Ten flops were added to the chains, each right after a flop on its own clock
+leaf. The chains that took them now read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops, 1.2 (1.1)
+     - Parity, 1.2 (1.1)
+   * - 3
+     - 1,000 (999)
+     - 0 (1)
+   * - 4
+     - 1,002 (999)
+     - 0 (1)
+   * - 5
+     - 999 (998)
+     - 1 (0)
+   * - 8
+     - 1,001 (999)
+     - 1 (1)
+   * - 9
+     - 1,001 (999)
+     - 1 (1)
+   * - 10
+     - 999 (998)
+     - 1 (0)
+
+The other ten chains keep their lengths and parities. The chip's test
+program must take the chains of release 1.2 from its netlist, as for any
+release.
+
 Not signed off or not checked
 -----------------------------
 
-- No view has been read into a chip.
+- No view has been read into a chip, release 1.2's neither.
 - The Liberty models leave out the block's exceptions, as listed under the
   port budgets, and ``test_mode`` has no arc.
 - The SS and FF parasitics are one extraction, because the kit's rules hold

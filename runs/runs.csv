@@ -55,3 +55,8 @@ strong-r11,caad228,scilly_icic_eco1,patched bench on release 1.1 RTL: strong FAI
 eco1-mutants,caad228,scilly_icic_eco1,sign-off --only mutants coverage on the patched copy: 27/30 and 20/20; lines 98.5% branches 96.5%,,,,,,,,,eco1.rst
 e1early,defc613,scilly_icic_eco1,sign-off --early on the resynthesized netlist: SIGNOFF PARTIAL (4 passed),,,,,,,,,eco1.rst
 ci16,defc613,scilly_icic,detailed placement (CI; 23 of 23 steps in 19.9 min with the ECO's steps),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,eco1.rst
+sig10,defc613,scilly_icic,whole sign-off (make signoff SIGNOFF_ARGS=--record from a clean checkout): SIGNOFF PASS,+26.9,0.0,+5.7,,0 (103 of 513 windows),17060.0,117286,60.4,release3.rst
+sig10,defc613,scilly_icic_eco1,whole sign-off in the same make signoff: SIGNOFF FAIL (equiv undecided on 147 untouched multiplier registers; rebuilt and own checks stopped by a nested make),+26.8,0.0,+5.0,,0 (103 of 513 windows),17155.1,118450,60.6,release3.rst
+e1equiv,0ed302f,scilly_icic_eco1,sign-off --only equiv size against the ECO netlist (release 1.1 netlist with the cones): PASS in 63 s,,,,,,,,,release3.rst
+own3-eco1,73ab492,scilly_icic_eco1,own checks of the ECO level on the sig10 build: all pass (layout; scan 16/16; sources; abstract; clock transition; timing model; census; reset),,,,,,,,,release3.rst
+ci17-stopped,73ab492,scilly_icic,CI stopped by hand after its first step to free memory for the two release runs,,,,,,,,,release3.rst

@@ -60,3 +60,5 @@ sig10,defc613,scilly_icic_eco1,whole sign-off in the same make signoff: SIGNOFF 
 e1equiv,0ed302f,scilly_icic_eco1,sign-off --only equiv size against the ECO netlist (release 1.1 netlist with the cones): PASS in 63 s,,,,,,,,,release3.rst
 own3-eco1,73ab492,scilly_icic_eco1,own checks of the ECO level on the sig10 build: all pass (layout; scan 16/16; sources; abstract; clock transition; timing model; census; reset),,,,,,,,,release3.rst
 ci17-stopped,73ab492,scilly_icic,CI stopped by hand after its first step to free memory for the two release runs,,,,,,,,,release3.rst
+release3-top,73ab492,scilly_icic,whole sign-off with the release bars (signoff run --release on the sig10 build): SIGNOFF PASS,+26.9,0.0,+5.7,,0 (103 of 513 windows),17060.0,117286,60.4,release3.rst
+release3-eco1,73ab492,scilly_icic_eco1,whole sign-off with the release bars (signoff run --release on the sig10 build): SIGNOFF PASS,+26.8,0.0,+5.0,,0 (103 of 513 windows),17155.1,118450,60.6,release3.rst

@@ -42,7 +42,7 @@ stage report's at SS on extracted parasitics.
 ``eco1a``. The copied divider cones come from synthesis unrepaired, and the
 remainder path of lane 1 read -384 ps at SS (30 cells from ``dividend[17]`` to
 ``remainder[24]``, half of them full adders). The repair on extracted wires set
-the 54 worst ends apart (RSZ-9934) and closed only the other ten, also in
+the 54 worst ends apart (tools/README.rst) and closed only the other ten, also in
 scratch sessions at high effort and at a higher price of area. The edit
 therefore repairs on placement estimates first, where the same cones closed
 and 257 cones of logic were rebuilt, and then routes.

@@ -177,4 +177,6 @@ CI
 
 ``ci16`` on ``defc613`` passed 23 of 23 steps in 19.9 minutes. ``ci17`` on
 ``73ab492`` was stopped by hand after its first step, when the two release
-runs beside it had left 12 GB of memory free.
+runs beside it had left 12 GB of memory free. ``ci18`` on ``eb82efc``, which
+has the release's design files and adds the records, passed 23 of 23 steps in
+17.6 minutes.

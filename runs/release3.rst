@@ -60,9 +60,15 @@ What failed in ``sig10`` on the ECO level, and what followed:
   database was not touched: it was made again on ``73ab492`` and its DEF and
   GDS are the same byte for byte (``0eda6270...`` and ``4716e74d...``).
 
-The ECO level thus has no single ``make signoff`` run that passed as one
-target. Its whole check set passed in ``release3-eco1`` and its own checks in
-``own3-eco1``, on the same build and commit.
+After the fixes, ``make signoff-eco1`` (the ECO level's part of ``make
+signoff``) ran as one target in the same clone on ``eb82efc``, whose design
+files are the release's, with an empty ``HOME`` (run ``sig11-eco1``, 51
+minutes, exit 0)::
+
+    sig11-eco1               SIGNOFF PASS scilly_icic_eco1: 31 passed; not applicable: antenna, levels, faults
+
+and every own check of the level passed in it. No single ``make signoff`` of
+both levels from a fresh checkout passed after the fixes, for lack of time.
 
 The ECO's frozen figures
 ------------------------

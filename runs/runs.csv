@@ -63,3 +63,4 @@ ci17-stopped,73ab492,scilly_icic,CI stopped by hand after its first step to free
 release3-top,73ab492,scilly_icic,whole sign-off with the release bars (signoff run --release on the sig10 build): SIGNOFF PASS,+26.9,0.0,+5.7,,0 (103 of 513 windows),17060.0,117286,60.4,release3.rst
 release3-eco1,73ab492,scilly_icic_eco1,whole sign-off with the release bars (signoff run --release on the sig10 build): SIGNOFF PASS,+26.8,0.0,+5.0,,0 (103 of 513 windows),17155.1,118450,60.6,release3.rst
 ci18,eb82efc,scilly_icic,detailed placement (CI; 23 of 23 steps in 17.6 min),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,release3.rst
+sig11-eco1,eb82efc,scilly_icic_eco1,make signoff-eco1 as one target on the sig10 build: SIGNOFF PASS (31 checks) and every own check,+26.8,0.0,+5.0,,0 (103 of 513 windows),17155.1,118450,60.6,release3.rst

@@ -162,6 +162,12 @@ Worst paths of ``sig10`` at every mode and corner (TNS 0 everywhere):
      - +597.5 ps (+632.2), as ``shift`` SS
      - +5.0 ps (+5.7), as ``func`` FF
 
+``release3-eco1`` and ``sig11-eco1`` read the same worst paths and slacks at
+every mode and corner. The top level's worst paths in ``sig10`` and
+``release3-top`` are those of ``sig9`` (run record Release 1.1): setup
+``func`` +26.9 / +187.0 / +229.9 ps and ``shift`` +285.7 / +520.3 / +632.2 ps,
+hold +12.2 / +14.7 / +5.7 ps at SS, TT and FF, on the same paths.
+
 No path of the ECO's cones is the worst at any corner. The flow's last
 estimate of the ECO's own paths was +10.6 ps at SS. Other figures of the
 ECO level: worst data transition 110.9 ps at SS (the same pin as in 1.1),
@@ -174,9 +180,12 @@ Files
 -----
 
 ``runs/release3/`` holds the ECO level's final layout with its cells in
-green (``eco_cells.png``, ``make picture-eco1`` on the build of ``sig10``),
+green (``eco_cells.png``, ``make picture-eco1`` on the build of ``sig10``,
+whose final DEF every later run of the ECO level read),
 the view manifests of both levels with sizes and SHA-256 (``views_eco1.txt``
 and ``views_top.txt``), the ECO level's clock layer report and its census.
+The top level's final DEF equals release 1.1's, so its picture is
+``runs/release2/layout.png``.
 
 CI
 --

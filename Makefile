@@ -601,3 +601,35 @@ $(ECO1_NETLIST): $(ECO1_BUILD)/edit/cones.tcl $(BUILD)/synth/$(TOP).v eco/eco1/n
 	ECO_FROZEN_NETLIST=$(BUILD)/synth/$(TOP).v ECO_CONES=$< ECO_LIBS="$(EQUIV_LIBS)" ECO_OUT=$@ \
 	  $(call pnr_script,eco/eco1/netlist.tcl) > $(@D)/netlist.log 2>&1 || { tail -30 $(@D)/netlist.log; exit 1; }
 	grep "^eco netlist:" $(@D)/netlist.log
+
+# DERIVATIVE AT Q = 2
+# scilly_icic_q2 is the block at Q = 2 with release 1.2's function. Its sources are the frozen files with
+# ECO 1's patches, then the derivative's own patches in q2/, then its replacement files in q2/rtl/, which
+# take the place of the frozen modules of the same names. The copy is made again when any of these change.
+Q2 := scilly_icic_q2
+Q2_BUILD := build/$(Q2)
+Q2_SRC := $(Q2_BUILD)/src
+Q2_PATCHES := $(sort $(wildcard q2/*.patch))
+Q2_FILES := $(sort $(wildcard q2/rtl/*.sv q2/tb/*.sv))
+INPUTS_q2_src = $(ECO1_COPIED) $(ECO1_PATCHES) $(Q2_PATCHES) $(Q2_FILES)
+
+.PHONY: q2-src
+q2-src: $(Q2_SRC)/applied
+
+$(Q2_BUILD)/q2_src/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(INPUTS_q2_src) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(Q2_SRC)/applied: $(Q2_BUILD)/q2_src/inputs.sha256
+	rm -rf $(Q2_SRC)
+	mkdir -p $(Q2_SRC)
+	cp --parents $(ECO1_COPIED) $(Q2_SRC)/
+	for patch in $(ECO1_PATCHES) $(Q2_PATCHES); do
+	  patch -p1 --no-backup-if-mismatch -s -d $(Q2_SRC) < $$patch
+	done
+	find $(Q2_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1
+	for file in $(Q2_FILES); do
+	  cp $$file $(Q2_SRC)/$${file#q2/}
+	done
+	touch $@

@@ -14,8 +14,8 @@ def band(q):
     """Formats that follow from Q."""
     p = 2 * q
     tap_w = 20 if q == 1 else 12
-    l_w = 18 if q == 1 else 10
-    z_w = 17 if q == 1 else 13
+    l_w = 18 if q == 1 else 9
+    z_w = 17
     return {
         "Q": q,
         "P": p,

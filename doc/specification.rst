@@ -1457,3 +1457,154 @@ At 64QAM and ``LLR_SCALE`` 32 the clipped tones' port LLRs already stand at
 +-31, so the clipping hardly shows at the port there. The few port LLRs of ECO 1
 that differ from the unbounded model come from the step of 1 above 1,024. The
 model note gives the BER at both formats.
+
+Derivative at Q = 2
+-------------------
+
+The derivative ``scilly_icic_q2`` is the block at ``Q = 2`` with release 1.2's
+function, including ECO 1's ``rho_e`` format. It keeps every port and port
+name, both clocks at their periods, the modes ``func`` and ``shift`` with their
+16 chains, the twelve macros at their sizes, the 7-cycle slot and the schedule
+of windows and lanes, the grade and every target of the requirements. Only its
+size is its own, because the requirements scale the size with ``Q``. The
+released levels ``scilly_icic`` and ``scilly_icic_eco1`` stay as they are and
+rebuild to their released layouts.
+
+We build it because the wider band is where the detector gains. On the Doppler
+channel at 32 dB, 256QAM, the float model falls from 4.70e-3 at ``Q = 1`` to
+3.42e-3 at ``Q = 2``. The package's first ``Q = 2`` formats (``z`` at 13
+bits) gave 3.85e-3, which the formats below bring back to the float figure.
+
+Sources
+~~~~~~~
+
+The derivative's RTL is the frozen RTL with ECO 1's patches, then the
+derivative's own changes in ``q2/``: a patch for the package (``Q`` and the
+formats) and a whole replacement file for each module that is rewritten at
+``Q = 2``. Only ``icic_factor`` is rewritten. Every other unit is written for
+``Q`` in 1 and 2 and takes its sizes from the package. ``make q2-src``
+assembles the copy under ``build/scilly_icic_q2/src``, and the derivative's
+design file names every source there.
+
+Formats and words
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value or word
+     - ``Q = 1``
+     - ``Q = 2``
+   * - band tap
+     - 20 bits, frac 18
+     - 12 bits, frac 10
+   * - column pair word (256 bits)
+     - 2 antennas x 3 taps x 2 x 20 = 240
+     - 2 antennas x 5 taps x 2 x 12 = 240
+   * - ``L``
+     - 18 bits, frac 15
+     - 9 bits, frac 6
+   * - ``z``
+     - 17 bits, frac 12
+     - 17 bits, frac 12
+   * - factor store word (128 bits)
+     - 22 + 2 x 17 + 2 ``L`` x 2 x 18 = 128
+     - 22 + 2 x 17 + 4 ``L`` x 2 x 9 = 128
+   * - ``rho_e``
+     - ECO 1's, 17 bits
+     - the same
+
+The factor store word keeps its layout: ``M`` in bits 15:0, ``E`` in 21:16,
+``z`` from bit 22, then ``L(t, t-k)`` for ``k = 1 .. 4``, I below Q. The tone
+banks and the soft store keep their words. The model note gives the bit error
+rates of these formats against the float model and against ``Q = 1``, with the
+largest ``|L|`` and the count of clipped ``L`` codes on each run.
+
+Work per slot
+~~~~~~~~~~~~~
+
+Every unit still takes one tone a slot. What grows is the work inside the
+slot, counted here in complex products per tone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``Q = 1``
+     - ``Q = 2``
+   * - Gram unit: row ``A(t, t-4 .. t)`` and ``b`` from a window of ``4Q+1`` columns
+     - 12 + 6
+     - 30 + 10
+   * - Gram unit: ICI rebuild ``y - H m`` in pass 2
+     - 6
+     - 10
+   * - factor engine: ``u``, ``L``, ``d`` and the forward ``z``
+     - about 7
+     - about 18
+   * - substitution: backward ``x`` and the band of ``A^-1``
+     - about 8
+     - about 24
+   * - demapper, soft symbols, egress, ingress, register port
+     - the same
+     - the same
+
+The products narrow at ``Q = 2`` (12-bit taps against 20, 9-bit ``L``
+against 18), so the Gram unit grows little in area, and the factor engine and
+the substitution carry most of the growth.
+
+Recursions
+~~~~~~~~~~
+
+At ``Q = 2`` the pivot is
+
+``d(t) = A(t, t) - sum_{k=2..4} |u(t, t-k)|^2 r(t-k) - |u(t, t-1)|^2 r(t-1)``
+
+Only the last term uses the newest reciprocal, so the loop from ``r(t-1)`` to
+``r(t)`` is the seven-step loop of ``Q = 1`` (Algorithm). Its input
+``g(t) = |u(t, t-1)|^2`` has one slot more:
+``u(t, t-1) = A(t, t-1) - sum_m u(t, m) conj(u(t-1, m)) r(m)`` over
+``m = t-4 .. t-2``. The products of ``u`` are formed before ``r(t-2)``
+arrives, so the loop from ``r(t-2)`` to ``g(t)`` is one product by a real
+mantissa, a subtraction, a squared magnitude and the pre-shift by the exponent
+of ``r(t-1)``, which must fit one slot. Each term that reaches further back
+gets one slot more. The rule for every unit is that only the product with the
+newest result stands in a slot's loop, and everything else is formed a slot or
+more ahead.
+
+The backward sweep (``x(t)`` from ``x(t+1)``) follows the same rule. The band
+of ``A^-1`` does not: ``S(t+1, t)`` takes its products from row ``t+1``, and
+``S(t, t)`` then takes its own from row ``t``, two multiply-adds in series in
+the slot. The substitution therefore forms the columns ``S(t+k, t)`` for
+``k = 2 .. 4`` first and ``S(t+1, t)`` last.
+
+Pass 2 reads the soft symbols of the tones up to ``t-4`` (the ``2Q`` tones
+ahead of the Gram unit's register window), so its sweep trails pass 1's
+backward sweep by four slots plus the demapper's latency. Lane control takes
+this lead from ``Q``.
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+The accesses per slot are those of ``Q = 1``: the column store takes one read
+(the register window) and at most one write, the tone bank one read and one
+write, the factor store one write from the sweep and one read from the
+substitution, and the soft store one write and one read. The wider band is
+held in the Gram unit's register window of nine columns, not read again.
+
+Floorplan and size
+~~~~~~~~~~~~~~~~~~
+
+The floorplan has the topology of the top level: lanes west and east,
+mirrored, the column pairs and factor stores in the north row, the tone banks
+and soft stores in the south row, the ingress west, the band builder north,
+the egress east, and the register port and clock root south. The outline is
+1.4 times as wide as high and is sized for 54% utilization of the
+derivative's own synthesized cells and macros, so it is larger than the top
+level's. It is fixed at the derivative's RTL freeze.
+
+The level is planned at about 130,000 synthesized cells, about 1.3 times the
+``Q = 1`` synthesis of 100,499. The specification's cell limit for the
+derivative is 150,000. Logic power grows with the logic while the macros'
+power does not, and the outline grows with the logic, so the power density
+stays near the top level's. The top level's static drop is 1.82% of the 2%
+limit, and about 1.9% is expected here.

@@ -5,7 +5,21 @@ PYTHON ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A level names its design file and its frozen outline. The derivative at Q = 2 runs the same recipes
+# with its own (DERIVATIVE AT Q = 2 below); an empty OUTLINE takes the outline from the netlist.
+DESIGN_FILE ?= design.json
+OUTLINE ?= flow/outline.frozen
+POWER_SOURCES ?= signoff/$(TOP).power.toml
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SOURCES := $(call design_files,$(DESIGN_FILE))
+
+# The released level's build, which ECO 1 starts from. ECO 1's level has rules of its own for its
+# synthesis and final layout (ECO 1 below), so the stage rules for these stand aside in its build.
+BASE_BUILD := build/$(TOP)
+BASE_SOURCES := $(call design_files,design.json)
+ECO1 := scilly_icic_eco1
+ECO1_BUILD := build/$(ECO1)
+STAGE_RULES := $(if $(filter $(ECO1_BUILD),$(BUILD)),,yes)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 
 SHELL := bash
@@ -29,8 +43,8 @@ all: place
 # CONTENT STAMPS
 # Each stage depends on a list of its inputs' hashes, which is rewritten only when a hash changes, so a
 # stage is redone when its inputs' content changes and not when only their dates do.
-SYNTH_INPUTS = $(SOURCES) design.json $(CONSTRAINTS) tools/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) flow/config.mk flow/dont_use.txt flow/floorplan.py flow/outline.frozen flow/flow.sdc \
+SYNTH_INPUTS = $(SOURCES) $(DESIGN_FILE) $(CONSTRAINTS) tools/synth.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) flow/config.mk flow/dont_use.txt flow/floorplan.py $(OUTLINE) flow/flow.sdc \
   flow/pdn.tcl flow/scan_swap.tcl flow/parasitics.tcl
 PLACE_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/config.mk flow/dont_use.txt flow/scan_stitch.tcl flow/place_checks.tcl \
   flow/stage_report.tcl
@@ -44,10 +58,11 @@ ECO_INPUTS = $(BUILD)/route/$(TOP).odb flow/config.mk flow/dont_use.txt flow/con
 FINAL_INPUTS = $(BUILD)/eco/$(TOP).odb flow/config.mk flow/config_route.mk flow/final.tcl flow/stage_report.tcl \
   flow/gds_fixed_date.py
 
+# $(call content_stamp,FILES) writes the hashes of FILES into the target, and replaces it only when one changes.
+content_stamp = mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(BUILD)/%/inputs.sha256: FORCE
-	mkdir -p $(@D)
-	sha256sum $(INPUTS_$*) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call content_stamp,$(INPUTS_$*))
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb
@@ -69,11 +84,13 @@ INPUTS_final = $(FINAL_INPUTS)
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
 
+ifdef STAGE_RULES
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
 	start=$$(date +%s)
 	$(call synthesize,$(BUILD)/synth) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	echo "synthesis: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/synth/elapsed.txt
+endif
 
 # FLOORPLAN
 # The outline, macro and pin places come from the netlist; the flow then swaps the scan flops, places
@@ -83,7 +100,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	start=$$(date +%s)
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --frozen flow/outline.frozen --out $(BUILD)/floorplan | tee $(BUILD)/floorplan/floorplan.txt
+	  $(if $(OUTLINE),--frozen $(OUTLINE)) --out $(BUILD)/floorplan | tee $(BUILD)/floorplan/floorplan.txt
 	rm -rf $(ORFS_WORK)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan > $(BUILD)/floorplan/flow.log 2>&1 \
 	  || { tail -30 $(BUILD)/floorplan/flow.log; exit 1; }
@@ -174,6 +191,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 # database gives one GDS.
 final: $(BUILD)/final/$(TOP).gds
 
+ifdef STAGE_RULES
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	start=$$(date +%s)
 	FINAL_IN=$(BUILD)/eco/$(TOP).odb FINAL_OUT=$(BUILD)/final \
@@ -185,6 +203,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	$(call stage_report,final,propagated,extracted)
 	$(PYTHON) flow/gds_fixed_date.py $(ORFS_RESULTS)/6_final.gds --out $@
 	echo "final: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/final/elapsed.txt
+endif
 
 # $(call stage_report,STAGE,CLOCKS,PARASITICS) times a saved stage and writes its figures, DEF and netlist.
 stage_report = STAGE_NAME=$(1) STAGE_ODB=$(BUILD)/$(1)/$(TOP).odb STAGE_DIR=$(BUILD)/$(1) STAGE_CLOCKS=$(2) \
@@ -203,7 +222,9 @@ orfs_stage = mkdir -p $(ORFS_RESULTS); cp $(BUILD)/$(1)/$(TOP).odb $(ORFS_RESULT
 
 # A stage's database comes with its DEF or GDS.
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/$(TOP).def ;
+ifdef STAGE_RULES
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).gds ;
+endif
 
 picture: $(BUILD)/place/layout.png $(BUILD)/place/units.png
 
@@ -218,7 +239,7 @@ $(BUILD)/%/units.png: $(BUILD)/%/$(TOP).def flow/picture_units.tcl
 equivalence: $(EQUIV_DIR)/passed
 
 early: $(BUILD)/place/$(TOP).def
-	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff-early -j $(FLOW_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early -j $(FLOW_THREADS)
 
 check-floorplan: $(BUILD)/place/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(BUILD)/floorplan/outline.mk \
@@ -228,13 +249,15 @@ clean:
 	rm -rf $(BUILD)
 
 # LAYOUT TARGETS
+# The layout is held to the frozen outline, or before a freeze to the one that the floorplan took.
+LAYOUT_OUTLINE = $(or $(OUTLINE),$(BUILD)/floorplan/outline.mk)
 # SLVT share, outline and clock trunk layers of the routed layout, each run even when one before it fails.
 .PHONY: check-layout
 check-layout: $(BUILD)/final/$(TOP).def
 	mkdir -p $(BUILD)/checks
 	status=0
 	$(PYTHON) scripts/check_slvt.py --def $< > $(BUILD)/checks/slvt.txt || status=1
-	$(PYTHON) scripts/check_outline.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --outline flow/outline.frozen \
+	$(PYTHON) scripts/check_outline.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --outline $(LAYOUT_OUTLINE) \
 	  > $(BUILD)/checks/outline.txt || status=1
 	$(PYTHON) scripts/check_clock_layers.py --def $< --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(CELL_LEFS) $(MACRO_LEFS) > $(BUILD)/checks/clock_layers.txt || status=1
@@ -332,7 +355,7 @@ views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 
 # The abstract against the floorplan and the final layout's pins and power straps.
 check-abstract: $(HANDOFF)/$(TOP).lef
-	$(PYTHON) scripts/check_abstract.py --lef $< --def $(BUILD)/final/$(TOP).def --outline flow/outline.frozen
+	$(PYTHON) scripts/check_abstract.py --lef $< --def $(BUILD)/final/$(TOP).def --outline $(LAYOUT_OUTLINE)
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks. Every part runs, and the
@@ -351,7 +374,16 @@ signoff: final
 	status=0
 	$(SUBMAKE) signoff-checks || status=1
 	$(SUBMAKE) signoff-eco1 || status=1
+	$(SUBMAKE) check-released || status=1
+	$(SUBMAKE) signoff-q2 || status=1
 	exit $$status
+
+# RELEASED LAYOUTS
+# The final DEF and GDS of release 1.1 and release 1.2 must rebuild byte for byte; views/released.sha256
+# holds their released hashes.
+.PHONY: check-released
+check-released: $(BASE_BUILD)/final/$(TOP).gds $(ECO1_BUILD)/final/$(TOP).gds
+	sha256sum --strict -c views/released.sha256
 
 # One level's sign-off run and own checks on its final database, which are already built. SIGNOFF_CONFIG
 # names the level, and the other variables point the checks at its build.
@@ -376,12 +408,14 @@ signoff-checks:
 # written from the final DEF.
 power-sources: $(BUILD)/final/$(TOP).def
 	$(PYTHON) scripts/power_sources.py --def $< --out $(BUILD)/final/power.toml
-	diff -q signoff/$(TOP).power.toml $(BUILD)/final/power.toml
+	diff -q $(POWER_SOURCES) $(BUILD)/final/power.toml
 
 # TIMING MODEL AGAINST THE LAYOUT
 # The hand-off's Liberty models at the aged slow and fast corners, timed in place of the block, against flat
 # timing of the final database under the same constraints, interface by interface.
+ifdef STAGE_RULES
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/$(TOP).gds ;
+endif
 
 .PHONY: check-timing-model test-timing-model
 check-timing-model: $(BUILD)/handoff/$(TOP)_ss_aged.lib $(BUILD)/handoff/$(TOP)_ff_aged.lib $(BUILD)/final/$(TOP).odb \
@@ -420,21 +454,17 @@ test-clock-transition: $(CLOCK_CHECK_INPUTS)
 # The ECO's RTL, model and bench are patches in eco/eco1/, applied to a copy of the frozen files, so
 # that the frozen design still rebuilds release 1.1's database. The copy is made again when the frozen
 # files or the patches change.
-ECO1 := scilly_icic_eco1
-ECO1_BUILD := build/$(ECO1)
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py model/icic_model/*.py))
-ECO1_SOURCES := $(addprefix $(ECO1_SRC)/,$(SOURCES))
+ECO1_SOURCES := $(addprefix $(ECO1_SRC)/,$(BASE_SOURCES))
 INPUTS_eco1_src = $(ECO1_COPIED) $(ECO1_PATCHES)
 
 .PHONY: eco1-src eco1-synth
 eco1-src: $(ECO1_SRC)/applied
 
 $(ECO1_BUILD)/eco1_src/inputs.sha256: FORCE
-	mkdir -p $(@D)
-	sha256sum $(INPUTS_eco1_src) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call content_stamp,$(INPUTS_eco1_src))
 
 $(ECO1_SRC)/applied: $(ECO1_BUILD)/eco1_src/inputs.sha256
 	rm -rf $(ECO1_SRC)
@@ -446,11 +476,42 @@ $(ECO1_SRC)/applied: $(ECO1_BUILD)/eco1_src/inputs.sha256
 	find $(ECO1_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1
 	touch $@
 
+# CONTENT STAMPS OF THE ECO
+# As for the stages of the top level, each step of the ECO is redone when the content of its inputs
+# changes, and not when only their dates do. A step's stamp waits for the steps before it.
+ECO1_SYNTH_INPUTS = $(ECO1_SOURCES) tools/synth.tcl $(CONSTRAINTS)
+ECO1_CONES_INPUTS = $(ECO1_BUILD)/synth/$(TOP).v $(BASE_BUILD)/synth/registers.tsv eco/eco1/cones.py eco/eco1/registers.txt
+ECO1_EDIT_INPUTS = $(ECO1_BUILD)/edit/cones.tcl $(BASE_BUILD)/final/$(TOP).odb $(BASE_BUILD)/place/scan_chains.txt \
+  eco/eco1/edit.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt \
+  $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+ECO1_REPAIR_INPUTS = $(ECO1_BUILD)/edit/$(TOP).odb eco/eco1/repair.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl \
+  flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+ECO1_FINAL_INPUTS = $(ECO1_BUILD)/repair/$(TOP).odb flow/final.tcl flow/stage_report.tcl flow/gds_fixed_date.py flow/config.mk
+ECO1_NETLIST_INPUTS = $(ECO1_BUILD)/edit/cones.tcl $(BASE_BUILD)/synth/$(TOP).v eco/eco1/netlist.tcl
+
+$(ECO1_BUILD)/synth/inputs.sha256: $(ECO1_SRC)/applied FORCE
+	$(call content_stamp,$(ECO1_SYNTH_INPUTS))
+
+$(ECO1_BUILD)/cones/inputs.sha256: $(ECO1_BUILD)/synth/$(TOP).v $(BASE_BUILD)/synth/$(TOP).v FORCE
+	$(call content_stamp,$(ECO1_CONES_INPUTS))
+
+$(ECO1_BUILD)/edit/inputs.sha256: $(ECO1_BUILD)/edit/cones.tcl $(BASE_BUILD)/final/$(TOP).gds $(BASE_BUILD)/place/$(TOP).def FORCE
+	$(call content_stamp,$(ECO1_EDIT_INPUTS))
+
+$(ECO1_BUILD)/repair/inputs.sha256: $(ECO1_BUILD)/edit/$(TOP).odb FORCE
+	$(call content_stamp,$(ECO1_REPAIR_INPUTS))
+
+$(ECO1_BUILD)/final/inputs.sha256: $(ECO1_BUILD)/repair/$(TOP).odb FORCE
+	$(call content_stamp,$(ECO1_FINAL_INPUTS))
+
+$(ECO1_BUILD)/netlist/inputs.sha256: $(ECO1_BUILD)/edit/cones.tcl $(BASE_BUILD)/synth/$(TOP).v FORCE
+	$(call content_stamp,$(ECO1_NETLIST_INPUTS))
+
 # SYNTHESIS OF THE ECO
 # The patched copy with the frozen synthesis script, settings and constraints.
 eco1-synth: $(ECO1_BUILD)/synth/$(TOP).v
 
-$(ECO1_BUILD)/synth/$(TOP).v: $(ECO1_SRC)/applied tools/synth.tcl $(CONSTRAINTS)
+$(ECO1_BUILD)/synth/$(TOP).v: $(ECO1_BUILD)/synth/inputs.sha256
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	$(call synthesize,$(@D),$(ECO1_SOURCES)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
@@ -458,10 +519,9 @@ $(ECO1_BUILD)/synth/$(TOP).v: $(ECO1_SRC)/applied tools/synth.tcl $(CONSTRAINTS)
 # CONES OF THE ECO
 # The fan-in cones of the changed and added registers, from the resynthesized netlist.
 ECO1_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
-$(ECO1_BUILD)/edit/cones.tcl: $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/synth/registers.tsv eco/eco1/cones.py \
-    eco/eco1/registers.txt
+$(ECO1_BUILD)/edit/cones.tcl: $(ECO1_BUILD)/cones/inputs.sha256
 	mkdir -p $(@D)
-	$(PYTHON) eco/eco1/cones.py --netlist $< --base-registers $(BUILD)/synth/registers.tsv \
+	$(PYTHON) eco/eco1/cones.py --netlist $(ECO1_BUILD)/synth/$(TOP).v --base-registers $(BASE_BUILD)/synth/registers.tsv \
 	  --changed eco/eco1/registers.txt --lef $(ECO1_LEFS) --out $@
 
 # EDIT
@@ -470,11 +530,9 @@ $(ECO1_BUILD)/edit/cones.tcl: $(ECO1_BUILD)/synth/$(TOP).v $(BUILD)/synth/regist
 .PHONY: eco1-edit
 eco1-edit: $(ECO1_BUILD)/edit/$(TOP).odb
 
-$(ECO1_BUILD)/edit/$(TOP).odb: $(ECO1_BUILD)/edit/cones.tcl $(BUILD)/final/$(TOP).odb $(BUILD)/place/scan_chains.txt \
-    eco/eco1/edit.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt \
-    $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+$(ECO1_BUILD)/edit/$(TOP).odb: $(ECO1_BUILD)/edit/inputs.sha256
 	start=$$(date +%s)
-	ECO_BASE=$(BUILD)/final/$(TOP).odb ECO_CONES=$< ECO_CHAINS_IN=$(BUILD)/place/scan_chains.txt \
+	ECO_BASE=$(BASE_BUILD)/final/$(TOP).odb ECO_CONES=$(ECO1_BUILD)/edit/cones.tcl ECO_CHAINS_IN=$(BASE_BUILD)/place/scan_chains.txt \
 	  ECO_CHAINS_OUT=$(@D)/scan_chains.txt ECO_CORNER=slow ECO_DIR=$(@D) \
 	  $(call pnr_script,eco/eco1/edit.tcl) > $(@D)/edit.log 2>&1 || { tail -30 $(@D)/edit.log; exit 1; }
 	grep "^eco:" $(@D)/edit.log | grep -v "^eco: scan" | tee $(@D)/summary.txt
@@ -488,11 +546,10 @@ ECO1_ROUNDS := slow fast slow
 .PHONY: eco1-repair
 eco1-repair: $(ECO1_BUILD)/repair/$(TOP).odb
 
-$(ECO1_BUILD)/repair/$(TOP).odb: $(ECO1_BUILD)/edit/$(TOP).odb eco/eco1/repair.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl \
-    flow/dont_use.txt $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+$(ECO1_BUILD)/repair/$(TOP).odb: $(ECO1_BUILD)/repair/inputs.sha256
 	mkdir -p $(@D)
 	start=$$(date +%s)
-	input=$<
+	input=$(ECO1_BUILD)/edit/$(TOP).odb
 	round=0
 	rm -f $(@D)/summary.txt
 	for corner in $(ECO1_ROUNDS); do
@@ -515,17 +572,16 @@ ECO1_ORFS_RESULTS := $(ECO1_ORFS_WORK)/results/asap7/$(TOP)/base
 .PHONY: eco1
 eco1: $(ECO1_BUILD)/final/$(TOP).gds
 
-$(ECO1_BUILD)/final/$(TOP).gds: $(ECO1_BUILD)/repair/$(TOP).odb flow/final.tcl flow/stage_report.tcl flow/gds_fixed_date.py \
-    flow/config.mk
+$(ECO1_BUILD)/final/$(TOP).gds: $(ECO1_BUILD)/final/inputs.sha256
 	mkdir -p $(@D)
 	start=$$(date +%s)
-	FINAL_IN=$< FINAL_OUT=$(@D) $(call pnr_script,flow/final.tcl) > $(@D)/final.log 2>&1 \
+	FINAL_IN=$(ECO1_BUILD)/repair/$(TOP).odb FINAL_OUT=$(@D) $(call pnr_script,flow/final.tcl) > $(@D)/final.log 2>&1 \
 	  || { tail -30 $(@D)/final.log; exit 1; }
 	rm -rf $(ECO1_ORFS_WORK)
 	mkdir -p $(ECO1_ORFS_RESULTS) $(ECO1_ORFS_WORK)/logs/asap7/$(TOP)/base $(ECO1_ORFS_WORK)/reports/asap7/$(TOP)/base
 	cp $(@D)/$(TOP).def $(ECO1_ORFS_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  WORK_HOME=$(ECO1_ORFS_WORK) BLOCK_DIR=$(abspath $(BUILD)) NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOLS) do-gds \
+	  WORK_HOME=$(ECO1_ORFS_WORK) BLOCK_DIR=$(abspath $(BASE_BUILD)) NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOLS) do-gds \
 	  > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 	STAGE_NAME=final STAGE_ODB=$(@D)/$(TOP).odb STAGE_DIR=$(@D) STAGE_CLOCKS=propagated STAGE_PARASITICS=extracted \
 	  $(call pnr_script,flow/stage_report.tcl) > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
@@ -557,11 +613,11 @@ ECO1_FROZEN_TABLE := signoff/$(ECO1).frozen.toml
 .PHONY: eco1-frozen-table check-eco1-frozen
 eco1-frozen-table: $(ECO1_BUILD)/final/$(TOP).gds
 	$(PYTHON) eco/eco1/frozen_table.py --removed $(ECO1_BUILD)/edit/removed_cells.txt \
-	  --cones $(ECO1_BUILD)/edit/cones.tcl --start $(BUILD)/final/$(TOP).def --out $(ECO1_FROZEN_TABLE)
+	  --cones $(ECO1_BUILD)/edit/cones.tcl --start $(BASE_BUILD)/final/$(TOP).def --out $(ECO1_FROZEN_TABLE)
 
 check-eco1-frozen: $(ECO1_BUILD)/final/$(TOP).gds
 	$(PYTHON) eco/eco1/frozen_table.py --removed $(ECO1_BUILD)/edit/removed_cells.txt \
-	  --cones $(ECO1_BUILD)/edit/cones.tcl --start $(BUILD)/final/$(TOP).def --out $(ECO1_BUILD)/frozen.toml
+	  --cones $(ECO1_BUILD)/edit/cones.tcl --start $(BASE_BUILD)/final/$(TOP).def --out $(ECO1_BUILD)/frozen.toml
 	diff -q $(ECO1_FROZEN_TABLE) $(ECO1_BUILD)/frozen.toml
 
 # EARLY CHECK OF THE ECO
@@ -596,9 +652,9 @@ ECO1_NETLIST := $(ECO1_BUILD)/netlist/$(TOP).v
 .PHONY: eco1-netlist
 eco1-netlist: $(ECO1_NETLIST)
 
-$(ECO1_NETLIST): $(ECO1_BUILD)/edit/cones.tcl $(BUILD)/synth/$(TOP).v eco/eco1/netlist.tcl
+$(ECO1_NETLIST): $(ECO1_BUILD)/netlist/inputs.sha256
 	mkdir -p $(@D)
-	ECO_FROZEN_NETLIST=$(BUILD)/synth/$(TOP).v ECO_CONES=$< ECO_LIBS="$(EQUIV_LIBS)" ECO_OUT=$@ \
+	ECO_FROZEN_NETLIST=$(BASE_BUILD)/synth/$(TOP).v ECO_CONES=$(ECO1_BUILD)/edit/cones.tcl ECO_LIBS="$(EQUIV_LIBS)" ECO_OUT=$@ \
 	  $(call pnr_script,eco/eco1/netlist.tcl) > $(@D)/netlist.log 2>&1 || { tail -30 $(@D)/netlist.log; exit 1; }
 	grep "^eco netlist:" $(@D)/netlist.log
 
@@ -633,3 +689,21 @@ $(Q2_SRC)/applied: $(Q2_BUILD)/q2_src/inputs.sha256
 	  cp $$file $(Q2_SRC)/$${file#q2/}
 	done
 	touch $@
+
+# LEVEL OF THE DERIVATIVE
+# The derivative runs the top level's recipes in its own build folder, with its design file, outline and
+# feed points. q2-STAGE makes STAGE of the derivative, for example make q2-place.
+Q2_OUTLINE :=
+Q2_LEVEL = BUILD=$(Q2_BUILD) DESIGN_FILE=q2/design.json OUTLINE=$(Q2_OUTLINE) POWER_SOURCES=signoff/$(Q2).power.toml \
+  SIGNOFF_CONFIG=signoff/$(Q2).toml RESET_DESIGN=q2/design.json
+Q2_STAGES := synth floorplan place cts grt route eco final equivalence early check-floorplan picture handoff \
+  check-layout census census-causes scan-flush power-sources check-abstract check-clock-transition check-timing-model \
+  signoff-checks
+.PHONY: $(addprefix q2-,$(Q2_STAGES)) signoff-q2
+
+$(addprefix q2-,$(Q2_STAGES)): q2-%: q2-src
+	$(SUBMAKE) $(Q2_LEVEL) $*
+
+signoff-q2: q2-src
+	$(SUBMAKE) $(Q2_LEVEL) final
+	$(SUBMAKE) $(Q2_LEVEL) signoff-checks

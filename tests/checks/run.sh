@@ -273,5 +273,18 @@ else
   echo "note: HANDOFF_LEF and ROUTED_DEF are not both set, so no hand-off abstract was checked"
 fi
 
+# RELEASED HASHES
+# The released hashes against layouts that differ from the released ones: one stand-in file changed by a
+# byte, and one missing. Both must fail.
+released=$out/released
+rm -rf "$released"
+mkdir -p "$released"/build/scilly_icic/final "$released"/build/scilly_icic_eco1/final
+for file in $(cut -d ' ' -f 3 views/released.sha256); do
+  printf 'not the released layout\n' > "$released/$file"
+done
+expect released_changed 1 bash -c "cd '$released' && sha256sum --strict -c '$PWD/views/released.sha256'"
+rm "$released/build/scilly_icic_eco1/final/scilly_icic.gds"
+expect released_missing 1 bash -c "cd '$released' && sha256sum --strict -c '$PWD/views/released.sha256'"
+
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -329,8 +329,12 @@ the cones of the overflow flag, remainder, dividend and LLR registers.
      - The specification lists the 122 registers a lane whose next state
        changes. The layout copies the other remainder, dividend and quotient
        bits too, for E1.
-     - the equivalence of the ECO's final netlist with its resynthesis
-       (sign-off's ``equiv``)
+     - sign-off's ``equiv`` on the ECO's netlist (release 1.1's synthesized
+       netlist with the copied cones, ``make eco1-netlist``) against the
+       ECO's RTL, and sign-off's ``rtl`` check of the final layout against
+       the same RTL. Since ``0ed302f`` no check compares with the
+       resynthesis itself, which left 147 registers undecided (run
+       ``sig10``)
    * - E5
      - low
      - Ten inverting scan flops in six chains change the length of each and

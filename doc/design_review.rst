@@ -307,10 +307,13 @@ the cones of the overflow flag, remainder, dividend and LLR registers.
      - The model has both formats. The ECO's bench patch adds the run
        ``strong`` (1,837 of 1,872 tones above 1,024) and checks ``workload``
        and ``widths`` against the ECO's expected LLRs. Sixteen hand mutants
-       of the new logic were run. The three that survive need a
-       ``rho_e`` of 65,536 or internal LLRs of 2^21 units and more, which no
-       input reaches. The mantissa's saturation at ``e = 1`` is reached by no
-       case, which leaves one branch of the divider uncovered.
+       of the new logic were run. Of the three that survive, one needs a
+       ``rho_e`` of 65,536, which no input reaches (the specification's
+       derivation, ECO 1, Largest precision: at most 65,535, from an exact
+       quotient), so the mantissa's saturation at ``e = 1`` stays the one
+       uncovered branch of the divider. The other two need internal LLRs of
+       2^21 units and more, which full-scale means at ``NOISE`` 16 do reach
+       in the model (run ``e2reach1``) but no committed case does.
      - run ``strong`` (fails on release 1.1's RTL with 1,836 of 1,872 beats
        wrong, run ``strong-r11``), the ECO's mutants and coverage
    * - E3

@@ -1301,6 +1301,51 @@ when the divider starts, side by side:
 Below 1,024 every value and every LLR is that of release 1.1. The two mean
 dividers of the substitution unit are unchanged.
 
+Largest precision
+~~~~~~~~~~~~~~~~~
+
+The largest ``rho_e`` that the ports can produce is 65,535 at ``e = 1``, and
+it comes from an exact quotient, never from the mantissa's limit. The bound is
+set by the posterior variance ``p``, which the substitution unit holds in frac
+18. At the ``NOISE`` floor of 16 (``sigma^2`` = 64 units of 2^-18) its first
+term ``sigma^2/d`` is ``64/d`` units, and the pivot ``d`` never exceeds the Gram
+diagonal, whose largest value follows from full-scale means (12 bits, frac 10)
+on both antennas. The later steps of the backward sweep only add to ``p``:
+their rounding error stays below the half unit that would round ``p`` down.
+So ``p`` is at least 4 units in both passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``Q = 1``
+     - ``Q = 2``
+   * - largest Gram diagonal, pass 1 / pass 2
+     - 16.811 / 16.873
+     - 17.014 / 17.076
+   * - ``sigma^2/d`` at ``NOISE`` 16, before rounding
+     - 3.793
+     - 3.748
+   * - diagonal that would give 3 units
+     - 18.286
+     - 18.286
+   * - smallest ``p``
+     - 4 units
+     - 4 units
+
+With ``p`` at 4 units the pass 1 divider takes ``N = (2^18 - 4) * 2^14`` and
+``D = 1,024``, so ``e = 1``, ``N >> 22 = 1,023`` stays below ``D``, and the
+quotient is exactly 65,535. In pass 2 the quotient is ``65,536 - 256/code``,
+at most 65,534.996. The limit needs ``p`` of 3 units or less, which takes a
+``NOISE`` of 14 or a diagonal 8% above full scale. The rounding carry at
+``e = 1`` needs a variance code above 511, so no input of the substitution
+unit reaches it. A model search of about 52,000 symbols at both values of
+``Q`` (random full-scale and corner symbols, hill climbs on the smallest
+``p``, and directed cases at the smallest ``NOISE``, the largest channel, a
+padded window edge, zero slopes and ``VAR_FLOOR`` 1 and 255) found a smallest
+``p`` of 4 units and no limit (run ``e2reach1``). The bound on the later
+steps' rounding rests on that search, not on a proof.
+
 Units
 ~~~~~
 

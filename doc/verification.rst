@@ -725,11 +725,27 @@ release 1.1. Lines are covered at 98.5% and branches at 96.5%. No drawn mutant
 falls in the changed logic, so sixteen hand mutants of it were run on scratch
 copies (the exponent forced to 0 or dropped, ``rho_e`` cut to 16 bits, wrong
 shifts, the rounding, the lowest bit at ``e = 1`` stuck). ``strong`` catches
-every one that an input can reach. Three survive: the overflow flag stuck at 0
-at ``e = 1``, which only matters for a ``rho_e`` of 65,536 or more, and two
-changes to the widened rounding and saturation, which only matter for
-internal LLRs of 2^21 units and more. No case saturates the mantissa at
-``e = 1``, so that arm of the divider's limit is the one new branch left
-uncovered. A scratch case with full-scale channel estimates at ``NOISE`` 16
-reached it on 23 tones and matched the model there, but it is not a committed
-case.
+every one that an input can reach. Three survive.
+
+- The overflow flag stuck at 0 at ``e = 1`` changes ``rho_e`` only for a
+  quotient of 65,536 or more, which no port input reaches (specification,
+  ECO 1, Largest precision), so it is equivalent at the block's ports. The
+  mantissa's limit at ``e = 1`` is therefore the one arm of the divider that
+  no case covers. A model case with full-scale means at ``NOISE`` 16 takes
+  every tone to 65,535 at ``e = 1`` through the exact quotient, which is as
+  near as the ports come (run ``e2reach1``). The substitution unit's bench
+  reaches the limit only with a zero divisor. Store words that give a
+  posterior variance of 1 to 3 units would reach it with a nonzero divisor,
+  but they are not in that bench yet.
+- The other two change the widened rounding and saturation, which only matter
+  for internal LLRs of 2^21 units and more. Such LLRs are reachable:
+  ``strong`` stays below 0.3 of that, while the model case above (four
+  64-tone symbols, one of each modulation, received points up to 2.5 times
+  the constellation) forms 340 of them, up to 2^22.3. Wrapping the internal
+  LLR at 2^21 or 2^22 in the model changes 71 or 23 of its 256 beats. The case
+  is not yet a committed bench case, so both mutants stay listed as
+  survivors that a reachable input would catch.
+
+An earlier version of this plan said that a scratch case reached the
+mantissa's limit on 23 tones. The model does not confirm it, and the
+sentence named no run, so it is withdrawn.

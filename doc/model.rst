@@ -37,10 +37,13 @@ Structure
      - whole symbol, stream framing, port words
      - ``scilly_icic``
    * - ``channel``
-     - test channels, QAM mapping, port quantization
+     - test channels, deep-fade symbols, QAM mapping, port quantization
      - none
    * - ``reference``
      - floating-point twin and the comparison
+     - none
+   * - ``l_range``
+     - largest ``L``, clipped ``L`` terms and their effect on the port LLRs
      - none
 
 ``block.detect_symbol(tones, chest, settings, q)`` takes one symbol as the
@@ -103,8 +106,8 @@ and uses at most two processes of one thread.
      - Does
      - Time
    * - ``python3 -m pytest -q model/test_model.py``
-     - the model's own checks, 45 tests
-     - 10 s
+     - the model's own checks, 63 tests
+     - 20 s
    * - ``python3 model/gen_cases.py``
      - writes the seven cases into ``tests/cases/``
      - 7 s
@@ -114,6 +117,9 @@ and uses at most two processes of one thread.
    * - ``cd model && python3 -m icic_model.reference``
      - BER of both models on the test channels (options below)
      - about 1 min
+   * - ``cd model && python3 -m icic_model.l_range``
+     - range of ``L`` on the test channels and the bench's cases at both ``Q``
+     - 3 min
 
 The tests cover the window lists of 3,276 and 936 tones, the padding of the
 last window, round trips of the tone, estimate, LLR, column and factor store
@@ -123,7 +129,12 @@ the gain of pass 2 where the banded model holds, the framing rules on every
 error case, and the committed case files against their own counts and
 against a fresh run of the generator. Each of the 45 tests was seen to fail
 at least once, on 24 broken copies of the model and 9 damaged case files, and
-none of these went unnoticed.
+none of these went unnoticed. The 13 tests added for ``Q = 2`` cover its
+formats and the study settings, the count of clipped ``L`` terms, a rail code
+that is not a clip, the three handlings of ``L``, the deep-fade symbol and its
+clipped ``L`` at both ``Q``, and the reading of a case's files. Each of them
+failed on at least one of 20 broken copies of the model, and every copy was
+caught (run ``mut1``, ``runs/q2/model/mut1.py``).
 
 Test channels
 -------------
@@ -354,3 +365,322 @@ differ from the float model rises by one in 10^5 at ``Q = 2``, 32 dB, which is
 about two bits of the point's 157,248, while the fixed BER there falls. Hard
 decisions are not what ECO 1 changes. Its gain is in the size of the LLRs of
 strong tones, which the clipping table of the specification measures.
+
+Formats at ``Q = 2``
+--------------------
+
+The derivative at ``Q = 2`` keeps the memories of the released level, so its
+formats are bounded by two words:
+
+- The band column word holds 2 antennas x 5 taps x 2 x 12 bits, which is 240
+  of its 256 bits. A 13-bit tap would need 260, so the tap stays at 12 bits
+  (frac 10).
+- The factor store word holds ``M`` (16), ``E`` (6), ``z`` (2 x ``Z_W``) and
+  four ``L`` terms (8 x ``L_W``) in 128 bits. Every 4 bits given to ``z``
+  take 1 bit from ``L``, so the choices are ``z`` 13 with ``L`` 10, ``z`` 17
+  with ``L`` 9 and ``z`` 21 with ``L`` 8.
+
+We chose ``z`` at 17 bits (frac 12) and ``L`` at 9 bits (frac 6, so
+``|L| < 4``), which are the formats of ``formats.band(2)`` and of the
+derivative's package. Every run below uses ECO 1's format of ``rho_e``.
+``reference`` and ``l_range`` take ``--q2-z-width`` and ``--q2-l-frac`` to
+move these formats for a study. ``Q = 1`` is not affected by either option.
+
+Pass 2 BER before and after, Doppler channel, 256QAM, six 3,276-tone symbols a
+point (runs ``q2fmt1`` and ``q2fmt4``). The ``Q = 1`` fixed and ``Q = 2``
+float columns come from ``q2fmt4``, and the float model is the same in both
+runs. The percentages compare the ``Q = 2`` fixed BER with the float BER.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR (dB)
+     - ``Q = 1`` fixed
+     - ``Q = 2`` float
+     - ``Q = 2`` fixed, ``z`` 13 / ``L`` 10
+     - ``Q = 2`` fixed, ``z`` 17 / ``L`` 9
+   * - 24
+     - 3.025e-2
+     - 2.936e-2
+     - 2.940e-2 (+0.1%)
+     - 2.939e-2 (+0.1%)
+   * - 28
+     - 1.159e-2
+     - 1.046e-2
+     - 1.049e-2 (+0.3%)
+     - 1.042e-2 (-0.4%)
+   * - 32
+     - 4.706e-3
+     - 3.440e-3
+     - 3.841e-3 (+11.7%)
+     - 3.437e-3 (-0.1%)
+
+The same for the band channel, 16QAM, six symbols a point (runs ``q2fmt1``
+and ``q2fmt4``). The band channel's leakage reaches ``Q`` tones, so the
+``Q = 1`` column comes from other channels than the ``Q = 2`` columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR (dB)
+     - ``Q = 1`` fixed
+     - ``Q = 2`` float
+     - ``Q = 2`` fixed, ``z`` 13 / ``L`` 10
+     - ``Q = 2`` fixed, ``z`` 17 / ``L`` 9
+   * - 14
+     - 8.502e-3
+     - 7.631e-3
+     - 7.638e-3 (+0.1%)
+     - 7.714e-3 (+1.1%)
+   * - 17
+     - 1.876e-3
+     - 1.603e-3
+     - 1.583e-3 (-1.2%)
+     - 1.615e-3 (+0.7%)
+
+The commands were ``python3 -m icic_model.reference --q 1 2 --snr 24 28 32
+--symbols 6 --rho-format eco1`` and ``python3 -m icic_model.reference --q 1 2
+--snr 14 17 --symbols 6 --modulation 1 --channel band --rho-format eco1``,
+with ``--q 2 --q2-z-width 13`` for ``q2fmt1``.
+
+The point of ``L`` was swept with ``--q2-l-frac`` (runs ``q2fmt2``, and
+``q2fmt3`` for ``z`` 21 with ``L`` 8 at frac 5) on the same two tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L`` format
+     - Range
+     - Worst pass 2 point against float
+     - ``L`` terms clipped on the tables
+   * - 9 bits, frac 4
+     - 16
+     - +23% (band, 17 dB)
+     - 0
+   * - 9 bits, frac 5
+     - 8
+     - +2.3% (band, 14 dB)
+     - 0
+   * - 9 bits, frac 6
+     - 4
+     - +1.1% (band, 14 dB)
+     - 0
+   * - 9 bits, frac 7
+     - 2
+     - +0.2% (Doppler, 28 dB)
+     - 6 (band, ``|L|`` up to 2.48)
+   * - 9 bits, frac 8
+     - 1
+     - +0.9% (Doppler, 32 dB)
+     - 391 (band)
+   * - 8 bits, frac 5 (``z`` 21)
+     - 4
+     - +2.7% (band, 17 dB)
+     - 0
+
+What we read from these runs:
+
+- ``z`` 13 (frac 8) costs 12% at 32 dB on 256QAM, as before ECO 1. The
+  largest ``|z|`` is 9.0 (the strong case) and 7.3 on the band channel, so
+  ``z`` needs its range of 16. At 17 bits that leaves frac 12, and ``z``
+  never clipped.
+- With ``z`` at 17 bits, the precision of ``L`` decides. Frac 5 and below
+  miss the 2% of the float model on the band channel. Frac 6 meets it at
+  every point with 0.9% to spare, and it clips no ``L`` on either table or
+  on any case of the bench (next section).
+- Frac 7 gains about 1% more but clips ``L`` on the band channel, where
+  ``|L|`` reaches 2.5. A deep fade needs a range of 32 (frac 3), which the
+  trend of frac 4 and 5 rules out. So we keep 2 integer bits.
+- Every ``Q = 2`` point is better than ``Q = 1`` at the same point after
+  pass 2.
+- The fixed pass 1 BER at ``Q = 2`` lies well above the float one (3.84e-3
+  against 3.42e-3 on the Doppler channel at 32 dB, 3.39e-3 against 2.37e-3 on
+  the band channel at 17 dB). Frac 7 cuts this loss to about 2% and 11%.
+  Pass 1 LLRs only make the soft symbols, and pass 2 recovers the loss, but
+  a derivative with a single pass would see it.
+
+The largest ``rho_e`` of the fixed model in either pass is 14,563 on the
+Doppler channel (32 dB), 726 on the band channel (17 dB), 23,830 on the band
+channel at 32 dB and 23,767 in the strong case, all at ``Q = 2``. ECO 1's
+format holds 65,535, and no tone was clipped in either pass at either ``Q``
+on any run of this section or the next.
+
+Range of ``L``
+--------------
+
+An ``L`` term is ``u / d`` of the older row, so it grows without bound when
+the pivot ``d`` of a tone in a deep fade is small beside a strong neighbour.
+The formats hold ``|L| < 4`` at both ``Q`` (18 bits frac 15 and 9 bits frac
+6), and a larger term is clamped. ``channel.make_fade_symbol`` makes a Doppler
+symbol in which one tone in the middle of every window (tones 112, 336 and on
+in steps of 224, ``channel.fade_tones``) has zero means on both antennas and
+slopes whose leakage taps are 0.02 and 0.01, and the tone above it has unit
+means. The estimates of these two tones are exact. Its port beats are built
+as for every other case, from the symbol's ``tones`` and ``chest`` lists with
+``block.pack_tone`` and ``band.pack_chest``.
+
+``python3 -m icic_model.l_range --q 1 2`` runs the fixed model on every table
+point, on the fade symbol at 32 dB (six symbols, 90 faded tones) and on the
+bench's cases as the block frames them (run ``d2count2``). A further run at
+32 dB on the band channel (``--kind band --snr 32 --symbols 30``, run
+``d2count3``) looks for clipping on independent Rayleigh means. A term is
+counted in every sweep that computes it, so both passes and both windows of
+an overlap count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run kind
+     - Tones
+     - Largest ``|L|``, ``Q = 1``
+     - Clipped ``L``, ``Q = 1``
+     - Largest ``|L|``, ``Q = 2``
+     - Clipped ``L``, ``Q = 2``
+   * - Doppler, 24, 28, 32 dB
+     - 58,968
+     - 0.27
+     - 0
+     - 0.27
+     - 0
+   * - band, 14, 17 dB
+     - 39,312
+     - 2.76
+     - 0
+     - 2.48
+     - 0
+   * - band, 32 dB
+     - 98,280
+     - 6.61
+     - 1
+     - 4.09
+     - 1
+   * - deep fade, 32 dB
+     - 19,656
+     - 33.6
+     - 110
+     - 28.6
+     - 144
+   * - ``workload``
+     - 13,104
+     - 0.09
+     - 0
+     - 0.09
+     - 0
+   * - ``widths``
+     - 1,556
+     - 0.20
+     - 0
+     - 0.19
+     - 0
+   * - ``small``
+     - 3,744
+     - 0.18
+     - 0
+     - 0.19
+     - 0
+   * - ``config``
+     - 1,400
+     - 0.17
+     - 0
+     - 0.17
+     - 0
+   * - ``mismatch``
+     - 936
+     - 0.10
+     - 0
+     - 0.09
+     - 0
+   * - ``tone_short``
+     - 1,872
+     - 0.08
+     - 0
+     - 0.08
+     - 0
+   * - ``chest_long``
+     - 1,872
+     - 0.19
+     - 0
+     - 0.19
+     - 0
+   * - ``strong``
+     - 1,872
+     - 0.07
+     - 0
+     - 0.06
+     - 0
+
+Only the deep fades and one tone in 98,280 on the band channel at 32 dB clip
+``L``, at either ``Q``. The Doppler channel fits a smooth channel across
+tones, so a zero-mean tone beside a unit-mean one does not arise there.
+
+To see what a clipped term does, ``l_range`` runs every window with a rail
+code again with ``L`` unbounded (``formats.L_FORMAT = "unbounded"``) and with
+an erasure (``"erase"``: the substitution unit sets ``rho_e`` to 0 for a tone
+whose ``L(t+l, t)`` reads a rail code, which needs no bit of the store word).
+On the deep-fade symbols (run ``d2count2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handling
+     - Q
+     - Tones off by more than one step
+     - Port LLRs off by more than one step
+     - Pass 2 BER
+     - Full-scale LLRs of the wrong sign
+   * - unbounded
+     - 1
+     - reference
+     - reference
+     - 6.677e-3
+     - 4
+   * - clamp (RTL)
+     - 1
+     - 90
+     - 168
+     - 6.706e-3
+     - 4
+   * - erasure
+     - 1
+     - 112
+     - 244
+     - 7.186e-3
+     - 8
+   * - unbounded
+     - 2
+     - reference
+     - reference
+     - 5.555e-3
+     - 2
+   * - clamp (RTL)
+     - 2
+     - 167
+     - 486
+     - 5.816e-3
+     - 9
+   * - erasure
+     - 2
+     - 206
+     - 493
+     - 6.086e-3
+     - 21
+
+The single clipped term on the band channel at 32 dB moved no port LLR by more
+than one step at either ``Q`` under the clamp. The erasure moved one tone at
+``Q = 2``.
+
+What we read from these runs:
+
+- Clipping is real at both levels but confined to tones beside a deep fade.
+  At ``Q = 1`` (the released level) it costs 0.4% of BER on the fade symbols
+  and adds no full-scale wrong LLR. At ``Q = 2`` it costs 4.7% there, with 7
+  more full-scale wrong LLRs among 157,248 bits.
+- At ``Q = 2`` 167 tones moved for 90 faded tones, so the wrong point of a
+  faded tone reaches its neighbours through the backward sweeps. At ``Q = 1``
+  90 tones moved.
+- An erasure makes every figure worse, at both ``Q``. It also takes away the
+  faded tone's pass 1 soft symbol, which pass 2 would have used. We
+  therefore keep the clamp and do not propose the erasure.
+- A handling that keeps ``L d = u`` exact, such as a floor on the pivot when
+  a term would clip, would treat the faded tone as an extra prior instead of
+  corrupting the sweep. It is not modelled here.

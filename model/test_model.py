@@ -3,7 +3,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from icic_model import band, block, channel, factor, formats, gram, reference, substitution  # noqa: E402
+from icic_model import (band, block, channel, factor, formats, gram, l_range, reference,  # noqa: E402
+                        substitution)
 
 import numpy as np  # noqa: E402
 import pytest  # noqa: E402
@@ -98,6 +99,151 @@ def test_store_word_round_trip(q):
         fmt = formats.band(q)
         assert word < 1 << (formats.RM_W + formats.RE_W + 2 * fmt["Z_W"] + 2 * fmt["P"] * fmt["L_W"])
         assert factor.unpack_store(word, q) == entry
+
+
+# FORMATS AT Q = 2
+
+def test_q1_formats_unchanged(monkeypatch):
+    released = {"Q": 1, "P": 2, "TAPS": 3, "TAP_W": 20, "TAP_FRAC": 18, "L_W": 18, "L_FRAC": 15, "Z_W": 17,
+                "Z_FRAC": 12}
+    assert formats.band(1) == released
+    monkeypatch.setattr(formats, "Q2_Z_W", 13)
+    monkeypatch.setattr(formats, "Q2_L_FRAC", 4)
+    assert formats.band(1) == released
+
+
+def test_q2_formats_fill_the_words():
+    fmt = formats.band(2)
+    assert (fmt["Z_W"], fmt["Z_FRAC"], fmt["L_W"], fmt["L_FRAC"]) == (17, 12, 9, 6)
+    assert formats.RM_W + formats.RE_W + 2 * fmt["Z_W"] + 2 * fmt["P"] * fmt["L_W"] == 128
+    assert 2 * formats.ANTENNAS * fmt["TAPS"] * fmt["TAP_W"] == 240
+
+
+def test_q2_study_settings(monkeypatch):
+    monkeypatch.setattr(formats, "Q2_Z_W", 13)
+    assert (formats.band(2)["L_W"], formats.band(2)["L_FRAC"]) == (10, 7)
+    monkeypatch.setattr(formats, "Q2_Z_W", 17)
+    monkeypatch.setattr(formats, "Q2_L_FRAC", 5)
+    assert (formats.band(2)["L_W"], formats.band(2)["L_FRAC"], formats.band(2)["Z_FRAC"]) == (9, 5, 12)
+
+
+# L PAST ITS FIELD
+
+def fading_rows(q, coupling):
+    """A weak pivot of 0.002 and a next row coupled to it by `coupling`, so L = coupling / 0.002."""
+    p = 2 * q
+    scale = 1 << formats.A_FRAC
+    weak = {"a_diag": round(0.002 * scale), "a_off": [(0, 0)] * p, "b": (0, 0)}
+    strong = {"a_diag": scale, "a_off": [(round(coupling * scale), 0)] + [(0, 0)] * (p - 1), "b": (scale, 0)}
+    return [weak, strong]
+
+
+@pytest.mark.parametrize("q", [1, 2])
+def test_l_clip_counted(q):
+    fmt = formats.band(q)
+    rail = (1 << (fmt["L_W"] - 1)) - 1
+    engine = factor.FactorEngine(q)
+    factor.reset_tally()
+    rows = fading_rows(q, 0.04)
+    engine.row(rows[0], first=True)
+    entry = engine.row(rows[1])
+    assert entry["L"][0] == (rail, 0)
+    assert engine.events["L"] == 1
+    assert (factor.tally["L_clipped"], factor.tally["L_rail"]) == (1, 1)
+    assert factor.tally["L_largest"] == pytest.approx(20.0, rel=0.01)
+
+    factor.reset_tally()
+    factor.factor_sweep(q, fading_rows(q, 0.004))
+    assert (factor.tally["L_clipped"], factor.tally["L_rail"]) == (0, 0)
+    assert factor.tally["L_largest"] == pytest.approx(2.0, rel=0.01)
+
+
+def test_l_rail_without_clip():
+    # An exact L on the rail code is stored as it is, yet reads as clipped to the substitution unit.
+    rail = (1 << (formats.band(2)["L_W"] - 1)) - 1
+    for code in range(520, 560):
+        factor.reset_tally()
+        entries = factor.factor_sweep(2, fading_rows(2, code / float(1 << formats.A_FRAC)))
+        if entries[1]["L"][0][0] == rail and not factor.tally["L_clipped"]:
+            break
+    else:
+        pytest.fail("no coupling gives L on the rail without a clip")
+    assert factor.tally["L_rail"] == 1
+    assert factor.tally["L_largest"] == rail / float(1 << formats.band(2)["L_FRAC"])
+
+
+@pytest.mark.parametrize("q", [1, 2])
+def test_l_formats(q, monkeypatch):
+    fmt = formats.band(q)
+    noise = channel.noise_register(channel.noise_for_snr(32.0))
+    blank = [(0, 0, 0)] * 2
+    results = {}
+    for name in ("saturate", "unbounded", "erase"):
+        monkeypatch.setattr(formats, "L_FORMAT", name)
+        entries = factor.factor_sweep(q, fading_rows(q, 0.04))
+        results[name] = (entries[1]["L"][0], substitution.substitution_sweep(q, entries, blank, False, noise))
+    assert results["unbounded"][0][0] == pytest.approx(20.0 * (1 << fmt["L_FRAC"]), rel=0.01)
+    assert results["saturate"][0] == results["erase"][0]
+    assert results["saturate"][1][0][1] > 0 and results["erase"][1][0][1] == 0
+    assert results["saturate"][1][1] == results["erase"][1][1]
+
+
+@pytest.fixture(scope="module")
+def fade_symbol():
+    rng = np.random.default_rng(31)
+    noise_var = channel.noise_for_snr(32.0)
+    symbol = channel.make_fade_symbol(rng, channel.Channel(rng), 0, 600, 3, noise_var)
+    settings = {"tones": 600, "modulation": 3, "noise": channel.noise_register(noise_var), "var_floor": 4,
+                "llr_scale": 32}
+    return symbol, settings
+
+
+def test_fade_symbol(fade_symbol):
+    symbol, _ = fade_symbol
+    assert symbol["faded"] == [112, 336, 560]
+    for tone in symbol["faded"]:
+        assert symbol["chest"][tone][0] == [(0, 0)] * 2
+        assert symbol["chest"][tone + 1][0] == [(1 << formats.CH_FRAC, 0)] * 2
+        slope = complex(*symbol["chest"][tone][1][0]) / (1 << formats.CH_FRAC)
+        assert abs(slope) / (2 * np.pi) == pytest.approx(0.02, abs=0.001)
+
+
+@pytest.mark.parametrize("q", [1, 2])
+def test_fade_symbol_clips_l(fade_symbol, q):
+    symbol, settings = fade_symbol
+    fmt = formats.band(q)
+    largest = ((1 << (fmt["L_W"] - 1)) - 1) / float(1 << fmt["L_FRAC"])
+    factor.reset_tally()
+    block.detect_llrs(symbol["tones"], symbol["chest"], settings, q)
+    whole = dict(factor.tally)
+    assert whole["L_largest"] > 2 * largest
+    assert whole["L_clipped"] >= len(symbol["faded"])
+
+    second, tally, _ = l_range.detect_formats(symbol["tones"], symbol["chest"], settings, q)
+    assert (tally["L_clipped"], tally["L_largest"]) == (whole["L_clipped"], whole["L_largest"])
+    assert tally["erased"] >= len(symbol["faded"])
+    assert (second["saturate"] != second["unbounded"]).any()
+
+
+def test_plain_symbol_l_within_format():
+    rng = np.random.default_rng(32)
+    noise_var = channel.noise_for_snr(32.0)
+    symbol = channel.make_symbol(rng, channel.Channel(rng), 0, 600, 3, noise_var)
+    settings = {"tones": 600, "modulation": 3, "noise": channel.noise_register(noise_var), "var_floor": 4,
+                "llr_scale": 32}
+    second, tally, _ = l_range.detect_formats(symbol["tones"], symbol["chest"], settings, 2)
+    assert tally["L_rail"] == tally["L_clipped"] == tally["erased"] == 0
+    assert 0.0 < tally["L_largest"] < 1.0
+    assert (second["saturate"] == second["unbounded"]).all()
+
+
+def test_case_symbols_read_back():
+    symbols = l_range.case_symbols("mismatch")
+    assert [settings["tones"] for _, _, settings in symbols] == [936]
+    tones, chest, settings = symbols[0]
+    expected = [block.unpack_llr(int(token, 16) & ((1 << 48) - 1))
+                for token in (CASES / "mismatch" / "llr.hex").read_text().split()]
+    assert block.detect_symbol(tones, chest, settings, 1) == expected
 
 
 # QAM MAPPING (3GPP TS 38.211, clause 5.1)

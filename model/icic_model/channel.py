@@ -202,3 +202,44 @@ def make_band_symbol(rng, n_tones, modulation, noise_var, q=1, slope=0.7):
     noise = rng.standard_normal(h.shape + (2,)) @ np.array([1.0, 1j])
     y = y + noise * np.sqrt(noise_var / 2.0)
     return {"bits": bits, "x": x, "h": h, "s": s, "y": y, "tones": tone_list(y), "chest": chest}
+
+
+# DEEP FADES
+
+# A faded tone has zero means on both antennas and slopes whose leakage taps are 0.02 at one tone
+# and 0.01 at two tones (2 pi x 0.02). The tone above it has unit means.
+FADE_FIRST = 112
+FADE_SLOPE = 0.04 * np.pi
+
+
+def fade_tones(n_tones):
+    """Faded tones of a symbol, one in the middle of each window's delivered tones."""
+    return list(range(FADE_FIRST, n_tones - 1, formats.STEP))
+
+
+def make_fade_symbol(rng, channel, index, n_tones, modulation, noise_var):
+    """make_symbol with a deep-fade tone beside a unit-mean tone once a window; their estimates are exact."""
+    bits = random_bits(rng, n_tones, modulation)
+    x = qam_map(bits, modulation)
+    h, s = channel.response(n_tones, index)
+    faded = fade_tones(n_tones)
+    above = [tone + 1 for tone in faded]
+    phase = np.exp(2j * np.pi * rng.uniform(0.0, 1.0, (h.shape[0], len(faded))))
+    h[:, faded] = 0.0
+    s[:, faded] = FADE_SLOPE * phase
+    h[:, above] = 1.0
+    y = receive(x, h, s, noise_var, rng)
+    h_est, s_est = estimate(h, s, noise_var, rng)
+    for tone in faded + above:
+        h_est[:, tone] = h[:, tone]
+        s_est[:, tone] = s[:, tone]
+    return {
+        "bits": bits,
+        "x": x,
+        "h": h,
+        "s": s,
+        "y": y,
+        "faded": faded,
+        "tones": tone_list(y),
+        "chest": chest_list(h_est, s_est),
+    }

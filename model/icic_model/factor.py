@@ -92,6 +92,27 @@ def _count(events, name, result, value):
     return result
 
 
+# LARGEST L AND z OF A RUN
+# Summed over every factor engine of the process until reset_tally(): the largest part of L and z
+# before saturation (in units of 1), the L and z terms that clip, and the L terms stored at a rail.
+tally = Counter()
+
+
+def reset_tally():
+    tally.clear()
+
+
+def _note_largest(name, pair, frac):
+    value = max(abs(pair[0]), abs(pair[1])) / float(1 << frac)
+    if value > tally[name]:
+        tally[name] = value
+
+
+def at_rail(pair, bits):
+    high = (1 << (bits - 1)) - 1
+    return any(part in (high, -high - 1) for part in pair)
+
+
 class FactorEngine:
     """Row-by-row state of one factor engine, as the RTL keeps it across sweeps."""
 
@@ -148,7 +169,13 @@ class FactorEngine:
             older = back[level - 1]
             shift = U_FRAC + 16 - l_frac - older["E"]
             exact = tuple(round_shift(part * older["M"], shift) for part in u[level])
-            factors.append(_sat_pair(exact, l_w, self.events, "L"))
+            _note_largest("L_largest", exact, l_frac)
+            stored = _sat_pair(exact, l_w, self.events, "L")
+            if stored != exact:
+                tally["L_clipped"] += 1
+            if at_rail(stored, l_w):
+                tally["L_rail"] += 1
+            factors.append(exact if formats.L_FORMAT == "unbounded" else stored)
 
         # FORWARD SUBSTITUTION
         term_shift = l_frac + z_frac - C_FRAC
@@ -157,7 +184,11 @@ class FactorEngine:
             product = _times(factors[level - 1], back[level - 1]["z"])
             for part in range(2):
                 total[part] -= round_shift(product[part], term_shift)
-        z = _sat_pair(tuple(round_shift(part, C_FRAC - z_frac) for part in total), z_w, self.events, "z")
+        exact = tuple(round_shift(part, C_FRAC - z_frac) for part in total)
+        _note_largest("z_largest", exact, z_frac)
+        z = _sat_pair(exact, z_w, self.events, "z")
+        if z != exact:
+            tally["z_clipped"] += 1
 
         self.history.insert(0, {"M": mantissa, "E": exponent, "z": z, "u": u[1:p]})
         del self.history[p:]

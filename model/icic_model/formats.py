@@ -10,12 +10,25 @@ SLOT = 7
 MIN_TONES = 64
 
 
+# Factor store word at Q = 2: M 16 + E 6 + z 2 x Z_W + L 8 x L_W = 128 bits
+Q2_STORE_W = 128
+Q2_Z_W = 17
+Q2_L_FRAC = None                # None keeps L_W - 3; a study may move the point of L at Q = 2
+
+# Handling of L past its field:
+#   "saturate": the RTL's clamp
+#   "unbounded": no limit, for measuring the other two
+#   "erase": clamp, and a tone whose L(t+l, t) reads a rail code gets rho_e 0
+L_FORMAT = "saturate"
+
+
 def band(q):
     """Formats that follow from Q."""
     p = 2 * q
     tap_w = 20 if q == 1 else 12
-    l_w = 18 if q == 1 else 9
-    z_w = 17
+    z_w = 17 if q == 1 else Q2_Z_W
+    l_w = 18 if q == 1 else (Q2_STORE_W - RM_W - RE_W - 2 * z_w) // (2 * p)
+    l_frac = l_w - 3 if q == 1 or Q2_L_FRAC is None else Q2_L_FRAC
     return {
         "Q": q,
         "P": p,
@@ -23,7 +36,7 @@ def band(q):
         "TAP_W": tap_w,
         "TAP_FRAC": tap_w - 2,
         "L_W": l_w,
-        "L_FRAC": l_w - 3,
+        "L_FRAC": l_frac,
         "Z_W": z_w,
         "Z_FRAC": z_w - 5,
     }

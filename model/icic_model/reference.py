@@ -6,7 +6,7 @@ import time
 
 import numpy as np
 
-from . import channel, formats
+from . import channel, factor, formats
 
 
 # WINDOWS
@@ -177,9 +177,15 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed, doppler=channel.DOPPL
     rng = np.random.default_rng(seed)
     totals = {name: 0.0 for name in ("float_one_tap", "float_1", "float_2", "fixed_1", "fixed_2", "differ",
                                            "clipped")}
+    rho_largest = 0
+    rho_clipped = 0
+    factor.reset_tally()
     for index in range(symbols):
         if kind == "band":
             symbol = channel.make_band_symbol(rng, n_tones, modulation, noise_var, q)
+        elif kind == "fade":
+            link = channel.Channel(rng, doppler)
+            symbol = channel.make_fade_symbol(rng, link, index, n_tones, modulation, noise_var)
         else:
             link = channel.Channel(rng, doppler)
             symbol = channel.make_symbol(rng, link, index, n_tones, modulation, noise_var)
@@ -189,7 +195,10 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed, doppler=channel.DOPPL
         _, one_tap = detect(y, h, s, settings, 0)
         precision = np.zeros(n_tones)
         float_first, float_second = detect(y, h, s, settings, q, precision)
-        fixed_first, fixed_second = block.detect_llrs(symbol["tones"], symbol["chest"], settings, q)
+        fixed_precision = []
+        fixed_first, fixed_second = block.detect_llrs(symbol["tones"], symbol["chest"], settings, q, fixed_precision)
+        rho_largest = max(rho_largest, max(max(pair) for pair in fixed_precision))
+        rho_clipped += sum(max(pair) >= rho_limit() for pair in fixed_precision)
         fixed_first = np.asarray(fixed_first)[:, :bits.shape[1]]
         fixed_second = np.asarray(fixed_second)[:, :bits.shape[1]]
 
@@ -204,12 +213,35 @@ def compare(q, snr_db, symbols, n_tones, modulation, seed, doppler=channel.DOPPL
     count = symbols * n_tones * channel.BITS[modulation]
     result = {name: value / count for name, value in totals.items()}
     result["bits"] = count
+    result["rho_largest"] = rho_largest / float(1 << formats.PE_FRAC)
+    result["rho_clipped"] = rho_clipped
+    result.update({name: factor.tally[name] for name in TALLY})
     return result
 
 
-def point(arguments):
-    q, snr, symbols, n_tones, modulation, seed, doppler, kind, rho_format = arguments
+TALLY = ("L_largest", "L_clipped", "L_rail", "z_largest", "z_clipped")
+
+
+def rho_limit():
+    """Largest rho_e code of the fixed model's format (frac 6); a tone that reaches it is clipped."""
+    if formats.RHO_FORMAT == "eco1":
+        return ((1 << formats.PE_W) - 1) << formats.RHO_EXP_SHIFT
+    if formats.RHO_FORMAT == "release":
+        return (1 << formats.PE_W) - 1
+    return float("inf")
+
+
+def set_formats(rho_format, l_format="saturate", q2_z_width=17, q2_l_frac=None):
+    """Format settings of the bit-accurate model, set in each worker process."""
     formats.RHO_FORMAT = rho_format
+    formats.L_FORMAT = l_format
+    formats.Q2_Z_W = q2_z_width
+    formats.Q2_L_FRAC = q2_l_frac
+
+
+def point(arguments):
+    q, snr, symbols, n_tones, modulation, seed, doppler, kind, settings = arguments
+    set_formats(*settings)
     started = time.time()
     result = compare(q, snr, symbols, n_tones, modulation, seed, doppler, kind)
     result["seconds"] = time.time() - started
@@ -225,25 +257,45 @@ def main():
     parser.add_argument("--modulation", type=int, default=3)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--doppler", type=float, default=channel.DOPPLER, help="normalized Doppler f_D T")
-    parser.add_argument("--channel", choices=["doppler", "band"], default="doppler",
-                        help="band: strong slopes with ICI only within Q")
+    parser.add_argument("--channel", choices=["doppler", "band", "fade"], default="doppler",
+                        help="band: strong slopes with ICI only within Q; fade: Doppler with deep-fade tones")
     parser.add_argument("--rho-format", choices=["release", "eco1"], default=formats.RHO_FORMAT,
                         help="format of rho_e in the fixed-point model")
+    add_format_options(parser)
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
 
+    settings = (arguments.rho_format, arguments.l_format, arguments.q2_z_width, arguments.q2_l_frac)
+    set_formats(*settings)
     points = [(q, snr, arguments.symbols, arguments.tones, arguments.modulation, arguments.seed, arguments.doppler,
-               arguments.channel, arguments.rho_format)
+               arguments.channel, settings)
               for q in arguments.q for snr in arguments.snr]
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = pool.map(point, points)
 
+    print(f"fixed model: rho_e {arguments.rho_format}, L {arguments.l_format}, {describe_q2()}")
     print("Q  SNR dB    bits  one-tap   pass 1 float  pass 1 fixed  pass 2 float  pass 2 fixed  decisions differ"
-          "  rho_e clipped")
+          "  rho_e clipped  fixed rho_e max  clipped  L max  L clipped  L rail  z max  z clipped")
     for q, snr, r in results:
-        print(f"{q}  {snr:6.1f}  {r['bits']:6d}  {r['float_one_tap']:7.2e}  {r['float_1']:12.2e}"
-              f"  {r['fixed_1']:12.2e}  {r['float_2']:12.2e}  {r['fixed_2']:12.2e}  {r['differ']:16.2e}"
-              f"  {r['clipped']:13.2f}  ({r['seconds']:.0f} s)")
+        print(f"{q}  {snr:6.1f}  {r['bits']:6d}  {r['float_one_tap']:8.3e}  {r['float_1']:12.3e}"
+              f"  {r['fixed_1']:12.3e}  {r['float_2']:12.3e}  {r['fixed_2']:12.3e}  {r['differ']:16.3e}"
+              f"  {r['clipped']:13.2f}  {r['rho_largest']:15.0f}  {r['rho_clipped']:7d}"
+              f"  {r['L_largest']:5.2f}  {r['L_clipped']:9d}  {r['L_rail']:6d}  {r['z_largest']:5.2f}"
+              f"  {r['z_clipped']:9d}  ({r['seconds']:.0f} s)")
+
+
+def add_format_options(parser):
+    parser.add_argument("--l-format", choices=["saturate", "unbounded", "erase"], default=formats.L_FORMAT,
+                        help="handling of L past its field in the fixed-point model")
+    parser.add_argument("--q2-z-width", type=int, choices=[9, 13, 17, 21], default=formats.Q2_Z_W,
+                        help="z width at Q = 2; L takes the rest of the 128-bit factor store word")
+    parser.add_argument("--q2-l-frac", type=int, default=formats.Q2_L_FRAC,
+                        help="fraction bits of L at Q = 2 (default L_W - 3)")
+
+
+def describe_q2():
+    band = formats.band(2)
+    return f"Q = 2 z {band['Z_W']} bits frac {band['Z_FRAC']}, L {band['L_W']} bits frac {band['L_FRAC']}"
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 """Backward sweep, band of the inverse and extrinsic values of one sweep, bit for bit."""
 
 from . import formats
+from .factor import at_rail
 from .fixed import round_shift, saturate, unpack
 
 # Band of sigma^2 * A^-1, signed, each entry at most v <= 1 in magnitude
@@ -68,8 +69,10 @@ def substitution_sweep(q, entries, softs, second_pass, noise):
     """
     fmt = formats.band(q)
     p = fmt["P"]
+    l_w = fmt["L_W"]
     l_frac = fmt["L_FRAC"]
     z_frac = fmt["Z_FRAC"]
+    erase = formats.L_FORMAT == "erase"
     steps = len(entries)
 
     # band[k][l] = Sigma(t+k, t+l) for P >= k >= l >= 1, as (re, im)
@@ -149,5 +152,7 @@ def substitution_sweep(q, entries, softs, second_pass, noise):
             offset = m_part << (formats.XE_FRAC - formats.M_FRAC)
             xe.append(saturate(offset + (-gain if product < 0 else gain), formats.XE_W))
         rho_e = divide_rho(gap << RHO_SHIFT, variance * code)
+        if erase and any(at_rail(pair, l_w) for pair in lower[1:]):
+            rho_e = 0
         result[t] = ((xe[0], xe[1]), rho_e)
     return result

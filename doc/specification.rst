@@ -154,11 +154,11 @@ inside each unit.
    * - ``L``
      - 18
      - 15
-     - 10 and 7 at ``Q = 2``
+     - 9 and 6 at ``Q = 2``
    * - ``z``
      - 17
      - 12
-     - 13 and 8 at ``Q = 2``
+     - the same at ``Q = 2``
    * - soft mean ``m``
      - 12
      - 10
@@ -1561,9 +1561,28 @@ Formats and words
 
 The factor store word keeps its layout: ``M`` in bits 15:0, ``E`` in 21:16,
 ``z`` from bit 22, then ``L(t, t-k)`` for ``k = 1 .. 4``, I below Q. The tone
-banks and the soft store keep their words. The model note gives the bit error
-rates of these formats against the float model and against ``Q = 1``, with the
-largest ``|L|`` and the count of clipped ``L`` codes on each run.
+banks and the soft store keep their words.
+
+The 128-bit word leaves three pairs: ``z`` at 13 bits with ``L`` at 10, ``z``
+at 17 with ``L`` at 9, or ``z`` at 21 with ``L`` at 8. ``z`` at 13 bits costs
+11.7% of BER on the Doppler channel at 32 dB, and ``z`` reaches 9.0 in the
+strong-tone case, so it keeps the 17 bits of ``Q = 1``. Of the fractions of a
+9-bit ``L``, frac 6 (range 4) is the one at which every point of the Doppler
+and band tables stays within 2% of the float model after pass 2 and no ``L``
+of the tables or the bench cases clips (runs ``q2fmt1`` to ``q2fmt4``, model
+note, Formats at Q = 2). Pass 1 alone stays 12% above the float model on the
+Doppler channel at 32 dB, and pass 2 recovers it.
+
+``L`` still clips beside a deep fade, at both values of ``Q``: a tone with zero
+means beside a unit-mean tone at 32 dB gives ``|L|`` up to 33.6 at ``Q = 1``
+and 28.6 at ``Q = 2`` (run ``d2count2``). No 9-bit format covers that range
+without losing the tables, so the clip stays a saturation. We compared it with
+an erasure of the tone (its extrinsic precision set to zero when an ``L`` of it
+sits on a rail): on the deep-fade case the erasure moved more port LLRs (493
+against 486 at ``Q = 2``) and gave a higher BER (6.09e-3 against 5.82e-3,
+5.56e-3 unbounded), so the saturation stays. The released ``Q = 1`` level
+clips the same way, 110 terms on the deep-fade case with a BER 0.4% above
+unbounded ``L``.
 
 Work per slot
 ~~~~~~~~~~~~~

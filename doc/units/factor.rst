@@ -7,7 +7,8 @@ holds the reciprocal pivot ``r(t) = 1/d(t)`` as mantissa and exponent, the
 terms ``L(t, t-1)`` and ``L(t, t-2)``, and the forward result ``z(t)``. Each
 lane has one engine. It is built for ``Q = 1`` (``P = 2``), takes a row every
 7 cycles or more, and writes each word 18 cycles after its ``row_valid`` with
-the row's tag. The ports are those of the Scilly-ICIC specification, Factor
+the row's tag. The derivative at ``Q = 2`` has an engine of its own (see
+``Q = 2``). The ports are those of the Scilly-ICIC specification, Factor
 engine.
 
 For a row ``t`` the engine computes
@@ -336,24 +337,312 @@ speed at a larger size.
 Q = 2
 -----
 
-The RTL is built for ``Q = 1`` only. With ``Q = 2`` its elaboration stops at
-an instance of the undefined module ``icic_factor_builds_q1_only``. At
-``P = 4`` a row needs six cross terms, four squares, four L terms and four
-forward terms, against one, two, two and two, and ``u(t, t-1)`` ends a chain
-of three u levels instead of one. That work does not fit three units in one
-slot. It needs a schedule of its own and about twice the product hardware,
-so the time-shared engine above is not parameterized by ``Q``. The model
-covers both.
+The derivative ``scilly_icic_q2`` has an engine of its own, a whole
+replacement of ``icic_factor`` under ``q2/rtl/`` with the same ports and the
+same ``icic_reciprocal``. It is written for ``P = 4`` and stops at an instance
+of the undefined module ``icic_factor_builds_q2_only`` at any other ``Q``. It
+takes the formats ``L_W``, ``L_FRAC``, ``Z_W`` and ``Z_FRAC`` from the package
+and needs ``L_FRAC`` of 4 or more. It writes each word 26 cycles after its
+``row_valid``.
+
+A row ``t`` now forms its u terms level by level, from the farthest:
+
+- ``u(t, t-4) = A(t, t-4)``
+- ``u(t, t-m) = A(t, t-m) - sum over k > m of u(t, t-k) conj(u(t-m, t-k)) r(t-k)``
+  for ``m = 3, 2, 1``
+- ``d(t) = A(t, t) - sum over k of |u(t, t-k)|^2 r(t-k)``,
+  ``L(t, t-k) = u(t, t-k) r(t-k)`` and ``z(t) = b(t) - sum over k of L(t, t-k) z(t-k)``
+
+We call the cross term of level ``k`` into ``u(t, t-m)`` ``Ckm`` and its term
+after the product by ``M(t-k)`` ``Tkm``. ``Qk`` is the pivot term of
+``u(t, t-k)``, ``Lk`` is ``L(t, t-k)`` and ``Fk`` the forward term
+``L(t, t-k) z(t-k)``. A row needs six cross terms, four squares, four L terms
+and four forward terms. Each term is rounded on its own and the sums are
+exact, so their order is free, and a pivot held at 0 after each of its terms
+ends where the model's does, because every pivot term is positive. Only the
+order of the levels is fixed: ``u(t, t-m)`` is saturated before level ``m``
+uses it.
+
+Schedule
+~~~~~~~~
+
+Seven units share the work. A pair unit forms ``x0 * y0 + h`` and ``x1 * y1``
+(20 x 20) in one stage, and in the next adds or subtracts them, shifts by its
+code and saturates to ``ws``, ``gs`` or an L term. A mantissa unit forms
+``A - x * M`` (28 x 17). The forward unit forms both parts of
+``A - L * z`` at once (four 9 x 17 products). Each unit loads its operands in
+the stage before its work, and a row uses a unit at stages within a span of
+seven, as at ``Q = 1``.
+
+==========  ===============================================================================
+Unit        Work (stage)
+==========  ===============================================================================
+pair A      ``C43`` (1, 2), ``C42`` (3, 4), ``C41`` (5, 6), ``|u(t, t-4)|^2`` (7)
+mantissa A  ``T43`` (3, 4), ``T42`` (5, 6), ``T41`` (7, 8), ``Q4`` (9)
+pair B      ``C32`` (6, 7), ``C31`` (8, 9), ``|u(t, t-3)|^2`` (10), ``C21`` (11, 12)
+mantissa B  ``T32`` (8, 9), ``T31`` (10, 11), ``Q3`` (12), ``T21`` (13, 14)
+pair C      ``L4`` (10, 11), ``L3`` real (12), ``|u(t, t-2)|^2`` (13), ``L3`` imaginary (14),
+            ``|u(t, t-1)|^2`` (16)
+mantissa C  ``Q2`` (15), ``L2`` real (17), ``Q1`` (18), ``L2`` imaginary (19), ``L1`` (20, 21)
+forward     ``F4`` (17), ``F3`` (19), ``F2`` (21), ``F1`` (23)
+==========  ===============================================================================
+
+Pairs of stages are the real and the imaginary part. A cross term's
+imaginary part is the first product less the second, so that no operand is
+negated. ``u(t, t-3)``, ``u(t, t-2)`` and ``u(t, t-1)`` are saturated in the
+stage after their mantissa unit, at 4 and 5, 9 and 10, and 14 and 15. The
+level after each takes the imaginary part straight from the saturation in the
+cycle it is formed. The reciprocal gives ``E`` at 21 and ``M`` at 24, ``z`` is
+saturated at 24 and the word leaves at 25, 26 cycles after ``row_valid``.
+
+Mantissa unit C forms ``L2`` and ``L1`` as ``h + u * M``, with ``-u`` loaded as
+its operand and ``h`` the rounding half of the L shift, and a shifter behind
+it saturates them. ``L4`` and ``L3`` come from pair C with ``(0, 0)`` as the
+second product, as at ``Q = 1``.
+
+Loops
+~~~~~
+
+Rows 7 cycles apart leave exactly one slot for each loop below. Every term
+of an older result is formed a slot or more before the loop needs its sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Registered steps (stage of row ``t``)
+     - Cycles
+   * - ``r(t-1)`` to ``r(t)``
+     - ``M(t-1)`` loaded (17), ``Q1`` product (18), hold (19), subtract (20),
+       normalize and ``E`` (21), table (22), slope times low bits (23), ``M`` (24)
+     - 7
+   * - ``r(t-2)`` to ``gs(t)``
+     - ``M(t-2)`` written (10), held (11), loaded (12), ``T21`` (13, 14),
+       ``u(t, t-1)`` (14, 15), square (16), pre-shift by ``E(t-1)`` (17)
+     - 7
+   * - ``u(t-1, t-2)`` to ``u(t, t-1)``
+     - written (row ``t-1`` at 15, row ``t`` at 8), loaded (10), ``C21`` (11, 12),
+       pre-shift (12, 13), ``T21`` (13, 14), ``u(t, t-1)`` (14, 15)
+     - 7
+   * - ``z(t-1)`` to ``z(t)``
+     - written (17), loaded (22), ``F1`` (23), ``z`` (24)
+     - 7
+
+As at ``Q = 1``, a row loads ``M(t-1)`` into mantissa unit C at stage 17 in
+the cycle in which the reciprocal of the row before delivers it, and takes it
+straight from the reciprocal then. The second loop has a cycle in the ring to
+spare. The results of older rows are written before their units read them.
+``E(t-4)`` is written at stage -7 and ``M(t-4)`` at -4, and pair A reads them
+from 0 and mantissa A at 2. ``E(t-3)`` is written at 0 and ``M(t-3)`` at 3,
+and pair B reads them at 5 and mantissa B at 7. ``E(t-2)`` is written at 7
+and read by pair B at 10.
+
+History and control
+~~~~~~~~~~~~~~~~~~~
+
+Stages 0 to 6, 7 to 13, 14 to 20 and 21 to 25 hold one row each at most. Each
+group has a slot with its row's place in the rings (the row count modulo 4)
+and the number of rows before it in its sweep, up to 4. A value of a row
+outside the sweep is read as zero. ``rst_n`` clears the valid bits, the row
+count and the sweep's count only.
+
+==================================  ==========  ==============================================
+Register                            Copies      Written, and last read by the row it serves
+==================================  ==========  ==============================================
+``M``, ``E``, ``z``                 4, by ring  24, 21, 24; row ``t+4`` up to stage 16
+``u(t, t-1)``                       4, by ring  14 and 15; row ``t+3`` at stages 0 and 1
+``u(t, t-2)``, ``u(t, t-3)``        2, parity   9 and 10, 4 and 5; row ``t+2``, row ``t+1``
+row inputs                          1           ``row_valid``; up to stage 6
+``u(t, t-4)``, ``b``, tag           2 to 4      copied on at 6, 13 and 18 for pair C, ``F4`` and the store
+partial sums of ``u`` and ``d``     1 each      started at 6 for ``A(t, t-1)`` imaginary and ``A(t, t)``
+``L4``, ``L3``                      1           written at 11 to 15, read up to 18 by ``F4``, ``F3`` and the store
+store L fields, tag                 1           from 18, once the row before has left at its 25
+==================================  ==========  ==============================================
+
+The store fields are held inverted, as at ``Q = 1``. ``M``, ``E`` and ``z``
+of the word come from the rings at stage 25.
+
+Lane
+~~~~
+
+The lane does not depend on the latency. Lane control counts the rows between
+a Gram issue and ``store_valid`` in a 4-bit count, writes a word in whatever
+phase of the slot it arrives, and keeps the engine's clock on while that count
+is not zero and for ``GATE_HOLD`` cycles after. A row is counted for about 33
+cycles (issue, feed, the Gram unit's 5 and this engine's 26), so about five
+rows at a time against the count's limit of 15. We ran the lane bench at
+``Q = 2`` on the derivative's assembled sources in
+``build/unit-factor-q2/lane``, with lane control and the lane unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Run
+     - Result
+   * - stand-in engine at latency 26, stand-in units
+     - ``+symbols=5``; ``+mixed +symbols=6``
+     - ``BENCH PASS``, 28,081 cycles a symbol; ``BENCH PASS``
+   * - real Gram unit, this engine and soft-symbol unit, stand-in substitution
+     - ``+symbols=5 +depth=6``; ``+mixed +symbols=6``
+     - ``BENCH PASS``, 28,135 cycles a symbol; ``BENCH PASS``
+
+The lane's own figure for stand-ins at ``Q = 2`` and latency 14 is 28,028.
+
+Unit test at Q = 2
+~~~~~~~~~~~~~~~~~~
+
+The second half of ``run.sh`` runs ``make q2-src``, or takes the assembled
+copy that ``Q2_SRC`` names, and builds ``tb_factor`` from the derivative's
+package, reciprocal and engine. ``vectors.py --q 2`` writes the stream into
+``build/unit-factor-q2/vectors``. ``FACTOR_Q=2`` runs this half alone. The
+testbench takes the row width from ``P`` and the latency from the vector
+files. The stream holds what the ``Q = 1`` stream holds, with rows at ``P =
+4``, except that the three-row sweeps are replaced by:
+
+- the 24 three-row sweeps of ``Q = 1`` and 27 more, each placed at the six
+  pairs of distances ``(k, m)`` of the band (306 sweeps). The rows between them have the
+  first row's diagonal and no off-diagonals, so they add no term, and ``M``
+  and ``E`` of the last row are those of the three-row sweep. The 27 put a
+  tie on ``u(t, t-1)`` that moves ``M(t)``, because the 9-bit L terms do not
+  show one LSB of u. A copy of the model that rounds the ties at 18 bits down
+  picks them.
+- 16 sweeps whose last row has one L term between one and two times its
+  rail, for each distance, part and sign
+
+``vectors.py`` counts the model's saturations and clamps by distance, from
+their order in a row, and stops if a kind or a distance is not met or the
+order changes. Over the stream it meets, by ``k`` from 1:
+
+=======================  ======================
+Kind                     k = 1, 2, 3, 4
+=======================  ======================
+saturated cross terms    -, 395, 723, 1,294 (by level)
+saturated u terms        264, 250, 239, -
+saturated squares        280, 276, 274, 203
+clamped pivots           311, 301, 295, 257
+saturated L terms        325, 317, 307, 300
+=======================  ======================
+
+and 266 saturated ``z``. A count of the model's roundings that land exactly on
+a half gives 218 at a shift of 18 bits, 45 at 16, 3,090 at 2 and 263 at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Store words
+     - Result
+   * - ``run.sh``, two states
+     - 3,403 of 3,403
+     - 0 mismatches, latency 26, ``BENCH PASS``
+   * - ``run.sh``, four states
+     - 3,403 of 3,403
+     - 0 mismatches, ``BENCH PASS``
+   * - ``FACTOR_Q=2 run.sh --corrupt 700``
+     - 3,403 of 3,403
+     - 1 mismatch (word 700), ``BENCH FAIL``
+
+The resets drop 12 rows, which the stream expects. The whole ``run.sh``, both
+levels, takes about 2 s. The two-state run also passes with the package's
+``L_FRAC`` at 4, 5, 7 and 8 and the model's ``Q2_L_FRAC`` set to match, on
+copies in ``build/unit-factor-q2``.
+
+We ran the two-state bench on 27 copies of the engine with one fault each,
+in ``build/unit-factor-q2/mut``. All fail. They cover the bypasses of
+``M(t-1)``, of the imaginary parts of ``u(t, t-3)``, ``u(t, t-2)`` and
+``u(t, t-1)`` and of ``L1``, the rounding constants of the u terms, the pivot
+terms, the loop term, the pair units' ``h``, the L terms of mantissa unit C,
+the forward terms and ``z``, the saturations of ``ws``, ``gs``, u, z and of L
+in pair C and in mantissa C, the subtraction of the imaginary parts in pairs A
+and B, the pivot clamp, the presence of older rows, the
+sweep count's limit, the start of the ``A(t, t-1)`` sum, and the stages at
+which the last slot, the store fields and the late copy of ``b`` are taken.
+Before the placed and rail sweeps were added, the rounding constants of the
+u terms, the pivot terms and the loop term, the limit of ``gs`` and the L
+saturation of mantissa C passed. Two faults that moved a copy by one stage
+within its group changed nothing and were replaced by moves out of it.
+
+Timing and size at Q = 2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/unit_timing.sh icic_factor build/unit-factor-q2/syn`` with the
+derivative's package, reciprocal and engine, against the committed ``Q = 1``
+engine by the same script. The 900 and 850 ps rows come from a copy of the
+script in ``build/unit-factor-q2/cal`` with only the clock changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine, clock
+     - Cells
+     - Registers
+     - Area (µm²)
+     - Synthesis estimate
+     - Plain report, worst
+   * - ``Q = 1``, 1,000 ps
+     - 9,535
+     - 1,044
+     - 1,137.1
+     - met, 2 ps to spare
+     - -55 ps
+   * - ``Q = 2``, 1,000 ps
+     - 21,816
+     - 2,410
+     - 2,527.8
+     - met, 1 ps to spare
+     - -88 ps
+   * - ``Q = 1``, 900 ps
+     - 10,155
+     - 1,044
+     - 1,190.2
+     - met, 0 ps to spare
+     - -45 ps
+   * - ``Q = 2``, 900 ps
+     - 23,481
+     - 2,410
+     - 2,667.2
+     - met, 1 ps to spare
+     - -76 ps
+   * - ``Q = 2``, 850 ps
+     - 24,115
+     - 2,410
+     - 2,712.0
+     - met, 1 ps to spare
+     - -92 ps
+
+Synthesis trades any time to spare for area until its estimate is just met,
+so neither engine shows positive slack at any clock, and the plain report
+sits 50 to 100 ps below the estimate for the reason given for ``Q = 1``. We
+therefore take the margin from the tighter clocks. The ``Q = 2`` engine meets
+850 ps by the estimate with 11% more cells, so its stages hold about 150 ps to
+spare at 1,000 ps. Its pair units add their two products in the stage after
+them, where those of ``Q = 1`` sum them in one. The plain report's worst paths at 1,000 ps are the bypass of
+``L2`` and ``L1`` from the shifter of mantissa unit C into the forward unit
+(-88 ps), the pair units' ``h`` decoded into the product (-86 ps) and pair C's
+shift into ``L3`` (-83 ps).
+
+The engine is 2.3 times the ``Q = 1`` engine in cells and 2.2 times in area.
+Its units hold 13 multipliers against 5, 4,440 partial-product bits against
+2,036 (2.2 times), and its 2,410 registers are 2.3 times as many.
 
 Open items
 ----------
 
-- The plain timing report of the unit script misses by 55 ps (above).
-- ``Q = 2`` does not elaborate (above).
+- The plain timing report of the unit script misses by 55 ps at ``Q = 1`` and
+  by 88 ps at ``Q = 2`` (above).
+- The ``Q = 2`` engine has not been synthesized with the block, placed or
+  checked for equivalence.
+- The count of saturations by distance relies on the order of the model's
+  calls in a row, which ``vectors.py`` checks but the model does not fix.
+- The ``Q = 2`` stream has no sweeps built for ties of the pre-shifts, the L
+  shifts of pair C and the forward terms beyond those that its other rows
+  meet.
 
 Lane control relies on the following:
 
 - a row comes at least ``SLOT`` cycles after the row before it
-- its store word comes 18 cycles after ``row_valid``, with its tag
+- its store word comes with its tag a fixed time after ``row_valid`` (18
+  cycles at ``Q = 1``, 26 at ``Q = 2``), which lane control does not count
 - the engine's clock must run until the last row's store word
 - ``rst_n`` drops the rows in flight, and the next row has no history

@@ -4,7 +4,15 @@ module tb_factor;
   import icic_pkg::*;
 
   localparam int MAX_ROWS = 8192;
-  localparam int ROW_BITS = 200;
+  localparam int ROW_BITS = 2 * B_W + P * 2 * A_W + A_W + TAG_W + 16;
+
+  // ROW FIELDS
+  // b lowest, then a_off, a_diag, the tag, and 4-bit fields for reset and first, and the gap in 8 bits.
+  localparam int DIAG_AT = 2 * B_W + P * 2 * A_W;
+  localparam int TAG_AT = DIAG_AT + A_W;
+  localparam int RESET_AT = TAG_AT + TAG_W;
+  localparam int FIRST_AT = RESET_AT + 4;
+  localparam int GAP_AT = FIRST_AT + 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -105,28 +113,28 @@ module tb_factor;
     rst_n = 1'b1;
     for (int i = 0; i < int'(counts[0]); i++) begin
       line = rows[i];
-      gap = int'(line[199:192]);
+      gap = int'(line[GAP_AT +: 8]);
       if (gap < SLOT) begin
         short_gaps++;
       end
       for (int k = 1; k < gap; k++) begin
         @(negedge clk);
         row_valid = 1'b0;
-        if (line[184] && k == int'(counts[3])) begin
+        if (line[RESET_AT] && k == int'(counts[3])) begin
           rst_n = 1'b0;
           reset_active = 1'b1;
         end
-        if (line[184] && k == int'(counts[3] + counts[4])) begin
+        if (line[RESET_AT] && k == int'(counts[3] + counts[4])) begin
           rst_n = 1'b1;
         end
       end
       @(negedge clk);
       row_valid = 1'b1;
-      row_first = line[188];
-      row_tag = line[183:168];
-      a_diag = line[167:144];
-      a_off = line[143:48];
-      b = line[47:0];
+      row_first = line[FIRST_AT];
+      row_tag = line[TAG_AT +: TAG_W];
+      a_diag = line[DIAG_AT +: A_W];
+      a_off = line[2*B_W +: P*2*A_W];
+      b = line[0 +: 2*B_W];
     end
     @(negedge clk);
     row_valid = 1'b0;

@@ -71,14 +71,15 @@ for name in basic reset; do
     "$root/tests/unit/frontend/frontend_tb.sv" "+case=$build/cases/$name" +seed=3
 done
 
-# Q = 2, with the package changed in the build folder only
+# Q = 2, on the derivative's assembled sources (make q2-src)
 mkdir -p "$build/q2"
-sed 's/parameter int Q = 1;/parameter int Q = 2;/' rtl/icic_pkg.sv > "$build/q2/icic_pkg.sv"
-grep -q "parameter int Q = 2;" "$build/q2/icic_pkg.sv"
+make q2-src > "$build/q2/q2_src.log" 2>&1 || { tail -20 "$build/q2/q2_src.log"; exit 1; }
+q2=build/scilly_icic_q2/src/rtl
+grep -q "parameter int Q = 2;" "$q2/icic_pkg.sv"
 python3 tests/unit/frontend/frontend_cases.py "$build/q2/cases" --q 2
 tools/sim.sh build "$build/q2/frontend" frontend_tb \
-  "$build/q2/icic_pkg.sv" rtl/icic_reset_sync.sv rtl/icic_clock_gate.sv rtl/icic_tone_ingress.sv \
-  rtl/icic_band_builder.sv "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" tests/unit/frontend/frontend_tb.sv
+  "$q2/icic_pkg.sv" "$q2/icic_reset_sync.sv" "$q2/icic_clock_gate.sv" "$q2/icic_tone_ingress.sv" \
+  "$q2/icic_band_builder.sv" "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" tests/unit/frontend/frontend_tb.sv
 for name in basic errors; do
   expect PASS "$build/q2_${name}.log" tools/sim.sh run "$build/q2/frontend" "+case=$build/q2/cases/$name" +seed=5
 done

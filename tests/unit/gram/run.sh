@@ -7,10 +7,11 @@ here=tests/unit/gram
 sources=(rtl/icic_gram_unit.sv rtl/icic_gram_prior.sv rtl/icic_gram.sv "$here/icic_gram_tb.sv")
 status=0
 
-# The package fixes Q, so the Q = 2 build takes a copy of it with Q changed.
+# The Q = 2 build takes the derivative's assembled sources (make q2-src).
 mkdir -p "$out/q2"
-sed 's/parameter int Q = 1;/parameter int Q = 2;/' rtl/icic_pkg.sv > "$out/q2/icic_pkg.sv"
-grep -q 'parameter int Q = 2;' "$out/q2/icic_pkg.sv"
+make q2-src > "$out/q2/q2_src.log" 2>&1 || { tail -20 "$out/q2/q2_src.log"; exit 1; }
+q2=build/scilly_icic_q2/src/rtl
+grep -q 'parameter int Q = 2;' "$q2/icic_pkg.sv"
 
 expect() {
   local want=$1 log=$2
@@ -27,14 +28,15 @@ grep -qx "MODEL CHECK PASS" "$out/model.log" || { echo "error: model check faile
 
 # Q = 1 AND Q = 2, TWO AND FOUR STATES
 for q in 1 2; do
-  package=rtl/icic_pkg.sv
-  [ "$q" = 2 ] && package=$out/q2/icic_pkg.sv
+  files=(rtl/icic_pkg.sv "${sources[@]}")
+  [ "$q" = 2 ] && files=("$q2/icic_pkg.sv" "$q2/icic_gram_unit.sv" "$q2/icic_gram_prior.sv" "$q2/icic_gram.sv"
+                        "$here/icic_gram_tb.sv")
   python3 "$here/vectors.py" --q "$q" --seed "$q" --out "$out/q$q/vectors"
-  tools/sim.sh build "$out/q$q/sim" icic_gram_tb "$package" "${sources[@]}"
+  tools/sim.sh build "$out/q$q/sim" icic_gram_tb "${files[@]}"
   tools/sim.sh run "$out/q$q/sim" +vectors="$out/q$q/vectors" | tee "$out/q$q/bench.log"
   expect PASS "$out/q$q/bench.log"
   absolute=()
-  for file in "$package" "${sources[@]}"; do
+  for file in "${files[@]}"; do
     absolute+=("$root/$file")
   done
   tools/sim.sh four "$out/q$q/four" icic_gram_tb "${absolute[@]}" +vectors="$root/$out/q$q/vectors" \

@@ -17,18 +17,25 @@ if ! grep -qx "BENCH FAIL" "$out/corrupt.log"; then
 fi
 echo "substitution: corrupted vectors caught as expected"
 
-# Q = 2, on a copy of the package with the band parameter changed
-mkdir -p "$out/q2"
-sed 's/parameter int Q = 1;/parameter int Q = 2;/' rtl/icic_pkg.sv > "$out/q2/icic_pkg.sv"
-grep -q "parameter int Q = 2;" "$out/q2/icic_pkg.sv"
-python3 tests/unit/substitution/vectors.py --q 2 --sweeps 20 "$out/q2/vectors.hex"
-tools/sim.sh build "$out/q2/sim" substitution_tb "$out/q2/icic_pkg.sv" rtl/icic_substitution_divider.sv \
-  rtl/icic_substitution.sv tests/unit/substitution/substitution_tb.sv
-tools/sim.sh run "$out/q2/sim" +vectors="$out/q2/vectors.hex" | tee "$out/q2/run.log"
-grep -qx "BENCH PASS" "$out/q2/run.log"
-
 # FOUR-STATE RUN
 tools/sim.sh four "$out/four" substitution_tb "$root/rtl/icic_pkg.sv" "$root/rtl/icic_substitution_divider.sv" \
   "$root/rtl/icic_substitution.sv" "$root/tests/unit/substitution/substitution_tb.sv" \
   +vectors="$out/vectors.hex" | tee "$out/four.log"
 grep -qx "BENCH PASS" "$out/four.log"
+
+# Q = 2, on the derivative's assembled sources (make q2-src), whose rho_e has ECO 1's format
+mkdir -p "$out/q2"
+make q2-src > "$out/q2/q2_src.log" 2>&1 || { tail -20 "$out/q2/q2_src.log"; exit 1; }
+q2=build/scilly_icic_q2/src/rtl
+grep -q "parameter int Q = 2;" "$q2/icic_pkg.sv"
+python3 tests/unit/substitution/vectors.py --q 2 --rho-format eco1 --sweeps 20 "$out/q2/vectors.hex" \
+  --corrupt "$out/q2/corrupt.hex"
+tools/sim.sh build "$out/q2/sim" substitution_tb "$q2/icic_pkg.sv" "$q2/icic_substitution_divider.sv" \
+  "$q2/icic_substitution.sv" tests/unit/substitution/substitution_tb.sv
+tools/sim.sh run "$out/q2/sim" +vectors="$out/q2/vectors.hex" | tee "$out/q2/run.log"
+grep -qx "BENCH PASS" "$out/q2/run.log"
+tools/sim.sh run "$out/q2/sim" +vectors="$out/q2/corrupt.hex" | tee "$out/q2/corrupt.log"
+if ! grep -qx "BENCH FAIL" "$out/q2/corrupt.log"; then
+  echo "BENCH FAIL: the corrupted vectors at Q = 2 were not caught"
+  exit 1
+fi

@@ -13,7 +13,7 @@ import numpy as np  # noqa: E402
 
 from icic_model import formats  # noqa: E402
 from icic_model.fixed import pack, to_field  # noqa: E402
-from icic_model.substitution import substitution_sweep  # noqa: E402
+from icic_model.substitution import QUOTIENT_MAX, substitution_sweep  # noqa: E402
 
 
 def store_word(entry, q):
@@ -68,7 +68,10 @@ def main():
     parser.add_argument("--q", type=int, default=formats.Q)
     parser.add_argument("--sweeps", type=int, default=40)
     parser.add_argument("--corrupt", help="also write this file, with one bit of one expected result flipped")
+    parser.add_argument("--rho-format", choices=("release", "eco1"), default=formats.RHO_FORMAT,
+                        help="eco1: rho_e as an exponent bit over a 16-bit mantissa, as the derivative's RTL gives it")
     args = parser.parse_args()
+    formats.RHO_FORMAT = args.rho_format
     fmt = formats.band(args.q)
     factor_w = formats.RM_W + formats.RE_W + 2 * fmt["Z_W"] + 4 * fmt["P"] * fmt["L_W"] // 2
     lines = []
@@ -79,6 +82,8 @@ def main():
             m_re, m_im, code = softs[t]
             # Pass 1 sweeps carry code 256 in the model, which the 8-bit field cannot hold and pass 1 ignores.
             soft = to_field(m_re, formats.M_W) | (to_field(m_im, formats.M_W) << formats.M_W) | ((code & 255) << 24)
+            if rho_e > QUOTIENT_MAX:
+                rho_e = (1 << formats.PE_W) | (rho_e >> formats.RHO_EXP_SHIFT)
             expected = to_field(xe_re, formats.XE_W) | (to_field(xe_im, formats.XE_W) << 16) | (rho_e << 32)
             word = int(position == 0) | (int(second_pass) << 1) | (noise << 2) | (soft << 18)
             word |= store_word(entries[t], args.q) << 50

@@ -363,3 +363,97 @@ Concerns that were worked through and found not to be faults: the shift of
 cycles apart, the added flops need no reset because the mantissa bits beside
 them have none, and the sinks join leaf nets only, so the trunks stay on M6
 and M7.
+
+Review of the derivative at Q = 2
+---------------------------------
+
+The plan of the derivative was reviewed twice against the requirements. The
+first review read the plan's section on the derivative (rows D1 and D2). The
+second read only the requirements and the specification's section "Derivative
+at Q = 2" before the derivative's RTL was frozen (rows Q1 to Q5), and worked
+its cases through with a floating-point model of its own that quantizes one
+format at a time and reports the mean square error of the equalized symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - The derivative kept every target of the top level but had a cell
+       bound of 150,000 against the top level's 100,000, which read as a
+       relaxed target.
+     - The size is the one figure that the requirements scale with ``Q``, so
+       the derivative's planned size and bound are its own. Every other
+       target stays.
+     - the derivative's first synthesis, counted by unit against the plan
+       (specification, Derivative at Q = 2, Floorplan and size)
+   * - D2
+     - low
+     - A tone in a deep fade beside a unit-mean tone at 32 dB gives
+       ``|L| = 15.2``, which both levels' formats clip near 4, so the faded
+       tone's mean is wrong by about 11 while its variance stays small.
+     - The model counts the largest ``|L|`` and the clipped codes on every
+       run kind at both ``Q``. ``L`` clips only beside deep fades (up to
+       33.6 at ``Q = 1`` and 28.6 at ``Q = 2``). No 9-bit format covers that
+       range without losing the tables, and an erasure of the tone did worse
+       than the saturation, so the saturation stays.
+     - runs ``d2count2`` and ``d2count3``, the bench case ``deep_fade``
+   * - Q1
+     - high
+     - ``L`` at 9 bits, frac 6, has a step of 0.0156 against a typical
+       ``|L|`` of about 0.02. The review's model lost 0.48 of the 0.80 dB
+       that ``Q = 2`` gains in mean square error, and proposed a shared
+       exponent for each ``L`` pair.
+     - None in the format. The bit error rate after pass 2, which the
+       requirements judge, is within 1.1% of the float model at every point
+       of the Doppler and band tables and below ``Q = 1`` everywhere. Pass 1
+       alone does lose: 12% above float on the Doppler channel at 32 dB. A
+       finer ``L`` (frac 7) clips on the band table. The shared exponent
+       was not modelled.
+     - runs ``q2fmt2`` and ``q2fmt4`` (model note, Formats at Q = 2)
+   * - Q2
+     - medium
+     - ``L`` beyond its range at a tone 30 dB or 40 dB down beside a 0 dB
+       tone (``L = -10.4 - 3.2j``), inherited from ``Q = 1``.
+     - As D2.
+     - as D2
+   * - Q3
+     - medium
+     - The expected drop of about 1.9% assumed that the outline grows with
+       the logic. With the macros fixed it grows by about 1.12 while the
+       logic grows by 1.3, so the power density over the logic rises and
+       the drop may reach 2.0 to 2.1%.
+     - The plan's figure is withdrawn. The drop is measured on the
+       derivative's layout with the same assumed bumps, and a miss is listed
+       with its figure.
+     - the derivative's sign-off run (``ir``)
+   * - Q4
+     - low
+     - Pass 2 was said to lead by ``2Q`` slots plus the demapper's latency,
+       which leaves out the soft-symbol unit and the soft store's write and
+       read, so a read could take the entry of the window before.
+     - Lane control holds each pass 2 feed until the soft store has been
+       written for its step, so the lead is an interlock and not a count.
+       The specification now says so.
+     - every bench run compares each pass 2 LLR with the model, at ``Q = 2``
+       too
+   * - Q5
+     - low
+     - The size basis was not related to the requirements' first estimate
+       of about 50,000 placed instances.
+     - None in the design. The specification's size section gives the
+       measured ``Q = 1`` size that replaced the estimate, and the
+       derivative's count by unit against it.
+     - the derivative's first synthesis and placement
+
+Recomputed by the second review without finding a fault: the column pair word
+(240 of 256 bits) and the factor word (exactly 128 bits), the product counts
+per tone, the nine-column register window, both pivot loops and the two
+multiply-adds of the band of ``A^-1``, one read and one write per macro in a
+slot, the symbol time (the busier lane takes 28,672 of 32,130 cycles), the
+macros' 28.4 mW and the 389 ps left on the FFT interface.

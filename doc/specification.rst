@@ -1641,10 +1641,13 @@ of ``A^-1`` does not: ``S(t+1, t)`` takes its products from row ``t+1``, and
 the slot. The substitution therefore forms the columns ``S(t+k, t)`` for
 ``k = 2 .. 4`` first and ``S(t+1, t)`` last.
 
-Pass 2 reads the soft symbols of the tones up to ``t-4`` (the ``2Q`` tones
-ahead of the Gram unit's register window), so its sweep trails pass 1's
-backward sweep by four slots plus the demapper's latency. Lane control takes
-this lead from ``Q``.
+Pass 2 feeds the Gram unit ``2Q`` steps ahead of the row that it emits, so
+its sweep trails pass 1's backward sweep by at least four slots plus the
+latency of the demapper, the soft-symbol unit and the soft store. Lane control
+holds each pass 2 feed until the soft store has been written for its step (a
+count of written soft symbols against the feed's step), so the lead follows
+from that interlock at either ``Q``, and a feed never reads an entry left from
+the window before.
 
 Memory accesses
 ~~~~~~~~~~~~~~~

@@ -1669,9 +1669,77 @@ the egress east, and the register port and clock root south. The outline is
 derivative's own synthesized cells and macros, so it is larger than the top
 level's. It is fixed at the derivative's RTL freeze.
 
-The level is planned at about 130,000 synthesized cells, about 1.3 times the
+The level was planned at about 130,000 synthesized cells, about 1.3 times the
 ``Q = 1`` synthesis of 100,499. The specification's cell limit for the
-derivative is 150,000. Logic power grows with the logic while the macros'
+derivative is 150,000, and synthesis may reach 1.5 times it. The first
+synthesis of the whole derivative (run ``q2synth1`` on ``19d828f``) gave
+152,093 cells, 22,452 of them registers, and 21,169 um2 of standard cells,
+1.51 times the ``Q = 1`` synthesis and 17% over the plan. The flat netlist
+names no unit on its gates, so each unit was also synthesized alone with the
+same script (``tools/unit_cells.sh``, runs ``units-q1`` and ``q2synth1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``Q = 1`` cells
+     - ``Q = 2`` cells
+     - Ratio
+     - ``Q = 2`` registers
+   * - Gram unit
+     - 14,321
+     - 20,932
+     - 1.46
+     - 2,963
+   * - factor engine
+     - 9,037
+     - 19,662
+     - 2.18
+     - 2,488
+   * - substitution
+     - 9,326
+     - 15,206
+     - 1.63
+     - 2,195
+   * - soft-symbol unit
+     - 6,465
+     - 6,571
+     - 1.02
+     - 802
+   * - lane control
+     - 2,793
+     - 2,799
+     - 1.00
+     - 930
+   * - lane, whole
+     - 42,580
+     - 65,510
+     - 1.54
+     - 9,832
+   * - band builder
+     - 3,998
+     - 5,055
+     - 1.26
+     - 1,316
+   * - ingress, egress, register port, crossing
+     - 5,229
+     - 5,229
+     - 1.00
+     - 1,484
+
+The lane carries the growth, and within it three units are more than 20% off
+the plan's reading that the Gram unit grows little:
+
+- The Gram unit grows by 46%, not a little. Its products narrow from 20 to 12
+  bits, but the register window holds nine columns of 240 bits against five
+  (2,160 flops a lane against 1,200), and the row has five entries of
+  up to ten products each, whose adder trees do not narrow with the taps.
+- The factor engine grows 2.18 times. It does about 18 complex products a row
+  against 7, with seven product units where ``Q = 1`` has three, and keeps
+  four rows of ``u`` terms in its history. Its latency rose from 18 to 26
+  cycles because the three levels of ``u`` are formed one after another.
+- The substitution grows 1.63 times, less than its 24 products against 8
+  suggest, because the 9-bit ``L`` halves the width of each Booth product. Logic power grows with the logic while the macros'
 power does not, and the outline grows with the logic, so the power density
 stays near the top level's. The top level's static drop is 1.82% of the 2%
 limit, and about 1.9% is expected here.

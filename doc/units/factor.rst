@@ -367,7 +367,7 @@ Schedule
 ~~~~~~~~
 
 Seven units share the work. A pair unit forms ``x0 * y0 + h`` and ``x1 * y1``
-(20 x 20) in one stage, and in the next adds or subtracts them, shifts by its
+(20 x 20 and 21 x 20) in one stage, and in the next adds them, shifts by its
 code and saturates to ``ws``, ``gs`` or an L term. A mantissa unit forms
 ``A - x * M`` (28 x 17). The forward unit forms both parts of
 ``A - L * z`` at once (four 9 x 17 products). Each unit loads its operands in
@@ -388,8 +388,9 @@ forward     ``F4`` (17), ``F3`` (19), ``F2`` (21), ``F1`` (23)
 ==========  ===============================================================================
 
 Pairs of stages are the real and the imaginary part. A cross term's
-imaginary part is the first product less the second, so that no operand is
-negated. ``u(t, t-3)``, ``u(t, t-2)`` and ``u(t, t-1)`` are saturated in the
+imaginary part takes ``-ur`` as ``x1``, negated as it is loaded, so that the
+pair unit never subtracts. ``x1`` is 21 bits wide because ``-(-2^19)`` must
+fit. ``u(t, t-3)``, ``u(t, t-2)`` and ``u(t, t-1)`` are saturated in the
 stage after their mantissa unit, at 4 and 5, 9 and 10, and 14 and 15. The
 level after each takes the imaginary part straight from the saturation in the
 cycle it is formed. The reciprocal gives ``E`` at 21 and ``M`` at 24, ``z`` is
@@ -398,7 +399,21 @@ saturated at 24 and the word leaves at 25, 26 cycles after ``row_valid``.
 Mantissa unit C forms ``L2`` and ``L1`` as ``h + u * M``, with ``-u`` loaded as
 its operand and ``h`` the rounding half of the L shift, and a shifter behind
 it saturates them. ``L4`` and ``L3`` come from pair C with ``(0, 0)`` as the
-second product, as at ``Q = 1``.
+second product, as at ``Q = 1``, so pair C shifts them from its first product
+alone and the adder stays off their path.
+
+A saturation is found from the unshifted sum, beside the shifter. With the
+code decoded a stage ahead into a mask of the bits that must equal the sign
+after the shift (or be 0 for ``gs``), the check is an AND and an OR over the
+sum. The mask holds the bits from ``W - 1 + code`` up, with ``W`` the width
+of the result (``GS_W + 1`` for ``gs``), and always the top bit.
+
+The forward unit holds two copies of each L operand, one for each product
+that takes it, because of the fan-out of their Booth selects. The rounding
+half of ``z`` is a multiple of ``2^TERM_SHIFT`` (this needs ``Z_FRAC`` below
+16), so it is added with ``b`` at ``F4`` rather than at ``F1``, which takes an
+adder out of the path from the sum back to its next operand. The sums are
+exact, so every word is unchanged.
 
 Loops
 ~~~~~
@@ -563,10 +578,22 @@ u terms, the pivot terms and the loop term, the limit of ``gs`` and the L
 saturation of mantissa C passed. Two faults that moved a copy by one stage
 within its group changed nothing and were replaced by moves out of it.
 
+Those 27 faults were drawn on the engine before the timing changes below,
+and were not run again on the changed engine. For the changes, nine more
+faults were run in ``build/unit-factor-timing/mut``: the negation of ``x1``
+in pairs A and B, the rounding half of ``z`` at ``F4``, the copy of L that a
+forward product takes, and the start of the saturation masks for ``ws``,
+``gs`` and L in the pair units and for L in mantissa unit C (each one bit up),
+and the top bit of the pair units' mask. Eight fail. The one that passes
+drops the top bit from the pair units' mask. That bit only matters for a
+negative ``gs`` sum, which a sum of squares never is, so no stream can tell
+the two apart.
+
 Timing and size at Q = 2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tools/unit_timing.sh icic_factor build/unit-factor-q2/syn`` with the
+The figures of this section were taken on the engine before the changes for
+placement (next section). ``tools/unit_timing.sh icic_factor build/unit-factor-q2/syn`` with the
 derivative's package, reciprocal and engine, against the committed ``Q = 1``
 engine by the same script. The 900 and 850 ps rows come from a copy of the
 script in ``build/unit-factor-q2/cal`` with only the clock changed.
@@ -626,13 +653,68 @@ The engine is 2.3 times the ``Q = 1`` engine in cells and 2.2 times in area.
 Its units hold 13 multipliers against 5, 4,440 partial-product bits against
 2,036 (2.2 times), and its 2,410 registers are 2.3 times as many.
 
+Placement at Q = 2
+~~~~~~~~~~~~~~~~~~
+
+The derivative was synthesized and placed whole, at SS with ideal clocks,
+by the triage recipe in ``build/factor-timing`` (4 threads), before the
+timing changes (run ``base``) and after them (run ``e5a``). Every violating
+endpoint was grouped by register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Violating endpoints
+     - Of them in the factor engines
+     - Worst factor group (ps)
+     - Placed cells
+     - Cell area (µm²)
+   * - ``base``
+     - -160.0
+     - -102,925
+     - 1,648
+     - 220
+     - ``l4_re_q``, -99.3
+     - 164,242
+     - 24,226.5
+   * - ``e5a``
+     - -133.1
+     - -70,195
+     - 1,471
+     - 165
+     - ``mantissa_x_q``, -87.2
+     - 165,330
+     - 24,441.5
+
+In ``base`` the worst factor paths were ``L4`` and ``L3`` (-99 to -95 ps),
+from the held subtract flag of pair C through an inverter of high fan-out,
+the adder, the shifter and the saturation. Then came the forward sums
+(-64 ps), the pair products (-58 ps) and the mantissa sums (-34 ps). In
+``e5a`` the L terms, the forward operands and the L bypass of mantissa C no
+longer appear. The worst path left runs from pair C's sum through its
+shifter and the ``gs`` saturation into mantissa C's operand mux (-87 ps in
+lane 1, -61 ps in lane 0), then the pair products (-49 ps), the forward sums
+(-48 ps) and the mantissa sums (-45 ps). The WNS of the derivative is set by
+the Gram unit in both runs.
+
+Two more changes were placed and dropped. A mantissa product split into two
+halves of ``x``, each with its own copy of ``M``, made the mantissa sums
+worse (-118 ps). Products written out as Booth digits coded at the load made
+the pair products much worse (-200 ps) and added about 3,000 cells, because
+synthesis then did not build its own multipliers. The same text placed
+twice differs by some 40 ps in the worst group of an engine, and lane 0 and
+lane 1 swap places, so one run per change is a rough measure.
+
 Open items
 ----------
 
 - The plain timing report of the unit script misses by 55 ps at ``Q = 1`` and
   by 88 ps at ``Q = 2`` (above).
-- The ``Q = 2`` engine has not been synthesized with the block, placed or
-  checked for equivalence.
+- The ``Q = 2`` engine misses by up to 87 ps after placement (above), against
+  about 30 ps wanted. It has not been routed or checked for equivalence.
 - The count of saturations by distance relies on the order of the model's
   calls in a row, which ``vectors.py`` checks but the model does not fix.
 - The ``Q = 2`` stream has no sweeps built for ties of the pre-shifts, the L

@@ -46,6 +46,10 @@ module icic_factor
     icic_factor_needs_l_frac_of_4_or_more unsupported ();
   end
 
+  if (Z_SHIFT < 1) begin : g_z_shift
+    icic_factor_needs_z_frac_below_16 unsupported ();
+  end
+
   // STAGES
   // A row enters stage 0 the cycle after row_valid. A unit serves a row at stages within a span of seven,
   // so two rows never meet in a unit when they come SLOT cycles or more apart. Each unit loads its
@@ -275,9 +279,10 @@ module icic_factor
 
   // PAIR UNITS
   // Each forms x0 * y0 + h and x1 * y1 in one stage, h being the rounding half of the shift that follows,
-  // and in the next adds or subtracts the two, shifts by its code and saturates to a pre-shifted cross term
-  // (ws), a pre-shifted square (gs) or an L term. A cross term u * conj(v) takes (x, y) = (ur, vr), (ui, vi)
-  // for its real part, and (ui, vr) less (ur, vi) for its imaginary part. An L term takes (u, M), (0, 0).
+  // and in the next adds the two, shifts by its code and saturates to a pre-shifted cross term (ws), a
+  // pre-shifted square (gs) or an L term. A cross term u * conj(v) takes (x, y) = (ur, vr), (ui, vi) for its
+  // real part, and (ui, vr), (-ur, vi) for its imaginary part. An L term takes (u, M), (0, 0).
+  // x1 is negated as it is loaded, to keep a subtraction out of the sum, and is one bit wider for -(-2^19).
   typedef enum logic [1:0] {
     KIND_WS,
     KIND_GS,
@@ -289,25 +294,45 @@ module icic_factor
   localparam int PAIR_C = 2;
 
   logic signed [U_W-1:0] pair_x0_q [3];
-  logic signed [U_W-1:0] pair_x1_q [3];
+  logic signed [U_W:0] pair_x1_q [3];
   logic signed [U_W-1:0] pair_y0_q [3];
   logic signed [U_W-1:0] pair_y1_q [3];
   logic [5:0] pair_code_q [3];
   kind_t pair_kind_q [3];
-  logic pair_minus_q [3];                       // imaginary part of a cross term
-  logic pair_difference_q [3];
   logic signed [PS_W-1:0] pair_p0_q [3];
   logic signed [PS_W-1:0] pair_p1_q [3];
   logic [5:0] pair_shift_q [3];
   kind_t pair_format_q [3];
+  logic [PS_W+3:0] pair_limit_q [3];
   logic signed [MX_W-1:0] pair_result [3];      // ws and gs widened to the mantissa operand
   logic signed [L_W-1:0] pair_l [3];
+
+  // Saturation is found from the unshifted sum, against a mask of the bits that must equal its sign (or be
+  // 0 for gs) after the shift. The mask is decoded from the code a stage ahead, so that the check runs
+  // beside the shifter rather than after it. The top bit is always in the mask.
+  function automatic logic [PS_W+3:0] pair_limit(input logic [5:0] code, input kind_t kind);
+    int first;
+    unique case (kind)
+      KIND_GS: first = GS_W + int'(code);
+      KIND_WS: first = WS_W - 1 + int'(code);
+      default: first = L_W - 1 + int'(code);
+    endcase
+    for (int j = 0; j <= PS_W + 3; j++) begin
+      pair_limit[j] = j >= first || j == PS_W + 3;
+    end
+  endfunction
 
   for (genvar unit = 0; unit < 3; unit++) begin : g_pair
     logic signed [PS_W-1:0] product0;
     logic signed [PS_W-1:0] product1;
     logic signed [PS_W-1:0] sum;
     logic signed [PS_W+3:0] shifted;
+    logic signed [PS_W+3:0] shifted_l;          // an L term has no second product
+    logic [PS_W+3:0] extended;
+    logic [PS_W+3:0] extended_l;
+    logic [PS_W+3:0] reference;
+    logic over;
+    logic over_l;
 
     assign product0 = pair_x0_q[unit] * pair_y0_q[unit];
     assign product1 = pair_x1_q[unit] * pair_y1_q[unit];
@@ -317,23 +342,29 @@ module icic_factor
       pair_p1_q[unit] <= product1;
       pair_shift_q[unit] <= pair_code_q[unit];
       pair_format_q[unit] <= pair_kind_q[unit];
-      pair_difference_q[unit] <= pair_minus_q[unit];
+      pair_limit_q[unit] <= pair_limit(pair_code_q[unit], pair_kind_q[unit]);
     end
 
     always_comb begin
-      sum = pair_difference_q[unit] ? pair_p0_q[unit] - pair_p1_q[unit] : pair_p0_q[unit] + pair_p1_q[unit];
-      shifted = $signed({sum, 4'b0}) >>> pair_shift_q[unit];
+      sum = pair_p0_q[unit] + pair_p1_q[unit];
+      extended = {sum, 4'b0};
+      extended_l = {pair_p0_q[unit], 4'b0};
+      shifted = $signed(extended) >>> pair_shift_q[unit];
+      shifted_l = $signed(extended_l) >>> pair_shift_q[unit];
+      reference = (pair_format_q[unit] == KIND_GS) ? '0 : {(PS_W+4){extended[PS_W+3]}};
+      over = ((extended ^ reference) & pair_limit_q[unit]) != '0;
+      over_l = ((extended_l ^ {(PS_W+4){extended_l[PS_W+3]}}) & pair_limit_q[unit]) != '0;
       if (pair_format_q[unit] == KIND_GS) begin
-        pair_result[unit] = (shifted[PS_W+3:GS_W] != '0) ? MX_W'({GS_W{1'b1}}) : MX_W'(shifted[GS_W-1:0]);
-      end else if (shifted[PS_W+3:WS_W-1] != '0 && shifted[PS_W+3:WS_W-1] != '1) begin
-        pair_result[unit] = MX_W'($signed({shifted[PS_W+3], {(WS_W-1){~shifted[PS_W+3]}}}));
+        pair_result[unit] = over ? MX_W'({GS_W{1'b1}}) : MX_W'(shifted[GS_W-1:0]);
+      end else if (over) begin
+        pair_result[unit] = MX_W'($signed({extended[PS_W+3], {(WS_W-1){~extended[PS_W+3]}}}));
       end else begin
         pair_result[unit] = MX_W'($signed(shifted[WS_W-1:0]));
       end
-      if (shifted[PS_W+3:L_W-1] != '0 && shifted[PS_W+3:L_W-1] != '1) begin
-        pair_l[unit] = {shifted[PS_W+3], {(L_W-1){~shifted[PS_W+3]}}};
+      if (over_l) begin
+        pair_l[unit] = {extended_l[PS_W+3], {(L_W-1){~extended_l[PS_W+3]}}};
       end else begin
-        pair_l[unit] = L_W'(shifted);
+        pair_l[unit] = L_W'(shifted_l);
       end
     end
   end
@@ -346,15 +377,14 @@ module icic_factor
   always_ff @(posedge clk) begin
     pair_code_q[PAIR_A] <= pre_code(e4_early);
     pair_kind_q[PAIR_A] <= valid_q[6] ? KIND_GS : KIND_WS;
-    pair_minus_q[PAIR_A] <= valid_q[1] || valid_q[3] || valid_q[5];
     unique case (1'b1)
       valid_q[1], valid_q[3], valid_q[5]: begin
         pair_x0_q[PAIR_A] <= a_im_q[4];
-        pair_x1_q[PAIR_A] <= a_re_q[4];
+        pair_x1_q[PAIR_A] <= -(U_W+1)'(a_re_q[4]);
       end
       default: begin
         pair_x0_q[PAIR_A] <= a_re_q[4];
-        pair_x1_q[PAIR_A] <= a_im_q[4];
+        pair_x1_q[PAIR_A] <= (U_W+1)'(a_im_q[4]);
       end
     endcase
     unique case (1'b1)
@@ -403,7 +433,6 @@ module icic_factor
   end
 
   always_ff @(posedge clk) begin
-    pair_minus_q[PAIR_B] <= valid_q[6] || valid_q[8] || valid_q[11];
     unique case (1'b1)
       valid_q[5]: begin
         pair_x0_q[PAIR_B] <= u3_early_re;
@@ -415,7 +444,7 @@ module icic_factor
       end
       valid_q[6]: begin
         pair_x0_q[PAIR_B] <= u3_early_im;
-        pair_x1_q[PAIR_B] <= u3_early_re;
+        pair_x1_q[PAIR_B] <= -(U_W+1)'(u3_early_re);
         pair_y0_q[PAIR_B] <= v21_re;
         pair_y1_q[PAIR_B] <= v21_im;
         pair_code_q[PAIR_B] <= pre_code(e3_early);
@@ -431,7 +460,7 @@ module icic_factor
       end
       valid_q[8]: begin
         pair_x0_q[PAIR_B] <= u3_im;
-        pair_x1_q[PAIR_B] <= u3_re;
+        pair_x1_q[PAIR_B] <= -(U_W+1)'(u3_re);
         pair_y0_q[PAIR_B] <= v12_re;
         pair_y1_q[PAIR_B] <= v12_im;
         pair_code_q[PAIR_B] <= pre_code(e3);
@@ -455,7 +484,7 @@ module icic_factor
       end
       default: begin
         pair_x0_q[PAIR_B] <= u2_im;
-        pair_x1_q[PAIR_B] <= u2_re;
+        pair_x1_q[PAIR_B] <= -(U_W+1)'(u2_re);
         pair_y0_q[PAIR_B] <= v11_re;
         pair_y1_q[PAIR_B] <= v11_im;
         pair_code_q[PAIR_B] <= pre_code(e2);
@@ -482,7 +511,6 @@ module icic_factor
     pair_x1_q[PAIR_C] <= '0;
     pair_y1_q[PAIR_C] <= '0;
     pair_kind_q[PAIR_C] <= KIND_L;
-    pair_minus_q[PAIR_C] <= 1'b0;
     unique case (1'b1)
       valid_q[9]: begin
         pair_x0_q[PAIR_C] <= u4_re_q;
@@ -630,6 +658,7 @@ module icic_factor
   logic [5:0] l_code_c;
   logic [5:0] mantissa_code_q;
   logic [5:0] mantissa_shift_q;
+  logic [MS_W-1:0] mantissa_limit_q;            // as pair_limit, for L
   logic [RM_W-1:0] recip_mantissa;
   logic signed [RE_W-1:0] recip_exponent;
 
@@ -673,6 +702,9 @@ module icic_factor
     endcase
     mantissa_code_q <= l_code_c;
     mantissa_shift_q <= mantissa_code_q;
+    for (int j = 0; j < MS_W; j++) begin
+      mantissa_limit_q[j] <= j >= L_W - 1 + int'(mantissa_code_q) || j == MS_W - 1;
+    end
   end
 
   // MANTISSA RESULTS
@@ -737,10 +769,13 @@ module icic_factor
   logic signed [MS_W-1:0] mantissa_shifted;
   logic signed [L_W-1:0] mantissa_l;
 
+  logic mantissa_over;
+
   always_comb begin
     mantissa_shifted = mantissa_q[MANTISSA_C] >>> mantissa_shift_q;
-    if (mantissa_shifted[MS_W-1:L_W-1] != '0 && mantissa_shifted[MS_W-1:L_W-1] != '1) begin
-      mantissa_l = {mantissa_shifted[MS_W-1], {(L_W-1){~mantissa_shifted[MS_W-1]}}};
+    mantissa_over = ((mantissa_q[MANTISSA_C] ^ {MS_W{mantissa_q[MANTISSA_C][MS_W-1]}}) & mantissa_limit_q) != '0;
+    if (mantissa_over) begin
+      mantissa_l = {mantissa_q[MANTISSA_C][MS_W-1], {(L_W-1){~mantissa_q[MANTISSA_C][MS_W-1]}}};
     end else begin
       mantissa_l = L_W'(mantissa_shifted);
     end
@@ -815,8 +850,8 @@ module icic_factor
 
   // FORWARD UNIT LOADS, stages 16, 18, 20 and 22
   // The imaginary parts of L2 and L1 come straight from mantissa unit C in the cycle they are formed.
-  logic signed [L_W-1:0] forward_l_re_q;
-  logic signed [L_W-1:0] forward_l_im_q;
+  logic signed [L_W-1:0] forward_l_re_q [2];   // one per product (fan-out)
+  logic signed [L_W-1:0] forward_l_im_q [2];
   logic signed [Z_W-1:0] forward_z_re_q;
   logic signed [Z_W-1:0] forward_z_im_q;
   slot_t forward_slot;
@@ -833,24 +868,26 @@ module icic_factor
   end
 
   always_ff @(posedge clk) begin
-    unique case (1'b1)
-      valid_q[16]: begin
-        forward_l_re_q <= l4_re_q;
-        forward_l_im_q <= l4_im_q;
-      end
-      valid_q[18]: begin
-        forward_l_re_q <= l3_re_q;
-        forward_l_im_q <= l3_im_q;
-      end
-      valid_q[20]: begin
-        forward_l_re_q <= store_l_re[2];
-        forward_l_im_q <= mantissa_l;
-      end
-      default: begin
-        forward_l_re_q <= store_l_re[1];
-        forward_l_im_q <= mantissa_l;
-      end
-    endcase
+    for (int copy = 0; copy < 2; copy++) begin
+      unique case (1'b1)
+        valid_q[16]: begin
+          forward_l_re_q[copy] <= l4_re_q;
+          forward_l_im_q[copy] <= l4_im_q;
+        end
+        valid_q[18]: begin
+          forward_l_re_q[copy] <= l3_re_q;
+          forward_l_im_q[copy] <= l3_im_q;
+        end
+        valid_q[20]: begin
+          forward_l_re_q[copy] <= store_l_re[2];
+          forward_l_im_q[copy] <= mantissa_l;
+        end
+        default: begin
+          forward_l_re_q[copy] <= store_l_re[1];
+          forward_l_im_q[copy] <= mantissa_l;
+        end
+      endcase
+    end
     if (present(forward_slot, forward_back)) begin
       forward_z_re_q <= z_re_q[back(forward_slot, forward_back)];
       forward_z_im_q <= z_im_q[back(forward_slot, forward_back)];
@@ -861,9 +898,10 @@ module icic_factor
   end
 
   // FORWARD UNIT, stages 17, 19, 21 and 23
-  // c = b - round(L * z / 2^TERM_SHIFT) is (c * 2^TERM_SHIFT + TERM_HALF - L * z) >> TERM_SHIFT, and the
-  // last term adds the rounding half of z on top. The sum is kept whole, and the next term's first
-  // operand is the sum with its low bits replaced by the rounding constant.
+  // c = b - round(L * z / 2^TERM_SHIFT) is (c * 2^TERM_SHIFT + TERM_HALF - L * z) >> TERM_SHIFT. The sum
+  // is kept whole, and the next term's first operand is the sum with its low bits replaced by TERM_HALF.
+  // The rounding half of z is a whole multiple of 2^TERM_SHIFT, so it is added with b at the first term
+  // rather than at the last, which keeps an adder out of the loop from the sum back to the operand.
   logic signed [F_W-1:0] forward_q_re;
   logic signed [F_W-1:0] forward_q_im;
   logic signed [F_W-1:0] forward_a_re;
@@ -872,21 +910,19 @@ module icic_factor
   logic signed [F_W-1:0] forward_ii;
   logic signed [F_W-1:0] forward_ri;
   logic signed [F_W-1:0] forward_ir;
-  logic signed [F_W-1:0] forward_round;
 
   always_comb begin
-    forward_round = F_W'(TERM_HALF) + (valid_q[23] ? F_W'(Z_HALF) : F_W'(0));
     if (valid_q[17]) begin
-      forward_a_re = (F_W'(b_re_late_q) <<< TERM_SHIFT) + forward_round;
-      forward_a_im = (F_W'(b_im_late_q) <<< TERM_SHIFT) + forward_round;
+      forward_a_re = (F_W'(b_re_late_q) <<< TERM_SHIFT) + F_W'(Z_HALF + TERM_HALF);
+      forward_a_im = (F_W'(b_im_late_q) <<< TERM_SHIFT) + F_W'(Z_HALF + TERM_HALF);
     end else begin
-      forward_a_re = ((forward_q_re >>> TERM_SHIFT) <<< TERM_SHIFT) + forward_round;
-      forward_a_im = ((forward_q_im >>> TERM_SHIFT) <<< TERM_SHIFT) + forward_round;
+      forward_a_re = ((forward_q_re >>> TERM_SHIFT) <<< TERM_SHIFT) + F_W'(TERM_HALF);
+      forward_a_im = ((forward_q_im >>> TERM_SHIFT) <<< TERM_SHIFT) + F_W'(TERM_HALF);
     end
-    forward_rr = forward_l_re_q * forward_z_re_q;
-    forward_ii = forward_l_im_q * forward_z_im_q;
-    forward_ri = forward_l_re_q * forward_z_im_q;
-    forward_ir = forward_l_im_q * forward_z_re_q;
+    forward_rr = forward_l_re_q[0] * forward_z_re_q;
+    forward_ii = forward_l_im_q[0] * forward_z_im_q;
+    forward_ri = forward_l_re_q[1] * forward_z_im_q;
+    forward_ir = forward_l_im_q[1] * forward_z_re_q;
   end
 
   always_ff @(posedge clk) begin

@@ -13,7 +13,10 @@ import numpy as np  # noqa: E402
 
 from icic_model import formats  # noqa: E402
 from icic_model.fixed import pack, to_field  # noqa: E402
-from icic_model.substitution import QUOTIENT_MAX, substitution_sweep  # noqa: E402
+from icic_model.substitution import QUOTIENT_MAX, S_FRAC, S_W, scale_reciprocal, substitution_sweep  # noqa: E402
+
+# rho_e at exponent 1 with its mantissa at the limit
+RHO_LIMIT = (1 << formats.PE_W) | QUOTIENT_MAX
 
 
 def store_word(entry, q):
@@ -62,6 +65,36 @@ def sweeps(q, count):
         yield entries, softs, second_pass, noise
 
 
+def limit_sweeps(q, count):
+    """Sweeps whose posterior variance is 1 to 3 units of 2^-18 at the smallest noise, with every L
+    zero, so that rho_e reaches the mantissa limit at exponent 1 with a nonzero divisor."""
+    rng = random.Random(19)
+    fmt = formats.band(q)
+    noise = formats.NOISE_MIN
+    for index in range(count):
+        second_pass = index % 2 == 1
+        steps = rng.randrange(1, 7)
+        entries = []
+        for _ in range(steps):
+            # 16 M 2^(E-14): 1 or 2 at E = -5, 2 or 3 at E = -4 below M = 3 * 2^14
+            exponent = rng.choice([-5, -4])
+            top = 1 << 16 if exponent == -5 else 3 << 14
+            entries.append({
+                "M": rng.choice([1 << 15, rng.randrange(1 << 15, top)]),
+                "E": exponent,
+                "z": (rng.randrange(-4096, 4096), rng.randrange(-4096, 4096)),
+                "L": [(0, 0)] * fmt["P"],
+            })
+        softs = [(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048), rng.choice([1, 255, rng.randrange(1, 256)]))
+                 for _ in range(steps)]
+        yield entries, softs, second_pass, noise
+
+
+def limit_variance(entry, noise):
+    """Posterior variance of a step of a limit sweep, in units of 2^-18."""
+    return scale_reciprocal(noise, entry["M"], entry["E"], formats.NOISE_FRAC, S_FRAC, S_W)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output")
@@ -75,7 +108,11 @@ def main():
     fmt = formats.band(args.q)
     factor_w = formats.RM_W + formats.RE_W + 2 * fmt["Z_W"] + 4 * fmt["P"] * fmt["L_W"] // 2
     lines = []
-    for entries, softs, second_pass, noise in sweeps(args.q, args.sweeps):
+    limit_steps = []
+    runs = list(sweeps(args.q, args.sweeps))
+    if args.rho_format == "eco1":
+        runs += [run + (True,) for run in limit_sweeps(args.q, 12)]
+    for entries, softs, second_pass, noise, *limit in runs:
         results = substitution_sweep(args.q, entries, softs, second_pass, noise)
         for position, t in enumerate(range(len(entries) - 1, -1, -1)):
             (xe_re, xe_im), rho_e = results[t]
@@ -84,6 +121,11 @@ def main():
             soft = to_field(m_re, formats.M_W) | (to_field(m_im, formats.M_W) << formats.M_W) | ((code & 255) << 24)
             if rho_e > QUOTIENT_MAX:
                 rho_e = (1 << formats.PE_W) | (rho_e >> formats.RHO_EXP_SHIFT)
+            if limit:
+                variance = limit_variance(entries[t], noise)
+                if not (1 <= variance <= 3 and rho_e == RHO_LIMIT):
+                    sys.exit(f"limit sweep step {len(lines)}: variance {variance}, rho_e {rho_e:x}, not the limit")
+                limit_steps.append(len(lines))
             expected = to_field(xe_re, formats.XE_W) | (to_field(xe_im, formats.XE_W) << 16) | (rho_e << 32)
             word = int(position == 0) | (int(second_pass) << 1) | (noise << 2) | (soft << 18)
             word |= store_word(entries[t], args.q) << 50
@@ -93,12 +135,20 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"wrote {len(lines)} steps to {args.output}")
+    if limit_steps:
+        print(f"steps {limit_steps[0]} to {limit_steps[-1]}: {len(limit_steps)} at the mantissa limit of "
+              f"exponent 1 with a nonzero divisor")
     if args.corrupt:
         bad = list(lines)
-        bad[500] = f"{int(bad[500], 16) ^ (1 << (50 + factor_w + 40)):x}"
+        corrupted = [500] + limit_steps[:1]
+        for index in corrupted:
+            # bit 40 of the result is bit 8 of the mantissa, bit 48 the exponent
+            bit = 48 if index in limit_steps else 40
+            bad[index] = f"{int(bad[index], 16) ^ (1 << (50 + factor_w + bit)):x}"
         with open(args.corrupt, "w") as handle:
             handle.write("\n".join(bad) + "\n")
-        print(f"wrote {args.corrupt} with result 500 corrupted")
+        noun = "result" if len(corrupted) == 1 else "results"
+        print(f"wrote {args.corrupt} with {noun} {' and '.join(map(str, corrupted))} corrupted")
 
 
 if __name__ == "__main__":

@@ -383,7 +383,7 @@ pair B      ``C32`` (6, 7), ``C31`` (8, 9), ``|u(t, t-3)|^2`` (10), ``C21`` (11,
 mantissa B  ``T32`` (8, 9), ``T31`` (10, 11), ``Q3`` (12), ``T21`` (13, 14)
 pair C      ``L4`` (10, 11), ``L3`` real (12), ``|u(t, t-2)|^2`` (13), ``L3`` imaginary (14),
             ``|u(t, t-1)|^2`` (16)
-mantissa C  ``Q2`` (15), ``L2`` real (17), ``Q1`` (18), ``L2`` imaginary (19), ``L1`` (20, 21)
+mantissa C  ``Q2`` (16), ``L2`` (17, 18), ``Q1`` (19), ``L1`` (20, 21)
 forward     ``F4`` (17), ``F3`` (19), ``F2`` (21), ``F1`` (23)
 ==========  ===============================================================================
 
@@ -398,7 +398,11 @@ saturated at 24 and the word leaves at 25, 26 cycles after ``row_valid``.
 
 Mantissa unit C forms ``L2`` and ``L1`` as ``h + u * M``, with ``-u`` loaded as
 its operand and ``h`` the rounding half of the L shift, and a shifter behind
-it saturates them. ``L4`` and ``L3`` come from pair C with ``(0, 0)`` as the
+it saturates them. The squares that pair C forms for ``Q2`` and ``Q1`` are
+registered once more (``square_q``, 15 and 18) before mantissa unit C loads
+them, so that pair C's shifter and saturation end at a register and not at
+the unit's operand mux. ``L2`` imaginary is written to the store field at 19
+and the forward unit reads it from there. ``L4`` and ``L3`` come from pair C with ``(0, 0)`` as the
 second product, as at ``Q = 1``, so pair C shifts them from its first product
 alone and the adder stays off their path.
 
@@ -428,7 +432,7 @@ of an older result is formed a slot or more before the loop needs its sum.
      - Registered steps (stage of row ``t``)
      - Cycles
    * - ``r(t-1)`` to ``r(t)``
-     - ``M(t-1)`` loaded (17), ``Q1`` product (18), hold (19), subtract (20),
+     - ``M(t-1)`` written (17), loaded (18), ``Q1`` product (19), subtract (20),
        normalize and ``E`` (21), table (22), slope times low bits (23), ``M`` (24)
      - 7
    * - ``r(t-2)`` to ``gs(t)``
@@ -443,9 +447,10 @@ of an older result is formed a slot or more before the loop needs its sum.
      - written (17), loaded (22), ``F1`` (23), ``z`` (24)
      - 7
 
-As at ``Q = 1``, a row loads ``M(t-1)`` into mantissa unit C at stage 17 in
-the cycle in which the reciprocal of the row before delivers it, and takes it
-straight from the reciprocal then. The second loop has a cycle in the ring to
+A row loads ``M(t-1)`` into mantissa unit C at stage 18 from the ring, where
+the row before wrote it at its stage 24. The reciprocal's output therefore
+feeds the ring only. The cycle that an earlier version spent holding the
+loop term after the product now registers the square ahead of it. The second loop has a cycle in the ring to
 spare. The results of older rows are written before their units read them.
 ``E(t-4)`` is written at stage -7 and ``M(t-4)`` at -4, and pair A reads them
 from 0 and mantissa A at 2. ``E(t-3)`` is written at 0 and ``M(t-3)`` at 3,
@@ -471,6 +476,7 @@ row inputs                          1           ``row_valid``; up to stage 6
 ``u(t, t-4)``, ``b``, tag           2 to 4      copied on at 6, 13 and 18 for pair C, ``F4`` and the store
 partial sums of ``u`` and ``d``     1 each      started at 6 for ``A(t, t-1)`` imaginary and ``A(t, t)``
 ``L4``, ``L3``                      1           written at 11 to 15, read up to 18 by ``F4``, ``F3`` and the store
+squares of pair C                   1           written at 14 and 17, read at 15 and 18
 store L fields, tag                 1           from 18, once the row before has left at its 25
 ==================================  ==========  ==============================================
 
@@ -588,6 +594,38 @@ and the top bit of the pair units' mask. Eight fail. The one that passes
 drops the top bit from the pair units' mask. That bit only matters for a
 negative ``gs`` sum, which a sum of squares never is, so no stream can tell
 the two apart.
+
+The registered squares and the masks written as shifts were checked with
+twelve more faults in ``build/unit-factor-q2-f2m``: the forward unit taking
+``L2`` imaginary from the shifter, the stage of its store field, each square
+taken around ``square_q``, the stage of ``pivot_a_q``, ``M(t-2)`` in place of
+``M(t-1)`` for ``Q1``, the L code of ``L2`` imaginary, the start of each of
+the four masks one bit up, and the top bit of mantissa C's mask. Eleven fail.
+The top bit of mantissa C's mask passes. The reciprocal's exponent lies
+between -7 and 18, so an L code lies between 8 and 33 and the mask's shifted
+ones always reach the top bit.
+
+Simulation at Q = 2
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's top testbench was profiled with gprof (Verilator 5.046,
+``--prof-cfuncs``) on ``+test=strong``. The flat profile names two blocks of
+this engine and ``VL_ASSIGNBIT_II`` as the largest items, with about 107 and
+98 million calls. Both are wrong names. gprof drops the ``.constprop``
+clones of Verilator's signed division and comparison helpers and charges
+their samples and calls to the symbol placed before them, which is an
+``icic_factor`` block in one object file and ``VL_ASSIGNBIT_II`` in others.
+A second build with ``-fno-ipa-cp -fno-ipa-sra -fno-ipa-icf`` keeps the
+names. There the engine takes about 3% of the sampled time, the engine's
+``unique case`` check (the block that was named) is called once a cycle, and
+about 670 million calls of ``VL_DIVS_III``, ``VL_LTS_III`` and ``VL_GTES_III``
+come from the Gram unit's schedule block.
+
+The engine's two per-bit loops, the saturation masks of the pair units and of
+mantissa unit C, are written as a shift of all ones. The speed of
+``+test=strong`` did not change measurably (4.5 to 5.7 s of wall time and
+4.1 to 5.3 us a second over two runs of each build without profiling, runs
+``speed_before`` and ``speed_after`` on the same sources but this engine).
 
 Timing and size at Q = 2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,13 +746,56 @@ synthesis then did not build its own multipliers. The same text placed
 twice differs by some 40 ps in the worst group of an engine, and lane 0 and
 lane 1 swap places, so one run per change is a rough measure.
 
+The derivative was then placed again with the assembled sources of the day
+(run ``base`` in ``build/factor2``) and with the registered squares, the
+``M(t-1)`` bypass removed and the saturation masks written as shifts (run
+``sq``). Both runs used 4 threads and the same triage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Violating endpoints
+     - Of them in the factor engines
+     - Worst factor group (ps)
+     - Placed cells
+   * - ``base``
+     - -80.1
+     - -6,313
+     - 311
+     - 115
+     - ``mantissa_x_q``, -71.4
+     - 172,334
+   * - ``sq``
+     - -91.6
+     - -10,541
+     - 537
+     - 142
+     - ``forward_q_re``, -48.4
+     - 172,232
+
+In ``base`` the engine's worst groups were pair C's square into mantissa C's
+operand mux (``mantissa_x_q``, -71.4 ps), the pair products (``pair_p1_q``,
+-63.4 ps) and the ``M(t-1)`` bypass from the reciprocal's interpolation
+adder into ``mantissa_m_q`` (-61.1 ps). In ``sq`` the last of these is gone,
+``square_q`` misses by 2.7 ps at worst and ``mantissa_x_q`` by 26.0 ps. The
+worst groups left are the forward sum (``forward_q_re``, -48.4 ps), the
+mantissa sums (-32.6 ps) and the pair products (-31.1 ps), which are all
+multiplier paths from an operand register to the sum. The Gram unit sets
+the WNS of the derivative in both runs. ``sq`` was placed once only.
+
 Open items
 ----------
 
 - The plain timing report of the unit script misses by 55 ps at ``Q = 1`` and
   by 88 ps at ``Q = 2`` (above).
-- The ``Q = 2`` engine misses by up to 87 ps after placement (above), against
-  about 30 ps wanted. It has not been routed or checked for equivalence.
+- The ``Q = 2`` engine misses by up to 48 ps after placement in run ``sq``
+  (above), against about 30 ps wanted, on a single placement. It has not
+  been routed or checked for equivalence.
+- The top bit of mantissa C's saturation mask survives as a fault, because
+  an L shift code never exceeds 33, so the mask always reaches the top bit.
 - The count of saturations by distance relies on the order of the model's
   calls in a row, which ``vectors.py`` checks but the model does not fix.
 - The ``Q = 2`` stream has no sweeps built for ties of the pre-shifts, the L

@@ -59,13 +59,14 @@ module icic_factor
   //   pair B           6 C32 real, 7 C32 imag, 8 C31 real, 9 C31 imag, 10 |u3|^2, 11 C21 real, 12 C21 imag
   //   mantissa B       8 T32 real, 9 T32 imag, 10 T31 real, 11 T31 imag, 12 Q3, 13 T21 real, 14 T21 imag
   //   pair C           10 L4 real, 11 L4 imag, 12 L3 real, 13 |u2|^2, 14 L3 imag, 16 |u1|^2
-  //   mantissa C       15 Q2, 17 L2 real, 18 Q1 (pivot loop), 19 L2 imag, 20 L1 real, 21 L1 imag
-  //   pivot loop       18 product, 19 hold, 20 subtract, 21 normalize (E), 22 table, 23 and 24 interpolate (M)
+  //   mantissa C       16 Q2, 17 L2 real, 18 L2 imag, 19 Q1 (pivot loop), 20 L1 real, 21 L1 imag
+  //   pivot loop       18 M(t-1) loaded, 19 product, 20 subtract, 21 normalize (E), 22 table, 23 and 24 interpolate (M)
   //   forward unit     17 F4, 19 F3, 21 F2, 23 F1, z at 24
   //   store word       25
   // Ckm is u(t, t-k) * conj(u(t-m, t-k)) and Tkm its term of u(t, t-m), both with r(t-k). Qk is the pivot
   // term of u(t, t-k), Lk is L(t, t-k) and Fk is the forward term L(t, t-k) z(t-k). A pair unit's sum is
   // shifted and saturated in the stage after it, and a mantissa unit's result is taken in the stage after.
+  // Pair C's squares are registered once more before mantissa unit C takes them.
 
   // SIGNED HELPERS
   function automatic logic signed [U_W-1:0] saturate_u(input logic signed [A_W-1:0] value);
@@ -310,16 +311,17 @@ module icic_factor
   // Saturation is found from the unshifted sum, against a mask of the bits that must equal its sign (or be
   // 0 for gs) after the shift. The mask is decoded from the code a stage ahead, so that the check runs
   // beside the shifter rather than after it. The top bit is always in the mask.
+  localparam logic [PS_W+3:0] PAIR_TOP = {1'b1, {(PS_W+3){1'b0}}};
+  localparam logic [MS_W-1:0] MANTISSA_TOP = {1'b1, {(MS_W-1){1'b0}}};
+
   function automatic logic [PS_W+3:0] pair_limit(input logic [5:0] code, input kind_t kind);
-    int first;
+    logic [6:0] first;
     unique case (kind)
-      KIND_GS: first = GS_W + int'(code);
-      KIND_WS: first = WS_W - 1 + int'(code);
-      default: first = L_W - 1 + int'(code);
+      KIND_GS: first = 7'(GS_W) + 7'(code);
+      KIND_WS: first = 7'(WS_W - 1) + 7'(code);
+      default: first = 7'(L_W - 1) + 7'(code);
     endcase
-    for (int j = 0; j <= PS_W + 3; j++) begin
-      pair_limit[j] = j >= first || j == PS_W + 3;
-    end
+    return ({(PS_W+4){1'b1}} << first) | PAIR_TOP;
   endfunction
 
   for (genvar unit = 0; unit < 3; unit++) begin : g_pair
@@ -649,11 +651,11 @@ module icic_factor
     endcase
   end
 
-  // MANTISSA C LOADS, stages 14 and 16 to 20: Q2 and Q1 from pair C, then L2 and L1
-  // M(t-1) is taken straight from the reciprocal when the row before delivers it in the cycle of the load.
+  // MANTISSA C LOADS, stages 15 to 20: Q2, L2, Q1 and L1
+  // The squares from pair C are registered on their own, so that no operand mux follows its shifter.
+  logic signed [MX_W-1:0] square_q;             // gs2 at 15, gs1 at 18
   logic [RM_W-1:0] m2_late;
   logic [RM_W-1:0] m1;
-  logic [RM_W-1:0] loop_m;
   logic signed [RE_W-1:0] e2_late;
   logic [5:0] l_code_c;
   logic [5:0] mantissa_code_q;
@@ -666,51 +668,43 @@ module icic_factor
     m2_late = older_m(slot_q[2], 2);
     m1 = older_m(slot_q[2], 1);
     e2_late = older_e(slot_q[2], 2);
-    if (!present(slot_q[2], 1)) begin
-      loop_m = '0;
-    end else if (valid_q[24]) begin
-      loop_m = recip_mantissa;
-    end else begin
-      loop_m = m1;
-    end
-    l_code_c = (valid_q[16] || valid_q[18]) ? l_code(e2_late, 0) : l_code(e1, 0);
+    l_code_c = (valid_q[16] || valid_q[17]) ? l_code(e2_late, 0) : l_code(e1, 0);
   end
 
   always_ff @(posedge clk) begin
+    square_q <= pair_result[PAIR_C];
     unique case (1'b1)
-      valid_q[16], valid_q[18]: begin
+      valid_q[16], valid_q[17]: begin
         mantissa_x_q[MANTISSA_C] <= -MX_W'(valid_q[16] ? u2_late_re : u2_late_im);
         mantissa_m_q[MANTISSA_C] <= m2_late;
       end
-      valid_q[17]: begin
-        mantissa_x_q[MANTISSA_C] <= pair_result[PAIR_C];
-        mantissa_m_q[MANTISSA_C] <= loop_m;
+      valid_q[18]: begin
+        mantissa_x_q[MANTISSA_C] <= square_q;
+        mantissa_m_q[MANTISSA_C] <= m1;
       end
       valid_q[19], valid_q[20]: begin
         mantissa_x_q[MANTISSA_C] <= -MX_W'(valid_q[19] ? u1_re : u1_im);
         mantissa_m_q[MANTISSA_C] <= m1;
       end
       default: begin
-        mantissa_x_q[MANTISSA_C] <= pair_result[PAIR_C];
+        mantissa_x_q[MANTISSA_C] <= square_q;
         mantissa_m_q[MANTISSA_C] <= m2_late;
       end
     endcase
     unique case (1'b1)
-      valid_q[17]: mantissa_a_q[MANTISSA_C] <= MS_W'((1 << 15) - 1);
-      valid_q[16], valid_q[18], valid_q[19], valid_q[20]: mantissa_a_q[MANTISSA_C] <= MS_W'(1) << (l_code_c - 6'd1);
+      valid_q[18]: mantissa_a_q[MANTISSA_C] <= MS_W'((1 << 15) - 1);
+      valid_q[16], valid_q[17], valid_q[19], valid_q[20]: mantissa_a_q[MANTISSA_C] <= MS_W'(1) << (l_code_c - 6'd1);
       default: mantissa_a_q[MANTISSA_C] <= pivot_base(pivot_middle_q);
     endcase
     mantissa_code_q <= l_code_c;
     mantissa_shift_q <= mantissa_code_q;
-    for (int j = 0; j < MS_W; j++) begin
-      mantissa_limit_q[j] <= j >= L_W - 1 + int'(mantissa_code_q) || j == MS_W - 1;
-    end
+    mantissa_limit_q <= ({MS_W{1'b1}} << (7'(L_W - 1) + 7'(mantissa_code_q))) | MANTISSA_TOP;
   end
 
   // MANTISSA RESULTS
   // A: 4 u3 real, 5 u3 imaginary, 6 and 7 a2 less T42, 8 a1 real less T41, 9 the same imaginary, 10 a0 less Q4.
   // B: 9 u2 real, 10 u2 imaginary, 11 and 12 the a1 sums less T31, 13 less Q3, 14 u1 real, 15 u1 imaginary.
-  // C: 16 less Q2, 18 L2 real, 19 the loop term held, 20 L2 imaginary, 21 L1 real, 22 L1 imaginary.
+  // C: 17 less Q2, 18 L2 real, 19 L2 imaginary, 20 the loop term, 21 L1 real, 22 L1 imaginary.
   logic signed [MS_W-19:0] mantissa_term [3];
   logic [PD_W-1:0] mantissa_pivot [3];
 
@@ -760,7 +754,7 @@ module icic_factor
     if (valid_q[15]) begin
       u1_im_q[slot_q[2].index] <= mantissa_u[MANTISSA_B];
     end
-    if (valid_q[16]) begin
+    if (valid_q[17]) begin
       pivot_a_q <= mantissa_pivot[MANTISSA_C];
     end
   end
@@ -782,18 +776,15 @@ module icic_factor
   end
 
   // PIVOT LOOP
-  // 18: -round(gs1 * M(t-1) / 2^16) in mantissa unit C; 19: the term is held; 20: d = max(a - q, 0);
-  // 21 to 24: the reciprocal. Stage 19 only holds the term, so that the loop keeps seven registered steps.
-  logic signed [LOOP_W-1:0] loop_q_q;
+  // 18: M(t-1) from the ring, written by the row before at its stage 24; 19: -round(gs1 * M(t-1) / 2^16)
+  // in mantissa unit C; 20: d = max(a - q, 0); 21 to 24: the reciprocal.
+  logic signed [LOOP_W-1:0] loop_term;
   logic signed [LOOP_W:0] loop_difference;
   logic [PD_W-1:0] pivot_d;
 
-  always_ff @(posedge clk) begin
-    loop_q_q <= mantissa_q[MANTISSA_C][LOOP_W+15:16];
-  end
-
   always_comb begin
-    loop_difference = $signed({{(LOOP_W-PD_W+1){1'b0}}, pivot_a_q}) + (LOOP_W+1)'(loop_q_q);
+    loop_term = mantissa_q[MANTISSA_C][LOOP_W+15:16];
+    loop_difference = $signed({{(LOOP_W-PD_W+1){1'b0}}, pivot_a_q}) + (LOOP_W+1)'(loop_term);
     pivot_d = loop_difference[LOOP_W] ? '0 : PD_W'(loop_difference);
   end
 
@@ -832,7 +823,7 @@ module icic_factor
       store_l_n_q[2][0 +: L_W] <= ~mantissa_l;
       store_tag_n_q <= ~tag_late_q;
     end
-    if (valid_q[20]) begin
+    if (valid_q[19]) begin
       store_l_n_q[2][L_W +: L_W] <= ~mantissa_l;
     end
     if (valid_q[21]) begin
@@ -849,7 +840,7 @@ module icic_factor
   end
 
   // FORWARD UNIT LOADS, stages 16, 18, 20 and 22
-  // The imaginary parts of L2 and L1 come straight from mantissa unit C in the cycle they are formed.
+  // The imaginary part of L1 comes straight from mantissa unit C in the cycle it is formed.
   logic signed [L_W-1:0] forward_l_re_q [2];   // one per product (fan-out)
   logic signed [L_W-1:0] forward_l_im_q [2];
   logic signed [Z_W-1:0] forward_z_re_q;
@@ -880,7 +871,7 @@ module icic_factor
         end
         valid_q[20]: begin
           forward_l_re_q[copy] <= store_l_re[2];
-          forward_l_im_q[copy] <= mantissa_l;
+          forward_l_im_q[copy] <= store_l_im[2];
         end
         default: begin
           forward_l_re_q[copy] <= store_l_re[1];

@@ -693,7 +693,7 @@ $(Q2_SRC)/applied: $(Q2_BUILD)/q2_src/inputs.sha256
 # LEVEL OF THE DERIVATIVE
 # The derivative runs the top level's recipes in its own build folder, with its design file, outline and
 # feed points. q2-STAGE makes STAGE of the derivative, for example make q2-place.
-Q2_OUTLINE :=
+Q2_OUTLINE := q2/outline.frozen
 Q2_LEVEL = BUILD=$(Q2_BUILD) DESIGN_FILE=q2/design.json OUTLINE=$(Q2_OUTLINE) POWER_SOURCES=signoff/$(Q2).power.toml \
   SIGNOFF_CONFIG=signoff/$(Q2).toml RESET_DESIGN=q2/design.json
 Q2_STAGES := synth floorplan place cts grt route eco final equivalence early check-floorplan picture handoff \

@@ -1,4 +1,4 @@
-include = ["signoff/scilly_icic_q2.limits.toml", "signoff/scilly_icic.common.toml"]
+include = ["signoff/scilly_icic_q2.limits.toml", "signoff/scilly_icic_q2.power.toml", "signoff/scilly_icic.common.toml"]
 design = "q2/design.json"
 # A large flat block: every tool gets three times its usual time.
 patience = 3

@@ -10,7 +10,7 @@ from pathlib import Path
 
 # The package pins numpy to one thread a process, so it is imported first.
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from icic_model import band, block, channel, formats, substitution  # noqa: E402
+from icic_model import band, block, channel, factor, formats, substitution  # noqa: E402
 
 import numpy as np  # noqa: E402
 
@@ -29,6 +29,19 @@ RELEASE = "release"
 ECO1 = "eco1"
 ECO1_SUFFIX = "_eco1"
 CLIPPED = substitution.QUOTIENT_MAX     # a rho_e that release 1.1 clipped reads 65535 (frac 6)
+
+# DERIVATIVE AT Q = 2
+# Every case's LLRs at Q = 2 in ECO 1's format go to NAME_q2/llr.hex, and its inputs stay in NAME/. A case
+# marked "derivative" was added for Q = 2 and has no release 1.1 counterpart.
+Q2 = 2
+Q2_SUFFIX = "_q2"
+Q2_SNR = 32.0
+
+# Faded tones in the band channel: every FADE_SPACING tones a tone with zero means and a slope of
+# FADE_SLOPE among tones with slopes of BAND_SLOPE, so that L clips three tones back too.
+FADE_SPACING = 45
+FADE_SLOPE = 0.05
+BAND_SLOPE = 1.4
 
 
 def config(tones, **fields):
@@ -98,10 +111,50 @@ CASE_LIST = {
         ],
         "note": "ECO 1: strong tones whose rho_e release 1.1 clips, with small LLR scales",
     },
+    "deep_fade": {
+        "seed": 109,
+        "format": ECO1,
+        "channel": "fade",
+        "derivative": True,
+        "symbols": [
+            (6, config(936, modulation=3, noise=noise_at(Q2_SNR), llr_scale=2)),
+            (7, config(936, modulation=1, noise=noise_at(Q2_SNR), llr_scale=32)),
+        ],
+        "note": "Q = 2: a tone with zero means below a unit-mean tone in every window, so that L clips",
+    },
+    "band": {
+        "seed": 110,
+        "format": ECO1,
+        "channel": ["band", "band_fade"],
+        "derivative": True,
+        "symbols": [
+            (8, config(600, modulation=3, noise=noise_at(Q2_SNR), llr_scale=8)),
+            (9, config(600, modulation=3, noise=noise_at(36.0), llr_scale=2)),
+        ],
+        "note": "Q = 2: band channel, so that L is not zero four tones back, then with faded tones, so that it clips three back",
+    },
 }
 
 
 # STREAMS
+
+def band_fade_symbol(rng, n_tones, modulation, noise_var):
+    """Received tones and estimates of the band channel with strong slopes and faded tones."""
+    shape = (formats.ANTENNAS, n_tones, 2)
+    h = rng.standard_normal(shape) @ np.array([1.0, 1j]) * np.sqrt(channel.CHANNEL_POWER / 2.0)
+    s = rng.standard_normal(shape) @ np.array([1.0, 1j]) * BAND_SLOPE
+    faded = np.arange(FADE_SPACING - 5, n_tones - 1, FADE_SPACING)
+    h[:, faded] = 0.0
+    s[:, faded] = FADE_SLOPE * np.exp(2j * np.pi * rng.uniform(0.0, 1.0, (formats.ANTENNAS, len(faded))))
+
+    # The tones pass through the quantized estimates, so that the estimates are exact.
+    chest = channel.chest_list(h, s)
+    h = np.array([[complex(*pair) for pair in mean] for mean, _ in chest]).T / float(1 << formats.CH_FRAC)
+    s = np.array([[complex(*pair) for pair in slope] for _, slope in chest]).T / float(1 << formats.CH_FRAC)
+    x = channel.qam_map(channel.random_bits(rng, n_tones, modulation), modulation)
+    y = channel.receive(x, h, s, noise_var, rng)
+    return {"tones": channel.tone_list(y), "chest": chest}
+
 
 def streams(case):
     """West and north beats of a case, as offered to the block."""
@@ -112,7 +165,16 @@ def streams(case):
     for index, (number, settings) in enumerate(case["symbols"]):
         n_tones = band.tones_in_use(settings["tones"])
         noise_var = settings["noise"] / float(1 << 16)
-        symbol = channel.make_symbol(rng, link, index, n_tones, settings["modulation"], noise_var)
+        kind = case.get("channel")
+        if isinstance(kind, list):
+            kind = kind[index]
+        if kind == "band":
+            symbol = channel.make_band_symbol(rng, n_tones, settings["modulation"], noise_var, Q2)
+        elif kind == "band_fade":
+            symbol = band_fade_symbol(rng, n_tones, settings["modulation"], noise_var)
+        else:
+            make = channel.make_fade_symbol if kind == "fade" else channel.make_symbol
+            symbol = make(rng, link, index, n_tones, settings["modulation"], noise_var)
 
         sent = case.get("west_cut", {}).get(index, n_tones)
         for tone in range(sent):
@@ -132,13 +194,26 @@ def case_format(name):
     return CASE_LIST[name].get("format", RELEASE)
 
 
-def stream_model(west, north, configs, rho_format):
-    """block.stream_model in one format of rho_e, with each LLR beat's (pass 1, pass 2) rho_e.
+def stream_model(west, north, configs, rho_format, q=1):
+    """block.stream_model at q in one format of rho_e, with each LLR beat's (pass 1, pass 2) rho_e.
 
-    The expected beats get a "precision" list of (pass 1 rho_e, pass 2 rho_e), frac 6, in beat order.
+    The expected beats get a "precision" list of (pass 1 rho_e, pass 2 rho_e), frac 6, in beat order,
+    and "factor", the L and z terms that clipped and the largest part of L before clipping, over every
+    sweep.
     """
     precision = []
     detect = block.detect_llrs
+    clamp = factor._sat_pair
+    l_frac = formats.band(q)["L_FRAC"]
+    terms = {"L_clipped": 0, "L_largest": 0, "z_clipped": 0}
+
+    def watching(value, bits, events=None, name=None):
+        result = clamp(value, bits, events, name)
+        if name in ("L", "z"):
+            terms[name + "_clipped"] += result != tuple(value)
+        if name == "L":
+            terms["L_largest"] = max(terms["L_largest"], abs(value[0]), abs(value[1]))
+        return result
 
     def recording(tones, chest, settings, q=formats.Q, found=None):
         symbol = []
@@ -151,14 +226,17 @@ def stream_model(west, north, configs, rho_format):
     saved = formats.RHO_FORMAT
     formats.RHO_FORMAT = rho_format
     block.detect_llrs = recording
+    factor._sat_pair = watching
     try:
-        expected = block.stream_model(west, north, configs)
+        expected = block.stream_model(west, north, configs, q)
     finally:
         block.detect_llrs = detect
+        factor._sat_pair = clamp
         formats.RHO_FORMAT = saved
     if len(precision) != len(expected["beats"]):
         raise RuntimeError(f"{len(precision)} rho_e pairs for {len(expected['beats'])} LLR beats")
     expected["precision"] = precision
+    expected["factor"] = dict(terms, L_largest=terms["L_largest"] / float(1 << l_frac))
     return expected
 
 
@@ -167,12 +245,12 @@ def release_clipped(expected):
     return [max(pair) >= CLIPPED for pair in expected["precision"]]
 
 
-def build(name, rho_format=None):
-    """A case's streams and expected beats, in its own format of rho_e or in rho_format."""
+def build(name, rho_format=None, q=1):
+    """A case's streams and expected beats at q, in its own format of rho_e or in rho_format."""
     case = CASE_LIST[name]
     west, north = streams(case)
     used = rho_format or case_format(name)
-    expected = stream_model(west, north, [settings for _, settings in case["symbols"]], used)
+    expected = stream_model(west, north, [settings for _, settings in case["symbols"]], used, q)
     return name, west, north, expected
 
 
@@ -217,10 +295,17 @@ def beats_differ(one, other):
     return sum(a != b for a, b in zip(one["beats"], other["beats"])) + abs(len(one["beats"]) - len(other["beats"]))
 
 
+def release_q1(name, expected, others):
+    """A case's LLRs at Q = 1 in ECO 1's format."""
+    return expected if case_format(name) == ECO1 else others[name]
+
+
 def eco1_rows(results, others):
     """Rows of the ECO 1 table: the cases in ECO 1's format and the NAME_eco1 files."""
     rows = []
     for name, west, north, expected in results:
+        if CASE_LIST[name].get("derivative"):
+            continue
         other = others[name]
         release = expected if case_format(name) == RELEASE else other
         clipped = sum(release_clipped(release))
@@ -235,7 +320,19 @@ def eco1_rows(results, others):
     return "".join(rows)
 
 
-def readme(results, others):
+def q2_rows(results, others, derived):
+    """Rows of the Q = 2 table, one NAME_q2 file a case."""
+    rows = []
+    for name, west, north, expected in results:
+        q2 = derived[name]
+        differ = beats_differ(q2, release_q1(name, expected, others))
+        rows.append(f"   * - ``{name}{Q2_SUFFIX}``\n     - {len(q2['beats'])}\n     - {differ}\n"
+                    f"     - {q2['factor']['L_clipped']}\n     - {q2['factor']['L_largest']:.2f}\n"
+                    f"     - {q2['factor']['z_clipped']}\n")
+    return "".join(rows)
+
+
+def readme(results, others, derived):
     rows = []
     for name, west, north, expected in results:
         records = expected["symbols"]
@@ -246,6 +343,13 @@ def readme(results, others):
         rows.append(f"   * - ``{name}``\n     - {numbers}\n     - {widths}\n     - {kinds}\n"
                     f"     - {len(west)}\n     - {len(north)}\n     - {len(expected['beats'])}\n"
                     f"     - {flags}\n     - {CASE_LIST[name]['note']}\n")
+    q2 = formats.band(Q2)
+    l_range = (1 << (q2["L_W"] - 1)) / float(1 << q2["L_FRAC"])
+    fade = CASE_LIST["deep_fade"]["symbols"]
+    fade_tones = ", ".join(str(tone) for tone in channel.fade_tones(fade[0][1]["tones"]))
+    fade_symbols = " and ".join(f"{MODULATIONS[settings['modulation']]} with ``LLR_SCALE`` {settings['llr_scale']}"
+                                for _, settings in fade)
+    taps = " and ".join(f"{channel.FADE_SLOPE / (2.0 * np.pi * d):.2f}" for d in (1, 2))
     return f"""Testbench cases
 ===============
 
@@ -253,7 +357,8 @@ These files are generated by ``{GENERATOR}`` and must not be edited by hand.
 Run ``python3 {GENERATOR}`` to write them again, or ``python3 {GENERATOR}
 --check`` to compare the committed files with a fresh run. Every expected LLR
 follows from the case's own tone and estimate beats through the bit-accurate
-model at ``Q = 1`` and the specification's framing rules.
+model and the specification's framing rules, at ``Q = 1`` in the case folders
+and at ``Q = 2`` in the ``NAME{Q2_SUFFIX}`` folders.
 
 Each case folder holds files for ``$readmemh`` with one token a line:
 
@@ -314,37 +419,96 @@ against the same inputs in the other format.
      - Tones 1.1 clips
      - Beats that differ from 1.1
      - Purpose
-{eco1_rows(results, others)}"""
+{eco1_rows(results, others)}
+Derivative at Q = 2
+-------------------
+
+The derivative ``scilly_icic_q2`` runs every case at ``Q = 2`` with ECO 1's format of rho_e, and
+its patched bench takes every case's expected LLRs from ``NAME{Q2_SUFFIX}/llr.hex``. The inputs stay
+in ``NAME/``. The same command, ``python3 {GENERATOR}``, writes these files with the
+others, from the model's formats at ``Q = 2``:
+z {q2["Z_W"]} bits (frac {q2["Z_FRAC"]}) and L {q2["L_W"]} bits (frac {q2["L_FRAC"]}), so that L clips at {l_range:g} in magnitude.
+When these formats change, the same command writes the files again.
+
+``deep_fade`` was added for the derivative. Each symbol of the Doppler channel has one tone with
+zero means on both antennas in the middle of every window (tones {fade_tones}), with
+exact estimates and leakage taps of {taps}, and the tone above it has unit means. The
+pivot of the faded tone is then far below the off-diagonal terms of its neighbours, so L clips in
+both passes. The symbols run at {Q2_SNR:g} dB:
+{fade_symbols}.
+The first keeps the strong tones' port LLRs inside +-31, and the second shows the small LLRs of
+the faded tones.
+
+``band`` was added for the derivative too. Its first symbol has independent Rayleigh means and
+slopes of 0.7 on each tone, with ICI exactly within ``Q = 2``, so that L three and four tones back is
+not zero on many tones and every entry of the band of the inverse reaches the LLRs. On the Doppler
+channel of the other cases these L terms round to zero on nearly every tone. Its second symbol has
+slopes of {BAND_SLOPE:g} and, every {FADE_SPACING} tones, a tone with zero means and a slope of {FADE_SLOPE:g},
+received with the ICI of every tone. L then clips one, two and three tones back, and its
+``NOISE`` of {CASE_LIST["band"]["symbols"][1][1]["noise"]} is used as 16.
+
+The own folders of ``deep_fade`` and ``band`` hold their LLRs at ``Q = 1`` in ECO 1's format, which
+no bench reads.
+
+Beats that differ are counted against the case's LLRs at ``Q = 1`` in ECO 1's format. Clipped L
+and z terms are the complex entries, in both passes of every window, that lie outside their field,
+and the largest L is the largest real or imaginary part before clipping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - LLR beats
+     - Beats that differ from Q = 1
+     - L terms clipped
+     - Largest L
+     - z terms clipped
+{q2_rows(results, others, derived)}"""
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--check", action="store_true", help="compare a fresh run with tests/cases")
+    parser.add_argument("--check", action="store_true", help="compare a fresh run with the committed cases")
+    parser.add_argument("--cases-dir", type=Path, default=CASES, help="folder of the committed cases")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("cases", nargs="*", default=list(CASE_LIST))
     arguments = parser.parse_args()
     unknown = [name for name in arguments.cases if name not in CASE_LIST]
     if unknown:
         parser.error("unknown cases: " + ", ".join(unknown))
+    committed = arguments.cases_dir
+    names = arguments.cases
 
-    # Each case in its own format, then in the other one: ECO 1's LLRs of a release case, and
-    # release 1.1's clipping of an ECO 1 case.
+    # Each case in its own format, then in the other one (ECO 1's LLRs of a release case, and release
+    # 1.1's clipping of an ECO 1 case), then at Q = 2 in ECO 1's format.
     other_format = {RELEASE: ECO1, ECO1: RELEASE}
-    tasks = [(name, case_format(name)) for name in arguments.cases]
-    tasks += [(name, other_format[case_format(name)]) for name in arguments.cases]
+    released = [name for name in names if not CASE_LIST[name].get("derivative")]
+    tasks = [(name, case_format(name)) for name in names]
+    tasks += [(name, other_format[case_format(name)]) for name in released]
+    tasks += [(name, ECO1, Q2) for name in names]
     with multiprocessing.Pool(arguments.jobs) as pool:
         built = pool.map(build_task, tasks)
-    results = built[:len(arguments.cases)]
-    others = {name: expected for name, _, _, expected in built[len(arguments.cases):]}
+    results = built[:len(names)]
+    others = {name: expected for name, _, _, expected in built[len(names):len(names) + len(released)]}
+    derived = {name: expected for name, _, _, expected in built[len(names) + len(released):]}
 
     with tempfile.TemporaryDirectory() as scratch:
-        target = Path(scratch) if arguments.check else CASES
+        target = Path(scratch) if arguments.check else committed
         eco1_files = {}
         for name, west, north, expected in results:
             write_case(target / name, west, north, expected)
             print(f"{name}: {len(expected['symbols'])} symbols, {len(west)} west, {len(north)} north,"
                   f" {len(expected['beats'])} LLR beats, errors {sorted(expected['errors'])},"
                   f" rho_e format {case_format(name)}")
+
+            q2 = derived[name]
+            if [beat[:2] for beat in q2["beats"]] != [beat[:2] for beat in expected["beats"]]:
+                raise RuntimeError(f"{name}: Q = 2 changes the framing of the LLR beats")
+            write_llr(target / (name + Q2_SUFFIX), q2["beats"])
+            print(f"{name}{Q2_SUFFIX}: {beats_differ(q2, release_q1(name, expected, others))} of"
+                  f" {len(q2['beats'])} LLR beats differ from Q = 1, {q2['factor']['L_clipped']} L and"
+                  f" {q2['factor']['z_clipped']} z terms clipped, largest L {q2['factor']['L_largest']:.2f}")
+
             if case_format(name) != RELEASE:
                 continue
             eco1 = others[name]
@@ -356,37 +520,41 @@ def main():
             if differ:
                 write_llr(target / folder, eco1["beats"])
                 print(f"{folder}: {differ} of {len(eco1['beats'])} LLR beats differ from {name}")
-            elif not arguments.check and (CASES / folder / "llr.hex").exists():
+            elif not arguments.check and (committed / folder / "llr.hex").exists():
                 # No longer needed: the locked LLRs hold for ECO 1 too.
-                (CASES / folder / "llr.hex").unlink()
-                if not any((CASES / folder).iterdir()):
-                    (CASES / folder).rmdir()
+                (committed / folder / "llr.hex").unlink()
+                if not any((committed / folder).iterdir()):
+                    (committed / folder).rmdir()
                 print(f"{folder}/llr.hex: removed, the LLRs of {name} are the same in ECO 1's format")
-        if len(arguments.cases) == len(CASE_LIST):
-            (target / "README.rst").write_text(readme(results, others))
+        if len(names) == len(CASE_LIST):
+            (target / "README.rst").write_text(readme(results, others, derived))
 
         if arguments.check:
-            names = [name for name, *_ in results]
             files = ["counts.hex", "symbols.hex", "tones.hex", "chest.hex", "llr.hex"]
             differ = []
             for name in names:
-                _, mismatch, missing = filecmp.cmpfiles(target / name, CASES / name, files, shallow=False)
+                _, mismatch, missing = filecmp.cmpfiles(target / name, committed / name, files, shallow=False)
                 differ += [f"{name}/{file}" for file in mismatch + missing]
+                folder = name + Q2_SUFFIX
+                _, mismatch, missing = filecmp.cmpfiles(target / folder, committed / folder, ["llr.hex"],
+                                                        shallow=False)
+                differ += [f"{folder}/{file}" for file in mismatch + missing]
             for folder, needed in eco1_files.items():
                 if needed:
-                    _, mismatch, missing = filecmp.cmpfiles(target / folder, CASES / folder, ["llr.hex"],
+                    _, mismatch, missing = filecmp.cmpfiles(target / folder, committed / folder, ["llr.hex"],
                                                             shallow=False)
                     differ += [f"{folder}/{file}" for file in mismatch + missing]
-                elif (CASES / folder).exists():
+                elif (committed / folder).exists():
                     differ.append(f"{folder} (not needed: its case's LLRs are the same in ECO 1's format)")
-            committed = CASES / "README.rst"
+            readme_file = committed / "README.rst"
             if len(names) == len(CASE_LIST):
-                if not committed.exists() or not filecmp.cmp(target / "README.rst", committed, shallow=False):
+                if not readme_file.exists() or not filecmp.cmp(target / "README.rst", readme_file, shallow=False):
                     differ.append("README.rst")
             if differ:
                 print("FAIL: differ from a fresh run: " + ", ".join(differ))
                 return 1
-            print(f"PASS: {len(names)} cases and {sum(eco1_files.values())} ECO 1 LLR files match a fresh run")
+            print(f"PASS: {len(names)} cases, {sum(eco1_files.values())} ECO 1 LLR files and {len(names)} Q = 2"
+                  f" LLR files match a fresh run")
     return 0
 
 

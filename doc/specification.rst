@@ -1743,3 +1743,43 @@ the plan's reading that the Gram unit grows little:
 power does not, and the outline grows with the logic, so the power density
 stays near the top level's. The top level's static drop is 1.82% of the 2%
 limit, and about 1.9% is expected here.
+
+Timing fixes and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placement of the whole derivative (run ``q2place1``) read
+-194.0 ps of setup slack at SS before the clock tree, with 1,777 endpoints
+short, against a goal of -56 ps (5% of the period). The worst paths had a
+register of high fan-out in front of a wide product or adder tree: the Gram
+unit's one-hot phase register into its operand selects (300 to 400 ps of
+buffers), the substitution's Booth digits into its carry-save tree, and the
+egress's ``llr_ready`` into the 53-bit port multiplexer. The fixes keep every
+unit's function bit for bit and its latency at its ports:
+
+- Gram unit: selects decoded a cycle early into their own registers, the
+  off-diagonal products and the right-hand side's start registered, operand
+  registers copied per part, and the residual finish and off-diagonal start
+  taken out of the shared trees.
+- Substitution: Booth digits and divisors copied per consumer, the carry-save
+  tree ended at six rows with the sum finished over the sum and write stages,
+  and the half-adds written as prefix adders.
+- Egress: the next port beat chosen from registers alone, so ``llr_ready``
+  only enables the port registers.
+- Factor engine: no subtraction in the pair units, saturation decided beside
+  the shifter, and the pivot loop's spare cycle used to register the squares.
+
+At the freeze the derivative places at -73.2 ps with 206 endpoints short
+(run ``q2place2``), 17 ps short of the goal. The worst paths left are the
+Gram unit's off-diagonal lines and the factor engine's mantissa products, each
+a product tree behind one operand register. The flow's repair after the clock
+tree closes them (+10.9 ps at SS in run ``q2flow2``).
+
+The derivative's RTL is frozen at commit ``8758cab``. Its synthesis there
+(run ``q2synth2``) has 162,194 cells, 26,722 of them registers. The timing
+fixes added about 10,100 cells, most in the Gram unit (24,991 cells against
+20,932) and the substitution (16,882 against 15,206). The outline is frozen
+in ``q2/outline.frozen``: die 306.936 x 219.240 um (67,292.7 um2), core
+302.616 x 214.920 um, from 54% of the synthesized cells (23,137.1 um2) and
+the macros (11,938.1 um2). Later RTL changes of the derivative need a reason
+from a report, a review or a failing test.
+

@@ -749,3 +749,342 @@ every one that an input can reach. Three survive.
 An earlier version of this plan said that a scratch case reached the
 mantissa's limit on 23 tones. The model does not confirm it, and the
 sentence named no run, so it is withdrawn.
+
+Derivative at Q = 2
+-------------------
+
+The derivative ``scilly_icic_q2`` runs the ECO level's testbench with one
+more patch, ``q2/tb.patch``, on its assembled copy (``make q2-src``). The
+patch changes two things. Every case takes its expected LLRs from
+``tests/cases/NAME_q2/llr.hex``, and a twelfth run, ``deep_fade``, loads the
+cases ``deep_fade`` and ``band``. Every other line of the bench is the ECO
+level's, so every check of the runs above stands as it is. Twelve runs is the
+sign-off limit, so a further stimulus at ``Q = 2`` has to go into an existing
+run.
+
+Cases at Q = 2
+~~~~~~~~~~~~~~
+
+The case generator writes the ``Q = 2`` files in the same command as all the
+others, ``python3 model/gen_cases.py``. It runs the bit-accurate model at
+``Q = 2`` with ECO 1's format of ``rho_e`` and the model's formats at
+``Q = 2`` (``z`` 17 bits, frac 12, ``L`` 9 bits, frac 6). The whole command
+takes 11 s on four processes (32 s of processor time), and its ``Q = 2`` part
+is 13 s of one process for the ten cases, 5.6 s of it for ``workload``. When
+a format at ``Q = 2`` changes, the same command writes the files again, and
+``python3 model/gen_cases.py --check`` fails until it has. The
+inputs stay in the case folders, and the framing of every ``Q = 2`` file
+(``llr_last``, ``llr_symbol`` and the beat count) is that of the case.
+
+``python3 -m pytest -q tests/test_cases_q2.py`` checks that every case that
+the patched bench loads has its ``Q = 2`` file with the case's framing, that
+the committed files match a fresh run, and that the deep-fade case clips
+``L``. It also checks the two ways of failing: a copy of the cases with one
+data bit of ``deep_fade_q2/llr.hex`` flipped must fail ``--check``, and one
+with ``llr_last`` moved must fail the framing check. Both do.
+
+Two cases were added for the derivative. Their own folders hold their LLRs at
+``Q = 1`` in ECO 1's format, which no committed bench reads.
+
+- ``deep_fade`` answers the design review's row D2. Each of its two 936-tone
+  symbols of the Doppler channel has a tone with zero means in the middle of
+  every window, with exact estimates and leakage taps of 0.02 and 0.01, below
+  a tone with unit means. At 32 dB the faded tone's pivot is far below its
+  neighbours' off-diagonal terms, so ``L`` reaches 23.1 at ``Q = 2`` (27.3 at
+  ``Q = 1``) against a range of 4, and 12 ``L`` terms clip. The 256QAM symbol
+  runs at ``LLR_SCALE`` 2, so that the strong tones' port LLRs stay inside
+  +-31, and the 16QAM symbol at ``LLR_SCALE`` 32 shows the faded tones' small
+  LLRs. With ``L`` unbounded in the model, 27 of its 1,872 beats would differ
+  (model run ``fade1``), so the clip is seen at the ports.
+- ``band`` gives weight to the far entries of the band of ``A^-1``. On the
+  Doppler channel, ``L`` three and four tones back rounds to zero on at least
+  98% of the rows, and on its first symbol (Rayleigh means and slopes of 0.7,
+  ICI within ``Q = 2``) it is not zero on 74% and 36% of them (model run
+  ``lcount1``). Its second symbol has slopes of 1.4 with a faded tone every
+  45 tones, so that ``L`` clips one, two and three tones back, and its
+  ``NOISE`` of 8 is used as 16.
+
+The case list, Testbench cases (Derivative at Q = 2), gives each ``Q = 2`` file
+with the beats that differ from ``Q = 1`` and the ``L`` and ``z`` terms that
+clip.
+
+Runs at Q = 2
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Checks
+   * - ``workload``, ``isolated``, ``core_reset``, ``framing``,
+       ``hclk_reset``, ``config_change``, ``backpressure``, ``stalls``,
+       ``carrier_widths``, ``lane_start``
+     - as in Runs, with the ``Q = 2`` LLRs
+     - as in Runs
+   * - ``strong``
+     - strong
+     - as in ECO 1
+   * - ``deep_fade`` (new)
+     - deep_fade, then band
+     - every beat of the four symbols, with the deep-fade case's symbols
+       6 and 7 and the band case's 8 and 9 in one run
+
+Before the factor engine at ``Q = 2`` existed, we built the patched bench on
+ECO 1's RTL, in a scratch folder outside the checkout. With each ``NAME_q2``
+file replaced by the case's ECO 1 LLRs, all twelve runs passed (run
+``q2pre1``, before ``band`` was added). With the ``Q = 2`` files every run
+failed on exactly the beats that the generator counts as different from
+``Q = 1`` (run ``q2pre2``, for example 2,228 in ``workload`` and 736 in
+``deep_fade``), so the patch reads the new files.
+
+Results at Q = 2
+~~~~~~~~~~~~~~~~
+
+The figures below come from run ``q2bench6`` (``signoff run
+signoff/scilly_icic_q2.toml --only lock,design,bench``) on ``4a14547``, whose
+RTL is that of the derivative's RTL freeze (``8758cab``), with the bench and
+cases of ``88cfb4c``. Lock, design and bench passed, with 6.9 s of simulation
+for the twelve runs. Runs
+``q2bench4`` and ``q2bench5`` (``d14c453``) gave the same cycles and beats.
+The derivative's sources changed between the runs of this section, so each
+figure names its run and commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+     - Seconds
+     - LLR beats checked, wrong
+     - Notes
+   * - ``workload``
+     - pass
+     - 115,504
+     - 1.5
+     - 13,104, 0
+     - ``symbol_cycles`` 28,035 (intervals 27,734, 28,336 and 27,734)
+   * - ``isolated``
+     - pass
+     - 27,364
+     - 0.4
+     - 1,556, 0
+     - ``llr_last`` 5,298, 5,553 and 5,645 cycles after the last input beat
+   * - ``core_reset``
+     - pass
+     - 46,165
+     - 0.7
+     - 3,094, 0
+     - 3 symbols dropped by the resets
+   * - ``framing``
+     - pass
+     - 55,291
+     - 0.9
+     - 4,680, 0
+     -
+   * - ``hclk_reset``
+     - pass
+     - 33,133
+     - 0.4
+     - 2,808, 0
+     -
+   * - ``config_change``
+     - pass
+     - 32,629
+     - 0.4
+     - 2,800, 0
+     -
+   * - ``backpressure``
+     - pass
+     - 56,290
+     - 0.9
+     - 2,808, 0
+     - LLR beats waited 29,950 cycles for ``llr_ready``
+   * - ``stalls``
+     - pass
+     - 41,737
+     - 0.5
+     - 2,808, 0
+     -
+   * - ``carrier_widths``
+     - pass
+     - 18,286
+     - 0.3
+     - 1,556, 0
+     -
+   * - ``lane_start``
+     - pass
+     - 29,482
+     - 0.2
+     - 1,324, 0
+     -
+   * - ``strong``
+     - pass
+     - 21,352
+     - 0.3
+     - 1,872, 0
+     -
+   * - ``deep_fade``
+     - pass
+     - 35,317
+     - 0.5
+     - 3,072, 0
+     -
+
+One result is open. ``FIGURE symbol_cycles`` is 28,035, where the
+derivative keeps the schedule of ``Q = 1`` and 27,825 is expected. The bench
+judges it only against the limit of 32,100, so the run passes. Each symbol
+interval is 196 to 224 cycles longer than at ``Q = 1`` (27,538, 28,112 and
+27,538 in run ``q2pre1``), and a lone symbol's ``llr_last`` comes 41 to 51
+cycles later. That is about four slots a window, which fits the longer lead
+of pass 2 over pass 1's backward sweep (specification, Derivative at Q = 2,
+Recursions, and the design review's row Q4). It is left to the owners of lane
+control.
+
+Until ``b3e9894`` the runs took far longer than the 40 s that sign-off
+allows, which sign-off only notes: 183 s in run ``q2bench1``, at 2.9 us of
+simulated time a second against 78 us at ``Q = 1``, and 91 s in
+``q2bench5``. A profile of ``strong`` in the build of ``q2bench1`` put 94% of
+the time in the lanes' combinational evaluation, whose generated code called
+the Gram unit's schedule functions (``b_job``, ``o_bus_unit``, ``tap_code``)
+inside loops at every evaluation, 1,117,076 references at ``Q = 2`` against
+37,538 at ``Q = 1``. The Gram unit's patch of ``b3e9894`` changes those
+selects, and the runs take 6.9 s in ``q2bench6``.
+
+Fault found at Q = 2
+~~~~~~~~~~~~~~~~~~~~
+
+Run ``q2bench1`` ran on the factor engine of ``8e906e6`` with the package
+patch alone, before that commit's change of the substitution was in the
+assembled copy. Eleven runs passed and ``deep_fade`` failed with 17 wrong
+beats, all beside faded tones:
+
+.. code-block:: text
+
+   BENCH FAIL 5351000 ps, cycle 4816, deep fade, waiting for all symbols: case deep_fade,
+   symbol 6 (entry 0), LLR beat 110: got last 0 symbol 6 data cb0410cf7c10, expected last 0
+   symbol 6 data cb0410d35c10
+
+Tone 110 of symbol 6 lies in window 0 (local 110), lane 0, and its port LLRs
+are those of pass 2. A trace of the factor store words and the substitution
+results of both lanes, from a probe outside the bench, was compared with the
+model. It placed the first wrong value in the pass 1 result of the faded
+tone 112 in the same window and lane (``xe`` 31,699 + 8,238j against
+4,773 - 17,197j, frac 12), with every factor store word right. The ``L``
+terms of that tone were ``L(113, 112) = -0.45 - 4.0j``, on the negative rail,
+and ``L(114, 112) = -1.98 + 3.33j``. The substitution's Booth multiplier took
+``L_W / 2`` digits, four for nine bits, so it never read the sign bit, and
+every part of ``L`` of 2 or more in magnitude was taken wrong. The other cases never have
+such an ``L`` (largest 0.19). The change, now in ``q2/substitution.patch``,
+takes ``(L_W + 1) / 2`` digits over ``L`` sign-extended. A copy with the
+package patch alone gave the same first wrong beat and data, and from run
+``q2bench2`` (``19d828f``) on all twelve runs pass.
+
+Mutants and coverage at Q = 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw at ``Q = 2`` holds the three survivors of ``Q = 1`` and two
+new ones in the substitution. Run ``q2mut1`` (``signoff run
+signoff/scilly_icic_q2.toml --only mutants,coverage`` on ``19d828f``, with
+the bench before ``band``) caught 25 of 30, one short of the bar of 26, and
+passed the control-logic and coverage bars, whose figures were not kept. Its
+survivors were 1, 8 and 12 (the ``Q = 1`` survivors 1, 8 and 11 of Mutants)
+and the two below, with the line numbers of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Module and line
+     - Change
+     - Why the bench missed it
+     - Answer
+   * - 2
+     - ``icic_substitution`` 629, lane 1
+     - bit 9 of ``column_re[k-1]`` stuck at 0 as it moves into
+       ``band_re[k][1]``, that is ``Re S(t+3, t+1)`` and ``Re S(t+4, t+1)``
+     - These entries reach ``S(t, t)`` only through ``L`` three and four tones
+       back, which rounds to zero on the Doppler channel.
+     - case ``band`` in run ``deep_fade``
+   * - 24
+     - ``icic_substitution`` 358, lane 0
+     - bit 5 of ``Im S(t+3, t+1)`` stuck at 1 as an operand of
+       ``S(t+1, t)``
+     - The operand is multiplied by ``Im L(t+3, t)``, zero as above.
+     - case ``band`` in run ``deep_fade``
+
+Model run ``mut2model`` puts each change into the model's substitution, in
+its own lane. Neither moved a port beat of the other cases, and in ``band``
+they move 331 and 22 beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sources
+     - Mutants caught
+     - Control mutants caught
+     - Lines covered
+     - Branches covered
+   * - ``q2mut1``
+     - ``19d828f``, bench without ``band``
+     - 25 of 30
+     - bar passed
+     - bar passed
+     - bar passed
+   * - ``q2mut2``
+     - ``e5e5296``, ``band`` with its first symbol
+     - 27 of 30
+     - 20 of 20, one replaced as equivalent
+     - 98.995% (2,365 of 2,389)
+     - 97.356% (1,068 of 1,097)
+   * - ``q2mut3``
+     - ``e5e5296`` with the egress and substitution patches before
+       ``6ce99f5``, whole ``band``
+     - 27 of 30
+     - 20 of 20, one replaced as equivalent
+     - 99.016% (2,416 of 2,440)
+     - 97.480% (1,083 of 1,111)
+   * - ``q2mut5``
+     - ``4a14547``, whole ``band``
+     - 27 of 30
+     - 20 of 20, one replaced as equivalent
+     - 99.070% (2,344 of 2,366)
+     - 97.765% (1,050 of 1,074)
+
+Run ``q2mut4`` does not count, because the assembled copy was made again from
+newer sources while it ran. ``q2mut5`` ran on a copy that stayed unchanged
+from the start of ``q2bench6`` to its end.
+
+In ``q2mut2``, ``q2mut3`` and ``q2mut5`` mutants 2 and 24 (lines 718 and 378
+in ``q2mut5``) failed in the ``band`` part of ``deep_fade``, and so did
+mutant 5, a bit of the factor engine's limit of ``L`` in its pair units. We ran these
+three on the mutant build of ``q2mut3`` in every other run too, and all eleven
+passed, so only ``band`` catches them. Its second symbol covers the clip of
+``L`` three tones back in the pair units, which ``q2mut2`` left uncovered.
+
+The three survivors are those of ``Q = 1`` in Mutants: mutant 1 changes no
+output, and mutants 8 and 11 hold a read word that reaches no port. No test
+at the ports can catch them.
+
+Not checked at Q = 2
+~~~~~~~~~~~~~~~~~~~~
+
+- ``symbol_cycles`` is judged against 32,100 only, so the 210 cycles above
+  27,825 pass, and any change of the schedule within that bound passes too.
+- ``L`` never clips four tones back, and ``z`` never clips, in any case. The
+  factor engine's limit of the squared magnitude in its pair units
+  (``icic_factor`` 360 in ``q2mut5``) is not reached. Of the other 23
+  points that ``q2mut5`` lists as uncovered, 11 are in the substitution's
+  scaling, band saturation and sign tests, and 12 in the other units.
+- The faded tones of ``deep_fade`` sit at local 112 of every window, and
+  those of ``band`` every 45 tones from tone 40. None lies in the overlap of
+  two windows or at the first or last tone of a symbol.
+- The ``Q = 1`` LLRs of ``deep_fade`` and ``band`` are run by no committed
+  bench. ``deep_fade``'s passed on ECO 1's RTL in run ``q2pre1`` only.
+- The bench cannot look inside the design, so a fault is placed in a unit
+  only with a probe outside it, as in ``q2bench1``.
+- The generator counts clipped ``L`` and ``z`` terms by wrapping the model's
+  saturation helper, so a change of that helper's name stops the generator
+  with an error rather than a wrong count.

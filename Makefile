@@ -411,16 +411,20 @@ power-sources: $(BUILD)/final/$(TOP).def
 	diff -q $(POWER_SOURCES) $(BUILD)/final/power.toml
 
 # TIMING MODEL AGAINST THE LAYOUT
+# Differences between the model and flat timing that have a known cause, with their bounds, are listed
+# for each level, because the bounds follow the level's clock latencies.
 # The hand-off's Liberty models at the aged slow and fast corners, timed in place of the block, against flat
 # timing of the final database under the same constraints, interface by interface.
 ifdef STAGE_RULES
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/$(TOP).gds ;
 endif
 
+TIMING_MODEL_EXPLAINED ?= scripts/timing_model_explained.csv
 .PHONY: check-timing-model test-timing-model
 check-timing-model: $(BUILD)/handoff/$(TOP)_ss_aged.lib $(BUILD)/handoff/$(TOP)_ff_aged.lib $(BUILD)/final/$(TOP).odb \
     $(BUILD)/handoff/$(TOP)_ss.spef $(BUILD)/handoff/$(TOP)_ff.spef
 	$(PYTHON) scripts/check_timing_model.py --session "$(call pnr_script,)" --odb $(BUILD)/final/$(TOP).odb \
+	  --explained $(TIMING_MODEL_EXPLAINED) \
 	  --corner slow $(BUILD)/handoff/$(TOP)_ss_aged.lib $(BUILD)/handoff/$(TOP)_ss.spef \
 	  --corner fast $(BUILD)/handoff/$(TOP)_ff_aged.lib $(BUILD)/handoff/$(TOP)_ff.spef \
 	  --out $(BUILD)/checks/timing_model
@@ -695,7 +699,7 @@ $(Q2_SRC)/applied: $(Q2_BUILD)/q2_src/inputs.sha256
 # feed points. q2-STAGE makes STAGE of the derivative, for example make q2-place.
 Q2_OUTLINE := q2/outline.frozen
 Q2_LEVEL = BUILD=$(Q2_BUILD) DESIGN_FILE=q2/design.json OUTLINE=$(Q2_OUTLINE) POWER_SOURCES=signoff/$(Q2).power.toml \
-  SIGNOFF_CONFIG=signoff/$(Q2).toml RESET_DESIGN=q2/design.json
+  SIGNOFF_CONFIG=signoff/$(Q2).toml RESET_DESIGN=q2/design.json TIMING_MODEL_EXPLAINED=q2/timing_model_explained.csv
 Q2_STAGES := synth floorplan place cts grt route eco final equivalence early check-floorplan picture handoff \
   check-layout census census-causes scan-flush power-sources check-abstract check-clock-transition check-timing-model \
   signoff-checks

@@ -1,0 +1,199 @@
+Derivative at Q = 2, first pass
+================================
+
+These runs took the derivative ``scilly_icic_q2`` from its formats in the
+model to a routed layout and a whole sign-off run. The RTL was frozen at
+``8758cab``. Figures of the flow are the stage reports' at SS (placement on
+estimated wires, the final layout on extracted ones).
+
+Formats
+-------
+
+The model runs ``q2fmt1`` to ``q2fmt4`` chose ``z`` at 17 bits (frac 12) and
+``L`` at 9 bits (frac 6), and ``d2count2`` and ``d2count3`` counted the
+largest ``|L|`` and the clipped codes (model note, Formats at Q = 2 and Range
+of L; outputs in ``runs/q2/model/``). After pass 2 the fixed model is within
+1.1% of the float model at every point, and better than ``Q = 1`` everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - ``Q = 1`` fixed
+     - ``Q = 2`` float
+     - ``Q = 2``, ``z`` 13 / ``L`` 10
+     - ``Q = 2``, ``z`` 17 / ``L`` 9
+   * - Doppler, 256QAM, 24 dB
+     - 3.025e-2
+     - 2.936e-2
+     - 2.940e-2
+     - 2.939e-2
+   * - Doppler, 256QAM, 28 dB
+     - 1.159e-2
+     - 1.046e-2
+     - 1.049e-2
+     - 1.042e-2
+   * - Doppler, 256QAM, 32 dB
+     - 4.706e-3
+     - 3.440e-3
+     - 3.841e-3
+     - 3.437e-3
+   * - band, 16QAM, 14 dB
+     - 8.502e-3
+     - 7.631e-3
+     - 7.638e-3
+     - 7.714e-3
+   * - band, 16QAM, 17 dB
+     - 1.876e-3
+     - 1.603e-3
+     - 1.583e-3
+     - 1.615e-3
+
+The largest ``rho_e`` was 23,830 (band channel at 32 dB) and 23,767 in the
+strong-tone case, so no tone was clipped at either ``Q``. ``L`` clipped only
+beside deep fades: 110 terms at ``Q = 1`` (``|L|`` up to 33.6) and 144 at
+``Q = 2`` (28.6) on the deep-fade channel, and one term in 98,280 tones on the
+band channel at 32 dB, against none on the tables and the bench cases.
+
+First synthesis and placement
+-----------------------------
+
+``q2synth1`` (``19d828f``) synthesized 152,093 cells. ``q2place1``, a
+placement of the working tree just before it at six threads, read -194.0 ps
+and -124.2 ns with 1,777 endpoints short. The triage grouped them by
+register: the Gram unit's sums behind its one-hot phase register (-194 ps,
+the register's fan-out took six buffers and about 400 ps), the substitution's
+dot products behind the Booth digit registers (-147 ps), the egress's port
+beat behind ``llr_ready`` (-134 ps, seven gate levels of the skid buffer), and
+the factor engine's shifts and products (-90 ps).
+
+Each unit was fixed in private placements of the whole derivative at four
+threads, one unit to a folder, then merged. One text placed twice moved a
+unit's worst group by about 30 ps, so each figure carries that much noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ns)
+     - Endpoints short
+   * - ``q2place1``
+     - first placement
+     - -194.0
+     - -124.2
+     - 1,777
+   * - ``gram-d``
+     - Gram unit's selects decoded early, products registered (``094261a``)
+     - -163.4
+     - -27.6
+     - 854
+   * - ``subst-final``
+     - substitution and egress (``6ce99f5``), on top of the Gram and factor fixes
+     - -80.1
+     - -6.3
+     - 311
+   * - ``gram2-j2``
+     - Gram unit's masks at elaboration and residual finish (``b3e9894``)
+     - -114.2
+     - -3.1
+     - 216
+   * - ``q2place2``
+     - the freeze (``8758cab``), eight threads
+     - -73.2
+     - -3.9
+     - 206
+
+``gram2-j2``'s worst path was the 1.0 ns bound on ``rst_core_n`` into the
+band builder in the north row (-114.2 ps), which the other placements of the
+same text did not show. Synthesis effort and a tighter synthesis period
+(``sx-high`` -147.2 ps and ``sx-period`` -146.3 ps against ``sx-base``
+-161.4 ps, on ``e5e5296``) gained less than the noise and were dropped.
+
+At the freeze the derivative is 17 ps short of the goal of -56 ps. The worst
+groups left are the Gram unit's off-diagonal lines (-73.2 ps), the factor
+engine's mantissa products (-67.9 ps) and the Gram unit's off-diagonal start
+(-56.0 ps). Synthesis at the freeze (``q2synth2``) has 162,194 cells, 10,101
+more than ``q2synth1``, most of them register copies and tree registers.
+
+Layout
+------
+
+``q2flow1`` took ``e5e5296`` to GDS at four threads in about eight minutes:
++11.7 ps and 10.5 ps of hold at SS, no slew, capacitance or fanout miss. A
+partial sign-off on it (``q2try1``, ``--only slack,electrical,clocks,sdc,constrained``,
+47 minutes) passed all but hold at FF in both modes:
+
+::
+
+   fail hold/func/FF: -0.001872 ns (at least 0), scan_in[1] to u_lane0.g_tone_bank[1].u_tone_bank.rdata[2]$_DFFE_PP_/SI; 2 of 50647 endpoints miss
+
+``q2flow2`` is the freeze at eight threads with the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Note
+   * - placement
+     - -73.2
+     - -3.9
+     - 12.0
+     - 175,007 placed cells
+   * - clock trees
+     - -90.8
+     - -30.1
+     - 21.1
+     - 1,189 slew misses on estimated wires, repaired at global routing
+   * - ECO, round 1 at SS
+     - +22.9
+     - 0
+     - -2.7 to +23.9
+     - 729 nets changed
+   * - final
+     - +10.9
+     - 0
+     - +23.9
+     - 197,918 placed cells, 28,236.4 um2, 61.8%
+
+The project's own checks on ``q2flow2`` (run ``own1-q2``) passed: SLVT 16.2%,
+outline and 1.4:1 aspect, clock trunks 100% on M6 and M7 for ``clk_core`` and
+``hclk``, scan flush 16 of 16 chains, feed points, abstract, clock
+transition at SS and FF, the timing models against flat timing, the census
+(206,484 routed cells with fill and decaps) and the four-state reset. The
+timing model check first failed on the reset bound (+399.4 ps at SS against
+the top level's 290 ps), because the derivative's north-row register gets its
+clock 407.7 ps after the root. The derivative now has its own list of
+explained differences with bounds from its latencies, and passes.
+
+.. image:: q2/layout.png
+   :width: 480
+
+Bench
+-----
+
+The bench runs are in the verification plan (Derivative at Q = 2). In short:
+``q2bench1`` failed ``deep_fade`` on 17 beats, which a probe traced to the
+substitution's Booth recoding of the 9-bit ``L`` (fixed in ``8e906e6``). From
+``q2bench2`` on, all twelve runs pass. Their simulation took 182 s until the
+Gram unit's masks were computed at elaboration (``b3e9894``), and 6.9 s after.
+``q2bench6`` on ``4a14547`` measured 28,035 symbol cycles, 210 more than at
+``Q = 1``. ``q2mut5`` caught 27 of 30 mutants and 20 of 20 in control logic,
+with 99.1% of lines and 97.8% of branches covered.
+
+Other runs
+----------
+
+- ``rel-rebuild1`` (``65b4b43``): ``make eco1 check-released`` redid ECO 1's
+  steps by their new content stamps on the existing top-level build, and all
+  four released files matched their hashes (final DEF and GDS of releases 1.1
+  and 1.2).
+- ``e2reach1``: a model search of about 52,000 symbols for the largest
+  ``rho_e`` (specification, ECO 1, Largest precision). The search scripts are
+  not in the repository.
+- ``units-q1``, ``q2synth1`` and ``q2synth2``: each unit synthesized alone
+  (``runs/q2/units_*.txt``).

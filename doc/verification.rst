@@ -667,8 +667,8 @@ ECO 1
 -----
 
 The ECO level ``scilly_icic_eco1`` runs the same testbench, patched, on the
-patched RTL copy (``make eco1-src``). The patch adds one run, and changes
-where two cases take their expected LLRs.
+patched RTL copy (``make eco1-src``). The patch adds two runs (``strong``
+and ``fullscale``), and changes where two cases take their expected LLRs.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +717,9 @@ two steps, which it must reject.
 On release 1.1's RTL the patched bench fails ``strong`` (1,836 of 1,872 beats
 wrong) and, as expected, ``workload``, ``isolated`` and ``carrier_widths``,
 whose wrong beats are exactly the ones above (run ``strong-r11``). On the ECO's
-RTL all eleven runs pass in 6.5 s of simulation (run ``eco1-bench``).
+RTL all eleven runs of the time passed in 6.5 s of simulation (run
+``eco1-bench``), and all twelve pass with ``fullscale`` (run
+``fs-eco1-bench``).
 
 Mutants and coverage of the patched copy (run ``eco1-mutants``): 27 of 30 and
 20 of 20 in control logic, with the same draw and the same three survivors as
@@ -725,26 +727,91 @@ release 1.1. Lines are covered at 98.5% and branches at 96.5%. No drawn mutant
 falls in the changed logic, so sixteen hand mutants of it were run on scratch
 copies (the exponent forced to 0 or dropped, ``rho_e`` cut to 16 bits, wrong
 shifts, the rounding, the lowest bit at ``e = 1`` stuck). ``strong`` catches
-every one that an input can reach. Three survive.
+every one that an input can reach except two, and the case ``fullscale``
+catches those two. Three survived ``strong``.
 
 - The overflow flag stuck at 0 at ``e = 1`` changes ``rho_e`` only for a
   quotient of 65,536 or more, which no port input reaches (specification,
   ECO 1, Largest precision), so it is equivalent at the block's ports. The
   mantissa's limit at ``e = 1`` is therefore the one arm of the divider that
-  no case covers. A model case with full-scale means at ``NOISE`` 16 takes
-  every tone to 65,535 at ``e = 1`` through the exact quotient, which is as
-  near as the ports come (run ``e2reach1``). The substitution unit's bench
-  reaches the limit only with a zero divisor. Store words that give a
-  posterior variance of 1 to 3 units would reach it with a nonzero divisor,
-  but they are not in that bench yet.
+  no case covers. ``fullscale`` takes every tone to 65,535 at ``e = 1`` in
+  pass 1 through the exact quotient, which is as near as the ports come (run
+  ``e2reach1``, and the case generator's count in run ``fs-gen``). The
+  substitution unit's bench reaches the limit only with a zero divisor. Store
+  words that give a posterior variance of 1 to 3 units would reach it with a
+  nonzero divisor, but they are not in that bench yet.
 - The other two change the widened rounding and saturation, which only matter
-  for internal LLRs of 2^21 units and more. Such LLRs are reachable:
-  ``strong`` stays below 0.3 of that, while the model case above (four
-  64-tone symbols, one of each modulation, received points up to 2.5 times
-  the constellation) forms 340 of them, up to 2^22.3. Wrapping the internal
-  LLR at 2^21 or 2^22 in the model changes 71 or 23 of its 256 beats. The case
-  is not yet a committed bench case, so both mutants stay listed as
-  survivors that a reachable input would catch.
+  for internal LLRs of 2^21 units and more. ``strong`` stays below 0.3 of
+  that, so both pass it.
+
+We added ``fullscale`` for these two (Testbench cases, ECO 1). Its four
+64-tone symbols, one of each modulation, have full-scale means, zero slopes,
+``NOISE`` 16 and ``VAR_FLOOR`` 1, and noiseless points up to 2.5 times the
+constellation. In the model it forms 340 internal LLRs of 2^21 units or more,
+up to 5,043,876 (2^22.3), at ``Q = 1`` and at ``Q = 2`` alike. The case
+generator draws the case of run ``e2reach1`` again, byte for byte. ECO 1's
+bench loads it in a twelfth run, ``fullscale``, and the derivative's bench
+loads it after ``band`` in the run ``deep_fade``. With ``signoff run ... --only
+lock,design,bench``, all twelve runs of each bench pass (runs
+``fs-eco1-bench`` and ``fs-q2-bench``).
+
+The run ``fullscale`` writes each symbol's configuration only after every beat
+of the symbol before it has been taken. With the bench's automatic writer the
+first run failed 128 of the 256 beats (run ``fs-eco1-bench0``), because
+symbols 1 and 2 were demapped as 256QAM:
+
+.. code-block:: text
+
+   BENCH FAIL 4945000 ps, cycle 4450, full-scale means, waiting for all symbols: case fullscale,
+   symbol 1 (entry 1), LLR beat 0: got last 0 symbol 1 data 86185f85f85f, expected last 0
+   symbol 1 data 000000c10c10
+
+The padding of a 64-tone symbol's window holds both streams for more than 64
+cycles, and the writer counts a stream held that long as passed. It therefore
+wrote the configurations of symbols 2 and 3 while the first beat of symbol 1
+still waited in the input FIFO. A probe outside the bench showed the ingress
+taking that beat after the last write, and the specification (Registers) puts
+the snapshot at the symbol's first tone, so the design is right and the
+writer's rule does not hold for symbols shorter than a window.
+
+The hand mutants' own copies are not in the checkout, so we made the two
+faults again in ``icic_demapper`` from their description, each on a scratch
+copy of the assembled ECO 1 sources, and ran the patched bench on it through
+``tools/sim.sh``. A third copy keeps the rounded value at release 1.1's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fault in round and saturate
+     - Internal LLR
+     - ``fullscale``
+     - ``strong``
+   * - ``fs-mut-none``
+     - none
+     - exact
+     - pass
+     - pass
+   * - ``fs-mut-rounding``
+     - ``wide`` cut to ``KEPT_W + 1`` bits before the rounding
+     - wraps at 2^21
+     - fail, 71 of 256 beats
+     - pass
+   * - ``fs-mut-saturation``
+     - the limits compared with ``rounded`` cut to ``KEPT_W`` bits
+     - wraps at 2^21
+     - fail, 71 of 256 beats
+     - pass
+   * - ``fs-mut-saturation22``
+     - ``rounded`` declared ``[KEPT_W:0]`` as in release 1.1
+     - wraps at 2^22
+     - fail, 23 of 256 beats
+     - pass
+
+Each count of wrong beats, and each first wrong beat, is the one that the model
+gives with the same wrap (run ``fs-predict``). Only the overflow flag mutant
+now survives. The mutants and coverage figures above predate ``fullscale`` and
+were not run again, and the two faults were not run at ``Q = 2``.
 
 An earlier version of this plan said that a scratch case reached the
 mantissa's limit on 23 tones. The model does not confirm it, and the
@@ -757,7 +824,7 @@ The derivative ``scilly_icic_q2`` runs the ECO level's testbench with one
 more patch, ``q2/tb.patch``, on its assembled copy (``make q2-src``). The
 patch changes two things. Every case takes its expected LLRs from
 ``tests/cases/NAME_q2/llr.hex``, and a twelfth run, ``deep_fade``, loads the
-cases ``deep_fade`` and ``band``. Every other line of the bench is the ECO
+cases ``deep_fade``, ``band`` and ``fullscale``. Every other line of the bench is the ECO
 level's, so every check of the runs above stands as it is. Twelve runs is the
 sign-off limit, so a further stimulus at ``Q = 2`` has to go into an existing
 run.
@@ -826,9 +893,12 @@ Runs at Q = 2
      - strong
      - as in ECO 1
    * - ``deep_fade`` (new)
-     - deep_fade, then band
-     - every beat of the four symbols, with the deep-fade case's symbols
-       6 and 7 and the band case's 8 and 9 in one run
+     - deep_fade, then band, then fullscale
+     - every beat of the eight symbols, with the deep-fade case's symbols
+       6 and 7, the band case's 8 and 9 and the full-scale case's 0 to 3 in
+       one run. The full-scale symbols get their configurations one at a
+       time, as in ECO 1's run ``fullscale``, which the patched bench keeps
+       but sign-off does not run at ``Q = 2``
 
 Before the factor engine at ``Q = 2`` existed, we built the patched bench on
 ECO 1's RTL, in a scratch folder outside the checkout. With each ``NAME_q2``
@@ -1073,7 +1143,8 @@ Not checked at Q = 2
 
 - ``symbol_cycles`` is judged against 32,100 only, so the 210 cycles above
   27,825 pass, and any change of the schedule within that bound passes too.
-- ``L`` never clips four tones back, and ``z`` never clips, in any case. The
+- ``L`` never clips four tones back in any case, and ``z`` clips only in
+  ``fullscale`` (171 terms). The
   factor engine's limit of the squared magnitude in its pair units
   (``icic_factor`` 360 in ``q2mut5``) is not reached. Of the other 23
   points that ``q2mut5`` lists as uncovered, 11 are in the substitution's

@@ -6,11 +6,12 @@ import filecmp
 import multiprocessing
 import sys
 import tempfile
+import textwrap
 from pathlib import Path
 
 # The package pins numpy to one thread a process, so it is imported first.
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from icic_model import band, block, channel, factor, formats, substitution  # noqa: E402
+from icic_model import band, block, channel, demapper, factor, formats, substitution  # noqa: E402
 
 import numpy as np  # noqa: E402
 
@@ -42,6 +43,14 @@ Q2_SNR = 32.0
 FADE_SPACING = 45
 FADE_SLOPE = 0.05
 BAND_SLOPE = 1.4
+
+# FULL-SCALE MEANS
+# Means at the corners of their field, zero slopes and NOISE 16 take rho_e to 65,535 at e = 1, and
+# points pushed out past the constellation take the internal LLR above WIDE_LLR, which only the
+# demapper's widened rounding and saturation of ECO 1 hold.
+FULL_SCALE = (-(1 << (formats.CH_W - 1)), (1 << (formats.CH_W - 1)) - 1)
+WIDE_LLR = 1 << 21
+LLR_SHIFT = 2 * formats.XE_FRAC + formats.PE_FRAC - formats.LLR_FRAC - 2
 
 
 def config(tones, **fields):
@@ -133,6 +142,15 @@ CASE_LIST = {
         ],
         "note": "Q = 2: band channel, so that L is not zero four tones back, then with faded tones, so that it clips three back",
     },
+    "fullscale": {
+        "seed": 109,
+        "format": ECO1,
+        "channel": "full_scale",
+        "spread": [(1.0, 2.5), (1.0, 2.0), (0.9, 1.6), (0.9, 1.5)],
+        "symbols": [(modulation, config(64, modulation=modulation, noise=16, var_floor=1, llr_scale=scale))
+                    for modulation, scale in enumerate((2, 2, 4, 4))],
+        "note": "ECO 1: full-scale means and points beyond the constellation, so that internal LLRs reach 2^21",
+    },
 }
 
 
@@ -156,10 +174,20 @@ def band_fade_symbol(rng, n_tones, modulation, noise_var):
     return {"tones": channel.tone_list(y), "chest": chest}
 
 
+def full_scale_symbol(rng, n_tones, modulation, spread):
+    """Noiseless tones through full-scale means with zero slopes, each point scaled by a gain in spread."""
+    x = channel.qam_map(channel.random_bits(rng, n_tones, modulation), modulation)
+    x = x * rng.uniform(*spread, n_tones)
+    corners = rng.choice(FULL_SCALE, size=(n_tones, formats.ANTENNAS, 2)) / float(1 << formats.CH_FRAC)
+    h = (corners @ np.array([1.0, 1j])).T
+    return {"tones": channel.tone_list(h * x), "chest": channel.chest_list(h, np.zeros_like(h))}
+
+
 def streams(case):
     """West and north beats of a case, as offered to the block."""
     rng = np.random.default_rng(case["seed"])
-    link = channel.Channel(rng)
+    # The full-scale case draws no Doppler channel, so that its first draws go to its own symbols.
+    link = None if case.get("channel") == "full_scale" else channel.Channel(rng)
     west = []
     north = []
     for index, (number, settings) in enumerate(case["symbols"]):
@@ -172,6 +200,8 @@ def streams(case):
             symbol = channel.make_band_symbol(rng, n_tones, settings["modulation"], noise_var, Q2)
         elif kind == "band_fade":
             symbol = band_fade_symbol(rng, n_tones, settings["modulation"], noise_var)
+        elif kind == "full_scale":
+            symbol = full_scale_symbol(rng, n_tones, settings["modulation"], case["spread"][index])
         else:
             make = channel.make_fade_symbol if kind == "fade" else channel.make_symbol
             symbol = make(rng, link, index, n_tones, settings["modulation"], noise_var)
@@ -198,14 +228,16 @@ def stream_model(west, north, configs, rho_format, q=1):
     """block.stream_model at q in one format of rho_e, with each LLR beat's (pass 1, pass 2) rho_e.
 
     The expected beats get a "precision" list of (pass 1 rho_e, pass 2 rho_e), frac 6, in beat order,
-    and "factor", the L and z terms that clipped and the largest part of L before clipping, over every
-    sweep.
+    "factor", the L and z terms that clipped and the largest part of L before clipping, over every
+    sweep, and "llr", the internal LLRs of WIDE_LLR and more and the largest, over both passes.
     """
     precision = []
     detect = block.detect_llrs
     clamp = factor._sat_pair
+    rounding = demapper.round_shift
     l_frac = formats.band(q)["L_FRAC"]
     terms = {"L_clipped": 0, "L_largest": 0, "z_clipped": 0}
+    internal = {"wide": 0, "largest": 0, "formed": 0}
 
     def watching(value, bits, events=None, name=None):
         result = clamp(value, bits, events, name)
@@ -213,6 +245,14 @@ def stream_model(west, north, configs, rho_format, q=1):
             terms[name + "_clipped"] += result != tuple(value)
         if name == "L":
             terms["L_largest"] = max(terms["L_largest"], abs(value[0]), abs(value[1]))
+        return result
+
+    def measuring(value, shift):
+        result = rounding(value, shift)
+        if shift == LLR_SHIFT:
+            internal["formed"] += 1
+            internal["wide"] += abs(result) >= WIDE_LLR
+            internal["largest"] = max(internal["largest"], abs(result))
         return result
 
     def recording(tones, chest, settings, q=formats.Q, found=None):
@@ -227,16 +267,21 @@ def stream_model(west, north, configs, rho_format, q=1):
     formats.RHO_FORMAT = rho_format
     block.detect_llrs = recording
     factor._sat_pair = watching
+    demapper.round_shift = measuring
     try:
         expected = block.stream_model(west, north, configs, q)
     finally:
         block.detect_llrs = detect
         factor._sat_pair = clamp
+        demapper.round_shift = rounding
         formats.RHO_FORMAT = saved
     if len(precision) != len(expected["beats"]):
         raise RuntimeError(f"{len(precision)} rho_e pairs for {len(expected['beats'])} LLR beats")
+    if expected["beats"] and not internal["formed"]:
+        raise RuntimeError("the demapper formed no internal LLR through its rounding at LLR_SHIFT")
     expected["precision"] = precision
     expected["factor"] = dict(terms, L_largest=terms["L_largest"] / float(1 << l_frac))
+    expected["llr"] = internal
     return expected
 
 
@@ -332,6 +377,36 @@ def q2_rows(results, others, derived):
     return "".join(rows)
 
 
+def full_scale_text(results, derived):
+    """The README's paragraph on the full-scale case."""
+    case = CASE_LIST["fullscale"]
+    settings = case["symbols"][0][1]
+    q1 = next(expected for name, _, _, expected in results if name == "fullscale")
+    q2 = derived["fullscale"]
+    top = substitution.QUOTIENT_MAX << formats.RHO_EXP_SHIFT
+    at_top = sum(first == top for first, _ in q1["precision"])
+    gains = ", ".join(f"{low:.1f} to {high:.1f}" for low, high in case["spread"])
+    wide = f"{q1['llr']['wide']} internal LLRs reach {WIDE_LLR:,} units or more, the largest {q1['llr']['largest']:,}"
+    if (q2["llr"]["wide"], q2["llr"]["largest"]) == (q1["llr"]["wide"], q1["llr"]["largest"]):
+        wide += ", and the same at ``Q = 2``"
+    else:
+        wide += f", and at ``Q = 2`` {q2['llr']['wide']} do, the largest {q2['llr']['largest']:,}"
+    text = (f"``fullscale`` takes the demapper's internal LLR above {WIDE_LLR:,} units (2^21), which only "
+            f"ECO 1's widened rounding and saturation hold. Its four {settings['tones']}-tone symbols, one of "
+            f"each modulation, have means at random corners of their field ({FULL_SCALE[0]} or {FULL_SCALE[1]} "
+            f"on each part of each antenna), zero slopes, ``NOISE`` {settings['noise']} and ``VAR_FLOOR`` "
+            f"{settings['var_floor']}. The tones carry no noise, and each point is scaled by a random gain "
+            f"({gains} from QPSK to 256QAM), so that it lies beyond the constellation. In pass 1, {at_top} of "
+            f"the {len(q1['precision'])} tones reach a rho_e of {substitution.QUOTIENT_MAX:,} at ``e = 1``. "
+            f"Over both passes {wide}. Its full-scale means also clip z ({q1['factor']['z_clipped']} terms at "
+            f"``Q = 1`` and {q2['factor']['z_clipped']} at ``Q = 2``).")
+
+    # Literals are kept on one line.
+    parts = text.split("``")
+    parts[1::2] = [part.replace(" ", "\0") for part in parts[1::2]]
+    return textwrap.fill("``".join(parts), width=100, break_on_hyphens=False).replace("\0", " ")
+
+
 def readme(results, others, derived):
     rows = []
     for name, west, north, expected in results:
@@ -420,6 +495,8 @@ against the same inputs in the other format.
      - Beats that differ from 1.1
      - Purpose
 {eco1_rows(results, others)}
+{full_scale_text(results, derived)}
+
 Derivative at Q = 2
 -------------------
 

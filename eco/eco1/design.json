@@ -75,7 +75,8 @@
       "+test=stalls",
       "+test=carrier_widths",
       "+test=lane_start",
-      "+test=strong"
+      "+test=strong",
+      "+test=fullscale"
     ]
   },
   "spec": "doc/specification.rst",

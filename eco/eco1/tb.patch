@@ -43,7 +43,7 @@
    endtask
  
    // Keeps the first symbols of a case only, to shorten a run.
-@@ -1415,6 +1422,16 @@
+@@ -1415,6 +1422,50 @@
      wait_delivered("all symbols");
    endtask
  
@@ -57,14 +57,49 @@
 +    wait_delivered("all symbols");
 +  endtask
 +
++  // Starts a case whose symbols are shorter than a window. Each symbol's configuration is written
++  // only once every beat of the symbol before it has been taken. The automatic writer counts a stream
++  // held for 64 cycles as passed, and the padding of a short symbol's window holds both streams that
++  // long while the next symbol's first beat still waits in the input FIFO, before the snapshot.
++  task automatic start_short_symbols();
++    config_auto = 1'b0;
++    start_case(1'b1);
++    for (int e = 0; e < symbol_count; e++) begin
++      configure(e);
++      @(negedge clk_core);
++      for (int s = 0; s < 2; s++) begin
++        stream_stop[s] = beat_count[s];
++        for (int n = e + 1; n < symbol_count; n++) begin
++          if (entry_start[s][n] >= 0) begin
++            stream_stop[s] = entry_start[s][n];
++            break;
++          end
++        end
++      end
++      while (stream_next[0] < stream_stop[0] || stream_next[1] < stream_stop[1]) @(negedge clk_core);
++    end
++    config_auto = 1'b1;
++  endtask
++
++  // ECO 1: four 64-tone symbols with full-scale means and points beyond the constellation, whose
++  // internal LLRs reach 2^21 units and more, where only the widened rounding and saturation hold.
++  task automatic run_fullscale();
++    cycle_limit = 100000;
++    phase = "full-scale means";
++    load_case("fullscale");
++    start_short_symbols();
++    wait_delivered("all symbols");
++  endtask
++
    // A one-window symbol delivers tone 255 of its window. It runs twice after power-up, so that the
    // second copy is lane 1's first window, and twice again after a core reset at idle that follows a
    // 300-tone symbol, whose padded last window leaves other soft values in lane 1.
-@@ -1458,6 +1475,7 @@
+@@ -1458,6 +1509,8 @@
      else if (test_name == "stalls") run_stalls();
      else if (test_name == "carrier_widths") run_carrier_widths();
      else if (test_name == "lane_start") run_lane_start();
 +    else if (test_name == "strong") run_strong();
++    else if (test_name == "fullscale") run_fullscale();
      else stop_now({"unknown run '", test_name, "'"});
      finish_run();
    end

@@ -312,10 +312,12 @@ the cones of the overflow flag, remainder, dividend and LLR registers.
        derivation, ECO 1, Largest precision: at most 65,535, from an exact
        quotient), so the mantissa's saturation at ``e = 1`` stays the one
        uncovered branch of the divider. The other two need internal LLRs of
-       2^21 units and more, which full-scale means at ``NOISE`` 16 do reach
-       in the model (run ``e2reach1``) but no committed case does.
+       2^21 units and more, which full-scale means at ``NOISE`` 16 reach:
+       the case ``fullscale`` forms 340 of them and catches both faults
+       (runs ``fs-mut-rounding`` and ``fs-mut-saturation``).
      - run ``strong`` (fails on release 1.1's RTL with 1,836 of 1,872 beats
-       wrong, run ``strong-r11``), the ECO's mutants and coverage
+       wrong, run ``strong-r11``), run ``fullscale``, the ECO's mutants and
+       coverage
    * - E3
      - low
      - A quotient from 65,535.5 up to 65,536 rounds into bit 16 at ``e = 0``

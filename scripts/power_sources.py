@@ -31,13 +31,15 @@ def read_def(path, layer):
 
 
 def feed_points(die, straps, net):
+    # A bump whose pad centre lies on the die feeds it, even where the pad reaches past the die's edge,
+    # because the array belongs to the chip and not to the block. Its points stay on the block's straps.
     x_offset, y_offset = RAIL_OFFSET[net]
     half = PAD_SIZE / 2
     points = []
     y = y_offset
-    while y + half <= die[3]:
+    while y <= die[3]:
         x = x_offset
-        while x + half <= die[2]:
+        while x <= die[2]:
             for width, x0, y0, x1, y1 in straps[net]:
                 if x0 == x1 and abs(x0 - x) <= half - width / 2:
                     points += [(x0, y + d) for d in POINTS_ALONG if min(y0, y1) <= y + d <= max(y0, y1)]

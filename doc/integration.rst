@@ -393,6 +393,50 @@ The other ten chains keep their lengths and parities. The chip's test
 program must take the chains of release 1.2 from its netlist, as for any
 release.
 
+Derivative at Q = 2
+-------------------
+
+The derivative ``scilly_icic_q2`` is a separate level for chips that want the
+wider band. It is not signed off yet (README, Derivative at Q = 2), so these
+notes say what a chip would see, with figures from its first whole sign-off
+run ``q2sig1`` on ``88cfb4c`` and its own checks ``own1-q2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative against release 1.2
+   * - Port names, widths, sides, protocol and registers
+     - unchanged
+   * - Outline and pin places
+     - die 306.936 x 219.240 um against 265.356 x 189.540 um. The pins keep
+       their sides and order and are spread over the longer edges, so the
+       abstract and the pin places are new
+   * - Port behaviour
+     - every LLR value may differ, since the detector solves a wider band. A
+       3,276-tone symbol takes 28,035 cycles against 27,825, and a lone
+       symbol's last LLR leaves 41 to 51 cycles later
+   * - Size
+     - 162,182 cells of synthesis, 197,918 placed cells, 28,236 um2 of cells
+   * - Clock arrival
+     - ``clk_core`` 443.0 ps at SS and 237.7 ps at FF, ``hclk`` 140.7 ps at
+       SS; port register skew 21.3 ps at SS
+   * - Power on the workload at TT
+     - 131.5 mW against 105.5 mW, 59.4 mW of it in the macros (estimate)
+   * - Static drop
+     - see the run record; with the assumed bumps it must be at most 2% of a
+       rail, and the bump array must continue over the whole die, including
+       the VSS column 6.9 um from the east edge
+   * - Scan
+     - 16 chains, 15 on ``clk_core`` of 1,769 or 1,770 flops and one on
+       ``hclk`` of 168 flops; every chain flushed on the routed netlist
+   * - Views
+     - ``make q2-handoff`` writes the GDS, LEF, netlist, SPEF, constraints and
+       Liberty models into ``build/scilly_icic_q2/handoff/``. They are not
+       committed yet, and sign-off's ``rebuilt`` check does not read them.
+       The models matched flat timing of the layout with the derivative's own
+       bounds on the explained differences (``make q2-check-timing-model``)
+
 Not signed off or not checked
 -----------------------------
 
@@ -401,7 +445,8 @@ Not signed off or not checked
   port budgets, and ``test_mode`` has no arc.
 - The SS and FF parasitics are one extraction, because the kit's rules hold
   one corner.
-- The factor engine elaborates at Q = 1 only.
+- The released levels run at ``Q = 1``. The derivative at ``Q = 2`` is not
+  signed off.
 - Only the ``shift`` mode is constrained for scan. Capture at speed is not
   timed.
 - The latency of a lone 3,276-tone symbol was not measured.

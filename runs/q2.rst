@@ -173,6 +173,44 @@ explained differences with bounds from its latencies, and passes.
 .. image:: q2/layout.png
    :width: 480
 
+Whole sign-off
+--------------
+
+``q2sig1`` ran ``signoff run signoff/scilly_icic_q2.toml -j 4`` on the
+``q2flow2`` layout at ``88cfb4c`` (82 minutes, lines in
+``runs/q2/report.txt``):
+
+::
+
+   SIGNOFF FAIL scilly_icic_q2 (not signed off): 26 passed; failed: rtl, ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail registers: 3838 of 21502 registers' next states differ from the RTL
+   fail drop/VSS: 2.5466 % (at most 2), 17.8 mV at u_lane1.g_tone_bank[0].u_tone_bank.u_macro (296.416, 22.944)
+   error run: runs/signoff.csv has no row for scilly_icic_q2
+
+Setup was met at every corner and mode (+14.3 ps at SS in ``func``), hold at
+FF read +5.4 ps (the scan port miss of ``q2try1`` did not recur on this
+layout), and bench, gatesim (24 of 24), mutants, coverage, equiv, LVS, DRC on
+137 of 682 windows, clocks and every timing check passed. Power on the
+workload at TT is 131.5 mW.
+
+- ``rtl``: 554 registers of the factor engine's operand loads differ and
+  3,284 registers stay unmatched, most of them copies that the timing fixes
+  added (the substitution's Booth digit copies, the Gram unit's right-hand
+  side parts). Sign-off's ``equiv`` of the same synthesis and the layout
+  equivalence pass, so the netlist is proved against the RTL; why the RTL
+  comparison cannot pair them is open.
+- ``ir``: the worst VSS drop lies at the east edge. The feed point script
+  left out the VSS bump column at x = 300 um because its pad reached 1 um past
+  the 306.9 um die, which left 57 um of the east edge without a VSS feed (the
+  review row Q3 expected the drop to come near 2% for other reasons). The
+  script now takes every bump whose pad centre lies on the die
+  (``1ecd57c``; the top level's feed points are unchanged). A rerun of
+  ``power`` and ``ir`` with the new feed points was started and had not
+  ended when this record was written.
+- ``record``: the level's first whole run has no row yet.
+
+All three stand in ``signoff/pending``.
+
 Bench
 -----
 

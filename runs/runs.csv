@@ -64,3 +64,13 @@ release3-top,73ab492,scilly_icic,whole sign-off with the release bars (signoff r
 release3-eco1,73ab492,scilly_icic_eco1,whole sign-off with the release bars (signoff run --release on the sig10 build): SIGNOFF PASS,+26.8,0.0,+5.0,,0 (103 of 513 windows),17155.1,118450,60.6,release3.rst
 ci18,eb82efc,scilly_icic,detailed placement (CI; 23 of 23 steps in 17.6 min),-115.9,-21878.6,12.0,,not routed,15953.3,107868,57.7,release3.rst
 sig11-eco1,eb82efc,scilly_icic_eco1,make signoff-eco1 as one target on the sig10 build: SIGNOFF PASS (31 checks) and every own check,+26.8,0.0,+5.0,,0 (103 of 513 windows),17155.1,118450,60.6,release3.rst
+rel-rebuild1,65b4b43,scilly_icic_eco1,make eco1 check-released on the existing top-level build: ECO 1's steps redone by content stamps; final DEF and GDS of releases 1.1 and 1.2 equal their released hashes,,,,,,,,,q2.rst
+q2place1,6303a32+,scilly_icic_q2,detailed placement of the first whole derivative (working tree before the Booth fix; 6 threads),-194.0,-124156.9,11.7,,not routed,23668.0,159403,58.5,q2.rst
+q2synth1,19d828f,scilly_icic_q2,synthesis: 152093 cells (22452 registers),,,,,,,,,q2.rst
+q2flow1,e5e5296,scilly_icic_q2,final (trial to GDS at 4 threads before the freeze),+11.7,0.0,+10.5,,not judged,26606.4,181710,60.8,q2.rst
+q2try1,e5e5296,scilly_icic_q2,signoff --only slack electrical clocks sdc constrained on q2flow1: hold at FF -1.9 ps on scan_in[1],,,-1.9,,,,,,q2.rst
+q2synth2,8758cab,scilly_icic_q2,synthesis at the RTL freeze: 162194 cells (26722 registers),,,,,,,,,q2.rst
+q2place2,8758cab,scilly_icic_q2,detailed placement at the freeze (8 threads),-73.2,-3910.5,12.0,,not routed,26290.6,175007,58.8,q2.rst
+q2flow2,8758cab,scilly_icic_q2,final with the frozen outline,+10.9,0.0,+23.9,,not judged,28236.4,197918,61.8,q2.rst
+own1-q2,8758cab,scilly_icic_q2,the project's own checks on q2flow2: all pass after the derivative's explained timing-model bounds,,,,,,,,,q2.rst
+q2sig1,88cfb4c,scilly_icic_q2,whole sign-off: SIGNOFF FAIL (26 passed; rtl ir record failed),+14.3,0.0,+5.4,,0 (137 of 682 windows),28236.4,197918,62.2,q2.rst

@@ -433,7 +433,9 @@ format at a time and reports the mean square error of the equalized symbols.
      - The plan's figure is withdrawn. The drop is measured on the
        derivative's layout with the same assumed bumps, and a miss is listed
        with its figure.
-     - the derivative's sign-off run (``ir``)
+     - the derivative's ``ir`` check: 2.55% of VSS in run ``q2sig1``, where the
+       feed points left out the VSS bump column at the east edge, and 1.81%
+       with it fed (run ``q2ir2``)
    * - Q4
      - low
      - Pass 2 was said to lead by ``2Q`` slots plus the demapper's latency,

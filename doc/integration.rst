@@ -424,9 +424,9 @@ run ``q2sig1`` on ``88cfb4c`` and its own checks ``own1-q2``.
    * - Power on the workload at TT
      - 131.5 mW against 105.5 mW, 59.4 mW of it in the macros (estimate)
    * - Static drop
-     - see the run record; with the assumed bumps it must be at most 2% of a
-       rail, and the bump array must continue over the whole die, including
-       the VSS column 6.9 um from the east edge
+     - VDD 1.23% and VSS 1.81% (run ``q2ir2``) with the assumed bumps, which
+       must continue over the whole die, including the VSS column whose pad
+       centre lies 6.9 um from the east edge
    * - Scan
      - 16 chains, 15 on ``clk_core`` of 1,769 or 1,770 flops and one on
        ``hclk`` of 168 flops; every chain flushed on the routed netlist

@@ -204,12 +204,12 @@ workload at TT is 131.5 mW.
   the 306.9 um die, which left 57 um of the east edge without a VSS feed (the
   review row Q3 expected the drop to come near 2% for other reasons). The
   script now takes every bump whose pad centre lies on the die
-  (``1ecd57c``; the top level's feed points are unchanged). A rerun of
-  ``power`` and ``ir`` with the new feed points was started and had not
-  ended when this record was written.
+  (``1ecd57c``; the top level's feed points are unchanged). The rerun
+  ``q2ir2`` (``--only power,ir`` on ``1ecd57c``, same layout) passed: VDD
+  1.23% and VSS 1.81%, the worst now at the west edge's tone bank.
 - ``record``: the level's first whole run has no row yet.
 
-All three stand in ``signoff/pending``.
+``rtl`` and ``record`` stand in ``signoff/pending``.
 
 Bench
 -----

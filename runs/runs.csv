@@ -75,3 +75,4 @@ q2flow2,8758cab,scilly_icic_q2,final with the frozen outline,+10.9,0.0,+23.9,,no
 own1-q2,8758cab,scilly_icic_q2,the project's own checks on q2flow2: all pass after the derivative's explained timing-model bounds,,,,,,,,,q2.rst
 q2sig1,88cfb4c,scilly_icic_q2,whole sign-off: SIGNOFF FAIL (26 passed; rtl ir record failed),+14.3,0.0,+5.4,,0 (137 of 682 windows),28236.4,197918,62.2,q2.rst
 ci19,1ecd57c,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 17.9 min (three levels side by side),,,,,,,,,q2.rst
+q2ir2,1ecd57c,scilly_icic_q2,signoff --only power ir with the corrected feed points: PASS (VDD 1.23% and VSS 1.81%),,,,,,,,,q2.rst

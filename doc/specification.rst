@@ -1742,7 +1742,8 @@ the plan's reading that the Gram unit grows little:
   suggest, because the 9-bit ``L`` halves the width of each Booth product. Logic power grows with the logic while the macros'
 power does not, and the outline grows with the logic, so the power density
 stays near the top level's. The top level's static drop is 1.82% of the 2%
-limit, and about 1.9% is expected here.
+limit, and the derivative's is 1.81% on VSS and 1.23% on VDD with the
+assumed bumps over its whole die (run ``q2ir2``).
 
 Timing fixes and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

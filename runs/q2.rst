@@ -211,6 +211,31 @@ workload at TT is 131.5 mW.
 
 ``rtl`` and ``record`` stand in ``signoff/pending``.
 
+Worst paths of ``q2sig1`` (sign-off's ``timing/MODE/CORNER`` reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - ``func`` SS
+     - +14.3 ps, ``tone_data[58]`` to ``u_ingress.port_data[58]``
+     - +24.2 ps, ``u_lane0.u_gram.b_tap_im[1][1][10]`` to ``b_product[1][0][19]``
+   * - ``func`` TT
+     - +151.3 ps, ``tone_data[46]`` to ``u_ingress.port_data[46]``
+     - +14.2 ps, ``u_lane0.u_factor.mantissa_x_q[1][0]`` to ``mantissa_x_q[1][21]``
+   * - ``func`` FF
+     - +200.8 ps, ``tone_first`` to ``u_ingress.port_first``
+     - +5.4 ps, ``u_lane0.u_control.soft_early_word[4]`` to the soft store
+   * - ``shift`` SS, TT, FF
+     - +231.7 / +481.0 / +604.6 ps, ``rst_core_n`` to
+       ``u_builder.entry_valid[0]`` (the 1.0 ns bound)
+     - as in ``func``
+
+The picture of this layout is the one above (``runs/q2/layout.png``, drawn
+from the ``q2flow2`` final DEF that ``q2sig1`` read).
+
 Bench
 -----
 

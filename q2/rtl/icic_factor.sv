@@ -379,7 +379,7 @@ module icic_factor
   always_ff @(posedge clk) begin
     pair_code_q[PAIR_A] <= pre_code(e4_early);
     pair_kind_q[PAIR_A] <= valid_q[6] ? KIND_GS : KIND_WS;
-    unique case (1'b1)
+    case (1'b1)
       valid_q[1], valid_q[3], valid_q[5]: begin
         pair_x0_q[PAIR_A] <= a_im_q[4];
         pair_x1_q[PAIR_A] <= -(U_W+1)'(a_re_q[4]);
@@ -389,7 +389,7 @@ module icic_factor
         pair_x1_q[PAIR_A] <= (U_W+1)'(a_im_q[4]);
       end
     endcase
-    unique case (1'b1)
+    case (1'b1)
       valid_q[1]: begin
         pair_y0_q[PAIR_A] <= v31_re;
         pair_y1_q[PAIR_A] <= v31_im;
@@ -435,7 +435,7 @@ module icic_factor
   end
 
   always_ff @(posedge clk) begin
-    unique case (1'b1)
+    case (1'b1)
       valid_q[5]: begin
         pair_x0_q[PAIR_B] <= u3_early_re;
         pair_x1_q[PAIR_B] <= mantissa_u[0];
@@ -513,7 +513,7 @@ module icic_factor
     pair_x1_q[PAIR_C] <= '0;
     pair_y1_q[PAIR_C] <= '0;
     pair_kind_q[PAIR_C] <= KIND_L;
-    unique case (1'b1)
+    case (1'b1)
       valid_q[9]: begin
         pair_x0_q[PAIR_C] <= u4_re_q;
         pair_y0_q[PAIR_C] <= U_W'({1'b0, m4});
@@ -618,7 +618,7 @@ module icic_factor
     if (valid_q[2]) begin
       mantissa_m_q[MANTISSA_A] <= m4_early;
     end
-    unique case (1'b1)
+    case (1'b1)
       valid_q[2]: mantissa_a_q[MANTISSA_A] <= term_base(ACC_W'(a_re_q[3]));
       valid_q[3]: mantissa_a_q[MANTISSA_A] <= term_base(ACC_W'(a_im_q[3]));
       valid_q[4]: mantissa_a_q[MANTISSA_A] <= term_base(ACC_W'(a_re_q[2]));
@@ -642,7 +642,7 @@ module icic_factor
     if (valid_q[12]) begin
       mantissa_m_q[MANTISSA_B] <= m2;
     end
-    unique case (1'b1)
+    case (1'b1)
       valid_q[7]: mantissa_a_q[MANTISSA_B] <= term_base(acc2_re_q);
       valid_q[8]: mantissa_a_q[MANTISSA_B] <= term_base(acc2_im_q);
       valid_q[9], valid_q[12]: mantissa_a_q[MANTISSA_B] <= term_base(acc1_re_q);
@@ -673,7 +673,7 @@ module icic_factor
 
   always_ff @(posedge clk) begin
     square_q <= pair_result[PAIR_C];
-    unique case (1'b1)
+    case (1'b1)
       valid_q[16], valid_q[17]: begin
         mantissa_x_q[MANTISSA_C] <= -MX_W'(valid_q[16] ? u2_late_re : u2_late_im);
         mantissa_m_q[MANTISSA_C] <= m2_late;
@@ -691,7 +691,7 @@ module icic_factor
         mantissa_m_q[MANTISSA_C] <= m2_late;
       end
     endcase
-    unique case (1'b1)
+    case (1'b1)
       valid_q[18]: mantissa_a_q[MANTISSA_C] <= MS_W'((1 << 15) - 1);
       valid_q[16], valid_q[17], valid_q[19], valid_q[20]: mantissa_a_q[MANTISSA_C] <= MS_W'(1) << (l_code_c - 6'd1);
       default: mantissa_a_q[MANTISSA_C] <= pivot_base(pivot_middle_q);
@@ -850,7 +850,7 @@ module icic_factor
 
   always_comb begin
     forward_slot = valid_q[22] ? slot_q[3] : slot_q[2];
-    unique case (1'b1)
+    case (1'b1)
       valid_q[16]: forward_back = 4;
       valid_q[18]: forward_back = 3;
       valid_q[20]: forward_back = 2;
@@ -860,7 +860,7 @@ module icic_factor
 
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 2; copy++) begin
-      unique case (1'b1)
+      case (1'b1)
         valid_q[16]: begin
           forward_l_re_q[copy] <= l4_re_q;
           forward_l_im_q[copy] <= l4_im_q;

@@ -3,7 +3,8 @@ Derivative at Q = 2, first pass
 
 These runs took the derivative ``scilly_icic_q2`` from its formats in the
 model to a routed layout and a whole sign-off run. The RTL was frozen at
-``8758cab``. Figures of the flow are the stage reports' at SS (placement on
+``8758cab`` and changed once after, at ``927fe77``, for sign-off's RTL
+comparison; the whole run on that RTL (``q2sig2``) passed. Figures of the flow are the stage reports' at SS (placement on
 estimated wires, the final layout on extracted ones).
 
 Formats
@@ -173,6 +174,9 @@ explained differences with bounds from its latencies, and passes.
 .. image:: q2/layout.png
    :width: 480
 
+The picture is the final layout of ``q2sig2`` (below), whose floorplan is
+the same.
+
 Whole sign-off
 --------------
 
@@ -233,8 +237,176 @@ Worst paths of ``q2sig1`` (sign-off's ``timing/MODE/CORNER`` reports):
        ``u_builder.entry_valid[0]`` (the 1.0 ns bound)
      - as in ``func``
 
-The picture of this layout is the one above (``runs/q2/layout.png``, drawn
-from the ``q2flow2`` final DEF that ``q2sig1`` read).
+The picture of this layout was ``runs/q2/layout.png`` until ``q2sig2``
+replaced it.
+
+RTL comparison after the freeze
+-------------------------------
+
+Sign-off's RTL reading and the synthesized netlist name register arrays in
+different ways. We ran the reading script of ``q2sig1``'s ``rtl`` folder
+again and set its register names beside the synthesis record: 21,494 of the
+netlist's 26,722 registers had the same name on both sides. The reading
+keeps the first index of an unpacked array and folds the others into the
+bit, so ``tap[4][239]`` of the RTL is ``tap[4][1][4][47]`` of the netlist.
+All 5,220 registers without a partner were in such arrays, 22 groups of them:
+the Gram unit's register window, operand copies and products, the
+substitution's band and ``L`` history, and the demapper's table read. The
+3,284 unmatched next states were the registers that they feed. The ``Q = 1``
+levels hold some of the same arrays and pair every register, so the reading
+can map the names in some cases, but we did not find the rule.
+
+The 554 differing next states were all in the factor engine's operand
+registers, loaded through ``unique case (1'b1)`` on the one-hot stage
+register. The RTL leaves the result open when two stages are set, which no
+reachable state does, and synthesis and the reading filled that in
+differently.
+
+The fix (``927fe77``) packs the 22 arrays, with signed element types where
+the elements were signed, and writes the factor engine's selects as plain
+``case`` statements. Function, latency and the 26,722 registers are the same;
+synthesis gives 161,821 cells against 162,194. On a working copy equal to
+``927fe77`` but for the alignment of four declarations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - ``q2rtl2``
+     - ``signoff run --only rtl`` on the placed layout
+     - PASS, 7 of 7 items, 25 minutes; 3,936 of 81,477 compare points on
+       random runs
+   * - ``q2bench7``
+     - ``--only bench``
+     - PASS, 16 of 16 items, 28,035 symbol cycles
+   * - ``q2unit2``
+     - unit benches of the factor engine, Gram unit and substitution at
+       ``Q = 2``
+     - all pass
+   * - ``q2eq3``
+     - ``make equivalence`` on the placed layout
+     - equivalent
+   * - ``q2mut6``
+     - ``--only mutants,coverage`` on the assembled copy, which was made
+       again while it ran (the four declarations' alignment only)
+     - PASS: 27 of 30 and 19 of 20 in control logic (2 more proved
+       equivalent), lines 99.2%, branches 97.9%
+   * - ``q2place3``
+     - placement at four threads
+     - -85.5 ps, 420 endpoints short, 174,743 placed cells
+
+The new draw has a control survivor, mutant 107: ``valid_q[11]`` stuck at 0
+in the select of ``pair_kind_q`` of the factor engine's pair unit C, which
+then forms ``L3``'s real part in the format of a squared magnitude. It only
+changes a saturated ``L``. The factor engine's unit bench at ``Q = 2``
+catches it: a hand copy with that change (``q2mut107``) gave 297 of 3,403
+store words wrong, the first in the saturating rows. No case of the top
+bench clips that term, so it survives there; a case for it is open.
+
+Placement moves by about 30 ps from one run to the next at this size. With
+the same logic, lane 0's mantissa products read -67.9 ps in ``q2place2`` and
+lane 1's -85.5 ps in ``q2place3``. We tried one more fix on a working copy
+(``q2place4``): each mantissa operand register copied once and the product
+formed as four quarter products, so that each copy drives half of the partial
+products. The factor engine's worst path went from -85.5 to -46.5 ps, but
+the placement ended at -86.2 ps with 690 endpoints short, on the Gram unit's
+right-hand-side products and the register feeding the mantissa units. The
+change was not kept.
+
+Whole sign-off after the RTL change
+-----------------------------------
+
+``q2sig2`` ran ``make signoff-q2 SIGNOFF_ARGS=--record SIGNOFF_JOBS=3`` on a
+clean clone of ``13600ac`` (the RTL of ``927fe77``) with an empty build
+folder and HOME: synthesis to GDS in about 5 minutes at eight threads, then
+the whole ``signoff run`` and every own check, 1 hour 42 minutes in all,
+exit 0, 17 GB at most (lines in ``runs/q2sig2/report.txt``):
+
+::
+
+   SIGNOFF PASS scilly_icic_q2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   pass registers: 22797 of 26722 registers' next states proved equal to the RTL
+   pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``q2sig1`` (``88cfb4c``)
+     - ``q2sig2`` (``13600ac``)
+   * - Setup ``func`` SS / TT / FF
+     - +14.3 / +151.3 / +200.8 ps
+     - +39.8 / +174.3 / +216.6 ps
+   * - Setup ``shift`` SS / TT / FF
+     - +231.7 / +481.0 / +604.6 ps
+     - +249.9 / +482.9 / +595.5 ps
+   * - Hold SS / TT / FF, both modes
+     - +24.2 / +14.2 / +5.4 ps
+     - +20.5 / +13.2 / +4.0 ps
+   * - Static drop VDD / VSS
+     - 2.55% of VSS (feed points without the east column)
+     - 1.22% / 1.80%
+   * - Power on the workload at TT
+     - 131.5 mW
+     - 131.3 mW, 59.5 mW of it in the macros (estimate)
+   * - Port register skew, ``clk_core`` at SS
+     - 21.3 ps
+     - 17.8 ps
+   * - Synthesis, placed cells, cell area
+     - 162,182; 197,918; 28,236.4 um2
+     - 161,809; 196,144; 28,146.1 um2
+   * - Mutants, coverage
+     - 27 of 30, 20 of 20; 99.1% and 97.8%
+     - 27 of 30, 19 of 20; 99.2% and 97.9%
+   * - ``rtl``
+     - 3,838 next states unproved
+     - every register paired; 3,925 of 81,477 points on random runs
+
+The flow's own figures: placement -85.5 ps as in ``q2place3``, final +29.5 ps
+and hold +20.5 ps at SS, utilization 62.0% at the end. The own checks passed:
+SLVT 16.6%, clock trunks 100% on M6 and M7 for ``clk_core`` and ``hclk``,
+scan flush 16 of 16 chains, the four-state reset, the feed points, the
+abstract, the 60 ps clock transition, the timing models against flat timing
+and the census. The DRC deck ran on 137 of the 682 windows, with no marker
+beyond a stock block's. The worst slew is 105.1 ps of 120. The picture
+``runs/q2/layout.png`` is now drawn from this run's final DEF.
+
+CI ``ci20`` on a clean clone of ``13600ac`` with an empty HOME passed 30 of
+30 steps in 16.2 minutes, beside this run.
+
+Clean make signoff of the three levels
+--------------------------------------
+
+``msig1`` ran ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+``1518caf`` with ``build/`` linked to an empty folder and an empty HOME
+(report lines in ``runs/msig1/report.txt``). The top level took 64 minutes
+from synthesis to the end of its own checks, and ECO 1 another 63:
+
+::
+
+   SIGNOFF PASS scilly_icic: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS scilly_icic_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   build/scilly_icic/final/scilly_icic.def: OK
+   build/scilly_icic/final/scilly_icic.gds: OK
+   build/scilly_icic_eco1/final/scilly_icic.def: OK
+   build/scilly_icic_eco1/final/scilly_icic.gds: OK
+
+Every own check of both levels passed, and ``make check-released`` found
+both levels' final DEF and GDS equal to the released ones (SHA-256
+``f94b7a49...`` and ``e0614f7a...`` for release 1.1, ``0eda6270...`` and
+``4716e74d...`` for release 1.2). The figures equal those of ``sig10``. The
+ECO level's ``synth_cells`` in ``runs/signoff.csv`` is now 101,046, the
+count of the ECO netlist that its sign-off reads since ``0ed302f``, where
+``sig10`` had recorded the resynthesis.
+
+Its derivative part ran the RTL of ``1518caf``, which ``927fe77`` had
+replaced by then. We stopped it 15 minutes in, with ``equiv`` and
+``coverage`` passed, because it ran beside the whole run of the new RTL
+(below) and the two left under 6 GB of the 47 GB free. So ``make signoff``
+has not yet run all three levels to the end in one call; the derivative's
+part ran alone as ``make signoff-q2``.
 
 Bench
 -----

@@ -76,3 +76,9 @@ own1-q2,8758cab,scilly_icic_q2,the project's own checks on q2flow2: all pass aft
 q2sig1,88cfb4c,scilly_icic_q2,whole sign-off: SIGNOFF FAIL (26 passed; rtl ir record failed),+14.3,0.0,+5.4,,0 (137 of 682 windows),28236.4,197918,62.2,q2.rst
 ci19,1ecd57c,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 17.9 min (three levels side by side),,,,,,,,,q2.rst
 q2ir2,1ecd57c,scilly_icic_q2,signoff --only power ir with the corrected feed points: PASS (VDD 1.23% and VSS 1.81%),,,,,,,,,q2.rst
+q2rtl2,927fe77,scilly_icic_q2,signoff --only rtl on the placed layout of a working copy equal to 927fe77 but for alignment: PASS (7 of 7 items),,,,,,,,,q2.rst
+q2place3,927fe77,scilly_icic_q2,detailed placement after the RTL change for the comparison (4 threads),-85.5,-6775.9,11.6,,not routed,26258.1,174743,58.7,q2.rst
+q2place4,927fe77,scilly_icic_q2,detailed placement of a working copy with the mantissa products split in four (not kept),-86.2,-14205.7,12.4,,not routed,,,,q2.rst
+msig1,1518caf,scilly_icic and scilly_icic_eco1,make signoff --record on a clean clone: SIGNOFF PASS at both released levels and the released hashes matched; its derivative part was stopped,+26.9,0.0,+5.7,,0 (103 of 513 windows),17060.0,117286,60.0,q2.rst
+q2sig2,13600ac,scilly_icic_q2,make signoff-q2 --record on a clean clone: SIGNOFF PASS (28 checks) and every own check,+39.8,0.0,+4.0,,0 (137 of 682 windows),28146.1,196144,62.0,q2.rst
+ci20,13600ac,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 16.2 min,,,,,,,,,q2.rst

@@ -26,6 +26,20 @@ scilly_icic_eco1,max_delays_ns,1
 scilly_icic_eco1,period_ns,1.111
 scilly_icic_eco1,power_mw,105.515
 scilly_icic_eco1,setup_slack_ns,0.026825
-scilly_icic_eco1,synth_cells,101422
+scilly_icic_eco1,synth_cells,101046
 scilly_icic_eco1,timed_endpoints,63173
 scilly_icic_eco1,wire_length_um,673508
+scilly_icic_q2,bench_symbol_cycles,28035
+scilly_icic_q2,cell_area_um2,28146.1
+scilly_icic_q2,core_area_um2,65038.2
+scilly_icic_q2,die_area_um2,67292.6
+scilly_icic_q2,excepted_endpoints,3342
+scilly_icic_q2,exceptions,10
+scilly_icic_q2,hold_slack_ns,0.003983
+scilly_icic_q2,max_delays_ns,1
+scilly_icic_q2,period_ns,1.111
+scilly_icic_q2,power_mw,131.257
+scilly_icic_q2,setup_slack_ns,0.039788
+scilly_icic_q2,synth_cells,161809
+scilly_icic_q2,timed_endpoints,108861
+scilly_icic_q2,wire_length_um,1.0459e+06

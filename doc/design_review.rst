@@ -375,6 +375,7 @@ second read only the requirements and the specification's section "Derivative
 at Q = 2" before the derivative's RTL was frozen (rows Q1 to Q5), and worked
 its cases through with a floating-point model of its own that quantizes one
 format at a time and reports the mean square error of the equalized symbols.
+Row Q6 comes from the derivative's first whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -454,6 +455,20 @@ format at a time and reports the mean square error of the equalized symbols.
        measured ``Q = 1`` size that replaced the estimate, and the
        derivative's count by unit against it.
      - the derivative's first synthesis and placement
+   * - Q6
+     - high
+     - Sign-off's comparison of the layout with the RTL left 3,838 of 21,502
+       next states unproved (run ``q2sig1``): 5,220 registers in
+       multi-dimensional unpacked arrays had no partner, because the RTL
+       reading and synthesis name their bits differently, and 554 factor
+       engine operands loaded through ``unique case`` differed in states
+       with two stages set, which the RTL leaves open.
+     - The arrays are packed and the selects are plain ``case`` statements
+       (``927fe77``, specification, Timing fixes and RTL freeze). Function,
+       latency and registers are unchanged.
+     - ``rtl`` in run ``q2rtl2`` (7 of 7 items) and in the whole run of
+       ``make signoff-q2`` on ``13600ac``; the bench and the unit benches at
+       ``Q = 2``
 
 Recomputed by the second review without finding a fault: the column pair word
 (240 of 256 bits) and the factor word (exactly 128 bits), the product counts

@@ -1784,3 +1784,16 @@ in ``q2/outline.frozen``: die 306.936 x 219.240 um (67,292.7 um2), core
 the macros (11,938.1 um2). Later RTL changes of the derivative need a reason
 from a report, a review or a failing test.
 
+One such change followed, at ``927fe77``, for sign-off's comparison of the
+layout with the RTL, which left 3,838 of 21,502 next states unproved in the
+first whole run (``q2sig1``). The reading of the RTL names the bits of a
+multi-dimensional unpacked array by its first index and a folded bit, and
+synthesis by every index, so 5,220 registers found no partner. The Gram
+unit's, substitution's and demapper's register arrays are now packed, and
+both name them by one bit index. The factor engine's operand selects were
+``unique case`` statements on the one-hot stage register, whose result the
+RTL leaves open when two stages are set; they are plain ``case`` statements
+now, so the result is defined in every state. Function, latency and
+registers are unchanged, the synthesis has 161,821 cells, and the frozen
+outline stays.
+

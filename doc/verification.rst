@@ -1138,6 +1138,19 @@ The three survivors are those of ``Q = 1`` in Mutants: mutant 1 changes no
 output, and mutants 8 and 11 hold a read word that reaches no port. No test
 at the ports can catch them.
 
+The RTL change of ``927fe77`` (plain ``case`` selects in the factor engine,
+packed arrays) gave a new draw. Run ``q2mut6`` caught 27 of 30 and 19 of 20
+in control logic, with two more proved equivalent, and covered 99.2% of lines
+and 97.9% of branches; the whole run ``q2sig2`` on ``13600ac`` gave the same
+figures and survivors. Its survivors are 1, 8 and 11 as above and mutant 107
+in control logic: ``valid_q[11]`` stuck at 0 in the select of the pair unit
+C's ``pair_kind_q``, so that the product behind the real part of ``L3`` is
+formatted as a squared magnitude. That changes only a saturated ``L3``. The
+factor engine's unit bench at ``Q = 2`` catches it (a hand copy, run
+``q2mut107``: 297 of 3,403 store words wrong, from the saturating rows on),
+but no case of the top bench saturates that term, so it survives there. A
+case for it is still to be written.
+
 Not checked at Q = 2
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -374,7 +374,8 @@ beyond a stock block's. The worst slew is 105.1 ps of 120. The picture
 ``runs/q2/layout.png`` is now drawn from this run's final DEF.
 
 CI ``ci20`` on a clean clone of ``13600ac`` with an empty HOME passed 30 of
-30 steps in 16.2 minutes, beside this run.
+30 steps in 16.2 minutes, beside this run, and ``ci21`` on ``35e2a47``, with
+the records and documents of this change, 30 of 30 in 18.4 minutes.
 
 Clean make signoff of the three levels
 --------------------------------------

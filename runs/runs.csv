@@ -82,3 +82,4 @@ q2place4,927fe77,scilly_icic_q2,detailed placement of a working copy with the ma
 msig1,1518caf,scilly_icic and scilly_icic_eco1,make signoff --record on a clean clone: SIGNOFF PASS at both released levels and the released hashes matched; its derivative part was stopped,+26.9,0.0,+5.7,,0 (103 of 513 windows),17060.0,117286,60.0,q2.rst
 q2sig2,13600ac,scilly_icic_q2,make signoff-q2 --record on a clean clone: SIGNOFF PASS (28 checks) and every own check,+39.8,0.0,+4.0,,0 (137 of 682 windows),28146.1,196144,62.0,q2.rst
 ci20,13600ac,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 16.2 min,,,,,,,,,q2.rst
+ci21,35e2a47,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 18.4 min,,,,,,,,,q2.rst

@@ -364,6 +364,32 @@ exit 0, 17 GB at most (lines in ``runs/q2sig2/report.txt``):
      - 3,838 next states unproved
      - every register paired; 3,925 of 81,477 points on random runs
 
+Worst paths of ``q2sig2`` (sign-off's ``slack`` items, TNS 0 everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - ``func`` SS
+     - +39.8 ps, ``u_lane1.u_gram.o_y_re[88]`` to ``o_product[382]``
+     - +20.5 ps, ``hwrite`` to ``u_regs.write_active``
+   * - ``func`` TT
+     - +174.3 ps, ``tone_data[56]`` to ``u_ingress.port_data[56]``
+     - +13.2 ps, ``hwrite`` to ``u_regs.write_active``
+   * - ``func`` FF
+     - +216.6 ps, ``tone_data[56]`` to ``u_ingress.port_data[56]``
+     - +4.0 ps, ``scan_in[13]`` to ``u_lane1.u_gram.residual_acc_re[1][10]``
+       (scan input)
+   * - ``shift`` SS, TT, FF
+     - +249.9 / +482.9 / +595.5 ps, ``rst_core_n`` to
+       ``u_lane1.u_factor.depth_count_q[0]`` (the 1.0 ns bound)
+     - as in ``func``
+
+The Gram unit's off-diagonal products, now packed, bound setup at SS; hold
+at FF sits on a ``scan_in`` port path, as at the top level (+5.7 ps there).
+
 The flow's own figures: placement -85.5 ps as in ``q2place3``, final +29.5 ps
 and hold +20.5 ps at SS, utilization 62.0% at the end. The own checks passed:
 SLVT 16.6%, clock trunks 100% on M6 and M7 for ``clk_core`` and ``hclk``,
@@ -394,7 +420,12 @@ from synthesis to the end of its own checks, and ECO 1 another 63:
    build/scilly_icic_eco1/final/scilly_icic.def: OK
    build/scilly_icic_eco1/final/scilly_icic.gds: OK
 
-Every own check of both levels passed, and ``make check-released`` found
+Both final layouts are byte for byte the released ones, so their worst paths
+and pictures are those of ``sig10`` and the release records
+(``runs/release3.rst``, ``runs/release3/eco_cells.png``); the slacks read
+the same (top level ``func`` SS setup +26.9 ps, FF hold +5.7 ps; ECO level
++26.8 ps and +5.0 ps). Every own check of both levels passed, and ``make
+check-released`` found
 both levels' final DEF and GDS equal to the released ones (SHA-256
 ``f94b7a49...`` and ``e0614f7a...`` for release 1.1, ``0eda6270...`` and
 ``4716e74d...`` for release 1.2). The figures equal those of ``sig10``. The

@@ -1,7 +1,7 @@
 # Scilly-ICIC: the specification's limits for the derivative at Q = 2, scilly_icic_q2
 kind = "block"
 kit = "asap7"
-# A ceiling above the planned 130,000 synthesized cells at Q = 2: 1.5 times the top level's bound.
+# Planned synthesized cells at Q = 2, 1.5 times the top level's; the first synthesis gave 152,093.
 cells = 150000
 
 [limits]
@@ -85,3 +85,9 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 32100
+
+# OUTLINE
+# Fixed at the derivative's RTL freeze: 1.4:1 from a 54% starting utilization, die 306.936 x 219.240 um.
+[[goal]]
+figure = "die_area_um2"
+max = 67293

@@ -1775,6 +1775,18 @@ Gram unit's off-diagonal lines and the factor engine's mantissa products, each
 a product tree behind one operand register. The flow's repair after the clock
 tree closes them (+10.9 ps at SS in run ``q2flow2``).
 
+The goal of -56 ps at placement was missed, and stands as a listed miss of
+the derivative. Three attempts were made: the timing fixes above (-194.0 ps
+to -73.2 ps, ``q2place2``), the packed arrays of ``927fe77`` that followed
+the freeze (-85.5 ps with 420 endpoints short, ``q2place3``), and mantissa
+products split in four in the factor engine (-86.2 ps, ``q2place4``, not
+kept). The cause is the depth of the Gram unit's and the factor engine's
+product trees behind their operand registers, and placement moves each group
+by about 30 ps from run to run, so one placement of the same logic in lane 0
+and lane 1 differs by about 40 ps. The goal belonged to the RTL work before
+the freeze, which is over, and the routed layout meets setup in every mode
+and corner (+39.8 ps at SS in the whole sign-off run ``q2sig2``).
+
 The derivative's RTL is frozen at commit ``8758cab``. Its synthesis there
 (run ``q2synth2``) has 162,194 cells, 26,722 of them registers. The timing
 fixes added about 10,100 cells, most in the Gram unit (24,991 cells against

@@ -348,7 +348,8 @@ $(HANDOFF)/$(TOP)_%_aged.lib: $(HANDOFF)/$(TOP)_%.spef $(CONSTRAINTS) flow/hando
 # COMMITTED VIEWS
 # The small views that a chip team reads are kept in views/, and sign-off compares them with the ones just
 # built. make views copies a new set there after a change that moves them.
-COMMITTED_VIEWS := $(addprefix $(TOP),.lef _ss_aged.lib _ff_aged.lib _func.sdc _shift.sdc)
+COMMITTED_SUFFIXES := .lef _ss_aged.lib _ff_aged.lib _func.sdc _shift.sdc
+COMMITTED_VIEWS := $(addprefix $(TOP),$(COMMITTED_SUFFIXES))
 .PHONY: views
 views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 	cp $^ views/
@@ -711,3 +712,12 @@ $(addprefix q2-,$(Q2_STAGES)): q2-%: q2-src
 signoff-q2: q2-src
 	$(SUBMAKE) $(Q2_LEVEL) final
 	$(SUBMAKE) $(Q2_LEVEL) signoff-checks
+
+# COMMITTED VIEWS OF THE DERIVATIVE
+# The derivative's abstract, timing views and constraints, from its own final database. Sign-off compares
+# them with the ones that each run writes, as for the top level.
+Q2_VIEWS := views/$(Q2)
+.PHONY: views-q2
+views-q2: q2-handoff
+	mkdir -p $(Q2_VIEWS)
+	cp $(addprefix $(Q2_BUILD)/handoff/$(TOP),$(COMMITTED_SUFFIXES)) $(Q2_VIEWS)/

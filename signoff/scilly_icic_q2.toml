@@ -11,3 +11,25 @@ stage = "final"
 synth = "build/scilly_icic_q2/synth/scilly_icic.v"
 def = "build/scilly_icic_q2/$stage/scilly_icic.def"
 gds = "build/scilly_icic_q2/$stage/scilly_icic.gds"
+
+# The derivative's small views are committed in views/scilly_icic_q2/, and each must equal the one that
+# make q2-handoff writes from this run's final database.
+[[rebuilt]]
+committed = "views/scilly_icic_q2/scilly_icic.lef"
+built = "build/scilly_icic_q2/handoff/scilly_icic.lef"
+
+[[rebuilt]]
+committed = "views/scilly_icic_q2/scilly_icic_ss_aged.lib"
+built = "build/scilly_icic_q2/handoff/scilly_icic_ss_aged.lib"
+
+[[rebuilt]]
+committed = "views/scilly_icic_q2/scilly_icic_ff_aged.lib"
+built = "build/scilly_icic_q2/handoff/scilly_icic_ff_aged.lib"
+
+[[rebuilt]]
+committed = "views/scilly_icic_q2/scilly_icic_func.sdc"
+built = "build/scilly_icic_q2/handoff/scilly_icic_func.sdc"
+
+[[rebuilt]]
+committed = "views/scilly_icic_q2/scilly_icic_shift.sdc"
+built = "build/scilly_icic_q2/handoff/scilly_icic_shift.sdc"

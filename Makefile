@@ -380,10 +380,11 @@ signoff: final
 	exit $$status
 
 # RELEASED LAYOUTS
-# The final DEF and GDS of release 1.1 and release 1.2 must rebuild byte for byte; views/released.sha256
-# holds their released hashes.
+# The final DEF and GDS of every released level must rebuild byte for byte: release 1.1, release 1.2 and
+# the derivative of release 1.3. views/released.sha256 holds their released hashes.
 .PHONY: check-released
 check-released: $(BASE_BUILD)/final/$(TOP).gds $(ECO1_BUILD)/final/$(TOP).gds
+	$(SUBMAKE) q2-final
 	sha256sum --strict -c views/released.sha256
 
 # One level's sign-off run and own checks on its final database, which are already built. SIGNOFF_CONFIG

@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all synth floorplan place cts grt route eco final equivalence early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final equivalence early check-floorplan picture picture-units clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -234,6 +234,12 @@ $(BUILD)/%/layout.png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 $(BUILD)/%/units.png: $(BUILD)/%/$(TOP).def flow/picture_units.tcl
 	LAYOUT_DEF=$< PICTURE=$@ $(call picture_window_script,flow/picture_units.tcl) > $(@D)/picture_units.log 2>&1
 	! grep -q "Failed to write image" $(@D)/picture_units.log
+
+# The final layout for the README, its cells coloured by unit and its macros labelled
+picture-units: $(BUILD)/final/unit_map.png
+
+$(BUILD)/final/unit_map.png: $(BUILD)/final/$(TOP).def scripts/unit_map.py
+	$(PYTHON) scripts/unit_map.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --output $@ | tee $(@D)/unit_map.log
 
 # CHECKS
 equivalence: $(EQUIV_DIR)/passed
@@ -702,7 +708,7 @@ $(Q2_SRC)/applied: $(Q2_BUILD)/q2_src/inputs.sha256
 Q2_OUTLINE := q2/outline.frozen
 Q2_LEVEL = BUILD=$(Q2_BUILD) DESIGN_FILE=q2/design.json OUTLINE=$(Q2_OUTLINE) POWER_SOURCES=signoff/$(Q2).power.toml \
   SIGNOFF_CONFIG=signoff/$(Q2).toml RESET_DESIGN=q2/design.json TIMING_MODEL_EXPLAINED=q2/timing_model_explained.csv
-Q2_STAGES := synth floorplan place cts grt route eco final equivalence early check-floorplan picture handoff \
+Q2_STAGES := synth floorplan place cts grt route eco final equivalence early check-floorplan picture picture-units handoff \
   check-layout census census-causes scan-flush power-sources check-abstract check-clock-transition check-timing-model \
   signoff-checks
 .PHONY: $(addprefix q2-,$(Q2_STAGES)) signoff-q2

@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+from collections import Counter
 import multiprocessing
 import sys
 import tempfile
@@ -43,6 +44,16 @@ Q2_SNR = 32.0
 FADE_SPACING = 45
 FADE_SLOPE = 0.05
 BAND_SLOPE = 1.4
+
+# Far fades: in every window a tone with zero means and a slope of FAR_FADE_SLOPE at each of FAR_FADES,
+# with FAR_SLOPE in the same phase on the tones three above and three below, signed by FAR_SIGNS, among
+# tones with slopes of FAR_BASE_SLOPE. The real part of L three tones back then clips in both signs, in
+# pass 1 on the tone above and in pass 2 on the tone below.
+FAR_FADES = (60, 100, 140, 180)
+FAR_SIGNS = ((1, 1), (1, -1), (-1, 1), (-1, -1))    # (above, below)
+FAR_FADE_SLOPE = 0.06
+FAR_SLOPE = 1.6
+FAR_BASE_SLOPE = 0.1
 
 # FULL-SCALE MEANS
 # Means at the corners of their field, zero slopes and NOISE 16 take rho_e to 65,535 at e = 1, and
@@ -142,6 +153,16 @@ CASE_LIST = {
         ],
         "note": "Q = 2: band channel, so that L is not zero four tones back, then with faded tones, so that it clips three back",
     },
+    "far_fade": {
+        "seed": 111,
+        "format": ECO1,
+        "channel": "far_fade",
+        "derivative": True,
+        # A floor of 255 keeps the faded tones' pass 2 pivots as small as in pass 1, where a confident soft
+        # symbol would add up to 64 sigma^2 to them.
+        "symbols": [(4, config(480, modulation=3, noise=noise_at(36.0), var_floor=255, llr_scale=8))],
+        "note": "Q = 2: faded tones with strong slopes three tones away, so that Re L three tones back clips in both signs and passes",
+    },
     "fullscale": {
         "seed": 109,
         "format": ECO1,
@@ -166,6 +187,28 @@ def band_fade_symbol(rng, n_tones, modulation, noise_var):
     s[:, faded] = FADE_SLOPE * np.exp(2j * np.pi * rng.uniform(0.0, 1.0, (formats.ANTENNAS, len(faded))))
 
     # The tones pass through the quantized estimates, so that the estimates are exact.
+    chest = channel.chest_list(h, s)
+    h = np.array([[complex(*pair) for pair in mean] for mean, _ in chest]).T / float(1 << formats.CH_FRAC)
+    s = np.array([[complex(*pair) for pair in slope] for _, slope in chest]).T / float(1 << formats.CH_FRAC)
+    x = channel.qam_map(channel.random_bits(rng, n_tones, modulation), modulation)
+    y = channel.receive(x, h, s, noise_var, rng)
+    return {"tones": channel.tone_list(y), "chest": chest}
+
+
+def far_fade_symbol(rng, n_tones, modulation, noise_var):
+    """Received tones and exact estimates with far fades in every window."""
+    shape = (formats.ANTENNAS, n_tones, 2)
+    h = rng.standard_normal(shape) @ np.array([1.0, 1j]) * np.sqrt(channel.CHANNEL_POWER / 2.0)
+    s = rng.standard_normal(shape) @ np.array([1.0, 1j]) * FAR_BASE_SLOPE
+    for start, _, _ in band.windows(n_tones):
+        for local, (above, below) in zip(FAR_FADES, FAR_SIGNS):
+            tone = start + local
+            phase = np.exp(2j * np.pi * rng.uniform(0.0, 1.0, formats.ANTENNAS))
+            h[:, tone] = 0.0
+            s[:, tone] = FAR_FADE_SLOPE * phase
+            s[:, tone + 3] = above * FAR_SLOPE * phase
+            s[:, tone - 3] = below * FAR_SLOPE * phase
+
     chest = channel.chest_list(h, s)
     h = np.array([[complex(*pair) for pair in mean] for mean, _ in chest]).T / float(1 << formats.CH_FRAC)
     s = np.array([[complex(*pair) for pair in slope] for _, slope in chest]).T / float(1 << formats.CH_FRAC)
@@ -200,6 +243,8 @@ def streams(case):
             symbol = channel.make_band_symbol(rng, n_tones, settings["modulation"], noise_var, Q2)
         elif kind == "band_fade":
             symbol = band_fade_symbol(rng, n_tones, settings["modulation"], noise_var)
+        elif kind == "far_fade":
+            symbol = far_fade_symbol(rng, n_tones, settings["modulation"], noise_var)
         elif kind == "full_scale":
             symbol = full_scale_symbol(rng, n_tones, settings["modulation"], case["spread"][index])
         else:
@@ -228,23 +273,39 @@ def stream_model(west, north, configs, rho_format, q=1):
     """block.stream_model at q in one format of rho_e, with each LLR beat's (pass 1, pass 2) rho_e.
 
     The expected beats get a "precision" list of (pass 1 rho_e, pass 2 rho_e), frac 6, in beat order,
-    "factor", the L and z terms that clipped and the largest part of L before clipping, over every
-    sweep, and "llr", the internal LLRs of WIDE_LLR and more and the largest, over both passes.
+    "factor", the L and z terms that clipped, the clipped parts of L by (window of the case, pass,
+    distance, "re" or "im", sign) and the largest part of L before clipping, over every sweep, and
+    "llr", the internal LLRs of WIDE_LLR and more and the largest, over both passes.
     """
     precision = []
     detect = block.detect_llrs
     clamp = factor._sat_pair
+    sweep = factor.factor_sweep
     rounding = demapper.round_shift
     l_frac = formats.band(q)["L_FRAC"]
+    bandwidth = formats.band(q)["P"]
     terms = {"L_clipped": 0, "L_largest": 0, "z_clipped": 0}
+    parts = Counter()
+    place = {"sweeps": 0, "L": 0}
     internal = {"wide": 0, "largest": 0, "formed": 0}
 
+    def sweeping(q, rows):
+        place["sweeps"] += 1
+        return sweep(q, rows)
+
+    # A row passes its L terms through the clamp in the order k = 1 .. P, so their count gives the distance.
     def watching(value, bits, events=None, name=None):
         result = clamp(value, bits, events, name)
         if name in ("L", "z"):
             terms[name + "_clipped"] += result != tuple(value)
         if name == "L":
             terms["L_largest"] = max(terms["L_largest"], abs(value[0]), abs(value[1]))
+            window, step = divmod(place["sweeps"] - 1, 2)
+            distance = place["L"] % bandwidth + 1
+            place["L"] += 1
+            for index, part in enumerate(("re", "im")):
+                if result[index] != value[index]:
+                    parts[(window, step + 1, distance, part, "+" if value[index] > 0 else "-")] += 1
         return result
 
     def measuring(value, shift):
@@ -267,20 +328,24 @@ def stream_model(west, north, configs, rho_format, q=1):
     formats.RHO_FORMAT = rho_format
     block.detect_llrs = recording
     factor._sat_pair = watching
+    factor.factor_sweep = sweeping
     demapper.round_shift = measuring
     try:
         expected = block.stream_model(west, north, configs, q)
     finally:
         block.detect_llrs = detect
         factor._sat_pair = clamp
+        factor.factor_sweep = sweep
         demapper.round_shift = rounding
         formats.RHO_FORMAT = saved
+    if place["L"] != place["sweeps"] * formats.WINDOW * bandwidth:
+        raise RuntimeError(f"{place['L']} L terms in {place['sweeps']} sweeps, not {bandwidth} a row")
     if len(precision) != len(expected["beats"]):
         raise RuntimeError(f"{len(precision)} rho_e pairs for {len(expected['beats'])} LLR beats")
     if expected["beats"] and not internal["formed"]:
         raise RuntimeError("the demapper formed no internal LLR through its rounding at LLR_SHIFT")
     expected["precision"] = precision
-    expected["factor"] = dict(terms, L_largest=terms["L_largest"] / float(1 << l_frac))
+    expected["factor"] = dict(terms, L_largest=terms["L_largest"] / float(1 << l_frac), L_parts=parts)
     expected["llr"] = internal
     return expected
 
@@ -407,6 +472,57 @@ def full_scale_text(results, derived):
     return textwrap.fill("``".join(parts), width=100, break_on_hyphens=False).replace("\0", " ")
 
 
+NUMBERS = ("no", "one", "two", "three", "four")
+
+
+def far_fade_text(derived):
+    """The README's paragraph and table on the far-fade case at Q = 2."""
+    number, settings = CASE_LIST["far_fade"]["symbols"][0]
+    parts = derived["far_fade"]["factor"]["L_parts"]
+    windows = len(band.windows(band.tones_in_use(settings["tones"])))
+    fades = ", ".join(str(tone) for tone in FAR_FADES[:-1]) + f" and {FAR_FADES[-1]}"
+    signs = [", ".join("+" if sign > 0 else "-" for sign in pair) for pair in FAR_SIGNS]
+    signs = ", ".join(f"({pair})" for pair in signs[:-1]) + f" and ({signs[-1]})"
+    far = [sum(count for key, count in parts.items() if key[0] == window and key[2:4] == (3, "re"))
+           for window in range(windows)]
+    held = (f"Each window has {far[0]} of these clips" if len(set(far)) == 1
+            else "The windows have " + ", ".join(str(count) for count in far) + " of these clips")
+    text = (f"``far_fade`` was added for the derivative as well. Its one {settings['tones']}-tone symbol has "
+            f"{NUMBERS[windows]} windows, one in each lane wherever a run places it. Each window has tones "
+            f"with zero means and a slope of {FAR_FADE_SLOPE:g} at local {fades}, and the tones three above "
+            f"and three below each of them carry a slope of {FAR_SLOPE:g} in the same phase, with the signs "
+            f"(above, below) {signs}. The other tones have Rayleigh means and slopes of {FAR_BASE_SLOPE:g}, "
+            f"and the estimates are exact. The faded tone's pivot is small, so the real part of L three tones "
+            f"back clips in pass 1 on the tone above and in pass 2, whose sweep runs down, on the tone below, "
+            f"in both signs. {held}. The "
+            f"symbol is {MODULATIONS[settings['modulation']]} at 36 dB with ``LLR_SCALE`` "
+            f"{settings['llr_scale']} and ``VAR_FLOOR`` {settings['var_floor']}, because a confident soft "
+            f"symbol of a faded tone would raise its pivot in pass 2, and its ``NOISE`` of "
+            f"{settings['noise']} is used as 16.")
+    parts_text = textwrap.fill(text, width=100, break_on_hyphens=False)
+
+    rows = []
+    for distance in range(1, formats.band(Q2)["P"] + 1):
+        cells = []
+        for step in (1, 2):
+            for part in ("re", "im"):
+                counted = [sum(count for key, count in parts.items() if key[1:] == (step, distance, part, sign))
+                           for sign in "+-"]
+                cells.append(f"{counted[0]} / {counted[1]}")
+        rows.append(f"   * - {distance}\n" + "".join(f"     - {cell}\n" for cell in cells))
+    return f"""{parts_text}
+
+.. list-table:: Clipped parts of L in ``far_fade{Q2_SUFFIX}``, positive / negative, over both windows
+   :header-rows: 1
+
+   * - Tones back
+     - Pass 1, real
+     - Pass 1, imaginary
+     - Pass 2, real
+     - Pass 2, imaginary
+{"".join(rows)}"""
+
+
 def readme(results, others, derived):
     rows = []
     for name, west, north, expected in results:
@@ -425,6 +541,8 @@ def readme(results, others, derived):
     fade_symbols = " and ".join(f"{MODULATIONS[settings['modulation']]} with ``LLR_SCALE`` {settings['llr_scale']}"
                                 for _, settings in fade)
     taps = " and ".join(f"{channel.FADE_SLOPE / (2.0 * np.pi * d):.2f}" for d in (1, 2))
+    added = [f"``{name}``" for name in CASE_LIST if CASE_LIST[name].get("derivative")]
+    own_folders = ", ".join(added[:-1]) + f" and {added[-1]}"
     return f"""Testbench cases
 ===============
 
@@ -524,8 +642,9 @@ slopes of {BAND_SLOPE:g} and, every {FADE_SPACING} tones, a tone with zero means
 received with the ICI of every tone. L then clips one, two and three tones back, and its
 ``NOISE`` of {CASE_LIST["band"]["symbols"][1][1]["noise"]} is used as 16.
 
-The own folders of ``deep_fade`` and ``band`` hold their LLRs at ``Q = 1`` in ECO 1's format, which
-no bench reads.
+{far_fade_text(derived)}
+The own folders of {own_folders} hold their LLRs at ``Q = 1`` in ECO 1's
+format, which no bench reads.
 
 Beats that differ are counted against the case's LLRs at ``Q = 1`` in ECO 1's format. Clipped L
 and z terms are the complex entries, in both passes of every window, that lie outside their field,

@@ -96,6 +96,26 @@ def test_deep_fade_clips_l():
     assert expected["factor"]["L_largest"] > 2 * limit
 
 
+def far_gaps(name):
+    """(window, pass, sign) in which the real part of L three tones back never clips, over the case's windows."""
+    _, _, _, expected = gen_cases.build(name, gen_cases.ECO1, gen_cases.Q2)
+    windows = sum(len(gen_cases.band.windows(gen_cases.band.tones_in_use(settings["tones"])))
+                  for _, settings in gen_cases.CASE_LIST[name]["symbols"])
+    parts = expected["factor"]["L_parts"]
+    return [(window, step, sign) for window in range(windows) for step in (1, 2) for sign in "+-"
+            if not parts[(window, step, 3, "re", sign)]]
+
+
+def test_far_fade_clips_l3_real_everywhere():
+    assert far_gaps("far_fade") == []
+
+
+def test_far_gaps_found_in_band():
+    gaps = far_gaps("band")
+    assert (4, 1, "+") not in gaps
+    assert (4, 2, "+") in gaps and (4, 1, "-") in gaps
+
+
 # BAD INPUTS
 
 @pytest.fixture

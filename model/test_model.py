@@ -545,3 +545,48 @@ def test_cases_match_generator():
     generator = Path(__file__).resolve().parent / "gen_cases.py"
     result = subprocess.run([sys.executable, str(generator), "--check"], capture_output=True, text=True)
     assert result.returncode == 0, result.stdout + result.stderr
+
+
+# LARGEST RHO_E
+
+def test_rho_limit_needs_p_of_3():
+    import rho_search
+
+    code = 1 << formats.VC_W
+    prior = code << (substitution.S_FRAC - formats.VC_W)
+    for variance, hit in ((5, False), (4, False), (3, True), (1, True), (0, True)):
+        assert rho_search.limit_hit((prior - variance) << substitution.RHO_SHIFT, variance * code) == hit
+
+
+@pytest.mark.parametrize("noise, smallest, hit", [(16, 4, False), (14, 3, True)])
+def test_rho_probe_at_noise_floor(monkeypatch, noise, smallest, hit):
+    import rho_search
+
+    monkeypatch.setattr(formats, "RHO_FORMAT", "eco1")
+    monkeypatch.setattr(formats, "NOISE_MIN", noise)
+    symbols = dict(rho_search.directed_symbols(noise))
+    probe = rho_search.Probe()
+    probe.install()
+    try:
+        probe.run(symbols["zero slopes, 64 tones (padded edge), VAR_FLOOR 1"], 1)
+    finally:
+        probe.remove()
+    assert substitution.divide_rho is probe.plain["divide_rho"]
+    assert probe.tally.steps == 2 * formats.WINDOW
+    assert probe.tally.smallest == smallest
+    assert (probe.tally.hits > 0) == hit
+
+
+def test_rho_search_repeats_and_fails_below_floor(capsys):
+    import rho_search
+
+    small = ["--q", "1", "--random", "4", "--climbs", "4", "--chain", "2", "--no-directed"]
+    outputs = []
+    for workers in ("1", "2"):
+        assert rho_search.main(small + ["--workers", workers]) == 0
+        outputs.append(capsys.readouterr().out)
+    assert outputs[0] == outputs[1]
+    assert "smallest p 4 units" in outputs[0] and "no limit hit" in outputs[0]
+
+    assert rho_search.main(small + ["--workers", "2", "--noise-floor", "14"]) == 1
+    assert "LIMIT REACHED" in capsys.readouterr().out

@@ -1142,14 +1142,89 @@ The RTL change of ``927fe77`` (plain ``case`` selects in the factor engine,
 packed arrays) gave a new draw. Run ``q2mut6`` caught 27 of 30 and 19 of 20
 in control logic, with two more proved equivalent, and covered 99.2% of lines
 and 97.9% of branches; the whole run ``q2sig2`` on ``13600ac`` gave the same
-figures and survivors. Its survivors are 1, 8 and 11 as above and mutant 107
-in control logic: ``valid_q[11]`` stuck at 0 in the select of the pair unit
-C's ``pair_kind_q``, so that the product behind the real part of ``L3`` is
-formatted as a squared magnitude. That changes only a saturated ``L3``. The
-factor engine's unit bench at ``Q = 2`` catches it (a hand copy, run
-``q2mut107``: 297 of 3,403 store words wrong, from the saturating rows on),
-but no case of the top bench saturates that term, so it survives there. A
-case for it is still to be written.
+figures and survivors. Its survivors are 1, 8 and 11 as above and mutant
+107 in control logic, ``valid_q[11]`` stuck at 0 as the condition of the
+``valid_q[11]`` item in the select of pair unit C's ``pair_kind_q``, in lane
+1.
+
+Mutant 107 changes less than its text suggests. In the mutated netlist of
+``q2sig2`` the select is a chain of enables, one for each item that writes
+``pair_kind_q``, and the stuck condition enters only the enable of the
+``valid_q[12]`` item, in which ``valid_q[11]`` masks the earlier item. The
+default item keeps the real ``valid_q[11]``. The mutant therefore writes
+``KIND_GS`` only while ``valid_q[11]`` and ``valid_q[12]`` are both 1, that
+is for two rows one cycle apart, and the engine takes a row every seven
+cycles or more. No store word changes under that rule, so no test at the
+ports can catch it, and it stays a survivor like 1, 8 and 11.
+
+We had first read the mutant as the ``valid_q[11]`` item never matching, so
+that stage 11 takes the default item and the product behind the real part of
+``L3`` is formatted as a squared magnitude. A saturated real part of ``L3``
+then wraps instead of holding its rail. That reading is a real fault, but
+not sign-off's mutant. A hand copy of it fails the factor engine's unit
+bench at ``Q = 2`` (run ``q2mut107``: 297 of 3,403 store words wrong, from
+the saturating rows on), and the top bench already caught it in the second
+symbol of ``band``, which clips that term in lane 1 (run ``q2mut107s1pre``).
+
+The case ``far_fade`` now clips the real part of ``L`` three tones back in
+both signs and both passes in each lane (Testbench cases, Derivative at
+``Q = 2``). Run ``deep_fade`` loads it first, and its two windows leave the
+cases after it in their lanes. The runs below are ``signoff run ... --only
+design,bench`` on the assembled copy (``q2l3bench1`` with ``lock`` too), or
+on a scratch copy of it in which one lane instantiates a renamed copy of
+``icic_factor`` with the change, named by a scratch configuration and design
+file. ``q2mut107u`` is the factor unit bench on a copy with sign-off's
+change, and ``q2l3mut1`` is sign-off's own mutants check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Factor engine
+     - Result
+   * - ``q2l3bench1``
+     - frozen RTL, bench with ``far_fade``
+     - 12 of 12 runs pass, ``deep_fade`` in 51,025 cycles (43,810 without
+       ``far_fade`` in ``q2l3bench0``), 10.3 s of simulation for all runs
+   * - ``q2mut107n1``, ``q2mut107n0``
+     - sign-off's change, in lane 1 and in lane 0
+     - 12 of 12 runs pass
+   * - ``q2mut107u``
+     - sign-off's change, unit bench
+     - pass, 0 of 3,403 store words wrong
+   * - ``q2mut107s1``, ``q2mut107s0``
+     - the first reading, in lane 1 and in lane 0
+     - ``deep_fade`` fails in ``far_fade`` (43 and 28 wrong beats with those
+       of ``band``), the other eleven runs pass
+   * - ``q2mut107s1pre``
+     - the first reading in lane 1, bench before ``far_fade``
+     - ``deep_fade`` fails in ``band`` (21 wrong beats)
+   * - ``q2l3mut1``
+     - sign-off's draw (``--only mutants``), bench with ``far_fade``
+     - 27 of 30 and 19 of 20 in control logic, two more proved
+       equivalent, survivors 1, 8, 11 and 107
+
+The first failing lines:
+
+.. code-block:: text
+
+   q2mut107s1     BENCH FAIL 6681000 ps, cycle 6013, far fades, waiting for all symbols: case far_fade,
+                  symbol 4 (entry 0), LLR beat 281: got last 0 symbol 4 data 7df4cf85f85f, expected last 0
+                  symbol 4 data 7df50f85f85f
+   q2mut107s0     BENCH FAIL 4931000 ps, cycle 4438, far fades, waiting for all symbols: case far_fade,
+                  symbol 4 (entry 0), LLR beat 56: got last 0 symbol 4 data 8e77df1397df, expected last 0
+                  symbol 4 data 8e77df1387df
+   q2mut107s1pre  BENCH FAIL 33551000 ps, cycle 30198, band channel, waiting for all symbols: case band,
+                  symbol 9 (entry 1), LLR beat 27: got last 0 symbol 9 data 0b01b02b0c30, expected last 0
+                  symbol 9 data 0701b02b0c30
+
+Beat 281 lies in the second window of ``far_fade`` and beat 56 in its first.
+The model with the same fault in its clamp of ``L`` (model run
+``far107model``, from a script outside the repository) moves 22 and 14
+beats of ``far_fade`` and 21 and 14 of ``band``, as many as the bench
+counted, and its first twelve in each run are the twelve beats that the
+bench lists. With the fault confined to one lane, pass and sign at a time,
+each of the eight moves between 1 and 10 beats of ``far_fade``.
 
 Not checked at Q = 2
 ~~~~~~~~~~~~~~~~~~~~
@@ -1162,11 +1237,21 @@ Not checked at Q = 2
   (``icic_factor`` 360 in ``q2mut5``) is not reached. Of the other 23
   points that ``q2mut5`` lists as uncovered, 11 are in the substitution's
   scaling, band saturation and sign tests, and 12 in the other units.
-- The faded tones of ``deep_fade`` sit at local 112 of every window, and
-  those of ``band`` every 45 tones from tone 40. None lies in the overlap of
-  two windows or at the first or last tone of a symbol.
-- The ``Q = 1`` LLRs of ``deep_fade`` and ``band`` are run by no committed
-  bench. ``deep_fade``'s passed on ECO 1's RTL in run ``q2pre1`` only.
+- The faded tones of ``deep_fade`` sit at local 112 of every window, those
+  of ``band`` every 45 tones from tone 40, and those of ``far_fade`` at local
+  60, 100, 140 and 180 of its two windows. None lies in the overlap of two
+  windows or at the first or last tone of a symbol.
+- The ``Q = 1`` LLRs of ``deep_fade``, ``band`` and ``far_fade`` are run by
+  no committed bench. ``deep_fade``'s passed on ECO 1's RTL in run
+  ``q2pre1`` only.
+- Mutant 107 is not caught, and sign-off lists it as a survivor on the
+  bench with ``far_fade`` too (run ``q2l3mut1``). A copy with sign-off's
+  change passes every run of the top bench and the factor unit bench (runs
+  ``q2mut107n1``, ``q2mut107n0`` and ``q2mut107u``), because it differs
+  from the RTL only for rows one cycle apart, which lane control never
+  issues. The clip of the real part of ``L`` three tones back that it was
+  taken to change is checked in both signs, passes and lanes by
+  ``far_fade`` (run ``q2l3bench1``).
 - The bench cannot look inside the design, so a fault is placed in a unit
   only with a probe outside it, as in ``q2bench1``.
 - The generator counts clipped ``L`` and ``z`` terms by wrapping the model's

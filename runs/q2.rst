@@ -452,6 +452,103 @@ Gram unit's masks were computed at elaboration (``b3e9894``), and 6.9 s after.
 ``Q = 1``. ``q2mut5`` caught 27 of 30 mutants and 20 of 20 in control logic,
 with 99.1% of lines and 97.8% of branches covered.
 
+Mutant 107 and the far-fade case
+--------------------------------
+
+Mutant 107 of the draw after ``927fe77`` survived ``q2mut6`` and ``q2sig2``.
+Its text gives ``valid_q[11]`` stuck at 0 as the condition of the
+``valid_q[11]`` item in the select of ``pair_kind_q`` in lane 1's factor
+engine. We had read it as stage 11 falling to the default item, which
+formats the real part of ``L3`` as a squared magnitude, so that a saturated
+value wraps. The mutated netlist of the mutants check shows a smaller change.
+The mutant's select bit reaches one gate, where ``valid_q[11]`` masks the
+``valid_q[12]`` item, and the default item's enable keeps the real
+``valid_q[11]`` (``_08187_`` is lane 1's ``valid_q`` and ``_00849_`` the
+mutant select, in ``q2sig2`` and again in ``q2l3mut1``):
+
+::
+
+   assign _00801_ = _08187_[11] & ~(_00849_[107]);
+   assign _09597_ = _00801_ ? 1'h0 : _08187_[12];
+   assign _09549_ = _08187_[11] ? 1'h0 : _00812_;
+
+``_09597_`` passes the masks of ``valid_q[10]`` and ``valid_q[9]`` to the
+enable of the ``valid_q[12]`` item's write of ``KIND_GS``, and ``_09549_``
+does the same for the default item's write.
+The mutant therefore writes ``KIND_GS`` only while ``valid_q[11]`` and
+``valid_q[12]`` are both set, that is for two rows one cycle apart, and the
+engine takes a row every seven cycles or more. A copy with that change
+passed every run of the top bench, in lane 1 and in lane 0, and the factor
+unit bench. It stays a survivor, and the RTL and the draw are unchanged.
+
+The first reading is a fault of its own, and the top bench caught it before
+any new case, in the second symbol of ``band``, whose real part of ``L3``
+clips three times in lane 1, all positive and in pass 1. The new case
+``far_fade`` clips that term in both signs and both passes in each window,
+8 times a window at ``VAR_FLOOR`` 255, and goes first in run ``deep_fade``.
+Its two windows leave the later cases in their lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command and sources
+     - Result
+   * - ``q2l3bench0``
+     - ``signoff run signoff/scilly_icic_q2.toml --only lock,design,bench
+       --out build/q2l3bench0 -j 4`` after ``make q2-src``, on ``4f68df4``
+     - PASS, 16 of 16 bench items
+   * - ``q2l3bench1``
+     - the same on the commit that adds ``far_fade``
+     - PASS, 16 of 16 bench items
+   * - ``q2mut107n1``, ``q2mut107n0``
+     - ``signoff run`` of a scratch configuration and design file naming a
+       copy of the assembled sources with sign-off's change in lane 1 or
+       lane 0, ``--only design,bench -j 4``
+     - PASS, 16 of 16 bench items
+   * - ``q2mut107u``
+     - ``FACTOR_Q=2 Q2_SRC=`` a copy with sign-off's change
+       ``tests/unit/factor/run.sh``
+     - BENCH PASS in two and four states, 0 of 3,403 store words wrong
+   * - ``q2mut107s1``, ``q2mut107s0``
+     - as ``q2mut107n1`` with the first reading in lane 1 or lane 0
+     - FAIL, ``deep_fade`` only, 43 and 28 wrong beats
+   * - ``q2mut107s1pre``
+     - the first reading in lane 1, with the bench of ``4f68df4``
+     - FAIL, ``deep_fade`` only, 21 wrong beats in ``band``
+   * - ``q2l3mut1``
+     - ``signoff run signoff/scilly_icic_q2.toml --only mutants --out
+       build/q2l3mut1 -j 4`` with ``far_fade``
+     - PASS in 543 s: 27 of 30 and 19 of 20 in control logic (2 more
+       proved equivalent), survivors 1, 8, 11 and 107 as in ``q2sig2``
+
+The first failing lines are in the verification plan (Derivative at Q = 2,
+Mutants and coverage at Q = 2). The copy of the first reading in the unit
+bench gave the 297 of 3,403 wrong store words of ``q2mut107`` again.
+
+.. list-table:: Bench time, wall clock of each run as the simulator reports it
+   :header-rows: 1
+
+   * - Figure
+     - ``q2l3bench0``
+     - ``q2l3bench1``
+   * - ``deep_fade`` core cycles
+     - 43,810
+     - 51,025
+   * - ``deep_fade`` LLR beats checked
+     - 3,328
+     - 3,808
+   * - ``deep_fade`` seconds
+     - 0.71
+     - 0.72
+   * - all twelve runs, seconds (sign-off's ``rtl_simulation_s``)
+     - 9.2
+     - 10.3
+
+The other runs' seconds moved by up to 0.5 s between the two runs with
+unchanged stimulus, so the difference in the total is mostly the machine's
+load. The budget is 40 s.
+
 Other runs
 ----------
 

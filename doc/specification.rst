@@ -1339,12 +1339,16 @@ quotient is exactly 65,535. In pass 2 the quotient is ``65,536 - 256/code``,
 at most 65,534.996. The limit needs ``p`` of 3 units or less, which takes a
 ``NOISE`` of 14 or a diagonal 8% above full scale. The rounding carry at
 ``e = 1`` needs a variance code above 511, so no input of the substitution
-unit reaches it. A model search of about 52,000 symbols at both values of
-``Q`` (random full-scale and corner symbols, hill climbs on the smallest
-``p``, and directed cases at the smallest ``NOISE``, the largest channel, a
-padded window edge, zero slopes and ``VAR_FLOOR`` 1 and 255) found a smallest
-``p`` of 4 units and no limit (run ``e2reach1``). The bound on the later
-steps' rounding rests on that search, not on a proof.
+unit reaches it. The model search ``model/rho_search.py`` ran 26,116 symbols
+at each value of ``Q`` (run ``e2reach2``): random full-scale and corner
+symbols, hill climbs on the smallest ``p``, and directed symbols at the
+smallest ``NOISE``, the largest channel, a padded window edge, zero slopes,
+``VAR_FLOOR`` 1 and 255 and the case ``fullscale``. It found a smallest ``p``
+of 4 units, a largest quotient of exactly 65,535 and no limit at either ``Q``.
+Before rounding, the lowest ``p`` it saw was the table's ``sigma^2/d`` within
+0.0001 units, and no correction from the later steps lowered ``p`` by more
+than 0.017 units. The bound on the later steps' rounding rests on that search, not
+on a proof.
 
 Units
 ~~~~~

@@ -735,8 +735,11 @@ catches those two. Three survived ``strong``.
   ECO 1, Largest precision), so it is equivalent at the block's ports. The
   mantissa's limit at ``e = 1`` is therefore the one arm of the divider that
   no case covers. ``fullscale`` takes every tone to 65,535 at ``e = 1`` in
-  pass 1 through the exact quotient, which is as near as the ports come (run
-  ``e2reach1``, and the case generator's count in run ``fs-gen``). The
+  pass 1 through the exact quotient, which is as near as the ports come (the
+  search ``model/rho_search.py`` in run ``e2reach2``, and the case generator's
+  count in run ``fs-gen``). With the model's ``NOISE`` floor forced to 14,
+  below what the ports allow, the search reports the limit and fails (run
+  ``e2reach2-n14``). The
   substitution unit's bench reaches the limit only with a zero divisor. Store
   words that give a posterior variance of 1 to 3 units would reach it with a
   nonzero divisor, but they are not in that bench yet.
@@ -749,7 +752,9 @@ We added ``fullscale`` for these two (Testbench cases, ECO 1). Its four
 ``NOISE`` 16 and ``VAR_FLOOR`` 1, and noiseless points up to 2.5 times the
 constellation. In the model it forms 340 internal LLRs of 2^21 units or more,
 up to 5,043,876 (2^22.3), at ``Q = 1`` and at ``Q = 2`` alike. The case
-generator draws the case of run ``e2reach1`` again, byte for byte. ECO 1's
+generator draws again, byte for byte, the case that the uncommitted scripts of
+the earlier search (run ``e2reach1``) wrote, and its four symbols are among
+the directed symbols of run ``e2reach2``. ECO 1's
 bench loads it in a twelfth run, ``fullscale``, and the derivative's bench
 loads it after ``band`` in the run ``deep_fade``. With ``signoff run ... --only
 lock,design,bench``, all twelve runs of each bench pass (runs

@@ -556,8 +556,81 @@ Other runs
   steps by their new content stamps on the existing top-level build, and all
   four released files matched their hashes (final DEF and GDS of releases 1.1
   and 1.2).
-- ``e2reach1``: a model search of about 52,000 symbols for the largest
-  ``rho_e`` (specification, ECO 1, Largest precision). The search scripts are
-  not in the repository.
+- ``e2reach1`` and ``e2reach2``: model searches for the largest ``rho_e``
+  (specification, ECO 1, Largest precision). The scripts of ``e2reach1`` (about
+  52,000 symbols) were never committed, and its search is now
+  ``model/rho_search.py``. ``e2reach2`` ran ``python3 model/rho_search.py
+  --workers 4`` (seed 1, its defaults) on ``409ead9`` in 14 minutes (836 s),
+  26,116 symbols at each ``Q``, and exited 0. A second run with ``--workers 3``
+  (``e2reach2-rep``, 1,053 s) printed the same lines. ``e2reach2-n14`` added
+  ``--random 500 --climbs 600 --noise-floor 14``, which forces the model's
+  ``NOISE`` floor below the ports' 16. It reached ``p`` of 3 units and the
+  limit on 75,400 steps at ``Q = 1`` and 95,669 at ``Q = 2``, and exited 1.
+  The outputs are not committed. Every figure below is at ``NOISE`` 16:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run, ``Q``, part
+       - Symbols
+       - Smallest ``p``
+       - Largest quotient
+       - Largest ``rho_e``
+       - Limit hits
+     * - ``e2reach1``, 1, all
+       - 32,753
+       - 4
+       - 65,535 (directed only)
+       - 65,535
+       - 0
+     * - ``e2reach1``, 2, all
+       - 19,328
+       - 4
+       - 65,535 (directed only)
+       - 65,535
+       - 0
+     * - ``e2reach2``, 1, random
+       - 4,500
+       - 4
+       - 65,535.000
+       - 65,535
+       - 0
+     * - ``e2reach2``, 1, climbs
+       - 21,600
+       - 4
+       - 65,535.000
+       - 65,535
+       - 0
+     * - ``e2reach2``, 1, directed
+       - 16
+       - 4
+       - 65,535.000
+       - 65,535
+       - 0
+     * - ``e2reach2``, 2, random
+       - 4,500
+       - 4
+       - 65,535.000
+       - 65,535
+       - 0
+     * - ``e2reach2``, 2, climbs
+       - 21,600
+       - 4
+       - 65,535.000
+       - 65,535
+       - 0
+     * - ``e2reach2``, 2, directed
+       - 16
+       - 4
+       - 65,535.000
+       - 65,535
+       - 0
+
+  The lowest ``p`` before rounding was 3.7930 units at ``Q = 1`` and 3.7480 at
+  ``Q = 2`` (``e2reach1``: 3.794 and 3.749 in its climbs). The largest
+  correction from the later steps toward a lower ``p`` was +0.0167 units at
+  ``Q = 1`` and 0 at ``Q = 2``, where it moves in steps of 1/64 (``e2reach1``:
+  +0.0156). The climbs are counted by symbols, not by time as in ``e2reach1``,
+  so that the seed repeats them.
 - ``units-q1``, ``q2synth1`` and ``q2synth2``: each unit synthesized alone
   (``runs/q2/units_*.txt``).

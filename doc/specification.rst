@@ -1743,7 +1743,9 @@ the plan's reading that the Gram unit grows little:
   four rows of ``u`` terms in its history. Its latency rose from 18 to 26
   cycles because the three levels of ``u`` are formed one after another.
 - The substitution grows 1.63 times, less than its 24 products against 8
-  suggest, because the 9-bit ``L`` halves the width of each Booth product. Logic power grows with the logic while the macros'
+  suggest, because the 9-bit ``L`` halves the width of each Booth product.
+
+Logic power grows with the logic while the macros'
 power does not, and the outline grows with the logic, so the power density
 stays near the top level's. The top level's static drop is 1.82% of the 2%
 limit, and the derivative's is 1.81% on VSS and 1.23% on VDD with the

@@ -829,7 +829,7 @@ The derivative ``scilly_icic_q2`` runs the ECO level's testbench with one
 more patch, ``q2/tb.patch``, on its assembled copy (``make q2-src``). The
 patch changes two things. Every case takes its expected LLRs from
 ``tests/cases/NAME_q2/llr.hex``, and a twelfth run, ``deep_fade``, loads the
-cases ``deep_fade``, ``band`` and ``fullscale``. Every other line of the bench is the ECO
+cases ``far_fade``, ``deep_fade``, ``band`` and ``fullscale``. Every other line of the bench is the ECO
 level's, so every check of the runs above stands as it is. Twelve runs is the
 sign-off limit, so a further stimulus at ``Q = 2`` has to go into an existing
 run.
@@ -855,8 +855,8 @@ the committed files match a fresh run, and that the deep-fade case clips
 data bit of ``deep_fade_q2/llr.hex`` flipped must fail ``--check``, and one
 with ``llr_last`` moved must fail the framing check. Both do.
 
-Two cases were added for the derivative. Their own folders hold their LLRs at
-``Q = 1`` in ECO 1's format, which no committed bench reads.
+Three cases were added for the derivative. Their own folders hold their LLRs
+at ``Q = 1`` in ECO 1's format, which no committed bench reads.
 
 - ``deep_fade`` answers the design review's row D2. Each of its two 936-tone
   symbols of the Doppler channel has a tone with zero means in the middle of
@@ -875,6 +875,11 @@ Two cases were added for the derivative. Their own folders hold their LLRs at
   ``lcount1``). Its second symbol has slopes of 1.4 with a faded tone every
   45 tones, so that ``L`` clips one, two and three tones back, and its
   ``NOISE`` of 8 is used as 16.
+- ``far_fade`` clips the real part of ``L`` three tones back in both signs,
+  in both passes and in each lane. Its one 480-tone symbol has two windows,
+  each with four faded tones (local 60, 100, 140 and 180) whose neighbours
+  three tones above and below carry strong slopes in the four sign pairs,
+  and ``VAR_FLOOR`` 255, so that pass 2 clips too (mutant 107 below).
 
 The case list, Testbench cases (Derivative at Q = 2), gives each ``Q = 2`` file
 with the beats that differ from ``Q = 1`` and the ``L`` and ``z`` terms that
@@ -898,9 +903,9 @@ Runs at Q = 2
      - strong
      - as in ECO 1
    * - ``deep_fade`` (new)
-     - deep_fade, then band, then fullscale
-     - every beat of the eight symbols, with the deep-fade case's symbols
-       6 and 7, the band case's 8 and 9 and the full-scale case's 0 to 3 in
+     - far_fade, then deep_fade, band and fullscale
+     - every beat of the nine symbols, with the far-fade case's symbol 4,
+       the deep-fade case's symbols 6 and 7, the band case's 8 and 9 and the full-scale case's 0 to 3 in
        one run. The full-scale symbols get their configurations one at a
        time, as in ECO 1's run ``fullscale``, which the patched bench keeps
        but sign-off does not run at ``Q = 2``

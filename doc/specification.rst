@@ -1799,8 +1799,10 @@ fixes added about 10,100 cells, most in the Gram unit (24,991 cells against
 20,932) and the substitution (16,882 against 15,206). The outline is frozen
 in ``q2/outline.frozen``: die 306.936 x 219.240 um (67,292.7 um2), core
 302.616 x 214.920 um, from 54% of the synthesized cells (23,137.1 um2) and
-the macros (11,938.1 um2). Later RTL changes of the derivative need a reason
-from a report, a review or a failing test.
+the macros (11,938.1 um2). It stands in the derivative's limits as a goal on
+``die_area_um2`` of at most 67,293 um2, which sign-off's ``goals`` check
+judges. Later RTL changes of the derivative need a reason from a report, a
+review or a failing test.
 
 One such change followed, at ``927fe77``, for sign-off's comparison of the
 layout with the RTL, which left 3,838 of 21,502 next states unproved in the

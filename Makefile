@@ -447,6 +447,12 @@ SCAN_CHAINS_REPORT ?= $(BUILD)/place/scan_chains.txt
 scan-flush:
 	SCAN_CHAINS_REPORT=$(SCAN_CHAINS_REPORT) bash tests/scan/run.sh $(BUILD)/final/$(TOP).v
 
+# ROW SPACING
+# The derivative's lane never holds two rows in the factor engine's stages less than a slot apart.
+.PHONY: prove-row-spacing
+prove-row-spacing: q2-src
+	bash tests/formal/row_spacing/run.sh
+
 # CLOCK TRANSITION
 # The clock limit at the aged slow corner and at FF with the aged capture, in both modes, on the final
 # database with the hand-off parasitics, and the bad inputs that the check must fail.

@@ -1167,6 +1167,24 @@ is for two rows one cycle apart, and the engine takes a row every seven
 cycles or more. No store word changes under that rule, so no test at the
 ports can catch it, and it stays a survivor like 1, 8 and 11.
 
+``make prove-row-spacing`` proves that rule on the lane (run ``rowprove5``,
+38 s, abc's property-directed reachability, converged at frame 2). A checker
+bound into ``icic_factor`` asserts that no two bits of ``valid_q`` less than
+seven stages apart are set together, ``valid_q[11]`` and ``valid_q[12]``
+among them, from the engine's first reset edge on, for any input sequence at
+the ports of ``icic_lane``. The model cuts three things free, each of which
+only adds behaviour, so the proof holds for the real lane: the fakeram read
+data, lane control's feed decision ``can_feed``, and its Gram count flags.
+The clock gates are modelled as a latch and an AND, and the flops behind
+them are moved onto the lane clock with the gate's enable, which the script
+checks. The slot counter, the Gram unit's issue pipeline, the outstanding
+counters and ``valid_q`` stay in the model. A copy with lane control's slot
+ring cut to six cycles fails at step 22 with rows six stages apart (run
+``rowprove-bad3``), and a cover of two rows one slot apart is reached at step
+23 (run ``rowcover1``, not committed). On the whole lane with no cuts the
+proof stayed undecided after 30 minutes (``rowprove1``). CI runs the proof
+on every landing.
+
 We had first read the mutant as the ``valid_q[11]`` item never matching, so
 that stage 11 takes the default item and the product behind the real part of
 ``L3`` is formatted as a squared magnitude. A saturated real part of ``L3``
@@ -1258,8 +1276,8 @@ Not checked at Q = 2
   bench with ``far_fade`` too (run ``q2l3mut1``). A copy with sign-off's
   change passes every run of the top bench and the factor unit bench (runs
   ``q2mut107n1``, ``q2mut107n0`` and ``q2mut107u``), because it differs
-  from the RTL only for rows one cycle apart, which lane control never
-  issues. The clip of the real part of ``L`` three tones back that it was
+  from the RTL only for rows one cycle apart, which the row-spacing proof
+  shows lane control never issues (run ``rowprove5``). The clip of the real part of ``L`` three tones back that it was
   taken to change is checked in both signs, passes and lanes by
   ``far_fade`` (run ``q2l3bench1``).
 - The bench cannot look inside the design, so a fault is placed in a unit

@@ -83,3 +83,13 @@ msig1,1518caf,scilly_icic and scilly_icic_eco1,make signoff --record on a clean 
 q2sig2,13600ac,scilly_icic_q2,make signoff-q2 --record on a clean clone: SIGNOFF PASS (28 checks) and every own check,+39.8,0.0,+4.0,,0 (137 of 682 windows),28146.1,196144,62.0,q2.rst
 ci20,13600ac,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 16.2 min,,,,,,,,,q2.rst
 ci21,35e2a47,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 18.4 min,,,,,,,,,q2.rst
+q2det1,ca529bd,scilly_icic_q2,make q2-final and q2-handoff from an empty build folder: final DEF and GDS and nine hand-off files equal to those of q2sig2 byte for byte,,,,,,,,,release4.rst
+q2views1,ca529bd,scilly_icic_q2,make views-q2 on the build of q2sig2: the derivative's LEF, Liberty models and constraints committed in views/scilly_icic_q2,,,,,,,,,release4.rst
+q2l3bench1,84ad756,scilly_icic_q2,signoff --only lock design bench with the case far_fade: 16 of 16 bench items and all 12 runs pass in 10.3 s of simulation,,,,,,,,,q2.rst
+q2mut107s1,84ad756,scilly_icic_q2,bench on a copy with Re L3 wrapping in lane 1: deep_fade fails in far_fade at beat 281,,,,,,,,,q2.rst
+q2mut107s0,84ad756,scilly_icic_q2,bench on a copy with Re L3 wrapping in lane 0: deep_fade fails in far_fade at beat 56,,,,,,,,,q2.rst
+q2mut107n1,84ad756,scilly_icic_q2,bench on a copy with sign-off's mutant 107 in lane 1: all 12 runs pass,,,,,,,,,q2.rst
+q2l3mut1,84ad756,scilly_icic_q2,signoff --only mutants with far_fade: 27 of 30 and 19 of 20 in control logic; survivors 1 8 11 107,,,,,,,,,q2.rst
+e2reach2,409ead9,scilly_icic_q2,model/rho_search.py at 4 workers: 52232 symbols in 14 min; smallest p 4 units and no rho_e limit hit at Q = 1 and Q = 2,,,,,,,,,q2.rst
+rowprove5,451906b,scilly_icic_q2,make prove-row-spacing: factor engine stages never hold two rows less than 7 apart; proved by abc pdr in 38 s,,,,,,,,,q2.rst
+rowprove-bad3,451906b,scilly_icic_q2,row-spacing proof on a copy with a six-cycle slot ring: fails at step 22 as it must,,,,,,,,,q2.rst

@@ -84,7 +84,7 @@ q2sig2,13600ac,scilly_icic_q2,make signoff-q2 --record on a clean clone: SIGNOFF
 ci20,13600ac,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 16.2 min,,,,,,,,,q2.rst
 ci21,35e2a47,scilly_icic_q2,CI on a clean clone with an empty HOME: 30 of 30 steps in 18.4 min,,,,,,,,,q2.rst
 q2det1,ca529bd,scilly_icic_q2,make q2-final and q2-handoff from an empty build folder: final DEF and GDS and nine hand-off files equal to those of q2sig2 byte for byte,,,,,,,,,release4.rst
-q2views1,ca529bd,scilly_icic_q2,make views-q2 on the build of q2sig2: the derivative's LEF, Liberty models and constraints committed in views/scilly_icic_q2,,,,,,,,,release4.rst
+q2views1,ca529bd,scilly_icic_q2,make views-q2 on the build of q2sig2: the derivative's LEF and Liberty models and constraints committed in views/scilly_icic_q2,,,,,,,,,release4.rst
 q2l3bench1,84ad756,scilly_icic_q2,signoff --only lock design bench with the case far_fade: 16 of 16 bench items and all 12 runs pass in 10.3 s of simulation,,,,,,,,,q2.rst
 q2mut107s1,84ad756,scilly_icic_q2,bench on a copy with Re L3 wrapping in lane 1: deep_fade fails in far_fade at beat 281,,,,,,,,,q2.rst
 q2mut107s0,84ad756,scilly_icic_q2,bench on a copy with Re L3 wrapping in lane 0: deep_fade fails in far_fade at beat 56,,,,,,,,,q2.rst

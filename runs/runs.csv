@@ -93,3 +93,4 @@ q2l3mut1,84ad756,scilly_icic_q2,signoff --only mutants with far_fade: 27 of 30 a
 e2reach2,409ead9,scilly_icic_q2,model/rho_search.py at 4 workers: 52232 symbols in 14 min; smallest p 4 units and no rho_e limit hit at Q = 1 and Q = 2,,,,,,,,,q2.rst
 rowprove5,451906b,scilly_icic_q2,make prove-row-spacing: factor engine stages never hold two rows less than 7 apart; proved by abc pdr in 38 s,,,,,,,,,q2.rst
 rowprove-bad3,451906b,scilly_icic_q2,row-spacing proof on a copy with a six-cycle slot ring: fails at step 22 as it must,,,,,,,,,q2.rst
+ci22,fa866fe,scilly_icic_q2,CI on a clean clone with an empty HOME beside the release run: 31 of 31 steps in 18.6 min with the row-spacing proof,,,,,,,,,release4.rst

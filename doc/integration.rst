@@ -396,46 +396,71 @@ release.
 Derivative at Q = 2
 -------------------
 
-The derivative ``scilly_icic_q2`` is a separate level for chips that want the
-wider band. It is not signed off yet (README, Derivative at Q = 2), so these
-notes say what a chip would see, with figures from its first whole sign-off
-run ``q2sig1`` on ``88cfb4c`` and its own checks ``own1-q2``.
+The derivative ``scilly_icic_q2`` of release 1.3 is a separate level for
+chips that want the wider band (specification, Derivative at Q = 2). A chip
+takes either it or release 1.2, since the module, the LEF macro and the
+Liberty cell of both are named ``scilly_icic``. Its views are committed in
+``views/scilly_icic_q2/`` and written by ``make q2-handoff``, the same set
+that ``make handoff`` gives for the top level. Figures come from the release
+run ``release4`` on commit ``52fc6f8``.
+
+What stays as in release 1.2:
+
+- every port, its name, width, side and order, the protocols and the registers
+- both clocks, their periods and uncertainties, the modes ``func`` and
+  ``shift``, and the resets
+- 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, inverting, 15 on
+  ``clk_core`` and one on ``hclk``
+- the port budgets, counted from the mean clock arrival at the port
+  registers
+
+What differs:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Derivative against release 1.2
-   * - Port names, widths, sides, protocol and registers
-     - unchanged
-   * - Outline and pin places
-     - die 306.936 x 219.240 um against 265.356 x 189.540 um. The pins keep
-       their sides and order and are spread over the longer edges, so the
-       abstract and the pin places are new
-   * - Port behaviour
-     - every LLR value may differ, since the detector solves a wider band. A
-       3,276-tone symbol takes 28,035 cycles against 27,825, and a lone
-       symbol's last LLR leaves 41 to 51 cycles later
+   * - Outline
+     - die 306.936 x 219.240 um (67,292.6 um2) against 265.356 x 189.540 um
+   * - Pin places
+     - the same sides, order and pitch, each group moved with the middle of
+       its edge: 20.84 um east on the north and south edges, 14.83 um north
+       on the west and east edges (``tone_*`` at y = 81.85 to 95.29 um,
+       ``llr_*`` at y = 83.39 to 93.76 um, ``chest_*`` at x = 143.68 to
+       163.26 um, the south group at x = 141.56 to 165.37 um)
+   * - LEF abstract
+     - ``views/scilly_icic_q2/scilly_icic.lef``, with the same layers as
+       release 1.2's (signal pins on M4 and M5, ``VDD`` and ``VSS`` on M9)
+   * - Port values
+     - every LLR value may differ, since the detector solves a band of four.
+       A 3,276-tone symbol takes 28,035 cycles against 27,825, within the
+       32,100 of the symbol time
    * - Size
-     - 162,182 cells of synthesis, 197,918 placed cells, 28,236 um2 of cells
-   * - Clock arrival
-     - ``clk_core`` 443.0 ps at SS and 237.7 ps at FF, ``hclk`` 140.7 ps at
-       SS; port register skew 21.3 ps at SS
+     - 161,809 cells of synthesis, 196,144 placed cells, 28,146.1 um2 of cells
+       at 62.0% utilization
+   * - Clock arrival at the port registers (``func``)
+     - ``clk_core`` 408.2 ps at SS, 282.7 ps at TT, 219.4 ps at FF;
+       ``hclk`` 156.9, 105.8 and 80.2 ps; port register skew at most 17.8 ps
+       against the limit of 55.6 ps
+   * - Hold at the scan ports
+     - +4.0 ps at FF with the aged capture, from ``scan_in[13]`` into lane
+       1's Gram unit, the worst hold path of the level. Skew that the chip
+       adds at ``scan_in`` comes out of that margin
    * - Power on the workload at TT
-     - 131.5 mW against 105.5 mW, 59.4 mW of it in the macros (estimate)
+     - 131.3 mW against 105.5 mW, 59.5 mW of it in the macros (estimate)
    * - Static drop
-     - VDD 1.23% and VSS 1.81% (run ``q2ir2``) with the assumed bumps, which
-       must continue over the whole die, including the VSS column whose pad
-       centre lies 6.9 um from the east edge
+     - VDD 1.22% and VSS 1.80% with the assumed bumps, which must continue
+       over the whole die, including the VSS column whose pad centre lies
+       6.9 um from the east edge
    * - Scan
-     - 16 chains, 15 on ``clk_core`` of 1,769 or 1,770 flops and one on
-       ``hclk`` of 168 flops; every chain flushed on the routed netlist
-   * - Views
-     - ``make q2-handoff`` writes the GDS, LEF, netlist, SPEF, constraints and
-       Liberty models into ``build/scilly_icic_q2/handoff/``. They are not
-       committed yet, and sign-off's ``rebuilt`` check does not read them.
-       The models matched flat timing of the layout with the derivative's own
-       bounds on the explained differences (``make q2-check-timing-model``)
+     - 15 chains on ``clk_core`` of 1,769 or 1,770 flops and one on ``hclk``
+       of 168 flops; every chain flushed on the routed netlist
+   * - Timing models
+     - ``scilly_icic_ss_aged.lib`` and ``scilly_icic_ff_aged.lib`` of the
+       derivative, each from a session with only its corner loaded, matched
+       flat timing of the layout within the derivative's own bounds on the
+       explained differences (``make q2-check-timing-model``)
 
 Not signed off or not checked
 -----------------------------
@@ -445,8 +470,8 @@ Not signed off or not checked
   port budgets, and ``test_mode`` has no arc.
 - The SS and FF parasitics are one extraction, because the kit's rules hold
   one corner.
-- The released levels run at ``Q = 1``. The derivative at ``Q = 2`` is not
-  signed off.
+- The released levels 1.1 and 1.2 run at ``Q = 1``, the derivative at
+  ``Q = 2``.
 - Only the ``shift`` mode is constrained for scan. Capture at speed is not
   timed.
 - The latency of a lone 3,276-tone symbol was not measured.

@@ -1152,7 +1152,8 @@ The RTL change of ``927fe77`` (plain ``case`` selects in the factor engine,
 packed arrays) gave a new draw. Run ``q2mut6`` caught 27 of 30 and 19 of 20
 in control logic, with two more proved equivalent, and covered 99.2% of lines
 and 97.9% of branches; the whole run ``q2sig2`` on ``13600ac`` gave the same
-figures and survivors. Its survivors are 1, 8 and 11 as above and mutant
+figures and survivors, and so did the release run ``release4`` on
+``52fc6f8``, with ``far_fade`` in the bench (gate simulation 24 of 24 items). Its survivors are 1, 8 and 11 as above and mutant
 107 in control logic, ``valid_q[11]`` stuck at 0 as the condition of the
 ``valid_q[11]`` item in the select of pair unit C's ``pair_kind_q``, in lane
 1.

@@ -177,6 +177,16 @@ CASE_LIST = {
 
 # STREAMS
 
+def exact_symbol(rng, h, s, n_tones, modulation, noise_var):
+    """Received tones through the quantized estimates, so that the estimates are exact."""
+    chest = channel.chest_list(h, s)
+    h = np.array([[complex(*pair) for pair in mean] for mean, _ in chest]).T / float(1 << formats.CH_FRAC)
+    s = np.array([[complex(*pair) for pair in slope] for _, slope in chest]).T / float(1 << formats.CH_FRAC)
+    x = channel.qam_map(channel.random_bits(rng, n_tones, modulation), modulation)
+    y = channel.receive(x, h, s, noise_var, rng)
+    return {"tones": channel.tone_list(y), "chest": chest}
+
+
 def band_fade_symbol(rng, n_tones, modulation, noise_var):
     """Received tones and estimates of the band channel with strong slopes and faded tones."""
     shape = (formats.ANTENNAS, n_tones, 2)
@@ -186,13 +196,7 @@ def band_fade_symbol(rng, n_tones, modulation, noise_var):
     h[:, faded] = 0.0
     s[:, faded] = FADE_SLOPE * np.exp(2j * np.pi * rng.uniform(0.0, 1.0, (formats.ANTENNAS, len(faded))))
 
-    # The tones pass through the quantized estimates, so that the estimates are exact.
-    chest = channel.chest_list(h, s)
-    h = np.array([[complex(*pair) for pair in mean] for mean, _ in chest]).T / float(1 << formats.CH_FRAC)
-    s = np.array([[complex(*pair) for pair in slope] for _, slope in chest]).T / float(1 << formats.CH_FRAC)
-    x = channel.qam_map(channel.random_bits(rng, n_tones, modulation), modulation)
-    y = channel.receive(x, h, s, noise_var, rng)
-    return {"tones": channel.tone_list(y), "chest": chest}
+    return exact_symbol(rng, h, s, n_tones, modulation, noise_var)
 
 
 def far_fade_symbol(rng, n_tones, modulation, noise_var):
@@ -209,12 +213,7 @@ def far_fade_symbol(rng, n_tones, modulation, noise_var):
             s[:, tone + 3] = above * FAR_SLOPE * phase
             s[:, tone - 3] = below * FAR_SLOPE * phase
 
-    chest = channel.chest_list(h, s)
-    h = np.array([[complex(*pair) for pair in mean] for mean, _ in chest]).T / float(1 << formats.CH_FRAC)
-    s = np.array([[complex(*pair) for pair in slope] for _, slope in chest]).T / float(1 << formats.CH_FRAC)
-    x = channel.qam_map(channel.random_bits(rng, n_tones, modulation), modulation)
-    y = channel.receive(x, h, s, noise_var, rng)
-    return {"tones": channel.tone_list(y), "chest": chest}
+    return exact_symbol(rng, h, s, n_tones, modulation, noise_var)
 
 
 def full_scale_symbol(rng, n_tones, modulation, spread):

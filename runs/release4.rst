@@ -253,6 +253,14 @@ What was not run
   which does not draw pictures.
 - No view was read into a chip.
 
+CI
+--
+
+``ci22`` on ``fa866fe`` (the release's design files and the row-spacing
+proof) passed 31 of 31 steps in 18.6 minutes beside the release run.
+``ci24`` on ``116f2f1``, after the release record, passed 31 of 31 in 17.6
+minutes on a clean clone with an empty ``HOME`` and the machine to itself.
+
 Files
 -----
 

@@ -95,3 +95,4 @@ rowprove5,451906b,scilly_icic_q2,make prove-row-spacing: factor engine stages ne
 rowprove-bad3,451906b,scilly_icic_q2,row-spacing proof on a copy with a six-cycle slot ring: fails at step 22 as it must,,,,,,,,,q2.rst
 ci22,fa866fe,scilly_icic_q2,CI on a clean clone with an empty HOME beside the release run: 31 of 31 steps in 18.6 min with the row-spacing proof,,,,,,,,,release4.rst
 release4,52fc6f8,scilly_icic scilly_icic_eco1 and scilly_icic_q2,make signoff --release on a clean clone: SIGNOFF PASS at all three levels (30/31/30 checks) with every own check and the six released hashes matched; 3 h 35 min,+39.8,0.0,+4.0,,0 (137 of 682 windows),28146.1,196144,62.0,release4.rst
+ci24,116f2f1,scilly_icic_q2,CI on a clean clone with an empty HOME after the release: 31 of 31 steps in 17.6 min,,,,,,,,,release4.rst

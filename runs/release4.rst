@@ -84,6 +84,47 @@ FF, hold +12.2 / +14.7 / +5.7 ps, drop 1.77% on VDD and 1.82% on VSS,
 105.2 mW; the ECO level as in the release record of 1.2
 (``runs/release3.rst``).
 
+Worst paths of the released levels in ``release4`` (sign-off's ``timing``
+reports, TNS 0 everywhere), equal to those of ``sig10`` and ``msig1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``scilly_icic`` setup / hold
+     - ``scilly_icic_eco1`` setup / hold
+   * - ``func`` SS
+     - +26.9 ps, ``u_lane1.u_gram.soft_new[24]`` to
+       ``u_lane1.u_gram.u_prior.remainder[6]`` / +12.2 ps,
+       ``u_lane1.u_substitution.g_mean[1].u_divider.remainder[0]`` to
+       ``u_builder.lane_column_word[49]``
+     - +26.8 ps, the same path / +15.1 ps, ``u_lane1.u_substitution.cur_pass``
+       to ``u_lane1.u_soft_symbol.u_demapper.weight[11]``
+   * - ``func`` TT
+     - +187.0 ps, ``tone_data[28]`` to ``u_ingress.port_data[28]`` /
+       +14.7 ps, ``hwrite`` to ``u_regs.write_active``
+     - +187.0 ps / +14.7 ps, the same paths
+   * - ``func`` FF (aged capture)
+     - +229.9 ps, ``tone_data[28]`` / +5.7 ps,
+       ``u_lane1.u_control.soft_late_word[4]`` to
+       ``u_lane1.u_gram.residual_acc_re[0][10]``
+     - +228.8 ps, ``tone_data[28]`` / +5.0 ps, ``scan_in[12]`` to
+       ``u_lane1.u_gram.residual_acc_re[1][12]``
+   * - ``shift`` SS
+     - +285.7 ps, ``u_crossing.symbols_holding[0]`` to ``u_regs.symbols[13]``
+       (1.0 ns bound) / +12.2 ps, as ``func`` SS
+     - +254.3 ps, ``rst_core_n`` to ``u_builder.port_valid`` / +15.1 ps
+   * - ``shift`` TT
+     - +520.3 ps, ``rst_core_n`` to ``u_ingress.port_valid`` / +14.7 ps
+     - +485.4 ps, as ``shift`` SS / +14.7 ps
+   * - ``shift`` FF (aged capture)
+     - +632.2 ps, as ``shift`` TT / +5.7 ps
+     - +597.5 ps, as ``shift`` SS / +5.0 ps
+
+The released levels' final layouts are byte for byte those of releases 1.1
+and 1.2, so their pictures are ``runs/release2/layout.png`` and
+``runs/release3/eco_cells.png``.
+
 The derivative
 --------------
 

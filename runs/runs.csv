@@ -96,3 +96,6 @@ rowprove-bad3,451906b,scilly_icic_q2,row-spacing proof on a copy with a six-cycl
 ci22,fa866fe,scilly_icic_q2,CI on a clean clone with an empty HOME beside the release run: 31 of 31 steps in 18.6 min with the row-spacing proof,,,,,,,,,release4.rst
 release4,52fc6f8,scilly_icic scilly_icic_eco1 and scilly_icic_q2,make signoff --release on a clean clone: SIGNOFF PASS at all three levels (30/31/30 checks) with every own check and the six released hashes matched; 3 h 35 min,+39.8,0.0,+4.0,,0 (137 of 682 windows),28146.1,196144,62.0,release4.rst
 ci24,116f2f1,scilly_icic_q2,CI on a clean clone with an empty HOME after the release: 31 of 31 steps in 17.6 min,,,,,,,,,release4.rst
+release4-top,52fc6f8,scilly_icic,part of release4: SIGNOFF PASS with the release bars (30 checks) and every own check; final DEF and GDS equal to release 1.1's,+26.9,0.0,+5.7,,0 (103 of 513 windows),17060.0,117286,60.4,release4.rst
+release4-eco1,52fc6f8,scilly_icic_eco1,part of release4: SIGNOFF PASS with the release bars (31 checks) and every own check; final DEF and GDS equal to release 1.2's,+26.8,0.0,+5.0,,0 (103 of 513 windows),17155.1,118450,60.6,release4.rst
+release4-q2,52fc6f8,scilly_icic_q2,part of release4: SIGNOFF PASS with the release bars (30 checks) and every own check; final DEF and GDS equal to q2sig2's,+39.8,0.0,+4.0,,0 (137 of 682 windows),28146.1,196144,62.0,release4.rst

@@ -676,16 +676,43 @@ $(ECO1_NETLIST): $(ECO1_BUILD)/netlist/inputs.sha256
 	  $(call pnr_script,eco/eco1/netlist.tcl) > $(@D)/netlist.log 2>&1 || { tail -30 $(@D)/netlist.log; exit 1; }
 	grep "^eco netlist:" $(@D)/netlist.log
 
+# ECO 2
+# ECO 2 mends the configuration crossing on release 1.2's layout. Its patches in eco/eco2/ go onto a copy
+# of the frozen files after ECO 1's, and its steps are those of ECO 1 with release 1.2's build as the start.
+ECO2 := scilly_icic_eco2
+ECO2_BUILD := build/$(ECO2)
+ECO2_SRC := $(ECO2_BUILD)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_SOURCES := $(addprefix $(ECO2_SRC)/,$(BASE_SOURCES))
+INPUTS_eco2_src = $(ECO1_COPIED) $(ECO1_PATCHES) $(ECO2_PATCHES)
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_SRC)/applied
+
+$(ECO2_BUILD)/eco2_src/inputs.sha256: FORCE
+	$(call content_stamp,$(INPUTS_eco2_src))
+
+$(ECO2_SRC)/applied: $(ECO2_BUILD)/eco2_src/inputs.sha256
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp --parents $(ECO1_COPIED) $(ECO2_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO2_SRC) < $$patch
+	done
+	find $(ECO2_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1
+	touch $@
+
 # DERIVATIVE AT Q = 2
-# scilly_icic_q2 is the block at Q = 2 with release 1.2's function. Its sources are the frozen files with
-# ECO 1's patches, then the derivative's own patches in q2/, then its replacement files in q2/rtl/, which
-# take the place of the frozen modules of the same names. The copy is made again when any of these change.
+# scilly_icic_q2 is the block at Q = 2 with the function of ECO 2. Its sources are the frozen files with
+# ECO 1's and ECO 2's patches, then the derivative's own patches in q2/, then its replacement files in
+# q2/rtl/, which take the place of the frozen modules of the same names. The copy is made again when any
+# of these change.
 Q2 := scilly_icic_q2
 Q2_BUILD := build/$(Q2)
 Q2_SRC := $(Q2_BUILD)/src
 Q2_PATCHES := $(sort $(wildcard q2/*.patch))
 Q2_FILES := $(sort $(wildcard q2/rtl/*.sv q2/tb/*.sv))
-INPUTS_q2_src = $(ECO1_COPIED) $(ECO1_PATCHES) $(Q2_PATCHES) $(Q2_FILES)
+INPUTS_q2_src = $(ECO1_COPIED) $(ECO1_PATCHES) $(ECO2_PATCHES) $(Q2_PATCHES) $(Q2_FILES)
 
 .PHONY: q2-src
 q2-src: $(Q2_SRC)/applied
@@ -699,7 +726,7 @@ $(Q2_SRC)/applied: $(Q2_BUILD)/q2_src/inputs.sha256
 	rm -rf $(Q2_SRC)
 	mkdir -p $(Q2_SRC)
 	cp --parents $(ECO1_COPIED) $(Q2_SRC)/
-	for patch in $(ECO1_PATCHES) $(Q2_PATCHES); do
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(Q2_PATCHES); do
 	  patch -p1 --no-backup-if-mismatch -s -d $(Q2_SRC) < $$patch
 	done
 	find $(Q2_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1

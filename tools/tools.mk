@@ -83,7 +83,7 @@ view_header = sed -i -e '1i\$(2)' -e '/^\(\#\|\/\*\) generated-by: laypnr /d' $(
 
 # HOLD REPAIR
 # The option of the router's repair that leaves endpoints which meet the hold margin as they are, used on
-# global routes (flow/grt_pre.tcl).
+# global routes (flow/grt_pre.tcl) and in the ECOs' repair rounds (eco/eco1/repair.tcl).
 export HOLD_MISSED_ONLY_ARGS := -hold_missed_only
 
 # ECO REPAIR

@@ -13,13 +13,15 @@ POWER_SOURCES ?= signoff/$(TOP).power.toml
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SOURCES := $(call design_files,$(DESIGN_FILE))
 
-# The released level's build, which ECO 1 starts from. ECO 1's level has rules of its own for its
-# synthesis and final layout (ECO 1 below), so the stage rules for these stand aside in its build.
+# The released level's build, which ECO 1 starts from. The ECO levels have rules of their own for their
+# synthesis and final layout (ECO 1 and ECO 2 below), so the stage rules for these stand aside in their builds.
 BASE_BUILD := build/$(TOP)
 BASE_SOURCES := $(call design_files,design.json)
 ECO1 := scilly_icic_eco1
 ECO1_BUILD := build/$(ECO1)
-STAGE_RULES := $(if $(filter $(ECO1_BUILD),$(BUILD)),,yes)
+ECO2 := scilly_icic_eco2
+ECO2_BUILD := build/$(ECO2)
+STAGE_RULES := $(if $(filter $(ECO1_BUILD) $(ECO2_BUILD),$(BUILD)),,yes)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 
 SHELL := bash
@@ -551,7 +553,7 @@ eco1-edit: $(ECO1_BUILD)/edit/$(TOP).odb
 $(ECO1_BUILD)/edit/$(TOP).odb: $(ECO1_BUILD)/edit/inputs.sha256
 	start=$$(date +%s)
 	ECO_BASE=$(BASE_BUILD)/final/$(TOP).odb ECO_CONES=$(ECO1_BUILD)/edit/cones.tcl ECO_CHAINS_IN=$(BASE_BUILD)/place/scan_chains.txt \
-	  ECO_CHAINS_OUT=$(@D)/scan_chains.txt ECO_CORNER=slow ECO_DIR=$(@D) \
+	  ECO_CHAINS_OUT=$(@D)/scan_chains.txt ECO_CORNER=slow ECO_DIR=$(@D) ECO_PREFIX=eco1 \
 	  $(call pnr_script,eco/eco1/edit.tcl) > $(@D)/edit.log 2>&1 || { tail -30 $(@D)/edit.log; exit 1; }
 	grep "^eco:" $(@D)/edit.log | grep -v "^eco: scan" | tee $(@D)/summary.txt
 	mv $(@D)/edit.odb $@
@@ -672,15 +674,13 @@ eco1-netlist: $(ECO1_NETLIST)
 
 $(ECO1_NETLIST): $(ECO1_BUILD)/netlist/inputs.sha256
 	mkdir -p $(@D)
-	ECO_FROZEN_NETLIST=$(BASE_BUILD)/synth/$(TOP).v ECO_CONES=$(ECO1_BUILD)/edit/cones.tcl ECO_LIBS="$(EQUIV_LIBS)" ECO_OUT=$@ \
+	ECO_FROZEN_NETLIST=$(BASE_BUILD)/synth/$(TOP).v ECO_CONES=$(ECO1_BUILD)/edit/cones.tcl ECO_LIBS="$(EQUIV_LIBS)" ECO_PREFIX=eco1 ECO_OUT=$@ \
 	  $(call pnr_script,eco/eco1/netlist.tcl) > $(@D)/netlist.log 2>&1 || { tail -30 $(@D)/netlist.log; exit 1; }
 	grep "^eco netlist:" $(@D)/netlist.log
 
 # ECO 2
 # ECO 2 mends the configuration crossing on release 1.2's layout. Its patches in eco/eco2/ go onto a copy
 # of the frozen files after ECO 1's, and its steps are those of ECO 1 with release 1.2's build as the start.
-ECO2 := scilly_icic_eco2
-ECO2_BUILD := build/$(ECO2)
 ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
 ECO2_SOURCES := $(addprefix $(ECO2_SRC)/,$(BASE_SOURCES))
@@ -701,6 +701,151 @@ $(ECO2_SRC)/applied: $(ECO2_BUILD)/eco2_src/inputs.sha256
 	done
 	find $(ECO2_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1
 	touch $@
+
+# CONTENT STAMPS OF ECO 2
+ECO2_SYNTH_INPUTS = $(ECO2_SOURCES) tools/synth.tcl $(CONSTRAINTS)
+ECO2_CONES_INPUTS = $(ECO2_BUILD)/synth/$(TOP).v $(ECO1_BUILD)/synth/registers.tsv eco/eco1/cones.py eco/eco2/registers.txt
+ECO2_EDIT_INPUTS = $(ECO2_BUILD)/edit/cones.tcl $(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/scan_chains.txt \
+  eco/eco1/edit.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt \
+  $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+ECO2_REPAIR_INPUTS = $(ECO2_BUILD)/edit/$(TOP).odb eco/eco1/repair.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl \
+  flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+ECO2_FINAL_INPUTS = $(ECO2_BUILD)/repair/$(TOP).odb flow/final.tcl flow/stage_report.tcl flow/gds_fixed_date.py flow/config.mk
+ECO2_NETLIST_INPUTS = $(ECO2_BUILD)/edit/cones.tcl $(ECO1_NETLIST) eco/eco1/netlist.tcl
+
+$(ECO2_BUILD)/synth/inputs.sha256: $(ECO2_SRC)/applied FORCE
+	$(call content_stamp,$(ECO2_SYNTH_INPUTS))
+
+$(ECO2_BUILD)/cones/inputs.sha256: $(ECO2_BUILD)/synth/$(TOP).v $(ECO1_BUILD)/synth/$(TOP).v FORCE
+	$(call content_stamp,$(ECO2_CONES_INPUTS))
+
+$(ECO2_BUILD)/edit/inputs.sha256: $(ECO2_BUILD)/edit/cones.tcl $(ECO1_BUILD)/final/$(TOP).gds FORCE
+	$(call content_stamp,$(ECO2_EDIT_INPUTS))
+
+$(ECO2_BUILD)/repair/inputs.sha256: $(ECO2_BUILD)/edit/$(TOP).odb FORCE
+	$(call content_stamp,$(ECO2_REPAIR_INPUTS))
+
+$(ECO2_BUILD)/final/inputs.sha256: $(ECO2_BUILD)/repair/$(TOP).odb FORCE
+	$(call content_stamp,$(ECO2_FINAL_INPUTS))
+
+$(ECO2_BUILD)/netlist/inputs.sha256: $(ECO2_BUILD)/edit/cones.tcl $(ECO1_NETLIST) FORCE
+	$(call content_stamp,$(ECO2_NETLIST_INPUTS))
+
+# STEPS OF ECO 2
+# Resynthesis of the patched copy, the cones of the changed and added registers, the edit of release 1.2's
+# final database, the repair rounds and the final layout, each as in ECO 1.
+.PHONY: eco2-synth eco2-edit eco2-repair eco2
+eco2-synth: $(ECO2_BUILD)/synth/$(TOP).v
+
+$(ECO2_BUILD)/synth/$(TOP).v: $(ECO2_BUILD)/synth/inputs.sha256
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(call synthesize,$(@D),$(ECO2_SOURCES)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(ECO2_BUILD)/edit/cones.tcl: $(ECO2_BUILD)/cones/inputs.sha256
+	mkdir -p $(@D)
+	$(PYTHON) eco/eco1/cones.py --netlist $(ECO2_BUILD)/synth/$(TOP).v --base-registers $(ECO1_BUILD)/synth/registers.tsv \
+	  --changed eco/eco2/registers.txt --lef $(ECO1_LEFS) --out $@
+
+eco2-edit: $(ECO2_BUILD)/edit/$(TOP).odb
+
+$(ECO2_BUILD)/edit/$(TOP).odb: $(ECO2_BUILD)/edit/inputs.sha256
+	start=$$(date +%s)
+	ECO_BASE=$(ECO1_BUILD)/final/$(TOP).odb ECO_CONES=$(ECO2_BUILD)/edit/cones.tcl \
+	  ECO_CHAINS_IN=$(ECO1_BUILD)/final/scan_chains.txt ECO_CHAINS_OUT=$(@D)/scan_chains.txt ECO_CORNER=slow \
+	  ECO_DIR=$(@D) ECO_PREFIX=eco2 $(call pnr_script,eco/eco1/edit.tcl) > $(@D)/edit.log 2>&1 \
+	  || { tail -30 $(@D)/edit.log; exit 1; }
+	grep "^eco:" $(@D)/edit.log | grep -v "^eco: scan" | tee $(@D)/summary.txt
+	mv $(@D)/edit.odb $@
+	echo "edit: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+
+ECO2_ROUNDS := slow fast slow
+eco2-repair: $(ECO2_BUILD)/repair/$(TOP).odb
+
+$(ECO2_BUILD)/repair/$(TOP).odb: $(ECO2_BUILD)/repair/inputs.sha256
+	mkdir -p $(@D)
+	start=$$(date +%s)
+	input=$(ECO2_BUILD)/edit/$(TOP).odb
+	round=0
+	rm -f $(@D)/summary.txt
+	for corner in $(ECO2_ROUNDS); do
+	  round=$$((round + 1))
+	  output=$(@D)/round$$round.odb
+	  ECO_CORNER=$$corner ECO_IN=$$input ECO_OUT=$$output ECO_DIR=$(@D) ECO_FROZEN=$(ECO2_BUILD)/edit/base_cells.txt \
+	    $(call pnr_script,eco/eco1/repair.tcl) > $(@D)/round$$round.log 2>&1 \
+	    || { tail -30 $(@D)/round$$round.log; exit 1; }
+	  grep "^eco:" $(@D)/round$$round.log | sed "s/^eco:/eco: round $$round/" | tee -a $(@D)/summary.txt
+	  input=$$output
+	done
+	cp $$input $@
+	echo "repair: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+
+ECO2_ORFS_WORK := $(abspath $(ECO2_BUILD)/orfs)
+ECO2_ORFS_RESULTS := $(ECO2_ORFS_WORK)/results/asap7/$(TOP)/base
+eco2: $(ECO2_BUILD)/final/$(TOP).gds
+
+$(ECO2_BUILD)/final/$(TOP).gds: $(ECO2_BUILD)/final/inputs.sha256
+	mkdir -p $(@D)
+	start=$$(date +%s)
+	FINAL_IN=$(ECO2_BUILD)/repair/$(TOP).odb FINAL_OUT=$(@D) $(call pnr_script,flow/final.tcl) > $(@D)/final.log 2>&1 \
+	  || { tail -30 $(@D)/final.log; exit 1; }
+	rm -rf $(ECO2_ORFS_WORK)
+	mkdir -p $(ECO2_ORFS_RESULTS) $(ECO2_ORFS_WORK)/logs/asap7/$(TOP)/base $(ECO2_ORFS_WORK)/reports/asap7/$(TOP)/base
+	cp $(@D)/$(TOP).def $(ECO2_ORFS_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ECO2_ORFS_WORK) BLOCK_DIR=$(abspath $(BASE_BUILD)) NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOLS) do-gds \
+	  > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	STAGE_NAME=final STAGE_ODB=$(@D)/$(TOP).odb STAGE_DIR=$(@D) STAGE_CLOCKS=propagated STAGE_PARASITICS=extracted \
+	  $(call pnr_script,flow/stage_report.tcl) > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
+	cat $(@D)/summary.txt
+	$(PYTHON) flow/gds_fixed_date.py $(ECO2_ORFS_RESULTS)/6_final.gds --out $@
+	cp $(ECO2_BUILD)/edit/scan_chains.txt $(@D)/scan_chains.txt
+	echo "final: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+
+$(ECO2_BUILD)/final/$(TOP).odb $(ECO2_BUILD)/final/$(TOP).def: $(ECO2_BUILD)/final/$(TOP).gds ;
+
+# NETLIST OF ECO 2
+# Release 1.2's netlist that equivalence reads, with ECO 2's cones copied in and the dead gates swept.
+ECO2_NETLIST := $(ECO2_BUILD)/netlist/$(TOP).v
+.PHONY: eco2-netlist
+eco2-netlist: $(ECO2_NETLIST)
+
+$(ECO2_NETLIST): $(ECO2_BUILD)/netlist/inputs.sha256
+	mkdir -p $(@D)
+	ECO_FROZEN_NETLIST=$(ECO1_NETLIST) ECO_CONES=$(ECO2_BUILD)/edit/cones.tcl ECO_LIBS="$(EQUIV_LIBS)" ECO_PREFIX=eco2 \
+	  ECO_OUT=$@ $(call pnr_script,eco/eco1/netlist.tcl) > $(@D)/netlist.log 2>&1 || { tail -30 $(@D)/netlist.log; exit 1; }
+	grep "^eco netlist:" $(@D)/netlist.log
+
+# SIGN-OFF OF ECO 2
+ECO2_BUILT := -o $(ECO2_BUILD)/synth/$(TOP).v -o $(ECO2_BUILD)/final/$(TOP).gds
+ECO2_LEVEL = BUILD=$(ECO2_BUILD) SIGNOFF_CONFIG=signoff/$(ECO2).toml RESET_DESIGN=eco/eco2/design.json \
+  SCAN_CHAINS_REPORT=$(ECO2_BUILD)/final/scan_chains.txt LEVEL_FLAGS="$(ECO2_BUILT)" $(ECO2_BUILT)
+.PHONY: signoff-eco2 handoff-eco2 views-eco2 early-eco2 eco2-frozen-table check-eco2-frozen
+signoff-eco2: eco2 eco2-netlist
+	$(SUBMAKE) $(ECO2_LEVEL) signoff-checks
+
+handoff-eco2: eco2
+	$(SUBMAKE) $(ECO2_LEVEL) handoff
+
+# The level's timing views and constraints. Its LEF must equal release 1.1's.
+views-eco2: handoff-eco2
+	mkdir -p views/$(ECO2)
+	cp $(addprefix $(ECO2_BUILD)/handoff/$(TOP),_ss_aged.lib _ff_aged.lib _func.sdc _shift.sdc) views/$(ECO2)/
+	cmp views/$(TOP).lef $(ECO2_BUILD)/handoff/$(TOP).lef
+
+early-eco2: $(ECO2_BUILD)/synth/$(TOP).v
+	signoff run signoff/$(ECO2).toml --early $< --out $(ECO2_BUILD)/signoff-early -j $(FLOW_THREADS)
+
+ECO2_FROZEN_TABLE := signoff/$(ECO2).frozen.toml
+ECO2_TABLE_ARGS = --eco eco2 --title "functional ECO 2" --start-name "release 1.2" \
+  --added-note "the hclk copy of hresetn and the two synchronizers that bring it and the pending write into clk_core" \
+  --removed $(ECO2_BUILD)/edit/removed_cells.txt --cones $(ECO2_BUILD)/edit/cones.tcl --start $(ECO1_BUILD)/final/$(TOP).def
+eco2-frozen-table: $(ECO2_BUILD)/final/$(TOP).gds
+	$(PYTHON) eco/eco1/frozen_table.py $(ECO2_TABLE_ARGS) --out $(ECO2_FROZEN_TABLE)
+
+check-eco2-frozen: $(ECO2_BUILD)/final/$(TOP).gds
+	$(PYTHON) eco/eco1/frozen_table.py $(ECO2_TABLE_ARGS) --out $(ECO2_BUILD)/frozen.toml
+	diff -q $(ECO2_FROZEN_TABLE) $(ECO2_BUILD)/frozen.toml
 
 # DERIVATIVE AT Q = 2
 # scilly_icic_q2 is the block at Q = 2 with the function of ECO 2. Its sources are the frozen files with

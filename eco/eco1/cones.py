@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fan-in cones of the registers that ECO 1 changes or adds, from the resynthesized netlist, as a Tcl list."""
+"""Fan-in cones of the registers that an ECO changes or adds, from the resynthesized netlist, as a Tcl list."""
 
 import argparse
 import re
@@ -110,8 +110,8 @@ def main():
         sys.exit(f"cones: no register matches {', '.join(unmatched)}")
 
     # CONES
-    # Each cone runs back from a register's data pin to register outputs, which the database has under the
-    # same names. A port, macro or clock gate output inside a data cone is not expected here and stops.
+    # Each cone runs back from a register's data pin to register outputs and input ports, which the database
+    # has under the same names. A macro or clock gate output inside a data cone is not expected here and stops.
     cells = {}
     boundary = {}
     pending = [instances[name][1]["D"] for name in changed + added]
@@ -121,8 +121,11 @@ def main():
         if net in seen:
             continue
         seen.add(net)
+        if net in inputs:
+            boundary[net] = (net, None)
+            continue
         if net not in driver:
-            sys.exit(f"cones: net {net} has no driver" + (" (an input port)" if net in inputs else ""))
+            sys.exit(f"cones: net {net} has no driver")
         name, pin = driver[net]
         master, pins = instances[name]
         if REGISTER.match(master):
@@ -163,9 +166,11 @@ def common_prefix(first, second):
 
 
 def net_reference(net, boundary):
-    """A net of the database, {register QN}, or a net that the ECO creates, {new NAME}."""
+    """A net of the database, {register NAME QN} or {port NAME}, or a net that the ECO creates, {new NAME}."""
     if net in boundary:
         name, pin = boundary[net]
+        if pin is None:
+            return f"{{port {{{name}}}}}"
         return f"{{register {{{name}}} {pin}}}"
     return f"{{new {{{net}}}}}"
 

@@ -1,5 +1,6 @@
 # Run from the project root with ECO_BASE (the frozen final database), ECO_CONES (from cones.py),
-# ECO_CHAINS_IN and ECO_CHAINS_OUT (scan chain reports), ECO_CORNER (slow) and ECO_DIR set.
+# ECO_CHAINS_IN and ECO_CHAINS_OUT (scan chain reports), ECO_CORNER (slow), ECO_DIR and ECO_PREFIX (the
+# start of every new cell and net name) set.
 read_db $::env(ECO_BASE)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,10 +14,13 @@ source flow/route_pre.tcl
 # BASE CELLS
 # Every cell of the frozen layout but fill keeps its place. The list goes to the repair rounds, which
 # leave these cells alone.
+# A start layout from an earlier ECO keeps that ECO's dont-touch marks, which would stop the edits; the
+# repairs below hold the frozen cells again.
 remove_fillers
 set base_cells [dict create]
 foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [$inst getPlacementStatus]
+  $inst setDoNotTouch 0
 }
 proc signature {net} {
   set pins {}
@@ -62,7 +66,7 @@ proc pin_net {inst pin} {
 
 proc new_net {name} {
   set block [ord::get_db_block]
-  set plain eco1_[regsub -all {[^A-Za-z0-9_]} $name _]
+  set plain $::env(ECO_PREFIX)_[regsub -all {[^A-Za-z0-9_]} $name _]
   set net [$block findNet $plain]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $plain]
@@ -75,7 +79,18 @@ proc reference_net {reference} {
   if {$kind eq "register"} {
     return [pin_net [find_inst $name] $pin]
   }
+  if {$kind eq "port"} {
+    return [port_net $name]
+  }
   return [new_net $name]
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco: no port $name with a net"
+  }
+  return [$bterm getNet]
 }
 
 # ADDED REGISTERS
@@ -103,12 +118,12 @@ proc eco_cell {name master} {
   if {$cell eq "NULL"} {
     error "eco: no master $master"
   }
-  odb::dbInst_create $block $cell eco1_$name
+  odb::dbInst_create $block $cell $::env(ECO_PREFIX)_$name
   incr cone_cells
 }
 
 proc eco_pin {name pin reference} {
-  [[find_inst eco1_$name] findITerm $pin] connect [reference_net $reference]
+  [[find_inst $::env(ECO_PREFIX)_$name] findITerm $pin] connect [reference_net $reference]
 }
 
 # DATA PINS

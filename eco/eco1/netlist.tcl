@@ -1,5 +1,5 @@
-# Release 1.1's synthesized netlist with the ECO's cones in it, the netlist that the ECO's layout
-# implements. Run from the project root with ECO_FROZEN_NETLIST, ECO_CONES, ECO_LIBS and ECO_OUT set.
+# The start level's netlist with the ECO's cones in it, the netlist that the ECO's layout implements. Run
+# from the project root with ECO_FROZEN_NETLIST, ECO_CONES, ECO_LIBS, ECO_PREFIX and ECO_OUT set.
 set lef_dir $::env(PLATFORM_DIR)/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -29,7 +29,7 @@ proc find_inst {name} {
 
 proc new_net {name} {
   set block [ord::get_db_block]
-  set plain eco1_[regsub -all {[^A-Za-z0-9_]} $name _]
+  set plain $::env(ECO_PREFIX)_[regsub -all {[^A-Za-z0-9_]} $name _]
   set net [$block findNet $plain]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $plain]
@@ -42,6 +42,9 @@ proc reference_net {reference} {
   if {$kind eq "register"} {
     return [[[find_inst $name] findITerm $pin] getNet]
   }
+  if {$kind eq "port"} {
+    return [[[ord::get_db_block] findBTerm $name] getNet]
+  }
   return [new_net $name]
 }
 
@@ -52,11 +55,11 @@ proc eco_flop {name master sibling} {
 }
 
 proc eco_cell {name master} {
-  odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] eco1_$name
+  odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $::env(ECO_PREFIX)_$name
 }
 
 proc eco_pin {name pin reference} {
-  [[find_inst eco1_$name] findITerm $pin] connect [reference_net $reference]
+  [[find_inst $::env(ECO_PREFIX)_$name] findITerm $pin] connect [reference_net $reference]
 }
 
 proc eco_data {name reference} {

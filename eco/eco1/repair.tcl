@@ -40,7 +40,8 @@ puts [format "eco: $corner before wns_ps %.1f hold_ps %.1f slew_violations %d" $
 # Cells move only in legalization, and frozen cells never.
 # Each repair runs only where its check fails, because a setup repair with nothing to mend resizes the
 # whole design for area, and a hold repair called for a slack of +3.6 ps against a 5 ps margin changed
-# 3,293 nets and took 10.7 ps of setup at SS.
+# 3,293 nets and took 10.7 ps of setup at SS. Hold repair also pads ends that already meet the margin
+# unless told not to: one added port register at -5.8 ps brought 1,214 buffers onto paths that met it.
 set hold_margin 3
 global_route -start_incremental
 lock_frozen $frozen_insts
@@ -48,7 +49,7 @@ if {$start_slew > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design
 }
 if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin $hold_margin {*}$::env(REPAIR_IN_PLACE_ARGS)
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_MISSED_ONLY_ARGS) {*}$::env(REPAIR_IN_PLACE_ARGS)
 }
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_IN_PLACE_ARGS)

@@ -378,21 +378,26 @@ SIGNOFF_ARGS ?=
 # not those options.
 LEVEL_FLAGS ?=
 SUBMAKE = $(MAKE) --no-print-directory $(LEVEL_FLAGS)
-.PHONY: signoff power-sources
-signoff: final
+# make signoff judges the delivered levels, ECO 2 and the derivative, after checking that releases 1.1 and
+# 1.2, which ECO 2 starts from, rebuild as released. Those two keep their own sign-off targets
+# (signoff-top, signoff-eco1) as the record of their releases.
+.PHONY: signoff signoff-top power-sources
+signoff:
 	status=0
-	$(SUBMAKE) signoff-checks || status=1
-	$(SUBMAKE) signoff-eco1 || status=1
 	$(SUBMAKE) check-released || status=1
+	$(SUBMAKE) signoff-eco2 || status=1
 	$(SUBMAKE) signoff-q2 || status=1
 	exit $$status
 
+signoff-top: final
+	$(SUBMAKE) signoff-checks
+
 # RELEASED LAYOUTS
-# The final DEF and GDS of every released level must rebuild byte for byte: release 1.1, release 1.2 and
-# the derivative of release 1.3. views/released.sha256 holds their released hashes.
+# The final DEF and GDS of releases 1.1 and 1.2 must rebuild byte for byte, since ECO 2 starts from them.
+# views/released.sha256 holds their released hashes. The derivative of release 1.3 is laid out again
+# with ECO 2, so its released layout rebuilds only from its release commit.
 .PHONY: check-released
 check-released: $(BASE_BUILD)/final/$(TOP).gds $(ECO1_BUILD)/final/$(TOP).gds
-	$(SUBMAKE) q2-final
 	sha256sum --strict -c views/released.sha256
 
 # One level's sign-off run and own checks on its final database, which are already built. SIGNOFF_CONFIG

@@ -24,7 +24,7 @@
      if (expect_head >= expect_length) begin
        fail($sformatf("unexpected LLR beat (symbol %0d, last %0d, data %h) after every expected beat",
                       got[51:48], got[52], got[47:0]));
-@@ -1496,6 +1506,184 @@
+@@ -1496,6 +1506,308 @@
      end
    endtask
  
@@ -72,6 +72,24 @@
 +  task automatic built_drain();
 +    while (stream_next[0] < stream_stop[0] || stream_next[1] < stream_stop[1]) @(negedge clk_core);
 +  endtask
++
++  // First beat and length of captured symbol p, counted by llr_last; -1 if it is not complete.
++  function automatic void captured_symbol(input int p, output int first, output int length);
++    int symbol;
++    symbol = 0;
++    first = 0;
++    length = -1;
++    for (int b = 0; b < capture_count && b < MAX_BEATS; b++) begin
++      if (capture_words[b][52]) begin
++        if (symbol == p) begin
++          length = b + 1 - first;
++          return;
++        end
++        symbol++;
++        first = b + 1;
++      end
++    end
++  endfunction
 +
 +  function automatic void add_config(input int tones, input int modulation, input int noise, input int var_floor,
 +                                     input int scale);
@@ -206,14 +224,121 @@
 +             EARLY_REACH, RESET_SWEEP);
 +  endtask
 +
++  // CONFIGURATION WRITTEN DURING A CORE RESET
++  // Configuration A is written and one symbol runs on it. rst_core_n then falls, configuration B is
++  // written while it is low, and a 199-tone symbol is offered before it rises. The symbol must run on B,
++  // so its LLRs must equal those of the same symbol sent again right after it. Steps 1, 3 and 4 keep
++  // TONES, so a symbol run on A has the right length and no error, and only its LLRs show it.
++  task automatic run_core_reset_config();
++    int config_a [5][5];
++    real low_ns [5];
++    int write_start [5];
++    int config_b [5];
++    int number;
++    int waited;
++    int first [3];
++    int length [3];
++    real fell;
++    logic [31:0] error;
++    bit differs;
++    config_a = '{'{97, 1, 32'h280, 4, 30}, '{199, 2, 32'h200, 6, 30}, '{97, 1, 32'h280, 4, 30},
++               '{199, 1, 32'h200, 6, 24}, '{199, 2, 32'h200, 6, 30}};
++    low_ns = '{150.0, 170.0, 200.0, 185.0, 160.0};
++    write_start = '{8, 12, 16, 10, 14};
++    config_b = '{199, 2, 32'h200, 6, 24};
++    cycle_limit = 150000;
++    load_case("small");
++    config_auto = 1'b0;
++    capture_on = 1'b1;
++    for (int step = 0; step < 5; step++) begin
++      phase = $sformatf("configuration written during a core reset, step %0d", step);
++      number = (3 * step) % 14;
++      ahb_clear();
++      add_config(config_a[step][0], config_a[step][1], config_a[step][2], config_a[step][3], config_a[step][4]);
++      ahb_issue();
++      wait_config_idle();
++      built_clear();
++      built_add(0, config_a[step][0], number);
++      built_add(1, config_a[step][0], number);
++      while (capture_symbols == 0) @(negedge clk_core);
++      wait_cycles(20);
++
++      // reset, with B written inside it and the symbol offered at once
++      @(negedge clk_core);
++      #0.3;
++      rst_core_n = 1'b0;
++      fell = $realtime;
++      hclk_wait(write_start[step] - 1);
++      ahb_clear();
++      add_config(config_b[0], config_b[1], config_b[2], config_b[3], config_b[4]);
++      ahb_issue();
++      if ($realtime - fell > low_ns[step] - 5.0) stop_now("the writes outlast the core reset");
++      for (int copy = 1; copy <= 2; copy++) begin
++        built_add(0, config_b[0], (number + copy) % 14);
++        built_add(1, config_b[0], (number + copy) % 14);
++      end
++      #(fell + low_ns[step] - $realtime);
++      rst_core_n = 1'b1;
++      waited = 0;
++      while (capture_symbols < 3) begin
++        @(negedge clk_core);
++        waited++;
++        if (waited > SYMBOL_TIME) begin
++          stop_now($sformatf("%0d of 2 symbols out %0d cycles after the core reset", capture_symbols - 1, SYMBOL_TIME));
++        end
++      end
++      hclk_wait(30);
++      register_read(ADDR_ERROR, error);
++
++      // length, errors, then LLRs against the repeat
++      for (int p = 0; p < 3; p++) captured_symbol(p, first[p], length[p]);
++      if (length[0] != config_a[step][0]) begin
++        stop_now($sformatf("the symbol before the reset came out as %0d LLR beats, expected %0d", length[0],
++                           config_a[step][0]));
++      end
++      if (length[1] != config_b[0] || length[2] != config_b[0]) begin
++        stop_now($sformatf("the symbol after the core reset came out as %0d LLR beats and its repeat as %0d, expected %0d (ERROR %h)",
++                           length[1], length[2], config_b[0], error));
++      end
++      if (error !== '0) stop_now($sformatf("ERROR reads %h after the symbols", error));
++      for (int p = 0; p < 3; p++) begin
++        for (int b = 0; b < length[p]; b++) begin
++          if (capture_words[first[p] + b][51:48] !== 4'((number + p) % 14)) begin
++            stop_now($sformatf("LLR beat %0d of symbol %0d of the step has symbol %0d", b, p,
++                               capture_words[first[p] + b][51:48]));
++          end
++        end
++      end
++      for (int b = 0; b < config_b[0]; b++) begin
++        if (capture_words[first[1] + b][47:0] !== capture_words[first[2] + b][47:0]) begin
++          stop_now($sformatf("LLR beat %0d of the first symbol after the core reset is %h, the repeat's is %h", b,
++                             capture_words[first[1] + b][47:0], capture_words[first[2] + b][47:0]));
++        end
++      end
++
++      // a step whose A keeps TONES must see A's LLRs differ from B's
++      if (config_a[step][0] == config_b[0]) begin
++        differs = 1'b0;
++        for (int b = 0; b < config_b[0]; b++) begin
++          if (capture_words[first[0] + b][47:0] !== capture_words[first[2] + b][47:0]) differs = 1'b1;
++        end
++        if (!differs) stop_now("A and B give the same LLRs, so the step shows nothing");
++      end
++      $display("INFO step %0d: reset low %.0f ns, writes from hclk cycle %0d, symbol on B matches its repeat", step,
++               low_ns[step], write_start[step]);
++      check_registers();
++    end
++  endtask
++
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      power_up();
-@@ -1508,6 +1696,7 @@
+@@ -1508,6 +1820,8 @@
      else if (test_name == "backpressure") run_backpressure();
      else if (test_name == "stalls") run_stalls();
      else if (test_name == "carrier_widths") run_carrier_widths();
 +    else if (test_name == "core_reset_status") run_core_reset_status();
++    else if (test_name == "core_reset_config") run_core_reset_config();
      else if (test_name == "lane_start") run_lane_start();
      else if (test_name == "strong") run_strong();
      else if (test_name == "fullscale") run_fullscale();

@@ -24,7 +24,29 @@
      if (expect_head >= expect_length) begin
        fail($sformatf("unexpected LLR beat (symbol %0d, last %0d, data %h) after every expected beat",
                       got[51:48], got[52], got[47:0]));
-@@ -1496,6 +1506,308 @@
+@@ -1030,8 +1040,7 @@
+   endtask
+ 
+   // FINAL CHECKS
+-  task automatic finish_run();
+-    phase = "final checks";
++  task automatic check_settled();
+     wait_cycles(400);
+     if (expect_head < expect_length) begin
+       fail($sformatf("%0d of %0d expected symbols of %s never completed (entry %0d stopped after %0d beats)",
+@@ -1045,6 +1054,11 @@
+     hclk_wait(20);
+     check_registers();
+     check_irq();
++  endtask
++
++  task automatic finish_run();
++    phase = "final checks";
++    check_settled();
+     $display("INFO run %s: %0d LLR beats checked, %0d wrong, %0d symbols dropped by resets, %0d configuration writes, %0d core cycles",
+              test_name, beats_checked, beats_wrong, symbols_dropped, config_writes, cycle);
+     $display("INFO run %s: LLR beats waited %0d cycles for llr_ready", test_name, llr_waiting_cycles);
+@@ -1496,6 +1510,308 @@
      end
    endtask
  
@@ -333,7 +355,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      power_up();
-@@ -1508,6 +1820,8 @@
+@@ -1508,6 +1824,8 @@
      else if (test_name == "backpressure") run_backpressure();
      else if (test_name == "stalls") run_stalls();
      else if (test_name == "carrier_widths") run_carrier_widths();

@@ -46,7 +46,23 @@
      $display("INFO run %s: %0d LLR beats checked, %0d wrong, %0d symbols dropped by resets, %0d configuration writes, %0d core cycles",
               test_name, beats_checked, beats_wrong, symbols_dropped, config_writes, cycle);
      $display("INFO run %s: LLR beats waited %0d cycles for llr_ready", test_name, llr_waiting_cycles);
-@@ -1496,6 +1510,308 @@
+@@ -1229,6 +1243,15 @@
+ 
+     // Which stream skips which symbol after a reset is left open, so ERROR is not compared.
+     error_known = 1'b0;
++    phase = "core reset, settled";
++    check_settled();
++
++    // ERROR is cleared before the ECO 2 sequences and compared again from then on, because the early
++    // tone_first steps expect TONE_SHORT alone.
++    register_write(ADDR_ERROR, {27'd0, 5'h1F});
++    error_known = 1'b1;
++    check_core_reset_status();
++    check_core_reset_config();
+   endtask
+ 
+   task automatic run_framing();
+@@ -1496,6 +1519,308 @@
      end
    endtask
  
@@ -152,14 +168,14 @@
 +  // A 64-tone symbol whose llr_last moves at edge E, then a core reset between edges E+k and E+k+1 for
 +  // each k of the sweep. Every delivered symbol must be counted once. The same sweep then follows an
 +  // early tone_first, whose TONE_SHORT must reach ERROR.
-+  task automatic run_core_reset_status();
++  task automatic check_core_reset_status();
 +    int symbols;
 +    int count;
 +    int moved;
 +    int number;
 +    logic [47:0] reference [64];
 +    logic [31:0] error;
-+    cycle_limit = 250000;
++    cycle_limit = cycle + 250000;
 +    load_case("small");
 +    config_auto = 1'b0;
 +    capture_on = 1'b1;
@@ -251,7 +267,7 @@
 +  // written while it is low, and a 199-tone symbol is offered before it rises. The symbol must run on B,
 +  // so its LLRs must equal those of the same symbol sent again right after it. Steps 1, 3 and 4 keep
 +  // TONES, so a symbol run on A has the right length and no error, and only its LLRs show it.
-+  task automatic run_core_reset_config();
++  task automatic check_core_reset_config();
 +    int config_a [5][5];
 +    real low_ns [5];
 +    int write_start [5];
@@ -268,7 +284,7 @@
 +    low_ns = '{150.0, 170.0, 200.0, 185.0, 160.0};
 +    write_start = '{8, 12, 16, 10, 14};
 +    config_b = '{199, 2, 32'h200, 6, 24};
-+    cycle_limit = 150000;
++    cycle_limit = cycle + 150000;
 +    load_case("small");
 +    config_auto = 1'b0;
 +    capture_on = 1'b1;
@@ -355,12 +371,3 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      power_up();
-@@ -1508,6 +1824,8 @@
-     else if (test_name == "backpressure") run_backpressure();
-     else if (test_name == "stalls") run_stalls();
-     else if (test_name == "carrier_widths") run_carrier_widths();
-+    else if (test_name == "core_reset_status") run_core_reset_status();
-+    else if (test_name == "core_reset_config") run_core_reset_config();
-     else if (test_name == "lane_start") run_lane_start();
-     else if (test_name == "strong") run_strong();
-     else if (test_name == "fullscale") run_fullscale();

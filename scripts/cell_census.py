@@ -15,7 +15,7 @@ HOLD = re.compile(r"^hold\d+$")
 SCAN_NAMED = re.compile(r"^scan_en_chain_\d+(_\d+)?$")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 REPAIR = re.compile(r"^(rebuffer|load_slew|split|wire|max_cap|max_length|fanout|clone|gate_clone|remap)(\d+)$")
-SYNTHESIS = re.compile(r"^(eco1_)?_\d+_$")             # eco1_: copied from the resynthesis by ECO 1
+SYNTHESIS = re.compile(r"^(eco[12]_)?_\d+_$")          # eco1_, eco2_: copied from the resynthesis by an ECO
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FAMILY = re.compile(r"^([A-Z][A-Z0-9]*?)(x\w+)?_ASAP7_75t_(R|L|SL)$")

@@ -30,7 +30,7 @@ value = "nets_rerouted"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_crossing.config_pending", "u_crossing.host_running"]
-reason = "the pending write and the hclk copy of hresetn are levels that clk_core reads through two-stage synchronizers; a write pending behind the configuration word keeps the core fetching, and hresetn in clk_core resets the status gather"
+reason = "the pending write and the hclk copy of hresetn are levels that clk_core reads through two-stage synchronizers; a write pending behind the configuration word keeps the core fetching, and hresetn in clk_core clears the status gather"
 
 # HAND-OFF VIEWS
 # The abstract must equal release 1.1's byte for byte, so it is compared with the committed one of the top

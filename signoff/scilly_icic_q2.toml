@@ -12,6 +12,13 @@ synth = "build/scilly_icic_q2/synth/scilly_icic.v"
 def = "build/scilly_icic_q2/$stage/scilly_icic.def"
 gds = "build/scilly_icic_q2/$stage/scilly_icic.gds"
 
+# CROSSINGS OF ECO 2
+# The derivative carries ECO 2's crossing, with the same two synchronizers as the ECO level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.config_pending", "u_crossing.host_running"]
+reason = "the pending write and the hclk copy of hresetn are levels that clk_core reads through two-stage synchronizers; a write pending behind the configuration word keeps the core fetching, and hresetn in clk_core clears the status gather"
+
 # The derivative's small views are committed in views/scilly_icic_q2/, and each must equal the one that
 # make q2-handoff writes from this run's final database.
 [[rebuilt]]

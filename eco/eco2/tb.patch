@@ -62,7 +62,17 @@
    endtask
  
    task automatic run_framing();
-@@ -1496,6 +1519,308 @@
+@@ -1370,6 +1393,9 @@
+     check_irq();
+     wait_delivered("symbol 4 on the last configuration");
+     config_auto = 1'b1;
++    phase = "hclk reset, settled";
++    check_settled();
++    check_hclk_reset_status();
+   endtask
+ 
+   task automatic run_config_change();
+@@ -1496,6 +1522,454 @@
      end
    endtask
  
@@ -89,16 +99,16 @@
 +    capture_symbols = 0;
 +  endfunction
 +
-+  function automatic void built_add(input int s, input int tones, input int number);
++  function automatic void built_add(input int s, input int tones, input int number, input bit first = 1'b1);
 +    for (int t = 0; t < tones; t++) begin
 +      int i;
 +      int source;
 +      i = built_end[s] + t;
 +      source = entry_start[s][0] + t;
 +      if (s == 0) begin
-+        tone_words[i] = {3'b000, t == 0, 4'(number), tone_words[source][63:0]};
++        tone_words[i] = {3'b000, first && t == 0, 4'(number), tone_words[source][63:0]};
 +      end else begin
-+        chest_words[i] = {3'b000, t == 0, 4'(number), chest_words[source][95:0]};
++        chest_words[i] = {3'b000, first && t == 0, 4'(number), chest_words[source][95:0]};
 +      end
 +      beat_entry[s][i] = -2;
 +    end
@@ -366,6 +376,152 @@
 +               low_ns[step], write_start[step]);
 +      check_registers();
 +    end
++  endtask
++
++  // HRESETN PULSES
++  localparam int STATUS_SWEEP = 40;             // core cycles swept after a status event
++  localparam int AFTER_RELEASE = 10;            // three hclk cycles, rounded up to core cycles
++
++  // Called on a falling clk_core edge, which never meets an hclk edge. hresetn is low over the given
++  // number of rising hclk edges and rises just after the last.
++  task automatic hclk_reset_pulse(input int edges);
++    hresetn = 1'b0;
++    registers_to_default();
++    symbols_since_hreset = 0;
++    repeat (edges) @(posedge hclk);
++    #(DRIVE_DELAY);
++    hresetn = 1'b1;
++  endtask
++
++  task automatic wait_captured(input int symbols, input string what);
++    int waited;
++    waited = 0;
++    while (capture_symbols < symbols) begin
++      @(negedge clk_core);
++      waited++;
++      if (waited > SYMBOL_TIME) stop_now($sformatf("%s: %0d of %0d symbols out after %0d cycles", what, capture_symbols,
++                                                   symbols, SYMBOL_TIME));
++    end
++  endtask
++
++  // Captured symbol p must have the given number and 64 beats.
++  task automatic check_captured(input int p, input int number, input string what);
++    int first;
++    int length;
++    captured_symbol(p, first, length);
++    if (length != 64) stop_now($sformatf("%s came out as %0d LLR beats, expected 64", what, length));
++    for (int b = 0; b < 64; b++) begin
++      if (capture_words[first + b][51:48] !== 4'(number)) begin
++        stop_now($sformatf("LLR beat %0d of %s has symbol %0d, expected %0d", b, what, capture_words[first + b][51:48],
++                           number));
++      end
++    end
++  endtask
++
++  // HRESETN AROUND STATUS IN FLIGHT
++  // A 64-tone symbol whose llr_last moves at edge E, or an extra tone beat after a finished symbol
++  // (TONE_LONG) at edge E, then hresetn falls after edge E+k. The symbol and the error may or may not
++  // survive, but a symbol after the release must be counted exactly once. The first pass holds hresetn
++  // over one rising hclk edge for even k, the second over two for odd k, so each pass meets every hclk
++  // edge of the sweep.
++  task automatic check_hclk_reset_status();
++    int count;
++    int moved;
++    int released;
++    int number;
++    int counted_both;
++    int error_kept;
++    int steps;
++    logic [31:0] error;
++    cycle_limit = cycle + 600000;
++    load_case("small");
++    config_auto = 1'b0;
++    capture_on = 1'b1;
++    ahb_clear();
++    add_config(64, 0, 32'h200, 4, 20);
++    ahb_issue();
++    wait_config_idle();
++    number = 0;
++    counted_both = 0;
++    error_kept = 0;
++    steps = 0;
++    for (int edges = 1; edges <= 2; edges++) begin
++      for (int k = edges - 1; k <= STATUS_SWEEP; k += 2) begin
++        steps++;
++
++        // Two symbols go in back to back, and the lanes send the second about 450 cycles after the
++        // first, well clear of the release.
++        phase = $sformatf("hresetn over %0d hclk edges, %0d cycles after llr_last", edges, k);
++        built_clear();
++        for (int copy = 0; copy < 2; copy++) begin
++          built_add(0, 64, (number + copy) % 14);
++          built_add(1, 64, (number + copy) % 14);
++        end
++        wait_captured(1, "the symbol before hresetn");
++        moved = cycle - 1;
++        while (cycle < moved + k + 1) @(negedge clk_core);
++        hclk_reset_pulse(edges);
++        released = cycle;
++        if (capture_symbols > 1) stop_now($sformatf("k = %0d: the second symbol came out before hresetn rose", k));
++        wait_captured(2, "the symbol after hresetn");
++        if (cycle - 1 < released + AFTER_RELEASE) begin
++          stop_now($sformatf("k = %0d: the second symbol came out %0d cycles after hresetn rose", k,
++                             cycle - 1 - released));
++        end
++        hclk_wait(100);
++        read_symbols(count);
++        register_read(ADDR_ERROR, error);
++        if (count < 1 || count > 2) begin
++          stop_now($sformatf("k = %0d: SYMBOLS reads %0d, expected 1 or 2 for a symbol before hresetn and one after it",
++                             k, count));
++        end
++        if (error !== '0) stop_now($sformatf("k = %0d: ERROR reads %h with no error event", k, error));
++        if (capture_count != 128) begin
++          stop_now($sformatf("k = %0d: %0d LLR beats, expected two symbols of 64", k, capture_count));
++        end
++        check_captured(0, number, "the symbol before hresetn");
++        check_captured(1, (number + 1) % 14, "the symbol after hresetn");
++        if (count == 2) counted_both++;
++        symbols_since_hreset = count;
++        number = (number + 2) % 14;
++
++        // The extra beat follows the 64 tones of the symbol just counted.
++        phase = $sformatf("hresetn over %0d hclk edges, %0d cycles after a TONE_LONG beat", edges, k);
++        built_clear();
++        built_add(0, 1, (number + 13) % 14, 1'b0);
++        while (stream_next[0] < stream_stop[0]) @(negedge clk_core);
++        moved = cycle - 1;
++        while (cycle < moved + k + 1) @(negedge clk_core);
++        hclk_reset_pulse(edges);
++        hclk_wait(3);
++        built_add(0, 64, number);
++        built_add(1, 64, number);
++        wait_captured(1, "the symbol after hresetn");
++        hclk_wait(100);
++        read_symbols(count);
++        register_read(ADDR_ERROR, error);
++        if (count != 1) begin
++          stop_now($sformatf("k = %0d: SYMBOLS reads %0d, expected 1 for the one symbol after hresetn", k, count));
++        end
++        if ((error & ~{27'd0, TONE_LONG}) != 0) begin
++          stop_now($sformatf("k = %0d: ERROR reads %h after a TONE_LONG event", k, error));
++        end
++        if (capture_count != 64) begin
++          stop_now($sformatf("k = %0d: %0d LLR beats, expected one symbol of 64", k, capture_count));
++        end
++        check_captured(0, number, "the symbol after hresetn");
++        if (error != 0) begin
++          error_kept++;
++          register_write(ADDR_ERROR, {27'd0, TONE_LONG});
++        end
++        symbols_since_hreset = count;
++        number = (number + 1) % 14;
++      end
++    end
++    $display("INFO cycle %0d: hresetn 0 to %0d cycles after llr_last, the symbol counted in %0d of %0d steps", cycle,
++             STATUS_SWEEP, counted_both, steps);
++    $display("INFO cycle %0d: hresetn 0 to %0d cycles after a TONE_LONG beat, the bit kept in %0d of %0d steps", cycle,
++             STATUS_SWEEP, error_kept, steps);
 +  endtask
 +
    initial begin

@@ -62,17 +62,18 @@
    endtask
  
    task automatic run_framing();
-@@ -1370,6 +1393,9 @@
+@@ -1370,6 +1393,10 @@
      check_irq();
      wait_delivered("symbol 4 on the last configuration");
      config_auto = 1'b1;
 +    phase = "hclk reset, settled";
 +    check_settled();
 +    check_hclk_reset_status();
++    check_hclk_reset_config();
    endtask
  
    task automatic run_config_change();
-@@ -1496,6 +1522,454 @@
+@@ -1496,6 +1523,562 @@
      end
    endtask
  
@@ -380,6 +381,8 @@
 +
 +  // HRESETN PULSES
 +  localparam int STATUS_SWEEP = 40;             // core cycles swept after a status event
++  localparam int FETCH_SWEEP = 60;              // core cycles swept after a core reset release
++  localparam int READY_LIMIT = 300;             // core cycles from hresetn release to both readies
 +  localparam int AFTER_RELEASE = 10;            // three hclk cycles, rounded up to core cycles
 +
 +  // Called on a falling clk_core edge, which never meets an hclk edge. hresetn is low over the given
@@ -522,6 +525,112 @@
 +             STATUS_SWEEP, counted_both, steps);
 +    $display("INFO cycle %0d: hresetn 0 to %0d cycles after a TONE_LONG beat, the bit kept in %0d of %0d steps", cycle,
 +             STATUS_SWEEP, error_kept, steps);
++  endtask
++
++  // HRESETN WHILE THE CORE FETCHES
++  // Configuration A is written, then B during a core reset, and hresetn falls k cycles after the core
++  // reset rises, over one to three hclk edges. Both readies must rise within READY_LIMIT cycles of
++  // hresetn rising. The configuration that the core then holds is not checked, because the reset
++  // values make a 3,276-tone symbol. A 64-tone symbol after a fresh write of C must give C's LLRs.
++  task automatic check_hclk_reset_config();
++    int config_a [5];
++    int config_b [5];
++    int config_c [5];
++    logic [47:0] reference [2][64];
++    int first;
++    int length;
++    int number;
++    int waited;
++    int released;
++    real fell;
++    real low_ns;
++    logic [31:0] error;
++    config_a = '{97, 1, 32'h280, 4, 30};
++    config_b = '{64, 2, 32'h200, 6, 24};
++    config_c = '{64, 1, 32'h300, 5, 28};
++    cycle_limit = cycle + 450000;
++    load_case("small");
++    config_auto = 1'b0;
++    capture_on = 1'b1;
++
++    // B and C references
++    phase = "hresetn during the fetch, references";
++    number = 0;
++    for (int r = 0; r < 2; r++) begin
++      ahb_clear();
++      if (r == 0) add_config(config_b[0], config_b[1], config_b[2], config_b[3], config_b[4]);
++      else add_config(config_c[0], config_c[1], config_c[2], config_c[3], config_c[4]);
++      ahb_issue();
++      wait_config_idle();
++      built_clear();
++      built_add(0, 64, number);
++      built_add(1, 64, number);
++      wait_captured(1, "the reference symbol");
++      check_captured(0, number, "the reference symbol");
++      for (int b = 0; b < 64; b++) reference[r][b] = capture_words[b][47:0];
++      number = (number + 1) % 14;
++    end
++    if (reference[0] == reference[1]) stop_now("B and C give the same LLRs, so the steps show nothing");
++
++    for (int k = 0; k <= FETCH_SWEEP; k++) begin
++      phase = $sformatf("hresetn %0d cycles after a core reset with a write in it", k);
++      ahb_clear();
++      add_config(config_a[0], config_a[1], config_a[2], config_a[3], config_a[4]);
++      ahb_issue();
++      wait_config_idle();
++
++      // core reset with B written inside it
++      low_ns = 150.0 + 10.0 * (k % 6);
++      @(negedge clk_core);
++      #0.3;
++      rst_core_n = 1'b0;
++      fell = $realtime;
++      hclk_wait(8 + k % 8);
++      ahb_clear();
++      add_config(config_b[0], config_b[1], config_b[2], config_b[3], config_b[4]);
++      ahb_issue();
++      if ($realtime - fell > low_ns - 5.0) stop_now("the writes outlast the core reset");
++      #(fell + low_ns - $realtime);
++      rst_core_n = 1'b1;
++      released = cycle;
++
++      // hresetn, then both readies
++      while (cycle < released + k + 1) @(negedge clk_core);
++      hclk_reset_pulse(1 + k % 3);
++      waited = 0;
++      while (!tone_ready || !chest_ready) begin
++        @(negedge clk_core);
++        waited++;
++        if (waited > READY_LIMIT) begin
++          stop_now($sformatf("k = %0d: tone_ready %b and chest_ready %b, %0d cycles after hresetn rose", k, tone_ready,
++                             chest_ready, READY_LIMIT));
++        end
++      end
++
++      // fresh write of C, then a symbol on it
++      ahb_clear();
++      add_config(config_c[0], config_c[1], config_c[2], config_c[3], config_c[4]);
++      ahb_issue();
++      wait_config_idle();
++      built_clear();
++      built_add(0, 64, number);
++      built_add(1, 64, number);
++      wait_captured(1, $sformatf("k = %0d: the symbol after the write of C", k));
++      check_captured(0, number, "the symbol after the write of C");
++      captured_symbol(0, first, length);
++      for (int b = 0; b < 64; b++) begin
++        if (capture_words[first + b][47:0] !== reference[1][b]) begin
++          stop_now($sformatf("k = %0d: LLR beat %0d of the symbol after the write of C is %h, C's reference has %h", k,
++                             b, capture_words[first + b][47:0], reference[1][b]));
++        end
++      end
++      number = (number + 1) % 14;
++      hclk_wait(30);
++      register_read(ADDR_ERROR, error);
++      if (error !== '0) stop_now($sformatf("k = %0d: ERROR reads %h", k, error));
++    end
++    $display("INFO cycle %0d: hresetn 0 to %0d cycles after a core reset, both readies up and C's symbol right each time",
++             cycle, FETCH_SWEEP);
 +  endtask
 +
    initial begin

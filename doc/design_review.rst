@@ -476,3 +476,110 @@ per tone, the nine-column register window, both pivot loops and the two
 multiply-adds of the band of ``A^-1``, one read and one write per macro in a
 slot, the symbol time (the busier lane takes 28,672 of 32,130 cycles), the
 macros' 28.4 mW and the 389 ps left on the FFT interface.
+
+Review of ECO 2
+---------------
+
+The plan of ECO 2 (specification, ECO 2, with the interface note's Resets and
+the front-end note's configuration crossing) was reviewed against the
+requirements alone before the ECO level was signed off. The reviewer worked
+the cases by hand and sampled them with a cycle model of the plan that picked
+the clock phase and each late synchronizer resolution at random. The draft it
+reviewed reset the status gather and its request from ``hresetn`` and let the
+core judge the pending flag at the take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - A status transfer starts 0.2 ``hclk`` cycles before the one edge at
+       which ``hresetn`` is low, and the copy of ``hresetn`` in ``clk_core``
+       cuts its request. The ``hclk`` side still sees the cut request after
+       release, and its acknowledge meets the request of the next symbol,
+       which is then lost, or in other phases counted twice.
+     - A status request is cut only when both resets are asserted.
+       ``hresetn`` clears the unsent gather and holds back new transfers,
+       and a request in flight finishes.
+     - the ``hclk_reset`` run's sweep of short ``hresetn`` pulses (run
+       ``e2bench2``). At the bench's clock ratio of three a cut request is
+       always seen apart from the next, so hand mutant H4 (the draft) passes
+       there. A probe at a 0.9 ns core period, which sign-off's fixed period
+       does not allow, counted one symbol twice at 3 points with H4 and none
+       with the fix
+   * - C2
+     - high
+     - ``rst_core_n`` falls just before the edge that moves an ``llr_last``
+       beat. Its clear reaches ``llr_valid`` and the count along different
+       paths, so the receiver may take the beat while the block does not
+       count it.
+     - None in the logic: the race belongs to any asynchronous reset. The
+       interface note states it.
+     - not tested: the bench has no path delays
+   * - C3
+     - medium
+     - The pending flag is cleared on the edge where the next request rises
+       but crosses apart from it, so the core can see the request first and
+       refuse a word that holds the write. A third transfer then follows, 68
+       core cycles after release against the 40 stated.
+     - The core judges the flag while its acknowledge is up, a cycle after
+       the take, when the flag has caught up.
+     - the derivation (specification, ECO 2, Waits). The late flag needs a
+       late synchronizer resolution, which RTL simulation does not model, so
+       hand mutant H1 (the draft) passes the bench
+   * - C4
+     - high
+     - At power-up ``rst_core_n`` rises 20 ps after the first ``hclk`` edge at
+       which ``hresetn`` is low. The core's first edge samples the settings
+       request as that edge clears it, resolves late to 1, and the core
+       starts on the holding register's random content.
+     - ``rst_core_n`` may be released only after the third of the six edges
+       (interface note, Resets; integration notes, Resets).
+     - the rule; the four-state reset simulation releases in that order. A
+       random start is not simulated
+   * - C5
+     - medium
+     - A core that fetches after a core reset gets no transfer while
+       ``hresetn`` is low, and after it gets the reset values, which the
+       interface note did not say.
+     - The interface note states both, and that a core whose write
+       ``hresetn`` clears starts on the word that it holds or on the reset
+       values.
+     - the ``hclk_reset`` run's sweep of ``hresetn`` during the fetch (run
+       ``e2bench2``); hand mutant H3
+   * - C6
+     - medium
+     - The outcome of a write in the cycle in which a transfer starts was
+       not stated.
+     - The write sets the pending flag again, so the transfer carries the
+       values before it and one more follows. The interface note states it.
+     - not tested directly
+   * - C7
+     - medium
+     - ``CONFIG_BUSY`` includes the synchronized acknowledge, which no reset
+       clears, and the core's fetch, so it can read 1 after ``hresetn`` and
+       after a core reset with no write, against a reset value of 0.
+     - The specification (Registers) calls it a live status of the crossing.
+     - not tested
+   * - C8
+     - low
+     - Scan shift leaves a random state, which a core reset alone no longer
+       clears from the gather.
+     - The power-up rule also covers leaving scan shift.
+     - the rule
+   * - C9
+     - low
+     - The power-up row counted three core edges for the synchronizer, against
+       the four that the section's own rule gives.
+     - Corrected. The sixth edge stands.
+     - the table
+
+Recomputed by the review without finding a fault: the write to the core's take
+(12 ``hclk`` cycles), ``llr_last`` to ``SYMBOLS`` (15), the six edges at
+power-up, the two ``hclk`` cycles before a core reset's release, a cut
+settings transfer taken whole or not at all, and the five added registers.

@@ -2,7 +2,13 @@ Scilly-ICIC integration notes
 =============================
 
 ``scilly_icic`` is placed in the chip as one hard block, 265.356 x 189.540 um,
-with its own clock trees, scan chains and power mesh up to M9. These notes say
+with its own clock trees, scan chains and power mesh up to M9. The project
+delivers two levels of it: ``scilly_icic_eco2``, ECO 2 on release 1.2's
+layout at ``Q = 1`` (ECO 2 below), and the derivative ``scilly_icic_q2`` at
+``Q = 2`` (Derivative at Q = 2). Releases 1.1 and 1.2 (``scilly_icic`` and
+``scilly_icic_eco1``) are kept only as the record of their releases. They
+rebuild as released, as the start of ECO 2, but are no longer delivered,
+because they lack ECO 2's mend of the resets. These notes say
 what the chip receives and what it must provide around the block. The
 behaviour at the ports is the interface note's (Scilly-ICIC interface), and the
 plan, limits and corners are the specification's. Figures come from the
@@ -124,13 +130,21 @@ effect at the ports is the interface note's (Resets).
   lists with their reason and the check does not verify. The block bounds every path from the pin to
   1.0 ns and cuts its hold.
 - ``hresetn`` must be released on an ``hclk`` edge, as an AHB reset is. The
-  block uses it unsynchronized and it is timed as an ``hclk`` input.
+  block uses it unsynchronized and it is timed as an ``hclk`` input. In ECO 2
+  and the derivative an ``hclk`` register also copies it for the core's status
+  gather.
+- At power-up, after scan shift, and whenever both resets are asserted
+  together, ``hresetn`` must be low over at least six rising ``hclk`` edges,
+  and ``rst_core_n`` may be released only after the third of them.
+  ``rst_core_n`` alone may still be asserted and released at any time.
 
 Crossings
 ---------
 
 The block has one crossing of its own between ``clk_core`` and ``hclk``, the
-configuration and status handshake of the specification (Registers). Each
+configuration and status handshake of the specification (Registers). In ECO 2
+and the derivative it also brings the pending write and the copy of
+``hresetn`` into ``clk_core``, each through a two-stage synchronizer. Each
 direction is bounded by a ``set_max_delay`` of 1.0 ns with the clock latencies
 ignored, and hold is cut. Every port but ``rst_core_n`` belongs to one clock.
 The chip must not:

@@ -244,26 +244,33 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - ``ERROR`` write-one-to-clear and a new
-     - The event wins: the bit is 1 after the cycle. A clear of other bits in the
-   * - error event of the same bit in one cycle
-     - same write still acts.
-   * - Configuration write while a transfer is
-     - The transfer in flight completes with its values. One more transfer follows with
-   * - in flight
-     - the values current when it starts, so the core ends with the last write.
+   * - ``ERROR`` write-one-to-clear and a new error event of the same bit in
+       one cycle
+     - The event wins: the bit is 1 after the cycle. A clear of other bits in
+       the same write still acts.
+   * - Configuration write while a transfer is in flight
+     - The transfer in flight completes with its values. One more transfer
+       follows with the values current when it starts, so the core ends with
+       the last write.
+   * - Configuration write in the cycle in which a transfer starts
+     - The transfer carries the values from before the write, and one more
+       transfer follows with it.
    * - Configuration write during a symbol
-     - The open symbol keeps its snapshot. The write applies from the next symbol whose first beat is taken after the core has the new values.
+     - The open symbol keeps its snapshot. The write applies from the next
+       symbol that starts after the core has the new values. A symbol starts
+       only once the symbol before has gone to the lanes, so its first beats
+       may already have been taken.
    * - Read of ``STATUS`` while a symbol completes
      - Either count may be read. ``SYMBOLS`` never moves back and never skips.
    * - Overlap tone (in two windows)
-     - One beat is written to both lanes at once, and moves only when both can take it. The order of the two writes is not visible.
-   * - Tone and column stores, factor and soft
-     - The later user waits on an address comparison. No result depends on the timing.
-   * - stores within a lane
-     - 
+     - One beat is written to both lanes at once, and moves only when both can
+       take it. The order of the two writes is not visible.
+   * - Tone and column stores, factor and soft stores within a lane
+     - The later user waits on an address comparison. No result depends on the
+       timing.
    * - Both lanes with a result for the egress
-     - Results leave in window order. The lane that does not hold the next window waits.
+     - Results leave in window order. The lane that does not hold the next
+       window waits.
    * - ``_first`` on both streams, numbers equal
      - The symbol starts. A beat on either stream may move first.
 
@@ -273,21 +280,44 @@ Resets
 ``rst_core_n`` alone
    It acts at once and asynchronously. ``tone_ready``, ``chest_ready`` and
    ``llr_valid`` fall in the same cycle, so no beat moves while the reset is
-   low. Every symbol in flight is lost, and no partial symbol is sent. After
-   release the core fetches the configuration from the register port and keeps
-   both ready outputs low until it has it, a few core cycles after release.
-   Each stream then discards beats up to its next ``_first``. Registers on the
-   ``hclk`` side keep their values.
+   low. Every symbol in flight is lost, and no partial symbol is sent. A
+   symbol whose ``llr_last`` beat has moved is delivered, and is counted once
+   in ``SYMBOLS`` however soon the reset follows. An error event before the
+   reset is set in ``ERROR`` in the same way. A reset that falls just before
+   a ``clk_core`` edge reaches ``llr_valid`` and the count along different
+   paths, so a beat at that edge may move at the port and not be counted.
+   Registers on the ``hclk`` side
+   keep their values. After release the core fetches the configuration from
+   the register port and keeps both ready outputs low until it has it, which
+   takes at most 40 core cycles when no write follows the release. A
+   configuration write that ends at least two ``hclk`` cycles before
+   ``rst_core_n`` rises applies to the first symbol after release, also when
+   that symbol waits at its ``_first`` beat. A later write applies to it or to
+   the next symbol. Each stream then discards beats up to its next ``_first``.
 
 ``hresetn`` alone
-   The registers return to their reset values and ``irq`` falls. The core is
-   not told, and goes on with the configuration it last received until the
-   next configuration write. A transfer in the first ``hclk`` cycle after
-   release is taken. Status that the core reports during the reset is lost, and
-   ``SYMBOLS`` counts from 0 again.
+   At the first rising ``hclk`` edge with ``hresetn`` low the registers return
+   to their reset values and ``irq`` falls. The core is not told, and goes on
+   with the configuration it last received until the next configuration
+   write. A configuration write that ends within 12 ``hclk`` cycles before
+   ``hresetn`` falls may or may not reach the core. The core then holds the
+   registers as they stood at one ``hclk`` edge, with or without that write,
+   never fields from different edges. A core that waits for its
+   configuration after a core reset may go on waiting while ``hresetn`` is
+   low. If ``hresetn`` clears the write that it waits for, it starts on the
+   word that it holds, from before that write, or on the reset values. A
+   transfer in the first
+   ``hclk`` cycle after release is taken. Status that the core reports during
+   the reset is lost, and ``SYMBOLS`` counts from 0 again. A symbol whose
+   ``llr_last`` moves while ``hresetn`` is low, within three ``hclk`` cycles
+   after it rises, or within 15 ``hclk`` cycles before it falls, may or may not
+   be counted, and is never counted twice.
 
 Both
-   The block starts with the reset values.
+   The block starts with the reset values. At power-up, after scan shift,
+   and whenever both resets are asserted together, ``hresetn`` must be low
+   over at least six rising ``hclk`` edges, and ``rst_core_n`` may be
+   released only after the third of them.
 
 Scan
 ----

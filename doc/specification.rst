@@ -68,10 +68,12 @@ forward result ``z = L^-1 b``. In the sweep, step ``t`` is a tone, and
 ``u(t, t-k)`` is ``L(t, t-k)*d(t-k)``:
 
 - ``u(t, t-P) = A(t, t-P)``, and for ``k = P-1`` down to 1,
-  ``u(t, t-k) = A(t, t-k) - sum_{l>k} u(t, t-l) * conj(L(t-k, t-l))``
+  ``u(t, t-k) = A(t, t-k) - sum_{l>k} u(t, t-l) * conj(u(t-k, t-l)) * r(t-l)``
 - ``L(t, t-k) = u(t, t-k) * r(t-k)``
 - ``d(t) = A(t, t) - sum_k |u(t, t-k)|^2 * r(t-k)`` and ``r(t) = 1/d(t)``
 - ``z(t) = b(t) - sum_k L(t, t-k) * z(t-k)``
+
+The stored, saturated ``L`` enters only ``z`` and the backward sweep.
 
 The backward sweep runs the other way and gives ``x = L^-H D^-1 z``. The band
 of ``S = A^-1`` follows from Takahashi's recursion, which needs only the
@@ -666,8 +668,9 @@ Registers
 
 The register port is an AHB-Lite subordinate on ``hclk`` with 32-bit
 registers at word addresses. Byte and halfword writes change only their byte
-lanes. Addresses that hold no register read as 0 and ignore writes, with an
-OKAY response. Transfers complete with no wait state.
+lanes. Bits outside the fields read 0 and ignore writes. Addresses that hold
+no register read as 0 and ignore writes, with an OKAY response. Transfers
+complete with no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +729,9 @@ OKAY response. Transfers complete with no wait state.
 A write to ``TONES`` up to ``LLR_SCALE`` starts a transfer of all five
 configuration fields to ``clk_core``. ``CONFIG_BUSY`` is 1 from the write until
 the core has acknowledged, and a write while busy starts one more transfer when
-the current one ends. The ingress takes a snapshot of the core's configuration
+the current one ends. ``CONFIG_BUSY`` shows the crossing as it stands, so it
+is also 1 while the core fetches after a core reset and while a transfer
+finishes after ``hresetn``. The ingress takes a snapshot of the core's configuration
 at each symbol's first tone, so a write between two symbols changes only the
 later one.
 
@@ -1817,3 +1822,88 @@ now, so the result is defined in every state. Function, latency and
 registers are unchanged, the synthesis has 161,821 cells, and the frozen
 outline stays.
 
+
+ECO 2: resets and the configuration crossing
+--------------------------------------------
+
+ECO 2 changes the configuration crossing so that a core reset loses no status
+and the first symbol after a core reset runs on the configuration written
+during it, as the interface note states (Resets). The ECO is applied to release
+1.2's layout as level ``scilly_icic_eco2``, which keeps the LEF, pins,
+outline, clock trees and the place of every cell of release 1.2. The
+derivative takes the same patch and is laid out again. Releases 1.1 and 1.2
+rebuild to their released layouts, as the start of ECO 2, and are kept as the
+record of their releases. They do not have the change.
+
+Design
+~~~~~~
+
+- The status gather (error pulses, delivered symbols) is cleared by
+  ``hresetn`` and no longer by the core reset, and ``hresetn`` holds back new
+  status transfers. An ``hclk`` register copies ``hresetn`` and a two-stage
+  synchronizer brings the copy into ``clk_core``, because a port timed
+  against ``hclk`` cannot reach a ``clk_core`` register within the 1.0 ns
+  bound of the crossings.
+- A status request is cut only when both resets are asserted, for a random
+  state at power-up. A request cut while the other side runs could reach the
+  slower ``hclk`` side late and be paired with the next request, which loses
+  or doubles a count.
+- The pending flag of the settings crosses into ``clk_core`` through a
+  two-stage synchronizer. The core sets ``config_valid`` and clears the fetch
+  request only while its acknowledge is up and the flag is down. The flag is
+  cleared on the same edge as the next request rises but crosses apart from
+  it, so it is judged from a cycle after the take, when it has caught up. A
+  word with a write behind it leaves the core fetching, so the write arrives
+  with the next transfer. When ``hresetn`` clears the flag, the fetch request
+  starts that transfer, or the word already taken stands.
+- The patch changes the next state of 29 registers (``config_valid``,
+  ``fetch``, ``status_request``, ``errors_pending``, ``symbols_pending``,
+  ``errors_holding`` and ``symbols_holding``) and adds five:
+  ``host_running`` and the two flops of each new synchronizer.
+
+Waits
+~~~~~
+
+Each synchronizer is taken as up to three edges of its clock (two stages and
+one for a late resolution), and the step that follows it as one more edge, so
+each crossing of a handshake line costs four edges of the far clock. A
+transfer already in flight must finish its four phases first. The clocks keep
+their ratio of three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Steps, in edges of ``hclk`` and of ``clk_core``
+     - Longest
+   * - Configuration write to the core's take
+     - the round trip in flight (core 4, ``hclk`` 4, core 4, ``hclk`` 4), then
+       the request and the take (core 4)
+     - 8 ``hclk`` and 12 core cycles, 12 ``hclk`` cycles
+   * - ``llr_last`` to ``SYMBOLS``
+     - the gather (core 1), the round trip in flight (``hclk`` 4, core 4,
+       ``hclk`` 4, core 4), then the request and the register update
+       (``hclk`` 4)
+     - 12 ``hclk`` and 9 core cycles, 15 ``hclk`` cycles
+   * - Core reset release to the settings, with a write during the reset
+     - the refused take, then a round trip (``hclk`` 4, core 4, ``hclk`` 4),
+       the request and the take (core 4) and the acceptance (core 1)
+     - 8 ``hclk`` and 9 core cycles, 33 core cycles
+   * - ``hresetn`` at power-up to the last status that can land
+     - the copy and its synchronizer (``hclk`` 1, core 4), a start from the
+       random gather up to that edge, then the request and the register update
+       (``hclk`` 4)
+     - the sixth rising ``hclk`` edge
+   * - ``hresetn`` rising to the gather counting again
+     - the copy and its synchronizer (``hclk`` 1, core 4)
+     - 1 ``hclk`` and 4 core cycles, under 3 ``hclk`` cycles
+
+A status transfer that lands while ``hresetn`` is low is dropped, so at
+power-up the random state of the gather reaches no register when ``hresetn``
+is low over six rising edges. The core reset must not end before the third of
+them. The status request is then cut while both resets are asserted, and the
+settings request, cleared at the first edge, has settled at 0 in the core's
+synchronizer when the core first takes, so the core never starts on the
+holding register's random content. After the cut, the last stale
+acknowledge reaches the core before the gather starts again, one edge before
+the earliest start. Scan shift leaves the same random state as power-up.

@@ -134,24 +134,32 @@ Configuration crossing
 
 Two four-phase handshakes cross the clocks, one for the settings and one for
 the status. Every handshake synchronizer is left out of the resets, so it
-always shows the far side's true level. A reset of one side then cannot lose a
-transfer or take one twice.
+always shows the far side's true level. A status request is cut only when both
+resets are asserted, so a reset of one side neither loses nor repeats a status
+transfer. ``hresetn`` clears the settings' pending flag and request, so it can
+cut a settings transfer, which the core then takes whole or not at all.
 
 - Settings: a configuration write sets a pending flag. A transfer starts when
-  a flag or the core's fetch request is up and the handshake is idle, and loads
-  the holding register, which has no reset. The core takes the holding register
-  when the synchronized request rises and sets ``config_valid``. The fetch
-  request is set by the core reset and cleared by the take. ``CONFIG_BUSY`` is
-  the pending flag, the request or the synchronized acknowledge.
+  the flag or the core's fetch request is up and the handshake is idle, and
+  loads the holding register, which has no reset. The core takes the holding
+  register when the synchronized request rises. The core reset sets the fetch
+  request. While the core's acknowledge is up, the pending flag, as the core
+  sees it through a synchronizer, decides: down, the core sets
+  ``config_valid`` and clears the fetch request; up, a write waits behind the
+  word, and the core fetches again. ``CONFIG_BUSY`` is the pending flag, the
+  request or the synchronized acknowledge.
 - Status: the core gathers error pulses and delivered symbols since the last
-  transfer, and sends both at once. The ``hclk`` side sets the ``ERROR`` bits
-  and adds the count to ``SYMBOLS``. Its acknowledge follows the request also
-  during ``hresetn``, so status sent during that reset is taken once and
-  dropped.
+  transfer, and sends both at once. ``hresetn``, which an ``hclk`` register
+  copies and a synchronizer brings into ``clk_core``, clears the gather and
+  holds back new transfers. The core reset does neither. The ``hclk`` side
+  sets the ``ERROR`` bits and adds the count to ``SYMBOLS``. Its acknowledge
+  follows the request also during ``hresetn``, so status sent during that
+  reset is taken once and dropped.
 
-After a core reset alone the settings arrived 4 core cycles after release in
-the register port bench, since the fetch transfer starts while the core is
-still in reset.
+After a core reset with no write during it, the settings arrive a few core
+cycles after release, since the fetch transfer starts while the core is still
+in reset. With writes during the reset, one more transfer follows. The longest
+waits are derived in the specification (ECO 2).
 
 Wrappers
 --------

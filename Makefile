@@ -504,14 +504,18 @@ $(ECO1_SRC)/applied: $(ECO1_BUILD)/eco1_src/inputs.sha256
 # CONTENT STAMPS OF THE ECO
 # As for the stages of the top level, each step of the ECO is redone when the content of its inputs
 # changes, and not when only their dates do. A step's stamp waits for the steps before it.
+# The scripts and settings that every ECO's edit, repair and final steps read, after their own inputs.
+ECO_EDIT_SCRIPTS = eco/eco1/edit.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl \
+  flow/dont_use.txt $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+ECO_REPAIR_SCRIPTS = eco/eco1/repair.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl \
+  flow/dont_use.txt $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
+ECO_FINAL_SCRIPTS = flow/final.tcl flow/stage_report.tcl flow/gds_fixed_date.py flow/config.mk
 ECO1_SYNTH_INPUTS = $(ECO1_SOURCES) tools/synth.tcl $(CONSTRAINTS)
 ECO1_CONES_INPUTS = $(ECO1_BUILD)/synth/$(TOP).v $(BASE_BUILD)/synth/registers.tsv eco/eco1/cones.py eco/eco1/registers.txt
 ECO1_EDIT_INPUTS = $(ECO1_BUILD)/edit/cones.tcl $(BASE_BUILD)/final/$(TOP).odb $(BASE_BUILD)/place/scan_chains.txt \
-  eco/eco1/edit.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt \
-  $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
-ECO1_REPAIR_INPUTS = $(ECO1_BUILD)/edit/$(TOP).odb eco/eco1/repair.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl \
-  flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
-ECO1_FINAL_INPUTS = $(ECO1_BUILD)/repair/$(TOP).odb flow/final.tcl flow/stage_report.tcl flow/gds_fixed_date.py flow/config.mk
+  $(ECO_EDIT_SCRIPTS)
+ECO1_REPAIR_INPUTS = $(ECO1_BUILD)/edit/$(TOP).odb $(ECO_REPAIR_SCRIPTS)
+ECO1_FINAL_INPUTS = $(ECO1_BUILD)/repair/$(TOP).odb $(ECO_FINAL_SCRIPTS)
 ECO1_NETLIST_INPUTS = $(ECO1_BUILD)/edit/cones.tcl $(BASE_BUILD)/synth/$(TOP).v eco/eco1/netlist.tcl
 
 $(ECO1_BUILD)/synth/inputs.sha256: $(ECO1_SRC)/applied FORCE
@@ -555,14 +559,19 @@ $(ECO1_BUILD)/edit/cones.tcl: $(ECO1_BUILD)/cones/inputs.sha256
 .PHONY: eco1-edit
 eco1-edit: $(ECO1_BUILD)/edit/$(TOP).odb
 
+# $(call eco_edit,START_BUILD,CHAINS_REPORT,PREFIX) edits the start level's final database in the target's folder.
+define eco_edit
+start=$$(date +%s)
+ECO_BASE=$(1)/final/$(TOP).odb ECO_CONES=$(@D)/cones.tcl ECO_CHAINS_IN=$(2) ECO_CHAINS_OUT=$(@D)/scan_chains.txt \
+  ECO_CORNER=slow ECO_DIR=$(@D) ECO_PREFIX=$(3) \
+  $(call pnr_script,eco/eco1/edit.tcl) > $(@D)/edit.log 2>&1 || { tail -30 $(@D)/edit.log; exit 1; }
+grep "^eco:" $(@D)/edit.log | grep -v "^eco: scan" | tee $(@D)/summary.txt
+mv $(@D)/edit.odb $@
+echo "edit: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+endef
+
 $(ECO1_BUILD)/edit/$(TOP).odb: $(ECO1_BUILD)/edit/inputs.sha256
-	start=$$(date +%s)
-	ECO_BASE=$(BASE_BUILD)/final/$(TOP).odb ECO_CONES=$(ECO1_BUILD)/edit/cones.tcl ECO_CHAINS_IN=$(BASE_BUILD)/place/scan_chains.txt \
-	  ECO_CHAINS_OUT=$(@D)/scan_chains.txt ECO_CORNER=slow ECO_DIR=$(@D) ECO_PREFIX=eco1 \
-	  $(call pnr_script,eco/eco1/edit.tcl) > $(@D)/edit.log 2>&1 || { tail -30 $(@D)/edit.log; exit 1; }
-	grep "^eco:" $(@D)/edit.log | grep -v "^eco: scan" | tee $(@D)/summary.txt
-	mv $(@D)/edit.odb $@
-	echo "edit: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+	$(call eco_edit,$(BASE_BUILD),$(BASE_BUILD)/place/scan_chains.txt,eco1)
 
 # REPAIR
 # Rounds of slew, hold and setup repair on extracted parasitics, each routed again incrementally, one
@@ -571,49 +580,59 @@ ECO1_ROUNDS := slow fast slow
 .PHONY: eco1-repair
 eco1-repair: $(ECO1_BUILD)/repair/$(TOP).odb
 
+# $(call eco_repair,ECO_BUILD) runs the repair rounds on the level's edit, one corner a session.
+define eco_repair
+mkdir -p $(@D)
+start=$$(date +%s)
+input=$(1)/edit/$(TOP).odb
+round=0
+rm -f $(@D)/summary.txt
+for corner in $(ECO1_ROUNDS); do
+  round=$$((round + 1))
+  output=$(@D)/round$$round.odb
+  ECO_CORNER=$$corner ECO_IN=$$input ECO_OUT=$$output ECO_DIR=$(@D) ECO_FROZEN=$(1)/edit/base_cells.txt \
+    $(call pnr_script,eco/eco1/repair.tcl) > $(@D)/round$$round.log 2>&1 \
+    || { tail -30 $(@D)/round$$round.log; exit 1; }
+  grep "^eco:" $(@D)/round$$round.log | sed "s/^eco:/eco: round $$round/" | tee -a $(@D)/summary.txt
+  input=$$output
+done
+cp $$input $@
+echo "repair: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+endef
+
 $(ECO1_BUILD)/repair/$(TOP).odb: $(ECO1_BUILD)/repair/inputs.sha256
-	mkdir -p $(@D)
-	start=$$(date +%s)
-	input=$(ECO1_BUILD)/edit/$(TOP).odb
-	round=0
-	rm -f $(@D)/summary.txt
-	for corner in $(ECO1_ROUNDS); do
-	  round=$$((round + 1))
-	  output=$(@D)/round$$round.odb
-	  ECO_CORNER=$$corner ECO_IN=$$input ECO_OUT=$$output ECO_DIR=$(@D) ECO_FROZEN=$(ECO1_BUILD)/edit/base_cells.txt \
-	    $(call pnr_script,eco/eco1/repair.tcl) > $(@D)/round$$round.log 2>&1 \
-	    || { tail -30 $(@D)/round$$round.log; exit 1; }
-	  grep "^eco:" $(@D)/round$$round.log | sed "s/^eco:/eco: round $$round/" | tee -a $(@D)/summary.txt
-	  input=$$output
-	done
-	cp $$input $@
-	echo "repair: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+	$(call eco_repair,$(ECO1_BUILD))
 
 # FINAL OF THE ECO
 # Filler cells, supply connections, the final database, DEF and netlist as in release 1.1, then the GDS
 # with its date records set to zero.
-ECO1_ORFS_WORK := $(abspath $(ECO1_BUILD)/orfs)
-ECO1_ORFS_RESULTS := $(ECO1_ORFS_WORK)/results/asap7/$(TOP)/base
 .PHONY: eco1
 eco1: $(ECO1_BUILD)/final/$(TOP).gds
 
+# $(call eco_final,ECO_BUILD) fills the level's repaired database, writes its DEF, netlist and figures, and
+# merges the GDS with its date records set to zero.
+define eco_final
+mkdir -p $(@D)
+start=$$(date +%s)
+FINAL_IN=$(1)/repair/$(TOP).odb FINAL_OUT=$(@D) $(call pnr_script,flow/final.tcl) > $(@D)/final.log 2>&1 \
+  || { tail -30 $(@D)/final.log; exit 1; }
+rm -rf $(abspath $(1)/orfs)
+mkdir -p $(abspath $(1)/orfs)/results/asap7/$(TOP)/base $(abspath $(1)/orfs)/logs/asap7/$(TOP)/base \
+  $(abspath $(1)/orfs)/reports/asap7/$(TOP)/base
+cp $(@D)/$(TOP).def $(abspath $(1)/orfs)/results/asap7/$(TOP)/base/6_final.def
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(1)/orfs) BLOCK_DIR=$(abspath $(BASE_BUILD)) NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOLS) do-gds \
+  > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+STAGE_NAME=final STAGE_ODB=$(@D)/$(TOP).odb STAGE_DIR=$(@D) STAGE_CLOCKS=propagated STAGE_PARASITICS=extracted \
+  $(call pnr_script,flow/stage_report.tcl) > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
+cat $(@D)/summary.txt
+$(PYTHON) flow/gds_fixed_date.py $(abspath $(1)/orfs)/results/asap7/$(TOP)/base/6_final.gds --out $@
+cp $(1)/edit/scan_chains.txt $(@D)/scan_chains.txt
+echo "final: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+endef
+
 $(ECO1_BUILD)/final/$(TOP).gds: $(ECO1_BUILD)/final/inputs.sha256
-	mkdir -p $(@D)
-	start=$$(date +%s)
-	FINAL_IN=$(ECO1_BUILD)/repair/$(TOP).odb FINAL_OUT=$(@D) $(call pnr_script,flow/final.tcl) > $(@D)/final.log 2>&1 \
-	  || { tail -30 $(@D)/final.log; exit 1; }
-	rm -rf $(ECO1_ORFS_WORK)
-	mkdir -p $(ECO1_ORFS_RESULTS) $(ECO1_ORFS_WORK)/logs/asap7/$(TOP)/base $(ECO1_ORFS_WORK)/reports/asap7/$(TOP)/base
-	cp $(@D)/$(TOP).def $(ECO1_ORFS_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  WORK_HOME=$(ECO1_ORFS_WORK) BLOCK_DIR=$(abspath $(BASE_BUILD)) NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOLS) do-gds \
-	  > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
-	STAGE_NAME=final STAGE_ODB=$(@D)/$(TOP).odb STAGE_DIR=$(@D) STAGE_CLOCKS=propagated STAGE_PARASITICS=extracted \
-	  $(call pnr_script,flow/stage_report.tcl) > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
-	cat $(@D)/summary.txt
-	$(PYTHON) flow/gds_fixed_date.py $(ECO1_ORFS_RESULTS)/6_final.gds --out $@
-	cp $(ECO1_BUILD)/edit/scan_chains.txt $(@D)/scan_chains.txt
-	echo "final: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+	$(call eco_final,$(ECO1_BUILD))
 
 $(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/$(TOP).def: $(ECO1_BUILD)/final/$(TOP).gds ;
 
@@ -711,11 +730,9 @@ $(ECO2_SRC)/applied: $(ECO2_BUILD)/eco2_src/inputs.sha256
 ECO2_SYNTH_INPUTS = $(ECO2_SOURCES) tools/synth.tcl $(CONSTRAINTS)
 ECO2_CONES_INPUTS = $(ECO2_BUILD)/synth/$(TOP).v $(ECO1_BUILD)/synth/registers.tsv eco/eco1/cones.py eco/eco2/registers.txt
 ECO2_EDIT_INPUTS = $(ECO2_BUILD)/edit/cones.tcl $(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/scan_chains.txt \
-  eco/eco1/edit.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt \
-  $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
-ECO2_REPAIR_INPUTS = $(ECO2_BUILD)/edit/$(TOP).odb eco/eco1/repair.tcl eco/eco1/frozen.tcl eco/eco1/corner.tcl \
-  flow/route_pre.tcl flow/parasitics.tcl flow/dont_use.txt $(CONSTRAINTS) $(CLOCK_TRUNK_LAYERS_HOOK)
-ECO2_FINAL_INPUTS = $(ECO2_BUILD)/repair/$(TOP).odb flow/final.tcl flow/stage_report.tcl flow/gds_fixed_date.py flow/config.mk
+  $(ECO_EDIT_SCRIPTS)
+ECO2_REPAIR_INPUTS = $(ECO2_BUILD)/edit/$(TOP).odb $(ECO_REPAIR_SCRIPTS)
+ECO2_FINAL_INPUTS = $(ECO2_BUILD)/repair/$(TOP).odb $(ECO_FINAL_SCRIPTS)
 ECO2_NETLIST_INPUTS = $(ECO2_BUILD)/edit/cones.tcl $(ECO1_NETLIST) eco/eco1/netlist.tcl
 
 $(ECO2_BUILD)/synth/inputs.sha256: $(ECO2_SRC)/applied FORCE
@@ -755,57 +772,17 @@ $(ECO2_BUILD)/edit/cones.tcl: $(ECO2_BUILD)/cones/inputs.sha256
 eco2-edit: $(ECO2_BUILD)/edit/$(TOP).odb
 
 $(ECO2_BUILD)/edit/$(TOP).odb: $(ECO2_BUILD)/edit/inputs.sha256
-	start=$$(date +%s)
-	ECO_BASE=$(ECO1_BUILD)/final/$(TOP).odb ECO_CONES=$(ECO2_BUILD)/edit/cones.tcl \
-	  ECO_CHAINS_IN=$(ECO1_BUILD)/final/scan_chains.txt ECO_CHAINS_OUT=$(@D)/scan_chains.txt ECO_CORNER=slow \
-	  ECO_DIR=$(@D) ECO_PREFIX=eco2 $(call pnr_script,eco/eco1/edit.tcl) > $(@D)/edit.log 2>&1 \
-	  || { tail -30 $(@D)/edit.log; exit 1; }
-	grep "^eco:" $(@D)/edit.log | grep -v "^eco: scan" | tee $(@D)/summary.txt
-	mv $(@D)/edit.odb $@
-	echo "edit: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+	$(call eco_edit,$(ECO1_BUILD),$(ECO1_BUILD)/final/scan_chains.txt,eco2)
 
-ECO2_ROUNDS := slow fast slow
 eco2-repair: $(ECO2_BUILD)/repair/$(TOP).odb
 
 $(ECO2_BUILD)/repair/$(TOP).odb: $(ECO2_BUILD)/repair/inputs.sha256
-	mkdir -p $(@D)
-	start=$$(date +%s)
-	input=$(ECO2_BUILD)/edit/$(TOP).odb
-	round=0
-	rm -f $(@D)/summary.txt
-	for corner in $(ECO2_ROUNDS); do
-	  round=$$((round + 1))
-	  output=$(@D)/round$$round.odb
-	  ECO_CORNER=$$corner ECO_IN=$$input ECO_OUT=$$output ECO_DIR=$(@D) ECO_FROZEN=$(ECO2_BUILD)/edit/base_cells.txt \
-	    $(call pnr_script,eco/eco1/repair.tcl) > $(@D)/round$$round.log 2>&1 \
-	    || { tail -30 $(@D)/round$$round.log; exit 1; }
-	  grep "^eco:" $(@D)/round$$round.log | sed "s/^eco:/eco: round $$round/" | tee -a $(@D)/summary.txt
-	  input=$$output
-	done
-	cp $$input $@
-	echo "repair: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+	$(call eco_repair,$(ECO2_BUILD))
 
-ECO2_ORFS_WORK := $(abspath $(ECO2_BUILD)/orfs)
-ECO2_ORFS_RESULTS := $(ECO2_ORFS_WORK)/results/asap7/$(TOP)/base
 eco2: $(ECO2_BUILD)/final/$(TOP).gds
 
 $(ECO2_BUILD)/final/$(TOP).gds: $(ECO2_BUILD)/final/inputs.sha256
-	mkdir -p $(@D)
-	start=$$(date +%s)
-	FINAL_IN=$(ECO2_BUILD)/repair/$(TOP).odb FINAL_OUT=$(@D) $(call pnr_script,flow/final.tcl) > $(@D)/final.log 2>&1 \
-	  || { tail -30 $(@D)/final.log; exit 1; }
-	rm -rf $(ECO2_ORFS_WORK)
-	mkdir -p $(ECO2_ORFS_RESULTS) $(ECO2_ORFS_WORK)/logs/asap7/$(TOP)/base $(ECO2_ORFS_WORK)/reports/asap7/$(TOP)/base
-	cp $(@D)/$(TOP).def $(ECO2_ORFS_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  WORK_HOME=$(ECO2_ORFS_WORK) BLOCK_DIR=$(abspath $(BASE_BUILD)) NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOLS) do-gds \
-	  > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
-	STAGE_NAME=final STAGE_ODB=$(@D)/$(TOP).odb STAGE_DIR=$(@D) STAGE_CLOCKS=propagated STAGE_PARASITICS=extracted \
-	  $(call pnr_script,flow/stage_report.tcl) > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
-	cat $(@D)/summary.txt
-	$(PYTHON) flow/gds_fixed_date.py $(ECO2_ORFS_RESULTS)/6_final.gds --out $@
-	cp $(ECO2_BUILD)/edit/scan_chains.txt $(@D)/scan_chains.txt
-	echo "final: $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+	$(call eco_final,$(ECO2_BUILD))
 
 $(ECO2_BUILD)/final/$(TOP).odb $(ECO2_BUILD)/final/$(TOP).def: $(ECO2_BUILD)/final/$(TOP).gds ;
 

@@ -643,11 +643,16 @@ $(ECO1_BUILD)/final/$(TOP).odb $(ECO1_BUILD)/final/$(TOP).def: $(ECO1_BUILD)/fin
 ECO1_LEVEL = BUILD=$(ECO1_BUILD) SIGNOFF_CONFIG=signoff/$(ECO1).toml RESET_DESIGN=eco/eco1/design.json \
   SCAN_CHAINS_REPORT=$(ECO1_BUILD)/final/scan_chains.txt LEVEL_FLAGS="$(ECO1_BUILT)" $(ECO1_BUILT)
 ECO1_BUILT := -o $(ECO1_BUILD)/synth/$(TOP).v -o $(ECO1_BUILD)/final/$(TOP).gds
+# Taken as built, the final GDS no longer dates the views made from it, so a hand-off older than the layout
+# is removed first.
+stale_handoff = if [ $(1)/handoff/views.txt -ot $(1)/final/$(TOP).gds ]; then rm -rf $(1)/handoff; fi
 .PHONY: signoff-eco1 handoff-eco1
 signoff-eco1: eco1 eco1-netlist
+	$(call stale_handoff,$(ECO1_BUILD))
 	$(SUBMAKE) $(ECO1_LEVEL) signoff-checks
 
 handoff-eco1: eco1
+	$(call stale_handoff,$(ECO1_BUILD))
 	$(SUBMAKE) $(ECO1_LEVEL) handoff
 
 # FROZEN TABLE
@@ -804,9 +809,11 @@ ECO2_LEVEL = BUILD=$(ECO2_BUILD) SIGNOFF_CONFIG=signoff/$(ECO2).toml RESET_DESIG
   SCAN_CHAINS_REPORT=$(ECO2_BUILD)/final/scan_chains.txt LEVEL_FLAGS="$(ECO2_BUILT)" $(ECO2_BUILT)
 .PHONY: signoff-eco2 handoff-eco2 views-eco2 early-eco2 eco2-frozen-table check-eco2-frozen
 signoff-eco2: eco2 eco2-netlist
+	$(call stale_handoff,$(ECO2_BUILD))
 	$(SUBMAKE) $(ECO2_LEVEL) signoff-checks
 
 handoff-eco2: eco2
+	$(call stale_handoff,$(ECO2_BUILD))
 	$(SUBMAKE) $(ECO2_LEVEL) handoff
 
 # The level's timing views and constraints. Its LEF must equal release 1.1's.

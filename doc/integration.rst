@@ -407,18 +407,57 @@ The other ten chains keep their lengths and parities. The chip's test
 program must take the chains of release 1.2 from its netlist, as for any
 release.
 
+ECO 2
+-----
+
+``scilly_icic_eco2`` is release 1.2 with ECO 2 (specification, ECO 2), the
+level that the project delivers at ``Q = 1``. The chip receives the same block
+in every respect that its floorplan and wiring see, and new timing views.
+Figures are from run ``msig2`` on ``24ebbe9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO 2 against release 1.2
+   * - LEF abstract, pins, outline, supply straps
+     - unchanged. The level's abstract equals ``views/scilly_icic.lef`` byte
+       for byte, and sign-off compares the two at every run
+   * - Port behaviour
+     - around the resets only, as the interface note states (Resets): a core
+       reset no longer drops a delivered symbol's count or an error event, the
+       first symbol after a core reset runs on the configuration written
+       during it, and both resets at power-up need ``hresetn`` low over six
+       ``hclk`` edges with ``rst_core_n`` released after the third
+   * - Liberty models and constraints
+     - new files in ``views/scilly_icic_eco2/``, which matched flat timing of
+       the layout at both corners (``make check-timing-model``)
+   * - GDS, netlist, SPEF
+     - new, from ``make handoff-eco2`` into ``build/scilly_icic_eco2/handoff/``
+   * - Clock arrivals at the port registers
+     - ``clk_core`` 359.5 ps at SS (359.4), ``hclk`` 168.0 ps (167.9). The
+       port register skew is 18.8 ps at SS (18.8)
+   * - Power on the workload at TT
+     - 105.5 mW, 59.3 mW of it in the macros (105.5 mW)
+   * - Static drop
+     - VDD 1.77%, VSS 1.82% (at most 1.82%), with the same assumed bumps
+   * - Scan
+     - the same 16 chains and ends; the five added flops join chains
+       7 (1,002 flops against 998, parity 0 as before) and 15 (169 against
+       168, parity now 1)
+
 Derivative at Q = 2
 -------------------
 
-The derivative ``scilly_icic_q2`` of release 1.3 is a separate level for
-chips that want the wider band (specification, Derivative at Q = 2). A chip
-takes either it or release 1.2, since the module, the LEF macro and the
-Liberty cell of both are named ``scilly_icic``. Its views are committed in
-``views/scilly_icic_q2/`` and written by ``make q2-handoff``, the same set
-that ``make handoff`` gives for the top level. Figures come from the release
-run ``release4`` on commit ``52fc6f8``.
+The derivative ``scilly_icic_q2`` is a separate level for chips that want
+the wider band (specification, Derivative at Q = 2), with ECO 2's crossing
+since it was laid out again. A chip takes either it or ``scilly_icic_eco2``,
+since the module, the LEF macro and the Liberty cell of both are named
+``scilly_icic``. Its views are committed in ``views/scilly_icic_q2/`` and
+written by ``make q2-handoff``, the same set that ``make handoff`` gives for
+the top level. Figures come from run ``msig2`` on commit ``24ebbe9``.
 
-What stays as in release 1.2:
+What stays as in ``scilly_icic_eco2``:
 
 - every port, its name, width, side and order, the protocols and the registers
 - both clocks, their periods and uncertainties, the modes ``func`` and
@@ -434,7 +473,7 @@ What differs:
    :header-rows: 1
 
    * - Item
-     - Derivative against release 1.2
+     - Derivative against ``scilly_icic_eco2``
    * - Outline
      - die 306.936 x 219.240 um (67,292.6 um2) against 265.356 x 189.540 um
    * - Pin places
@@ -451,25 +490,25 @@ What differs:
        A 3,276-tone symbol takes 28,035 cycles against 27,825, within the
        32,100 of the symbol time
    * - Size
-     - 161,809 cells of synthesis, 196,144 placed cells, 28,146.1 um2 of cells
-       at 62.0% utilization
+     - 161,748 cells of synthesis, 198,464 placed cells, 28,333.2 um2 of
+       cells at 62.3% utilization
    * - Clock arrival at the port registers (``func``)
-     - ``clk_core`` 408.2 ps at SS, 282.7 ps at TT, 219.4 ps at FF;
-       ``hclk`` 156.9, 105.8 and 80.2 ps; port register skew at most 17.8 ps
+     - ``clk_core`` 400.0 ps at SS, 277.3 ps at TT, 215.8 ps at FF;
+       ``hclk`` 140.6, 95.4 and 72.8 ps; port register skew at most 11.1 ps
        against the limit of 55.6 ps
-   * - Hold at the scan ports
-     - +4.0 ps at FF with the aged capture, from ``scan_in[13]`` into lane
-       1's Gram unit, the worst hold path of the level. Skew that the chip
-       adds at ``scan_in`` comes out of that margin
+   * - Hold at the ports
+     - +4.1 ps at FF with the aged capture, from ``tone_valid`` into the
+       ingress port register, the worst hold path of the level. Skew that the
+       chip adds at the ports comes out of that margin
    * - Power on the workload at TT
-     - 131.3 mW against 105.5 mW, 59.5 mW of it in the macros (estimate)
+     - 131.3 mW, 59.5 mW of it in the macros against 105.5 mW (estimate)
    * - Static drop
-     - VDD 1.22% and VSS 1.80% with the assumed bumps, which must continue
+     - VDD 1.23%, VSS 1.78% with the assumed bumps, which must continue
        over the whole die, including the VSS column whose pad centre lies
        6.9 um from the east edge
    * - Scan
-     - 15 chains on ``clk_core`` of 1,769 or 1,770 flops and one on ``hclk``
-       of 168 flops; every chain flushed on the routed netlist
+     - 15 chains on ``clk_core`` of 1,770 or 1,771 flops and one on ``hclk``
+       of 169 flops; every chain flushed on the routed netlist
    * - Timing models
      - ``scilly_icic_ss_aged.lib`` and ``scilly_icic_ff_aged.lib`` of the
        derivative, each from a session with only its corner loaded, matched
@@ -479,16 +518,19 @@ What differs:
 Not signed off or not checked
 -----------------------------
 
-- No view has been read into a chip, release 1.2's neither.
+- No view of any level has been read into a chip.
 - The Liberty models leave out the block's exceptions, as listed under the
   port budgets, and ``test_mode`` has no arc.
 - The SS and FF parasitics are one extraction, because the kit's rules hold
   one corner.
-- The released levels 1.1 and 1.2 run at ``Q = 1``, the derivative at
-  ``Q = 2``.
+- ``scilly_icic_eco2`` runs at ``Q = 1``, the derivative at ``Q = 2``.
 - Only the ``shift`` mode is constrained for scan. Capture at speed is not
   timed.
 - The latency of a lone 3,276-tone symbol was not measured.
+- The power-up order of the resets rests on the derivation in the
+  specification (ECO 2, Waits). The four-state reset simulation runs it only in
+  the order that the rule gives, and no simulation starts from random flop
+  states.
 - The DRC deck ran on a sample of 103 of the 513 windows.
 - The memories' timing, power and drop rest on typical-only fakeram views, so
   those figures are estimates.

@@ -280,17 +280,16 @@ Resets
 ``rst_core_n`` alone
    It acts at once and asynchronously. ``tone_ready``, ``chest_ready`` and
    ``llr_valid`` fall in the same cycle, so no beat moves while the reset is
-   low. Every symbol in flight is lost, and no partial symbol is sent. A
-   symbol whose ``llr_last`` beat has moved is delivered, and is counted once
-   in ``SYMBOLS`` however soon the reset follows. An error event before the
-   reset is set in ``ERROR`` in the same way. A reset that falls just before
-   a ``clk_core`` edge reaches ``llr_valid`` and the count along different
-   paths, so a beat at that edge may move at the port and not be counted.
-   Registers on the ``hclk`` side
-   keep their values. After release the core fetches the configuration from
-   the register port and keeps both ready outputs low until it has it, which
-   takes at most 40 core cycles when no write follows the release. A
-   configuration write that ends at least two ``hclk`` cycles before
+   low. Every symbol in flight is lost, and no partial symbol is sent. A symbol
+   whose ``llr_last`` beat has moved is delivered, and is counted once in
+   ``SYMBOLS`` however soon the reset follows. An error event before the reset
+   is set in ``ERROR`` in the same way. A reset that falls just before a
+   ``clk_core`` edge reaches ``llr_valid`` and the count along different paths,
+   so a beat at that edge may move at the port and not be counted. Registers on
+   the ``hclk`` side keep their values. After release the core fetches the
+   configuration from the register port and keeps both ready outputs low until
+   it has it, which takes at most 40 core cycles when no write follows the
+   release. A configuration write that ends at least two ``hclk`` cycles before
    ``rst_core_n`` rises applies to the first symbol after release, also when
    that symbol waits at its ``_first`` beat. A later write applies to it or to
    the next symbol. Each stream then discards beats up to its next ``_first``.
@@ -298,20 +297,19 @@ Resets
 ``hresetn`` alone
    At the first rising ``hclk`` edge with ``hresetn`` low the registers return
    to their reset values and ``irq`` falls. The core is not told, and goes on
-   with the configuration it last received until the next configuration
-   write. A configuration write that ends within 12 ``hclk`` cycles before
-   ``hresetn`` falls may or may not reach the core. The core then holds the
-   registers as they stood at one ``hclk`` edge, with or without that write,
-   never fields from different edges. A core that waits for its
-   configuration after a core reset may go on waiting while ``hresetn`` is
-   low. If ``hresetn`` clears the write that it waits for, it starts on the
-   word that it holds, from before that write, or on the reset values. A
-   transfer in the first
-   ``hclk`` cycle after release is taken. Status that the core reports during
-   the reset is lost, and ``SYMBOLS`` counts from 0 again. A symbol whose
-   ``llr_last`` moves while ``hresetn`` is low, within three ``hclk`` cycles
-   after it rises, or within 15 ``hclk`` cycles before it falls, may or may not
-   be counted, and is never counted twice.
+   with the configuration it last received until the next configuration write.
+   A configuration write that ends within 12 ``hclk`` cycles before ``hresetn``
+   falls may or may not reach the core. The core then holds the registers as
+   they stood at one ``hclk`` edge, with or without that write, never fields
+   from different edges. A core that waits for its configuration after a core
+   reset may go on waiting while ``hresetn`` is low. If ``hresetn`` clears the
+   write that it waits for, it starts on the word that it holds, from before
+   that write, or on the reset values. A transfer in the first ``hclk`` cycle
+   after release is taken. Status that the core reports during the reset is
+   lost, and ``SYMBOLS`` counts from 0 again. A symbol whose ``llr_last`` moves
+   while ``hresetn`` is low, within three ``hclk`` cycles after it rises, or
+   within 15 ``hclk`` cycles before it falls, may or may not be counted, and is
+   never counted twice.
 
 Both
    The block starts with the reset values. At power-up, after scan shift,

@@ -1867,8 +1867,8 @@ Waits
 Each synchronizer is taken as up to three edges of its clock (two stages and
 one for a late resolution), and the step that follows it as one more edge, so
 each crossing of a handshake line costs four edges of the far clock. A
-transfer already in flight must finish its four phases first. The clocks keep
-their ratio of three.
+transfer already in flight must finish its four phases first. The clock
+periods have a ratio of three.
 
 .. list-table::
    :header-rows: 1
@@ -1905,5 +1905,5 @@ them. The status request is then cut while both resets are asserted, and the
 settings request, cleared at the first edge, has settled at 0 in the core's
 synchronizer when the core first takes, so the core never starts on the
 holding register's random content. After the cut, the last stale
-acknowledge reaches the core before the gather starts again, one edge before
-the earliest start. Scan shift leaves the same random state as power-up.
+acknowledge reaches the core at least one ``hclk`` edge before the gather can
+start again. Scan shift leaves the same random state as power-up.

@@ -655,13 +655,8 @@ Interpretations
 Where the specification and the interface note leave a choice at the ports,
 the bench takes the reading below.
 
-- Register bits outside a field read 0, as the reset values show.
 - A read right after a write to the same register, back to back, returns the
   new value, since the write's data phase ends before the read's.
-- ``SYMBOLS`` keeps counting across a core reset, because the registers on the
-  ``hclk`` side keep their values.
-- A configuration written while ``rst_core_n`` is low must reach the core,
-  whether the core fetches it at release or the crossing delivers it then.
 
 ECO 1
 -----
@@ -822,11 +817,114 @@ An earlier version of this plan said that a scratch case reached the
 mantissa's limit on 23 tones. The model does not confirm it, and the
 sentence named no run, so it is withdrawn.
 
+ECO 2
+-----
+
+ECO 2's bench is the ECO 1 bench with one more patch, ``eco/eco2/tb.patch``,
+which ``make eco2-src`` applies to the copy and ``make q2-src`` applies to
+the derivative's copy too. Twelve runs is the sign-off limit, so the new
+checks extend two runs. Each run first settles and judges its own part as
+before (``check_settled``), then runs the new checks, then the usual final
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added checks
+   * - ``core_reset``
+     - ``ERROR`` is cleared and compared from then on. A 64-tone symbol is
+       delivered and ``rst_core_n`` falls between edges ``E+k`` and
+       ``E+k+1`` after its ``llr_last`` edge ``E``, low for 2 to 7 ns, for
+       ``k`` from 0 to 30; ``SYMBOLS`` must count each symbol exactly once and
+       each copy must give the first copy's LLRs. The same sweep follows an
+       early ``tone_first``, whose ``TONE_SHORT`` must be in ``ERROR`` for
+       ``k`` of 1 and more (at ``k = 0`` the beat still stands in the port
+       register, so the symbol is in flight). Then five steps write
+       configuration B during a core reset of 150 to 200 ns after a symbol on
+       A, with a 199-tone symbol waiting at ``_first`` at release: the symbol
+       must have B's length, no error and the LLRs of its repeat. Three steps
+       keep ``TONES``, so only the LLRs tell A from B.
+   * - ``hclk_reset``
+     - ``hresetn`` low over one or two ``hclk`` edges, 0 to 40 core cycles
+       after a symbol's ``llr_last`` or a ``TONE_LONG`` beat, then one symbol
+       at least three ``hclk`` cycles after release: ``SYMBOLS`` must read 1 or
+       2 after a symbol, exactly 1 after the error, and ``ERROR`` no bit that
+       no event set. Then ``hresetn`` low over one to three edges 0 to 60 core
+       cycles after the release of a core reset with configuration B written
+       during it: both readies must rise within 300 core cycles of
+       ``hresetn`` rising, and a symbol after a fresh write of configuration C
+       must give C's LLRs.
+
+On release 1.2's RTL, with this bench, ``core_reset`` fails at the first
+point (run ``e2fault1``): "k = 0: SYMBOLS went from 3 to 3 over one delivered
+symbol". With the status sweep left out of a scratch copy, the configuration
+step fails at step 0: "the symbol after the core reset came out as 97 LLR
+beats and its repeat as 199, expected 199 (ERROR 0000000a)". Run point by
+point, the symbol is lost for ``k`` of 0 to 2 and ``TONE_SHORT`` for 1 to 3;
+on the derivative without the mend, for 0 to 1 and 1 to 2. The same two
+failures hold on the derivative's sources with ``eco/eco2/rtl.patch``
+reversed. On ECO 2's and the derivative's sources every run passes, in
+14.7 s and 14.3 s of simulation as sign-off measures it (run ``e2bench2``).
+
+In the whole run ``msig2`` the bench passed 16 of 16 items and gate
+simulation 24 of 24, mutants were caught 27 of 30 and 20 of 20 in control
+logic, with the same three survivors as release 1.1 (Mutants), and lines and
+branches were covered at 98.7% and 96.7%. Two drawn mutants fall in the
+changed logic, the core's copy of ``hresetn`` inverted in its synchronizer
+(98) and the status start stuck at 1 for the holding register (107), and the
+bench catches both. Hand mutants of the changes themselves were run on
+scratch copies with the whole bench (run ``e2mut1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - H1: the core accepts at the take, not while its acknowledge is up
+     - none. It differs only when the pending flag resolves a cycle after the
+       request, which RTL simulation does not model
+   * - H2: the core accepts whatever the pending flag
+     - ``core_reset``, configuration step 0
+   * - H3: the fetch request is cleared at every take
+     - ``hclk_reset``: "k = 9: tone_ready 0 and chest_ready 0, 300 cycles after
+       hresetn rose"
+   * - H4: ``hresetn`` cuts the status request
+     - none at the bench's clock ratio of three, where a cut request is
+       always seen apart from the next. A probe at a 0.9 ns core period, which
+       sign-off's fixed period does not allow, counted one symbol twice at 3
+       points with H4 and none with ECO 2 (not committed)
+   * - H5: new status transfers are not held back during ``hresetn``
+     - none. It differs only for an event in the very cycle in which the core
+       sees ``hresetn``, which may be counted or not
+   * - H6: the core reset clears the gather
+     - ``core_reset``, status sweep at ``k = 0``
+   * - H7: the core reset alone cuts the status request
+     - ``core_reset``, status sweep at ``k = 0``
+
+Not checked for ECO 2:
+
+- The configuration that a core takes when ``hresetn`` clears the write that
+  it waits for is not compared, since the reset values would mean a
+  3,276-tone symbol. The run checks only that the core starts and that the
+  next written configuration gives its LLRs.
+- A probe found that when configuration B's writes begin one to three
+  ``hclk`` cycles before ``rst_core_n`` falls, the fetch carries B's
+  ``TONES`` with A's other fields, and a following ``hresetn`` leaves the core
+  on that word. The interface note allows it, since the word holds the
+  registers of one edge.
+- A core reset that falls in the last moment before an ``llr_last`` edge
+  (design review, row C2), a write in the cycle in which a transfer starts
+  (row C6) and ``CONFIG_BUSY`` after ``hresetn`` (row C7) are not tested.
+- RTL simulation from all ones stops before any reset on the ``unique case``
+  check of the factor engine, in the ``core_reset`` run as before ECO 2.
+  Sign-off's gate simulation runs the netlist.
+
 Derivative at Q = 2
 -------------------
 
-The derivative ``scilly_icic_q2`` runs the ECO level's testbench with one
-more patch, ``q2/tb.patch``, on its assembled copy (``make q2-src``). The
+The derivative ``scilly_icic_q2`` runs ECO 2's testbench with one more
+patch, ``q2/tb.patch``, on its assembled copy (``make q2-src``). The
 patch changes two things. Every case takes its expected LLRs from
 ``tests/cases/NAME_q2/llr.hex``, and a twelfth run, ``deep_fade``, loads the
 cases ``far_fade``, ``deep_fade``, ``band`` and ``fullscale``. Every other line of the bench is the ECO
@@ -1158,6 +1256,11 @@ figures and survivors, and so did the release run ``release4`` on
 ``valid_q[11]`` item in the select of pair unit C's ``pair_kind_q``, in lane
 1.
 
+ECO 2's patch adds mutation sites in the crossing, so the draw of run
+``msig2`` numbers the same fault 108. Its survivors are 1, 8, 11 and 108,
+caught 27 of 30 and 19 of 20, and lines and branches stay at 99.2% and
+97.9%.
+
 Mutant 107 changes less than its text suggests. In the mutated netlist of
 ``q2sig2`` the select is a chain of enables, one for each item that writes
 ``pair_kind_q``, and the stuck condition enters only the enable of the
@@ -1273,7 +1376,7 @@ Not checked at Q = 2
 - The ``Q = 1`` LLRs of ``deep_fade``, ``band`` and ``far_fade`` are run by
   no committed bench. ``deep_fade``'s passed on ECO 1's RTL in run
   ``q2pre1`` only.
-- Mutant 107 is not caught, and sign-off lists it as a survivor on the
+- Mutant 107 (108 since ECO 2) is not caught, and sign-off lists it as a survivor on the
   bench with ``far_fade`` too (run ``q2l3mut1``). A copy with sign-off's
   change passes every run of the top bench and the factor unit bench (runs
   ``q2mut107n1``, ``q2mut107n0`` and ``q2mut107u``), because it differs

@@ -99,3 +99,19 @@ ci24,116f2f1,scilly_icic_q2,CI on a clean clone with an empty HOME after the rel
 release4-top,52fc6f8,scilly_icic,part of release4: SIGNOFF PASS with the release bars (30 checks) and every own check; final DEF and GDS equal to release 1.1's,+26.9,0.0,+5.7,,0 (103 of 513 windows),17060.0,117286,60.4,release4.rst
 release4-eco1,52fc6f8,scilly_icic_eco1,part of release4: SIGNOFF PASS with the release bars (31 checks) and every own check; final DEF and GDS equal to release 1.2's,+26.8,0.0,+5.0,,0 (103 of 513 windows),17155.1,118450,60.6,release4.rst
 release4-q2,52fc6f8,scilly_icic_q2,part of release4: SIGNOFF PASS with the release bars (30 checks) and every own check; final DEF and GDS equal to q2sig2's,+39.8,0.0,+4.0,,0 (137 of 682 windows),28146.1,196144,62.0,release4.rst
+e2fault1,539c97d,scilly_icic_eco1 and scilly_icic_q2,ECO 2 bench checks on release 1.2's RTL and on the derivative without the patch: the status sweep and the configuration step fail (symbol lost for k 0 to 2 and 0 to 1),,,,,,,,,eco2.rst
+e2eco1,539c97d,scilly_icic_eco2,first mend on release 1.2's final database with the ECO scripts not yet committed: 16 changed and 5 added registers; hold repair at a 3 ps margin inserted 1214 buffers for one end at -5.8 ps,+7.2,0.0,+24.3,,,,,,eco2.rst
+e2eco2,539c97d,scilly_icic_eco2,the same at a 0 ps hold margin (not committed): 774 buffers,+7.2,0.0,+24.3,,,,,,eco2.rst
+e2eco3,8056f44,scilly_icic_eco2,hold repair of missed ends only: 1 buffer and 4 nets changed,+10.6,0.0,+13.4,,,,,,eco2.rst
+e2quick1,8056f44,scilly_icic_eco2,signoff --only slack electrical clocks crossings frozen structure on e2eco3: all passed (goals not judged by --only),+26.9,0.0,+5.7,,,,,,eco2.rst
+q2e2a,539c97d,scilly_icic_q2,derivative flow from synthesis with the first mend,+15.9,0.0,+24.5,,,,,,eco2.rst
+e2review1,539c97d,scilly_icic_eco2,review of the plan of ECO 2: rows C1 to C9 (two faults of the first mend),,,,,,,,,eco2.rst
+e2eco4,4453621,scilly_icic_eco2,reworked RTL on release 1.2's final database: 29 changed and 5 added registers; 118 cone cells; 79 swept; 1 hold buffer,+10.6,0.0,+13.4,,,17161.7,118524,60.6,eco2.rst
+q2e2b,4453621,scilly_icic_q2,derivative flow from synthesis with the reworked mend,+21.7,0.0,+16.6,,,28333.2,198464,61.9,eco2.rst
+e2quick2,4453621,scilly_icic_eco2 and scilly_icic_q2,signoff --only on e2eco4 and q2e2b: all passed but the derivative's crossings (6 of 7) before its two synchronizers were listed,,,,,,,,,eco2.rst
+e2bench2,c90e3fb,scilly_icic_eco2 and scilly_icic_q2,bench with the hresetn sweeps in hclk_reset: 16 of 16 items at both levels; 14.7 s and 14.3 s of simulation,,,,,,,,,eco2.rst
+e2mut1,7dd0372,scilly_icic_eco2,hand mutants H1 to H7 of the changed crossing logic: H2 H3 H6 H7 caught; H1 H4 H5 pass the bench,,,,,,,,,eco2.rst
+ci25,24ebbe9,scilly_icic_eco2 and scilly_icic_q2,CI on a clean clone with an empty HOME: 32 of 32 steps in 19.1 min,,,,,,,,,eco2.rst
+msig2-eco2,24ebbe9,scilly_icic_eco2,part of msig2 (make signoff --record on a clean clone): SIGNOFF PASS (29 checks; lock not applicable where the clone lay) and every own check,+26.9,0.0,+5.5,,0 (103 of 513 windows),17161.7,118524,60.6,eco2.rst
+msig2-lock,24ebbe9,scilly_icic_eco2 and scilly_icic_q2,signoff lock and --only lock from a clone in the project's usual place: LOCK PASS and lock 3 of 3 at both levels,,,,,,,,,eco2.rst
+rebuild-eco,761839c,scilly_icic_eco1 and scilly_icic_eco2,the ECO steps rebuilt with the shared canned recipes: release 1.2 and ECO 2 final DEF and GDS equal to their hashes,,,,,,,,,eco2.rst

@@ -278,3 +278,7 @@ Not run or not checked: the ``lock`` check inside ``msig2`` (see above), the
 release bars (``--release`` cannot go with ``--record``), a simulation from
 random flop states at power-up, and the hand mutants' probe at another clock
 period, which is not committed.
+
+CI run ``ci26`` on ``85b26db``, the record commit, from a clean clone in the
+project's usual place with an empty ``HOME``, passed 31 of 31 steps in 18.6
+minutes, its ``lock`` checks compared and passed.

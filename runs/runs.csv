@@ -115,3 +115,4 @@ ci25,24ebbe9,scilly_icic_eco2 and scilly_icic_q2,CI on a clean clone with an emp
 msig2-eco2,24ebbe9,scilly_icic_eco2,part of msig2 (make signoff --record on a clean clone): SIGNOFF PASS (29 checks; lock not applicable where the clone lay) and every own check,+26.9,0.0,+5.5,,0 (103 of 513 windows),17161.7,118524,60.6,eco2.rst
 msig2-lock,24ebbe9,scilly_icic_eco2 and scilly_icic_q2,signoff lock and --only lock from a clone in the project's usual place: LOCK PASS and lock 3 of 3 at both levels,,,,,,,,,eco2.rst
 rebuild-eco,761839c,scilly_icic_eco1 and scilly_icic_eco2,the ECO steps rebuilt with the shared canned recipes: release 1.2 and ECO 2 final DEF and GDS equal to their hashes,,,,,,,,,eco2.rst
+ci26,85b26db,scilly_icic_eco2 and scilly_icic_q2,CI on a clean clone in the project's usual place with an empty HOME: 31 of 31 steps in 18.6 min with the lock compared,,,,,,,,,eco2.rst

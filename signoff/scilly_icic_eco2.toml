@@ -27,6 +27,8 @@ figure = "eco_nets_rerouted"
 value = "nets_rerouted"
 
 # CROSSINGS OF THE ECO
+# Sign-off's crossings check found both synchronizers with a synchroniser's structure and no other new
+# crossing (run msig2: 8 of 8 items at each level; 6 of 7 at the derivative before they were listed).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_crossing.config_pending", "u_crossing.host_running"]

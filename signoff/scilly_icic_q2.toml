@@ -14,6 +14,8 @@ gds = "build/scilly_icic_q2/$stage/scilly_icic.gds"
 
 # CROSSINGS OF ECO 2
 # The derivative carries ECO 2's crossing, with the same two synchronizers as the ECO level.
+# Sign-off's crossings check found both synchronizers with a synchroniser's structure and no other new
+# crossing (run msig2: 8 of 8 items at each level; 6 of 7 at the derivative before they were listed).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_crossing.config_pending", "u_crossing.host_running"]

@@ -114,8 +114,10 @@ The derivative's sources take ECO 2's patch after ECO 1's, and its flow ran
 again from synthesis with the frozen outline (runs ``q2e2a`` for the first
 mend, ``q2e2b`` for the reworked one). ``q2e2b`` placed 198,464 cells
 (release 1.3: 196,144) with 28,333.2 um2 of cells at 61.9%, and ended at
-+21.7 ps of setup and +16.6 ps of hold in the flow's own figures. Its quick
-checks first failed ``crossings`` (6 of 7), because the derivative's
++21.7 ps of setup and +16.6 ps of hold in the flow's own figures. A quick
+check of ``q2e2a`` (run ``q2quick1``) passed ``slack`` and ``electrical`` and
+was stopped in ``clocks`` when ``q2e2b`` replaced the layout. The quick checks
+of ``q2e2b`` first failed ``crossings`` (6 of 7), because the derivative's
 configuration did not list the two new synchronizers, which it now does.
 Release 1.3's derivative layout rebuilds only from its release commit
 ``52fc6f8``.
@@ -150,6 +152,12 @@ SLVT 19.2%, outline and trunks, the scan flush of 16 chains (chain 7 with
 points, the abstract, the clock transition (47.3 ps at SS, 27.0 ps at FF),
 the timing models against flat timing (the new ``hresetn`` arc into
 ``host_running`` among them, hold 10.3 ps at FF), and the census.
+
+The layout of ``scilly_icic_eco2`` in ``msig2``, its cells coloured by unit
+(``scripts/unit_map.py`` on the run's final DEF):
+
+.. image:: msig2/unit_map_eco2.png
+   :width: 600
 
 Worst paths of ``scilly_icic_eco2`` (sign-off's ``timing`` reports, TNS 0
 everywhere). No path of the crossing is the worst at any mode or corner.
@@ -210,6 +218,11 @@ Sign-off's mutant draw numbers the surviving stage-select fault of the factor
 engine 108 (107 in release 1.3's draw), since the patch adds mutation sites;
 at ECO 2's level the bench catches both drawn mutants of the changed logic
 (98 and 107, each first by the run ``fullscale``).
+
+The derivative's layout in ``msig2`` (``make q2-picture-units``):
+
+.. image:: msig2/unit_map.png
+   :width: 600
 
 Worst paths of ``scilly_icic_q2`` (TNS 0 everywhere):
 

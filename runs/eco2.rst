@@ -295,3 +295,5 @@ period, which is not committed.
 CI run ``ci26`` on ``85b26db``, the record commit, from a clean clone in the
 project's usual place with an empty ``HOME``, passed 31 of 31 steps in 18.6
 minutes, its ``lock`` checks compared and passed.
+CI run ``ci27`` on ``563754c``, after the last records and the crossing
+entries' comments, passed 31 of 31 steps in 19.2 minutes the same way.

@@ -119,3 +119,4 @@ ci26,85b26db,scilly_icic_eco2 and scilly_icic_q2,CI on a clean clone in the proj
 msig2,24ebbe9,scilly_icic_eco2 and scilly_icic_q2,make signoff --record on a clean clone: released hashes of 1.1 and 1.2 matched; SIGNOFF PASS at both delivered levels (29 and 28 checks) with every own check; 8972 s,,,,,,,,,eco2.rst
 msig2-q2,24ebbe9,scilly_icic_q2,part of msig2: SIGNOFF PASS (28 checks; lock not applicable where the clone lay) and every own check,+30.2,0.0,+4.1,,0 (137 of 682 windows),28333.2,198464,62.3,eco2.rst
 q2quick1,539c97d,scilly_icic_q2,signoff --only slack electrical clocks on q2e2a: slack and electrical passed; stopped in clocks when q2e2b replaced the layout,,,,,,,,,eco2.rst
+ci27,563754c,scilly_icic_eco2 and scilly_icic_q2,CI on a clean clone in the project's usual place with an empty HOME after the last records: 31 of 31 steps in 19.2 min with the lock compared,,,,,,,,,eco2.rst
